@@ -1,0 +1,940 @@
+.. ----------------------------------------------------------------------
+.. spec.rst    Mirabelle-DFE specification
+.. ----------------------------------------------------------------------
+
+==========================
+Mirabelle-DFE specification
+==========================
+
+1 Design
+========
+
+Mirabelle-DFE is an 8-VSB decision-feedback equalizer for mobile ATSC
+reception. It sits between the front-end demodulator and the trellis decoder
+of a vehicle receiver. Timing and carrier are recovered before the chip. Each
+rising edge of the symbol clock (sym_clk, 10.762 MHz) delivers one 10-bit real
+baseband sample with valid, segment-sync and field-sync flags. The chip returns
+one 10-bit soft symbol and one 3-bit decision per input symbol, with the
+input's flags, launched by sym_clk.
+
+The equalizer is a 64-tap feedforward filter (FFE) and a feedback filter (FBE)
+of K taps, K = 192 as planned (section 4.3 gives the rule for K). Two gradient
+lanes correlate the slicer error with the sample line and the decision line
+over each 832-symbol segment. A Kalman tracker turns each segment's gradient
+totals into a two-segment prediction of every coefficient, which it writes
+into the shadow half of the coefficient banks. The shadow half becomes active
+at the next good segment sync.
+
+The core clock (core_clk, 133 MHz, 7.519 ns) processes one symbol in a slot of
+exactly 12 cycles. At the symbol rate a symbol lasts 12.36 core cycles, and
+the input FIFO absorbs the difference. An SPI port, oversampled in the core
+clock domain, sets step sizes, noise variances and tap enables, and reads
+status. Production test uses full scan with eight chains, March C- BIST of the
+13 SRAM macros and an IEEE 1149.1 TAP without boundary scan.
+
+The chip is built in IHP SG13G2 as one flat level with a 64-pad ring. The top
+module is mirabelle_dfe, which holds the pad cells and one soft core module,
+dfe_core.
+
+The registers, ports and protocols seen from outside are specified in the
+interface description (doc/interface.rst). This document specifies the
+function, the arithmetic, the schedule and the implementation.
+
+2 Function
+==========
+
+2.1 Symbols and segments
+------------------------
+
+Samples are 10-bit two's complement integers. The eight symbol levels are
+coded as 3-bit decisions 0 to 7, and the level of code d is
+a(d) = 2d - 7 (-7, -5, ... , +7). The nominal sample value of a level is
+32 a(d), so the levels stand at -224, -160, ... , +224 and the slicer
+thresholds at multiples of 64.
+
+Every sym_clk edge, once the input FIFO is open (section 6.4), writes one
+entry, whether smp_valid is high or low. Every entry is one symbol, takes one
+slot and counts in the segment counter. Symbols are numbered n = 0, 1, 2, ...
+from the first entry written after the FIFO opens.
+
+A symbol whose smp_valid is low enters the sample line as zero, its error is
+taken as zero, so that it adds nothing to the gradient totals and the
+segment error, and its output carries out_valid low. Its soft symbol and
+decision are still computed and output, and its decision enters the decision
+line.
+
+2.2 Segment counter
+-------------------
+
+The segment counter gives each symbol its index i (0 to 831) within its
+segment. The first symbol after the FIFO opens carries smp_seg_sync (the FIFO
+opens on that flag) and starts segment 0 with i = 0. For each later symbol,
+the expected index is the previous index plus one.
+
+A boundary is a symbol that starts a new segment (i = 0). Boundaries are
+classed as follows.
+
+.. list-table:: Segment boundaries
+   :header-rows: 1
+
+   * - Case
+     - Condition
+     - Class
+   * - Flag on time
+     - smp_seg_sync high and expected index 832
+     - good
+   * - Early flag
+     - smp_seg_sync high and expected index below 832
+     - bad
+   * - Missing flag
+     - smp_seg_sync low and expected index 832
+     - bad
+   * - First symbol
+     - the first symbol after the FIFO opens
+     - first
+
+A late flag shows as a missing flag at index 832 and then as an early flag
+when it arrives. At a good boundary the coefficient halves swap (if
+CTRL.ADAPT is set), the segment that just ended is handed to the Kalman
+tracker, the gradient lanes move to the other gradient macro, and the lock
+monitor judges the segment. At a bad boundary none of this happens: the halves
+stay, no pass starts, the lanes stay on their macro and start the new segment
+afresh (section 2.6), the partial segment's totals are lost, STATUS.SEG_ERROR
+is set and SEG_ERRORS counts. A pass that is running at a bad boundary runs to
+its end. The first boundary neither swaps nor starts a pass.
+
+A segment starts a field-sync segment when its first symbol carries both
+smp_seg_sync and smp_fld_sync. smp_fld_sync on any other symbol is ignored.
+
+2.3 Equalizer
+-------------
+
+Coefficients are 16-bit two's complement with 14 fraction bits (Q2.14, one
+unit u = 2^-14). FFE taps are f(0) to f(63) and FBE taps b(1) to b(K). Each
+symbol n is equalized with the coefficients of the active half at symbol n.
+
+With x(m) = 0 for m < 0 and a(m) = a(0) = -7 for m < 0 (the decision line
+resets to code 0), the sums are exact integers:
+
+.. code-block:: none
+
+   FFE(n) = sum over k = 0..63 of f(k) * x(n - k)
+   FBP(n) = 32 * sum over k = 2..K of b(k) * a(d(n - k))
+   M(n)   = floor(32 * b(1) * a(d(n - 1)) / 256)
+   S(n)   = floor(FFE(n) / 256) + floor(FBP(n) / 256) + M(n)
+
+FFE(n) and FBP(n) never leave 32 bits for legal coefficients. S(n) is a 26-bit
+two's complement value in units of 2^-6 sample. M(n) is selected from eight
+precomputed multiples of b(1) by d(n-1) (section 5.3).
+
+The slicer gives
+
+.. code-block:: none
+
+   y(n)    = sat10(floor(S(n) / 64))                     soft symbol, -512..511
+   dsl(n)  = clamp(floor(S(n) / 4096) + 4, 0, 7)         slicer decision
+   d(n)    = training code t(i) where known (2.4), else dsl(n)
+   e(n)    = sat12(floor(S(n) / 4) - 512 * a(d(n)))      if symbol n is valid
+   e(n)    = 0                                           if not
+
+e(n) is the error in units of 1/16 sample, saturated to -2048..2047. d(n) is
+fed back, used for the error and output on out_dec. sat and clamp limit a
+value to the range of their width or bounds.
+
+2.4 Training symbols
+--------------------
+
+In a field-sync segment, with CTRL.TRAIN set, the symbols below are known and
+their codes t(i) replace the slicer decision. The binary levels are +5
+(code 6) and -5 (code 1). A bit of value 1 is sent as +5.
+
+.. list-table:: Known symbols of the field-sync segment
+   :header-rows: 1
+
+   * - Index i
+     - Content
+     - Bits
+   * - 0 to 3
+     - Segment sync
+     - 1, 0, 0, 1
+   * - 4 to 514
+     - PN511
+     - generator G9 below
+   * - 515 to 577
+     - First PN63
+     - generator G6 below
+   * - 578 to 640
+     - Second PN63
+     - G6, inverted when the polarity flag is 1
+   * - 641 to 703
+     - Third PN63
+     - G6
+   * - 704 to 727
+     - VSB mode
+     - 0000 1111 0101 1010 0101 1010 (first bit first)
+   * - 728 to 831
+     - Reserved and precode
+     - unknown: slicer decisions are used
+
+G9 is a 9-bit Fibonacci shift register s(8..0), preloaded with 010000000
+(s8 first). Each symbol outputs s8 and then shifts left, with the new s0 equal
+to s8 xor s6 xor s5 xor s3 xor s2 xor s0 (the polynomial
+x^9 + x^7 + x^6 + x^4 + x^3 + x + 1). G6 is a 6-bit register s(5..0), preloaded
+with 100111 at the start of each PN63, which outputs s5 and takes
+s5 xor s0 as its new s0 (x^6 + x + 1).
+
+The polarity flag is 0 after reset and toggles at the end of every field-sync
+segment. Over the second PN63 the tracker of the polarity sums
+C = sum of y(n) * p(i), where p(i) is +1 for a G6 bit of 1 and -1 for a 0 of
+the non-inverted sequence. If C < 0 the second PN63 of this segment was
+inverted, and the flag for the next field-sync segment is set to 0; otherwise
+it is set to 1 (the sequence alternates between fields). STATUS.PN63_POL
+shows the flag. The model and the RTL compute C over the 63 symbols exactly,
+as a 17-bit signed sum.
+
+2.5 Coefficient banks
+---------------------
+
+Each of the seven 64x64 banks holds four coefficients a word, coefficient j in
+bits 16j+15 to 16j. Word address bit 5 selects the half, so half h uses words
+32h to 32h+31. Register ACTIVE (one bit, in coef_ctrl) names the active half;
+it is 0 after reset and toggles at each good boundary when CTRL.ADAPT is set.
+
+.. list-table:: Bank layout (K = 192)
+   :header-rows: 1
+
+   * - Bank
+     - Taps
+     - Words per half
+     - Tap in word w, lane j
+   * - u_ffbank0
+     - f(0) to f(31)
+     - 8
+     - f(4w + j)
+   * - u_ffbank1
+     - f(32) to f(63)
+     - 8
+     - f(32 + 4w + j)
+   * - u_fbbank0 .. u_fbbank4
+     - b(40q + 1) to b(40q + 40), bank q
+     - 10
+     - b(40q + 4w + j + 1)
+
+For K below 192 the banks hold taps up to b(K), there are ceil(K / 40) FBE
+banks, and taps past K read as zero.
+
+After reset every bank word of both halves is written: f(16) = 16384 (1.0) and
+every other coefficient 0.
+
+2.6 Gradient lanes
+------------------
+
+Each lane makes 12 updates a slot, one per cycle. The updates of slot n use
+the error of symbol m = n - 2, so lines that hold x(n) to x(n-65) and d(n-1)
+to d(n-194) give each update its operand. Let s(m) be the segment of symbol m,
+i(m) its index, and u = 12 i(m) + c the update count within the segment, with
+c = 0 to 11 the update within the slot.
+
+.. code-block:: none
+
+   FFE lane   tap k = u mod 64          product  e(m) * x(m - k)
+   FBE lane   tap k = 1 + (u mod K)     product  e(m) * a(d(m - k))
+
+The product is added to the 32-bit total of tap k, wrapping, in the lane's
+gradient macro for segment s(m). For u < 64 (FFE) or u < K (FBE), the first
+rotation of a segment, the product is written in place of the sum, so that
+every segment's totals start from zero whatever the macro held. In a full
+segment (832 symbols, 9,984 updates) each FFE tap gets 156 updates and, for
+K = 192, each FBE tap 52.
+
+The lanes use ping for segment 0 and switch between ping and pong at each
+good boundary. The macro goes with the error: the 24 updates that use the last
+two errors of a segment, made in the first two slots of the next, land in the
+macro of the segment that ended. Word addresses are k (FFE) and k - 1 (FBE).
+
+2.7 Kalman tracker
+------------------
+
+A pass starts for segment s at the good boundary that ends s (section 2.2),
+when CTRL.ADAPT is set. It reads its settings (STEP_FF, STEP_FB, Q0, Q1,
+RMEAS) once, at its start. It processes the 64 + K taps in the order
+t = 0 to 63 (f(t)) and t = 64 to 63 + K (b(t - 63)), and for each tap:
+
+1. reads the gradient total g of segment s, then writes zero to that word;
+2. reads c_app, the tap's coefficient in the shadow half, which is the
+   coefficient that was applied in segment s;
+3. reads the state (c, r) and covariance (P00, P01, P11) of the tap;
+4. computes the new state and the output coefficient, with the integer steps
+   below;
+5. writes the state and covariance, and writes c_out into the shadow half, or
+   zero if the tap's enable (TAP_EN) is clear when the tap is processed.
+
+All values are integers. sat16 and sat16u limit to the signed and unsigned
+16-bit ranges, sat17 to the signed 17-bit range; >>> is an arithmetic shift
+(floor).
+
+.. code-block:: none
+
+   predict    c1   = sat16(c + r)
+              r1   = r
+              P00m = sat16u(P00 + 2 * P01 + P11 + Q0)
+              P01m = sat16(P01 + P11)
+              P11m = sat16u(P11 + Q1)
+   measure    z    = sat16(c_app - (g >>> STEP))          STEP_FF or STEP_FB
+              nu   = sat17(z - c1)
+   gain       Sd   = P00m + RMEAS                         17 bits, unsigned
+              K0   = q(P00m, Sd)
+              K1   = sign(P01m) * q(|P01m|, Sd)
+              with q(a, S) = 0 if S = 0; 32767 if a >= S; else floor(a * 32768 / S)
+   update     c2   = sat16(c1 + ((K0 * nu) >>> 15))
+              r2   = sat16(r1 + ((K1 * nu) >>> 15))
+              P00  = sat16u(P00m - ((K0 * P00m) >>> 15))
+              P01  = sat16(P01m - ((K0 * P01m) >>> 15))
+              P11  = sat16u(P11m - ((K1 * P01m) >>> 15))
+   output     c_out = sat16(c2 + 2 * r2)
+
+The state after the pass is the estimate for segment s; c_out is the
+prediction for segment s + 2, in which it becomes active. After reset each
+tap starts with c equal to its reset coefficient (2.5), r = 0, P00 = 4096,
+P01 = 0 and P11 = 64.
+
+The kstate word holds c in bits 15 to 0 and r in bits 31 to 16. The kcov word
+holds P00, P01 and P11 in bits 15 to 0, 31 to 16 and 47 to 32. Both are
+addressed by t.
+
+A pass must end before the next good boundary. Because the boundary is at
+least 832 slots (9,984 cycles) away and a pass takes at most 9,216 cycles plus
+its start and drain (section 5.5), this always holds. If a pass is still
+running at a good boundary, the boundary is handled as bad and
+STATUS.PASS_LATE is set; no stream of valid timing can cause it.
+
+2.8 Lock monitor
+----------------
+
+The lock monitor sums e(n)^2 over each segment. At a good boundary it latches
+MSE = min(65535, floor(sum / 4096)) of the segment that ended. Lock is set
+after two successive good segments with MSE < LOCK_THR, and cleared after two
+successive good segments with MSE >= LOCK_THR + LOCK_HYST (17-bit sum). Bad
+boundaries restart the segment's sum and leave the lock state and its
+counts as they are. Each change of lock sets IRQ_STATUS.LOCK.
+
+2.9 Outputs
+-----------
+
+Every symbol that enters the core leaves it, in order, as one output entry:
+out_soft = y(n), out_dec = d(n), out_valid = smp_valid of the symbol, and
+out_seg_sync and out_fld_sync as they came in. The output FIFO delivers one
+entry per sym_clk edge while it holds entries, and drives all outputs low when
+it is empty.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The three clocks are asynchronous to each other. No clock is divided or
+generated in the chip.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Period
+     - Serves
+   * - core_clk
+     - south
+     - 7.519 ns (133 MHz)
+     - all logic but those below, and the macros
+   * - sym_clk
+     - west
+     - 92.92 ns (10.762 MHz)
+     - input capture and FIFO write side, output FIFO read side and output
+       registers
+   * - tck
+     - north
+     - 100 ns (10 MHz)
+     - TAP controller and its registers
+
+In the scan modes both core_clk and sym_clk are driven from their pads at
+20 MHz. In capture, only one of them pulses at a time (section 7.1).
+
+3.2 Resets
+----------
+
+rst_n is asserted asynchronously and released through a two-stage
+synchronizer in each of core_clk and sym_clk. trst_n resets the TAP alone, and
+the TAP also resets when TMS is held high for five tck edges.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - After release
+   * - rst_n
+     - 400 ns, which covers three sym_clk periods and the release of both
+       synchronizers
+     - all core_clk and sym_clk registers, both FIFOs, the SPI registers
+       (to their reset values), BIST results
+     - the core initializes the macros for 260 cycles, then sets INIT_DONE;
+       the input FIFO opens at the first smp_seg_sync after INIT_DONE has
+       reached the sym_clk domain
+   * - trst_n
+     - one tck period, or 100 ns with tck stopped
+     - the TAP controller, the instruction register (to IDCODE) and its data
+       registers
+     - the TAP is in Test-Logic-Reset; scan mode and BIST requests drop
+
+rst_n alone leaves the TAP as it is. While the TAP holds SCAN_MODE with
+test_mode high the chip is in scan mode whatever rst_n does. trst_n alone
+leaves the datapath and its traffic untouched. Because the sym_clk domain
+leaves reset up to three sym_clk periods after the core, and the FIFO opens
+only on a segment sync after INIT_DONE, no sample is accepted while the logic
+behind it is in reset or initializing. Samples offered before the FIFO opens
+are dropped and counted in DROPPED. The SPI port ignores frames while the
+core is in reset, and a frame that is cut by a reset has no effect.
+
+3.3 Crossings
+-------------
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - sym_clk
+     - core_clk
+     - input FIFO write pointer
+     - Gray code, two-stage synchronizer
+   * - core_clk
+     - sym_clk
+     - input FIFO read pointer, output FIFO write pointer
+     - Gray code, two-stage synchronizer
+   * - sym_clk
+     - core_clk
+     - FIFO words
+     - held data, qualified by the synchronized pointers
+   * - core_clk
+     - sym_clk
+     - INIT_DONE
+     - level, two-stage synchronizer
+   * - sym_clk
+     - core_clk
+     - dropped-sample and overflow events
+     - toggle, two-stage synchronizer and edge detect
+   * - pads
+     - core_clk
+     - spi_sclk, spi_cs_n, spi_mosi, test_mode
+     - two-stage synchronizer
+   * - tck
+     - core_clk
+     - BIST start request
+     - level, two-stage synchronizer and edge detect
+   * - core_clk
+     - tck
+     - BIST done, BIST status
+     - done through a two-stage synchronizer; status held data qualified by
+       it
+   * - rst_n
+     - core_clk, sym_clk
+     - reset release
+     - reset synchronizer
+
+Every crossing is bounded by set_max_delay of one destination period at most
+(7.519 ns where core_clk is one side).
+
+4 Units
+=======
+
+4.1 Hierarchy
+-------------
+
+.. list-table:: RTL modules
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Function
+   * - mirabelle_dfe
+     - (top)
+     - pad ring of 64 pad cells and the core
+   * - dfe_core
+     - u_core
+     - all core logic and the 13 macro wrappers
+   * - in_fifo
+     - u_core.u_in_fifo
+     - sample capture on sym_clk, 16 x 13 asynchronous FIFO, drop counting
+   * - ffe
+     - u_core.u_ffe
+     - sample line (66 x 10), 8 lanes of 10 x 16 multipliers, FFE sum
+   * - fbe
+     - u_core.u_fbe
+     - decision line (194 x 3), four lanes a bank, FBE partial sum
+   * - slicer
+     - u_core.u_slicer
+     - final stage, slicer, error, training symbols, polarity
+   * - grad_lane
+     - u_core.u_grad_ff, u_core.u_grad_fb
+     - line read port, error product, read-modify-write in a 2P macro
+   * - kalman
+     - u_core.u_kalman
+     - tap sequencer, 18 x 18 multiplier, divider, state update
+   * - coef_ctrl
+     - u_core.u_coef_ctrl
+     - slot timer, segment counter, bank read schedule, shadow writes,
+       active-half swap, initialization
+   * - out_fifo
+     - u_core.u_out_fifo
+     - 16 x 16 asynchronous FIFO to sym_clk, output registers
+   * - spi_regs
+     - u_core.u_spi_regs
+     - SPI slave and register file
+   * - lock_mon
+     - u_core.u_lock_mon
+     - segment mean-square error, lock with hysteresis
+   * - mbist
+     - u_core.u_mbist
+     - March C- sequencer, command bus, status collection
+   * - jtag_tap
+     - u_core.u_jtag_tap
+     - TAP controller, IR, IDCODE, BYPASS, private instructions
+   * - test_ctrl
+     - u_core.u_test_ctrl
+     - reset synchronizers, scan mode and scan enable, scan-out muxes
+   * - mem_1p_wrap
+     - u_core.u_ffbank0 .. u_fbbank4, u_kstate, u_kcov
+     - single-port macro wrapper with read register and BIST comparator
+   * - mem_2p_wrap
+     - u_core.u_gff_ping, u_gff_pong, u_gfb_ping, u_gfb_pong
+     - two-port macro wrapper with read registers and BIST comparators
+   * - cell_sync2
+     - (many)
+     - two-stage synchronizer
+   * - cell_clock_gate
+     - (many)
+     - clock gate with test enable, sg13g2_slgcp_1
+   * - cell_lockup
+     - (inserted with the chains)
+     - lockup latch, sg13g2_dllrq_1
+
+The macro inside each wrapper is instance u_macro, so its full name is, for
+example, u_core.u_ffbank0.u_macro.
+
+4.2 Memories
+------------
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - u_ffbank0, u_ffbank1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - FFE coefficients, both halves
+   * - u_fbbank0 .. u_fbbank4
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - FBE coefficients, both halves
+   * - u_gff_ping, u_gff_pong
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - FFE gradient totals; port A reads, port B writes
+   * - u_gfb_ping, u_gfb_pong
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - FBE gradient totals
+   * - u_kstate
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - c and r of each tap
+   * - u_kcov
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - P00, P01, P11 of each tap
+
+Every macro's read data is registered in its wrapper, with no logic between
+DOUT and the register, so a read presented in cycle t is available in cycle
+t + 2. A_DLY and B_DLY are tied to 1. A read and a write of one word of a 2P
+macro never fall in one cycle, because the lanes and the tracker always use
+different macros and each lane's read and write of a tap are 64 or more
+cycles apart from the next access to that word.
+
+4.3 Feedback length
+-------------------
+
+K is the parameter FB_TAPS of dfe_core, 128 to 192 in steps of 4. The FBE has
+ceil(K / 40) banks, four lanes a bank and a decision line of K + 2 entries;
+the FBE gradient lane rotates over K taps. K is set from the first synthesis
+so that the synthesized netlist comes nearest 31,000 standard cells (pads and
+macros excluded).
+
+5 Schedule
+==========
+
+5.1 Slot
+--------
+
+A slot is 12 cycles, numbered 0 to 11. coef_ctrl starts a slot in any cycle
+in which no slot runs (or the running slot is in cycle 11) and the input FIFO
+is not empty. Slots follow each other without gaps while samples wait; when
+the FIFO is empty the core idles between slots. Every equalizer and gradient
+stage advances only on slot cycles, so idle cycles never change a result.
+The Kalman pass and the initialization run on every cycle.
+
+5.2 Reference schedule
+----------------------
+
+The table gives the slot cycle of each event for symbol n. Cycles past 11 are
+cycles of the next slot, which the pipeline reaches only when that slot runs.
+
+.. list-table:: Slot schedule of symbol n
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - FIFO entry of symbol n popped; sample line shifts x(n) in
+   * - 0 to 7
+     - FFE bank reads, word w in cycle w, from the active half
+   * - 0 to 9
+     - FBE bank reads, word w in cycle w, from the active half
+   * - 2 to 9
+     - FFE products registered (read data two cycles after the address)
+   * - 2 to 11
+     - FBE products and group sums registered
+   * - 12 to 14
+     - FFE sum and FBE partial sum complete and registered
+   * - 15
+     - final stage: S(n), d(n) registered (one cycle from d(n-1))
+   * - 16
+     - e(n), y(n) registered; output entry written; decision line shifts
+       d(n) in
+   * - 8 to 11, and idle
+     - free cycles of the FFE banks (tracker reads and writes)
+   * - 10, 11, and idle
+     - free cycles of the FBE banks
+   * - 24 to 35
+     - the 12 gradient updates that use e(n) (slot n + 2)
+
+The decision d(n) enters the line before slot n + 1 reads tap 2, because the
+FBE lanes of slot n + 1 read taps 2 to K from d(n - 1) onwards and the final
+stage of symbol n + 1 takes d(n) from its own register. The RTL may move an
+event within these bounds; the columns that the model depends on (section 2)
+stay fixed.
+
+5.3 Final stage
+---------------
+
+The final stage is the only path that closes in one cycle from d(n-1) to
+d(n): it selects M(n) from the eight registered multiples of b(1) by the
+3-bit d(n-1), adds the registered FFE and FBE sums, and slices. The
+multiples are computed from b(1) of the active half, which the FBE bank 0
+read of cycle 0 delivers, and are held with the sums of their symbol.
+
+5.4 Gradient updates
+--------------------
+
+Each lane's read port on its line is pipelined: the tap is chosen one slot
+ahead, the operand is registered, the macro word is read through port A, the
+sum is formed in the cycle that the read data arrives, and written through
+port B in the next cycle.
+
+5.5 Kalman pass
+---------------
+
+A pass takes 36 cycles a tap. It starts at the first cycle of slot N + 2,
+where N is the first symbol of the new segment, after the last updates of the
+old segment have been written. With 256 taps the pass runs 9,216 cycles. The
+figure kalman_pass_cycles counts from the first cycle of slot N to the last
+shadow write of the pass, and must not exceed 9,984.
+
+Each tap's shadow read and write use free cycles of its bank. A free cycle
+comes at least twice per slot and in every idle cycle, so both fit in 36
+cycles.
+
+6 Implementation notes
+======================
+
+6.1 Clock gating
+----------------
+
+Registers that load only on a slot event or a pass step (the lines, the
+coefficient multiples, the Kalman state registers) are clocked through
+cell_clock_gate, whose test enable is scan_en.
+
+6.2 Memory wrappers
+-------------------
+
+Each wrapper holds the macro, the read-data register, the BIST comparator and
+a 10-bit result register (fail, port, address) that is also a stage of the
+BIST status chain. The functional and BIST ports of the wrappers are given in
+section 8.
+
+6.3 BIST
+--------
+
+mbist runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+down r0) on all 13 macros at once through their port A, then on the four
+two-port macros through port B. Each data background is a solid word of the
+bit. Addresses run over 0 to 255, and a 64-word macro ignores commands to
+addresses 64 and above. mbist switches A_BIST_EN and B_BIST_EN with both
+ports idle in the cycle before and after the change. The first failing
+compare of each macro sets its fail bit and holds its port and address. When
+the march ends, mbist shifts the 13 result registers into its status
+register and sets done. The status format is in the interface description.
+The macros' contents are lost, so the core must be reset after BIST.
+
+6.4 Input FIFO
+--------------
+
+The sym_clk side registers smp_data and the three flags on each rising edge,
+and writes the registered word into the FIFO when the FIFO is open and not
+full. It opens on the first smp_seg_sync seen after INIT_DONE has been
+synchronized into sym_clk, and stays open until reset. A word offered while
+closed or full is dropped, counted in DROPPED, and if full also sets
+STATUS.OVERFLOW.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Every core_clk and sym_clk flip-flop is a scan flip-flop. The TAP's
+flip-flops are not on the chains, because they hold the scan mode.
+
+.. list-table:: Scan access
+   :header-rows: 1
+
+   * - Item
+     - Implementation
+   * - Scan mode
+     - test_mode pad AND (TAP instruction = SCAN_MODE), with no flip-flop
+       between
+   * - Scan enable
+     - smp_valid pad, while in scan mode
+   * - Scan in
+     - smp_data[i] pad for chain i (i = 0 to 7)
+   * - Scan out
+     - out_soft[i] pad for chain i, through a mux in test_ctrl
+   * - Chains
+     - 8, stitched in placement order after global placement, lengths
+       within 1%
+   * - Lockup latch
+     - at every change between sym_clk and core_clk along a chain
+   * - Resets
+     - synchronizers bypassed: rst_n drives the resets directly
+   * - Clock gates
+     - test enable = scan enable
+   * - Capture
+     - one clock pad pulses at a time, so no capture path crosses between
+       the domains
+
+7.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
+scan. Its instructions are in the interface description. Private
+instructions take effect only while test_mode is high, so a TAP that was never
+reset cannot start scan or BIST in the vehicle. The integration notes require
+trst_n low at power-up.
+
+8 Internal interfaces
+=====================
+
+8.1 Macro wrappers
+------------------
+
+A functional request is presented in cycle t from registers; read data is in
+rdata in cycle t + 2 and holds until the next read.
+
+.. list-table:: mem_1p_wrap (parameters WORDS, BITS)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - clk, rst_n
+     - in
+     - 1
+     - core clock, core reset
+   * - req, we
+     - in
+     - 1
+     - access; write when we is 1, else read
+   * - addr
+     - in
+     - log2(WORDS)
+     - word address
+   * - wdata, wmask
+     - in
+     - BITS
+     - write data and bit mask (1 writes the bit)
+   * - rdata
+     - out
+     - BITS
+     - registered read data
+   * - bist_en
+     - in
+     - 1
+     - macro under BIST (drives A_BIST_EN)
+   * - bist_req, bist_we, bist_port
+     - in
+     - 1
+     - BIST access, write, port (0 A, 1 B; 1P wrappers take only 0)
+   * - bist_addr
+     - in
+     - 8
+     - BIST address
+   * - bist_bg
+     - in
+     - 1
+     - data background bit, written to or expected in every bit
+   * - bist_cmp
+     - in
+     - 1
+     - compare the read data of this access
+   * - bist_clear
+     - in
+     - 1
+     - clear the result register
+   * - bist_shift, bist_si
+     - in
+     - 1
+     - shift the result register one bit towards bist_so
+   * - bist_so
+     - out
+     - 1
+     - last bit of the result register
+
+mem_2p_wrap has the same BIST ports and, in place of the functional ones,
+a_req, a_addr and a_rdata (port A, read) and b_req, b_addr and b_wdata (port
+B, full-word write).
+
+8.2 Register file outputs
+-------------------------
+
+spi_regs gives the core its settings as static levels (cfg_*), takes status
+levels (st_*) and one-cycle events (ev_*), and drives irq. The names follow
+the register map of the interface description.
+
+.. list-table:: spi_regs core-side ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Register field
+   * - cfg_adapt, cfg_train
+     - 1
+     - CTRL.ADAPT, CTRL.TRAIN
+   * - cfg_step_ff, cfg_step_fb
+     - 5
+     - STEP.FF, STEP.FB
+   * - cfg_q0, cfg_q1, cfg_rmeas
+     - 16
+     - Q0, Q1, RMEAS
+   * - cfg_lock_thr, cfg_lock_hyst
+     - 16
+     - LOCK_THR, LOCK_HYST
+   * - cfg_tap_en
+     - 256
+     - TAP_EN0 to TAP_EN15, bit t for tap index t
+   * - cfg_dbg_tap
+     - 8
+     - DBG_TAP
+   * - st_lock, st_init_done, st_pn63_pol, st_pass_busy
+     - 1
+     - STATUS bits
+   * - st_mse, st_seg_count, st_busy_cycles, st_pass_cycles, st_pass_count
+     - 16
+     - MSE, SEG_COUNT, BUSY_CYCLES, PASS_CYCLES, PASS_COUNT
+   * - st_dbg_grad
+     - 32
+     - DBG_GRAD_HI, DBG_GRAD_LO
+   * - st_dbg_capp, st_dbg_coef
+     - 16
+     - DBG_CAPP, DBG_COEF
+   * - ev_seg_error, ev_pass_late, ev_lock_change, ev_drop, ev_overflow
+     - 1
+     - one-cycle events
+
+9 Verification
+==============
+
+9.1 Reference model
+-------------------
+
+model/dfe_model.py is a bit-exact model of section 2: equalizer, slicer,
+training symbols and polarity, both gradient lanes, the Kalman tracker and the
+lock monitor, driven symbol by symbol from the first entry that the FIFO
+accepts. It does not model cycles. model/stream_gen.py makes fast-fading
+multipath streams from fixed seeds. model/make_cases.py runs both and writes
+the vectors of each case into tests/cases/NAME/.
+
+9.2 Vector files
+----------------
+
+All files are text for $readmemh, one value a line, without address marks.
+
+.. list-table:: Files of a case
+   :header-rows: 1
+
+   * - File
+     - Line
+     - Content
+   * - stream.hex
+     - one per sym_clk edge
+     - 13 bits {fld_sync, seg_sync, valid, data[9:0]} to drive on the pads,
+       starting at the first edge after rst_n is released; it begins with a
+       pre-roll of symbols without smp_seg_sync, long enough for INIT_DONE and
+       the SPI set-up, all of which are dropped
+   * - expect.hex
+     - one per accepted symbol
+     - 16 bits {fld_sync, seg_sync, valid, dec[2:0], soft[9:0]}, the output
+       entries in order
+   * - config.hex
+     - two per register write
+     - address, then data: the SPI writes to make after INIT_DONE and
+       before the first smp_seg_sync; ends with address 0xFF
+   * - pass_g.hex
+     - one per pass and tap index
+     - 32-bit g of pass p, tap t at line 256 p + t
+   * - pass_capp.hex, pass_cout.hex
+     - the same
+     - 16-bit c_app and the written coefficient (zero when disabled)
+   * - segments.hex
+     - one per good boundary
+     - 32 bits {15 zero bits, lock after the boundary, MSE}
+   * - counts.hex
+     - fixed lines
+     - 0 pre-roll length (dropped samples), 1 accepted symbols, 2 good
+       boundaries, 3 bad boundaries, 4 passes, 5 FB_TAPS, 6 index of the
+       first accepted symbol of the field-sync segment (0xFFFFFFFF if none),
+       7 PN63 polarity flag at the end
+
+9.3 Cases
+---------
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - Case
+     - Stream
+     - Covers
+   * - workload
+     - four segments of a fast-fading three-path channel, the second a
+       field-sync segment, every symbol valid
+     - throughput, outputs, power window, exit criterion 2
+   * - step
+     - six segments; the channel echo steps at the start of segment 2
+     - innovation against the applied coefficient (R2)
+   * - syncfault
+     - five segments with an early flag (symbol 400 of segment 1), a missing
+       flag and a late one
+     - segment counter (L1), early-sync totals
+   * - invalid
+     - three segments with smp_valid low for ten symbols mid-segment and
+       tap enables partly cleared
+     - invalid symbols, tap enables
