@@ -1,0 +1,177 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Findings of the plan reviews and their cover
+.. ----------------------------------------------------------------------
+
+=============================
+Mirabelle-DFE design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed twice against the customer requirements, by reading,
+with each finding backed by a failing case. The first review covered
+ordinary operation, limits and mode changes, and the budgets. The second
+review worked further cases through the segment counter, the input FIFO, the
+BIST and the scan modes. No requirement was eased by any fix.
+
+The table below gives each finding, its fix as it now stands in the
+specification and the RTL, and the test or run that covers it. A cover
+marked as planned is named here and built in a later stage of the project;
+the status column says which.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The error of symbol n exists only after x(n+1) and d(n) have shifted
+       in, so 64-entry and 192-entry lines no longer hold the oldest
+       operands and the last tap of each filter accumulates the statistic of
+       its neighbour.
+     - high
+     - The lines hold 66 samples and K + 2 decisions, and the lanes pair
+       e(n-2) with x(n-2-k) and d(n-2-k) (specification 2.6).
+     - Bench run gradients: the totals of taps 0, 63, 64 and 63 + K against
+       the model, bit for bit, over three passes.
+   * - R2
+     - Segment s is measured with the coefficients of pass s-2 while the
+       state holds pass s-1, so with a gain near one a step in the optimum
+       rings with a six-segment period.
+     - high
+     - The tracker reads the applied coefficient from the shadow word before
+       overwriting it and forms the measurement from it; the output predicts
+       two segments ahead (specification 2.7).
+     - Bench run step against the model, and the settling figure of the
+       step case, which the vector generator asserts on the model.
+   * - R3
+     - Totals are never cleared, so from segment 3 each pass reads the sum
+       of every other segment, and updates that use the last errors of a
+       segment land in the wrong macro if the select switches with the slot.
+     - high
+     - The first rotation of every segment overwrites the totals, the
+       tracker writes zero after each read, and the macro select travels
+       with the error (specification 2.6).
+     - Bench run gradients, over at least three segments.
+   * - R4
+     - 39 cycles a tap for 256 taps fill the whole segment, and the first
+       read and the last shadow write push the pass 3 to 13 cycles past it.
+     - medium
+     - 36 cycles a tap, 9,216 cycles a pass; the figure is counted from the
+       segment start to the last shadow write (specification 5.5).
+     - Goal bench_kalman_pass_cycles at most 9,984 from the workload run.
+   * - R5
+     - The sym_clk side leaves reset before the 256-cycle initialization
+       ends, so 20 samples reach the 16-entry FIFO, which overflows and
+       never drains.
+     - medium
+     - The FIFO write side opens only on the first segment sync after
+       INIT_DONE has reached sym_clk; earlier samples are dropped and
+       counted (specification 3.2, 6.4).
+     - Bench run workload from reset release (DROPPED equals the pre-roll,
+       no overflow) and bench run reset_core.
+   * - L1
+     - A segment sync 400 symbols after the previous one swaps in a half
+       whose taps mix two passes, and the lanes return to a macro that the
+       tracker has not read yet.
+     - high
+     - An 832-symbol counter classes every boundary; a bad boundary starts
+       the segment afresh without swap or pass, and a running pass ends
+       normally (specification 2.2).
+     - Bench run syncfault with an early, a missing and a late flag.
+   * - L2
+     - Scan mode synchronized by scan flip-flops drops as a 0 is shifted
+       through them, so every chain fails its shift test.
+     - high
+     - Scan mode is the test_mode pad AND the TAP's SCAN_MODE instruction,
+       with no flip-flop between (specification 7.1).
+     - Scan shift simulation through all eight chains on the final netlist
+       (planned for the first full layout pass).
+   * - L3
+     - With JTAG unconnected the instruction register keeps its power-up
+       value and a BIST_RUN code can start March C- in live traffic; the
+       macros also forbid access in the cycle on either side of a
+       BIST_EN change.
+     - high
+     - Private instructions act only while test_mode is high, mbist idles
+       both ports for a cycle on each side of the switch, and the
+       integration notes require trst_n low at power-up.
+     - Bench run tap (private instructions with test_mode low and high,
+       BIST pass) and the four-state reset simulation of the final netlist
+       (planned for the first full layout pass).
+   * - B1
+     - Two rows of strips leave one 111 um gap for all north-south wiring,
+       while the BIST comparators alone would bring 551 signals through it.
+     - high
+     - One column of strips in the west half, an open east half, and a
+       comparator in each wrapper with a shared command bus and a serial
+       status chain.
+     - Global routing overflow of the first placement, with the congestion
+       map in the run record.
+   * - B2
+     - A 2,340 um die leaves 10 um for the core ring between the pad row
+       and the core.
+     - high
+     - Die side is the core side plus 720 um, and the ring is sized from
+       the drop budget (physical description).
+     - The project's floorplan check, and the grid and drop checks of
+       sign-off (planned for the first full layout pass).
+   * - B3
+     - The macros' inputs need about 1 ns of hold at the slow corner, one
+       or two delay cells on each of about 1,400 pins.
+     - medium
+     - The clock reaches each macro about 0.8 ns ahead of its wrapper
+       registers; hold buffers only for what remains.
+     - Hold slack at both corners in every mode after the clock tree, and
+       the hold buffer count in the run record (planned for the first full
+       layout pass).
+   * - B4
+     - A 150 um channel holds 252,000 um2 of the 255,000 um2 that the FFE
+       needs, because a 10 x 16 multiplier takes about 600 cells.
+     - medium
+     - Channel widths follow from the cells in them at 65% density, about
+       250 um for channel FF.
+     - Cell count per unit at the first synthesis, and the placement
+       density map.
+   * - S1
+     - The tracker is near tap 133 when an early sync arrives; pong holds
+       400 symbols of partial totals and the unread ping words still hold
+       old totals, so either choice of macro gives wrong coefficients.
+     - high
+     - After a bad boundary the lanes stay on their macro and the first
+       rotation of the new segment overwrites it; the running pass ends, no
+       pass starts, and the swap waits for the next good flag.
+     - Bench run syncfault, whose early flag falls at symbol 400 while a
+       pass runs.
+   * - S2
+     - The effect of a symbol with smp_valid low was undefined: skipping it
+       miscounts the segment, passing it disturbs the coefficients.
+     - medium
+     - Every sym_clk writes an entry; an invalid one is counted, enters the
+       sample line as zero, has zero error and leaves with out_valid low
+       (specification 2.1).
+     - Bench run invalid.
+   * - S3
+     - BIST through port A alone passes a two-port macro whose port B row
+       decoder or write drivers are faulty.
+     - medium
+     - The two-port macros run March C- through port A and then through
+       port B, and the status records the port of the first failure.
+     - Bench run tap (BIST through both ports); a port B fault is to be
+       shown on the final netlist with a faulty macro model (planned).
+   * - S4
+     - Pulsing both clock pads in capture lets a synchronizer capture a
+       Gray pointer that the pattern expects unchanged, because the two
+       trees differ by about 0.8 ns; shift between the domains is
+       unchecked for hold.
+     - medium
+     - Shift is timed with core_clk and sym_clk as one synchronous pair,
+       lockup latches included; in capture only one clock pad pulses per
+       pattern, which the test access description states.
+     - Hold in scan_shift at both corners, and the capture rule in the
+       interface description (planned for the first full layout pass).
