@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------
+// cell_lockup.sv    Scan lockup latch
+// ----------------------------------------------------------------------
+
+module cell_lockup (
+    input  logic d,
+    input  logic gate_n,
+    output logic q
+);
+
+    sg13g2_dllrq_1 u_cell (
+        .D       (d),
+        .GATE_N  (gate_n),
+        .RESET_B (1'b1),
+        .Q       (q)
+    );
+
+endmodule
