@@ -1,0 +1,769 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# dfe_model.py    Bit-exact symbol model of the equalizer
+# ----------------------------------------------------------------------
+
+import argparse
+import sys
+
+SEGMENT_LENGTH = 832
+FF_TAPS = 64
+MAIN_TAP = 16
+UPDATES_PER_SLOT = 12
+TAP_INDICES = 256
+
+GOOD = "good"
+BAD = "bad"
+FIRST = "first"
+NONE = "-"
+
+PING = 0
+PONG = 1
+
+
+# ----------------------------------------------------------------------
+# Integer helpers
+# ----------------------------------------------------------------------
+
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return max(low, min(high, value))
+
+
+def saturate_unsigned(value, bits):
+    return max(0, min((1 << bits) - 1, value))
+
+
+def sat10(value):
+    return saturate(value, 10)
+
+
+def sat12(value):
+    return saturate(value, 12)
+
+
+def sat16(value):
+    return saturate(value, 16)
+
+
+def sat17(value):
+    return saturate(value, 17)
+
+
+def sat16u(value):
+    return saturate_unsigned(value, 16)
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def wrap32(value):
+    value &= 0xFFFFFFFF
+    return value - (1 << 32) if value & 0x80000000 else value
+
+
+def level(code):
+    return 2 * code - 7
+
+
+# ----------------------------------------------------------------------
+# Register file (settings only)
+# ----------------------------------------------------------------------
+
+REG_CTRL = 0x01
+REG_STEP = 0x02
+REG_Q0 = 0x03
+REG_Q1 = 0x04
+REG_RMEAS = 0x05
+REG_LOCK_THR = 0x06
+REG_LOCK_HYST = 0x07
+REG_DBG_TAP = 0x12
+REG_TAP_EN0 = 0x20
+
+
+class Settings:
+    def __init__(self):
+        self.adapt = 1
+        self.train = 1
+        self.step_ff = 12
+        self.step_fb = 5
+        self.q0 = 0x0010
+        self.q1 = 0x0001
+        self.rmeas = 0x0100
+        self.lock_thr = 0x0400
+        self.lock_hyst = 0x0100
+        self.dbg_tap = 0
+        self.tap_en = [0xFFFF] * 16
+
+    def write(self, address, data):
+        data &= 0xFFFF
+        if address == REG_CTRL:
+            self.adapt = data & 1
+            self.train = (data >> 1) & 1
+        elif address == REG_STEP:
+            self.step_ff = data & 0x1F
+            self.step_fb = (data >> 8) & 0x1F
+        elif address == REG_Q0:
+            self.q0 = data
+        elif address == REG_Q1:
+            self.q1 = data
+        elif address == REG_RMEAS:
+            self.rmeas = data
+        elif address == REG_LOCK_THR:
+            self.lock_thr = data
+        elif address == REG_LOCK_HYST:
+            self.lock_hyst = data
+        elif address == REG_DBG_TAP:
+            self.dbg_tap = data & 0xFF
+        elif REG_TAP_EN0 <= address <= REG_TAP_EN0 + 15:
+            self.tap_en[address - REG_TAP_EN0] = data
+
+    def tap_enabled(self, t):
+        return (self.tap_en[t >> 4] >> (t & 15)) & 1
+
+
+# ----------------------------------------------------------------------
+# Training symbols (2.4)
+# ----------------------------------------------------------------------
+
+CODE_PLUS5 = 6
+CODE_MINUS5 = 1
+
+SYNC_BITS = [1, 0, 0, 1]
+VSB_MODE_BITS = [int(bit) for bit in "000011110101101001011010"]
+
+PN511_START = 4
+PN63_START = (515, 578, 641)
+VSB_MODE_START = 704
+KNOWN_END = 728
+
+
+def g9_bits():
+    register = [0, 1, 0, 0, 0, 0, 0, 0, 0]   # s8 first
+    bits = []
+    for _ in range(511):
+        s8, s7, s6, s5, s4, s3, s2, s1, s0 = register
+        bits.append(s8)
+        feedback = s8 ^ s6 ^ s5 ^ s3 ^ s2 ^ s0
+        register = register[1:] + [feedback]
+    return bits
+
+
+def g6_bits():
+    register = [1, 0, 0, 1, 1, 1]   # s5 first
+    bits = []
+    for _ in range(63):
+        s5, s4, s3, s2, s1, s0 = register
+        bits.append(s5)
+        register = register[1:] + [s5 ^ s0]
+    return bits
+
+
+def known_bits(polarity):
+    pn63 = g6_bits()
+    second = [bit ^ polarity for bit in pn63]
+    bits = SYNC_BITS + g9_bits() + pn63 + second + pn63 + VSB_MODE_BITS
+    assert len(bits) == KNOWN_END
+    return bits
+
+
+def training_codes(polarity):
+    return [CODE_PLUS5 if bit else CODE_MINUS5 for bit in known_bits(polarity)]
+
+
+def pn63_weights():
+    return [1 if bit else -1 for bit in g6_bits()]
+
+
+# ----------------------------------------------------------------------
+# Segment counter (2.2)
+# ----------------------------------------------------------------------
+
+class SegmentCounter:
+    def __init__(self):
+        self.index = None
+
+    def step(self, seg_sync):
+        if self.index is None:
+            self.index = 0
+            return 0, FIRST
+        expected = self.index + 1
+        if seg_sync and expected == SEGMENT_LENGTH:
+            boundary = GOOD
+        elif seg_sync:
+            boundary = BAD
+        elif expected == SEGMENT_LENGTH:
+            boundary = BAD
+        else:
+            boundary = NONE
+        self.index = 0 if boundary != NONE else expected
+        return self.index, boundary
+
+
+# ----------------------------------------------------------------------
+# Coefficient banks (2.5)
+# ----------------------------------------------------------------------
+
+def reset_coefficient(t):
+    return 16384 if t == MAIN_TAP else 0
+
+
+class CoefficientBanks:
+    def __init__(self, fb_taps):
+        self.taps = FF_TAPS + fb_taps
+        self.half = [[reset_coefficient(t) for t in range(self.taps)]
+                     for _ in range(2)]
+        self.active = 0
+
+    def swap(self):
+        self.active ^= 1
+
+    def active_half(self):
+        return self.half[self.active]
+
+    def shadow_half(self):
+        return self.half[self.active ^ 1]
+
+
+# ----------------------------------------------------------------------
+# Sample and decision lines
+# ----------------------------------------------------------------------
+
+class Lines:
+    def __init__(self):
+        self.samples = []
+        self.decisions = []
+
+    def x(self, m):
+        return self.samples[m] if m >= 0 else 0
+
+    def a(self, m):
+        return level(self.decisions[m]) if m >= 0 else level(0)
+
+
+# ----------------------------------------------------------------------
+# Equalizer (2.3)
+# ----------------------------------------------------------------------
+
+def ffe_sum(coef, lines, n):
+    return sum(coef[k] * lines.x(n - k) for k in range(FF_TAPS))
+
+
+def fbp_sum(coef, lines, n, fb_taps):
+    return 32 * sum(coef[FF_TAPS - 1 + k] * lines.a(n - k)
+                    for k in range(2, fb_taps + 1))
+
+
+def m_term(coef, lines, n):
+    b1 = coef[FF_TAPS]
+    return (32 * b1 * lines.a(n - 1)) // 256
+
+
+def equalizer_sum(ffe, fbp, m):
+    return ffe // 256 + fbp // 256 + m
+
+
+# ----------------------------------------------------------------------
+# Slicer (2.3)
+# ----------------------------------------------------------------------
+
+def soft_symbol(s):
+    return sat10(s // 64)
+
+
+def slicer_decision(s):
+    return clamp(s // 4096 + 4, 0, 7)
+
+
+def slicer_error(s, d, valid):
+    if not valid:
+        return 0
+    return sat12(s // 4 - 512 * level(d))
+
+
+# ----------------------------------------------------------------------
+# Gradient lanes (2.6)
+# ----------------------------------------------------------------------
+
+class GradientLanes:
+    def __init__(self, fb_taps):
+        self.fb_taps = fb_taps
+        self.ff_macro = [[0] * TAP_INDICES for _ in range(2)]
+        self.fb_macro = [[0] * TAP_INDICES for _ in range(2)]
+        self.macro = PING
+
+    def switch(self):
+        self.macro ^= 1
+
+    def update(self, m, i, e, lines):
+        ff_words = self.ff_macro[self.macro]
+        fb_words = self.fb_macro[self.macro]
+        ff_touched = []
+        fb_touched = []
+        for c in range(UPDATES_PER_SLOT):
+            u = UPDATES_PER_SLOT * i + c
+
+            k = u % FF_TAPS
+            product = e * lines.x(m - k)
+            if u < FF_TAPS:
+                ff_words[k] = product
+            else:
+                ff_words[k] = wrap32(ff_words[k] + product)
+            ff_touched.append((k, ff_words[k]))
+
+            k = 1 + u % self.fb_taps
+            product = e * lines.a(m - k)
+            if u < self.fb_taps:
+                fb_words[k - 1] = product
+            else:
+                fb_words[k - 1] = wrap32(fb_words[k - 1] + product)
+            fb_touched.append((k, fb_words[k - 1]))
+        return ff_touched, fb_touched
+
+
+# ----------------------------------------------------------------------
+# Kalman tracker (2.7)
+# ----------------------------------------------------------------------
+
+def gain_quotient(a, s):
+    if s == 0:
+        return 0
+    if a >= s:
+        return 32767
+    return (a * 32768) // s
+
+
+def sign(value):
+    return -1 if value < 0 else 1
+
+
+class KalmanState:
+    def __init__(self, taps):
+        self.c = [reset_coefficient(t) for t in range(taps)]
+        self.r = [0] * taps
+        self.p00 = [4096] * taps
+        self.p01 = [0] * taps
+        self.p11 = [64] * taps
+
+
+def kalman_tap(g, c_app, c, r, p00, p01, p11, step, q0, q1, rmeas):
+    v = {"g": g, "c_app": c_app, "c": c, "r": r,
+         "P00": p00, "P01": p01, "P11": p11}
+
+    # predict
+    c1 = sat16(c + r)
+    r1 = r
+    p00m = sat16u(p00 + 2 * p01 + p11 + q0)
+    p01m = sat16(p01 + p11)
+    p11m = sat16u(p11 + q1)
+
+    # measure
+    z = sat16(c_app - (g >> step))
+    nu = sat17(z - c1)
+
+    # gain
+    sd = p00m + rmeas
+    k0 = gain_quotient(p00m, sd)
+    k1 = sign(p01m) * gain_quotient(abs(p01m), sd)
+
+    # update
+    c2 = sat16(c1 + ((k0 * nu) >> 15))
+    r2 = sat16(r1 + ((k1 * nu) >> 15))
+    p00_new = sat16u(p00m - ((k0 * p00m) >> 15))
+    p01_new = sat16(p01m - ((k0 * p01m) >> 15))
+    p11_new = sat16u(p11m - ((k1 * p01m) >> 15))
+
+    # output
+    c_out = sat16(c2 + 2 * r2)
+
+    v.update({"c1": c1, "P00m": p00m, "P01m": p01m, "P11m": p11m,
+              "z": z, "nu": nu, "Sd": sd, "K0": k0, "K1": k1,
+              "c2": c2, "r2": r2, "P00n": p00_new, "P01n": p01_new,
+              "P11n": p11_new, "c_out": c_out})
+    return v
+
+
+class KalmanTracker:
+    def __init__(self, fb_taps):
+        self.taps = FF_TAPS + fb_taps
+        self.state = KalmanState(self.taps)
+        self.dbg_grad = 0
+        self.dbg_capp = 0
+        self.dbg_coef = 0
+
+    def run_pass(self, lanes, macro, banks, settings):
+        step_ff = settings.step_ff
+        step_fb = settings.step_fb
+        q0 = settings.q0
+        q1 = settings.q1
+        rmeas = settings.rmeas
+        shadow = banks.shadow_half()
+        st = self.state
+        records = []
+        for t in range(self.taps):
+            # gradient total, then clear the word
+            if t < FF_TAPS:
+                words, word, step = lanes.ff_macro[macro], t, step_ff
+            else:
+                words, word, step = lanes.fb_macro[macro], t - FF_TAPS, step_fb
+            g = words[word]
+            words[word] = 0
+
+            c_app = shadow[t]
+            v = kalman_tap(g, c_app, st.c[t], st.r[t], st.p00[t], st.p01[t],
+                           st.p11[t], step, q0, q1, rmeas)
+
+            st.c[t] = v["c2"]
+            st.r[t] = v["r2"]
+            st.p00[t] = v["P00n"]
+            st.p01[t] = v["P01n"]
+            st.p11[t] = v["P11n"]
+
+            enabled = settings.tap_enabled(t)
+            written = v["c_out"] if enabled else 0
+            shadow[t] = written
+            v["en"] = enabled
+            v["written"] = written
+
+            if t == settings.dbg_tap:
+                self.dbg_grad = g
+                self.dbg_capp = c_app
+                self.dbg_coef = written
+            records.append(v)
+        return records
+
+
+# ----------------------------------------------------------------------
+# Lock monitor (2.8)
+# ----------------------------------------------------------------------
+
+class LockMonitor:
+    def __init__(self):
+        self.sum = 0
+        self.mse = 0
+        self.lock = 0
+        self.count = 0
+        self.changes = 0
+
+    def accumulate(self, e):
+        self.sum += e * e
+
+    def restart(self):
+        self.sum = 0
+
+    def judge(self, settings):
+        self.mse = min(65535, self.sum // 4096)
+        if self.lock:
+            hit = self.mse >= settings.lock_thr + settings.lock_hyst
+        else:
+            hit = self.mse < settings.lock_thr
+        self.count = self.count + 1 if hit else 0
+        if self.count == 2:
+            self.lock ^= 1
+            self.count = 0
+            self.changes += 1
+        self.sum = 0
+
+
+# ----------------------------------------------------------------------
+# Polarity tracker (2.4)
+# ----------------------------------------------------------------------
+
+class PolarityTracker:
+    def __init__(self):
+        self.flag = 0
+        self.sum = 0
+        self.weights = pn63_weights()
+        self.codes = [training_codes(0), training_codes(1)]
+
+    def known_code(self, i):
+        if i < KNOWN_END:
+            return self.codes[self.flag][i]
+        return None
+
+    def observe(self, i, y):
+        start = PN63_START[1]
+        if start <= i < start + 63:
+            if i == start:
+                self.sum = 0
+            self.sum = saturate(self.sum + y * self.weights[i - start], 17)
+            if i == start + 62:
+                self.flag = 0 if self.sum < 0 else 1
+
+
+# ----------------------------------------------------------------------
+# Trace writer
+# ----------------------------------------------------------------------
+
+KALMAN_COLUMNS = ["g", "c_app", "c", "r", "P00", "P01", "P11", "c1",
+                  "P00m", "P01m", "P11m", "z", "nu", "Sd", "K0", "K1",
+                  "c2", "r2", "P00n", "P01n", "P11n", "c_out", "en",
+                  "written"]
+
+
+class Trace:
+    def __init__(self, stream):
+        self.stream = stream
+        self.symbol_header_due = True
+
+    def boundary(self, n, text):
+        self.stream.write("boundary n=%d %s\n" % (n, text))
+        self.symbol_header_due = True
+
+    def symbol(self, n, i, segment, boundary, x, valid, ffe, fbp, m, s, y,
+               dsl, d, e, macro, ff_touched, fb_touched):
+        if self.symbol_header_due:
+            self.stream.write(
+                "#%7s %4s %4s %-5s %5s %1s %11s %11s %8s %9s %5s %3s %1s %6s\n"
+                % ("n", "i", "seg", "class", "x", "v", "FFE", "FBP", "M",
+                   "S", "y", "dsl", "d", "e"))
+            self.symbol_header_due = False
+        self.stream.write(
+            "%8d %4d %4d %-5s %5d %1d %11d %11d %8d %9d %5d %3d %1d %6d\n"
+            % (n, i, segment, boundary, x, valid, ffe, fbp, m, s, y, dsl, d,
+               e))
+        name = "ping" if macro == PING else "pong"
+        self.stream.write("   ff %s %s\n" % (name, " ".join(
+            "%d:%d" % pair for pair in ff_touched)))
+        self.stream.write("   fb %s %s\n" % (name, " ".join(
+            "%d:%d" % pair for pair in fb_touched)))
+
+    def kalman(self, number, segment, macro, active, settings, records):
+        self.stream.write(
+            "pass %d segment %d macro %s shadow half %d STEP_FF %d "
+            "STEP_FB %d Q0 %d Q1 %d RMEAS %d\n"
+            % (number, segment, "ping" if macro == PING else "pong",
+               active ^ 1, settings.step_ff, settings.step_fb, settings.q0,
+               settings.q1, settings.rmeas))
+        self.stream.write("# %4s" % "t" + "".join(
+            " %10s" % name for name in KALMAN_COLUMNS) + "\n")
+        for t, v in enumerate(records):
+            self.stream.write("  %4d" % t + "".join(
+                " %10d" % v[name] for name in KALMAN_COLUMNS) + "\n")
+        self.symbol_header_due = True
+
+
+# ----------------------------------------------------------------------
+# Chip model
+# ----------------------------------------------------------------------
+
+class PassRecord:
+    def __init__(self, number, segment, records):
+        self.number = number
+        self.segment = segment
+        self.g = [v["g"] for v in records]
+        self.c_app = [v["c_app"] for v in records]
+        self.c_out = [v["written"] for v in records]
+
+
+class DfeModel:
+    def __init__(self, fb_taps=192, settings=None, trace=None):
+        if not (128 <= fb_taps <= 192 and fb_taps % 4 == 0):
+            raise ValueError("FB_TAPS must be 128 to 192 in steps of 4")
+        self.fb_taps = fb_taps
+        self.settings = settings or Settings()
+        self.trace = trace
+        self.counter = SegmentCounter()
+        self.banks = CoefficientBanks(fb_taps)
+        self.lines = Lines()
+        self.lanes = GradientLanes(fb_taps)
+        self.tracker = KalmanTracker(fb_taps)
+        self.lock_monitor = LockMonitor()
+        self.polarity = PolarityTracker()
+
+        self.n = 0
+        self.segment = -1
+        self.segment_start = 0
+        self.field_sync_segment = False
+        self.first_field_sync = None
+
+        self.outputs = []
+        self.passes = []
+        self.segments = []
+        self.good_boundaries = 0
+        self.bad_boundaries = 0
+        self.active_at_segment = []
+
+    # boundary actions (2.2)
+    def good_boundary(self, n):
+        self.good_boundaries += 1
+        ended = self.segment
+        text = "good, segment %d ended" % ended
+        if self.settings.adapt:
+            self.banks.swap()
+            records = self.tracker.run_pass(self.lanes, self.lanes.macro,
+                                            self.banks, self.settings)
+            number = len(self.passes)
+            self.passes.append(PassRecord(number, ended, records))
+            if self.trace:
+                self.trace.kalman(number, ended, self.lanes.macro,
+                                  self.banks.active, self.settings, records)
+            text += ", ACTIVE %d, pass %d" % (self.banks.active, number)
+        self.lanes.switch()
+        self.lock_monitor.judge(self.settings)
+        self.segments.append((self.lock_monitor.lock, self.lock_monitor.mse))
+        if self.trace:
+            self.trace.boundary(n, text + ", lanes %s, MSE %d, lock %d" % (
+                "ping" if self.lanes.macro == PING else "pong",
+                self.lock_monitor.mse, self.lock_monitor.lock))
+
+    def bad_boundary(self, n):
+        self.bad_boundaries += 1
+        self.lock_monitor.restart()
+        if self.trace:
+            self.trace.boundary(n, "bad, segment %d dropped" % self.segment)
+
+    def symbol(self, data, valid, seg_sync, fld_sync):
+        n = self.n
+        i, boundary = self.counter.step(seg_sync)
+        if boundary == GOOD:
+            self.good_boundary(n)
+        elif boundary == BAD:
+            self.bad_boundary(n)
+        if boundary != NONE:
+            self.segment += 1
+            self.segment_start = n
+            self.field_sync_segment = bool(seg_sync and fld_sync)
+            if self.field_sync_segment and self.first_field_sync is None:
+                self.first_field_sync = n
+            self.active_at_segment.append(self.banks.active)
+
+        # sample line
+        x = data if valid else 0
+        self.lines.samples.append(x)
+
+        # equalizer, active half
+        coef = self.banks.active_half()
+        ffe = ffe_sum(coef, self.lines, n)
+        fbp = fbp_sum(coef, self.lines, n, self.fb_taps)
+        m = m_term(coef, self.lines, n)
+        s = equalizer_sum(ffe, fbp, m)
+
+        # slicer and training
+        y = soft_symbol(s)
+        dsl = slicer_decision(s)
+        d = dsl
+        if self.field_sync_segment:
+            if self.settings.train:
+                known = self.polarity.known_code(i)
+                if known is not None:
+                    d = known
+            self.polarity.observe(i, y)
+        e = slicer_error(s, d, valid)
+        self.lines.decisions.append(d)
+
+        # gradient lanes and segment error
+        macro = self.lanes.macro
+        ff_touched, fb_touched = self.lanes.update(n, i, e, self.lines)
+        self.lock_monitor.accumulate(e)
+
+        self.outputs.append((fld_sync, seg_sync, valid, d, y))
+        if self.trace:
+            self.trace.symbol(n, i, self.segment, boundary, x, valid, ffe,
+                              fbp, m, s, y, dsl, d, e, macro, ff_touched,
+                              fb_touched)
+        self.n += 1
+        return e
+
+
+# ----------------------------------------------------------------------
+# Stream and file helpers
+# ----------------------------------------------------------------------
+
+def unpack_stream_word(word):
+    data = word & 0x3FF
+    if data & 0x200:
+        data -= 0x400
+    return data, (word >> 10) & 1, (word >> 11) & 1, (word >> 12) & 1
+
+
+def pack_output_word(fld_sync, seg_sync, valid, d, y):
+    return ((fld_sync << 15) | (seg_sync << 14) | (valid << 13) | (d << 10)
+            | (y & 0x3FF))
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def read_config(path):
+    values = read_hex(path)
+    writes = []
+    position = 0
+    while position < len(values) and values[position] != 0xFF:
+        writes.append((values[position], values[position + 1]))
+        position += 2
+    if position >= len(values):
+        raise ValueError("%s does not end with address 0xFF" % path)
+    return writes
+
+
+def run_stream(words, fb_taps=192, writes=(), trace=None):
+    settings = Settings()
+    for address, data in writes:
+        settings.write(address, data)
+    model = DfeModel(fb_taps, settings, trace)
+    dropped = 0
+    is_open = False
+    for word in words:
+        data, valid, seg_sync, fld_sync = unpack_stream_word(word)
+        if not is_open and not seg_sync:
+            dropped += 1
+            continue
+        is_open = True
+        model.symbol(data, valid, seg_sync, fld_sync)
+    model.dropped = dropped
+    return model
+
+
+# ----------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Run the equalizer model on a stream.hex file.")
+    parser.add_argument("--stream", required=True)
+    parser.add_argument("--config")
+    parser.add_argument("--fb-taps", type=int, default=192)
+    parser.add_argument("--trace")
+    parser.add_argument("--expect",
+                        help="expect.hex to compare with the model outputs")
+    args = parser.parse_args()
+
+    writes = read_config(args.config) if args.config else []
+    words = read_hex(args.stream)
+    trace_file = open(args.trace, "w") if args.trace else None
+    trace = Trace(trace_file) if trace_file else None
+    model = run_stream(words, args.fb_taps, writes, trace)
+    if trace_file:
+        trace_file.close()
+
+    print("dropped %d, accepted %d, good %d, bad %d, passes %d, lock %d, "
+          "PN63 polarity %d" % (model.dropped, model.n, model.good_boundaries,
+                                model.bad_boundaries, len(model.passes),
+                                model.lock_monitor.lock, model.polarity.flag))
+    for number, (lock, mse) in enumerate(model.segments):
+        print("good boundary %d: MSE %d, lock %d" % (number, mse, lock))
+
+    if args.expect:
+        expected = read_hex(args.expect)
+        produced = [pack_output_word(*entry) for entry in model.outputs]
+        if len(expected) != len(produced):
+            print("MISMATCH: %d expected entries, model gives %d"
+                  % (len(expected), len(produced)))
+            return 1
+        for n, (want, got) in enumerate(zip(expected, produced)):
+            if want != got:
+                print("MISMATCH at n=%d: file %04x, model %04x"
+                      % (n, want, got))
+                return 1
+        print("expect file matches: %d entries" % len(expected))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
