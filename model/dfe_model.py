@@ -488,9 +488,11 @@ class PolarityTracker:
         if start <= i < start + 63:
             if i == start:
                 self.sum = 0
-            self.sum = saturate(self.sum + y * self.weights[i - start], 17)
+            self.sum += y * self.weights[i - start]
             if i == start + 62:
                 self.flag = 0 if self.sum < 0 else 1
+                return True
+        return False
 
 
 # ----------------------------------------------------------------------
@@ -508,8 +510,8 @@ class Trace:
         self.stream = stream
         self.symbol_header_due = True
 
-    def boundary(self, n, text):
-        self.stream.write("boundary n=%d %s\n" % (n, text))
+    def event(self, n, kind, text):
+        self.stream.write("%s n=%d %s\n" % (kind, n, text))
         self.symbol_header_due = True
 
     def symbol(self, n, i, segment, boundary, x, valid, ffe, fbp, m, s, y,
@@ -597,23 +599,26 @@ class DfeModel:
                                             self.banks, self.settings)
             number = len(self.passes)
             self.passes.append(PassRecord(number, ended, records))
-            if self.trace:
-                self.trace.kalman(number, ended, self.lanes.macro,
-                                  self.banks.active, self.settings, records)
+            pass_macro = self.lanes.macro
             text += ", ACTIVE %d, pass %d" % (self.banks.active, number)
         self.lanes.switch()
         self.lock_monitor.judge(self.settings)
         self.segments.append((self.lock_monitor.lock, self.lock_monitor.mse))
         if self.trace:
-            self.trace.boundary(n, text + ", lanes %s, MSE %d, lock %d" % (
+            text += ", lanes %s, MSE %d, lock %d" % (
                 "ping" if self.lanes.macro == PING else "pong",
-                self.lock_monitor.mse, self.lock_monitor.lock))
+                self.lock_monitor.mse, self.lock_monitor.lock)
+            self.trace.event(n, "boundary", text)
+            if self.settings.adapt:
+                self.trace.kalman(number, ended, pass_macro,
+                                  self.banks.active, self.settings, records)
 
     def bad_boundary(self, n):
         self.bad_boundaries += 1
         self.lock_monitor.restart()
         if self.trace:
-            self.trace.boundary(n, "bad, segment %d dropped" % self.segment)
+            self.trace.event(n, "boundary",
+                             "bad, segment %d dropped" % self.segment)
 
     def symbol(self, data, valid, seg_sync, fld_sync):
         n = self.n
@@ -650,7 +655,9 @@ class DfeModel:
                 known = self.polarity.known_code(i)
                 if known is not None:
                     d = known
-            self.polarity.observe(i, y)
+            if self.polarity.observe(i, y) and self.trace:
+                self.trace.event(n, "polarity", "PN63 sum C %d, flag %d" % (
+                    self.polarity.sum, self.polarity.flag))
         e = slicer_error(s, d, valid)
         self.lines.decisions.append(d)
 
