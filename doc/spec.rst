@@ -101,7 +101,9 @@ monitor judges the segment. At a bad boundary none of this happens: the halves
 stay, no pass starts, the lanes stay on their macro and start the new segment
 afresh (section 2.6), the partial segment's totals are lost, STATUS.SEG_ERROR
 is set and SEG_ERRORS counts. A pass that is running at a bad boundary runs to
-its end. The first boundary neither swaps nor starts a pass.
+its end. The first boundary neither swaps nor starts a pass. With CTRL.ADAPT
+clear, the lanes still move and the lock monitor still judges at good
+boundaries.
 
 A segment starts a field-sync segment when its first symbol carries both
 smp_seg_sync and smp_fld_sync. smp_fld_sync on any other symbol is ignored.
@@ -183,14 +185,21 @@ x^9 + x^7 + x^6 + x^4 + x^3 + x + 1). G6 is a 6-bit register s(5..0), preloaded
 with 100111 at the start of each PN63, which outputs s5 and takes
 s5 xor s0 as its new s0 (x^6 + x + 1).
 
-The polarity flag is 0 after reset and toggles at the end of every field-sync
-segment. Over the second PN63 the tracker of the polarity sums
+The polarity flag is 0 after reset. Over the second PN63 of every field-sync
+segment, whether CTRL.TRAIN is set or not, the tracker of the polarity sums
 C = sum of y(n) * p(i), where p(i) is +1 for a G6 bit of 1 and -1 for a 0 of
 the non-inverted sequence. If C < 0 the second PN63 of this segment was
 inverted, and the flag for the next field-sync segment is set to 0; otherwise
-it is set to 1 (the sequence alternates between fields). STATUS.PN63_POL
-shows the flag. The model and the RTL compute C over the 63 symbols exactly,
-as a 17-bit signed sum.
+it is set to 1. The flag is set right after the symbol with i = 640, so it
+normally toggles once a field, and a field-sync segment that ends before
+i = 640 leaves it unchanged. STATUS.PN63_POL shows the flag. The model and the
+RTL compute C over the 63 symbols exactly, as a 17-bit signed sum.
+
+The reset equalizer (f(16) = 1) takes the decision d(n) from x(n - 16). The
+front end must therefore raise smp_seg_sync 16 symbols after the first
+segment-sync sample, so that the sample of the symbol sent at index i
+arrives at index i - 16 and t(i) meets its decision. The test streams follow
+this rule.
 
 2.5 Coefficient banks
 ---------------------
@@ -199,6 +208,7 @@ Each of the seven 64x64 banks holds four coefficients a word, coefficient j in
 bits 16j+15 to 16j. Word address bit 5 selects the half, so half h uses words
 32h to 32h+31. Register ACTIVE (one bit, in coef_ctrl) names the active half;
 it is 0 after reset and toggles at each good boundary when CTRL.ADAPT is set.
+The boundary symbol itself is equalized with the new active half.
 
 .. list-table:: Bank layout (K = 192)
    :header-rows: 1
@@ -314,9 +324,10 @@ STATUS.PASS_LATE is set; no stream of valid timing can cause it.
 The lock monitor sums e(n)^2 over each segment. At a good boundary it latches
 MSE = min(65535, floor(sum / 4096)) of the segment that ended. Lock is set
 after two successive good segments with MSE < LOCK_THR, and cleared after two
-successive good segments with MSE >= LOCK_THR + LOCK_HYST (17-bit sum). Bad
-boundaries restart the segment's sum and leave the lock state and its
-counts as they are. Each change of lock sets IRQ_STATUS.LOCK.
+successive good segments with MSE >= LOCK_THR + LOCK_HYST (17-bit sum). A good
+segment that misses the condition restarts the count, and so does each change
+of lock. Bad boundaries restart the segment's sum and leave the lock state and
+its counts as they are. Each change of lock sets IRQ_STATUS.LOCK.
 
 2.9 Outputs
 -----------
@@ -871,12 +882,16 @@ training symbols and polarity, both gradient lanes, the Kalman tracker and the
 lock monitor, driven symbol by symbol from the first entry that the FIFO
 accepts. It does not model cycles. model/stream_gen.py makes fast-fading
 multipath streams from fixed seeds. model/make_cases.py runs both and writes
-the vectors of each case into tests/cases/NAME/.
+the vectors of each case into tests/cases/NAME/. Run on a stream.hex with the
+option --trace, the model lists for every symbol its sums, slicer values and
+lane updates, and for every pass and tap the intermediates of section 2.7.
 
 9.2 Vector files
 ----------------
 
 All files are text for $readmemh, one value a line, without address marks.
+Each value has as many hex digits as its width needs (four for 13 and 16 bits,
+eight for 32 bits), and negative values are written in two's complement.
 
 .. list-table:: Files of a case
    :header-rows: 1
@@ -900,7 +915,8 @@ All files are text for $readmemh, one value a line, without address marks.
        before the first smp_seg_sync; ends with address 0xFF
    * - pass_g.hex
      - one per pass and tap index
-     - 32-bit g of pass p, tap t at line 256 p + t
+     - 32-bit g of pass p, tap t at line 256 p + t; lines of taps past
+       63 + K hold zero
    * - pass_capp.hex, pass_cout.hex
      - the same
      - 16-bit c_app and the written coefficient (zero when disabled)
@@ -914,8 +930,22 @@ All files are text for $readmemh, one value a line, without address marks.
        first accepted symbol of the field-sync segment (0xFFFFFFFF if none),
        7 PN63 polarity flag at the end
 
+The pre-roll is 400 symbols (37 us) in every case, and config.hex holds at
+most eight writes, which an SPI clock of 10 MHz completes well within it.
+After the last line of stream.hex the testbench keeps sym_clk running with
+every input low, because the last symbols leave the pipeline only when later
+slots run. The entries accepted after the end of the stream are not compared.
+
 9.3 Cases
 ---------
+
+Every stream ends a few symbols into the segment after its last one, so that
+the boundary after the last segment is seen and its pass runs. The fading
+channel of the workload, syncfault and invalid cases has a main path, a
+post-echo five symbols late with gain 0.06 + 0.02 cos(2 pi 150 Hz t + 0.3),
+a pre-echo three symbols early with gain 0.025 + 0.01 cos(2 pi 80 Hz t + 1.0),
+and white noise of 3 sample units rms. At reset coefficients its decision
+error rate is about 0.1%.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -928,7 +958,8 @@ All files are text for $readmemh, one value a line, without address marks.
        field-sync segment, every symbol valid
      - throughput, outputs, power window, exit criterion 2
    * - step
-     - six segments; the channel echo steps at the start of segment 2
+     - eight segments; the gain of a post-echo five symbols late steps from
+       0.02 to 0.08 at the start of segment 2
      - innovation against the applied coefficient (R2)
    * - syncfault
      - five segments with an early flag (symbol 400 of segment 1), a missing
@@ -938,6 +969,45 @@ All files are text for $readmemh, one value a line, without address marks.
      - three segments with smp_valid low for ten symbols mid-segment and
        tap enables partly cleared
      - invalid symbols, tap enables
+
+The settings of each case are written through config.hex. Registers that are
+not listed keep their reset values.
+
+.. list-table:: Case settings
+   :header-rows: 1
+
+   * - Case
+     - Register writes
+   * - workload
+     - RMEAS 0x8000, LOCK_THR 0x1C00, DBG_TAP 68
+   * - step
+     - STEP 0x1F0C, Q0 0x4000, RMEAS 0x1000, DBG_TAP 21
+   * - syncfault
+     - RMEAS 0x8000, DBG_TAP 68
+   * - invalid
+     - RMEAS 0x8000, TAP_EN0 0xFFF0, TAP_EN4 0xFFEF, TAP_EN6 0xFF00, DBG_TAP 68
+
+With the reset value of RMEAS the tracker gain is near 1, and the measurement
+noise of the FBE taps, each of which gets only 52 products a segment, raises
+the MSE instead of lowering it. The fading cases therefore set RMEAS to
+0x8000. LOCK_THR of the workload lies between the reset MSE and the MSE of
+segments 2 and 3, so lock is set at the last boundary. The step case needs a
+gain near 0.8, which stays stable only with few adapted taps. It freezes the
+FBE with a gradient shift of 31, and the echo is followed by f(21) alone.
+
+In the syncfault case smp_seg_sync is high at n = 0, 832, 1232 (early, while
+pass 0 runs), 1664, 2496 and 4164 (late), and low at 3328 and 4160. The
+counter sees good boundaries at 832 and 2496 and bad ones at 1232, 1664, 3328,
+4160 and 4164. In the invalid case smp_valid is low for n = 1132 to 1141,
+with random data on the pads, and the writes disable f(0) to f(3), b(5) and
+b(33) to b(40).
+
+The step case checks finding R2 on the model. A(s) is the coefficient f(21)
+applied in segment s, which is the reset value for s = 0 and 1 and c_out of
+pass s - 2 after that. A(8) and A(9) come from the passes of the last two
+boundaries. With the step H = A(9) - A(3), the tap must lie within 0.1 |H| of
+A(9) for s = 7 to 9, and must not pass A(9) by more than 0.2 |H| for s = 4 to
+9. make_cases.py stops with an error when the model misses either figure.
 
 8.3 Unit ports
 --------------
