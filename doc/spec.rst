@@ -706,6 +706,11 @@ synchronized into sym_clk, and stays open until reset. A word offered while
 closed or full is dropped, counted in DROPPED, and if full also sets
 STATUS.OVERFLOW.
 
+The capture registers have no reset, so the word driven after the first
+sym_clk edge that follows the release of rst_n is already offered and
+counted. After a reset, DROPPED therefore equals the number of words driven
+from that edge up to the first accepted segment sync.
+
 7 Test
 ======
 
