@@ -682,6 +682,13 @@ a 10-bit result register (fail, port, address) that is also a stage of the
 BIST status chain. The functional and BIST ports of the wrappers are given in
 section 8.
 
+The macro is instance u_macro inside the generate block g_macro that selects
+it from WORDS and BITS. Its full name is therefore, for example,
+u_core.u_ffbank0.g_macro.u_macro, and mem_2p_wrap uses the same block name.
+bist_en drives A_BIST_EN and, in a two-port wrapper, B_BIST_EN as well.
+bist_port selects the port whose BIST pins carry the command, and a
+single-port wrapper ignores commands with bist_port = 1.
+
 6.3 BIST
 --------
 
