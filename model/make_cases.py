@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# make_cases.py    Test vectors of the verification cases
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+import textwrap
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from dfe_model import (SEGMENT_LENGTH, TAP_INDICES, Trace, pack_output_word,
+                       reset_coefficient, run_stream)
+from stream_gen import Path, make_stream, symbol_error_rate
+
+PREROLL = 400
+TAIL = 6
+SIZE_LIMIT = 2000000
+
+# step case figure (spec 9.3)
+STEP_TAP = 21
+STEP_SEGMENT = 2
+SETTLE_SEGMENT = 7
+SETTLE_BAND = 0.10
+OVERSHOOT_LIMIT = 0.20
+
+
+# ----------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------
+
+def fading_channel():
+    return [Path(0, 1.0),
+            Path(5, 0.06, doppler_gain=0.02, doppler_hz=150.0, phase=0.3),
+            Path(-3, 0.025, doppler_gain=0.01, doppler_hz=80.0, phase=1.0)]
+
+
+def step_channel():
+    return [Path(0, 1.0),
+            Path(5, 0.02, step_at=STEP_SEGMENT * SEGMENT_LENGTH,
+                 step_gain=0.08),
+            Path(-2, 0.02)]
+
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed, segments, paths, noise, writes,
+                 field_sync=(), flags=None, invalid=(), tail=TAIL):
+        self.name = name
+        self.seed = seed
+        self.segments = segments
+        self.paths = paths
+        self.noise = noise
+        self.writes = writes
+        self.field_sync = field_sync
+        self.flags = flags
+        self.invalid = invalid
+        self.tail = tail
+
+
+def build_cases():
+    start = [SEGMENT_LENGTH * s for s in range(6)]
+    cases = [
+        Case("workload", 11, 4, fading_channel(), 3.0,
+             [(0x05, 0x8000), (0x06, 0x1C00), (0x12, 68)],
+             field_sync=(1,)),
+        Case("step", 23, 8, step_channel(), 3.0,
+             [(0x02, 0x1F0C), (0x03, 0x4000), (0x05, 0x1000),
+              (0x12, STEP_TAP)]),
+        Case("syncfault", 37, 5, fading_channel(), 3.0,
+             [(0x05, 0x8000), (0x12, 68)],
+             flags=[(start[0], 0), (start[1], 0), (start[1] + 400, 0),
+                    (start[2], 0), (start[3], 0), (start[5] + 4, 0)],
+             tail=10),
+        Case("invalid", 41, 3, fading_channel(), 3.0,
+             [(0x05, 0x8000), (0x20, 0xFFF0), (0x24, 0xFFEF),
+              (0x26, 0xFF00), (0x12, 68)],
+             invalid=[(SEGMENT_LENGTH + 300, SEGMENT_LENGTH + 309)]),
+    ]
+    return cases
+
+
+def run_case(case, fb_taps, trace=None):
+    stream = make_stream(case.seed, case.segments, case.paths, case.noise,
+                         case.field_sync, PREROLL, case.tail, case.flags,
+                         case.invalid)
+    model = run_stream(stream.words, fb_taps, case.writes, trace)
+    return stream, model
+
+
+# ----------------------------------------------------------------------
+# Checks on the model results
+# ----------------------------------------------------------------------
+
+class CaseError(Exception):
+    pass
+
+
+def segment_mse(model):
+    return [mse for _, mse in model.segments]
+
+
+def check_workload(stream, model):
+    decisions = [entry[3] for entry in model.outputs]
+    error_rate = symbol_error_rate(stream, decisions, 16, SEGMENT_LENGTH)
+    mse = segment_mse(model)
+    if error_rate > 0.03:
+        raise CaseError("workload: decision error rate %.3f at reset "
+                        "coefficients is above 0.03" % error_rate)
+    if not model.segments or not model.segments[-1][0]:
+        raise CaseError("workload: no lock at the last good boundary")
+    if mse[-1] >= min(mse[0], mse[1]):
+        raise CaseError("workload: MSE %s does not improve" % mse)
+    return "reset error rate %.4f, MSE per segment %s, lock %s" % (
+        error_rate, mse, [lock for lock, _ in model.segments])
+
+
+def applied_coefficients(model, tap):
+    """Coefficient of tap t applied in segments 0, 1, 2, ... The passes
+    past the end of the stream give the segments that would follow."""
+    applied = [reset_coefficient(tap)] * 2
+    applied += [record.c_out[tap] for record in model.passes]
+    return applied
+
+
+def check_step(model):
+    applied = applied_coefficients(model, STEP_TAP)
+    last = len(applied) - 1
+    before = applied[STEP_SEGMENT + 1]
+    final = applied[last]
+    step = final - before
+    if abs(step) < 256:
+        raise CaseError("step: the tap moved by %d only" % step)
+    direction = 1 if step > 0 else -1
+    for segment in range(SETTLE_SEGMENT, last + 1):
+        off = abs(applied[segment] - final) / abs(step)
+        if off > SETTLE_BAND:
+            raise CaseError(
+                "step: f(%d) in segment %d is %d, %.0f%% of the step from its "
+                "final value %d" % (STEP_TAP, segment, applied[segment],
+                                    100 * off, final))
+    for segment in range(STEP_SEGMENT + 2, last + 1):
+        over = direction * (applied[segment] - final) / abs(step)
+        if over > OVERSHOOT_LIMIT:
+            raise CaseError(
+                "step: f(%d) in segment %d overshoots by %.0f%% of the step"
+                % (STEP_TAP, segment, 100 * over))
+    return "f(%d) applied per segment %s, step %d" % (STEP_TAP, applied, step)
+
+
+# ----------------------------------------------------------------------
+# Vector files
+# ----------------------------------------------------------------------
+
+def write_lines(path, values, digits):
+    mask = (1 << (4 * digits)) - 1
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value & mask))
+
+
+def pass_lines(model, field):
+    values = []
+    for record in model.passes:
+        column = getattr(record, field)
+        values += column + [0] * (TAP_INDICES - len(column))
+    return values
+
+
+def write_readme(directory, case, command, fb_taps):
+    banner = "-" * 70
+    title = "Generated vectors of the %s case" % case.name
+    body = textwrap.fill(
+        "The files of this directory are generated by model/make_cases.py "
+        "with the command ``%s`` (FB_TAPS %d, stream seed %d) and must not "
+        "be edited by hand. Their formats are given in section 9.2 of the "
+        "specification and the case in section 9.3."
+        % (command, fb_taps, case.seed), 76)
+    text = ".. %s\n.. README.rst    %s\n.. %s\n\n%s\n%s\n\n%s\n" % (
+        banner, title, banner, case.name, "=" * len(case.name), body)
+    with open(os.path.join(directory, "README.rst"), "w") as handle:
+        handle.write(text)
+
+
+def write_case(out, case, stream, model, fb_taps, command):
+    directory = os.path.join(out, case.name)
+    os.makedirs(directory, exist_ok=True)
+
+    def path(name):
+        return os.path.join(directory, name)
+
+    write_lines(path("stream.hex"), stream.words, 4)
+    write_lines(path("expect.hex"),
+                [pack_output_word(*entry) for entry in model.outputs], 4)
+
+    config = []
+    for address, data in case.writes:
+        config += [address, data]
+    write_lines(path("config.hex"), config + [0xFF], 4)
+
+    write_lines(path("pass_g.hex"), pass_lines(model, "g"), 8)
+    write_lines(path("pass_capp.hex"), pass_lines(model, "c_app"), 4)
+    write_lines(path("pass_cout.hex"), pass_lines(model, "c_out"), 4)
+    write_lines(path("segments.hex"),
+                [(lock << 16) | mse for lock, mse in model.segments], 8)
+
+    first_field = model.first_field_sync
+    counts = [model.dropped, model.n, model.good_boundaries,
+              model.bad_boundaries, len(model.passes), fb_taps,
+              0xFFFFFFFF if first_field is None else first_field,
+              model.polarity.flag]
+    write_lines(path("counts.hex"), counts, 8)
+    write_readme(directory, case, command, fb_taps)
+
+
+def tree_size(out, names):
+    total = 0
+    for name in names:
+        directory = os.path.join(out, name)
+        for entry in os.listdir(directory):
+            total += os.path.getsize(os.path.join(directory, entry))
+    return total
+
+
+# ----------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Write the vectors of the verification cases.")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--fb-taps", type=int, default=192)
+    parser.add_argument("--trace-dir",
+                        help="also write NAME.trace of every case here")
+    args = parser.parse_args()
+
+    command = "python3 model/make_cases.py --out tests/cases"
+    if args.fb_taps != 192:
+        command += " --fb-taps %d" % args.fb_taps
+
+    cases = build_cases()
+    results = []
+    try:
+        for case in cases:
+            stream, model = run_case(case, args.fb_taps)
+            if case.name == "workload":
+                print("workload: " + check_workload(stream, model))
+            if case.name == "step":
+                print("step: " + check_step(model))
+            results.append((case, stream, model))
+    except CaseError as error:
+        print("FAIL " + str(error))
+        return 1
+
+    for case, stream, model in results:
+        write_case(args.out, case, stream, model, args.fb_taps, command)
+        print("%-10s accepted %5d, good %d, bad %d, passes %d, MSE %s"
+              % (case.name, model.n, model.good_boundaries,
+                 model.bad_boundaries, len(model.passes), segment_mse(model)))
+
+    if args.trace_dir:
+        os.makedirs(args.trace_dir, exist_ok=True)
+        for case in cases:
+            with open(os.path.join(args.trace_dir, case.name + ".trace"),
+                      "w") as handle:
+                run_case(case, args.fb_taps, Trace(handle))
+
+    size = tree_size(args.out, [case.name for case in cases])
+    print("vectors: %d bytes" % size)
+    if size >= SIZE_LIMIT:
+        print("FAIL vectors take %d bytes, limit %d" % (size, SIZE_LIMIT))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
