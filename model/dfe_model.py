@@ -125,7 +125,7 @@ class Settings:
 
 
 # ----------------------------------------------------------------------
-# Training symbols (2.4)
+# Training symbols
 # ----------------------------------------------------------------------
 
 CODE_PLUS5 = 6
@@ -178,7 +178,7 @@ def pn63_weights():
 
 
 # ----------------------------------------------------------------------
-# Segment counter (2.2)
+# Segment counter
 # ----------------------------------------------------------------------
 
 class SegmentCounter:
@@ -203,7 +203,7 @@ class SegmentCounter:
 
 
 # ----------------------------------------------------------------------
-# Coefficient banks (2.5)
+# Coefficient banks
 # ----------------------------------------------------------------------
 
 def reset_coefficient(t):
@@ -244,7 +244,7 @@ class Lines:
 
 
 # ----------------------------------------------------------------------
-# Equalizer (2.3)
+# Equalizer
 # ----------------------------------------------------------------------
 
 def ffe_sum(coef, lines, n):
@@ -266,7 +266,7 @@ def equalizer_sum(ffe, fbp, m):
 
 
 # ----------------------------------------------------------------------
-# Slicer (2.3)
+# Slicer
 # ----------------------------------------------------------------------
 
 def soft_symbol(s):
@@ -284,7 +284,7 @@ def slicer_error(s, d, valid):
 
 
 # ----------------------------------------------------------------------
-# Gradient lanes (2.6)
+# Gradient lanes
 # ----------------------------------------------------------------------
 
 class GradientLanes:
@@ -324,7 +324,7 @@ class GradientLanes:
 
 
 # ----------------------------------------------------------------------
-# Kalman tracker (2.7)
+# Kalman tracker
 # ----------------------------------------------------------------------
 
 def gain_quotient(a, s):
@@ -436,7 +436,7 @@ class KalmanTracker:
 
 
 # ----------------------------------------------------------------------
-# Lock monitor (2.8)
+# Lock monitor
 # ----------------------------------------------------------------------
 
 class LockMonitor:
@@ -468,7 +468,7 @@ class LockMonitor:
 
 
 # ----------------------------------------------------------------------
-# Polarity tracker (2.4)
+# Polarity tracker
 # ----------------------------------------------------------------------
 
 class PolarityTracker:
@@ -577,7 +577,6 @@ class DfeModel:
 
         self.n = 0
         self.segment = -1
-        self.segment_start = 0
         self.field_sync_segment = False
         self.first_field_sync = None
 
@@ -586,9 +585,8 @@ class DfeModel:
         self.segments = []
         self.good_boundaries = 0
         self.bad_boundaries = 0
-        self.active_at_segment = []
 
-    # boundary actions (2.2)
+    # boundary actions
     def good_boundary(self, n):
         self.good_boundaries += 1
         ended = self.segment
@@ -629,11 +627,9 @@ class DfeModel:
             self.bad_boundary(n)
         if boundary != NONE:
             self.segment += 1
-            self.segment_start = n
             self.field_sync_segment = bool(seg_sync and fld_sync)
             if self.field_sync_segment and self.first_field_sync is None:
                 self.first_field_sync = n
-            self.active_at_segment.append(self.banks.active)
 
         # sample line
         x = data if valid else 0

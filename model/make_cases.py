@@ -18,7 +18,7 @@ PREROLL = 400
 TAIL = 6
 SIZE_LIMIT = 2000000
 
-# step case figure (spec 9.3)
+# step case settling figure
 STEP_TAP = 21
 STEP_SEGMENT = 2
 SETTLE_SEGMENT = 7
