@@ -7,8 +7,7 @@ import math
 
 import numpy as np
 
-from dfe_model import (SEGMENT_LENGTH, MAIN_TAP, KNOWN_END, training_codes,
-                       level)
+from dfe_model import SEGMENT_LENGTH, MAIN_TAP, KNOWN_END, training_codes
 
 SYMBOL_RATE = 10.762e6
 SYNC_CODES = [6, 1, 1, 6]
@@ -21,7 +20,7 @@ SYNC_CODES = [6, 1, 1, 6]
 class Path:
     """One echo path. A positive delay is a post-echo, a negative one a
     pre-echo. The gain is a static part plus a Doppler-rotated part, and a
-    step can change both from a given symbol on."""
+    step replaces the static part from a given symbol on."""
 
     def __init__(self, delay, gain, doppler_gain=0.0, doppler_hz=0.0,
                  phase=0.0, step_at=None, step_gain=None):
@@ -135,14 +134,3 @@ def symbol_error_rate(stream, decisions, first=0, last=None):
     sent = stream.sent[first:last]
     got = np.array(decisions[first:last])
     return float(np.mean(sent != got))
-
-
-def power(paths):
-    return sum(path.gain ** 2 for path in paths) * 21 * 1024
-
-
-if __name__ == "__main__":
-    demo = make_stream(1, 1, [Path(0, 1.0)], 2.0)
-    print("%d words, first accepted line %d" % (len(demo.words),
-                                                demo.preroll))
-    print("levels", sorted(set(level(c) for c in demo.sent[:64])))
