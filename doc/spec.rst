@@ -1017,9 +1017,10 @@ b(33) to b(40).
 The step case checks finding R2 on the model. A(s) is the coefficient f(21)
 applied in segment s, which is the reset value for s = 0 and 1 and c_out of
 pass s - 2 after that. A(8) and A(9) come from the passes of the last two
-boundaries. With the step H = A(9) - A(3), the tap must lie within 0.1 |H| of
-A(9) for s = 7 to 9, and must not pass A(9) by more than 0.2 |H| for s = 4 to
-9. make_cases.py stops with an error when the model misses either figure.
+boundaries. The step is A(9) - A(3). The tap must lie within 10% of the step
+from A(9) for s = 7 to 9, and must not pass A(9) by more than 20% of the step
+for s = 4 to 9. make_cases.py stops with an error when the model misses either
+figure.
 
 8.3 Unit ports
 --------------
