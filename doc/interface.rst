@@ -163,7 +163,8 @@ A frame is 24 clocks with spi_cs_n low: a header byte and a 16-bit data word.
 
 For a read, spi_miso carries bit 15 of the register from the eighth falling
 edge of spi_sclk, and each later bit from the following falling edge, within
-60 ns of that edge. The read value is captured at the eighth rising edge. A
+60 ns of that edge. The read value is captured at the eighth rising edge, at
+most four core cycles (30 ns) after it because of the synchronizers. A
 write takes effect within 60 ns after the 24th rising edge. A frame that ends
 early, before its 24th rising edge, has no effect; a read of an unused
 address returns zero, and a write to it or to a read-only register is
@@ -338,6 +339,8 @@ past 63 + K read and write but have no effect.
    * - W1C write to STATUS or IRQ_STATUS in the cycle in which an event
        sets the same bit
      - the bit stays set
+   * - Write to DROPPED or SEG_ERRORS in the cycle in which an event counts
+     - the counter restarts at 1, so the event is not lost
    * - Tracker shadow access and filter read on one bank
      - cannot meet: the tracker uses only the bank's free cycles
    * - Tracker and gradient lanes on one gradient macro
