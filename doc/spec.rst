@@ -2,9 +2,9 @@
 .. spec.rst    Mirabelle-DFE specification
 .. ----------------------------------------------------------------------
 
-==========================
+===========================
 Mirabelle-DFE specification
-==========================
+===========================
 
 1 Design
 ========
@@ -883,6 +883,70 @@ the register map of the interface description.
      - 1
      - one-cycle events
 
+8.3 Unit ports
+--------------
+
+dfe_core has the chip's signal ports under the same names, taken at the
+core side of the pads. mirabelle_dfe connects each pad's p2c or c2p to them.
+
+.. list-table:: Ports of the infrastructure units
+   :header-rows: 1
+
+   * - Unit
+     - Inputs
+     - Outputs
+   * - in_fifo
+     - sym_clk, sym_rst_n, core_clk, core_rst_n, smp_data[9:0], smp_valid,
+       smp_seg_sync, smp_fld_sync, init_done (core_clk level), rd_en
+     - rd_empty, rd_data[12:0] = {fld, seg, valid, data[9:0]}, ev_drop,
+       ev_overflow (one core_clk cycle each)
+   * - out_fifo
+     - core_clk, core_rst_n, sym_clk, sym_rst_n, wr_en,
+       wr_data[15:0] = {fld, seg, valid, dec[2:0], soft[9:0]}
+     - wr_full, out_soft[9:0], out_dec[2:0], out_valid, out_seg_sync,
+       out_fld_sync (sym_clk registers)
+   * - spi_regs
+     - clk, rst_n, init_done, spi_sclk, spi_cs_n, spi_mosi (from the pads),
+       st_* and ev_* of 8.2, ev_pass_done
+     - spi_miso, irq, cfg_* of 8.2
+   * - mbist
+     - clk, rst_n, start_req (tck-domain level, synchronized inside),
+       bist_so_in (from u_ffbank0)
+     - active (BIST owns the macros), done, status[131:0] (held), bist_en,
+       bist_req, bist_we, bist_port, bist_addr[7:0], bist_bg, bist_cmp,
+       bist_clear, bist_shift, bist_si_out (to u_kcov)
+   * - jtag_tap
+     - tck, trst_n, tms, tdi, test_mode (pad), bist_done (core_clk level,
+       synchronized inside), bist_status[131:0] (held data)
+     - tdo, ir_scan_mode (instruction is SCAN_MODE), bist_req (level, high
+       from Update-IR of BIST_RUN with test_mode high until the instruction
+       changes or test_mode falls)
+   * - test_ctrl
+     - core_clk, sym_clk, rst_n, test_mode, ir_scan_mode, smp_valid (pads),
+       func_soft_lo[7:0] (from out_fifo)
+     - scan_mode, scan_en, core_rst_n, sym_rst_n, out_soft_lo[7:0] (to the
+       pads; scan outputs in scan mode)
+   * - cell_sync2
+     - clk, rst_n, d
+     - q (parameter RESET_VALUE)
+   * - cell_clock_gate
+     - clk, en, test_en
+     - gclk
+   * - cell_lockup
+     - d, gate_n
+     - q
+
+The BIST status chain runs from mbist.bist_si_out through u_kcov, u_kstate,
+u_gfb_pong, u_gfb_ping, u_gff_pong, u_gff_ping, u_fbbank4 to u_fbbank0,
+u_ffbank1 and u_ffbank0 back to mbist.bist_so_in. Each result register is
+{addr[7:0], port, fail} and shifts towards bist_so (bit 0 first), so the
+collected bits fall in the order of the BIST_STATUS fields.
+
+In test_ctrl the scan outputs come from kit buffers u_scan_out0 to
+u_scan_out7, tied low in the RTL, whose inputs the stitching step joins to
+the chain ends; the scan enable leaves through the kit buffer u_scan_en_buf,
+which heads the scan-enable tree.
+
 9 Verification
 ==============
 
@@ -1021,67 +1085,3 @@ boundaries. The step is A(9) - A(3). The tap must lie within 10% of the step
 from A(9) for s = 7 to 9, and must not pass A(9) by more than 20% of the step
 for s = 4 to 9. make_cases.py stops with an error when the model misses either
 figure.
-
-8.3 Unit ports
---------------
-
-dfe_core has the chip's signal ports under the same names, taken at the
-core side of the pads. mirabelle_dfe connects each pad's p2c or c2p to them.
-
-.. list-table:: Ports of the infrastructure units
-   :header-rows: 1
-
-   * - Unit
-     - Inputs
-     - Outputs
-   * - in_fifo
-     - sym_clk, sym_rst_n, core_clk, core_rst_n, smp_data[9:0], smp_valid,
-       smp_seg_sync, smp_fld_sync, init_done (core_clk level), rd_en
-     - rd_empty, rd_data[12:0] = {fld, seg, valid, data[9:0]}, ev_drop,
-       ev_overflow (one core_clk cycle each)
-   * - out_fifo
-     - core_clk, core_rst_n, sym_clk, sym_rst_n, wr_en,
-       wr_data[15:0] = {fld, seg, valid, dec[2:0], soft[9:0]}
-     - wr_full, out_soft[9:0], out_dec[2:0], out_valid, out_seg_sync,
-       out_fld_sync (sym_clk registers)
-   * - spi_regs
-     - clk, rst_n, init_done, spi_sclk, spi_cs_n, spi_mosi (from the pads),
-       st_* and ev_* of 8.2, ev_pass_done
-     - spi_miso, irq, cfg_* of 8.2
-   * - mbist
-     - clk, rst_n, start_req (tck-domain level, synchronized inside),
-       bist_so_in (from u_ffbank0)
-     - active (BIST owns the macros), done, status[131:0] (held), bist_en,
-       bist_req, bist_we, bist_port, bist_addr[7:0], bist_bg, bist_cmp,
-       bist_clear, bist_shift, bist_si_out (to u_kcov)
-   * - jtag_tap
-     - tck, trst_n, tms, tdi, test_mode (pad), bist_done (core_clk level,
-       synchronized inside), bist_status[131:0] (held data)
-     - tdo, ir_scan_mode (instruction is SCAN_MODE), bist_req (level, high
-       from Update-IR of BIST_RUN with test_mode high until the instruction
-       changes or test_mode falls)
-   * - test_ctrl
-     - core_clk, sym_clk, rst_n, test_mode, ir_scan_mode, smp_valid (pads),
-       func_soft_lo[7:0] (from out_fifo)
-     - scan_mode, scan_en, core_rst_n, sym_rst_n, out_soft_lo[7:0] (to the
-       pads; scan outputs in scan mode)
-   * - cell_sync2
-     - clk, rst_n, d
-     - q (parameter RESET_VALUE)
-   * - cell_clock_gate
-     - clk, en, test_en
-     - gclk
-   * - cell_lockup
-     - d, gate_n
-     - q
-
-The BIST status chain runs from mbist.bist_si_out through u_kcov, u_kstate,
-u_gfb_pong, u_gfb_ping, u_gff_pong, u_gff_ping, u_fbbank4 to u_fbbank0,
-u_ffbank1 and u_ffbank0 back to mbist.bist_so_in. Each result register is
-{addr[7:0], port, fail} and shifts towards bist_so (bit 0 first), so the
-collected bits fall in the order of the BIST_STATUS fields.
-
-In test_ctrl the scan outputs come from kit buffers u_scan_out0 to
-u_scan_out7, tied low in the RTL, whose inputs the stitching step joins to
-the chain ends; the scan enable leaves through the kit buffer u_scan_en_buf,
-which heads the scan-enable tree.
