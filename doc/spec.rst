@@ -919,8 +919,9 @@ core side of the pads. mirabelle_dfe connects each pad's p2c or c2p to them.
      - tck, trst_n, tms, tdi, test_mode (pad), bist_done (core_clk level,
        synchronized inside), bist_status[131:0] (held data)
      - tdo, ir_scan_mode (instruction is SCAN_MODE), bist_req (level, high
-       from Update-IR of BIST_RUN with test_mode high until the instruction
-       changes or test_mode falls)
+       from Update-IR of BIST_RUN with test_mode high until the next
+       Capture-IR, Test-Logic-Reset or a tck edge with test_mode low, so
+       that each Update-IR of BIST_RUN gives a new rising edge)
    * - test_ctrl
      - core_clk, sym_clk, rst_n, test_mode, ir_scan_mode, smp_valid (pads),
        func_soft_lo[7:0] (from out_fifo)
