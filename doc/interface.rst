@@ -130,6 +130,45 @@ outputs sg13g2_IOPadOut16mA. Times are at the pads.
      - held during test
      - enables the private TAP instructions
 
+The 20 supply pads are distributed over the sides as the table below gives.
+Core pads (VDD, VSS) use sg13g2_IOPadVdd and sg13g2_IOPadVss, and pad ring
+pads (IOVDD, IOVSS) use sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss.
+
+.. list-table:: Supply pads
+   :header-rows: 1
+
+   * - Side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+   * - west
+     - 1
+     - 1
+     - 1
+     - 1
+   * - east
+     - 1
+     - 1
+     - 1
+     - 1
+   * - north
+     - 2
+     - 2
+     - 1
+     - 1
+   * - south
+     - 2
+     - 2
+     - 1
+     - 1
+
+A signal pad instance is named u_pad_<port>, with the bit number appended
+for a bus (u_pad_smp_data0 to u_pad_smp_data9). A supply pad instance is
+named u_pad_<supply>_<side><k>, with the supply in lower case, the side as
+w, e, n or s, and k counted from 1 on each side (u_pad_vdd_n1,
+u_pad_vdd_n2). The layout flow places the pads by these names.
+
 The outputs follow the input stream by a latency that depends on the FIFO
 fill and the phase of the two clocks, between 3 and 5 sym_clk periods. Output
 entries keep the order and the number of the input symbols that the FIFO
