@@ -703,6 +703,13 @@ the march ends, mbist shifts the 13 result registers into its status
 register and sets done. The status format is in the interface description.
 The macros' contents are lost, so the core must be reset after BIST.
 
+bist_en rises once, after the cycle that clears the result registers, and
+stays high until reset, so that functional requests cannot reach the macros
+after the march. The change of bist_port between the two marches also has an
+idle cycle on each side. A rising edge of the request after done starts a
+new run. A request that is already high when the core leaves reset starts
+none, because the core must be reset after every run.
+
 6.4 Input FIFO
 --------------
 
