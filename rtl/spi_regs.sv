@@ -135,7 +135,7 @@ module spi_regs (
     // that is already running at reset release is ignored to its end.
     logic        frame_on;
     logic [4:0]  bit_count;
-    logic [23:0] frame_shift;
+    logic [15:0] frame_shift;
     logic        header_done;
     logic        frame_done;
 
@@ -156,7 +156,7 @@ module spi_regs (
                 frame_on  <= init_done;
                 bit_count <= '0;
             end else if (frame_on && sclk_rise && bit_count != 5'd25) begin
-                frame_shift <= {frame_shift[22:0], mosi_sync};
+                frame_shift <= {frame_shift[14:0], mosi_sync};
                 bit_count   <= bit_count + 1'b1;
                 header_done <= bit_count == 5'd7;
                 frame_done  <= bit_count == 5'd23;

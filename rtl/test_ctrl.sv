@@ -59,9 +59,23 @@ module test_ctrl (
     );
 
     // In scan mode the pad drives the resets, so that the synchronizer
-    // flops can be shifted without resetting the chains.
-    assign core_rst_n = scan_mode ? rst_n : core_rst_sync;
-    assign sym_rst_n  = scan_mode ? rst_n : sym_rst_sync;
+    // flops can be shifted without resetting the chains. Kit muxes keep
+    // the reset paths as single cells, free of gate-level glitches.
+    (* keep *)
+    sg13g2_mux2_1 u_core_rst_mux (
+        .A0 (core_rst_sync),
+        .A1 (rst_n),
+        .S  (scan_mode),
+        .X  (core_rst_n)
+    );
+
+    (* keep *)
+    sg13g2_mux2_1 u_sym_rst_mux (
+        .A0 (sym_rst_sync),
+        .A1 (rst_n),
+        .S  (scan_mode),
+        .X  (sym_rst_n)
+    );
 
     // ------------------------------------------------------------------
     // Scan outputs
