@@ -166,8 +166,8 @@ pads (IOVDD, IOVSS) use sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss.
 A signal pad instance is named u_pad_<port>, with the bit number appended
 for a bus (u_pad_smp_data0 to u_pad_smp_data9). A supply pad instance is
 named u_pad_<supply>_<side><k>, with the supply in lower case, the side as
-w, e, n or s, and k counted from 1 on each side (u_pad_vdd_n1,
-u_pad_vdd_n2). The layout flow places the pads by these names.
+w, e, n or s, and k counted from 0 on each side (u_pad_vdd_n0,
+u_pad_vdd_n1). The layout flow places the pads by these names.
 
 The outputs follow the input stream by a latency that depends on the FIFO
 fill and the phase of the two clocks, between 3 and 5 sym_clk periods. Output

@@ -286,29 +286,29 @@ module mirabelle_dfe (
     // Supply pads
     // ------------------------------------------------------------------
 
-    (* keep *) sg13g2_IOPadVdd    u_pad_vdd_w1 ();
-    (* keep *) sg13g2_IOPadVss    u_pad_vss_w1 ();
-    (* keep *) sg13g2_IOPadIOVdd  u_pad_iovdd_w1 ();
-    (* keep *) sg13g2_IOPadIOVss  u_pad_iovss_w1 ();
+    (* keep *) sg13g2_IOPadVdd    u_pad_vdd_w0 ();
+    (* keep *) sg13g2_IOPadVss    u_pad_vss_w0 ();
+    (* keep *) sg13g2_IOPadIOVdd  u_pad_iovdd_w0 ();
+    (* keep *) sg13g2_IOPadIOVss  u_pad_iovss_w0 ();
 
-    (* keep *) sg13g2_IOPadVdd    u_pad_vdd_e1 ();
-    (* keep *) sg13g2_IOPadVss    u_pad_vss_e1 ();
-    (* keep *) sg13g2_IOPadIOVdd  u_pad_iovdd_e1 ();
-    (* keep *) sg13g2_IOPadIOVss  u_pad_iovss_e1 ();
+    (* keep *) sg13g2_IOPadVdd    u_pad_vdd_e0 ();
+    (* keep *) sg13g2_IOPadVss    u_pad_vss_e0 ();
+    (* keep *) sg13g2_IOPadIOVdd  u_pad_iovdd_e0 ();
+    (* keep *) sg13g2_IOPadIOVss  u_pad_iovss_e0 ();
 
+    (* keep *) sg13g2_IOPadVdd    u_pad_vdd_n0 ();
     (* keep *) sg13g2_IOPadVdd    u_pad_vdd_n1 ();
-    (* keep *) sg13g2_IOPadVdd    u_pad_vdd_n2 ();
+    (* keep *) sg13g2_IOPadVss    u_pad_vss_n0 ();
     (* keep *) sg13g2_IOPadVss    u_pad_vss_n1 ();
-    (* keep *) sg13g2_IOPadVss    u_pad_vss_n2 ();
-    (* keep *) sg13g2_IOPadIOVdd  u_pad_iovdd_n1 ();
-    (* keep *) sg13g2_IOPadIOVss  u_pad_iovss_n1 ();
+    (* keep *) sg13g2_IOPadIOVdd  u_pad_iovdd_n0 ();
+    (* keep *) sg13g2_IOPadIOVss  u_pad_iovss_n0 ();
 
+    (* keep *) sg13g2_IOPadVdd    u_pad_vdd_s0 ();
     (* keep *) sg13g2_IOPadVdd    u_pad_vdd_s1 ();
-    (* keep *) sg13g2_IOPadVdd    u_pad_vdd_s2 ();
+    (* keep *) sg13g2_IOPadVss    u_pad_vss_s0 ();
     (* keep *) sg13g2_IOPadVss    u_pad_vss_s1 ();
-    (* keep *) sg13g2_IOPadVss    u_pad_vss_s2 ();
-    (* keep *) sg13g2_IOPadIOVdd  u_pad_iovdd_s1 ();
-    (* keep *) sg13g2_IOPadIOVss  u_pad_iovss_s1 ();
+    (* keep *) sg13g2_IOPadIOVdd  u_pad_iovdd_s0 ();
+    (* keep *) sg13g2_IOPadIOVss  u_pad_iovss_s0 ();
 
     // ------------------------------------------------------------------
     // Core
