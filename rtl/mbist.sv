@@ -125,16 +125,6 @@ module mbist (
             bist_shift <= 1'b0;
 
             case (state)
-                IDLE, FINISH: begin
-                    if (start) begin
-                        state      <= CLEAR;
-                        active     <= 1'b1;
-                        done       <= 1'b0;
-                        bist_clear <= 1'b1;
-                        bist_port  <= 1'b0;
-                    end
-                end
-
                 // The macros need both ports idle in the cycle before and
                 // the cycle after bist_en rises. The clear cycle is the one
                 // before, and the registered commands give the one after.
@@ -200,7 +190,16 @@ module mbist (
                     end
                 end
 
-                default: state <= IDLE;
+                // IDLE and FINISH
+                default: begin
+                    if (start) begin
+                        state      <= CLEAR;
+                        active     <= 1'b1;
+                        done       <= 1'b0;
+                        bist_clear <= 1'b1;
+                        bist_port  <= 1'b0;
+                    end
+                end
             endcase
         end
     end
