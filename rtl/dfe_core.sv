@@ -784,6 +784,7 @@ module dfe_core #(
     ) u_kalman (
         .clk          (core_clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .func_block   (bist_active),
         .pass_start   (pass_start),
         .pass_gsel    (pass_gsel),

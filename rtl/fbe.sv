@@ -63,7 +63,7 @@ module fbe #(
 
     cell_clock_gate u_cg_acc (
         .clk     (clk),
-        .en      (slot_run && (slot_cyc != 4'd2) && (slot_cyc != 4'd3)),
+        .en      (slot_run && (slot_cyc == 4'd0 || slot_cyc >= 4'd3)),
         .test_en (scan_en),
         .gclk    (acc_clk)
     );
@@ -146,9 +146,12 @@ module fbe #(
     end
 
     // ------------------------------------------------------------------
-    // Sum of a word
+    // Accumulator
     // ------------------------------------------------------------------
 
+    // Words 0 to 9 are summed in cycles 3 to 11 and in cycle 0 of the next
+    // slot. The total holds in cycles 1 to 3, and the slicer takes it in
+    // cycle 2.
     logic signed [23:0] word_sum;
 
     always_comb begin
@@ -158,24 +161,11 @@ module fbe #(
         end
     end
 
-    logic signed [23:0] word_total;
-
-    always_ff @(posedge slot_clk) begin
-        word_total <= word_sum;
-    end
-
-    // ------------------------------------------------------------------
-    // Accumulator
-    // ------------------------------------------------------------------
-
-    // Words 0 to 9 are summed in cycles 4 to 11 and in cycles 0 and 1 of
-    // the next slot. The total holds in cycles 2 and 3, and the slicer takes
-    // it in cycle 2.
     always_ff @(posedge acc_clk) begin
-        if (slot_cyc == 4'd4) begin
-            fbe_sum <= 28'(word_total);
+        if (slot_cyc == 4'd3) begin
+            fbe_sum <= 28'(word_sum);
         end else begin
-            fbe_sum <= fbe_sum + 28'(word_total);
+            fbe_sum <= fbe_sum + 28'(word_sum);
         end
     end
 

@@ -27,7 +27,7 @@ module ffe (
 
     logic acc_en;
 
-    assign acc_en = slot_run && (slot_cyc >= 4'd4);
+    assign acc_en = slot_run && (slot_cyc >= 4'd3) && (slot_cyc <= 4'd10);
 
     cell_clock_gate u_cg_slot (
         .clk     (clk),
@@ -67,51 +67,43 @@ module ffe (
     // Products
     // ------------------------------------------------------------------
 
-    // Word w of both banks arrives in cycle w + 2.
+    // Word w of both banks arrives in cycle w + 2, and the four products of
+    // each bank are summed in that cycle.
     logic [2:0] word;
 
     assign word = 3'(slot_cyc - 4'd2);
 
-    logic signed [25:0] product [8];
+    logic signed [27:0] group_sum [2];
 
-    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-        localparam int BANK = lane / 4;
-        localparam int J    = lane % 4;
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+        logic signed [25:0] product [4];
 
-        logic signed [15:0] coef;
-        logic signed [9:0]  sample;
+        for (genvar j = 0; j < 4; j++) begin : g_lane
+            logic signed [15:0] coef;
+            logic signed [9:0]  sample;
 
-        assign coef   = bank_rdata[BANK][16*J +: 16];
-        assign sample = xline[32*BANK + 4*word + J];
+            assign coef    = bank_rdata[bank][16*j +: 16];
+            assign sample  = xline[32*bank + 4*word + j];
+            assign product[j] = coef * sample;
+        end
 
         always_ff @(posedge slot_clk) begin
-            product[lane] <= coef * sample;
+            group_sum[bank] <= 28'(product[0]) + 28'(product[1])
+                             + 28'(product[2]) + 28'(product[3]);
         end
-    end
-
-    // ------------------------------------------------------------------
-    // Sum of a word
-    // ------------------------------------------------------------------
-
-    logic signed [28:0] word_sum;
-
-    always_ff @(posedge slot_clk) begin
-        word_sum <= 29'(product[0]) + 29'(product[1]) + 29'(product[2])
-                  + 29'(product[3]) + 29'(product[4]) + 29'(product[5])
-                  + 29'(product[6]) + 29'(product[7]);
     end
 
     // ------------------------------------------------------------------
     // Accumulator
     // ------------------------------------------------------------------
 
-    // Words 0 to 7 are summed in cycles 4 to 11. The total then holds until
-    // cycle 4 of the next slot.
+    // Words 0 to 7 are summed in cycles 3 to 10. The total then holds until
+    // cycle 3 of the next slot.
     always_ff @(posedge acc_clk) begin
-        if (slot_cyc == 4'd4) begin
-            ffe_sum <= 32'(word_sum);
+        if (slot_cyc == 4'd3) begin
+            ffe_sum <= 32'(group_sum[0]) + 32'(group_sum[1]);
         end else begin
-            ffe_sum <= ffe_sum + 32'(word_sum);
+            ffe_sum <= ffe_sum + 32'(group_sum[0]) + 32'(group_sum[1]);
         end
     end
 

@@ -7,6 +7,7 @@ module kalman #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_en,
     input  logic                func_block,
 
     input  logic                pass_start,
@@ -63,33 +64,9 @@ module kalman #(
 
     localparam logic [7:0] LAST_TAP = 8'(63 + FB_TAPS);
 
-    // ------------------------------------------------------------------
-    // Saturation
-    // ------------------------------------------------------------------
-
-    function automatic logic signed [15:0] sat16(input logic signed [19:0] v);
-        if (v > 20'sd32767) begin
-            return 16'sd32767;
-        end
-        if (v < -20'sd32768) begin
-            return -16'sd32768;
-        end
-        return v[15:0];
-    endfunction
-
-    function automatic logic [15:0] sat16u(input logic signed [19:0] v);
-        if (v > 20'sd65535) begin
-            return 16'hFFFF;
-        end
-        if (v < 20'sd0) begin
-            return 16'h0000;
-        end
-        return v[15:0];
-    endfunction
-
-    // ------------------------------------------------------------------
+    // ==================================================================
     // Tap sequencer
-    // ------------------------------------------------------------------
+    // ==================================================================
 
     // Each tap takes 36 cycles, tau = 0 to 35, and tap t + 1 follows at
     // once. Macro requests are registered one cycle ahead of tau.
@@ -122,32 +99,51 @@ module kalman #(
         end
     end
 
-    // Bank, word and lane of the tap in the coefficient banks.
-    logic [2:0] cur_bank;
-    logic [3:0] cur_word;
+    function automatic logic at(input logic [5:0] when);
+        return running && (tau == when);
+    endfunction
 
-    always_ff @(posedge clk) begin
-        if (pass_start) begin
-            cur_bank <= 3'd0;
-            cur_word <= 4'd0;
-        end else if (running && tau == 6'd35) begin
-            if (tap == 8'd63) begin
-                cur_bank <= 3'd2;
-                cur_word <= 4'd0;
-            end else if (tap[1:0] == 2'd3) begin
-                if (cur_word == (ff_tap ? 4'd7 : 4'd9)) begin
-                    cur_bank <= cur_bank + 3'd1;
-                    cur_word <= 4'd0;
-                end else begin
-                    cur_word <= cur_word + 4'd1;
-                end
-            end
-        end
+    // ------------------------------------------------------------------
+    // Clocks of the step registers
+    // ------------------------------------------------------------------
+
+    // Each group of registers loads in one step of the tap and is clocked
+    // through its own gate.
+    localparam int STEPS = 17;
+
+    logic [STEPS-1:0] step_en;
+    logic [STEPS-1:0] step_clk;
+
+    assign step_en[0]  = pass_start;
+    assign step_en[1]  = at(6'd2);
+    assign step_en[2]  = at(6'd3) || at(6'd4);
+    assign step_en[3]  = at(6'd5);
+    assign step_en[4]  = running && (tau >= 6'd6) && (tau <= 6'd21);
+    assign step_en[5]  = at(6'd7);
+    assign step_en[6]  = at(6'd8);
+    assign step_en[7]  = at(6'd9);
+    assign step_en[8]  = at(6'd22);
+    assign step_en[9]  = at(6'd23);
+    assign step_en[10] = at(6'd24);
+    assign step_en[11] = at(6'd25);
+    assign step_en[12] = at(6'd26);
+    assign step_en[13] = at(6'd27);
+    assign step_en[14] = at(6'd28);
+    assign step_en[15] = at(6'd29);
+    assign step_en[16] = capp_valid;
+
+    for (genvar i = 0; i < STEPS; i++) begin : g_gate
+        cell_clock_gate u_cg (
+            .clk     (clk),
+            .en      (step_en[i]),
+            .test_en (scan_en),
+            .gclk    (step_clk[i])
+        );
     end
 
-    // ------------------------------------------------------------------
+    // ==================================================================
     // Settings of the pass
-    // ------------------------------------------------------------------
+    // ==================================================================
 
     logic [4:0]  step_ff;
     logic [4:0]  step_fb;
@@ -155,41 +151,47 @@ module kalman #(
     logic [15:0] q1;
     logic [15:0] rmeas;
 
-    always_ff @(posedge clk) begin
-        if (pass_start) begin
-            step_ff <= cfg_step_ff;
-            step_fb <= cfg_step_fb;
-            q0      <= cfg_q0;
-            q1      <= cfg_q1;
-            rmeas   <= cfg_rmeas;
-        end
+    always_ff @(posedge step_clk[0]) begin
+        step_ff  <= cfg_step_ff;
+        step_fb  <= cfg_step_fb;
+        q0       <= cfg_q0;
+        q1       <= cfg_q1;
+        rmeas    <= cfg_rmeas;
+        trk_gsel <= pass_gsel;
     end
 
-    // ------------------------------------------------------------------
+    // ==================================================================
     // Gradient macro
-    // ------------------------------------------------------------------
+    // ==================================================================
 
     // The total is read in tau 4 and cleared in tau 5, after the lanes'
     // last writes to the old macro at the start of the pass.
-    always_ff @(posedge clk) begin
-        if (pass_start) begin
-            trk_gsel <= pass_gsel;
+    assign trk_addr  = ff_tap ? tap : tap - 8'd64;
+    assign trk_ff_rd = at(6'd3) && ff_tap;
+    assign trk_fb_rd = at(6'd3) && !ff_tap;
+    assign trk_ff_wr = at(6'd4) && ff_tap;
+    assign trk_fb_wr = at(6'd4) && !ff_tap;
+
+    logic signed [31:0] grad;
+    logic signed [31:0] scaled;
+    logic signed [17:0] grad_part;
+
+    assign grad   = ff_tap ? trk_ff_rdata : trk_fb_rdata;
+    assign scaled = grad >>> (ff_tap ? step_ff : step_fb);
+
+    // Limiting the scaled total to 18 bits leaves sat16(c_app - total)
+    // unchanged and keeps the adder at 20 bits.
+    always_comb begin
+        if (scaled[31:17] == {15{scaled[17]}}) begin
+            grad_part = scaled[17:0];
+        end else begin
+            grad_part = scaled[31] ? -18'sd131071 : 18'sd131071;
         end
     end
 
-    assign trk_addr  = ff_tap ? tap : tap - 8'd64;
-    assign trk_ff_rd = running && (tau == 6'd3) && ff_tap;
-    assign trk_fb_rd = running && (tau == 6'd3) && !ff_tap;
-    assign trk_ff_wr = running && (tau == 6'd4) && ff_tap;
-    assign trk_fb_wr = running && (tau == 6'd4) && !ff_tap;
-
-    logic signed [31:0] grad;
-
-    assign grad = ff_tap ? trk_ff_rdata : trk_fb_rdata;
-
-    // ------------------------------------------------------------------
-    // Predict (tau 2)
-    // ------------------------------------------------------------------
+    // ==================================================================
+    // State of the tap
+    // ==================================================================
 
     logic signed [15:0] c_old;
     logic signed [15:0] r_old;
@@ -203,28 +205,133 @@ module kalman #(
     assign p01_old = kcv_rdata[31:16];
     assign p11_old = kcv_rdata[47:32];
 
+    // ==================================================================
+    // Shared adder
+    // ==================================================================
+
+    // One adder with saturation serves every sum of the tap in turn:
+    //   tau  2  P01m = sat16(P01 + P11)      tau 23  z    = sat16(c_app - g')
+    //   tau  3  t    = P00 + P11             tau 24  nu   = z - c1
+    //   tau  4  t    = t + 2 P01             tau 25  P00  = sat16u(P00m - p)
+    //   tau  5  P00m = sat16u(t + Q0)        tau 26  P01  = sat16(P01m - p)
+    //   tau  6  Sd   = P00m + RMEAS          tau 27  P11  = sat16u(P11m - p)
+    //   tau  7  |P01m| - Sd (sign only)      tau 28  c2   = sat16(c1 + p)
+    //   tau  8  c1   = sat16(c + r)          tau 29  r2   = sat16(r + p)
+    //   tau  9  P11m = sat16u(P11 + Q1)      tau 30  cout = sat16(c2 + 2 r2)
+    localparam logic [1:0] WIDE   = 2'd0;
+    localparam logic [1:0] SIGNED = 2'd1;
+    localparam logic [1:0] UNSIGN = 2'd2;
+
     logic signed [15:0] c1;
     logic        [15:0] p00m;
     logic signed [15:0] p01m;
     logic        [15:0] p11m;
+    logic signed [19:0] partial;
+    logic        [16:0] divisor;
+    logic        [16:0] mag1;
+    logic signed [15:0] c_app;
+    logic signed [15:0] z;
+    logic signed [16:0] nu;
+    logic signed [17:0] shifted;
+    logic        [15:0] p00n;
+    logic signed [15:0] p01n;
+    logic        [15:0] p11n;
+    logic signed [15:0] c2;
+    logic signed [15:0] r2;
 
-    always_ff @(posedge clk) begin
-        if (running && tau == 6'd2) begin
-            c1   <= sat16(20'(c_old) + 20'(r_old));
-            p00m <= sat16u(20'({1'b0, p00_old}) + (20'(p01_old) <<< 1)
-                           + 20'({1'b0, p11_old}) + 20'({1'b0, q0}));
-            p01m <= sat16(20'(p01_old) + 20'({1'b0, p11_old}));
-            p11m <= sat16u(20'({1'b0, p11_old}) + 20'({1'b0, q1}));
-        end
+    logic signed [19:0] alu_a;
+    logic signed [19:0] alu_b;
+    logic               alu_sub;
+    logic [1:0]         alu_mode;
+    logic signed [19:0] alu_sum;
+    logic signed [19:0] alu_out;
+
+    always_comb begin
+        alu_a    = '0;
+        alu_b    = '0;
+        alu_sub  = 1'b0;
+        alu_mode = WIDE;
+        case (tau)
+            6'd2:  begin alu_a = 20'(p01_old);        alu_b = 20'({1'b0, p11_old}); alu_mode = SIGNED; end
+            6'd3:  begin alu_a = 20'({1'b0, p00_old}); alu_b = 20'({1'b0, p11_old});                   end
+            6'd4:  begin alu_a = partial;              alu_b = 20'(p01_old) <<< 1;                      end
+            6'd5:  begin alu_a = partial;              alu_b = 20'({1'b0, q0});      alu_mode = UNSIGN; end
+            6'd6:  begin alu_a = 20'({1'b0, p00m});    alu_b = 20'({1'b0, rmeas});                      end
+            6'd7:  begin alu_a = 20'(mag1);            alu_b = 20'(divisor);         alu_sub  = 1'b1;   end
+            6'd8:  begin alu_a = 20'(c_old);           alu_b = 20'(r_old);           alu_mode = SIGNED; end
+            6'd9:  begin alu_a = 20'({1'b0, p11_old}); alu_b = 20'({1'b0, q1});      alu_mode = UNSIGN; end
+            6'd23: begin alu_a = 20'(c_app);           alu_b = 20'(grad_part);       alu_sub  = 1'b1;
+                         alu_mode = SIGNED; end
+            6'd24: begin alu_a = 20'(z);               alu_b = 20'(c1);              alu_sub  = 1'b1;   end
+            6'd25: begin alu_a = 20'({1'b0, p00m});    alu_b = 20'(shifted);         alu_sub  = 1'b1;
+                         alu_mode = UNSIGN; end
+            6'd26: begin alu_a = 20'(p01m);            alu_b = 20'(shifted);         alu_sub  = 1'b1;
+                         alu_mode = SIGNED; end
+            6'd27: begin alu_a = 20'({1'b0, p11m});    alu_b = 20'(shifted);         alu_sub  = 1'b1;
+                         alu_mode = UNSIGN; end
+            6'd28: begin alu_a = 20'(c1);              alu_b = 20'(shifted);         alu_mode = SIGNED; end
+            6'd29: begin alu_a = 20'(r_old);           alu_b = 20'(shifted);         alu_mode = SIGNED; end
+            6'd30: begin alu_a = 20'(c2);              alu_b = 20'(r2) <<< 1;        alu_mode = SIGNED; end
+            default: ;
+        endcase
+    end
+
+    assign alu_sum = alu_sub ? alu_a - alu_b : alu_a + alu_b;
+
+    always_comb begin
+        case (alu_mode)
+            SIGNED: begin
+                if (alu_sum > 20'sd32767) begin
+                    alu_out = 20'sd32767;
+                end else if (alu_sum < -20'sd32768) begin
+                    alu_out = -20'sd32768;
+                end else begin
+                    alu_out = alu_sum;
+                end
+            end
+            UNSIGN: begin
+                if (alu_sum > 20'sd65535) begin
+                    alu_out = 20'sd65535;
+                end else if (alu_sum < 20'sd0) begin
+                    alu_out = 20'sd0;
+                end else begin
+                    alu_out = alu_sum;
+                end
+            end
+            default: alu_out = alu_sum;
+        endcase
     end
 
     // ------------------------------------------------------------------
-    // Gain (tau 3 to 19)
+    // Predict (tau 2 to 9)
     // ------------------------------------------------------------------
 
+    always_ff @(posedge step_clk[1]) begin
+        p01m <= alu_out[15:0];
+    end
+
+    always_ff @(posedge step_clk[2]) begin
+        partial <= alu_out;
+    end
+
+    always_ff @(posedge step_clk[3]) begin
+        p00m <= alu_out[15:0];
+    end
+
+    always_ff @(posedge step_clk[6]) begin
+        c1 <= alu_out[15:0];
+    end
+
+    always_ff @(posedge step_clk[7]) begin
+        p11m <= alu_out[15:0];
+    end
+
+    // ==================================================================
+    // Gain (tau 6 to 22)
+    // ==================================================================
+
     // K0 and K1 share the divisor Sd and are found side by side, one
-    // quotient bit a cycle.
-    logic [16:0] divisor;
+    // quotient bit a cycle in tau 7 to 21.
     logic [16:0] rem0;
     logic [16:0] rem1;
     logic [14:0] quo0;
@@ -234,35 +341,35 @@ module kalman #(
     logic        full1;
     logic        neg1;
 
-    logic [16:0] sum_d;
-    logic [16:0] mag1;
     logic [17:0] twice0;
     logic [17:0] twice1;
     logic        bit0;
     logic        bit1;
 
-    assign sum_d  = 17'(p00m) + 17'(rmeas);
     assign mag1   = p01m[15] ? 17'(-$signed({p01m[15], p01m})) : 17'(p01m);
     assign twice0 = {rem0, 1'b0};
     assign twice1 = {rem1, 1'b0};
     assign bit0   = (twice0 >= 18'(divisor));
     assign bit1   = (twice1 >= 18'(divisor));
 
-    always_ff @(posedge clk) begin
-        if (running && tau == 6'd3) begin
-            divisor  <= sum_d;
+    always_ff @(posedge step_clk[4]) begin
+        if (tau == 6'd6) begin
+            divisor  <= alu_out[16:0];
             rem0     <= 17'(p00m);
             rem1     <= mag1;
-            div_zero <= (sum_d == 17'd0);
-            full0    <= (17'(p00m) >= sum_d);
-            full1    <= (mag1 >= sum_d);
+            div_zero <= (alu_out[16:0] == 17'd0);
+            full0    <= (rmeas == 16'd0);
             neg1     <= p01m[15];
-        end else if (running && tau >= 6'd4 && tau <= 6'd18) begin
+        end else begin
             rem0 <= bit0 ? 17'(twice0 - 18'(divisor)) : 17'(twice0);
             rem1 <= bit1 ? 17'(twice1 - 18'(divisor)) : 17'(twice1);
             quo0 <= {quo0[13:0], bit0};
             quo1 <= {quo1[13:0], bit1};
         end
+    end
+
+    always_ff @(posedge step_clk[5]) begin
+        full1 <= !alu_out[19];
     end
 
     logic signed [15:0] k0;
@@ -271,86 +378,79 @@ module kalman #(
 
     assign gain1 = div_zero ? 15'd0 : (full1 ? 15'h7FFF : quo1);
 
-    always_ff @(posedge clk) begin
-        if (running && tau == 6'd19) begin
-            k0 <= div_zero ? 16'sd0 : (full0 ? 16'sd32767 : 16'($unsigned(quo0)));
-            k1 <= neg1 ? -16'($unsigned(gain1)) : 16'($unsigned(gain1));
-        end
+    always_ff @(posedge step_clk[8]) begin
+        k0 <= div_zero ? 16'sd0 : (full0 ? 16'sd32767 : 16'($unsigned(quo0)));
+        k1 <= neg1 ? -16'($unsigned(gain1)) : 16'($unsigned(gain1));
     end
 
-    // ------------------------------------------------------------------
-    // Measurement (tau 20 and 21)
-    // ------------------------------------------------------------------
+    // ==================================================================
+    // Measurement (tau 23 and 24)
+    // ==================================================================
 
-    logic signed [15:0] c_app;
-    logic               have_capp;
+    logic have_capp;
+    logic dbg_hit;
+
+    always_ff @(posedge step_clk[16]) begin
+        c_app <= capp;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             have_capp <= 1'b0;
-        end else if (next_read) begin
-            have_capp <= 1'b0;
         end else if (capp_valid) begin
             have_capp <= 1'b1;
+        end else if (at(6'd23)) begin
+            have_capp <= 1'b0;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (capp_valid) begin
-            c_app <= capp;
-        end
+    always_ff @(posedge step_clk[9]) begin
+        z <= alu_out[15:0];
     end
 
-    logic [4:0]         step;
-    logic signed [31:0] scaled;
-    logic signed [32:0] z_wide;
-    logic signed [15:0] z;
-    logic signed [16:0] nu;
-
-    assign step   = ff_tap ? step_ff : step_fb;
-    assign scaled = grad >>> step;
-    assign z_wide = 33'(c_app) - 33'(scaled);
-
-    always_ff @(posedge clk) begin
-        if (running && tau == 6'd20) begin
-            if (z_wide > 33'sd32767) begin
-                z <= 16'sd32767;
-            end else if (z_wide < -33'sd32768) begin
-                z <= -16'sd32768;
-            end else begin
-                z <= z_wide[15:0];
-            end
-        end
-        if (running && tau == 6'd21) begin
-            nu <= 17'(z) - 17'(c1);
-        end
+    always_ff @(posedge step_clk[10]) begin
+        nu <= alu_out[16:0];
     end
 
     capp_before_use : assert property (
         @(posedge clk) disable iff (!rst_n)
-        (running && tau == 6'd20) |-> have_capp);
+        at(6'd23) |-> have_capp);
 
-    // ------------------------------------------------------------------
-    // Multiplier (issue tau 20 to 24, two stages)
-    // ------------------------------------------------------------------
+    // ==================================================================
+    // Multiplier (issue tau 23 to 27, two stages)
+    // ==================================================================
+
+    // The operand selects are registered one cycle ahead so that the
+    // multiplier starts from registers.
+    logic       pick_k1;
+    logic [1:0] pick_b;
+
+    always_ff @(posedge clk) begin
+        pick_k1 <= (tau == 6'd24) || (tau == 6'd26);
+        case (tau)
+            6'd22:   pick_b <= 2'd0;
+            6'd23,
+            6'd24:   pick_b <= 2'd1;
+            default: pick_b <= 2'd2;
+        endcase
+    end
 
     logic signed [15:0] mul_a;
     logic signed [16:0] mul_b;
 
+    assign mul_a = pick_k1 ? k1 : k0;
+
     always_comb begin
-        case (tau)
-            6'd20:   begin mul_a = k0; mul_b = 17'($unsigned(p00m)); end
-            6'd21:   begin mul_a = k0; mul_b = 17'(p01m);            end
-            6'd22:   begin mul_a = k1; mul_b = 17'(p01m);            end
-            6'd23:   begin mul_a = k0; mul_b = nu;                   end
-            default: begin mul_a = k1; mul_b = nu;                   end
+        case (pick_b)
+            2'd0:    mul_b = 17'($unsigned(p00m));
+            2'd1:    mul_b = 17'(p01m);
+            default: mul_b = nu;
         endcase
     end
 
     logic signed [25:0] part_lo;
     logic signed [23:0] part_hi;
     logic signed [32:0] prod;
-    logic signed [17:0] shifted;
 
     always_ff @(posedge clk) begin
         part_lo <= mul_a * $signed({1'b0, mul_b[8:0]});
@@ -360,86 +460,90 @@ module kalman #(
 
     assign shifted = prod[32:15];
 
-    // ------------------------------------------------------------------
-    // Update (tau 22 to 27)
-    // ------------------------------------------------------------------
+    // ==================================================================
+    // Update (tau 25 to 30)
+    // ==================================================================
 
-    logic        [15:0] p00n;
-    logic signed [15:0] p01n;
-    logic        [15:0] p11n;
-    logic signed [15:0] c2;
-    logic signed [15:0] r2;
-    logic signed [15:0] c_out;
-    logic signed [15:0] written;
-
-    assign c_out   = sat16(20'(c2) + (20'(r2) <<< 1));
-    assign written = cfg_tap_en[tap] ? c_out : 16'sd0;
-
-    always_ff @(posedge clk) begin
-        if (running) begin
-            case (tau)
-                6'd22: p00n <= sat16u(20'({1'b0, p00m}) - 20'(shifted));
-                6'd23: p01n <= sat16(20'(p01m) - 20'(shifted));
-                6'd24: p11n <= sat16u(20'({1'b0, p11m}) - 20'(shifted));
-                6'd25: c2   <= sat16(20'(c1) + 20'(shifted));
-                6'd26: r2   <= sat16(20'(r_old) + 20'(shifted));
-                default: ;
-            endcase
-        end
+    always_ff @(posedge step_clk[11]) begin
+        p00n <= alu_out[15:0];
     end
 
-    // ------------------------------------------------------------------
-    // State and covariance macros
-    // ------------------------------------------------------------------
+    always_ff @(posedge step_clk[12]) begin
+        p01n <= alu_out[15:0];
+    end
 
-    // Read for tau 0, written in tau 28. During the initialization the same
-    // registers load every tap with its reset state.
+    always_ff @(posedge step_clk[13]) begin
+        p11n <= alu_out[15:0];
+    end
+
+    always_ff @(posedge step_clk[14]) begin
+        c2 <= alu_out[15:0];
+    end
+
+    always_ff @(posedge step_clk[15]) begin
+        r2 <= alu_out[15:0];
+    end
+
     logic state_write;
+    logic signed [15:0] written;
 
-    assign state_write = running && (tau == 6'd27);
+    assign state_write = at(6'd30);
+    assign written     = cfg_tap_en[tap] ? alu_out[15:0] : 16'sd0;
+
+    // ==================================================================
+    // State and covariance macros
+    // ==================================================================
+
+    // Read for tau 0 and written in tau 31. The initialization writes
+    // every tap with its reset state through the same ports.
+    logic init_phase;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            kst_req <= 1'b0;
-            kst_we  <= 1'b0;
-            kcv_req <= 1'b0;
-            kcv_we  <= 1'b0;
+            kst_req    <= 1'b0;
+            kst_we     <= 1'b0;
+            kcv_req    <= 1'b0;
+            kcv_we     <= 1'b0;
+            init_phase <= 1'b1;
         end else begin
-            kst_req <= !func_block && (init_we || next_read || state_write);
-            kst_we  <= init_we || state_write;
-            kcv_req <= !func_block && (init_we || next_read || state_write);
-            kcv_we  <= init_we || state_write;
+            kst_req    <= !func_block && (init_we || next_read || state_write);
+            kst_we     <= init_we || state_write;
+            kcv_req    <= !func_block && (init_we || next_read || state_write);
+            kcv_we     <= init_we || state_write;
+            init_phase <= init_we;
         end
     end
 
     always_ff @(posedge clk) begin
         if (init_we) begin
-            kst_addr  <= init_addr;
-            kcv_addr  <= init_addr;
-            kst_wdata <= {16'd0, (init_addr == 8'd16) ? 16'd16384 : 16'd0};
-            kcv_wdata <= {16'd64, 16'd0, 16'd4096};
+            kst_addr <= init_addr;
+        end else if (next_read) begin
+            kst_addr <= pass_start ? 8'd0 : tap + 8'd1;
         end else begin
-            kst_addr  <= next_read ? (pass_start ? 8'd0 : tap + 8'd1) : tap;
-            kcv_addr  <= next_read ? (pass_start ? 8'd0 : tap + 8'd1) : tap;
-            kst_wdata <= {r2, c2};
-            kcv_wdata <= {p11n, p01n, p00n};
+            kst_addr <= tap;
         end
     end
 
-    // ------------------------------------------------------------------
-    // Shadow half
-    // ------------------------------------------------------------------
+    assign kcv_addr  = kst_addr;
+    assign kst_wdata = init_phase ? {16'd0, (kst_addr == 8'd16) ? 16'd16384 : 16'd0}
+                                  : {r2, c2};
+    assign kcv_wdata = init_phase ? {16'd64, 16'd0, 16'd4096} : {p11n, p01n, p00n};
 
-    // One read of c_app and one masked write of the result a tap, each in a
-    // free cycle of the tap's bank. A write still waiting when the next tap
-    // starts goes first.
-    logic       rd_pend;
-    logic       wr_pend;
-    logic       wr_last;
-    logic [2:0] wr_bank;
-    logic [3:0] wr_word;
-    logic [1:0] wr_lane;
+    // ==================================================================
+    // Shadow half
+    // ==================================================================
+
+    // Each tap reads its c_app and writes its result once, in free cycles
+    // of its bank. The read of tap t + 1 is asked for as soon as tap t has
+    // used its c_app, and a waiting write goes first.
+    logic        rd_pend;
+    logic        wr_pend;
+    logic [7:0]  rd_tap;
+    logic [7:0]  wr_tap;
     logic [15:0] wr_data;
+    logic        ask_read;
+
+    assign ask_read = pass_start || (at(6'd24) && tap != LAST_TAP);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -447,7 +551,7 @@ module kalman #(
             wr_pend   <= 1'b0;
             pass_done <= 1'b0;
         end else begin
-            if (next_read) begin
+            if (ask_read) begin
                 rd_pend <= 1'b1;
             end else if (op_gnt && !wr_pend) begin
                 rd_pend <= 1'b0;
@@ -457,42 +561,78 @@ module kalman #(
             end else if (op_gnt && wr_pend) begin
                 wr_pend <= 1'b0;
             end
-            pass_done <= op_gnt && wr_pend && wr_last;
+            pass_done <= op_gnt && wr_pend && (wr_tap == LAST_TAP);
         end
     end
 
     always_ff @(posedge clk) begin
+        if (ask_read) begin
+            rd_tap <= pass_start ? 8'd0 : tap + 8'd1;
+        end
         if (state_write) begin
-            wr_bank <= cur_bank;
-            wr_word <= cur_word;
-            wr_lane <= tap[1:0];
+            wr_tap  <= tap;
             wr_data <= written;
-            wr_last <= (tap == LAST_TAP);
+        end
+    end
+
+    // Bank, word and lane of a tap index.
+    logic [7:0] op_tap;
+    logic [7:0] fb_index;
+    logic [2:0] fb_bank;
+    logic [7:0] fb_rest;
+
+    assign op_tap   = wr_pend ? wr_tap : rd_tap;
+    assign fb_index = op_tap - 8'd64;
+
+    always_comb begin
+        if (fb_index >= 8'd160) begin
+            fb_bank = 3'd4;
+            fb_rest = fb_index - 8'd160;
+        end else if (fb_index >= 8'd120) begin
+            fb_bank = 3'd3;
+            fb_rest = fb_index - 8'd120;
+        end else if (fb_index >= 8'd80) begin
+            fb_bank = 3'd2;
+            fb_rest = fb_index - 8'd80;
+        end else if (fb_index >= 8'd40) begin
+            fb_bank = 3'd1;
+            fb_rest = fb_index - 8'd40;
+        end else begin
+            fb_bank = 3'd0;
+            fb_rest = fb_index;
         end
     end
 
     assign op_req   = rd_pend || wr_pend;
     assign op_we    = wr_pend;
-    assign op_bank  = wr_pend ? wr_bank : cur_bank;
-    assign op_word  = wr_pend ? wr_word : cur_word;
-    assign op_lane  = wr_pend ? wr_lane : tap[1:0];
+    assign op_bank  = (op_tap < 8'd64) ? {2'b00, op_tap[5]} : fb_bank + 3'd2;
+    assign op_word  = (op_tap < 8'd64) ? {1'b0, op_tap[4:2]} : fb_rest[5:2];
+    assign op_lane  = op_tap[1:0];
     assign op_wdata = wr_data;
 
     assign busy = running || wr_pend;
 
-    // ------------------------------------------------------------------
+    // ==================================================================
     // Debug capture
-    // ------------------------------------------------------------------
+    // ==================================================================
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            dbg_hit  <= 1'b0;
             dbg_grad <= '0;
             dbg_capp <= '0;
             dbg_coef <= '0;
-        end else if (state_write && tap == cfg_dbg_tap) begin
-            dbg_grad <= grad;
-            dbg_capp <= c_app;
-            dbg_coef <= written;
+        end else begin
+            if (at(6'd23)) begin
+                dbg_hit <= (tap == cfg_dbg_tap);
+                if (tap == cfg_dbg_tap) begin
+                    dbg_grad <= grad;
+                    dbg_capp <= c_app;
+                end
+            end
+            if (state_write && dbg_hit) begin
+                dbg_coef <= written;
+            end
         end
     end
 
