@@ -440,8 +440,13 @@ core is in reset, and a frame that is cut by a reset has no effect.
      - toggle, two-stage synchronizer and edge detect
    * - pads
      - core_clk
-     - spi_sclk, spi_cs_n, spi_mosi, test_mode
+     - spi_sclk, spi_cs_n, spi_mosi
      - two-stage synchronizer
+   * - test_mode pad, tck
+     - core_clk, sym_clk, tck
+     - test_mode, and scan_mode from it and the TAP instruction
+     - static: held for the whole test, with no synchronizer, because a
+       register in the scan-mode path would be shifted (section 7.1)
    * - tck
      - core_clk
      - BIST start request
