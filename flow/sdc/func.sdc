@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------
+# func.sdc    Functional mode
+# ----------------------------------------------------------------------
+
+set sdc_dir [file dirname [info script]]
+
+# ======================================================================
+# Clocks
+# ======================================================================
+
+create_clock -name core_clk -period 7.519 [get_ports core_clk]
+create_clock -name sym_clk  -period 92.92 [get_ports sym_clk]
+create_clock -name tck      -period 100.0 [get_ports tck]
+
+set_clock_uncertainty -setup 0.2256 [get_clocks core_clk]
+set_clock_uncertainty -setup 2.788  [get_clocks sym_clk]
+set_clock_uncertainty -setup 3.0    [get_clocks tck]
+set_clock_uncertainty -hold  0.05   [all_clocks]
+
+# ======================================================================
+# Mode
+# ======================================================================
+
+# test_mode low keeps scan mode, the reset bypass and the scan-out
+# muxes off, and the private TAP instructions inactive.
+set_case_analysis 0 [get_ports test_mode]
+
+# ======================================================================
+# Interfaces
+# ======================================================================
+
+source [file join $sdc_dir board.sdc]
+source [file join $sdc_dir stream.sdc]
+source [file join $sdc_dir jtag.sdc]
+source [file join $sdc_dir async.sdc]
+source [file join $sdc_dir crossings.sdc]

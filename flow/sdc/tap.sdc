@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------
+# tap.sdc    TAP instruction held by case analysis
+# ----------------------------------------------------------------------
+
+# The mode file sets tap_instruction to the 4-bit code that the TAP
+# holds through the mode. Each bit of the instruction register is held
+# at its Q pin; a bit that resets to 1 is stored inverted, in a flop
+# named $_DFFE_PN1P_, because the kit's flops have a reset pin only.
+foreach bit {0 1 2 3} {
+    set value [expr {($tap_instruction >> $bit) & 1}]
+    set flop  [get_cells -quiet "u_core.u_jtag_tap.ir\\\[$bit\\\]\$*"]
+    if {[llength $flop] != 1} {
+        error "tap.sdc: no single instruction register flop for bit $bit"
+    }
+    if {[string match {*PN1*} [get_full_name $flop]]} {
+        set value [expr {1 - $value}]
+    }
+    # Instruction register bit held for the whole mode
+    set_case_analysis $value [get_pins -of_objects $flop -filter "direction == output"]
+}
