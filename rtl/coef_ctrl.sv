@@ -8,6 +8,7 @@ module coef_ctrl #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
     input  logic                    func_block,
 
     input  logic                    rd_empty,
@@ -178,7 +179,16 @@ module coef_ctrl #(
 
     assign good_adapt = pop && (boundary == GOOD) && cfg_adapt;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic pop_clk;
+
+    cell_clock_gate u_cg_pop (
+        .clk     (clk),
+        .en      (pop),
+        .test_en (scan_en),
+        .gclk    (pop_clk)
+    );
+
+    always_ff @(posedge pop_clk or negedge rst_n) begin
         if (!rst_n) begin
             started   <= 1'b0;
             sym_live  <= 1'b0;
@@ -188,7 +198,7 @@ module coef_ctrl #(
             active    <= 1'b0;
             gsel      <= 1'b0;
             pass_gsel <= 1'b0;
-        end else if (pop) begin
+        end else begin
             started   <= 1'b1;
             sym_live  <= 1'b1;
             sym_idx   <= (boundary == NONE) ? expected : 10'd0;
@@ -206,13 +216,11 @@ module coef_ctrl #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pop) begin
-            sym_x     <= in_valid ? rd_data[9:0] : 10'd0;
-            sym_valid <= in_valid;
-            sym_seg   <= in_seg;
-            sym_fld   <= in_fld;
-        end
+    always_ff @(posedge pop_clk) begin
+        sym_x     <= in_valid ? rd_data[9:0] : 10'd0;
+        sym_valid <= in_valid;
+        sym_seg   <= in_seg;
+        sym_fld   <= in_fld;
     end
 
     // gsel names the macro of the segment of the symbol in this slot.
@@ -229,8 +237,16 @@ module coef_ctrl #(
     logic lag_live [2];
     logic lag_first [2];
     logic lag_gsel [2];
+    logic lag_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    cell_clock_gate u_cg_lag (
+        .clk     (clk),
+        .en      (slot_run && slot_cyc == 4'd11),
+        .test_en (scan_en),
+        .gclk    (lag_clk)
+    );
+
+    always_ff @(posedge lag_clk or negedge rst_n) begin
         if (!rst_n) begin
             lag_live[0]  <= 1'b0;
             lag_live[1]  <= 1'b0;
@@ -238,7 +254,7 @@ module coef_ctrl #(
             lag_first[1] <= 1'b0;
             lag_gsel[0]  <= 1'b0;
             lag_gsel[1]  <= 1'b0;
-        end else if (slot_run && slot_cyc == 4'd11) begin
+        end else begin
             lag_live[0]  <= sym_live;
             lag_live[1]  <= lag_live[0];
             lag_first[0] <= sym_live && (sym_class != NONE);
@@ -350,6 +366,15 @@ module coef_ctrl #(
         end
     end
 
+    logic capp_clk;
+
+    cell_clock_gate u_cg_capp (
+        .clk     (clk),
+        .en      (cap_pipe[2]),
+        .test_en (scan_en),
+        .gclk    (capp_clk)
+    );
+
     always_ff @(posedge clk) begin
         cap_bank[0] <= op_bank;
         cap_lane[0] <= op_lane;
@@ -357,9 +382,10 @@ module coef_ctrl #(
         cap_lane[1] <= cap_lane[0];
         cap_bank[2] <= cap_bank[1];
         cap_lane[2] <= cap_lane[1];
-        if (cap_pipe[2]) begin
-            capp <= bank_rdata[cap_bank[2]][16*cap_lane[2] +: 16];
-        end
+    end
+
+    always_ff @(posedge capp_clk) begin
+        capp <= bank_rdata[cap_bank[2]][16*cap_lane[2] +: 16];
     end
 
     // ------------------------------------------------------------------
@@ -369,41 +395,83 @@ module coef_ctrl #(
     logic [15:0] busy_cnt;
     logic [15:0] pass_cnt;
     logic        pass_timing;
+    logic        seg_clk;
+    logic        busy_clk;
+    logic        done_clk;
+    logic        time_clk;
+    logic        seg_end;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign seg_end = pop && (boundary != NONE);
+
+    cell_clock_gate u_cg_seg (
+        .clk     (clk),
+        .en      (pop && boundary == GOOD),
+        .test_en (scan_en),
+        .gclk    (seg_clk)
+    );
+
+    cell_clock_gate u_cg_busy (
+        .clk     (clk),
+        .en      (slot_run || seg_end),
+        .test_en (scan_en),
+        .gclk    (busy_clk)
+    );
+
+    cell_clock_gate u_cg_done (
+        .clk     (clk),
+        .en      (pass_done),
+        .test_en (scan_en),
+        .gclk    (done_clk)
+    );
+
+    cell_clock_gate u_cg_time (
+        .clk     (clk),
+        .en      (good_adapt || pass_timing),
+        .test_en (scan_en),
+        .gclk    (time_clk)
+    );
+
+    always_ff @(posedge busy_clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy_cnt       <= '0;
-            st_busy_cycles <= '0;
-            st_seg_count   <= '0;
-        end else if (pop && boundary != NONE) begin
             busy_cnt <= '0;
-            if (boundary == GOOD) begin
-                st_busy_cycles <= busy_cnt + 16'(slot_run);
-                st_seg_count   <= st_seg_count + 16'd1;
-            end
-        end else if (slot_run) begin
+        end else if (seg_end) begin
+            busy_cnt <= '0;
+        end else begin
             busy_cnt <= busy_cnt + 16'd1;
         end
     end
 
+    always_ff @(posedge seg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            st_busy_cycles <= '0;
+            st_seg_count   <= '0;
+        end else begin
+            st_busy_cycles <= busy_cnt + 16'(slot_run);
+            st_seg_count   <= st_seg_count + 16'd1;
+        end
+    end
+
+    always_ff @(posedge time_clk) begin
+        pass_cnt <= good_adapt ? 16'd0 : pass_cnt + 16'd1;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pass_cnt       <= '0;
-            pass_timing    <= 1'b0;
+            pass_timing <= 1'b0;
+        end else if (good_adapt) begin
+            pass_timing <= 1'b1;
+        end else if (pass_done) begin
+            pass_timing <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge done_clk or negedge rst_n) begin
+        if (!rst_n) begin
             st_pass_cycles <= '0;
             st_pass_count  <= '0;
         end else begin
-            if (good_adapt) begin
-                pass_cnt    <= '0;
-                pass_timing <= 1'b1;
-            end else if (pass_timing) begin
-                pass_cnt <= pass_cnt + 16'd1;
-            end
-            if (pass_done) begin
-                st_pass_cycles <= pass_cnt + 16'd1;
-                st_pass_count  <= st_pass_count + 16'd1;
-                pass_timing    <= 1'b0;
-            end
+            st_pass_cycles <= pass_cnt + 16'd1;
+            st_pass_count  <= st_pass_count + 16'd1;
         end
     end
 

@@ -296,6 +296,7 @@ module dfe_core #(
     ) u_coef_ctrl (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .func_block     (bist_active),
         .rd_empty       (rd_empty),
         .rd_data        (rd_data),
@@ -574,6 +575,7 @@ module dfe_core #(
     lock_mon u_lock_mon (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .slot_run       (slot_run),
         .slot_cyc       (slot_cyc),
         .err            (err),

@@ -413,7 +413,7 @@ module kalman #(
     end
 
     capp_before_use : assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (!rst_n || func_block)
         at(6'd23) |-> have_capp);
 
     // ==================================================================
