@@ -538,8 +538,8 @@ Every crossing is bounded by set_max_delay of one destination period at most
      - (inserted with the chains)
      - lockup latch, sg13g2_dllrq_1
 
-The macro inside each wrapper is instance u_macro, so its full name is, for
-example, u_core.u_ffbank0.u_macro.
+The macro inside each wrapper is instance u_macro in the generate block
+g_macro, so its full name is, for example, u_core.u_ffbank0.g_macro.u_macro.
 
 4.2 Memories
 ------------
