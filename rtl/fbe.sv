@@ -91,9 +91,13 @@ module fbe #(
         return {~code[2], code[1:0], 1'b1};
     endfunction
 
+    // The code of each lane is picked from the line one cycle before its
+    // coefficient arrives, so that the products start from registers.
     logic [3:0] word;
+    logic [3:0] pick;
 
     assign word = slot_cyc - 4'd2;
+    assign pick = slot_cyc - 4'd1;
 
     logic signed [20:0] group_sum [BANKS];
 
@@ -118,11 +122,11 @@ module fbe #(
                 end
             end
 
-            always_comb begin
-                code = 3'd0;
+            always_ff @(posedge slot_clk) begin
+                code <= 3'd0;
                 for (int w = 0; w < WORDS; w++) begin
-                    if (word == 4'(w)) begin
-                        code = choice[w];
+                    if (pick == 4'(w)) begin
+                        code <= choice[w];
                     end
                 end
             end

@@ -68,10 +68,11 @@ module ffe (
     // ------------------------------------------------------------------
 
     // Word w of both banks arrives in cycle w + 2, and the four products of
-    // each bank are summed in that cycle.
+    // each bank are summed in that cycle. Their samples are picked from the
+    // line one cycle earlier, so that the products start from registers.
     logic [2:0] word;
 
-    assign word = 3'(slot_cyc - 4'd2);
+    assign word = 3'(slot_cyc - 4'd1);
 
     logic signed [27:0] group_sum [2];
 
@@ -82,8 +83,11 @@ module ffe (
             logic signed [15:0] coef;
             logic signed [9:0]  sample;
 
-            assign coef    = bank_rdata[bank][16*j +: 16];
-            assign sample  = xline[32*bank + 4*word + j];
+            always_ff @(posedge slot_clk) begin
+                sample <= xline[32*bank + 4*word + j];
+            end
+
+            assign coef       = bank_rdata[bank][16*j +: 16];
             assign product[j] = coef * sample;
         end
 
