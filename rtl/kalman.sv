@@ -109,28 +109,27 @@ module kalman #(
 
     // Each group of registers loads in one step of the tap and is clocked
     // through its own gate.
-    localparam int STEPS = 17;
+    localparam int STEPS = 16;
 
     logic [STEPS-1:0] step_en;
     logic [STEPS-1:0] step_clk;
 
     assign step_en[0]  = pass_start;
     assign step_en[1]  = at(6'd2);
-    assign step_en[2]  = at(6'd3) || at(6'd4);
-    assign step_en[3]  = at(6'd5);
-    assign step_en[4]  = running && (tau >= 6'd6) && (tau <= 6'd21);
-    assign step_en[5]  = at(6'd7);
-    assign step_en[6]  = at(6'd8);
-    assign step_en[7]  = at(6'd9);
-    assign step_en[8]  = at(6'd22);
-    assign step_en[9]  = at(6'd23);
-    assign step_en[10] = at(6'd24);
+    assign step_en[2]  = at(6'd2);
+    assign step_en[3]  = at(6'd4);
+    assign step_en[4]  = running && (tau >= 6'd3) && (tau <= 6'd18);
+    assign step_en[5]  = at(6'd5);
+    assign step_en[6]  = at(6'd6);
+    assign step_en[7]  = at(6'd19);
+    assign step_en[8]  = at(6'd20);
+    assign step_en[9]  = at(6'd21);
+    assign step_en[10] = at(6'd23);
     assign step_en[11] = at(6'd25);
-    assign step_en[12] = at(6'd26);
-    assign step_en[13] = at(6'd27);
-    assign step_en[14] = at(6'd28);
-    assign step_en[15] = at(6'd29);
-    assign step_en[16] = capp_valid;
+    assign step_en[12] = at(6'd27);
+    assign step_en[13] = at(6'd29);
+    assign step_en[14] = at(6'd31);
+    assign step_en[15] = capp_valid;
 
     for (genvar i = 0; i < STEPS; i++) begin : g_gate
         cell_clock_gate u_cg (
@@ -209,15 +208,15 @@ module kalman #(
     // Shared adder
     // ==================================================================
 
-    // One adder with saturation serves every sum of the tap in turn:
-    //   tau  2  P01m = sat16(P01 + P11)      tau 23  z    = sat16(c_app - g')
-    //   tau  3  t    = P00 + P11             tau 24  nu   = z - c1
-    //   tau  4  t    = t + 2 P01             tau 25  P00  = sat16u(P00m - p)
-    //   tau  5  P00m = sat16u(t + Q0)        tau 26  P01  = sat16(P01m - p)
-    //   tau  6  Sd   = P00m + RMEAS          tau 27  P11  = sat16u(P11m - p)
-    //   tau  7  |P01m| - Sd (sign only)      tau 28  c2   = sat16(c1 + p)
-    //   tau  8  c1   = sat16(c + r)          tau 29  r2   = sat16(r + p)
-    //   tau  9  P11m = sat16u(P11 + Q1)      tau 30  cout = sat16(c2 + 2 r2)
+    // One adder with saturation serves the sums of the tap in turn:
+    //   tau  2  P01m = sat16(P01 + P11)       tau 21  nu   = z - c1
+    //   tau  3  Sd   = P00m + RMEAS           tau 23  P00  = sat16u(P00m - p)
+    //   tau  4  |P01m| - Sd, sign only        tau 25  P01  = sat16(P01m - p)
+    //   tau  5  c1   = sat16(c + r)           tau 27  P11  = sat16u(P11m - p)
+    //   tau  6  P11m = sat16u(P11 + Q1)       tau 29  c2   = sat16(c1 + p)
+    //   tau 20  z    = sat16(c_app - g')      tau 31  r2   = sat16(r + p)
+    //                                         tau 32  cout = sat16(c2 + 2 r2)
+    // P00m has an adder of its own, so that the divider can start in tau 4.
     localparam logic [1:0] WIDE   = 2'd0;
     localparam logic [1:0] SIGNED = 2'd1;
     localparam logic [1:0] UNSIGN = 2'd2;
@@ -226,7 +225,6 @@ module kalman #(
     logic        [15:0] p00m;
     logic signed [15:0] p01m;
     logic        [15:0] p11m;
-    logic signed [19:0] partial;
     logic        [16:0] divisor;
     logic        [16:0] mag1;
     logic signed [15:0] c_app;
@@ -247,35 +245,59 @@ module kalman #(
     logic signed [19:0] alu_out;
 
     always_comb begin
-        alu_a    = '0;
-        alu_b    = '0;
-        alu_sub  = 1'b0;
-        alu_mode = WIDE;
         case (tau)
-            6'd2:  begin alu_a = 20'(p01_old);        alu_b = 20'({1'b0, p11_old}); alu_mode = SIGNED; end
-            6'd3:  begin alu_a = 20'({1'b0, p00_old}); alu_b = 20'({1'b0, p11_old});                   end
-            6'd4:  begin alu_a = partial;              alu_b = 20'(p01_old) <<< 1;                      end
-            6'd5:  begin alu_a = partial;              alu_b = 20'({1'b0, q0});      alu_mode = UNSIGN; end
-            6'd6:  begin alu_a = 20'({1'b0, p00m});    alu_b = 20'({1'b0, rmeas});                      end
-            6'd7:  begin alu_a = 20'(mag1);            alu_b = 20'(divisor);         alu_sub  = 1'b1;   end
-            6'd8:  begin alu_a = 20'(c_old);           alu_b = 20'(r_old);           alu_mode = SIGNED; end
-            6'd9:  begin alu_a = 20'({1'b0, p11_old}); alu_b = 20'({1'b0, q1});      alu_mode = UNSIGN; end
-            6'd23: begin alu_a = 20'(c_app);           alu_b = 20'(grad_part);       alu_sub  = 1'b1;
-                         alu_mode = SIGNED; end
-            6'd24: begin alu_a = 20'(z);               alu_b = 20'(c1);              alu_sub  = 1'b1;   end
-            6'd25: begin alu_a = 20'({1'b0, p00m});    alu_b = 20'(shifted);         alu_sub  = 1'b1;
-                         alu_mode = UNSIGN; end
-            6'd26: begin alu_a = 20'(p01m);            alu_b = 20'(shifted);         alu_sub  = 1'b1;
-                         alu_mode = SIGNED; end
-            6'd27: begin alu_a = 20'({1'b0, p11m});    alu_b = 20'(shifted);         alu_sub  = 1'b1;
-                         alu_mode = UNSIGN; end
-            6'd28: begin alu_a = 20'(c1);              alu_b = 20'(shifted);         alu_mode = SIGNED; end
-            6'd29: begin alu_a = 20'(r_old);           alu_b = 20'(shifted);         alu_mode = SIGNED; end
-            6'd30: begin alu_a = 20'(c2);              alu_b = 20'(r2) <<< 1;        alu_mode = SIGNED; end
-            default: ;
+            6'd2:    alu_a = 20'(p01_old);
+            6'd3:    alu_a = 20'({1'b0, p00m});
+            6'd4:    alu_a = 20'(mag1);
+            6'd5:    alu_a = 20'(c_old);
+            6'd6:    alu_a = 20'({1'b0, p11_old});
+            6'd20:   alu_a = 20'(c_app);
+            6'd21:   alu_a = 20'(z);
+            6'd23:   alu_a = 20'({1'b0, p00m});
+            6'd25:   alu_a = 20'(p01m);
+            6'd27:   alu_a = 20'({1'b0, p11m});
+            6'd29:   alu_a = 20'(c1);
+            6'd31:   alu_a = 20'(r_old);
+            default: alu_a = 20'(c2);
         endcase
     end
 
+    always_comb begin
+        case (tau)
+            6'd2:    alu_b = 20'({1'b0, p11_old});
+            6'd3:    alu_b = 20'({1'b0, rmeas});
+            6'd4:    alu_b = 20'(divisor);
+            6'd5:    alu_b = 20'(r_old);
+            6'd6:    alu_b = 20'({1'b0, q1});
+            6'd20:   alu_b = 20'(grad_part);
+            6'd21:   alu_b = 20'(c1);
+            6'd23,
+            6'd25,
+            6'd27,
+            6'd29,
+            6'd31:   alu_b = 20'(shifted);
+            default: alu_b = 20'(r2) <<< 1;
+        endcase
+    end
+
+    always_comb begin
+        case (tau)
+            6'd2,
+            6'd5,
+            6'd20,
+            6'd25,
+            6'd29,
+            6'd31,
+            6'd32:   alu_mode = SIGNED;
+            6'd6,
+            6'd23,
+            6'd27:   alu_mode = UNSIGN;
+            default: alu_mode = WIDE;
+        endcase
+    end
+
+    assign alu_sub = (tau == 6'd4) || (tau == 6'd20) || (tau == 6'd21) || (tau == 6'd23)
+                  || (tau == 6'd25) || (tau == 6'd27);
     assign alu_sum = alu_sub ? alu_a - alu_b : alu_a + alu_b;
 
     always_comb begin
@@ -303,35 +325,42 @@ module kalman #(
     end
 
     // ------------------------------------------------------------------
-    // Predict (tau 2 to 9)
+    // Predict (tau 2 to 6)
     // ------------------------------------------------------------------
+
+    logic signed [19:0] p00_sum;
+
+    assign p00_sum = 20'({1'b0, p00_old}) + (20'(p01_old) <<< 1) + 20'({1'b0, p11_old})
+                   + 20'({1'b0, q0});
 
     always_ff @(posedge step_clk[1]) begin
         p01m <= alu_out[15:0];
     end
 
     always_ff @(posedge step_clk[2]) begin
-        partial <= alu_out;
+        if (p00_sum < 20'sd0) begin
+            p00m <= 16'd0;
+        end else if (p00_sum > 20'sd65535) begin
+            p00m <= 16'hFFFF;
+        end else begin
+            p00m <= p00_sum[15:0];
+        end
     end
 
-    always_ff @(posedge step_clk[3]) begin
-        p00m <= alu_out[15:0];
-    end
-
-    always_ff @(posedge step_clk[6]) begin
+    always_ff @(posedge step_clk[5]) begin
         c1 <= alu_out[15:0];
     end
 
-    always_ff @(posedge step_clk[7]) begin
+    always_ff @(posedge step_clk[6]) begin
         p11m <= alu_out[15:0];
     end
 
     // ==================================================================
-    // Gain (tau 6 to 22)
+    // Gain (tau 3 to 19)
     // ==================================================================
 
     // K0 and K1 share the divisor Sd and are found side by side, one
-    // quotient bit a cycle in tau 7 to 21.
+    // quotient bit a cycle in tau 4 to 18.
     logic [16:0] rem0;
     logic [16:0] rem1;
     logic [14:0] quo0;
@@ -353,7 +382,7 @@ module kalman #(
     assign bit1   = (twice1 >= 18'(divisor));
 
     always_ff @(posedge step_clk[4]) begin
-        if (tau == 6'd6) begin
+        if (tau == 6'd3) begin
             divisor  <= alu_out[16:0];
             rem0     <= 17'(p00m);
             rem1     <= mag1;
@@ -368,7 +397,7 @@ module kalman #(
         end
     end
 
-    always_ff @(posedge step_clk[5]) begin
+    always_ff @(posedge step_clk[3]) begin
         full1 <= !alu_out[19];
     end
 
@@ -378,19 +407,18 @@ module kalman #(
 
     assign gain1 = div_zero ? 15'd0 : (full1 ? 15'h7FFF : quo1);
 
-    always_ff @(posedge step_clk[8]) begin
+    always_ff @(posedge step_clk[7]) begin
         k0 <= div_zero ? 16'sd0 : (full0 ? 16'sd32767 : 16'($unsigned(quo0)));
         k1 <= neg1 ? -16'($unsigned(gain1)) : 16'($unsigned(gain1));
     end
 
     // ==================================================================
-    // Measurement (tau 23 and 24)
+    // Measurement (tau 20 and 21)
     // ==================================================================
 
     logic have_capp;
-    logic dbg_hit;
 
-    always_ff @(posedge step_clk[16]) begin
+    always_ff @(posedge step_clk[15]) begin
         c_app <= capp;
     end
 
@@ -399,36 +427,45 @@ module kalman #(
             have_capp <= 1'b0;
         end else if (capp_valid) begin
             have_capp <= 1'b1;
-        end else if (at(6'd23)) begin
+        end else if (at(6'd20)) begin
             have_capp <= 1'b0;
         end
     end
 
-    always_ff @(posedge step_clk[9]) begin
+    always_ff @(posedge step_clk[8]) begin
         z <= alu_out[15:0];
     end
 
-    always_ff @(posedge step_clk[10]) begin
+    always_ff @(posedge step_clk[9]) begin
         nu <= alu_out[16:0];
     end
 
     capp_before_use : assert property (
         @(posedge clk) disable iff (!rst_n || func_block)
-        at(6'd23) |-> have_capp);
+        at(6'd20) |-> have_capp);
 
     // ==================================================================
-    // Multiplier (issue tau 23 to 27, two stages)
+    // Multiplier (tau 20 to 29)
     // ==================================================================
 
-    // The operand selects are registered one cycle ahead so that the
-    // multiplier starts from registers.
+    // One 16 x 10 multiplier forms each product in two passes, the low nine
+    // bits of the second operand in an even tau and the high eight in the
+    // next. The product follows three cycles after its first pass:
+    //   tau 20  K0 P00m    tau 22  K0 P01m    tau 24  K1 P01m
+    //   tau 26  K0 nu      tau 28  K1 nu
+    // The operand selects are registered one cycle ahead.
     logic       pick_k1;
+    logic       pick_hi;
     logic [1:0] pick_b;
 
     always_ff @(posedge clk) begin
-        pick_k1 <= (tau == 6'd24) || (tau == 6'd26);
+        pick_k1 <= (tau == 6'd23) || (tau == 6'd24) || (tau == 6'd27) || (tau == 6'd28);
+        pick_hi <= !tau[0];
         case (tau)
-            6'd22:   pick_b <= 2'd0;
+            6'd19,
+            6'd20:   pick_b <= 2'd0;
+            6'd21,
+            6'd22,
             6'd23,
             6'd24:   pick_b <= 2'd1;
             default: pick_b <= 2'd2;
@@ -437,6 +474,7 @@ module kalman #(
 
     logic signed [15:0] mul_a;
     logic signed [16:0] mul_b;
+    logic signed [9:0]  mul_part;
 
     assign mul_a = pick_k1 ? k1 : k0;
 
@@ -448,53 +486,55 @@ module kalman #(
         endcase
     end
 
+    assign mul_part = pick_hi ? 10'($signed(mul_b[16:9])) : $signed({1'b0, mul_b[8:0]});
+
+    logic signed [25:0] part;
     logic signed [25:0] part_lo;
-    logic signed [23:0] part_hi;
     logic signed [32:0] prod;
 
     always_ff @(posedge clk) begin
-        part_lo <= mul_a * $signed({1'b0, mul_b[8:0]});
-        part_hi <= mul_a * $signed(mul_b[16:9]);
-        prod    <= 33'(part_lo) + (33'(part_hi) <<< 9);
+        part    <= mul_a * mul_part;
+        part_lo <= part;
+        prod    <= 33'(part_lo) + (33'(part) <<< 9);
     end
 
     assign shifted = prod[32:15];
 
     // ==================================================================
-    // Update (tau 25 to 30)
+    // Update (tau 23 to 32)
     // ==================================================================
 
-    always_ff @(posedge step_clk[11]) begin
+    always_ff @(posedge step_clk[10]) begin
         p00n <= alu_out[15:0];
     end
 
-    always_ff @(posedge step_clk[12]) begin
+    always_ff @(posedge step_clk[11]) begin
         p01n <= alu_out[15:0];
     end
 
-    always_ff @(posedge step_clk[13]) begin
+    always_ff @(posedge step_clk[12]) begin
         p11n <= alu_out[15:0];
     end
 
-    always_ff @(posedge step_clk[14]) begin
+    always_ff @(posedge step_clk[13]) begin
         c2 <= alu_out[15:0];
     end
 
-    always_ff @(posedge step_clk[15]) begin
+    always_ff @(posedge step_clk[14]) begin
         r2 <= alu_out[15:0];
     end
 
     logic state_write;
     logic signed [15:0] written;
 
-    assign state_write = at(6'd30);
+    assign state_write = at(6'd32);
     assign written     = cfg_tap_en[tap] ? alu_out[15:0] : 16'sd0;
 
     // ==================================================================
     // State and covariance macros
     // ==================================================================
 
-    // Read for tau 0 and written in tau 31. The initialization writes
+    // Read for tau 0 and written in tau 33. The initialization writes
     // every tap with its reset state through the same ports.
     logic init_phase;
 
@@ -543,7 +583,7 @@ module kalman #(
     logic [15:0] wr_data;
     logic        ask_read;
 
-    assign ask_read = pass_start || (at(6'd24) && tap != LAST_TAP);
+    assign ask_read = pass_start || (at(6'd21) && tap != LAST_TAP);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -616,6 +656,8 @@ module kalman #(
     // Debug capture
     // ==================================================================
 
+    logic dbg_hit;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dbg_hit  <= 1'b0;
@@ -623,7 +665,7 @@ module kalman #(
             dbg_capp <= '0;
             dbg_coef <= '0;
         end else begin
-            if (at(6'd23)) begin
+            if (at(6'd20)) begin
                 dbg_hit <= (tap == cfg_dbg_tap);
                 if (tap == cfg_dbg_tap) begin
                     dbg_grad <= grad;
