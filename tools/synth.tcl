@@ -52,11 +52,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-# A counting run keeps the units apart, so that cells count by unit
-if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
-    set_keep_hierarchy {in_fifo out_fifo spi_regs mbist jtag_tap test_ctrl ffe fbe slicer
-                        grad_lane kalman coef_ctrl lock_mon mem_1p_wrap mem_2p_wrap}
-}
+# Logic is optimized across module borders, and every cell is then
+# grouped into its module and named after it in the flat netlist, so
+# that placement regions and cell counts can go by unit.
+set_keep_hierarchy -all -across
 
 link_design mirabelle_dfe
 
@@ -70,7 +69,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ======================================================================
 
 synthesize -stages $out_dir/stages
-write_netlist $out_dir/mirabelle_dfe.v
+write_netlist -flat -paths $out_dir/mirabelle_dfe.v
 report_results          > $out_dir/results.rpt
 report_cell_usage       > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
