@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------
+# config.mk    Layout settings of the chip for ORFS
+# ----------------------------------------------------------------------
+
+export MIRABELLE_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export MIRABELLE_BUILD ?= $(abspath $(MIRABELLE_FLOW)/../build/flow)
+
+export DESIGN_NAME     = mirabelle_dfe
+export DESIGN_NICKNAME = mirabelle_dfe
+export PLATFORM        = ihp-sg13g2
+
+export WORK_HOME = $(MIRABELLE_BUILD)
+
+# ======================================================================
+# Netlist and constraints
+# ======================================================================
+
+export VERILOG_FILES       = $(RESULTS_DIR)/1_synth.v
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/1_synth.v
+export SDC_FILE            = $(MIRABELLE_FLOW)/sdc/func.sdc
+
+# ======================================================================
+# Libraries
+# ======================================================================
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_1P_64x64_c2_bm_bist \
+           RM_IHPSG13_1P_256x32_c2_bm_bist \
+           RM_IHPSG13_1P_256x48_c2_bm_bist \
+           RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Placement is judged at the slow corner alone
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Pads never serve as buffers
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# Core utilization of cells and macros, and the rings round the core
+export CORE_UTIL_TARGET = 0.52
+export CORE_TO_DIE      = 360
+export KEEPOUT_SIDE     = 400
+
+export PRE_FLOORPLAN_TCL   = $(MIRABELLE_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL       = $(MIRABELLE_FLOW)/pads.tcl
+export MAKE_TRACKS         = $(MIRABELLE_FLOW)/tracks.tcl
+export POST_FLOORPLAN_TCL  = $(MIRABELLE_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(MIRABELLE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(MIRABELLE_FLOW)/blockages.tcl
+export PDN_TCL             = $(MIRABELLE_FLOW)/pdn.tcl
+
+export DONT_BUFFER_PORTS = 1
+
+# Halos and channel blockages come from macros.tcl alone
+export MACRO_PLACE_HALO = 0 0
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+export POST_RESIZE_TCL        = $(MIRABELLE_FLOW)/repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(MIRABELLE_FLOW)/repair.tcl
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(MIRABELLE_FLOW)/fastroute.tcl

@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl    Core and die size from cell and macro area
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ======================================================================
+# Area of cells and macros
+# ======================================================================
+
+# Flops are counted at the area of the scan twin that they get at the
+# end of this stage; the TAP keeps plain flops.
+set scan_twin {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[dict exists $scan_twin $name] && ![string match u_core.u_jtag_tap.* [$inst getName]]} {
+        set master [$db findMaster [dict get $scan_twin $name]]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    switch -glob [$master getType] {
+        CORE*   { set cell_area  [expr {$cell_area + $area}] }
+        BLOCK   { set macro_area [expr {$macro_area + $area}] }
+    }
+}
+
+# ======================================================================
+# Core and die
+# ======================================================================
+
+# The side is a whole number of 30.24 um steps, the least common
+# multiple of the site width (0.48 um) and the row height (3.78 um), so
+# that rows fill the core exactly.
+set utilization $::env(CORE_UTIL_TARGET)
+set step        30.24
+set side_exact  [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set core_side   [expr {ceil($side_exact / $step) * $step}]
+set margin      $::env(CORE_TO_DIE)
+set die_side    [expr {$core_side + 2 * $margin}]
+
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, at %.0f%% a side of %.1f um" \
+    $cell_area $macro_area [expr {100 * $utilization}] $side_exact]
+puts [format "Floorplan: core %.2f um (%.0f steps), die %.2f + 2 x %.0f = %.2f um, utilization %.1f%%" \
+    $core_side [expr {$core_side / $step}] $core_side $margin $die_side \
+    [expr {100 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
+
+# Rows are laid on a grid of whole sites and rows from (0, 0). The die
+# is moved up and right by the least amount that puts the core corner,
+# 360 um inside it, on that grid.
+set site_w   0.48
+set row_h    3.78
+set die_x0   [expr {ceil($margin / $site_w - 1e-9) * $site_w - $margin}]
+set die_y0   [expr {ceil($margin / $row_h - 1e-9) * $row_h - $margin}]
+set core_x0  [expr {$die_x0 + $margin}]
+set core_y0  [expr {$die_y0 + $margin}]
+puts [format "Floorplan: die corner at (%.2f, %.2f), core corner at (%.2f, %.2f)" $die_x0 $die_y0 $core_x0 $core_y0]
+
+# Pad ring: the longest side must hold its pads between the corners
+set row_offset [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)}]
+set pad_room   [expr {$die_side - 2 * $row_offset}]
+set pad_need   [expr {20 * 80.0}]
+if {$pad_room < $pad_need} {
+    error [format "floorplan: the die of %.1f um leaves %.1f um for 20 pads of 80 um" $die_side $pad_room]
+}
+
+set ::env(CORE_AREA) [list $core_x0 $core_y0 [expr {$core_x0 + $core_side}] [expr {$core_y0 + $core_side}]]
+set ::env(DIE_AREA)  [list $die_x0 $die_y0 [expr {$die_x0 + $die_side}] [expr {$die_y0 + $die_side}]]
