@@ -1,0 +1,162 @@
+# ----------------------------------------------------------------------
+# Makefile    Synthesis, floorplan, placement and their checks
+# ----------------------------------------------------------------------
+
+SHELL  := /bin/bash
+BUILD  := build/flow
+RESULT := $(BUILD)/results
+REPORT := $(BUILD)/reports
+HASH   := $(BUILD)/hash
+
+include tools/tools.mk
+
+SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_ALL := $(wildcard flow/sdc/*.sdc)
+MODES   := func scan_shift scan_capture bist
+FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl \
+                   flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/pdn.tcl
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+                RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+REFERENCE_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+.PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck ci-flow ci clean-flow FORCE
+
+# ======================================================================
+# Content keys
+# ======================================================================
+
+# A stage's key file is rewritten only when the content of its inputs
+# changes, so that make redoes a stage for a real change alone.
+# $(call key,NAME,FILES,WORDS)
+define key
+	@mkdir -p $(HASH)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(HASH)/$(1).new
+	@if cmp -s $(HASH)/$(1).new $(HASH)/$(1).key; then rm $(HASH)/$(1).new; \
+	 else mv $(HASH)/$(1).new $(HASH)/$(1).key; echo "key $(1) changed"; fi
+endef
+
+$(HASH)/synth.key: FORCE
+	$(call key,synth,design.json $(SOURCES) tools/synth.tcl $(SDC_ALL),$(THREADS))
+
+$(HASH)/floorplan.key: $(RESULT)/1_synth.v FORCE
+	$(call key,floorplan,$(RESULT)/1_synth.v $(FLOORPLAN_FILES) $(SDC_ALL),$(CORE_UTIL_TARGET))
+
+$(HASH)/place.key: $(RESULT)/2_floorplan.odb FORCE
+	$(call key,place,$(RESULT)/2_floorplan.odb flow/config.mk flow/repair.tcl,)
+
+$(HASH)/dplace.key: $(RESULT)/3_4_place_resized.odb FORCE
+	$(call key,dplace,$(RESULT)/3_4_place_resized.odb flow/config.mk flow/repair.tcl,)
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+synth: $(RESULT)/1_synth.v
+
+$(RESULT)/1_synth.v: $(HASH)/synth.key
+	@mkdir -p $(BUILD)/synth $(RESULT)
+	$(SYNTHESIZE) $(BUILD)/synth flow/sdc/func.sdc $(SOURCES) > $(BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	cp $(BUILD)/synth/mirabelle_dfe.v $@
+	cp $@ $(RESULT)/1_2_yosys.v
+	echo "source $(CURDIR)/flow/sdc/func.sdc" > $(RESULT)/1_2_yosys.sdc
+	python3 flow/count_cells.py $@ | tee $(BUILD)/synth/cell_count.txt
+
+# ======================================================================
+# Floorplan and placement
+# ======================================================================
+
+floorplan: $(RESULT)/2_floorplan.odb
+
+$(RESULT)/2_floorplan.odb: $(HASH)/floorplan.key
+	rm -f $(RESULT)/1_synth.odb $(RESULT)/1_synth.sdc $(RESULT)/2_* $(RESULT)/3_*
+	$(LAYOUT_FLOW) floorplan > $(BUILD)/floorplan.log 2>&1 || { tail -30 $(BUILD)/floorplan.log; exit 1; }
+	grep -h "^Floorplan:\|^Macros:\|^Macro \|^Scan:" $(BUILD)/logs/2_*.log
+
+place: $(RESULT)/3_4_place_resized.odb
+
+$(RESULT)/3_4_place_resized.odb: $(HASH)/place.key
+	rm -f $(RESULT)/3_*
+	$(LAYOUT_FLOW) $(CURDIR)/$@ > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
+
+dplace: $(RESULT)/3_place.def
+
+$(RESULT)/3_place.def: $(HASH)/dplace.key
+	rm -f $(RESULT)/3_5_* $(RESULT)/3_place.*
+	$(LAYOUT_FLOW) place > $(BUILD)/dplace.log 2>&1 || { tail -30 $(BUILD)/dplace.log; exit 1; }
+	SAVE_DB=$(RESULT)/3_place.odb SAVE_DEF=$@ SAVE_NETLIST=$(RESULT)/3_place.v \
+	    $(RUN_LAYOUT) flow/save.tcl > $(BUILD)/save.log 2>&1 || { tail -20 $(BUILD)/save.log; exit 1; }
+
+# ======================================================================
+# Timing and routing estimate of the placed layout
+# ======================================================================
+
+timing: $(REPORT)/timing/summary.txt
+
+$(REPORT)/timing/summary.txt: $(RESULT)/3_place.def
+	@rm -rf $(REPORT)/timing; mkdir -p $(REPORT)/timing
+	for mode in $(MODES); do \
+	    TIMING_DB=$(RESULT)/3_place.odb TIMING_SDC=flow/sdc/$$mode.sdc TIMING_OUT=$(REPORT)/timing/$$mode \
+	        $(RUN_LAYOUT) flow/timing.tcl > $(REPORT)/timing/$$mode.log 2>&1 || exit 1; \
+	    echo "$$mode $$(tr '\n' ' ' < $(REPORT)/timing/$$mode/summary.txt)" >> $@; \
+	done
+	cat $@
+	@for mode in $(MODES); do \
+	    if [ -s $(REPORT)/timing/$$mode/check_setup.rpt ]; then \
+	        echo "$$mode: check_setup is not clean"; cat $(REPORT)/timing/$$mode/check_setup.rpt; exit 1; fi; \
+	    if grep -E "STA-0(337|338|349|350|351|352|353|354|355|356|357|358|359|360)|not found" $(REPORT)/timing/$$mode.log; then \
+	        echo "$$mode: a constraint matches nothing"; exit 1; fi; \
+	done
+
+groute: $(REPORT)/groute/congestion.rpt
+
+$(REPORT)/groute/congestion.rpt: $(RESULT)/3_place.def
+	@mkdir -p $(REPORT)/groute
+	GROUTE_DB=$(RESULT)/3_place.odb GROUTE_OUT=$(REPORT)/groute \
+	    $(RUN_LAYOUT) flow/groute.tcl > $(REPORT)/groute/groute.log 2>&1 || { tail -20 $(REPORT)/groute/groute.log; exit 1; }
+	grep -A12 "Final congestion report" $(REPORT)/groute/groute.log | head -16
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+check-floorplan: $(RESULT)/3_place.def
+	CHECK_DB=$(RESULT)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	    $(RUN_LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep "^Check"
+	@! grep -q "^Check FAIL" $(BUILD)/check_floorplan.log
+	@grep -q "^Check PASS" $(BUILD)/check_floorplan.log
+
+early: $(RESULT)/3_place.def
+	signoff run signoff/mirabelle_dfe.toml --early $(RESULT)/3_place.def --out build/signoff/early
+
+EQ_DIR = $(BUILD)/eqcheck
+
+eqcheck: $(RESULT)/3_place.def
+	rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in
+	$(REFERENCE) $(EQ_DIR)/in/reference.v $(SOURCES) > $(EQ_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	cp $(RESULT)/3_place.v $(EQ_DIR)/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(foreach lib,$(REFERENCE_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|" \
+	    tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	cd $$(readlink -f $(EQ_DIR)) && $(CHECK_EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; \
+	    tail -5 run.log; echo "equivalence exit $$status"; exit $$status
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory synth floorplan place dplace timing check-floorplan early eqcheck || exit 1; \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s"
+
+ci: ci-flow
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(HASH)
