@@ -1,0 +1,139 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# netsim.sh    Netlist smoke tests in Poppy
+# ----------------------------------------------------------------------
+set -euo pipefail
+
+TEST=${1:-}
+NETLIST=${2:-}
+[ -n "$NETLIST" ] && [ "$NETLIST" != rtl ] && NETLIST=$(realpath -m "$NETLIST")
+cd "$(dirname "$0")/.."
+POPPY=${POPPY:-poppy}
+NETSIM_THREADS=${NETSIM_THREADS:-2}
+OUT=${NETSIM_OUT:-build/netsim}
+
+die() {
+    echo "netsim: $*" >&2
+    exit 2
+}
+
+# ======================================================================
+# Inputs
+# ======================================================================
+
+case "$TEST" in
+    xcheck)     RUNS="xcheck xcheck_rst xcheck_trst" ;;
+    idcode)     RUNS="idcode" ;;
+    bist)       RUNS="bist" ;;
+    bist-stuck) RUNS="bist" ;;
+    *)          die "unknown test '$TEST' (xcheck, idcode, bist, bist-stuck)" ;;
+esac
+[ -n "$NETLIST" ] || die "usage: tools/netsim.sh TEST NETLIST, with a netlist file or rtl"
+command -v "$POPPY" >/dev/null || die "simulator '$POPPY' not found"
+[ -n "${PDK_ROOT:-}" ] || die "PDK_ROOT is not set"
+
+KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
+SRAM=$KIT/sg13g2_sram/verilog
+MACROS="RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+        RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"
+for file in $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v \
+            $KIT/sg13g2_io/verilog/sg13g2_io.v $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+            $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; do
+    [ -s "$file" ] || die "kit model $file is missing"
+done
+for macro in $MACROS; do
+    [ -s "$SRAM/$macro.v" ] || die "kit model $SRAM/$macro.v is missing"
+done
+
+if [ "$NETLIST" = rtl ]; then
+    TAG=rtl
+else
+    [ -s "$NETLIST" ] || die "netlist '$NETLIST' is missing or empty"
+    grep -q "^ *module  *mirabelle_dfe *(" "$NETLIST" || die "'$NETLIST' holds no module mirabelle_dfe"
+    TAG=$(basename "$NETLIST" .v)
+fi
+WORK=$OUT/$TEST-$TAG
+rm -rf "$WORK"
+mkdir -p "$WORK"
+
+# ======================================================================
+# Design files
+# ======================================================================
+
+# The netlist is copied first, because the layout flow rewrites it
+if [ "$NETLIST" = rtl ]; then
+    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$WORK/design.f"
+else
+    cp "$NETLIST" "$WORK/netlist.v"
+    echo "$WORK/netlist.v" > "$WORK/design.f"
+fi
+
+# For bist-stuck, bit 7 of word 0x5A of the 256x32 single-port model reads
+# as 1. Only u_kstate (macro 11) uses that model, so the status must show
+# that macro failing at that address through port A, and nothing else.
+STUCK_256x32=""
+PLUSARGS=""
+if [ "$TEST" = bist-stuck ]; then
+    sed -e 's/SRAM_1P_behavioral_bm_bist/SRAM_1P_behavioral_stuck/' \
+        "$SRAM/RM_IHPSG13_1P_256x32_c2_bm_bist.v" > "$WORK/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    awk '/^module SRAM_1P_behavioral_bm_bist/ { sub(/SRAM_1P_behavioral_bm_bist/, "SRAM_1P_behavioral_stuck") }
+         /^assign A_DOUT/ {
+             print "reg stuck_word = 1'"'"'b0;"
+             print "always @(posedge CLK_MUX)"
+             print "    if (MEN_MUX == 1'"'"'b1 && REN_MUX == 1'"'"'b1 && WEN_MUX == 1'"'"'b0)"
+             print "        stuck_word <= ADDR_MUX == 8'"'"'h5A;"
+             print "assign A_DOUT = dr_r | {stuck_word, 7'"'"'d0};"
+             next
+         }
+         { print }' "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$WORK/stuck_core.v"
+    grep -q "stuck_word" "$WORK/stuck_core.v" || die "stuck-at edit of the macro model did not apply"
+    STUCK_256x32="$WORK/RM_IHPSG13_1P_256x32_c2_bm_bist.v $WORK/stuck_core.v"
+    PLUSARGS="+expect_fail_macro=11 +expect_fail_addr=5A"
+fi
+
+{
+    echo "+define+FUNCTIONAL"
+    echo "-nospecify"
+    echo "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    echo "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    echo "$KIT/sg13g2_io/verilog/sg13g2_io.v"
+    echo "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    echo "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+    for macro in $MACROS; do
+        if [ -n "$STUCK_256x32" ] && [ "$macro" = RM_IHPSG13_1P_256x32_c2_bm_bist ]; then
+            echo $STUCK_256x32 | tr ' ' '\n'
+        else
+            echo "$SRAM/$macro.v"
+        fi
+    done
+    cat "$WORK/design.f"
+    echo "tb/tb_netlist_smoke.sv"
+} > "$WORK/files.f"
+
+# ======================================================================
+# Runs
+# ======================================================================
+
+status=0
+for run in $RUNS; do
+    log=$WORK/$run.log
+    # The RTL's assertions see X in a core that rst_n never reached
+    options=""
+    [ $run = xcheck_trst ] && options="--no-assert"
+    start=$(date +%s)
+    set +e
+    "$POPPY" sim -f "$WORK/files.f" --top tb_netlist_smoke --seed 1 \
+        --threads "$NETSIM_THREADS" --build-threads "$NETSIM_THREADS" $options \
+        +test=$run $PLUSARGS > "$log" 2>&1
+    code=$?
+    set -e
+    seconds=$(( $(date +%s) - start ))
+    if [ $code -eq 0 ] && grep -q "^NETSIM PASS $run\$" "$log"; then
+        echo "netsim $TEST $run on $TAG: PASS in $seconds s"
+    else
+        echo "netsim $TEST $run on $TAG: FAIL (simulator exit $code) in $seconds s, log $log"
+        grep -E "ERROR|Error|error|NETSIM" "$log" | head -20
+        status=1
+    fi
+done
+exit $status
