@@ -6,9 +6,15 @@
 # holds through the mode. Each bit of the instruction register is held
 # at its Q pin; a bit that resets to 1 is stored inverted, in a flop
 # named $_DFFE_PN1P_, because the kit's flops have a reset pin only.
+set ir_cells [get_cells u_core.u_jtag_tap.ir*]
 foreach bit {0 1 2 3} {
     set value [expr {($tap_instruction >> $bit) & 1}]
-    set flop  [get_cells -quiet "u_core.u_jtag_tap.ir\\\[$bit\\\]\$*"]
+    set flop  {}
+    foreach cell $ir_cells {
+        if {[string first "u_core.u_jtag_tap.ir\[$bit\]\$" [get_full_name $cell]] == 0} {
+            lappend flop $cell
+        }
+    }
     if {[llength $flop] != 1} {
         error "tap.sdc: no single instruction register flop for bit $bit"
     }
