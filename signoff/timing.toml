@@ -2,6 +2,129 @@
 # timing.toml    Modes, port budgets and crossings of the chip
 # ----------------------------------------------------------------------
 
+# ======================================================================
+# Modes
+# ======================================================================
+
 [[mode]]
 name = "func"
 sdc  = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["flow/sdc/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc  = ["flow/sdc/scan_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/sdc/bist.sdc"]
+
+# ======================================================================
+# Port budgets
+# ======================================================================
+
+# JTAG: TDI and TMS change on the falling edge of tck, held 10 ns past
+# the rising edge and valid 60 ns after it
+[[timing.port]]
+name     = ["tdi", "tms"]
+modes    = ["func", "scan_shift", "scan_capture", "bist"]
+input_ns = [10.0, 60.0]
+
+# JTAG: TDO changes on the falling edge and is valid within 40 ns of it
+[[timing.port]]
+name      = ["tdo"]
+modes     = ["func", "scan_shift", "scan_capture", "bist"]
+output_ns = [0.0, 60.0]
+
+# Scan in, scan enable and the other sample pads: 2 to 20 ns after the
+# rising edge of the 50 ns scan clock
+[[timing.port]]
+name     = ["smp_*"]
+modes    = ["scan_shift", "scan_capture"]
+input_ns = [2.0, 20.0]
+
+# Scan out and the other symbol pads: strobed 25 ns after the edge
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 25.0]
+
+# ======================================================================
+# Crossings
+# ======================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_in_fifo.wr_gray*", "u_core.u_in_fifo.rd_gray*",
+          "u_core.u_out_fifo.wr_gray*", "u_core.u_out_fifo.rd_gray*"]
+modes  = ["func", "scan_capture", "bist"]
+reason = "FIFO pointers in Gray code through two-stage synchronizers (specification 3.3)"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_core.u_in_fifo.storage*", "u_core.u_out_fifo.storage*"]
+gated_by = ["u_core.u_in_fifo.wr_gray*", "u_core.u_out_fifo.wr_gray*"]
+modes    = ["func", "scan_capture", "bist"]
+reason   = "FIFO words held until the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_coef_ctrl.init_done*", "u_core.u_in_fifo.drop_toggle*",
+          "u_core.u_in_fifo.overflow_toggle*"]
+modes  = ["func", "scan_capture", "bist"]
+reason = "INIT_DONE level and the event toggles through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+reason = "SPI pads sampled by core_clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_jtag_tap.bist_req*", "u_core.u_mbist.done*"]
+reason = "BIST start request and done through two-stage synchronizers"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_core.u_mbist.chain*"]
+gated_by = ["u_core.u_mbist.done*"]
+reason   = "BIST status held while done, which the TAP reads through its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "u_core.u_jtag_tap.ir*"]
+reason = "test_mode and the TAP instruction hold scan mode for the whole test, with no register between (specification 3.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "rst_n released through a two-stage synchronizer in each of core_clk and sym_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["scan_shift", "scan_capture"]
+reason = "in scan mode the pad drives the resets through the bypass muxes, which the tester holds"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+reason = "trst_n resets the TAP alone, which holds no synchronizer"
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { test_mode = 0 }
+stage  = "layout"
+reason = "scan flops are swapped in and stitched during layout; with test_mode low the chip is in functional mode"
+
+[[allow]]
+what   = "latch"
+names  = ["u_core.u_scan_lockup*"]
+reason = "lockup latches at each change of clock domain along a scan chain (specification 7.1)"
