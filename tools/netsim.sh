@@ -6,7 +6,9 @@ set -euo pipefail
 
 TEST=${1:-}
 NETLIST=${2:-}
-[ -n "$NETLIST" ] && [ "$NETLIST" != rtl ] && NETLIST=$(realpath -m "$NETLIST")
+if [ -n "$NETLIST" ] && [ "$NETLIST" != rtl ]; then
+    NETLIST=$(realpath -m "$NETLIST")
+fi
 cd "$(dirname "$0")/.."
 POPPY=${POPPY:-poppy}
 NETSIM_THREADS=${NETSIM_THREADS:-2}
@@ -119,7 +121,9 @@ for run in $RUNS; do
     log=$WORK/$run.log
     # The RTL's assertions see X in a core that rst_n never reached
     options=""
-    [ $run = xcheck_trst ] && options="--no-assert"
+    if [ $run = xcheck_trst ]; then
+        options="--no-assert"
+    fi
     start=$(date +%s)
     set +e
     "$POPPY" sim -f "$WORK/files.f" --top tb_netlist_smoke --seed 1 \
