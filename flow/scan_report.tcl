@@ -1,0 +1,395 @@
+# ----------------------------------------------------------------------
+# scan_report.tcl    Scan chain lengths, lockups and stitch wire share
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set layout $::env(SCAN_REPORT_DB)
+if {[file extension $layout] eq ".def"} {
+    read_def $layout
+} else {
+    read_db $layout
+}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set chains        8
+set spread_limit  1.0
+set share_limit   3.0
+set clock_pads    {u_pad_core_clk core_clk u_pad_sym_clk sym_clk}
+
+# ======================================================================
+# Netlist helpers
+# ======================================================================
+
+namespace eval ::scan_report {}
+
+proc ::scan_report::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc ::scan_report::clock_of {iterm clock_pads} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return none
+        }
+        set drive [driver $net]
+        if {$drive eq "NULL"} {
+            return none
+        }
+        set inst   [$drive getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $clock_pads [$inst getName]]} {
+            return [dict get $clock_pads [$inst getName]]
+        }
+        if {[string match sg13g2_*lgcp* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                  || [string match sg13g2_dlygate* $master] || [string match sg13g2_clkbuf* $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return "$master"
+        }
+    }
+    return loop
+}
+
+proc ::scan_report::xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
+proc ::scan_report::manhattan {a b} {
+    lassign [xy $a] xa ya
+    lassign [xy $b] xb yb
+    expr {abs($xa - $xb) + abs($ya - $yb)}
+}
+
+# Rectilinear spanning tree over pin places, a placement estimate of a
+# net's length that, unlike the bounding box, grows with each added pin
+proc ::scan_report::spanning_length {points} {
+    set count [llength $points]
+    if {$count < 2} {
+        return 0
+    }
+    set reach [lrepeat $count Inf]
+    set done  [lrepeat $count 0]
+    lset reach 0 0
+    set total 0
+    for {set step 0} {$step < $count} {incr step} {
+        set best -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $done $i] && ($best < 0 || [lindex $reach $i] < [lindex $reach $best])} {
+                set best $i
+            }
+        }
+        lset done $best 1
+        set total [expr {$total + [lindex $reach $best]}]
+        lassign [lindex $points $best] bx by
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $done $i]} continue
+            lassign [lindex $points $i] x y
+            set d [expr {abs($x - $bx) + abs($y - $by)}]
+            if {$d < [lindex $reach $i]} {
+                lset reach $i $d
+            }
+        }
+    }
+    return $total
+}
+
+proc ::scan_report::find_one {block pattern} {
+    set inst [$block findInst $pattern]
+    if {$inst ne "NULL"} {
+        return $inst
+    }
+    foreach inst [$block getInsts] {
+        if {[string match *$pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+# ======================================================================
+# Chains traced from the scan-in pads
+# ======================================================================
+
+set faults {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+
+set lockups 0
+set stitches {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set pad [::scan_report::find_one $block u_pad_smp_data$chain]
+    set buffer [::scan_report::find_one $block u_test_ctrl.u_scan_out$chain]
+    if {$buffer ne "NULL" && [string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+        set scan_out [$buffer findITerm A]
+    } else {
+        set scan_out [[::scan_report::find_one $block u_test_ctrl.u_scan_mux$chain] findITerm A1]
+    }
+
+    set from    [$pad findITerm p2c]
+    set net     [$from getNet]
+    set flops   {}
+    set latches 0
+    set ended   0
+    set visited [dict create]
+    while {!$ended} {
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $scan_out} {
+                set ended 1
+            }
+            set pin    [[$iterm getMTerm] getName]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {($pin eq "SCD" && [string match sg13g2_sdfrbp* $master])
+                    || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
+                lappend next $iterm
+            }
+        }
+        if {$ended} {
+            lappend stitches [list $from $scan_out $net]
+            if {[llength $next]} {
+                lappend faults "chain $chain: the scan output net also feeds [llength $next] scan inputs"
+            }
+            break
+        }
+        if {[llength $next] != 1} {
+            lappend faults "chain $chain: net [$net getName] after [llength $flops] flops feeds [llength $next] scan inputs"
+            break
+        }
+        set sink [lindex $next 0]
+        set inst [$sink getInst]
+        if {[dict exists $visited $inst]} {
+            lappend faults "chain $chain: loop at [$inst getName]"
+            break
+        }
+        dict set visited $inst 1
+        lappend stitches [list $from $sink $net]
+        if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+            incr latches
+            set latch_clock [::scan_report::clock_of [$inst findITerm GATE_N] $clock_pads]
+            set launch [lindex $flops end]
+            if {$launch eq "" || [[$inst findITerm GATE_N] getNet] ne [[$launch findITerm CLK] getNet]} {
+                lappend faults "chain $chain: lockup [$inst getName] is not gated by the launching clock"
+            }
+            set reset [[$inst findITerm RESET_B] getNet]
+            set tie [expr {$reset eq "NULL" ? "NULL" : [::scan_report::driver $reset]}]
+            if {$tie eq "NULL" || ![string match sg13g2_tiehi [[[$tie getInst] getMaster] getName]]} {
+                lappend faults "chain $chain: lockup [$inst getName] has RESET_B not tied high"
+            }
+            set pending_latch $latch_clock
+        } else {
+            set clock [::scan_report::clock_of [$inst findITerm CLK] $clock_pads]
+            if {[llength $flops]} {
+                set previous_clock [lindex $clocks end]
+                if {$previous_clock ne $clock && ![info exists pending_latch]} {
+                    lappend faults "chain $chain: $previous_clock to $clock at [$inst getName] without a lockup"
+                }
+            }
+            unset -nocomplain pending_latch
+            lappend flops $inst
+            lappend clocks $clock
+        }
+        set from [$inst findITerm Q]
+        set net  [$from getNet]
+        if {$net eq "NULL"} {
+            lappend faults "chain $chain: [$inst getName] has no output net"
+            break
+        }
+    }
+
+    set length($chain) [llength $flops]
+    set latches_of($chain) $latches
+    incr lockups $latches
+    set first($chain) [expr {[llength $flops] ? [[lindex $flops 0] getName] : "-"}]
+    set last($chain)  [expr {[llength $flops] ? [[lindex $flops end] getName] : "-"}]
+    if {[string match *.stage1\$* $last($chain)]} {
+        lappend faults "chain $chain ends on the first stage $last($chain)"
+    }
+    set chain_flops($chain) $flops
+    unset -nocomplain clocks
+}
+
+set on_chains 0
+foreach chain [array names length] {
+    incr on_chains $length($chain)
+}
+if {$on_chains != $scan_flops} {
+    lappend faults "[expr {$scan_flops - $on_chains}] of $scan_flops scan flops are on no chain"
+}
+
+# The map must list the chains as built
+if {[info exists ::env(SCAN_CHAIN_MAP)]} {
+    set in [open $::env(SCAN_CHAIN_MAP)]
+    array set mapped {}
+    while {[gets $in line] >= 0} {
+        if {[string match #* $line]} continue
+        lassign [split $line \t] chain position element name
+        if {$element eq "flop"} {
+            lappend mapped($chain) $name
+        }
+    }
+    close $in
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set built [lmap inst $chain_flops($chain) {$inst getName}]
+        if {![info exists mapped($chain)] || $mapped($chain) ne $built} {
+            lappend faults "chain $chain differs from the chain map"
+        }
+    }
+}
+
+# ======================================================================
+# Wire lengths
+# ======================================================================
+
+# Placement: each stitch is the distance from the driving pin to the
+# scan input that it feeds; signal nets are counted by bounding box.
+set stitch_placed 0.0
+foreach stitch $stitches {
+    lassign $stitch source sink
+    set stitch_placed [expr {$stitch_placed + [::scan_report::manhattan $source $sink]}]
+}
+set signal_placed 0.0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [::scan_report::xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} continue
+    set signal_placed [expr {$signal_placed + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set stitch_placed [expr {$stitch_placed / $dbu}]
+set signal_placed [expr {$signal_placed / $dbu}]
+set share_placed  [expr {100.0 * $stitch_placed / $signal_placed}]
+
+# Routing: drawn wires where the layout has them, else a global route
+# made here on request. A stitch takes the part of its net's routed
+# length that its scan input adds to the net's spanning tree.
+set routed ""
+set has_wires 0
+foreach stitch [lrange $stitches 0 50] {
+    if {[[lindex $stitch 2] getWire] ne "NULL"} {
+        set has_wires 1
+    }
+}
+if {$has_wires} {
+    set routed detailed
+} elseif {[info exists ::env(SCAN_REPORT_ROUTE)] && $::env(SCAN_REPORT_ROUTE)} {
+    set ::env(MIN_ROUTING_LAYER) Metal2
+    set ::env(MAX_ROUTING_LAYER) Metal5
+    source [file join [file dirname [info script]] fastroute.tcl]
+    global_route -allow_congestion
+    set routed global
+}
+if {$routed ne ""} {
+    set lengths_file [file join [file dirname $::env(SCAN_REPORT_OUT)] scan_wire_lengths.txt]
+    report_wire_length -net [get_nets *] -file $lengths_file -$routed\_route
+    set in [open $lengths_file]
+    set signal_routed 0.0
+    while {[gets $in line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] < 4 || ![string is double -strict [lindex $fields 2]]} continue
+        set net_length([lindex $fields 1]) [lindex $fields 2]
+        set signal_routed [expr {$signal_routed + [lindex $fields 2]}]
+    }
+    close $in
+
+    set stitch_routed 0.0
+    foreach stitch $stitches {
+        lassign $stitch source sink net
+        set name [$net getName]
+        if {![info exists net_length($name)]} continue
+        set all {}
+        set without {}
+        foreach iterm [$net getITerms] {
+            lappend all [::scan_report::xy $iterm]
+            if {$iterm ne $sink} {
+                lappend without [::scan_report::xy $iterm]
+            }
+        }
+        set full [::scan_report::spanning_length $all]
+        if {$full > 0} {
+            set added [expr {$full - [::scan_report::spanning_length $without]}]
+            set stitch_routed [expr {$stitch_routed + $net_length($name) * $added / $full}]
+        }
+    }
+    set share_routed [expr {100.0 * $stitch_routed / $signal_routed}]
+}
+
+# ======================================================================
+# Report
+# ======================================================================
+
+set shortest [tcl::mathfunc::min {*}[lmap chain [array names length] {set length($chain)}]]
+set longest  [tcl::mathfunc::max {*}[lmap chain [array names length] {set length($chain)}]]
+set spread [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
+
+set lines {}
+lappend lines "Scan chains of $layout"
+lappend lines ""
+lappend lines [format "%-6s %7s %8s  %-50s %s" chain length lockups first last]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend lines [format "%-6d %7d %8d  %-50s %s" $chain $length($chain) $latches_of($chain) $first($chain) $last($chain)]
+}
+lappend lines ""
+lappend lines [format "%-34s %d of %d" "Scan flops on chains" $on_chains $scan_flops]
+lappend lines [format "%-34s %d to %d, spread %.2f%% (limit %.1f%%)" "Chain lengths" $shortest $longest $spread $spread_limit]
+lappend lines [format "%-34s %d" "Lockup latches" $lockups]
+lappend lines [format "%-34s %.0f um of %.0f um, %.2f%%" "Stitching, placement estimate" $stitch_placed $signal_placed $share_placed]
+if {$routed ne ""} {
+    lappend lines [format "%-34s %.0f um of %.0f um, %.2f%%" "Stitching, $routed route" $stitch_routed $signal_routed $share_routed]
+    set share $share_routed
+    set share_from "$routed route"
+} else {
+    lappend lines [format "%-34s %s" "Stitching, routing" "no routes in this layout"]
+    set share $share_placed
+    set share_from placement
+}
+
+if {$spread > $spread_limit} {
+    lappend faults [format "chain lengths spread %.2f%%, over %.1f%%" $spread $spread_limit]
+}
+if {$share > $share_limit} {
+    lappend faults [format "stitching is %.2f%% of the signal wire by %s, over %.1f%%" $share $share_from $share_limit]
+}
+lappend lines ""
+foreach fault $faults {
+    lappend lines "FAIL $fault"
+}
+lappend lines [expr {[llength $faults] ? "Scan report: FAIL" : "Scan report: PASS"}]
+
+set out [open $::env(SCAN_REPORT_OUT) w]
+puts $out [join $lines \n]
+close $out
+puts [join $lines \n]
+exit [expr {[llength $faults] ? 1 : 0}]
