@@ -170,9 +170,10 @@ w, e, n or s, and k counted from 0 on each side (u_pad_vdd_n0,
 u_pad_vdd_n1). The layout flow places the pads by these names.
 
 The outputs follow the input stream by a latency that depends on the FIFO
-fill and the phase of the two clocks, between 3 and 5 sym_clk periods. Output
-entries keep the order and the number of the input symbols that the FIFO
-accepted.
+fill and the phase of the two clocks, between 3 and 5 sym_clk periods. It is
+counted from the sym_clk edge that captures a sample to the edge that
+launches its output entry. Output entries keep the order and the number of
+the input symbols that the FIFO accepted.
 
 2 SPI
 =====
@@ -208,7 +209,8 @@ write takes effect within 60 ns after the 24th rising edge. A frame that ends
 early, before its 24th rising edge, has no effect; a read of an unused
 address returns zero, and a write to it or to a read-only register is
 ignored. Frames received while rst_n is low or the core is initializing are
-ignored.
+ignored. A frame whose spi_cs_n falls before INIT_DONE is set is ignored as a
+whole, even if it ends after INIT_DONE.
 
 2.2 Register map
 ----------------
@@ -396,8 +398,9 @@ past 63 + K read and write but have no effect.
 ----------------
 
 The instruction register is 4 bits. It captures 0101 and resets to IDCODE.
-Codes not listed select BYPASS. A private instruction with test_mode low acts
-as BYPASS.
+Codes not listed select BYPASS. SCAN_MODE and BIST_RUN are the private
+instructions, and either of them acts as BYPASS while test_mode is low.
+BIST_STATUS reads the status whatever the level of test_mode.
 
 .. list-table:: TAP instructions
    :header-rows: 1
