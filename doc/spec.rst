@@ -490,20 +490,23 @@ Every crossing is bounded by set_max_delay of one destination period at most
      - sample line (66 x 10), 8 lanes of 10 x 16 multipliers, FFE sum
    * - fbe
      - u_core.u_fbe
-     - decision line (194 x 3), four lanes a bank, FBE partial sum
+     - decision line ((K + 1) x 3), four lanes a bank, FBE partial sum,
+       multiples of b(1)
    * - slicer
      - u_core.u_slicer
-     - final stage, slicer, error, training symbols, polarity
+     - final stage with the d(n-1) register, slicer, error, training
+       symbols, polarity
    * - grad_lane
      - u_core.u_grad_ff, u_core.u_grad_fb
      - line read port, error product, read-modify-write in a 2P macro
    * - kalman
      - u_core.u_kalman
-     - tap sequencer, 18 x 18 multiplier, divider, state update
+     - tap sequencer, shared saturating adder, 16 x 10 multiplier used in
+       two passes, two dividers, state update
    * - coef_ctrl
      - u_core.u_coef_ctrl
      - slot timer, segment counter, bank read schedule, shadow writes,
-       active-half swap, initialization
+       active-half swap, initialization, performance counters
    * - out_fifo
      - u_core.u_out_fifo
      - 16 x 16 asynchronous FIFO to sym_clk, output registers
@@ -574,16 +577,24 @@ DOUT and the register, so a read presented in cycle t is available in cycle
 t + 2. A_DLY and B_DLY are tied to 1. A read and a write of one word of a 2P
 macro never fall in one cycle, because the lanes and the tracker always use
 different macros and each lane's read and write of a tap are 64 or more
-cycles apart from the next access to that word.
+cycles apart from the next access to that word. A lane does not read in the
+first rotation of a segment, so after a bad boundary the first updates of
+the new segment never read a word that the last updates of the old one are
+writing.
 
 4.3 Feedback length
 -------------------
 
 K is the parameter FB_TAPS of dfe_core, 128 to 192 in steps of 4. The FBE has
-ceil(K / 40) banks, four lanes a bank and a decision line of K + 2 entries;
-the FBE gradient lane rotates over K taps. K is set from the first synthesis
-so that the synthesized netlist comes nearest 31,000 standard cells (pads and
-macros excluded).
+ceil(K / 40) banks with four lanes each, and the core holds K + 2 decisions,
+d(n-1) in the final-stage register and a line of K + 1 behind it. The FBE
+gradient lane rotates over K taps. K is set from the first synthesis so that
+the synthesized netlist comes nearest 31,000 standard cells (pads and macros
+excluded).
+
+For K of 160 or less the fifth FBE bank holds no tap. It stays in place
+unread, so that the chip keeps its 13 macros, one floorplan and one BIST
+status format for every K.
 
 5 Schedule
 ==========
@@ -591,83 +602,194 @@ macros excluded).
 5.1 Slot
 --------
 
-A slot is 12 cycles, numbered 0 to 11. coef_ctrl starts a slot in any cycle
-in which no slot runs (or the running slot is in cycle 11) and the input FIFO
-is not empty. Slots follow each other without gaps while samples wait; when
-the FIFO is empty the core idles between slots. Every equalizer and gradient
-stage advances only on slot cycles, so idle cycles never change a result.
-The Kalman pass and the initialization run on every cycle.
+A slot is 12 cycles, numbered 0 to 11. coef_ctrl pops the FIFO entry of a
+symbol in the cycle before cycle 0 of its slot. That cycle is any cycle in
+which no slot runs, or the running slot is in cycle 11, while the input FIFO
+is not empty and INIT_DONE is set. The entry, its segment index and its
+boundary class are registered in that cycle, and so are the bank requests of
+cycle 0, which already use the new active half at a good boundary. Slots
+follow each other without gaps while samples wait; when the FIFO is empty the
+core idles between slots.
+
+The equalizer stages and the issue of gradient updates advance only on slot
+cycles, so idle cycles never change a result. An update that has been
+issued, the Kalman pass and the initialization run on every cycle.
 
 5.2 Reference schedule
 ----------------------
 
-The table gives the slot cycle of each event for symbol n. Cycles past 11 are
-cycles of the next slot, which the pipeline reaches only when that slot runs.
+The table gives the slot cycle of each event for symbol n as built. Cycles 12
+and later are cycles of the following slots, which the pipeline reaches only
+when those slots run.
 
 .. list-table:: Slot schedule of symbol n
    :header-rows: 1
 
    * - Cycle
      - Event
+   * - before 0
+     - FIFO entry of symbol n popped and classed (section 5.1)
    * - 0
-     - FIFO entry of symbol n popped; sample line shifts x(n) in
+     - sample line shifts x(n) in; decision line shifts d(n-2) in from the
+       final-stage register
    * - 0 to 7
      - FFE bank reads, word w in cycle w, from the active half
    * - 0 to 9
-     - FBE bank reads, word w in cycle w, from the active half
+     - FBE bank reads, word w in cycle w; the last bank reads (K - 160) / 4
+       words for K above 160
+   * - 1 to 8, 1 to 10
+     - line operands of word w registered in cycle w + 1 (samples for the
+       FFE, decision codes for the FBE)
+   * - 2
+     - b(1) registered from FBE bank 0
    * - 2 to 9
-     - FFE products registered (read data two cycles after the address)
+     - FFE products of each bank summed and registered
    * - 2 to 11
-     - FBE products and group sums registered
-   * - 12 to 14
-     - FFE sum and FBE partial sum complete and registered
+     - FBE products of each bank summed and registered
+   * - 3
+     - multiples of b(1) registered
+   * - 3 to 10
+     - FFE sum accumulated, complete in cycle 11
+   * - 3 to 12
+     - FBE partial sum accumulated, complete in cycle 13
+   * - 11
+     - training code and attributes of symbol n registered in the slicer
+   * - 14
+     - floor(FFE(n) / 256) + floor(FBP(n) / 256) registered
    * - 15
-     - final stage: S(n), d(n) registered (one cycle from d(n-1))
+     - final stage: S(n) and d(n) registered, one cycle from d(n-1)
    * - 16
-     - e(n), y(n) registered; output entry written; decision line shifts
-       d(n) in
+     - e(n) registered; y(n) formed; output entry written; PN63 sum updated
+   * - 17
+     - lock monitor takes e(n) and adds e(n)^2 over the next 11 slot cycles
+   * - 24
+     - decision line shifts d(n) in (cycle 0 of slot n + 2)
+   * - 25
+     - gradient lanes take e(n)
+   * - 24 to 35
+     - the 12 gradient updates that use e(n) issued (slot n + 2)
    * - 8 to 11, and idle
      - free cycles of the FFE banks (tracker reads and writes)
    * - 10, 11, and idle
      - free cycles of the FBE banks
-   * - 24 to 35
-     - the 12 gradient updates that use e(n) (slot n + 2)
 
-The decision d(n) enters the line before slot n + 1 reads tap 2, because the
-FBE lanes of slot n + 1 read taps 2 to K from d(n - 1) onwards and the final
-stage of symbol n + 1 takes d(n) from its own register. The RTL may move an
-event within these bounds; the columns that the model depends on (section 2)
-stay fixed.
+During slot n the sample line holds x(n) to x(n-65) from cycle 1 on, and the
+decision line holds d(n-2) to d(n-2-K). d(n-1) stays in the final-stage
+register from cycle 4 to cycle 15 of slot n, which covers the final stage of
+symbol n in cycle 15, and enters the line in cycle 0 of slot n + 1 as the
+newest entry for the FBE of symbol n + 1.
 
 5.3 Final stage
 ---------------
 
-The final stage is the only path that closes in one cycle from d(n-1) to
-d(n): it selects M(n) from the eight registered multiples of b(1) by the
-3-bit d(n-1), adds the registered FFE and FBE sums, and slices. The
-multiples are computed from b(1) of the active half, which the FBE bank 0
-read of cycle 0 delivers, and are held with the sums of their symbol.
+The final stage is the only path that closes in one cycle, from the d(n-1)
+register to the d(n) register. The two filter sums are added a cycle earlier
+into A(n) = floor(FFE(n) / 256) + floor(FBP(n) / 256), so the final stage
+is a selection, one 26-bit addition and the slicer.
+
+The FBE registers h(i) = floor(b(1) (2i + 1) / 8) for i = 0 to 3 and a flag
+z that is set when the low three bits of b(1) are zero, which holds for every
+odd multiple exactly when it holds for b(1). With d = d(n-1), the final stage
+picks i = d(1:0) for d2 = 1 and i = ~d(1:0) for d2 = 0, and forms
+
+.. code-block:: none
+
+   S(n) = A(n) + h(i)            for d2 = 1 (a(d) = 2i + 1)
+   S(n) = A(n) + ~h(i) + z       for d2 = 0 (a(d) = -(2i + 1))
+
+because floor(-x / 8) = ~floor(x / 8) + 1 when the low three bits of x are
+zero and ~floor(x / 8) otherwise. The slicer decision follows from S(n)
+(section 2.3), and the training code registered in cycle 11 replaces it where
+it is known. The multiples are registered in cycle 3 of slot n and hold until
+cycle 3 of slot n + 1, the cycle of the final stage of symbol n.
 
 5.4 Gradient updates
 --------------------
 
-Each lane's read port on its line is pipelined: the tap is chosen one slot
-ahead, the operand is registered, the macro word is read through port A, the
-sum is formed in the cycle that the read data arrives, and written through
-port B in the next cycle.
+Each lane keeps the tap of its next update in a register that steps by one
+per slot cycle and restarts at the first update that uses the error of a
+segment's first symbol; a flag marks the first rotation. The lanes take the
+error of slot n, e(n-2), in cycle 1, after the last product of slot n - 1 has
+been formed. An update issued in slot cycle t goes through the steps below.
+
+.. list-table:: Steps of one update
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - operand picked from the line and registered with the address, the
+       first-rotation flag and the macro of the error's segment
+   * - t + 1
+     - port A read of the total, left out in the first rotation
+   * - t + 2
+     - product of the error and the operand registered
+   * - t + 3
+     - sum registered (the product alone in the first rotation)
+   * - t + 4
+     - port B write
+
+The FFE operand x(m-k) is line entry k + 2 and the FBE operand d(m-k) is
+entry k, both one place nearer the head in cycle 0, before the lines shift.
+The steps from t + 1 run on every cycle, so the last updates of a slot end in
+the next slot or in idle cycles.
 
 5.5 Kalman pass
 ---------------
 
-A pass takes 36 cycles a tap. It starts at the first cycle of slot N + 2,
-where N is the first symbol of the new segment, after the last updates of the
-old segment have been written. With 256 taps the pass runs 9,216 cycles. The
-figure kalman_pass_cycles counts from the first cycle of slot N to the last
-shadow write of the pass, and must not exceed 9,984.
+A pass starts in cycle 0 of slot N + 2, where N is the first symbol of the
+new segment, and its first tap begins in the next cycle. By then the lanes
+have issued every update of the old segment, and the last of their writes
+(at the latest in cycle 3 of slot N + 2) comes before the tracker's first
+access to that macro. Each tap takes 36 cycles, tau = 0 to 35, and the next
+tap follows at once, so 256 taps take 9,216 cycles. The steps of a tap are
+listed below.
 
-Each tap's shadow read and write use free cycles of its bank. A free cycle
-comes at least twice per slot and in every idle cycle, so both fit in 36
-cycles.
+.. list-table:: Steps of one tap
+   :header-rows: 1
+
+   * - tau
+     - Step
+   * - 0
+     - kstate and kcov read
+   * - 2
+     - P01m from the shared adder, P00m from its own adder
+   * - 3
+     - Sd = P00m + RMEAS; dividers loaded with P00m, abs(P01m) and Sd
+   * - 4
+     - gradient total read through port A; abs(P01m) >= Sd tested
+   * - 5
+     - gradient word cleared through port B; c1
+   * - 6
+     - P11m
+   * - 4 to 18
+     - 15 quotient bits of K0 and K1, side by side
+   * - 19
+     - K0 and K1 registered
+   * - 20
+     - z = sat16(c_app - g'), where g' is g >>> STEP limited to 18 bits,
+       which leaves z unchanged; debug capture of g and c_app
+   * - 21
+     - nu = z - c1; shadow read of c_app for the next tap requested
+   * - 20 to 29
+     - five products, each in two multiplier passes (low nine bits, then
+       high eight bits of the second operand)
+   * - 23, 25, 27, 29, 31
+     - P00, P01, P11, c2 and r2
+   * - 32
+     - c_out, or zero for a disabled tap; shadow write requested
+   * - 33
+     - kstate and kcov written
+
+coef_ctrl grants each shadow read and write in a free cycle of the tap's
+bank, a waiting write before a read. A free cycle comes at least twice per
+slot and in every idle cycle, so a request waits at most 10 cycles, or 22
+behind a waiting write. Both fit inside the 35 cycles from the request of a
+c_app in tau 21 to its use in tau 20 of the next tap.
+
+The figure kalman_pass_cycles (register PASS_CYCLES) counts the cycles from
+cycle 0 of slot N to the cycle of the last shadow write, both included, and
+must not exceed 9,984. With slots back to back it reads 9,240 or 9,241.
 
 6 Implementation notes
 ======================
@@ -675,9 +797,17 @@ cycles.
 6.1 Clock gating
 ----------------
 
-Registers that load only on a slot event or a pass step (the lines, the
-coefficient multiples, the Kalman state registers) are clocked through
-cell_clock_gate, whose test enable is scan_en.
+Registers that load only on a slot event or a pass step are clocked through
+cell_clock_gate, whose test enable is scan_en. These are the lines (cycle 0),
+the pipeline registers of the filters, the slicer and the lock monitor (slot
+cycles), b(1) and its multiples, the accumulators, the slicer's symbol hold,
+the final-stage and error registers, one group for each step of the Kalman
+tap, and the registers of coef_ctrl that load on a pop, a boundary, a pass
+end or a captured c_app.
+
+The sample line resets to zero and the decision line and the final-stage
+register to code 0, the values that section 2.3 gives for symbols before
+n = 0. Other datapath registers have no reset.
 
 6.2 Memory wrappers
 -------------------
