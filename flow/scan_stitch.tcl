@@ -8,9 +8,10 @@ namespace eval ::scan_stitch {
     variable chains       8
     variable column_width 40.0
     variable neighbours   10
+    variable cluster_gap  150.0
     # A change of clock domain is priced out of reach, so that the
-    # optimizer never adds one to the single change that each chain with
-    # sym_clk flops starts with.
+    # optimizer never adds one to those that the stretches of sym_clk
+    # flops bring.
     variable domain_cost  1.0e7
     variable clock_pads   {u_pad_core_clk core_clk u_pad_sym_clk sym_clk}
     variable lockup_cell  sg13g2_dllrq_1
@@ -189,6 +190,7 @@ proc ::scan_stitch::improve {order} {
             if {![info exists near($a)]} continue
             foreach c $near($a) {
                 set j [lsearch -exact -integer $order $c]
+                if {$j < 0} continue
                 set lo [expr {min($i, $j)}]
                 set hi [expr {max($i, $j)}]
                 if {$hi - $lo < 2 || $hi >= $last} continue
@@ -272,13 +274,94 @@ proc ::scan_stitch::improve {order} {
     return $order
 }
 
+# Columns of fixed width, walked up and down in turn from west to east
+proc ::scan_stitch::serpentine {nodes x0} {
+    variable X
+    variable Y
+    variable column_width
+    set keyed {}
+    foreach node $nodes {
+        set column [expr {int(($X($node) - $x0) / $column_width)}]
+        lappend keyed [list $column [expr {$column % 2 ? -$Y($node) : $Y($node)}] $node]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    lmap item [lsort -integer -index 0 $keyed] {lindex $item 2}
+}
+
+# Clusters of units that lie within a gap of each other
+proc ::scan_stitch::clusters {nodes gap} {
+    variable X
+    variable Y
+    set left $nodes
+    set found {}
+    while {[llength $left]} {
+        set left [lassign $left seed]
+        set group [list $seed]
+        for {set k 0} {$k < [llength $group]} {incr k} {
+            set a [lindex $group $k]
+            set keep {}
+            foreach b $left {
+                if {abs($X($a) - $X($b)) + abs($Y($a) - $Y($b)) <= $gap} {
+                    lappend group $b
+                } else {
+                    lappend keep $b
+                }
+            }
+            set left $keep
+        }
+        lappend found $group
+    }
+    return $found
+}
+
+proc ::scan_stitch::path_cost {order} {
+    set total 0.0
+    set previous [lindex $order 0]
+    foreach node [lrange $order 1 end] {
+        set total [expr {$total + [cost $previous $node]}]
+        set previous $node
+    }
+    return $total
+}
+
+# A stretch of the other domain goes in, either way round, where it adds
+# least to the path
+proc ::scan_stitch::insert_stretch {order stretch} {
+    set forward [path_cost $stretch]
+    set reverse [path_cost [lreverse $stretch]]
+    set head [lindex $stretch 0]
+    set tail [lindex $stretch end]
+    set best Inf
+    for {set m 0} {$m < [llength $order] - 1} {incr m} {
+        set u [lindex $order $m]
+        set v [lindex $order [expr {$m + 1}]]
+        set base [cost $u $v]
+        set added [expr {[cost $u $head] + $forward + [cost $tail $v] - $base}]
+        if {$added < $best} {
+            set best $added
+            set best_at $m
+            set best_rev 0
+        }
+        set added [expr {[cost $u $tail] + $reverse + [cost $head $v] - $base}]
+        if {$added < $best} {
+            set best $added
+            set best_at $m
+            set best_rev 1
+        }
+    }
+    if {$best_rev} {
+        set stretch [lreverse $stretch]
+    }
+    concat [lrange $order 0 $best_at] $stretch [lrange $order [expr {$best_at + 1}] end]
+}
+
 # ======================================================================
 # Stitching
 # ======================================================================
 
 proc ::scan_stitch::run {} {
     variable chains
-    variable column_width
+    variable cluster_gap
     variable lockup_cell
     variable tie_cell
     variable X
@@ -467,25 +550,46 @@ proc ::scan_stitch::run {} {
     # Order within each stripe
     # ------------------------------------------------------------------
 
-    # Columns run west to east and are walked up and down in turn, core_clk
-    # flops first and sym_clk flops last, nearest the scan outputs on the
-    # east side. The order is then improved with the two ends held.
+    # The core_clk flops are ordered first, with the chain's two ends held.
+    # The sym_clk flops of the stripe then go in as one stretch per
+    # cluster, each behind a lockup latch, and the whole is improved again
+    # without adding a change of domain.
     set x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set keyed {}
+        set core {}
+        set sym  {}
         foreach node $stripe($chain) {
-            set column [expr {int(($X($node) - $x0) / $column_width)}]
-            set along [expr {$column % 2 ? -$Y($node) : $Y($node)}]
-            lappend keyed [list [expr {$D($node) eq "sym_clk"}] $column $along $node]
+            if {$D($node) eq "core_clk"} {
+                lappend core $node
+            } else {
+                lappend sym $node
+            }
         }
-        set keyed [lsort -real -index 2 $keyed]
-        set keyed [lsort -integer -index 1 $keyed]
-        set keyed [lsort -integer -index 0 $keyed]
         lassign $terminals($chain) start end
-        set order [concat $start [lmap item $keyed {lindex $item 3}] $end]
         near_lists $stripe($chain)
-        set order_of($chain) [lrange [improve $order] 1 end-1]
+        set order [improve [concat $start [serpentine $core $x0] $end]]
+        foreach group [clusters $sym $cluster_gap] {
+            set stretch [serpentine $group $x0]
+            if {[llength $stretch] > 3} {
+                set stretch [improve $stretch]
+            }
+            set order [insert_stretch $order $stretch]
+        }
+        set order [lrange [improve $order] 1 end-1]
         array unset near
+
+        # A synchronizer at the chain end gives its place to the nearest
+        # single flop of its domain, so that it sits mid-chain
+        set at [expr {[llength $order] - 1}]
+        while {$at > 0 && [llength $members([lindex $order $at])] > 1} {
+            incr at -1
+        }
+        set tail [lindex $order end]
+        if {$at < [llength $order] - 1 && $D([lindex $order $at]) eq $D($tail)} {
+            set single [lindex $order $at]
+            set order [concat [lreplace $order $at $at] [list $single]]
+        }
+        set order_of($chain) $order
     }
 
     # ------------------------------------------------------------------
