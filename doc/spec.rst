@@ -867,7 +867,9 @@ from that edge up to the first accepted segment sync.
 --------
 
 Every core_clk and sym_clk flip-flop is a scan flip-flop. The TAP's
-flip-flops are not on the chains, because they hold the scan mode.
+flip-flops are not on the chains, because they hold the scan mode. The
+chains as built and the test sequences are given in the test access
+description (doc/test_access.rst).
 
 .. list-table:: Scan access
    :header-rows: 1
@@ -884,10 +886,17 @@ flip-flops are not on the chains, because they hold the scan mode.
    * - Scan out
      - out_soft[i] pad for chain i, through a mux in test_ctrl
    * - Chains
-     - 8, stitched in placement order after global placement, lengths
-       within 1%
+     - 8, stitched in placement order after global placement, with the
+       longest at most 1% longer than the shortest
    * - Lockup latch
-     - at every change between sym_clk and core_clk along a chain
+     - sg13g2_dllrq_1 with RESET_B tied high, at every change between
+       sym_clk and core_clk along a chain, open while the launching clock
+       is low, so that a chain of L flip-flops shifts in L clocks
+   * - Synchronizers
+     - both stages adjacent on a chain, first stage first, and no chain
+       ending on a first stage
+   * - Stitching wire
+     - under 3% of the signal wirelength, judged on the routed layout
    * - Resets
      - synchronizers bypassed: rst_n drives the resets directly
    * - Clock gates
