@@ -24,20 +24,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.519, "target_ns": 7.519},
-    {"port": "sym_clk", "period_ns": 92.92, "target_ns": 92.92},
-    {"port": "tck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.519,
+      "target_ns": 7.519
+    },
+    {
+      "port": "sym_clk",
+      "period_ns": 92.92,
+      "target_ns": 92.92
+    },
+    {
+      "port": "tck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_mirabelle",
-    "files": ["tb/tb_mirabelle.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/tb_mirabelle.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gradients",
+      "+test=step",
+      "+test=syncfault",
+      "+test=invalid",
+      "+test=reset_core",
+      "+test=reset_tap",
+      "+test=spi",
+      "+test=tap",
+      "+test=scan",
+      "+test=overflow",
+      "+test=levels"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dfe_model.py",
@@ -48,7 +89,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
