@@ -60,6 +60,35 @@ proc ::scan_report::clock_of {iterm clock_pads} {
     return loop
 }
 
+# Input pins that a net reaches, through buffers and inverters that
+# repair may have put on it, with the inversion count to each
+proc ::scan_report::reached_pins {net} {
+    set found {}
+    set nets [list $net 0]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets here inversions]
+        if {[dict exists $seen $here]} continue
+        dict set seen $here 1
+        foreach iterm [$here getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                    || [string match sg13g2_dlygate* $master]} {
+                set out [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+                set count [expr {$inversions + [string match sg13g2_inv_* $master]}]
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet] $count
+                }
+                continue
+            }
+            lappend found $iterm $inversions
+        }
+    }
+    return $found
+}
+
 proc ::scan_report::xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
@@ -153,14 +182,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set visited [dict create]
     while {!$ended} {
         set next {}
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $scan_out} {
-                set ended 1
-            }
+        foreach {iterm inversions} [::scan_report::reached_pins $net] {
             set pin    [[$iterm getMTerm] getName]
             set master [[[$iterm getInst] getMaster] getName]
-            if {($pin eq "SCD" && [string match sg13g2_sdfrbp* $master])
-                    || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
+            set is_scan [expr {$iterm eq $scan_out || ($pin eq "SCD" && [string match sg13g2_sdfrbp* $master])
+                               || ($pin eq "D" && [string match sg13g2_dllrq* $master])}]
+            if {!$is_scan} continue
+            if {$inversions % 2} {
+                lappend faults "chain $chain: [[$iterm getInst] getName]/$pin is fed inverted"
+            }
+            if {$iterm eq $scan_out} {
+                set ended 1
+            } else {
                 lappend next $iterm
             }
         }
@@ -186,9 +219,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
             incr latches
             set latch_clock [::scan_report::clock_of [$inst findITerm GATE_N] $clock_pads]
-            set launch [lindex $flops end]
-            if {$launch eq "" || [[$inst findITerm GATE_N] getNet] ne [[$launch findITerm CLK] getNet]} {
-                lappend faults "chain $chain: lockup [$inst getName] is not gated by the launching clock"
+            if {![llength $flops] || $latch_clock ne [lindex $clocks end]} {
+                lappend faults "chain $chain: lockup [$inst getName] is not opened by the launching clock"
             }
             set reset [[$inst findITerm RESET_B] getNet]
             set tie [expr {$reset eq "NULL" ? "NULL" : [::scan_report::driver $reset]}]
@@ -293,8 +325,9 @@ set signal_placed [expr {$signal_placed / $dbu}]
 set share_placed  [expr {100.0 * $stitch_placed / $signal_placed}]
 
 # Routing: drawn wires where the layout has them, else a global route
-# made here on request. A stitch takes the part of its net's routed
-# length that its scan input adds to the net's spanning tree.
+# made here on request. A stitch takes the part of the routed length of
+# the net at its scan input that this input adds to the net's spanning
+# tree.
 set routed ""
 set has_wires 0
 foreach stitch [lrange $stitches 0 50] {
@@ -326,7 +359,8 @@ if {$routed ne ""} {
 
     set stitch_routed 0.0
     foreach stitch $stitches {
-        lassign $stitch source sink net
+        lassign $stitch source sink
+        set net  [$sink getNet]
         set name [$net getName]
         if {![info exists net_length($name)]} continue
         set all {}
