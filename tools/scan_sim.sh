@@ -2,10 +2,13 @@
 # ----------------------------------------------------------------------
 # scan_sim.sh    Scan shift simulation of a stitched netlist
 # ----------------------------------------------------------------------
-#
-# tools/scan_sim.sh NETLIST CHAIN_MAP OUT_DIR [+PLUSARG ...]
 
 set -euo pipefail
+
+if [ $# -lt 3 ]; then
+    echo "usage: $0 NETLIST CHAIN_MAP OUT_DIR [+PLUSARG ...]" >&2
+    exit 2
+fi
 
 netlist=$(readlink -f "$1")
 chain_map=$(readlink -f "$2")
