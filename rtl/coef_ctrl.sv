@@ -305,7 +305,7 @@ module coef_ctrl #(
         assign op_hit[b]      = op_gnt && (op_bank == 3'(b));
     end
 
-    assign op_gnt = op_req && init_done && !func_block && !filter_read[op_bank];
+    assign op_gnt = op_req && init_done && !func_block && !(|(filter_read & (NBK'(1) << op_bank)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -384,8 +384,19 @@ module coef_ctrl #(
         cap_lane[2] <= cap_lane[1];
     end
 
+    logic [63:0] cap_word;
+
+    always_comb begin
+        cap_word = '0;
+        for (int b = 0; b < NBK; b++) begin
+            if (cap_bank[2] == 3'(b)) begin
+                cap_word = bank_rdata[b];
+            end
+        end
+    end
+
     always_ff @(posedge capp_clk) begin
-        capp <= bank_rdata[cap_bank[2]][16*cap_lane[2] +: 16];
+        capp <= cap_word[16*cap_lane[2] +: 16];
     end
 
     // ------------------------------------------------------------------

@@ -99,9 +99,10 @@ module kalman #(
         end
     end
 
-    function automatic logic at(input logic [5:0] when);
-        return running && (tau == when);
-    endfunction
+    // phase[k] is high in tau = k of a running pass.
+    logic [35:0] phase;
+
+    assign phase = running ? (36'd1 << tau) : 36'd0;
 
     // ------------------------------------------------------------------
     // Clocks of the step registers
@@ -115,20 +116,20 @@ module kalman #(
     logic [STEPS-1:0] step_clk;
 
     assign step_en[0]  = pass_start;
-    assign step_en[1]  = at(6'd2);
-    assign step_en[2]  = at(6'd2);
-    assign step_en[3]  = at(6'd4);
+    assign step_en[1]  = phase[2];
+    assign step_en[2]  = phase[2];
+    assign step_en[3]  = phase[4];
     assign step_en[4]  = running && (tau >= 6'd3) && (tau <= 6'd18);
-    assign step_en[5]  = at(6'd5);
-    assign step_en[6]  = at(6'd6);
-    assign step_en[7]  = at(6'd19);
-    assign step_en[8]  = at(6'd20);
-    assign step_en[9]  = at(6'd21);
-    assign step_en[10] = at(6'd23);
-    assign step_en[11] = at(6'd25);
-    assign step_en[12] = at(6'd27);
-    assign step_en[13] = at(6'd29);
-    assign step_en[14] = at(6'd31);
+    assign step_en[5]  = phase[5];
+    assign step_en[6]  = phase[6];
+    assign step_en[7]  = phase[19];
+    assign step_en[8]  = phase[20];
+    assign step_en[9]  = phase[21];
+    assign step_en[10] = phase[23];
+    assign step_en[11] = phase[25];
+    assign step_en[12] = phase[27];
+    assign step_en[13] = phase[29];
+    assign step_en[14] = phase[31];
     assign step_en[15] = capp_valid;
 
     for (genvar i = 0; i < STEPS; i++) begin : g_gate
@@ -166,10 +167,10 @@ module kalman #(
     // The total is read in tau 4 and cleared in tau 5, after the lanes'
     // last writes to the old macro at the start of the pass.
     assign trk_addr  = ff_tap ? tap : tap - 8'd64;
-    assign trk_ff_rd = at(6'd3) && ff_tap;
-    assign trk_fb_rd = at(6'd3) && !ff_tap;
-    assign trk_ff_wr = at(6'd4) && ff_tap;
-    assign trk_fb_wr = at(6'd4) && !ff_tap;
+    assign trk_ff_rd = phase[3] && ff_tap;
+    assign trk_fb_rd = phase[3] && !ff_tap;
+    assign trk_ff_wr = phase[4] && ff_tap;
+    assign trk_fb_wr = phase[4] && !ff_tap;
 
     logic signed [31:0] grad;
     logic signed [31:0] scaled;
@@ -401,14 +402,14 @@ module kalman #(
         full1 <= !alu_out[19];
     end
 
-    logic signed [15:0] k0;
+    logic        [14:0] k0;
     logic signed [15:0] k1;
     logic        [14:0] gain1;
 
     assign gain1 = div_zero ? 15'd0 : (full1 ? 15'h7FFF : quo1);
 
     always_ff @(posedge step_clk[7]) begin
-        k0 <= div_zero ? 16'sd0 : (full0 ? 16'sd32767 : 16'($unsigned(quo0)));
+        k0 <= div_zero ? 15'd0 : (full0 ? 15'h7FFF : quo0);
         k1 <= neg1 ? -16'($unsigned(gain1)) : 16'($unsigned(gain1));
     end
 
@@ -427,7 +428,7 @@ module kalman #(
             have_capp <= 1'b0;
         end else if (capp_valid) begin
             have_capp <= 1'b1;
-        end else if (at(6'd20)) begin
+        end else if (phase[20]) begin
             have_capp <= 1'b0;
         end
     end
@@ -442,7 +443,7 @@ module kalman #(
 
     capp_before_use : assert property (
         @(posedge clk) disable iff (!rst_n || func_block)
-        at(6'd20) |-> have_capp);
+        phase[20] |-> have_capp);
 
     // ==================================================================
     // Multiplier (tau 20 to 29)
@@ -476,7 +477,7 @@ module kalman #(
     logic signed [16:0] mul_b;
     logic signed [9:0]  mul_part;
 
-    assign mul_a = pick_k1 ? k1 : k0;
+    assign mul_a = pick_k1 ? k1 : $signed({1'b0, k0});
 
     always_comb begin
         case (pick_b)
@@ -527,7 +528,7 @@ module kalman #(
     logic state_write;
     logic signed [15:0] written;
 
-    assign state_write = at(6'd32);
+    assign state_write = phase[32];
     assign written     = cfg_tap_en[tap] ? alu_out[15:0] : 16'sd0;
 
     // ==================================================================
@@ -583,7 +584,7 @@ module kalman #(
     logic [15:0] wr_data;
     logic        ask_read;
 
-    assign ask_read = pass_start || (at(6'd21) && tap != LAST_TAP);
+    assign ask_read = pass_start || (phase[21] && tap != LAST_TAP);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -665,7 +666,7 @@ module kalman #(
             dbg_capp <= '0;
             dbg_coef <= '0;
         end else begin
-            if (at(6'd20)) begin
+            if (phase[20]) begin
                 dbg_hit <= (tap == cfg_dbg_tap);
                 if (tap == cfg_dbg_tap) begin
                     dbg_grad <= grad;

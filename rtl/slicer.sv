@@ -81,7 +81,7 @@ module slicer (
 
     localparam logic [8:0]  G9_SEED  = 9'b010000000;
     localparam logic [5:0]  G6_SEED  = 6'b100111;
-    localparam logic [23:0] VSB_MODE = 24'b0000_1111_0101_1010_0101_1010;
+    localparam logic [31:0] VSB_MODE = {24'b0000_1111_0101_1010_0101_1010, 8'd0};
 
     logic [8:0] g9;
     logic [5:0] g6;
@@ -109,7 +109,7 @@ module slicer (
         end else if (sym_idx < 10'd704) begin
             known_bit = g6_now[5];
         end else begin
-            known_bit = VSB_MODE[5'd23 - vsb_pos];
+            known_bit = VSB_MODE[5'd31 - vsb_pos];
         end
     end
 
