@@ -110,6 +110,18 @@ proc ::scan_stitch::pin_xy {iterm} {
     list $x $y
 }
 
+# Places of a net's pins in um, leaving out the SCD pins that stitching
+# takes off it
+proc ::scan_stitch::net_pins {net dbu} {
+    set places {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} continue
+        lassign [pin_xy $iterm] x y
+        lappend places [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    }
+    return $places
+}
+
 proc ::scan_stitch::find_one {block pattern} {
     set inst [$block findInst $pattern]
     if {$inst ne "NULL"} {
@@ -127,20 +139,33 @@ proc ::scan_stitch::find_one {block pattern} {
 # Chain order
 # ======================================================================
 
-# Costs run from a unit's Q pin to the next unit's SCD pin. The kit flop
-# has them at opposite ends, 14 um apart, so the cost is not symmetric
-# and a reversed stretch is priced from prefix sums of both directions.
+# A stitch joins the next unit's SCD pin to the net that the unit's Q
+# drives, so it costs the distance from SCD to the nearest pin already on
+# that net. A shift register's next stage is then nearly free, because its
+# D pin sits beside SCD. The kit flop has Q and SCD 14 um apart at opposite
+# ends, so the cost is not symmetric, and a reversed stretch is priced from
+# prefix sums of both directions.
 proc ::scan_stitch::cost {a b} {
-    variable QX
-    variable QY
+    variable memo
+    if {[info exists memo($a,$b)]} {
+        return $memo($a,$b)
+    }
+    variable PINS
     variable SX
     variable SY
     variable D
     variable domain_cost
-    set c [expr {abs($QX($a) - $SX($b)) + abs($QY($a) - $SY($b))}]
+    set c Inf
+    foreach {x y} $PINS($a) {
+        set d [expr {abs($x - $SX($b)) + abs($y - $SY($b))}]
+        if {$d < $c} {
+            set c $d
+        }
+    }
     if {$D($a) ne "" && $D($b) ne "" && $D($a) ne $D($b)} {
         set c [expr {$c + $domain_cost}]
     }
+    set memo($a,$b) $c
     return $c
 }
 
@@ -160,9 +185,11 @@ proc ::scan_stitch::prefix_sums {order} {
     list $forward $backward
 }
 
+# The nearest units, and ahead of them those whose D the unit drives
 proc ::scan_stitch::near_lists {nodes} {
     variable X
     variable Y
+    variable NEXT
     variable neighbours
     variable near
     foreach a $nodes {
@@ -173,6 +200,11 @@ proc ::scan_stitch::near_lists {nodes} {
             }
         }
         set near($a) [lmap pair [lrange [lsort -real -index 0 $pairs] 0 [expr {$neighbours - 1}]] {lindex $pair 1}]
+        foreach b $NEXT($a) {
+            if {$b in $nodes && $b ni $near($a)} {
+                set near($a) [linsert $near($a) 0 $b]
+            }
+        }
     }
 }
 
@@ -362,17 +394,19 @@ proc ::scan_stitch::insert_stretch {order stretch} {
 proc ::scan_stitch::run {} {
     variable chains
     variable cluster_gap
+    variable domain_cost
     variable lockup_cell
     variable tie_cell
     variable X
     variable Y
-    variable QX
-    variable QY
+    variable PINS
+    variable NEXT
     variable SX
     variable SY
     variable D
     variable near
-    foreach table {X Y QX QY SX SY D near} {
+    variable memo
+    foreach table {X Y PINS NEXT SX SY D near memo} {
         array unset $table
     }
 
@@ -459,11 +493,25 @@ proc ::scan_stitch::run {} {
         lassign [pin_xy [$inst findITerm SCD]] x y
         set SX($node) [expr {$x / double($dbu)}]
         set SY($node) [expr {$y / double($dbu)}]
-        lassign [pin_xy [[lindex $members($node) end] findITerm Q]] x y
-        set QX($node) [expr {$x / double($dbu)}]
-        set QY($node) [expr {$y / double($dbu)}]
+        set PINS($node) [net_pins [[[lindex $members($node) end] findITerm Q] getNet] $dbu]
         set D($node) $domain($inst)
+        foreach member $members($node) {
+            set node_of($member) $node
+        }
         lappend units $node
+    }
+
+    # Units fed by a unit's Q on their D pin, such as the next stage of a
+    # shift register
+    foreach node $units {
+        set NEXT($node) {}
+        foreach iterm [[[[lindex $members($node) end] findITerm Q] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D" && [info exists node_of($load)]
+                    && $node_of($load) != $node && [lindex $members($node_of($load)) 0] eq $load} {
+                lappend NEXT($node) $node_of($load)
+            }
+        }
     }
     set total [llength $flops]
     puts "Scan: $total scan flops, [dict size $second_of] synchronizers kept whole"
@@ -497,17 +545,17 @@ proc ::scan_stitch::run {} {
 
         set start [expr {-1 - 2 * $chain}]
         set end   [expr {-2 - 2 * $chain}]
+        set PINS($start) [net_pins $scan_in($chain) $dbu]
         lassign [pin_xy [$pad findITerm p2c]] x y
-        set QX($start) [expr {$x / double($dbu)}]
-        set QY($start) [expr {$y / double($dbu)}]
-        set SX($start) $QX($start)
-        set SY($start) $QY($start)
+        set SX($start) [expr {$x / double($dbu)}]
+        set SY($start) [expr {$y / double($dbu)}]
+        set NEXT($start) {}
         set D($start) ""
         lassign [pin_xy $scan_out($chain)] x y
         set SX($end) [expr {$x / double($dbu)}]
         set SY($end) [expr {$y / double($dbu)}]
-        set QX($end) $SX($end)
-        set QY($end) $SY($end)
+        set PINS($end) [list $SX($end) $SY($end)]
+        set NEXT($end) {}
         set D($end) ""
         set terminals($chain) [list $start $end]
     }
@@ -555,6 +603,7 @@ proc ::scan_stitch::run {} {
     # cluster, each behind a lockup latch, and the whole is improved again
     # without adding a change of domain.
     set x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    set added 0.0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set core {}
         set sym  {}
@@ -575,8 +624,16 @@ proc ::scan_stitch::run {} {
             }
             set order [insert_stretch $order $stretch]
         }
-        set order [lrange [improve $order] 1 end-1]
+        set order [improve $order]
         array unset near
+        set changes 0
+        foreach a [lrange $order 1 end-2] b [lrange $order 2 end-1] {
+            if {$D($a) ne $D($b)} {
+                incr changes
+            }
+        }
+        set added [expr {$added + [path_cost $order] - $changes * $domain_cost}]
+        set order [lrange $order 1 end-1]
 
         # A synchronizer at the chain end gives its place to the nearest
         # single flop of its domain, so that it sits mid-chain
@@ -758,9 +815,9 @@ proc ::scan_stitch::run {} {
         puts [format "Scan: chain %d  length %4d  lockups %d  first %s  last %s" $chain $length($chain) \
             $lockup_count($chain) [$first($chain) getName] [$last($chain) getName]]
     }
-    puts [format "Scan: %d chains, lengths %d to %d (spread %.2f%%), %d lockup latches, stitches %.0f um, %d SCE pins tied on, %d unloaded buffers removed, %d s" \
+    puts [format "Scan: %d chains, lengths %d to %d (spread %.2f%%), %d lockup latches, stitches %.0f um pin to pin and %.0f um beyond the nets they join, %d SCE pins tied on, %d unloaded buffers removed, %d s" \
         $chains $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}] $lockups \
-        [expr {$stitch / double($dbu)}] [llength $unconnected] $removed [expr {[clock seconds] - $started}]]
+        [expr {$stitch / double($dbu)}] $added [llength $unconnected] $removed [expr {[clock seconds] - $started}]]
     puts "Scan: chain map in $map_file"
 }
 
