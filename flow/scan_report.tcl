@@ -105,39 +105,6 @@ proc ::scan_report::manhattan {a b} {
     expr {abs($xa - $xb) + abs($ya - $yb)}
 }
 
-# Rectilinear spanning tree over pin places, a placement estimate of a
-# net's length that, unlike the bounding box, grows with each added pin
-proc ::scan_report::spanning_length {points} {
-    set count [llength $points]
-    if {$count < 2} {
-        return 0
-    }
-    set reach [lrepeat $count Inf]
-    set done  [lrepeat $count 0]
-    lset reach 0 0
-    set total 0
-    for {set step 0} {$step < $count} {incr step} {
-        set best -1
-        for {set i 0} {$i < $count} {incr i} {
-            if {![lindex $done $i] && ($best < 0 || [lindex $reach $i] < [lindex $reach $best])} {
-                set best $i
-            }
-        }
-        lset done $best 1
-        set total [expr {$total + [lindex $reach $best]}]
-        lassign [lindex $points $best] bx by
-        for {set i 0} {$i < $count} {incr i} {
-            if {[lindex $done $i]} continue
-            lassign [lindex $points $i] x y
-            set d [expr {abs($x - $bx) + abs($y - $by)}]
-            if {$d < [lindex $reach $i]} {
-                lset reach $i $d
-            }
-        }
-    }
-    return $total
-}
-
 proc ::scan_report::find_one {block pattern} {
     set inst [$block findInst $pattern]
     if {$inst ne "NULL"} {
@@ -324,61 +291,35 @@ set stitch_placed [expr {$stitch_placed / $dbu}]
 set signal_placed [expr {$signal_placed / $dbu}]
 set share_placed  [expr {100.0 * $stitch_placed / $signal_placed}]
 
-# Routing: drawn wires where the layout has them, else a global route
-# made here on request. A stitch takes the part of the routed length of
-# the net at its scan input that this input adds to the net's spanning
-# tree.
-set routed ""
-set has_wires 0
-foreach stitch [lrange $stitches 0 50] {
-    if {[[lindex $stitch 2] getWire] ne "NULL"} {
-        set has_wires 1
-    }
-}
-if {$has_wires} {
-    set routed detailed
-} elseif {[info exists ::env(SCAN_REPORT_ROUTE)] && $::env(SCAN_REPORT_ROUTE)} {
-    set ::env(MIN_ROUTING_LAYER) Metal2
-    set ::env(MAX_ROUTING_LAYER) Metal5
-    source [file join [file dirname [info script]] fastroute.tcl]
+# Routing: a global route of the layout as it is, and a second one with
+# every stitch taken off. The stitching wire is the difference, so that
+# wire that a stitch shares with its functional net is not counted.
+proc ::scan_report::routed_total {} {
     global_route -allow_congestion
-    set routed global
-}
-if {$routed ne ""} {
-    set lengths_file [file join [file dirname $::env(SCAN_REPORT_OUT)] scan_wire_lengths.txt]
-    report_wire_length -net [get_nets *] -file $lengths_file -$routed\_route
-    set in [open $lengths_file]
-    set signal_routed 0.0
-    while {[gets $in line] >= 0} {
-        set fields [regexp -all -inline {\S+} $line]
-        if {[llength $fields] < 4 || ![string is double -strict [lindex $fields 2]]} continue
-        set net_length([lindex $fields 1]) [lindex $fields 2]
-        set signal_routed [expr {$signal_routed + [lindex $fields 2]}]
+    sta::redirect_string_begin
+    report_wire_length -summary -global_route
+    set text [sta::redirect_string_end]
+    set total 0.0
+    foreach {all length} [regexp -all -inline -line {^\s*Metal\d+\s+([0-9.]+)um} $text] {
+        set total [expr {$total + $length}]
     }
-    close $in
+    if {$total <= 0} {
+        error "scan_report: no routed wire length in: $text"
+    }
+    return $total
+}
 
-    set stitch_routed 0.0
-    foreach stitch $stitches {
-        lassign $stitch source sink
-        set net  [$sink getNet]
-        set name [$net getName]
-        if {![info exists net_length($name)]} continue
-        set all {}
-        set without {}
-        foreach iterm [$net getITerms] {
-            lappend all [::scan_report::xy $iterm]
-            if {$iterm ne $sink} {
-                lappend without [::scan_report::xy $iterm]
-            }
-        }
-        set full [::scan_report::spanning_length $all]
-        if {$full > 0} {
-            set added [expr {$full - [::scan_report::spanning_length $without]}]
-            set stitch_routed [expr {$stitch_routed + $net_length($name) * $added / $full}]
-        }
-    }
-    set share_routed [expr {100.0 * $stitch_routed / $signal_routed}]
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source [file join [file dirname [info script]] fastroute.tcl]
+set signal_routed [::scan_report::routed_total]
+foreach stitch $stitches {
+    set sink [lindex $stitch 1]
+    [$sink getInst] setDoNotTouch 0
+    $sink disconnect
 }
+set stitch_routed [expr {$signal_routed - [::scan_report::routed_total]}]
+set share_routed  [expr {100.0 * $stitch_routed / $signal_routed}]
 
 # ======================================================================
 # Report
@@ -400,21 +341,13 @@ lappend lines [format "%-34s %d of %d" "Scan flops on chains" $on_chains $scan_f
 lappend lines [format "%-34s %d to %d, spread %.2f%% (limit %.1f%%)" "Chain lengths" $shortest $longest $spread $spread_limit]
 lappend lines [format "%-34s %d" "Lockup latches" $lockups]
 lappend lines [format "%-34s %.0f um of %.0f um, %.2f%%" "Stitching, placement estimate" $stitch_placed $signal_placed $share_placed]
-if {$routed ne ""} {
-    lappend lines [format "%-34s %.0f um of %.0f um, %.2f%%" "Stitching, $routed route" $stitch_routed $signal_routed $share_routed]
-    set share $share_routed
-    set share_from "$routed route"
-} else {
-    lappend lines [format "%-34s %s" "Stitching, routing" "no routes in this layout"]
-    set share $share_placed
-    set share_from placement
-}
+lappend lines [format "%-34s %.0f um of %.0f um, %.2f%%" "Stitching, global route" $stitch_routed $signal_routed $share_routed]
 
 if {$spread > $spread_limit} {
     lappend faults [format "chain lengths spread %.2f%%, over %.1f%%" $spread $spread_limit]
 }
-if {$share > $share_limit} {
-    lappend faults [format "stitching is %.2f%% of the signal wire by %s, over %.1f%%" $share $share_from $share_limit]
+if {$share_routed > $share_limit} {
+    lappend faults [format "stitching is %.2f%% of the routed signal wire, over %.1f%%" $share_routed $share_limit]
 }
 lappend lines ""
 foreach fault $faults {
