@@ -144,13 +144,13 @@ scan input.
    * - 0
      - 691
      - 221 (sym_clk to core_clk)
-     - u_core.u_in_fifo.storage[8][3]
+     - u_core.u_in_fifo.capture[2]
      - u_core.u_kalman.k0[15]
    * - 1
      - 691
      - 16 (sym_clk to core_clk)
      - u_core.u_in_fifo.capture[8]
-     - u_core.u_kalman.part[9]
+     - u_core.u_kalman.part_lo[9]
    * - 2
      - 692
      - 3 (sym_clk to core_clk)
@@ -165,7 +165,7 @@ scan input.
      - 691
      - 657 (core_clk to sym_clk)
      - u_core.u_coef_ctrl.bank_wmask[9]
-     - u_core.u_out_fifo.out_fld_sync
+     - u_core.u_out_fifo.out_soft[0]
    * - 5
      - 692
      - 690 (core_clk to sym_clk)
@@ -175,7 +175,7 @@ scan input.
      - 691
      - 0 (sym_clk to core_clk)
      - u_core.u_in_fifo.capture[11]
-     - u_core.u_gfb_pong.b_rdata[31]
+     - u_core.u_mbist.chain[34]
    * - 7
      - 692
      - 0 (sym_clk to core_clk)
@@ -239,12 +239,12 @@ map (SCAN_CHAIN_MAP) that differs from the layout, and on the limits below.
 
 The stitching wire is estimated from placement as the sum of the Manhattan
 distances from each driving pin to the scan input that it feeds, against
-the bounding boxes of all signal nets. From routing, each stitch takes the
-part of its net's routed length that its scan input adds to the net's
-spanning tree. The limit is judged on routing, from drawn wires where the
-layout has them and otherwise from a global route that the report makes
-when SCAN_REPORT_ROUTE is 1. On the current layout the report gives the
-figures below.
+the bounding boxes of all signal nets. From routing it is the growth of the
+signal wire when the stitches are added, found by a global route of the
+layout with them and a second one without them. The limit is judged on
+routing, because a stitch that joins a net which already passes its
+flip-flop adds little wire, and the stitching step orders the chains for
+that. On the current layout the report gives the figures below.
 
 .. list-table:: Stitching wire of the current layout
    :header-rows: 1
@@ -254,18 +254,19 @@ figures below.
      - Signal wire
      - Share
    * - Placement
-     - 125,203 um
-     - 2,572,186 um
-     - 4.87%
+     - 141,752 um
+     - 2,561,183 um
+     - 5.53%
    * - Global route
-     - 133,401 um
-     - 4,937,263 um
-     - 2.70%
+     - 76,673 um
+     - 3,951,158 um
+     - 1.94%
 
-The placement estimate cannot meet 3% on this floorplan. Half the sum of
-each flip-flop's two nearest neighbours, a lower bound for any order, is
-already 80,300 um (3.1% of the bounding-box total), and every stitch also
-spans the 14 um between the Q and SCD pins of the kit's scan flip-flop.
+No order could bring the placement estimate under 3% on this floorplan.
+Half the sum of each flip-flop's distances to its two nearest neighbours,
+a lower bound for any order, is already 80,300 um (3.1% of the
+bounding-box total), and every stitch also spans the 14 um between the Q
+and SCD pins of the kit's scan flip-flop.
 
 The shift simulation (tb/tb_scan_shift.sv, run by tools/scan_sim.sh on the
 stitched netlist of the layout and its chain map) loads SCAN_MODE through
