@@ -19,7 +19,7 @@ set share_limit   3.0
 set clock_pads    {u_pad_core_clk core_clk u_pad_sym_clk sym_clk}
 
 # ======================================================================
-# Netlist helpers
+# Netlist tracing
 # ======================================================================
 
 namespace eval ::scan_report {}
