@@ -52,10 +52,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-# Logic is optimized across module borders, and every cell is then
-# grouped into its module and named after it in the flat netlist, so
-# that placement regions and cell counts can go by unit.
-set_keep_hierarchy -all -across
+# A counting run groups every cell into its module after optimizing
+# across the borders, and names it after the module in the flat
+# netlist, so that cells count by unit. The layout netlist stays plain
+# flat: the equivalence checker's hints name its cells alone.
+set count_units [expr {[info exists ::env(SYNTH_COUNT_UNITS)] && $::env(SYNTH_COUNT_UNITS)}]
+if {$count_units} {
+    set_keep_hierarchy -all -across
+}
 
 link_design mirabelle_dfe
 
@@ -69,7 +73,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ======================================================================
 
 synthesize -stages $out_dir/stages
-write_netlist -flat -paths $out_dir/mirabelle_dfe.v
+if {$count_units} {
+    write_netlist -flat -paths $out_dir/mirabelle_dfe.v
+} else {
+    write_netlist $out_dir/mirabelle_dfe.v
+}
 report_results          > $out_dir/results.rpt
 report_cell_usage       > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt

@@ -17,6 +17,9 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 REFERENCE = $(GATESYN) ref --top mirabelle_dfe --threads $(THREADS) \
     $(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) -o
 
+# cell_models OUT_FILE LIBERTY: plain Verilog models of a library's cells
+CELL_MODELS = $(GATESYN) models -o $(1) --lib $(2)
+
 # ======================================================================
 # Place and route
 # ======================================================================
