@@ -20,9 +20,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS        := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                 RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-REFERENCE_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+PAD_LIB        := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+CORE_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck ci-flow ci clean-flow FORCE
 
@@ -140,9 +141,11 @@ eqcheck: $(RESULT)/3_place.def
 	rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in
 	$(REFERENCE) $(EQ_DIR)/in/reference.v $(SOURCES) > $(EQ_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	$(call CELL_MODELS,$(EQ_DIR)/in/pads.v,$(PAD_LIB)) > $(EQ_DIR)/models.log 2>&1
+	sed -i '/^module sg13g2_IOPadTri/,/^endmodule/d' $(EQ_DIR)/in/pads.v
 	cp $(RESULT)/3_place.v $(EQ_DIR)/in/netlist.v
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$(foreach lib,$(REFERENCE_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|" \
+	sed -e "s|LIBERTY_FILES|$(foreach lib,$(CORE_LIBS),'$(lib)',)|; s|,\]|]|; s|THREAD_COUNT|$(THREADS)|" \
 	    tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && $(CHECK_EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; \
 	    tail -5 run.log; echo "equivalence exit $$status"; exit $$status
