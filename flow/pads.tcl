@@ -36,15 +36,17 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
 # South and north run west to east, west and east run south to north.
 # Supply pads stand between the signal groups, and the core supplies of
 # the west and south sides face the keep-out corner, which no signal
-# can cross.
+# can cross. The west I/O supplies take the slots in front of the
+# back-to-back strips FF0 and FB0, and FB3 and FB4, where a signal would
+# have the farthest to run to a channel.
 set side_pads {
     IO_WEST {
         u_pad_vdd_w0 u_pad_vss_w0
-        u_pad_smp_data0 u_pad_smp_data1 u_pad_smp_data2 u_pad_smp_data3 u_pad_smp_data4
+        u_pad_smp_data0 u_pad_smp_data1 u_pad_smp_data2 u_pad_smp_data3 u_pad_smp_data4 u_pad_smp_data5
         u_pad_iovdd_w0
-        u_pad_smp_data5 u_pad_smp_data6 u_pad_smp_data7 u_pad_smp_data8 u_pad_smp_data9
+        u_pad_smp_data6 u_pad_smp_data7 u_pad_smp_data8 u_pad_smp_data9 u_pad_smp_valid
         u_pad_iovss_w0
-        u_pad_smp_valid u_pad_smp_seg_sync u_pad_smp_fld_sync u_pad_sym_clk
+        u_pad_smp_seg_sync u_pad_smp_fld_sync u_pad_sym_clk
     }
     IO_EAST {
         u_pad_out_soft0 u_pad_out_soft1 u_pad_out_soft2 u_pad_out_soft3

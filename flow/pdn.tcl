@@ -44,7 +44,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch $stripe_p
 add_pdn_stripe -grid core -layer TopMetal2 -width $stripe_width -pitch $stripe_pitch \
     -offset $stripe_offset -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -ongrid {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ======================================================================
