@@ -156,7 +156,7 @@ eqcheck: $(RESULT)/3_place.def
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory synth floorplan place dplace timing check-floorplan early eqcheck || exit 1; \
+	$(MAKE) --no-print-directory synth floorplan place dplace timing groute check-floorplan early eqcheck || exit 1; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 ci: ci-flow
