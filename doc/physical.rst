@@ -1,0 +1,480 @@
+.. ----------------------------------------------------------------------
+.. physical.rst    Mirabelle-DFE physical description
+.. ----------------------------------------------------------------------
+
+====================================
+Mirabelle-DFE physical description
+====================================
+
+1 Floorplan
+===========
+
+The chip is one flat level in IHP SG13G2: a square core inside a ring of
+64 pads. The core holds the standard cells and the 13 SRAM macros, with
+the southwest corner kept free. Signals are routed on Metal2 to Metal5;
+the power grid uses Metal1, Metal5 over the macros, TopMetal1 and
+TopMetal2.
+
+1.1 Core and die
+----------------
+
+The core is sized at the floorplan stage for 52% utilization of standard
+cells and macros, the keep-out corner included in the core area. Flops
+count at the area of the scan flops that replace them in the same stage.
+The side is rounded up to a whole number of 30.24 um steps, the least
+common multiple of the site width (0.48 um) and the row height
+(3.78 um), so that rows fill the core exactly.
+
+The die adds 360 um on each side of the core: 70 um for the seal ring,
+70 um for the bond pads, 180 um for the pad row and 40 um for the core
+ring. The die corner is moved 2.88 um up from the origin, so that the
+core corner lands on the row grid.
+
+.. list-table:: Core and die at FB_TAPS = 192, RTL of 24 December
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, at scan flop area
+     - 616,736 um2
+   * - Macros
+     - 858,829 um2
+   * - Core side, exact
+     - sqrt(1,475,565 / 0.52) = 1684.5 um
+   * - Core side, rounded
+     - 56 x 30.24 = 1693.44 um
+   * - Utilization at the floorplan
+     - 51.5%
+   * - Die side
+     - 1693.44 + 2 x 360 = 2413.44 um
+   * - Core corner
+     - (360.00, 362.88) um
+
+1.2 Keep-out corner
+-------------------
+
+The southwest 400 x 400 um of the core is a hard placement blockage and
+a routing obstruction on Metal1 to Metal5. Its rows are removed, so it
+has no Metal1 rails; only TopMetal1 and TopMetal2 stripes cross it.
+
+2 Pad ring
+==========
+
+Every side carries its pads of the interface description, section 1,
+spread evenly between the two corner cells: the row between the corners
+(1773.44 um) is cut into one slot per pad and each pad is centred in
+its slot. No two pads abut, and I/O fillers close every gap. Each signal
+pad carries a 70 x 70 um bond pad on its outer end.
+
+.. list-table:: Pads by side, in order (south and north west to east, west and east south to north)
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Slot
+   * - West
+     - vdd_w0, vss_w0, smp_data0 to 5, iovdd_w0, smp_data6 to 9,
+       smp_valid, iovss_w0, smp_seg_sync, smp_fld_sync, sym_clk
+     - 98.5 um
+   * - East
+     - out_soft0 to 3, vdd_e0, out_soft4 to 7, iovdd_e0, out_soft8, 9,
+       out_dec0, 1, iovss_e0, out_dec2, out_valid, out_seg_sync,
+       out_fld_sync, vss_e0
+     - 88.7 um
+   * - North
+     - vdd_n0, spi_sclk, spi_cs_n, spi_mosi, spi_miso, vss_n0,
+       iovdd_n0, irq, lock, test_mode, iovss_n0, vdd_n1, tck, tms, tdi,
+       trst_n, tdo, vss_n1
+     - 98.5 um
+   * - South
+     - vdd_s0, vss_s0, iovdd_s0, core_clk, rst_n, iovss_s0, vdd_s1,
+       vss_s1
+     - 221.7 um
+
+The core supplies of the west and south sides face the keep-out corner,
+which no signal can cross. The west I/O supplies stand in front of the
+back-to-back strips u_ffbank0 and u_fbbank0, and u_fbbank3 and
+u_fbbank4, so that most sample pads face a channel. Pad instances are named u_pad_<port>, with
+bus bits as u_pad_smp_data0, and supply pads u_pad_<net>_<side><k>.
+
+3 Macros
+========
+
+3.1 Placement
+-------------
+
+All pins of every macro lie on its bottom edge, so a macro placed R0
+faces its pins south and one placed MX faces them north. The seven
+64 x 64 coefficient strips (784.48 x 64.36 um) form one column on the
+west edge, in pairs that face a shared channel. The gradient pairs
+(702.83 x 136.97 um) stand on the east edge, each facing one channel,
+and the Kalman macros stand on the south edge east of the keep-out.
+
+The table below gives each macro's lower left corner in core
+coordinates, as the macro script places it.
+
+.. list-table:: Macro places
+   :header-rows: 1
+
+   * - Macro
+     - Orient
+     - Place (um)
+     - Pins face
+   * - u_ffbank1
+     - MX
+     - (0, 400.00)
+     - channel FF
+   * - u_ffbank0
+     - R0
+     - (0, 714.36)
+     - channel FF
+   * - u_fbbank0
+     - MX
+     - (0, 778.72)
+     - channel F1
+   * - u_fbbank1
+     - R0
+     - (0, 1023.08)
+     - channel F1
+   * - u_fbbank2
+     - MX
+     - (0, 1087.45)
+     - channel F2
+   * - u_fbbank3
+     - R0
+     - (0, 1331.80)
+     - channel F2
+   * - u_fbbank4
+     - MX
+     - (0, 1396.16)
+     - channel F3
+   * - u_gff_pong
+     - MX
+     - (990.61, 392.39)
+     - FFE gradient channel
+   * - u_gff_ping
+     - R0
+     - (990.61, 649.36)
+     - FFE gradient channel
+   * - u_gfb_pong
+     - MX
+     - (990.61, 1299.50)
+     - FBE gradient channel
+   * - u_gfb_ping
+     - R0
+     - (990.61, 1556.47)
+     - FBE gradient channel
+   * - u_kstate
+     - MX
+     - (400.00, 0)
+     - Kalman channel
+   * - u_kcov
+     - MX
+     - (936.64, 0)
+     - Kalman channel
+
+3.2 Channels
+------------
+
+Channel widths follow from the cells placed in them and from the
+wiring that leaves them, since every wire out of a west channel leaves
+through its east end. The FBE channels were widened from 120 um to
+180 um after the first global route overflowed along them.
+
+.. list-table:: Channels
+   :header-rows: 1
+
+   * - Channel
+     - Between
+     - Width
+     - Holds
+   * - FF
+     - u_ffbank1, u_ffbank0
+     - 250 um
+     - input FIFO, sample line, FFE lanes
+   * - F1
+     - u_fbbank0, u_fbbank1
+     - 180 um
+     - FBE lanes of banks 0 and 1
+   * - F2
+     - u_fbbank2, u_fbbank3
+     - 180 um
+     - FBE lanes of banks 2 and 3
+   * - F3
+     - u_fbbank4, north edge
+     - 232.9 um
+     - FBE lanes of bank 4, decision line
+   * - FFE gradient
+     - u_gff_pong, u_gff_ping
+     - 120 um
+     - FFE gradient lane
+   * - FBE gradient
+     - u_gfb_pong, u_gfb_ping
+     - 120 um
+     - FBE gradient lane
+   * - Kalman
+     - u_kstate, u_kcov, u_gff_pong
+     - 273.6 um
+     - tracker
+
+The gradient macros leave 143.9 um of the east half free beside them
+and u_kcov leaves 160.3 um to the east edge, for north-south wiring:
+Metal5 runs east to west and the macros block Metal1 to Metal4, so no
+signal crosses a macro from north to south.
+
+3.3 Halos and blockages
+-----------------------
+
+Each macro has a halo of 10 um on its pin edge and 5 um on its other
+edges. The last 60 um of channels FF, F1 and F2 before their east ends
+are soft placement blockages, which keep global placement from filling
+the channel mouths. The inner 32 um of the ring gap west of the column
+have no Metal2 or Metal4 capacity in global routing; without that, the
+router ran some 500 core nets round the column's west end in the gap.
+
+4 Power grid
+============
+
+4.1 Structure
+-------------
+
+The table below lists the layers of the grid.
+
+.. list-table:: Grid layers
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - TopMetal1, TopMetal2
+     - core ring, VDD and VSS, 4 um off the core, 3 um apart
+     - 12 um
+     - -
+   * - TopMetal2
+     - horizontal stripes, first 40 um into the core
+     - 6 um
+     - 150 um
+   * - TopMetal1
+     - vertical stripes, first 40 um into the core
+     - 6 um
+     - 150 um
+   * - Metal5
+     - horizontal stripes over each SRAM, joined to its Metal4 supply
+       pins (VDD!, VDDARRAY!, VSS!) and to TopMetal1
+     - 2 um
+     - 20 um
+   * - Metal1
+     - rails along the cell rows, joined to TopMetal1 by stacked vias two
+       cuts wide on the routing tracks
+     - 0.44 um
+     - 3.78 um
+
+The six VDD and six VSS core pads are joined to the ring. The ring
+takes 4 + 12 + 3 + 12 = 31 um of the 40 um between core and pad row.
+
+4.2 Static drop
+---------------
+
+The limit is 1.6% of the supply (19.2 mV at 1.2 V) on each net at the
+workload power. The grid is sized for an estimated 150 mW, which gives
+125 mA, or 21 mA for each of the six pads of a net. The placed netlist
+reports 113 mW at an input activity of 0.1, before the clock tree, of
+which the macros take 98 mW; the estimate leaves a third on top for the
+clock tree and is to be replaced by the workload figure once the layout
+is routed.
+
+.. list-table:: Estimated drop on VDD at 150 mW
+   :header-rows: 1
+
+   * - Part
+     - Derivation
+     - Drop
+   * - Ring
+     - 1934 um between the farthest two VDD pads, fed at both ends, at
+       18 uA/um along the ring and 0.72 mOhm/um for both ring layers
+     - 6.1 mV
+   * - Stripe mesh
+     - 0.21 Ohm/sq for both layers (0.021 and 0.0145 Ohm/sq over a
+       25% fill), a square fed at its edges: 0.074 x 125 mA x 0.21 Ohm
+     - 2.0 mV
+   * - Metal1 rails
+     - 75 um from a stripe at 0.24 uA/um and 0.31 Ohm/um
+     - 0.2 mV
+   * - Vias
+     - stacked vias at every rail and stripe crossing
+     - about 0.5 mV
+   * - Total
+     - 
+     - 8.8 mV (0.73%)
+
+The margin of two to the limit covers the uneven current of the
+macros, which draw most of the power and feed only through the Metal5
+stripes above them (about 6 mA a macro).
+
+5 Clocking
+==========
+
+core_clk enters on the south side and sym_clk on the west side, both
+through input pads; tck enters on the north side. No clock is divided
+or generated in the chip. The clock trees are built in the next stage
+of the layout; the specification asks that each macro's clock arrive
+about 0.8 ns ahead of its wrapper registers, so that the macros' input
+hold needs few delay cells.
+
+6 Constraints
+=============
+
+6.1 Modes
+---------
+
+Each mode has a constraint file of its own in ``flow/sdc``; the files
+share the board, port and crossing parts.
+
+.. list-table:: Timing modes
+   :header-rows: 1
+
+   * - Mode
+     - core_clk
+     - sym_clk
+     - tck
+     - Held by case analysis
+   * - func
+     - 7.519 ns
+     - 92.92 ns
+     - 100 ns
+     - test_mode = 0
+   * - scan_shift
+     - 50 ns
+     - 50 ns
+     - 100 ns
+     - test_mode = 1, TAP instruction SCAN_MODE, rst_n = 1
+   * - scan_capture
+     - 50 ns
+     - 50 ns
+     - 100 ns
+     - test_mode = 1, TAP instruction SCAN_MODE, smp_valid = 0
+   * - bist
+     - 7.519 ns
+     - 92.92 ns
+     - 100 ns
+     - TAP instruction BIST_RUN
+
+The TAP instruction is held at the Q pins of the instruction register.
+Setup uncertainty is 3% of each period (0.2256, 2.788 and 3.0 ns, and
+1.5 ns for the scan clocks), hold uncertainty 0.05 ns. Cells and nets
+are derated by 5% early and late. Every input is driven by sg13g2_buf_8
+and every output loaded with 10 pF. The fanout limit is 8.
+
+6.2 Port budgets
+----------------
+
+All budgets are pin budgets, counted from the clock at its pad. The
+sample and symbol budgets are those of the interface description; the
+JTAG and scan budgets are derived below.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - smp_*
+     - func, bist
+     - sym_clk
+     - 2, 40 ns
+     - -
+   * - out_*
+     - func, bist
+     - sym_clk
+     - -
+     - 0, 47.92 ns
+   * - tdi, tms
+     - all
+     - tck rise
+     - 10, 60 ns
+     - -
+   * - tdo
+     - all
+     - tck fall
+     - -
+     - 0, 60 ns
+   * - smp_* (scan in on smp_data[7:0], scan enable on smp_valid)
+     - scan_shift, scan_capture
+     - core_clk and sym_clk
+     - 2, 20 ns
+     - -
+   * - out_* (scan out on out_soft[7:0])
+     - scan_shift, scan_capture
+     - core_clk and sym_clk
+     - -
+     - 0, 25 ns
+
+The JTAG tester changes TDI and TMS on the falling edge of the 100 ns
+tck and has them valid within 10 ns of it, so they are valid 60 ns after
+the rising edge on which the TAP samples them. They are taken to hold
+for at least 10 ns after that edge, well short of the 50 ns to the next
+falling edge. TDO leaves on the falling edge and is strobed on the next
+rising edge with 10 ns of setup, so it is due 40 ns after the falling
+edge, an output delay of 60 ns against the falling edge.
+
+The scan tester works at 20 MHz. It changes its inputs no earlier than
+2 ns after each rising edge and has them valid at 20 ns, which leaves
+30 ns less the pad delay to the first flop of a chain. It strobes the
+outputs 25 ns after the edge, half the period, which leaves the chain's
+last flop and the scan-out mux 25 ns. A chain may begin or end in
+either clock domain, so the scan ports are timed against both clocks.
+
+6.3 Crossings and asynchronous pads
+-----------------------------------
+
+Every crossing of specification 3.3 is bounded by a maximum delay of
+one core_clk period (7.519 ns) that ignores clock latency, with no hold
+check. The SPI inputs, test_mode and rst_n are bounded in the same way,
+and so are the level outputs spi_miso, irq and lock, which an outside
+clock of no fixed phase reads. trst_n is bounded to one tck period.
+These ports carry an input or output delay of 0 only to name a clock
+for the constraint checks.
+
+In scan_shift core_clk and sym_clk are one synchronous pair, so that
+shift paths through the lockup latches are checked for setup and hold.
+In scan_capture only one clock pad pulses per pattern (specification
+7.1), so register paths between the two domains keep the functional
+bound and have no hold check there; port paths stay timed against both
+clocks.
+
+7 Scan flops
+============
+
+Every core_clk and sym_clk flop is swapped for its scan twin
+(sg13g2_dfrbp_1 to sg13g2_sdfrbp_1, sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1,
+and so on) after the floorplan and before the power grid, under its own
+name. The TAP's flops stay plain. Until the chains are stitched, each
+scan flop's scan enable is the RTL's scan-enable net (the output of
+u_scan_en_buf) and its scan input is its own output, so the flop holds
+its value in shift.
+
+8 Placement
+===========
+
+The table below gives the settings of placement and global routing.
+
+.. list-table:: Placement and routing settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Target density
+     - 0.45
+   * - Global placement
+     - timing and routability driven
+   * - Setup repair
+     - after global placement and again after detailed placement
+   * - Signal layers
+     - Metal2 to Metal5
+   * - Routing tracks, Metal1 to Metal5
+     - 0.48 um in x, 0.42 um in y, from the core corner
+   * - Global routing capacity kept back
+     - Metal2 40%, Metal3 30%, Metal4 and Metal5 15%
