@@ -468,4 +468,6 @@ SCAN_MODE. In it smp_valid is the scan enable, smp_data[i] is the scan input
 and out_soft[i] the scan output of chain i, and both clock pads are driven at
 20 MHz. Chains shift on the rising edge. In capture only one of core_clk and
 sym_clk is pulsed per pattern. The chain map (chain, length, first and last
-flip-flop) is written by the stitching step of the layout flow.
+flip-flop) is written by the stitching step of the layout flow. The tester
+timing of the scan pads and of the TAP pads is given in the physical
+description, section 6.2.
