@@ -30,7 +30,7 @@ The die adds 360 um on each side of the core: 70 um for the seal ring,
 ring. The die corner is moved 2.88 um up from the origin, so that the
 core corner lands on the row grid.
 
-.. list-table:: Core and die at FB_TAPS = 192, RTL of 24 December
+.. list-table:: Core and die at FB_TAPS = 192
    :header-rows: 1
 
    * - Item
