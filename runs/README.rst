@@ -1,0 +1,137 @@
+.. ----------------------------------------------------------------------
+.. README.rst    Layout runs and their results
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each layout run of the chip is listed below with the furthest stage it
+reached. Timing is the placed timing of the functional mode at the slow
+corner, with scan flops, clock gates, 5% derates and the clock
+uncertainty, but ideal clocks; hold therefore counts only as a pointer
+for the clock tree. Overflow is the total of the global route's
+congestion report. No run has been routed in detail yet, so no DRC
+count exists. The RTL was still landing during runs 1 to 8, and the
+netlist grew and shrank by some 2% between them.
+
+.. list-table:: Layout runs (func, slow corner, placed)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1
+     - first placement, no setup repair, density 0.60
+     - global route
+     - -7.438
+     - -1576.9
+     - -0.653
+     - 13,636
+     - -
+     - -
+   * - 2
+     - setup repair after global and detailed placement
+     - global route
+     - +0.181
+     - 0
+     - -0.666
+     - 13,858
+     - -
+     - -
+   * - 3
+     - density 0.45
+     - global route
+     - +0.129
+     - 0
+     - -0.672
+     - 13,029
+     - -
+     - -
+   * - 4
+     - whole ring gap at 10% upright capacity
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 20,948
+     - -
+     - -
+   * - 5
+     - FFE and FBE held to their channels by regions (rejected)
+     - global route
+     - -2.818
+     - -620.4
+     - -0.622
+     - 61,557
+     - -
+     - -
+   * - 6
+     - inner 32 um of the ring gap closed on Metal2 and Metal4
+     - global route
+     - +0.580
+     - 0
+     - -0.719
+     - 16,205
+     - -
+     - -
+   * - 7
+     - channels F1 and F2 widened to 180 um
+     - global route
+     - +0.528
+     - 0
+     - -0.669
+     - 15,598
+     - -
+     - -
+   * - 8
+     - global route capacity kept back: Metal2 40%, Metal3 30%
+     - global route
+     - +0.455
+     - 0
+     - -0.681
+     - 6,683
+     - -
+     - -
+   * - 9
+     - later RTL, flat netlist again
+     - global route
+     - +0.461
+     - 0
+     - -0.688
+     - 1,767
+     - -
+     - -
+   * - 10
+     - rail vias two cuts wide on the tracks
+     - global route
+     - +0.511
+     - 0
+     - -0.685
+     - 1,268
+     - -
+     - -
+   * - 11
+     - west sample pads in front of the channels
+     - global route
+     - +0.475
+     - 0
+     - -0.673
+     - 1,115
+     - -
+     - 674,554
+
+Runs that closed more of the ring gap, or only its Metal2, gave 1,883
+and 1,396 and were not kept. Run 11 is the state of the flow; ci-flow
+rebuilds it from a clean build folder in 92 s on 4 threads.
+
+The runs that decided something have a record of their own:
+``r01_first_placement.rst`` (setup repair) and ``r02_congestion.rst``
+(the overflow). ``r00_synthesis.rst`` holds the cell counts of the
+first synthesis and the choice of FB_TAPS.
