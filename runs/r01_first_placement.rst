@@ -2,9 +2,9 @@
 .. r01_first_placement.rst    First placement: setup repair at placement
 .. ----------------------------------------------------------------------
 
-====================================
+======================================
 Run 1 and 2: setup repair at placement
-====================================
+======================================
 
 Cause
 =====
