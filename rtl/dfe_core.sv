@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module dfe_core #(
-    parameter int FB_TAPS = 192
+    parameter int FB_TAPS = 128
 ) (
     input  logic        core_clk,
     input  logic        rst_n,
