@@ -18,7 +18,7 @@ one 10-bit soft symbol and one 3-bit decision per input symbol, with the
 input's flags, launched by sym_clk.
 
 The equalizer is a 64-tap feedforward filter (FFE) and a feedback filter (FBE)
-of K taps, K = 192 as planned (section 4.3 gives the rule for K). Two gradient
+of K taps, K = 128 as chosen at the first synthesis (section 4.3). Two gradient
 lanes correlate the slicer error with the sample line and the decision line
 over each 832-symbol segment. A Kalman tracker turns each segment's gradient
 totals into a two-segment prediction of every coefficient, which it writes
@@ -255,7 +255,7 @@ gradient macro for segment s(m). For u < 64 (FFE) or u < K (FBE), the first
 rotation of a segment, the product is written in place of the sum, so that
 every segment's totals start from zero whatever the macro held. In a full
 segment (832 symbols, 9,984 updates) each FFE tap gets 156 updates and, for
-K = 192, each FBE tap 52.
+K = 128, each FBE tap 78.
 
 The lanes use ping for segment 0 and switch between ping and pong at each
 good boundary. The macro goes with the error: the 24 updates that use the last
@@ -590,7 +590,8 @@ ceil(K / 40) banks with four lanes each, and the core holds K + 2 decisions,
 d(n-1) in the final-stage register and a line of K + 1 behind it. The FBE
 gradient lane rotates over K taps. K is set from the first synthesis so that
 the synthesized netlist comes nearest 31,000 standard cells (pads and macros
-excluded).
+excluded). The first synthesis gave 32,717 cells at K = 192, 31,369 at 160 and
+31,144 at 128, so K = 128 (layout run record of the cell counts).
 
 For K of 160 or less the fifth FBE bank holds no tap. It stays in place
 unread, so that the chip keeps its 13 macros, one floorplan and one BIST
