@@ -73,7 +73,7 @@ lassign [macro_size $kcov]     kcov_w
 # FBE banks pair off on channels F1 and F2, and FB4 faces F3.
 set channel_ff 250.0
 set channel_f1 180.0
-set channel_f2 180.0
+set channel_f2 230.0
 
 set y_ff1 $keepout
 set y_ff0 [expr {$y_ff1 + $strip_h + $channel_ff}]
