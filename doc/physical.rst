@@ -30,21 +30,21 @@ The die adds 360 um on each side of the core: 70 um for the seal ring,
 ring. The die corner is moved 2.88 um up from the origin, so that the
 core corner lands on the row grid.
 
-.. list-table:: Core and die at FB_TAPS = 192
+.. list-table:: Core and die at FB_TAPS = 128
    :header-rows: 1
 
    * - Item
      - Value
    * - Standard cells, at scan flop area
-     - 616,736 um2
+     - 588,889 um2
    * - Macros
      - 858,829 um2
    * - Core side, exact
-     - sqrt(1,475,565 / 0.52) = 1684.5 um
+     - sqrt(1,447,718 / 0.52) = 1668.6 um
    * - Core side, rounded
      - 56 x 30.24 = 1693.44 um
    * - Utilization at the floorplan
-     - 51.5%
+     - 50.5%
    * - Die side
      - 1693.44 + 2 x 360 = 2413.44 um
    * - Core corner
@@ -142,11 +142,11 @@ coordinates, as the macro script places it.
      - channel F2
    * - u_fbbank3
      - R0
-     - (0, 1331.80)
+     - (0, 1381.80)
      - channel F2
    * - u_fbbank4
      - MX
-     - (0, 1396.16)
+     - (0, 1446.16)
      - channel F3
    * - u_gff_pong
      - MX
@@ -178,8 +178,9 @@ coordinates, as the macro script places it.
 
 Channel widths follow from the cells placed in them and from the
 wiring that leaves them, since every wire out of a west channel leaves
-through its east end. The FBE channels were widened from 120 um to
-180 um after the first global route overflowed along them.
+through its east end. The FBE channels were widened from 120 um after
+the first global routes overflowed along them; at FB_TAPS = 128 the
+fifth bank holds no tap, so F3 gave 50 um to F2.
 
 .. list-table:: Channels
    :header-rows: 1
@@ -198,11 +199,11 @@ through its east end. The FBE channels were widened from 120 um to
      - FBE lanes of banks 0 and 1
    * - F2
      - u_fbbank2, u_fbbank3
-     - 180 um
+     - 230 um
      - FBE lanes of banks 2 and 3
    * - F3
      - u_fbbank4, north edge
-     - 232.9 um
+     - 182.9 um
      - FBE lanes of bank 4, decision line
    * - FFE gradient
      - u_gff_pong, u_gff_ping
