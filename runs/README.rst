@@ -12,8 +12,9 @@ corner, with scan flops, clock gates, 5% derates and the clock
 uncertainty, but ideal clocks; hold therefore counts only as a pointer
 for the clock tree. Overflow is the total of the global route's
 congestion report. No run has been routed in detail yet, so no DRC
-count exists. The RTL was still landing during runs 1 to 8, and the
-netlist grew and shrank by some 2% between them.
+count exists. The RTL was still landing during runs 1 to 12, and the
+netlist grew and shrank by some 2% between them; run 12 took the RTL at
+FB_TAPS = 128.
 
 .. list-table:: Layout runs (func, slow corner, placed)
    :header-rows: 1
@@ -126,10 +127,30 @@ netlist grew and shrank by some 2% between them.
      - 1,115
      - -
      - 674,554
+   * - 12
+     - RTL at FB_TAPS = 128
+     - global route
+     - +0.507
+     - 0
+     - -0.700
+     - 4,060
+     - -
+     - -
+   * - 13
+     - channel F2 widened to 230 um, F3 narrowed to 183 um
+     - global route
+     - +0.588
+     - 0
+     - -0.676
+     - 845
+     - -
+     - 648,389
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
-and 1,396 and were not kept. Run 11 is the state of the flow; ci-flow
-rebuilds it from a clean build folder in 92 s on 4 threads.
+and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
+sym_clk in front of channel FF gave 938; none was kept. Run 13 is the
+state of the flow; ci-flow rebuilds it from a clean build folder in
+85 s on 4 threads.
 
 The runs that decided something have a record of their own:
 ``r01_first_placement.rst`` (setup repair) and ``r02_congestion.rst``

@@ -76,7 +76,7 @@ three feedback lengths; only u_fbe and u_grad_fb change with K.
      - +144
 
 FB_TAPS = 128 comes nearest 31,000 standard cells and is the value to
-take. The FBE keeps five banks at every K (dfe_core keeps the fifth
+take; the RTL has since taken it as its default. The FBE keeps five banks at every K (dfe_core keeps the fifth
 bank whether or not it holds taps), so the count falls slowly with K.
 The first synthesis, on the RTL as it first landed, counted 35,407 cells
 at 192, 34,024 at 160 and 33,764 at 128; the choice was the same.

@@ -58,20 +58,23 @@ buffers by up to 107 um. The second repair recovers it.
      - 0
      - none
 
-The placed worst path of the kept flow (run 11) is an FBE lane's
-adder tree, 36 gates deep with short wires, met with 0.475 ns:
+The placed worst paths of the kept flow (run 13) are the FFE and FBE
+adder trees, met with 0.59 ns or more:
 
 .. code-block:: none
 
-   Startpoint: u_core.u_fbe.g_bank[0].g_lane[3].code[0]$_DFF_P_
-   Endpoint:   u_core.u_fbe.group_sum[0][20]$_DFF_P_
-                                  6.474   data arrival time
-                                  6.949   data required time
-                                  0.475   slack (MET)
+   Startpoint: u_core.u_ffe.group_sum[1][0]$_DFF_P_
+   Endpoint:   u_core.u_ffe.ffe_sum[31]$_DFF_P_
+                                  6.337   data arrival time
+                                  0.588   slack (MET)
+   Startpoint: u_core.u_fbe.group_sum[3][3]$_DFF_P_
+   Endpoint:   u_core.u_fbe.fbe_sum[27]$_DFF_P_
+                                  6.334   data arrival time
+                                  0.613   slack (MET)
 
 Not checked
 ===========
 
-Hold is judged with ideal clocks only: the worst, -0.67 ns, is into the
-macros' write data and mask from coef_ctrl, which the clock tree stage
+Hold is judged with ideal clocks only: the worst, -0.68 ns, is into the
+macros' write mask and data from coef_ctrl, which the clock tree stage
 is to meet with the macros' early clock.

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------
 
 =====================================
-Runs 3 to 11: global route overflow
+Runs 3 to 13: global route overflow
 =====================================
 
 Cause
@@ -81,27 +81,36 @@ Each step below was judged at global route from the congestion map.
        of the back-to-back strips
      - 1,115
      - yes
+   * - 12
+     - RTL at FB_TAPS = 128: channel F2 overflows along its east half
+       (2,700), F3 stands nearly empty
+     - 4,060
+     - -
+   * - 13
+     - 50 um moved from F3 to F2
+     - 845
+     - yes
 
-The kept layout (run 11, picture in ``r02_placement.png``, map in
+The kept layout (run 13, picture in ``r02_placement.png``, map in
 ``r02_congestion.png``):
 
 .. code-block:: none
 
    Layer    Resource   Demand   Usage   Max H / Max V / Total
-   Metal2     509919    70531   13.83%      0 /  6 /  562
-   Metal3     651033   150687   23.15%      3 /  0 /  130
-   Metal4     809226   108736   13.44%      0 /  3 /  304
-   Metal5     985753   163891   16.63%      2 /  0 /  119
-   Total     2955931   493845   16.71%      5 /  9 / 1115
-   Tightest area (302.4, 1687.7) (331.2, 1716.5) um: 133%; 0.3% of the die above 100%
+   Metal2     509908    73390   14.39%      0 /  6 /  516
+   Metal3     650929   145051   22.28%      2 /  0 /   43
+   Metal4     809211   107919   13.34%      0 /  3 /  269
+   Metal5     985753   156116   15.84%      1 /  0 /   17
+   Total     2955801   482476   16.32%      3 /  9 /  845
+   Tightest area (302.4, 1745.3) (331.2, 1774.1) um: 133%; 0.1% of the die above 100%
 
 Open
 ====
 
-The overflow is not zero. 687 of the 1,115 lie in the two columns of
+The overflow is not zero. 676 of the 845 lie in the two columns of
 gcells at the west pad edge (x 316.8 to 331.2 um), where the sample
-pads' nets, sym_clk and the buffers near them run north and south to
-the input FIFO; about 170 lie at the east end of the column. All 14
+pads' nets and the buffers near them run north and south to the input
+FIFO; about 110 lie at the east end of the column. All 14
 west signals converge on the FIFO's capture registers, so their runs
 along the column are real. Routing them on a guide of their own, or
 placing the capture registers next to their pads, is the next step.
