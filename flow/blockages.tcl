@@ -59,6 +59,19 @@ foreach {lower upper} {
 }
 
 # ======================================================================
+# West lane
+# ======================================================================
+
+# The column stands off the west edge by a lane that holds no cell, so
+# that wires between neighbouring channels can pass the column's west
+# end inside the core.
+set lane $::env(WEST_LANE)
+if {$lane > 0} {
+    lassign [macro_box u_fbbank4] cx0 cy0 cx1 column_top
+    blockage 0 0 $::env(KEEPOUT_SIDE) $lane $column_top
+}
+
+# ======================================================================
 # Keep-out corner
 # ======================================================================
 

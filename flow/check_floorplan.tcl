@@ -218,6 +218,7 @@ set macro_plan {
     u_kstate   north south   u_kcov     north south
 }
 set channel_depth [expr {round(100.0 * $dbu)}]
+set lane          [expr {round(24.0 * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} { lappend macros $inst }
@@ -264,7 +265,7 @@ foreach {unit pin_edge core_edge} $macro_plan {
     }
 
     set flush [switch $core_edge {
-        west  { expr {[$box xMin] == $cx0} }
+        west  { expr {[$box xMin] == $cx0 + $lane} }
         east  { expr {[$box xMax] == $cx1} }
         south { expr {[$box yMin] == $cy0} }
     }]
@@ -287,6 +288,32 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
 }
 verdict macro_overlap [expr {[llength $overlap] == 0}] "[llength $overlap] overlapping macro pairs"
+
+# West lane: no cell between the core edge and the column
+set column_top $cy0
+foreach inst $macros {
+    if {[[$inst getBBox] xMin] == $cx0 + $lane} {
+        set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
+    }
+}
+set lane_y0 [expr {$cy0 + $keepout}]
+set lane_x1 [expr {$cx0 + $lane}]
+set covered 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $cx0 && [$box yMin] <= $lane_y0 && [$box xMax] >= $lane_x1 && [$box yMax] >= $column_top} {
+        set covered 1
+    }
+}
+set inside {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" && [overlaps [$inst getBBox] $cx0 $lane_y0 $lane_x1 $column_top]} {
+        lappend inside [$inst getName]
+    }
+}
+verdict west_lane [expr {$covered && [llength $inside] == 0 && $column_top > $lane_y0}] \
+    [format "%.0f um lane up to %.2f um, blockage %s, %d instances in it %s" [um $lane] [um [expr {$column_top - $cy0}]] \
+        [expr {$covered ? "hard" : "missing"}] [llength $inside] [lrange $inside 0 4]]
 
 # East half kept open beside every east and south macro
 set half [expr {($cx0 + $cx1) / 2}]

@@ -48,6 +48,7 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 export CORE_UTIL_TARGET = 0.52
 export CORE_TO_DIE      = 360
 export KEEPOUT_SIDE     = 400
+export WEST_LANE        = 24
 
 export PRE_FLOORPLAN_TCL   = $(MIRABELLE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(MIRABELLE_FLOW)/pads.tcl

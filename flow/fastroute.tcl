@@ -4,21 +4,20 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Metal2 and Metal3 carry the pin access and keep the most room for it
-set_global_routing_layer_adjustment Metal2 0.40
+# Capacity kept back. The west lane and the ring gap hold no pins, so
+# their upright layers keep none back.
+set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.30
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.15
 
-# Between the west pads and the coefficient column the router would run
-# core nets north and south in the ring gap, round the column's west
-# end. The inner 32 um of the gap get no upright capacity, so that such
-# nets go round the column's east end; the pads' own nets enter the
-# core on the horizontal layers.
-set core [[ord::get_db_block] getCoreArea]
-set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-set west_gap [list [expr {[$core xMin] / double($dbu) - 32}] [expr {[$core yMin] / double($dbu)}] \
-                   [expr {[$core xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
-foreach layer {Metal2 Metal4} {
-    set_global_routing_region_adjustment $west_gap -layer $layer -adjustment 1.0
-}
+# Among the cells Metal2 and Metal3 carry the pin access and keep the
+# most room for it
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set column [$block findInst u_core.u_fbbank4.g_macro.u_macro]
+set cells  [list [expr {[[$column getBBox] xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+                 [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set_global_routing_region_adjustment $cells -layer Metal2 -adjustment 0.40
+set_global_routing_region_adjustment $cells -layer Metal4 -adjustment 0.15

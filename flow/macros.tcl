@@ -74,6 +74,7 @@ lassign [macro_size $kcov]     kcov_w
 set channel_ff 250.0
 set channel_f1 180.0
 set channel_f2 230.0
+set lane       $::env(WEST_LANE)
 
 set y_ff1 $keepout
 set y_ff0 [expr {$y_ff1 + $strip_h + $channel_ff}]
@@ -84,13 +85,13 @@ set y_fb3 [expr {$y_fb2 + $strip_h + $channel_f2}]
 set y_fb4 [expr {$y_fb3 + $strip_h}]
 set column_top [expr {$y_fb4 + $strip_h}]
 
-put_macro $ffbank1 0 $y_ff1 MX
-put_macro $ffbank0 0 $y_ff0 R0
-put_macro $fbbank0 0 $y_fb0 MX
-put_macro $fbbank1 0 $y_fb1 R0
-put_macro $fbbank2 0 $y_fb2 MX
-put_macro $fbbank3 0 $y_fb3 R0
-put_macro $fbbank4 0 $y_fb4 MX
+put_macro $ffbank1 $lane $y_ff1 MX
+put_macro $ffbank0 $lane $y_ff0 R0
+put_macro $fbbank0 $lane $y_fb0 MX
+put_macro $fbbank1 $lane $y_fb1 R0
+put_macro $fbbank2 $lane $y_fb2 MX
+put_macro $fbbank3 $lane $y_fb3 R0
+put_macro $fbbank4 $lane $y_fb4 MX
 
 # ======================================================================
 # Gradient macros, east edge
@@ -133,7 +134,7 @@ set free_east [expr {$x_grad - $side / 2}]
 set free_kcov [expr {$side - $x_kcov - $kcov_w}]
 puts [format "Macros: column top %.2f, east half free %.2f beside the gradient macros, %.2f beside u_kcov" \
     $column_top $free_east $free_kcov]
-if {$strip_w > $side / 2 || $free_east < 100 || $free_kcov < 100 || $column_top > $side} {
+if {$lane + $strip_w > $side / 2 || $free_east < 100 || $free_kcov < 100 || $column_top > $side} {
     error "macros: the core of $side um is too small for the macro plan"
 }
 if {$y_gff_pong < $kalman_h + 100 || $y_gfb_pong < $y_gff_ping + $grad_h + 100} {
