@@ -105,10 +105,11 @@ bus bits as u_pad_smp_data0, and supply pads u_pad_<net>_<side><k>.
 
 All pins of every macro lie on its bottom edge, so a macro placed R0
 faces its pins south and one placed MX faces them north. The seven
-64 x 64 coefficient strips (784.48 x 64.36 um) form one column on the
-west edge, in pairs that face a shared channel. The gradient pairs
-(702.83 x 136.97 um) stand on the east edge, each facing one channel,
-and the Kalman macros stand on the south edge east of the keep-out.
+64 x 64 coefficient strips (784.48 x 64.36 um) form one column 24 um
+inside the west edge, in pairs that face a shared channel. The gradient
+pairs (702.83 x 136.97 um) stand on the east edge, each facing one
+channel, and the Kalman macros stand on the south edge east of the
+keep-out.
 
 The table below gives each macro's lower left corner in core
 coordinates, as the macro script places it.
@@ -122,31 +123,31 @@ coordinates, as the macro script places it.
      - Pins face
    * - u_ffbank1
      - MX
-     - (0, 400.00)
+     - (24.00, 400.00)
      - channel FF
    * - u_ffbank0
      - R0
-     - (0, 714.36)
+     - (24.00, 714.36)
      - channel FF
    * - u_fbbank0
      - MX
-     - (0, 778.72)
+     - (24.00, 778.72)
      - channel F1
    * - u_fbbank1
      - R0
-     - (0, 1023.08)
+     - (24.00, 1023.08)
      - channel F1
    * - u_fbbank2
      - MX
-     - (0, 1087.45)
+     - (24.00, 1087.45)
      - channel F2
    * - u_fbbank3
      - R0
-     - (0, 1381.80)
+     - (24.00, 1381.80)
      - channel F2
    * - u_fbbank4
      - MX
-     - (0, 1446.16)
+     - (24.00, 1446.16)
      - channel F3
    * - u_gff_pong
      - MX
@@ -177,10 +178,10 @@ coordinates, as the macro script places it.
 ------------
 
 Channel widths follow from the cells placed in them and from the
-wiring that leaves them, since every wire out of a west channel leaves
-through its east end. The FBE channels were widened from 120 um after
-the first global routes overflowed along them; at FB_TAPS = 128 the
-fifth bank holds no tap, so F3 gave 50 um to F2.
+wiring that leaves them through their ends. The FBE channels were
+widened from 120 um after the first global routes overflowed along
+them; at FB_TAPS = 128 the fifth bank holds no tap, so F3 gave 50 um to
+F2.
 
 .. list-table:: Channels
    :header-rows: 1
@@ -229,9 +230,27 @@ signal crosses a macro from north to south.
 Each macro has a halo of 10 um on its pin edge and 5 um on its other
 edges. The last 60 um of channels FF, F1 and F2 before their east ends
 are soft placement blockages, which keep global placement from filling
-the channel mouths. The inner 32 um of the ring gap west of the column
-have no Metal2 or Metal4 capacity in global routing; without that, the
-router ran some 500 core nets round the column's west end in the gap.
+the channel mouths.
+
+3.4 West lane
+-------------
+
+Placement spreads the logic of one unit over neighbouring channels, so
+about 750 nets join cells on both sides of a back-to-back pair of
+strips. They can pass a pair only at its ends, and the west end is the
+shorter way for most of them. With the column at the west edge, the
+40 um ring gap alone took them: about 120 upright tracks on Metal2 and
+Metal4 at the capacity kept back among the cells, against some 180
+nets at each pair.
+
+The column therefore stands 24 um off the core's west edge. The lane
+between the edge and the column, from the keep-out up to the column's
+top (1510.52 um), is a hard placement blockage and holds wires only.
+Lane and ring gap have no pins, so global routing keeps no capacity
+back on their upright layers, and the west end of each pair offers
+about 250 tracks. A wider lane narrows the way east of the column,
+between the strips' east ends and u_gff_ping (206 um less the lane): a
+lane of 40 um left 235 of overflow there.
 
 4 Power grid
 ============
@@ -477,5 +496,7 @@ The table below gives the settings of placement and global routing.
      - Metal2 to Metal5
    * - Routing tracks, Metal1 to Metal5
      - 0.48 um in x, 0.42 um in y, from the core corner
-   * - Global routing capacity kept back
+   * - Global routing capacity kept back among the cells
      - Metal2 40%, Metal3 30%, Metal4 and Metal5 15%
+   * - Global routing capacity kept back in the west lane and the ring gap
+     - Metal2 and Metal4 none, Metal3 30%, Metal5 15%
