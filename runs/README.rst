@@ -145,14 +145,67 @@ FB_TAPS = 128.
      - 845
      - -
      - 648,389
+   * - 14
+     - macro pin logic held beside each pin edge (rejected)
+     - global route
+     - +0.445
+     - 0
+     - -0.604
+     - 1,602
+     - -
+     - -
+   * - 15
+     - ring gap open, column 40 um off the west edge (rejected)
+     - global route
+     - +0.725
+     - 0
+     - -0.663
+     - 235
+     - -
+     - -
+   * - 16
+     - run 15 and the strips of run 14 (rejected)
+     - global route
+     - +0.319
+     - 0
+     - -0.643
+     - 508
+     - -
+     - -
+   * - 17
+     - ring gap open, column 24 um off the west edge
+     - global route
+     - +0.704
+     - 0
+     - -0.727
+     - 25
+     - -
+     - -
+   * - 18
+     - FFE gradient pair 72 um lower, lanes of 24 to 60 um (rejected)
+     - global route
+     - +0.459 to +0.647
+     - 0
+     - -0.658 to -0.723
+     - 186 to 698
+     - -
+     - -
+   * - 19
+     - no capacity kept back on Metal2 and Metal4 in the lane and the gap
+     - global route
+     - +0.478
+     - 0
+     - -0.703
+     - 0
+     - -
+     - 645,694
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
-sym_clk in front of channel FF gave 938; none was kept. Run 13 is the
-state of the flow; ci-flow rebuilds it from a clean build folder in
-85 s on 4 threads.
+sym_clk in front of channel FF gave 938; none was kept. Run 19 is the
+state of the flow.
 
 The runs that decided something have a record of their own:
-``r01_first_placement.rst`` (setup repair) and ``r02_congestion.rst``
-(the overflow). ``r00_synthesis.rst`` holds the cell counts of the
+``r01_first_placement.rst`` (setup repair), ``r02_congestion.rst``
+(the overflow) and ``r03_west_lane.rst`` (the overflow cleared). ``r00_synthesis.rst`` holds the cell counts of the
 first synthesis and the choice of FB_TAPS.
