@@ -36,3 +36,10 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Power window: the field-sync segment of the workload run
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "fs_start_ns"
+to_ns    = "fs_end_ns"
