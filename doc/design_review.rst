@@ -38,7 +38,7 @@ the status column says which.
      - The lines hold 66 samples and K + 2 decisions, and the lanes pair
        e(n-2) with x(n-2-k) and d(n-2-k) (specification 2.6).
      - Bench run gradients: the totals of taps 0, 63, 64 and 63 + K against
-       the model, bit for bit, over three passes.
+       the model, bit for bit, over four passes.
    * - R2
      - Segment s is measured with the coefficients of pass s-2 while the
        state holds pass s-1, so with a gain near one a step in the optimum
@@ -111,8 +111,9 @@ the status column says which.
      - One column of strips in the west half, an open east half, and a
        comparator in each wrapper with a shared command bus and a serial
        status chain.
-     - Global routing overflow of the first placement, with the congestion
-       map in the run record.
+     - Global routing overflow of the placed layout: 13,636 at the first
+       placement, 0 at run 19, with the congestion maps in the run records
+       (layout run records 2 and 3).
    * - B2
      - A 2,340 um die leaves 10 um for the core ring between the pad row
        and the core.
@@ -136,8 +137,9 @@ the status column says which.
      - medium
      - Channel widths follow from the cells in them at 65% density, about
        250 um for channel FF.
-     - Cell count per unit at the first synthesis, and the placement
-       density map.
+     - Cell count per unit at the first synthesis (FFE 7,146 cells), and
+       channel FF kept at 250 um in every run (layout run record of the
+       cell counts).
    * - S1
      - The tracker is near tap 133 when an early sync arrives; pong holds
        400 symbols of partial totals and the unread ping words still hold
