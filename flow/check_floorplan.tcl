@@ -299,7 +299,7 @@ foreach inst $macros {
 set lane_y0 [expr {$cy0 + $keepout}]
 set lane_x1 [expr {$cx0 + $lane}]
 set covered 0
-foreach blockage [$block getBlockages] {
+foreach blockage [expr {$column_top > $lane_y0 ? [$block getBlockages] : {}}] {
     set box [$blockage getBBox]
     if {![$blockage isSoft] && [$box xMin] <= $cx0 && [$box yMin] <= $lane_y0 && [$box xMax] >= $lane_x1 && [$box yMax] >= $column_top} {
         set covered 1
