@@ -71,8 +71,13 @@ export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+export POST_GLOBAL_PLACE_TCL  = $(MIRABELLE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(MIRABELLE_FLOW)/repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(MIRABELLE_FLOW)/repair.tcl
+
+# Pin swaps of setup repair left the adder trees of the stitched netlist
+# beyond the equivalence checker's budget, so repairs keep logic and pins
+export SKIP_PIN_SWAP          = 1
 
 # ======================================================================
 # Routing

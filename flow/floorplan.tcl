@@ -35,6 +35,19 @@ foreach inst [$block getInsts] {
 }
 
 # ======================================================================
+# Test controller buffers
+# ======================================================================
+
+# The stitching step joins the chain ends to u_scan_out0 to 7 and takes
+# the scan-enable tree from u_scan_en_buf. The floorplan's timing repair
+# removes buffers, so these nine are kept from it.
+set test_buffers [get_cells {u_core.u_test_ctrl.u_scan_out* u_core.u_test_ctrl.u_scan_en_buf}]
+if {[llength $test_buffers] != 9} {
+    error "floorplan: [llength $test_buffers] of the nine test controller buffers found"
+}
+set_dont_touch $test_buffers
+
+# ======================================================================
 # Core and die
 # ======================================================================
 

@@ -74,8 +74,12 @@ proc ::scan_report::reached_pins {net} {
             if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
-                    || [string match sg13g2_dlygate* $master]} {
+            # The scan-in gates pass the chain on from their A input; the
+            # scan-out buffers end it
+            set scan_in_gate [expr {[string match *u_scan_in_gate* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+            set scan_out_buffer [string match *u_test_ctrl.u_scan_out* [$inst getName]]
+            if {([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                    || [string match sg13g2_dlygate* $master] || $scan_in_gate) && !$scan_out_buffer} {
                 set out [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
                 set count [expr {$inversions + [string match sg13g2_inv_* $master]}]
                 if {$out ne "NULL" && [$out getNet] ne "NULL"} {

@@ -16,6 +16,7 @@ namespace eval ::scan_stitch {
     variable clock_pads   {u_pad_core_clk core_clk u_pad_sym_clk sym_clk}
     variable lockup_cell  sg13g2_dllrq_1
     variable tie_cell     sg13g2_tiehi
+    variable gate_cell    sg13g2_and2_1
     variable pass_cells   {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
 }
 
@@ -397,6 +398,7 @@ proc ::scan_stitch::run {} {
     variable domain_cost
     variable lockup_cell
     variable tie_cell
+    variable gate_cell
     variable X
     variable Y
     variable PINS
@@ -520,6 +522,7 @@ proc ::scan_stitch::run {} {
     # Chain ends
     # ------------------------------------------------------------------
 
+    set untouchable {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set pad [find_one $block u_pad_smp_data$chain]
         if {$pad eq "NULL"} {
@@ -534,6 +537,12 @@ proc ::scan_stitch::run {} {
         if {$buffer ne "NULL" && [[$buffer getMaster] getName] ne $tie_cell
                 && [string match sg13g2_buf* [[$buffer getMaster] getName]]} {
             set scan_out($chain) [$buffer findITerm A]
+            # The floorplan keeps the buffer from repair; it is freed for
+            # the stitch and kept again once its input is joined.
+            if {[$buffer isDoNotTouch]} {
+                $buffer setDoNotTouch 0
+                lappend untouchable $buffer
+            }
         } else {
             set mux [find_one $block u_test_ctrl.u_scan_mux$chain]
             if {$mux eq "NULL"} {
@@ -655,12 +664,30 @@ proc ::scan_stitch::run {} {
 
     set lockup_master [$db findMaster $lockup_cell]
     set tie_master    [$db findMaster $tie_cell]
+    set gate_master   [$db findMaster $gate_cell]
+    set enable_buf    [find_one $block u_test_ctrl.u_scan_en_buf]
+    if {$enable_buf eq "NULL"} {
+        error "scan_stitch: no u_scan_en_buf for the scan-in gates"
+    }
     set map_rows {}
     set lockups 0
     set stitch 0
     set old_nets {}
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set source_net $scan_in($chain)
+        # The scan input reaches the chain head through an AND gate with
+        # scan enable. In func and bist the pad is a sym_clk sample input
+        # and scan enable is held low, so the head's SCD then carries a
+        # constant, and no path from the pad to a core_clk head is timed.
+        set name u_core.u_scan_in_gate$chain
+        set gate [odb::dbInst_create $block $gate_master $name]
+        lassign [[lindex $members([lindex $order_of($chain) 0]) 0] getLocation] xh yh
+        $gate setLocation $xh $yh
+        $gate setPlacementStatus PLACED
+        [$gate findITerm A] connect $scan_in($chain)
+        [$gate findITerm B] connect [[$enable_buf findITerm X] getNet]
+        set source_net [odb::dbNet_create $block $name.x]
+        [$gate findITerm X] connect $source_net
+        $gate setDoNotTouch 1
         lassign [pin_xy [[find_one $block u_pad_smp_data$chain] findITerm p2c]] from_x from_y
         set source_inst NULL
         set position 0
@@ -790,6 +817,13 @@ proc ::scan_stitch::run {} {
     foreach pin $unconnected {
         $pin connect $enable_net
     }
+
+    foreach buffer $untouchable {
+        $buffer setDoNotTouch 1
+    }
+
+    # Supplies of the new latches, ties and gates
+    global_connect
 
     # ------------------------------------------------------------------
     # Chain map and summary
