@@ -9,6 +9,7 @@ REPORT := $(BUILD)/reports
 HASH   := $(BUILD)/hash
 
 include tools/tools.mk
+include tools/netsim.mk
 
 SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_ALL := $(wildcard flow/sdc/*.sdc)
@@ -25,7 +26,8 @@ CORE_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB)
 
-.PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck ci-flow ci clean-flow FORCE
+.PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck scan-report scan-sim \
+        ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -48,7 +50,7 @@ $(HASH)/floorplan.key: $(RESULT)/1_synth.v FORCE
 	$(call key,floorplan,$(RESULT)/1_synth.v $(FLOORPLAN_FILES) $(SDC_ALL),$(CORE_UTIL_TARGET))
 
 $(HASH)/place.key: $(RESULT)/2_floorplan.odb FORCE
-	$(call key,place,$(RESULT)/2_floorplan.odb flow/config.mk flow/repair.tcl,)
+	$(call key,place,$(RESULT)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl,)
 
 $(HASH)/dplace.key: $(RESULT)/3_4_place_resized.odb FORCE
 	$(call key,dplace,$(RESULT)/3_4_place_resized.odb flow/config.mk flow/repair.tcl,)
@@ -145,10 +147,26 @@ eqcheck: $(RESULT)/3_place.def
 	sed -i '/^module sg13g2_IOPadTri/,/^endmodule/d' $(EQ_DIR)/in/pads.v
 	cp $(RESULT)/3_place.v $(EQ_DIR)/in/netlist.v
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+# Synthesis stages guide the search only with the pad models in each
+	for stage in $(EQ_DIR)/in/stages/*.v; do cat $(EQ_DIR)/in/pads.v >> $$stage; done
 	sed -e "s|LIBERTY_FILES|$(foreach lib,$(CORE_LIBS),'$(lib)',)|; s|,\]|]|; s|THREAD_COUNT|$(THREADS)|" \
 	    tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && $(CHECK_EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; \
 	    tail -5 run.log; echo "equivalence exit $$status"; exit $$status
+
+# ======================================================================
+# Scan chains of the placed layout
+# ======================================================================
+
+scan-report: $(RESULT)/3_place.def
+	@mkdir -p $(REPORT)/scan
+	SCAN_REPORT_DB=$(RESULT)/3_place.odb SCAN_REPORT_OUT=$(REPORT)/scan/scan_report.txt \
+	    SCAN_CHAIN_MAP=$(RESULT)/scan_chains.tsv \
+	    $(RUN_LAYOUT) flow/scan_report.tcl > $(REPORT)/scan/scan_report.log 2>&1; status=$$?; \
+	    cat $(REPORT)/scan/scan_report.txt 2>/dev/null || tail -20 $(REPORT)/scan/scan_report.log; exit $$status
+
+scan-sim: $(RESULT)/3_place.def
+	THREADS=$(THREADS) tools/scan_sim.sh $(RESULT)/3_place.v $(RESULT)/scan_chains.tsv $(BUILD)/scan_sim
 
 # ======================================================================
 # Continuous integration
@@ -159,7 +177,34 @@ ci-flow:
 	$(MAKE) --no-print-directory synth floorplan place dplace timing groute check-floorplan early eqcheck || exit 1; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
-ci: ci-flow
+# Each step of ci runs even when an earlier one failed, and counts once
+CI_STEPS := ci-signoff ci-place early eqcheck ci-scan ci-netsim
+
+ci:
+	@start=$$(date +%s); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-signoff:
+	signoff run signoff/mirabelle_dfe.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+
+ci-place:
+	$(MAKE) --no-print-directory synth floorplan place dplace timing groute check-floorplan
+
+ci-scan:
+	$(MAKE) --no-print-directory scan-report scan-sim
+
+ci-netsim: $(RESULT)/3_place.def
+	$(MAKE) --no-print-directory netsim NETLIST=$(RESULT)/3_place.v NETSIM_OUT=$(BUILD)/netsim NETSIM_THREADS=$(THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(HASH)
