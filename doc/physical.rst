@@ -471,10 +471,32 @@ clocks.
 Every core_clk and sym_clk flop is swapped for its scan twin
 (sg13g2_dfrbp_1 to sg13g2_sdfrbp_1, sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1,
 and so on) after the floorplan and before the power grid, under its own
-name. The TAP's flops stay plain. Until the chains are stitched, each
-scan flop's scan enable is the RTL's scan-enable net (the output of
-u_scan_en_buf) and its scan input is its own output, so the flop holds
-its value in shift.
+name. The TAP's flops stay plain. Each scan flop's scan enable hangs on
+the tree of u_scan_en_buf, which the floorplan keeps from buffer
+removal together with u_scan_out0 to u_scan_out7.
+
+The eight chains are stitched by location after global placement.
+Chain i starts at the pad smp_data[i] and ends at u_scan_out<i>, and a
+lockup latch (sg13g2_dllrq_1, its reset tied high) stands at each change
+of clock domain. Each chain head takes its scan input through an AND
+gate (u_core.u_scan_in_gate<i>) with scan enable. In func and bist the
+pad carries a sym_clk sample and scan enable is low, so the gate holds
+the head's scan input constant and no path from the pad into a core_clk
+head is timed.
+
+.. list-table:: Scan chains of the placed layout
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Scan flops
+     - 5305
+   * - Chains
+     - 8, of 663 to 664 flops
+   * - Lockup latches
+     - 7
+   * - Stitch wiring, global route
+     - 2.4% of all signal wiring
 
 8 Placement
 ===========
@@ -491,7 +513,8 @@ The table below gives the settings of placement and global routing.
    * - Global placement
      - timing and routability driven
    * - Setup repair
-     - after global placement and again after detailed placement
+     - after global placement and again after detailed placement,
+       without pin swaps
    * - Signal layers
      - Metal2 to Metal5
    * - Routing tracks, Metal1 to Metal5
