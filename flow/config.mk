@@ -80,6 +80,24 @@ export POST_DETAIL_PLACE_TCL  = $(MIRABELLE_FLOW)/repair.tcl
 export SKIP_PIN_SWAP          = 1
 
 # ======================================================================
+# Clock tree
+# ======================================================================
+
+# The kit's fanout limit of 8 holds for the tree's leaves too
+export CTS_CLUSTER_SIZE = 8
+
+# Each macro's clock comes this much ahead of its wrapper registers, so
+# that the macros' inputs need few hold cells. The tree builder reads it
+# as the macros' insertion delay from run-time copies of their Liberty.
+export MACRO_CLOCK_ADVANCE = 0.8
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(MIRABELLE_FLOW)/post_cts.tcl
+
+# Hold into the SRAMs at the slow corner
+export HOLD_SLACK_MARGIN = 0.1
+
+# ======================================================================
 # Routing
 # ======================================================================
 

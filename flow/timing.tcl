@@ -17,6 +17,9 @@ if {[file extension $design] eq ".v"} {
 }
 read_sdc $::env(TIMING_SDC)
 source $platform/setRC.tcl
+if {[info exists ::env(TIMING_PROPAGATED)] && $::env(TIMING_PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+}
 if {$placed} {
     estimate_parasitics -placement
 }

@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------
+# post_cts.tcl    Timing repair behind the clock tree
+# ----------------------------------------------------------------------
+
+# The flow's copy of the constraints predates the tree, so the mode
+# files are read again and the clocks propagate through the tree.
+set ::clock_tree_built 1
+source [file join $::env(MIRABELLE_FLOW) modes.tcl]
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
