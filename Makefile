@@ -27,7 +27,7 @@ CORE_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck scan-report scan-sim \
-        ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
+        cts timing-cts ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -54,6 +54,9 @@ $(HASH)/place.key: $(RESULT)/2_floorplan.odb FORCE
 
 $(HASH)/dplace.key: $(RESULT)/3_4_place_resized.odb FORCE
 	$(call key,dplace,$(RESULT)/3_4_place_resized.odb flow/config.mk flow/repair.tcl,)
+
+$(HASH)/cts.key: $(RESULT)/3_place.def FORCE
+	$(call key,cts,$(RESULT)/3_place.odb flow/config.mk flow/clock_tree_path.py flow/post_cts.tcl flow/modes.tcl $(SDC_ALL),)
 
 # ======================================================================
 # Synthesis
@@ -94,6 +97,40 @@ $(RESULT)/3_place.def: $(HASH)/dplace.key
 	$(LAYOUT_FLOW) place > $(BUILD)/dplace.log 2>&1 || { tail -30 $(BUILD)/dplace.log; exit 1; }
 	SAVE_DB=$(RESULT)/3_place.odb SAVE_DEF=$@ SAVE_NETLIST=$(RESULT)/3_place.v \
 	    $(RUN_LAYOUT) flow/save.tcl > $(BUILD)/save.log 2>&1 || { tail -20 $(BUILD)/save.log; exit 1; }
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# Macro views with the clock advance as insertion delay, for the tree alone
+MACRO_CLOCK_ADVANCE = $(shell sed -n 's/^export MACRO_CLOCK_ADVANCE *= *//p' flow/config.mk)
+CTS_LIBS := $(foreach m,$(SRAMS),$(BUILD)/lib/$(m)_slow_1p08V_125C.lib)
+
+$(BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%.lib flow/clock_tree_path.py flow/config.mk
+	@mkdir -p $(BUILD)/lib
+	python3 flow/clock_tree_path.py $(MACRO_CLOCK_ADVANCE) $< $@
+
+cts: $(RESULT)/4_cts.def
+
+$(RESULT)/4_cts.def: $(HASH)/cts.key $(CTS_LIBS)
+	rm -f $(RESULT)/4_* $(RESULT)/5_* $(RESULT)/6_*
+	$(LAYOUT_FLOW) ADDITIONAL_SLOW_LIBS="$(abspath $(CTS_LIBS)) $(PAD_LIB)" \
+	    -o $(CURDIR)/$(RESULT)/3_place.odb -o $(CURDIR)/$(RESULT)/3_place.sdc $(CURDIR)/$(RESULT)/4_cts.odb \
+	    > $(BUILD)/cts.log 2>&1 || { tail -30 $(BUILD)/cts.log; exit 1; }
+	SAVE_DB=$(RESULT)/4_cts.odb SAVE_DEF=$@ SAVE_NETLIST=$(RESULT)/4_cts.v \
+	    $(RUN_LAYOUT) flow/save.tcl > $(BUILD)/save_cts.log 2>&1 || { tail -20 $(BUILD)/save_cts.log; exit 1; }
+	grep -h "CTS-0901\|hold buffers\|hold violations" $(BUILD)/logs/4_1_cts.log || true
+
+timing-cts: $(REPORT)/timing_cts/summary.txt
+
+$(REPORT)/timing_cts/summary.txt: $(RESULT)/4_cts.def
+	@rm -rf $(REPORT)/timing_cts; mkdir -p $(REPORT)/timing_cts
+	for mode in $(MODES); do \
+	    TIMING_DB=$(RESULT)/4_cts.odb TIMING_SDC=flow/sdc/$$mode.sdc TIMING_OUT=$(REPORT)/timing_cts/$$mode TIMING_PROPAGATED=1 \
+	        $(RUN_LAYOUT) flow/timing.tcl > $(REPORT)/timing_cts/$$mode.log 2>&1 || exit 1; \
+	    echo "$$mode $$(tr '\n' ' ' < $(REPORT)/timing_cts/$$mode/summary.txt)" >> $@; \
+	done
+	cat $@
 
 # ======================================================================
 # Timing and routing estimate of the placed layout
