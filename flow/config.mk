@@ -104,3 +104,12 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL     = $(MIRABELLE_FLOW)/fastroute.tcl
+
+# Capacity and all modes again, for the repairs after global route
+export PRE_GLOBAL_ROUTE_TCL = $(MIRABELLE_FLOW)/pre_groute.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Decap cells break the kit's rule M1.b, so rows are filled with fill cells alone
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -31,11 +31,13 @@ proc macro_size {inst} {
     list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
-# Places are core offsets, rounded up to the 5 nm grid
+# Places are core offsets, rounded up to the 5 nm grid. The rounding
+# allows for the float error of a sum, which once left a 5 nm gap between
+# two strips that were to abut, and their edge shapes then broke spacing.
 proc put_macro {inst dx dy orient} {
     global x0 y0
-    set x [expr {ceil(($x0 + $dx) * 200) / 200.0}]
-    set y [expr {ceil(($y0 + $dy) * 200) / 200.0}]
+    set x [expr {ceil(($x0 + $dx) * 200 - 1e-6) / 200.0}]
+    set y [expr {ceil(($y0 + $dy) * 200 - 1e-6) / 200.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     puts [format "Macro %-28s %-3s at core (%8.2f, %8.2f)" [$inst getName] $orient [expr {$x - $x0}] [expr {$y - $y0}]]
 }

@@ -20,7 +20,10 @@ source $platform/setRC.tcl
 if {[info exists ::env(TIMING_PROPAGATED)] && $::env(TIMING_PROPAGATED)} {
     set_propagated_clock [all_clocks]
 }
-if {$placed} {
+if {[info exists ::env(TIMING_EXTRACT)] && $::env(TIMING_EXTRACT)} {
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} elseif {$placed} {
     estimate_parasitics -placement
 }
 
