@@ -27,7 +27,7 @@ CORE_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck scan-report scan-sim \
-        cts timing-cts ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
+        cts timing-cts route timing-route ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -120,6 +120,36 @@ $(RESULT)/4_cts.def: $(HASH)/cts.key $(CTS_LIBS)
 	SAVE_DB=$(RESULT)/4_cts.odb SAVE_DEF=$@ SAVE_NETLIST=$(RESULT)/4_cts.v \
 	    $(RUN_LAYOUT) flow/save.tcl > $(BUILD)/save_cts.log 2>&1 || { tail -20 $(BUILD)/save_cts.log; exit 1; }
 	grep -h "CTS-0901\|hold buffers\|hold violations" $(BUILD)/logs/4_1_cts.log || true
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+$(HASH)/route.key: $(RESULT)/4_cts.def FORCE
+	$(call key,route,$(RESULT)/4_cts.odb flow/config.mk flow/pre_groute.tcl flow/fastroute.tcl flow/modes.tcl,)
+
+route: $(RESULT)/5_route.def
+
+$(RESULT)/5_route.def: $(HASH)/route.key
+	rm -f $(RESULT)/5_* $(RESULT)/6_*
+	$(LAYOUT_FLOW) -o $(CURDIR)/$(RESULT)/3_place.odb -o $(CURDIR)/$(RESULT)/3_place.sdc \
+	    -o $(CURDIR)/$(RESULT)/4_cts.odb -o $(CURDIR)/$(RESULT)/4_cts.sdc route \
+	    > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
+	SAVE_DB=$(RESULT)/5_route.odb SAVE_DEF=$@ SAVE_NETLIST=$(RESULT)/5_route.v \
+	    $(RUN_LAYOUT) flow/save.tcl > $(BUILD)/save_route.log 2>&1 || { tail -20 $(BUILD)/save_route.log; exit 1; }
+	grep -h "Total Congestion\|^Total  \|hold buffers\|violations\|antenna" $(BUILD)/logs/5_*.log | tail -20 || true
+
+timing-route: $(REPORT)/timing_route/summary.txt
+
+$(REPORT)/timing_route/summary.txt: $(RESULT)/5_route.def
+	@rm -rf $(REPORT)/timing_route; mkdir -p $(REPORT)/timing_route
+	for mode in $(MODES); do \
+	    TIMING_DB=$(RESULT)/5_route.odb TIMING_SDC=flow/sdc/$$mode.sdc TIMING_OUT=$(REPORT)/timing_route/$$mode \
+	        TIMING_PROPAGATED=1 TIMING_EXTRACT=1 \
+	        $(RUN_LAYOUT) flow/timing.tcl > $(REPORT)/timing_route/$$mode.log 2>&1 || exit 1; \
+	    echo "$$mode $$(tr '\n' ' ' < $(REPORT)/timing_route/$$mode/summary.txt)" >> $@; \
+	done
+	cat $@
 
 timing-cts: $(REPORT)/timing_cts/summary.txt
 
