@@ -53,6 +53,16 @@ modes     = ["scan_shift", "scan_capture"]
 output_ns = [0.0, 25.0]
 
 # ======================================================================
+# Pad outside pins
+# ======================================================================
+
+# The board's 10 pF load lies past the output pads' own Liberty limits,
+# which their tables reach beyond
+[[timing.macro_pin]]
+name   = ["u_pad_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_lock/pad", "u_pad_tdo/pad"]
+reason = "outside pins of the output pads, loaded with the board's 10 pF, which the pads' delay tables cover though their max_capacitance and max_transition lie below it"
+
+# ======================================================================
 # Crossings
 # ======================================================================
 
@@ -80,18 +90,14 @@ reason = "INIT_DONE level and the event toggles through two-stage synchronizers"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+modes  = ["func", "scan_capture", "bist"]
 reason = "SPI pads sampled by core_clk through two-stage synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_jtag_tap.bist_req*", "u_core.u_mbist.done*"]
+modes  = ["func", "scan_capture", "bist"]
 reason = "BIST start request and done through two-stage synchronizers"
-
-[[crossing]]
-scheme   = "qualified"
-from     = ["u_core.u_mbist.chain*"]
-gated_by = ["u_core.u_mbist.done*"]
-reason   = "BIST status held while done, which the TAP reads through its synchronizer"
 
 [[crossing]]
 scheme = "static"
@@ -111,9 +117,16 @@ modes  = ["scan_shift", "scan_capture"]
 reason = "in scan mode the pad drives the resets through the bypass muxes, which the tester holds"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["trst_n"]
-reason = "trst_n resets the TAP alone, which holds no synchronizer"
+reason = "trst_n resets the TAP alone, which holds no synchronizer; it releases the TAP in Test-Logic-Reset, where no TAP register changes while TMS stays high, and bist_req reaches core_clk through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_scan_lockup*", "u_core.u_in_fifo.*", "u_core.u_out_fifo.*", "u_core.u_coef_ctrl.init_done*",
+          "spi_sclk", "spi_cs_n", "spi_mosi", "u_core.u_jtag_tap.bist_req*", "u_core.u_mbist.done*"]
+modes  = ["scan_shift"]
+reason = "in scan_shift scan enable is high, so every scan flop takes its scan input and no functional crossing is used; both clock pads carry the tester's one clock, the chains cross domains only through lockup latches (specification 7.1), and the shift paths are timed as one synchronous pair"
 
 # ======================================================================
 # Scan
