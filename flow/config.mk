@@ -33,6 +33,7 @@ export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
 # Placement is judged at the slow corner alone
 export LIB_FILES = $(SLOW_LIB_FILES)
@@ -113,3 +114,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Decap cells break the kit's rule M1.b, so rows are filled with fill cells alone
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ======================================================================
+# Finish
+# ======================================================================
+
+# Metal fill to the kit's density rules, and the seal ring round the die
+export USE_FILL = 1
+export SEAL_GDS = $(MIRABELLE_BUILD)/seal/sealring.gds
