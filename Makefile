@@ -27,7 +27,7 @@ CORE_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck scan-report scan-sim \
-        cts timing-cts route timing-route ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
+        cts timing-cts route timing-route final signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -138,6 +138,63 @@ $(RESULT)/5_route.def: $(HASH)/route.key
 	SAVE_DB=$(RESULT)/5_route.odb SAVE_DEF=$@ SAVE_NETLIST=$(RESULT)/5_route.v \
 	    $(RUN_LAYOUT) flow/save.tcl > $(BUILD)/save_route.log 2>&1 || { tail -20 $(BUILD)/save_route.log; exit 1; }
 	grep -h "Total Congestion\|^Total  \|hold buffers\|violations\|antenna" $(BUILD)/logs/5_*.log | tail -20 || true
+
+# ======================================================================
+# Fill, seal ring and GDS
+# ======================================================================
+
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+# The seal ring spans the die, whose corner stands 2.88 um up
+$(BUILD)/seal/sealring.gds: flow/config.mk
+	@mkdir -p $(BUILD)/seal
+	die=$$(sed -n 's/^DIEAREA ( \(-*[0-9]*\) \(-*[0-9]*\) ) ( \(-*[0-9]*\) \(-*[0-9]*\) ) ;/\1 \2 \3 \4/p' $(RESULT)/3_place.def); \
+	set -- $$die; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$(echo "($$3 - $$1) / 1000" | bc -l) -rd height=$$(echo "($$4 - $$2) / 1000" | bc -l) \
+	    -rd offset_x=$$(echo "$$1 / 1000" | bc -l) -rd offset_y=$$(echo "$$2 / 1000" | bc -l) \
+	    -rd output=$(abspath $@) > $(BUILD)/seal/sealring.log 2>&1 || { tail -20 $(BUILD)/seal/sealring.log; exit 1; }
+
+final: $(RESULT)/6_final.gds
+
+$(RESULT)/6_final.gds: $(RESULT)/5_route.def $(BUILD)/seal/sealring.gds
+	rm -f $(RESULT)/6_*
+	$(LAYOUT_FLOW) -o $(CURDIR)/$(RESULT)/3_place.odb -o $(CURDIR)/$(RESULT)/3_place.sdc \
+	    -o $(CURDIR)/$(RESULT)/4_cts.odb -o $(CURDIR)/$(RESULT)/4_cts.sdc \
+	    -o $(CURDIR)/$(RESULT)/5_route.odb -o $(CURDIR)/$(RESULT)/5_route.sdc finish \
+	    > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+	ls -la $(RESULT)/6_final.*
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# The full sign-off of the final layout, then the project's own scan and
+# netlist tests on the final netlist, each counted like the steps of ci
+SIGNOFF_STEPS := signoff-run signoff-scan signoff-netsim
+
+signoff: $(RESULT)/6_final.gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run:
+	signoff run signoff/mirabelle_dfe.toml --out build/signoff/mirabelle_dfe
+
+signoff-scan:
+	@mkdir -p $(REPORT)/scan_final
+	SCAN_REPORT_DB=$(RESULT)/6_final.odb SCAN_REPORT_OUT=$(REPORT)/scan_final/scan_report.txt \
+	    SCAN_CHAIN_MAP=$(RESULT)/scan_chains.tsv \
+	    $(RUN_LAYOUT) flow/scan_report.tcl > $(REPORT)/scan_final/scan_report.log 2>&1; status=$$?; \
+	    cat $(REPORT)/scan_final/scan_report.txt 2>/dev/null || tail -20 $(REPORT)/scan_final/scan_report.log; \
+	    [ $$status -eq 0 ] && THREADS=$(THREADS) tools/scan_sim.sh $(RESULT)/6_final.v $(RESULT)/scan_chains.tsv $(BUILD)/scan_sim_final
+
+signoff-netsim:
+	$(MAKE) --no-print-directory netsim NETLIST=$(RESULT)/6_final.v NETSIM_OUT=$(BUILD)/netsim NETSIM_THREADS=$(THREADS)
 
 timing-route: $(REPORT)/timing_route/summary.txt
 
