@@ -7,13 +7,14 @@ Runs
 ====
 
 Each layout run of the chip is listed below with the furthest stage it
-reached. Timing is the placed timing of the functional mode at the slow
-corner, with scan flops, clock gates, 5% derates and the clock
-uncertainty, but ideal clocks; hold therefore counts only as a pointer
-for the clock tree. Overflow is the total of the global route's
-congestion report. No run has been routed in detail yet, so no DRC
-count exists. The RTL was still landing during runs 1 to 12, and the
-netlist grew and shrank by some 2% between them; run 12 took the RTL at
+reached. Timing is that of the functional mode at the slow corner, with
+scan flops, clock gates, 5% derates and the clock uncertainty. Up to
+run 20 it is placed timing with ideal clocks, so hold counts there only
+as a pointer for the clock tree; run 21 is timed routed, with extracted
+parasitics and the clock tree. Overflow is the total of the placed
+global route's congestion report, and DRC the detailed router's own
+count. The RTL was still landing during runs 1 to 12, and the netlist
+grew and shrank by some 2% between them; run 12 took the RTL at
 FB_TAPS = 128.
 
 .. list-table:: Layout runs (func, slow corner, placed)
@@ -199,13 +200,33 @@ FB_TAPS = 128.
      - 0
      - -
      - 645,694
+   * - 20
+     - scan chains stitched, scan-in gates, repair without pin swaps
+     - global route
+     - +0.668
+     - 0
+     - -0.671
+     - 0
+     - -
+     - 648,853
+   * - 21
+     - clock tree, routing, fill and seal ring (routed, extracted)
+     - GDS
+     - +0.590
+     - 0
+     - +0.106
+     - 1 (placed)
+     - 0
+     - 668,060
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
-sym_clk in front of channel FF gave 938; none was kept. Run 19 is the
-state of the flow.
+sym_clk in front of channel FF gave 938; none was kept. Run 21 is the
+state of the flow; its placed global route reads 1 of overflow.
 
 The runs that decided something have a record of their own:
 ``r01_first_placement.rst`` (setup repair), ``r02_congestion.rst``
-(the overflow) and ``r03_west_lane.rst`` (the overflow cleared). ``r00_synthesis.rst`` holds the cell counts of the
+(the overflow), ``r03_west_lane.rst`` (the overflow cleared),
+``r04_scan_ci.rst`` (scan chains and make ci) and ``r05_tree_route.rst``
+(clock tree, routing and the GDS). ``r00_synthesis.rst`` holds the cell counts of the
 first synthesis and the choice of FB_TAPS.
