@@ -337,10 +337,33 @@ stripes above them (about 6 mA a macro).
 
 core_clk enters on the south side and sym_clk on the west side, both
 through input pads; tck enters on the north side. No clock is divided
-or generated in the chip. The clock trees are built in the next stage
-of the layout; the specification asks that each macro's clock arrive
-about 0.8 ns ahead of its wrapper registers, so that the macros' input
-hold needs few delay cells.
+or generated in the chip. Each clock has a tree of its own, whose leaf
+buffers drive at most 8 clock pins, the kit's fanout limit.
+
+Each macro's clock arrives about 0.8 ns ahead of its wrapper registers,
+so that the macros' input hold needs few delay cells. The tree builder
+takes the advance as the macros' insertion delay, from run-time copies
+of their Liberty that add it to each clock pin. The table below gives
+the trees as built.
+
+.. list-table:: Clock trees at the slow corner, placed estimate
+   :header-rows: 1
+
+   * - Clock
+     - Latency (ns)
+     - Macro advance (ns)
+   * - core_clk
+     - 1.15 to 2.45
+     - 0.76 to 0.88
+   * - sym_clk
+     - 1.22 to 1.83
+     - -
+   * - tck
+     - 1.18 to 1.63
+     - -
+
+After the tree, setup and hold are repaired with all four modes as
+scenes of one session, and again after global route.
 
 6 Constraints
 =============
@@ -501,7 +524,7 @@ head is timed.
 8 Placement
 ===========
 
-The table below gives the settings of placement and global routing.
+The table below gives the settings of placement and routing.
 
 .. list-table:: Placement and routing settings
    :header-rows: 1
@@ -523,3 +546,11 @@ The table below gives the settings of placement and global routing.
      - Metal2 40%, Metal3 30%, Metal4 and Metal5 15%
    * - Global routing capacity kept back in the west lane and the ring gap
      - Metal2 and Metal4 none, Metal3 30%, Metal5 15%
+   * - Hold margin of the repairs
+     - 0.1 ns
+   * - Antenna repair
+     - after global route (5 rounds) and detailed route (3 rounds)
+   * - Fill cells
+     - sg13g2_fill_1 and sg13g2_fill_2, no decap
+   * - Metal fill, seal ring
+     - the platform's fill rules, the kit's seal ring over the die

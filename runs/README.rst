@@ -17,7 +17,7 @@ count. The RTL was still landing during runs 1 to 12, and the netlist
 grew and shrank by some 2% between them; run 12 took the RTL at
 FB_TAPS = 128.
 
-.. list-table:: Layout runs (func, slow corner, placed)
+.. list-table:: Layout runs (func, slow corner)
    :header-rows: 1
 
    * - Run
