@@ -521,8 +521,8 @@ head is timed.
    * - Stitch wiring, global route
      - 2.4% of all signal wiring
 
-8 Placement
-===========
+8 Placement and routing
+=======================
 
 The table below gives the settings of placement and routing.
 
