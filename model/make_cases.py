@@ -10,8 +10,9 @@ import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dfe_model import (SEGMENT_LENGTH, TAP_INDICES, Trace, pack_output_word,
-                       reset_coefficient, run_stream)
+from dfe_model import (SEGMENT_LENGTH, TAP_INDICES, Settings, Trace,
+                       kalman_tap, pack_output_word, reset_coefficient,
+                       run_stream)
 from stream_gen import Path, make_stream, symbol_error_rate
 
 PREROLL = 400
@@ -24,6 +25,10 @@ STEP_SEGMENT = 2
 SETTLE_SEGMENT = 7
 SETTLE_BAND = 0.10
 OVERSHOOT_LIMIT = 0.20
+
+# tracker case gain range
+TRACKER_K1_LOW = 1 << 10
+TRACKER_K1_HIGH = 1 << 14
 
 
 # ----------------------------------------------------------------------
@@ -80,6 +85,9 @@ def build_cases():
              [(0x05, 0x8000), (0x20, 0xFFF0), (0x24, 0xFFEF),
               (0x26, 0xFF00), (0x12, 68)],
              invalid=[(SEGMENT_LENGTH + 300, SEGMENT_LENGTH + 309)]),
+        Case("tracker", 53, 4, fading_channel(), 3.0,
+             [(0x02, 0x0A0E), (0x04, 0x0040), (0x05, 0x0020), (0x12, 68)],
+             field_sync=(1,)),
     ]
     return cases
 
@@ -150,6 +158,34 @@ def check_step(model):
                 "step: f(%d) in segment %d overshoots by %.0f%% of the step"
                 % (STEP_TAP, segment, 100 * over))
     return "f(%d) applied per segment %s, step %d" % (STEP_TAP, applied, step)
+
+
+def tracker_gains(case, passes):
+    """K1 of each pass. The covariance does not depend on the samples, so
+    every tap has the same gain in a pass."""
+    settings = Settings()
+    for address, data in case.writes:
+        settings.write(address, data)
+    p00, p01, p11 = 4096, 0, 64
+    gains = []
+    for _ in range(passes):
+        v = kalman_tap(0, 0, 0, 0, p00, p01, p11, 0, settings.q0,
+                       settings.q1, settings.rmeas)
+        gains.append(v["K1"])
+        p00, p01, p11 = v["P00n"], v["P01n"], v["P11n"]
+    return gains
+
+
+def check_tracker(case, model):
+    gains = tracker_gains(case, len(model.passes))
+    mse = segment_mse(model)
+    if min(gains) >= TRACKER_K1_LOW or max(gains) <= TRACKER_K1_HIGH:
+        raise CaseError("tracker: K1 per pass %s does not reach below %d "
+                        "and above %d" % (gains, TRACKER_K1_LOW,
+                                          TRACKER_K1_HIGH))
+    if mse[-1] >= min(mse[0], mse[1]):
+        raise CaseError("tracker: MSE %s does not improve" % mse)
+    return "K1 per pass %s, MSE per segment %s" % (gains, mse)
 
 
 # ----------------------------------------------------------------------
@@ -252,6 +288,8 @@ def main():
                 print("workload: " + check_workload(stream, model))
             if case.name == "step":
                 print("step: " + check_step(model))
+            if case.name == "tracker":
+                print("tracker: " + check_tracker(case, model))
             results.append((case, stream, model))
     except CaseError as error:
         print("FAIL " + str(error))
