@@ -1198,6 +1198,10 @@ error rate is about 0.1%.
      - three segments with smp_valid low for ten symbols mid-segment and
        tap enables partly cleared
      - invalid symbols, tap enables
+   * - tracker
+     - four segments of the workload channel with a large drift variance
+       (Q1 0x0040) and a small RMEAS (0x0020)
+     - gain divider over its range, K1 from 498 to 20,128
 
 The settings of each case are written through config.hex. Registers that are
 not listed keep their reset values.
@@ -1215,6 +1219,8 @@ not listed keep their reset values.
      - RMEAS 0x8000, DBG_TAP 68
    * - invalid
      - RMEAS 0x8000, TAP_EN0 0xFFF0, TAP_EN4 0xFFEF, TAP_EN6 0xFF00, DBG_TAP 68
+   * - tracker
+     - STEP 0x0A0E, Q1 0x0040, RMEAS 0x0020, DBG_TAP 68
 
 With the reset value of RMEAS the tracker gain is near 1, and the measurement
 noise of the FBE taps, each of which gets only 52 products a segment, raises
