@@ -8,7 +8,7 @@ design  = "design.json"
 # Built views
 [files]
 synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.def"
+def   = "build/flow/results/6_final.def"
 gds   = "build/flow/results/6_final.gds"
 
 # Macros of the kit
@@ -23,6 +23,23 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Pad ring cells of the platform
+[[macro]]
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = "signoff/views/bondpad_70x70.lib"
+model = ["signoff/views/bondpad_70x70.v"]
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+
+# The main and extra rules both run at a release only over 10,000 cells
+[decks]
+extra_rules = false
 
 # Pad cells of each corner
 [[corner]]
