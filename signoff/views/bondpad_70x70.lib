@@ -20,7 +20,7 @@ library (bondpad_70x70) {
     dont_use      : true;
     is_macro_cell : true;
     pin (pad) {
-      direction   : inout;
+      direction   : input;
       capacitance : 0.0;
     }
   }

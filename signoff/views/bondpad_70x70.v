@@ -3,6 +3,6 @@
 // ----------------------------------------------------------------------
 
 module bondpad_70x70 (
-    inout wire pad
+    input wire pad
 );
 endmodule
