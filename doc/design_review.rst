@@ -17,8 +17,7 @@ BIST and the scan modes. No requirement was eased by any fix.
 
 The table below gives each finding, its fix as it now stands in the
 specification and the RTL, and the test or run that covers it. A cover
-marked as planned is named here and built in a later stage of the project;
-the status column says which.
+still to be built says so.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -91,7 +90,7 @@ the status column says which.
      - Scan mode is the test_mode pad AND the TAP's SCAN_MODE instruction,
        with no flip-flop between (specification 7.1).
      - Scan shift simulation through all eight chains on the final netlist
-       (planned for the first full layout pass).
+       of layout run 21 (make signoff, scan-sim): passed.
    * - L3
      - With JTAG unconnected the instruction register keeps its power-up
        value and a BIST_RUN code can start March C- in live traffic; the
@@ -102,8 +101,8 @@ the status column says which.
        both ports for a cycle on each side of the switch, and the
        integration notes require trst_n low at power-up.
      - Bench run tap (private instructions with test_mode low and high,
-       BIST pass) and the four-state reset simulation of the final netlist
-       (planned for the first full layout pass).
+       BIST pass, BIST started in a running pass) and the four-state reset
+       simulation of the final netlist of layout run 21: passed.
    * - B1
      - Two rows of strips leave one 111 um gap for all north-south wiring,
        while the BIST comparators alone would bring 551 signals through it.
@@ -120,17 +119,17 @@ the status column says which.
      - high
      - Die side is the core side plus 720 um, and the ring is sized from
        the drop budget (physical description).
-     - The project's floorplan check, and the grid and drop checks of
-       sign-off (planned for the first full layout pass).
+     - The project's floorplan check, and the grid and drop checks of the
+       first full sign-off run on layout run 21: passed.
    * - B3
      - The macros' inputs need about 1 ns of hold at the slow corner, one
        or two delay cells on each of about 1,400 pins.
      - medium
      - The clock reaches each macro about 0.8 ns ahead of its wrapper
        registers; hold buffers only for what remains.
-     - Hold slack at both corners in every mode after the clock tree, and
-       the hold buffer count in the run record (planned for the first full
-       layout pass).
+     - Hold slack at every corner in every mode in the first full sign-off
+       run (no negative slack), with the macros clocked 0.76 to 0.88 ns
+       ahead and 147 hold buffers (layout run 21).
    * - B4
      - A 150 um channel holds 252,000 um2 of the 255,000 um2 that the FFE
        needs, because a 10 x 16 multiplier takes about 600 cells.
@@ -164,8 +163,10 @@ the status column says which.
      - medium
      - The two-port macros run March C- through port A and then through
        port B, and the status records the port of the first failure.
-     - Bench run tap (BIST through both ports); a port B fault is to be
-       shown on the final netlist with a faulty macro model (planned).
+     - Bench run tap (BIST through both ports, all macros pass). A port B
+       fault shown with a faulty macro model is still to be committed as a
+       netlist test; the netlist test of a port A fault (bist-stuck)
+       passes.
    * - S4
      - Pulsing both clock pads in capture lets a synchronizer capture a
        Gray pointer that the pattern expects unchanged, because the two
@@ -175,5 +176,6 @@ the status column says which.
      - Shift is timed with core_clk and sym_clk as one synchronous pair,
        lockup latches included; in capture only one clock pad pulses per
        pattern, which the test access description states.
-     - Hold in scan_shift at both corners, and the capture rule in the
-       interface description (planned for the first full layout pass).
+     - Hold in scan_shift at every corner in the first full sign-off run
+       (no negative slack), and the capture rule in the interface and test
+       access descriptions.
