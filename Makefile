@@ -43,6 +43,35 @@ define key
 	 else mv $(HASH)/$(1).new $(HASH)/$(1).key; echo "key $(1) changed"; fi
 endef
 
+# Timing of a saved database in every mode, one summary line a mode
+# $(call time_modes,DATABASE,FOLDER,SETTINGS)
+define time_modes
+	@rm -rf $(2); mkdir -p $(2)
+	for mode in $(MODES); do \
+	    TIMING_DB=$(1) TIMING_SDC=flow/sdc/$$mode.sdc TIMING_OUT=$(2)/$$mode $(3) \
+	        $(RUN_LAYOUT) flow/timing.tcl > $(2)/$$mode.log 2>&1 || exit 1; \
+	    echo "$$mode $$(tr '\n' ' ' < $(2)/$$mode/summary.txt)" >> $@; \
+	done
+	cat $@
+endef
+
+# Runs every step even after a failure and counts each once
+# $(call count_steps,NAME,STEPS)
+define count_steps
+	@start=$$(date +%s); passed=0; failed=0; \
+	for step in $(2); do \
+	    echo "$(1): $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "$(1): $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
 $(HASH)/synth.key: FORCE
 	$(call key,synth,design.json $(SOURCES) tools/synth.tcl $(SDC_ALL),$(THREADS))
 
@@ -174,24 +203,13 @@ $(RESULT)/6_final.gds: $(RESULT)/5_route.def $(BUILD)/seal/sealring.gds
 SIGNOFF_STEPS := signoff-run signoff-scan signoff-netsim
 
 signoff: $(RESULT)/6_final.gds
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call count_steps,signoff,$(SIGNOFF_STEPS))
 
 signoff-run:
 	signoff run signoff/mirabelle_dfe.toml --out build/signoff/mirabelle_dfe
 
 signoff-scan:
-	@mkdir -p $(REPORT)/scan_final
-	SCAN_REPORT_DB=$(RESULT)/6_final.odb SCAN_REPORT_OUT=$(REPORT)/scan_final/scan_report.txt \
-	    SCAN_CHAIN_MAP=$(RESULT)/scan_chains.tsv \
-	    $(RUN_LAYOUT) flow/scan_report.tcl > $(REPORT)/scan_final/scan_report.log 2>&1; status=$$?; \
-	    cat $(REPORT)/scan_final/scan_report.txt 2>/dev/null || tail -20 $(REPORT)/scan_final/scan_report.log; \
-	    [ $$status -eq 0 ] && THREADS=$(THREADS) tools/scan_sim.sh $(RESULT)/6_final.v $(RESULT)/scan_chains.tsv $(BUILD)/scan_sim_final
+	$(MAKE) --no-print-directory scan-report scan-sim SCAN_STAGE=6_final SCAN_REPORT=scan_final SCAN_SIM=scan_sim_final
 
 signoff-netsim:
 	$(MAKE) --no-print-directory netsim NETLIST=$(RESULT)/6_final.v NETSIM_OUT=$(BUILD)/netsim NETSIM_THREADS=$(THREADS)
@@ -199,25 +217,12 @@ signoff-netsim:
 timing-route: $(REPORT)/timing_route/summary.txt
 
 $(REPORT)/timing_route/summary.txt: $(RESULT)/5_route.def
-	@rm -rf $(REPORT)/timing_route; mkdir -p $(REPORT)/timing_route
-	for mode in $(MODES); do \
-	    TIMING_DB=$(RESULT)/5_route.odb TIMING_SDC=flow/sdc/$$mode.sdc TIMING_OUT=$(REPORT)/timing_route/$$mode \
-	        TIMING_PROPAGATED=1 TIMING_EXTRACT=1 \
-	        $(RUN_LAYOUT) flow/timing.tcl > $(REPORT)/timing_route/$$mode.log 2>&1 || exit 1; \
-	    echo "$$mode $$(tr '\n' ' ' < $(REPORT)/timing_route/$$mode/summary.txt)" >> $@; \
-	done
-	cat $@
+	$(call time_modes,$(RESULT)/5_route.odb,$(REPORT)/timing_route,TIMING_PROPAGATED=1 TIMING_EXTRACT=1)
 
 timing-cts: $(REPORT)/timing_cts/summary.txt
 
 $(REPORT)/timing_cts/summary.txt: $(RESULT)/4_cts.def
-	@rm -rf $(REPORT)/timing_cts; mkdir -p $(REPORT)/timing_cts
-	for mode in $(MODES); do \
-	    TIMING_DB=$(RESULT)/4_cts.odb TIMING_SDC=flow/sdc/$$mode.sdc TIMING_OUT=$(REPORT)/timing_cts/$$mode TIMING_PROPAGATED=1 \
-	        $(RUN_LAYOUT) flow/timing.tcl > $(REPORT)/timing_cts/$$mode.log 2>&1 || exit 1; \
-	    echo "$$mode $$(tr '\n' ' ' < $(REPORT)/timing_cts/$$mode/summary.txt)" >> $@; \
-	done
-	cat $@
+	$(call time_modes,$(RESULT)/4_cts.odb,$(REPORT)/timing_cts,TIMING_PROPAGATED=1)
 
 # ======================================================================
 # Timing and routing estimate of the placed layout
@@ -226,13 +231,7 @@ $(REPORT)/timing_cts/summary.txt: $(RESULT)/4_cts.def
 timing: $(REPORT)/timing/summary.txt
 
 $(REPORT)/timing/summary.txt: $(RESULT)/3_place.def
-	@rm -rf $(REPORT)/timing; mkdir -p $(REPORT)/timing
-	for mode in $(MODES); do \
-	    TIMING_DB=$(RESULT)/3_place.odb TIMING_SDC=flow/sdc/$$mode.sdc TIMING_OUT=$(REPORT)/timing/$$mode \
-	        $(RUN_LAYOUT) flow/timing.tcl > $(REPORT)/timing/$$mode.log 2>&1 || exit 1; \
-	    echo "$$mode $$(tr '\n' ' ' < $(REPORT)/timing/$$mode/summary.txt)" >> $@; \
-	done
-	cat $@
+	$(call time_modes,$(RESULT)/3_place.odb,$(REPORT)/timing,)
 	@for mode in $(MODES); do \
 	    if [ -s $(REPORT)/timing/$$mode/check_setup.rpt ]; then \
 	        echo "$$mode: check_setup is not clean"; cat $(REPORT)/timing/$$mode/check_setup.rpt; exit 1; fi; \
@@ -282,15 +281,20 @@ eqcheck: $(RESULT)/3_place.def
 # Scan chains of the placed layout
 # ======================================================================
 
+# The placed layout by default; make signoff names the final one
+SCAN_STAGE  ?= 3_place
+SCAN_REPORT ?= scan
+SCAN_SIM    ?= scan_sim
+
 scan-report: $(RESULT)/3_place.def
-	@mkdir -p $(REPORT)/scan
-	SCAN_REPORT_DB=$(RESULT)/3_place.odb SCAN_REPORT_OUT=$(REPORT)/scan/scan_report.txt \
+	@mkdir -p $(REPORT)/$(SCAN_REPORT)
+	SCAN_REPORT_DB=$(RESULT)/$(SCAN_STAGE).odb SCAN_REPORT_OUT=$(REPORT)/$(SCAN_REPORT)/scan_report.txt \
 	    SCAN_CHAIN_MAP=$(RESULT)/scan_chains.tsv \
-	    $(RUN_LAYOUT) flow/scan_report.tcl > $(REPORT)/scan/scan_report.log 2>&1; status=$$?; \
-	    cat $(REPORT)/scan/scan_report.txt 2>/dev/null || tail -20 $(REPORT)/scan/scan_report.log; exit $$status
+	    $(RUN_LAYOUT) flow/scan_report.tcl > $(REPORT)/$(SCAN_REPORT)/scan_report.log 2>&1; status=$$?; \
+	    cat $(REPORT)/$(SCAN_REPORT)/scan_report.txt 2>/dev/null || tail -20 $(REPORT)/$(SCAN_REPORT)/scan_report.log; exit $$status
 
 scan-sim: $(RESULT)/3_place.def
-	THREADS=$(THREADS) tools/scan_sim.sh $(RESULT)/3_place.v $(RESULT)/scan_chains.tsv $(BUILD)/scan_sim
+	THREADS=$(THREADS) tools/scan_sim.sh $(RESULT)/$(SCAN_STAGE).v $(RESULT)/scan_chains.tsv $(BUILD)/$(SCAN_SIM)
 
 # ======================================================================
 # Continuous integration
@@ -305,18 +309,7 @@ ci-flow:
 CI_STEPS := ci-signoff ci-place early eqcheck ci-scan ci-netsim
 
 ci:
-	@start=$$(date +%s); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
-	    fi; \
-	done; \
-	echo "ci: $$(( $$(date +%s) - start )) s"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(call count_steps,ci,$(CI_STEPS))
 
 ci-signoff:
 	signoff run signoff/mirabelle_dfe.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
