@@ -7,7 +7,7 @@ NETSIM_THREADS ?= 2
 
 export NETSIM_THREADS
 
-NETSIM_TESTS := netsim-xcheck netsim-idcode netsim-bist netsim-bist-stuck
+NETSIM_TESTS := netsim-xcheck netsim-idcode netsim-bist netsim-bist-stuck netsim-bist-stuck-b
 
 .PHONY: netsim $(NETSIM_TESTS)
 

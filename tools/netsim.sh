@@ -24,11 +24,12 @@ die() {
 # ======================================================================
 
 case "$TEST" in
-    xcheck)     RUNS="xcheck xcheck_rst xcheck_trst" ;;
-    idcode)     RUNS="idcode" ;;
-    bist)       RUNS="bist" ;;
-    bist-stuck) RUNS="bist" ;;
-    *)          die "unknown test '$TEST' (xcheck, idcode, bist, bist-stuck)" ;;
+    xcheck)       RUNS="xcheck xcheck_rst xcheck_trst" ;;
+    idcode)       RUNS="idcode" ;;
+    bist)         RUNS="bist" ;;
+    bist-stuck)   RUNS="bist" ;;
+    bist-stuck-b) RUNS="bist" ;;
+    *)            die "unknown test '$TEST' (xcheck, idcode, bist, bist-stuck, bist-stuck-b)" ;;
 esac
 [ -n "$NETLIST" ] || die "usage: tools/netsim.sh TEST NETLIST, with a netlist file or rtl"
 command -v "$POPPY" >/dev/null || die "simulator '$POPPY' not found"
@@ -46,6 +47,10 @@ done
 for macro in $MACROS; do
     [ -s "$SRAM/$macro.v" ] || die "kit model $SRAM/$macro.v is missing"
 done
+
+# Listed even for a netlist without bond pads, where it is unused
+BONDPAD=signoff/views/bondpad_70x70.v
+[ -s "$BONDPAD" ] || die "bond pad model $BONDPAD is missing"
 
 if [ "$NETLIST" = rtl ]; then
     TAG=rtl
@@ -70,10 +75,15 @@ else
     echo "$WORK/netlist.v" > "$WORK/design.f"
 fi
 
+# ======================================================================
+# Planted faults
+# ======================================================================
+
 # For bist-stuck, bit 7 of word 0x5A of the 256x32 single-port model reads
 # as 1. Only u_kstate (macro 11) uses that model, so the status must show
 # that macro failing at that address through port A, and nothing else.
-STUCK_256x32=""
+STUCK_MACRO=""
+STUCK_FILES=""
 PLUSARGS=""
 if [ "$TEST" = bist-stuck ]; then
     sed -e 's/SRAM_1P_behavioral_bm_bist/SRAM_1P_behavioral_stuck/' \
@@ -89,21 +99,74 @@ if [ "$TEST" = bist-stuck ]; then
          }
          { print }' "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$WORK/stuck_core.v"
     grep -q "stuck_word" "$WORK/stuck_core.v" || die "stuck-at edit of the macro model did not apply"
-    STUCK_256x32="$WORK/RM_IHPSG13_1P_256x32_c2_bm_bist.v $WORK/stuck_core.v"
+    STUCK_MACRO=RM_IHPSG13_1P_256x32_c2_bm_bist
+    STUCK_FILES="$WORK/RM_IHPSG13_1P_256x32_c2_bm_bist.v $WORK/stuck_core.v"
     PLUSARGS="+expect_fail_macro=11 +expect_fail_addr=5A"
 fi
 
+# For bist-stuck-b, bit 19 of word 0xC6 reads as 0 through port B, while
+# port A reads the word correctly. All four two-port macros use this model
+# and only u_gff_pong (macro 8) may carry the fault, which is therefore gated
+# by the end of the instance path, the same in the RTL and the flat netlist.
+# A netlist that names the macro otherwise plants no fault, and the status
+# check then fails. Port B first reads a 1 from that word in "up r1 w0", so
+# the status must show macro 8 failing at 0xC6 through port B, and every
+# other macro passing.
+if [ "$TEST" = bist-stuck-b ]; then
+    sed -e 's/^\( *\)SRAM_2P_behavioral_bm_bist #/\1SRAM_2P_behavioral_stuck #/' \
+        "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" > "$WORK/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+
+    STUCK_PATH=.u_core.u_gff_pong.g_macro.u_macro.i_SRAM_2P_behavioral_bm_bist
+    cat > "$WORK/stuck_port_b.v" <<VERILOG
+reg [8*256-1:0] stuck_path;
+reg             stuck_macro;
+reg             stuck_read = 1'b0;
+
+initial begin
+    \$sformat(stuck_path, "%m");
+    stuck_macro = stuck_path[8*${#STUCK_PATH}-1:0] == "$STUCK_PATH";
+    if (stuck_macro)
+        \$display("netsim: bit 19 of word 0xC6 reads 0 through port B of %m");
+end
+
+always @(posedge B_CLK_MUX)
+    if (B_MEN_MUX == 1'b1 && B_REN_MUX == 1'b1 && B_WEN_MUX == 1'b0)
+        stuck_read <= stuck_macro && B_ADDR_MUX == 8'hC6;
+
+assign B_DOUT = dr_b_r & ~{12'd0, stuck_read, 19'd0};
+VERILOG
+    awk -v insert="$WORK/stuck_port_b.v" '
+        /^module SRAM_2P_behavioral_bm_bist/ { sub(/SRAM_2P_behavioral_bm_bist/, "SRAM_2P_behavioral_stuck") }
+        /^assign B_DOUT/ {
+            while ((getline line < insert) > 0)
+                print line
+            next
+        }
+        { print }' "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$WORK/stuck_core_b.v"
+
+    [ "$(grep -c "^ *SRAM_2P_behavioral_stuck #" "$WORK/RM_IHPSG13_2P_256x32_c2_bm_bist.v")" = 2 ] \
+        || die "core name edit of the two-port macro model did not apply"
+    grep -q "^module SRAM_2P_behavioral_stuck" "$WORK/stuck_core_b.v" || die "stuck-at edit of the two-port core did not apply"
+    grep -q "^assign B_DOUT = dr_b_r & " "$WORK/stuck_core_b.v" || die "stuck-at edit of the two-port core did not apply"
+    [ "$(grep -c "^assign B_DOUT" "$WORK/stuck_core_b.v")" = 1 ] || die "stuck-at edit of the two-port core did not apply"
+    STUCK_MACRO=RM_IHPSG13_2P_256x32_c2_bm_bist
+    STUCK_FILES="$WORK/RM_IHPSG13_2P_256x32_c2_bm_bist.v $WORK/stuck_core_b.v"
+    PLUSARGS="+expect_fail_macro=8 +expect_fail_port=1 +expect_fail_addr=C6"
+fi
+
+# File list
 {
     echo "+define+FUNCTIONAL"
     echo "-nospecify"
     echo "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     echo "$KIT/sg13g2_io/verilog/sg13g2_io.v"
+    echo "$BONDPAD"
     echo "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     for macro in $MACROS; do
-        if [ -n "$STUCK_256x32" ] && [ "$macro" = RM_IHPSG13_1P_256x32_c2_bm_bist ]; then
-            echo $STUCK_256x32 | tr ' ' '\n'
+        if [ "$macro" = "$STUCK_MACRO" ]; then
+            echo $STUCK_FILES | tr ' ' '\n'
         else
             echo "$SRAM/$macro.v"
         fi
