@@ -24,7 +24,8 @@ SRAMS        := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
 PAD_LIB        := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 CORE_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB)
+BOND_LIB       := signoff/views/bondpad_70x70.lib
+REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB) $(BOND_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck scan-report scan-sim \
         cts timing-cts route timing-route final signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
@@ -73,7 +74,7 @@ define count_steps
 endef
 
 $(HASH)/synth.key: FORCE
-	$(call key,synth,design.json $(SOURCES) tools/synth.tcl $(SDC_ALL),$(THREADS))
+	$(call key,synth,design.json $(SOURCES) tools/synth.tcl $(BOND_LIB) $(SDC_ALL),$(THREADS))
 
 $(HASH)/floorplan.key: $(RESULT)/1_synth.v FORCE
 	$(call key,floorplan,$(RESULT)/1_synth.v $(FLOORPLAN_FILES) $(SDC_ALL),$(CORE_UTIL_TARGET))
@@ -272,7 +273,7 @@ eqcheck: $(RESULT)/3_place.def
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 # Synthesis stages guide the search only with the pad models in each
 	for stage in $(EQ_DIR)/in/stages/*.v; do cat $(EQ_DIR)/in/pads.v >> $$stage; done
-	sed -e "s|LIBERTY_FILES|$(foreach lib,$(CORE_LIBS),'$(lib)',)|; s|,\]|]|; s|THREAD_COUNT|$(THREADS)|" \
+	sed -e "s|LIBERTY_FILES|$(foreach lib,$(CORE_LIBS) $(abspath $(BOND_LIB)),'$(lib)',)|; s|,\]|]|; s|THREAD_COUNT|$(THREADS)|" \
 	    tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && $(CHECK_EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; \
 	    tail -5 run.log; echo "equivalence exit $$status"; exit $$status

@@ -86,7 +86,8 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "bondpad_70x70"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

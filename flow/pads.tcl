@@ -14,6 +14,11 @@ add_global_connection -net VSS   -pin_pattern {^vss$}   -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
+add_global_connection -net VDD   -inst_pattern {^u_bond_vdd_}   -pin_pattern {^pad$} -power
+add_global_connection -net VSS   -inst_pattern {^u_bond_vss_}   -pin_pattern {^pad$} -ground
+add_global_connection -net IOVDD -inst_pattern {^u_bond_iovdd_} -pin_pattern {^pad$} -power
+add_global_connection -net IOVSS -inst_pattern {^u_bond_iovss_} -pin_pattern {^pad$} -ground
+
 # ======================================================================
 # Pad rows
 # ======================================================================
@@ -116,9 +121,20 @@ dict for {row pads} $side_pads {
 place_corners sg13g2_Corner
 
 # The bond pad overlaps the pad's outer end and lies in the 70 um
-# between the pad row and the seal ring.
+# between the pad row and the seal ring. place_bondpad finds the place
+# and makes a bond pad of its own, which hands its place to the
+# netlist's bond pad and is removed.
 foreach name [concat {*}[dict values $side_pads]] {
     place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-$bond_size}]] $name
+    set made [$block findInst IO_BOND_$name]
+    set bond [$block findInst [string map {u_pad_ u_bond_} $name]]
+    if {$made eq "NULL" || $bond eq "NULL"} {
+        error "pads: no bond pad for $name"
+    }
+    $bond setOrient [$made getOrient]
+    $bond setLocation {*}[$made getLocation]
+    $bond setPlacementStatus FIRM
+    odb::dbInst_destroy $made
 }
 
 set fillers [regexp -all -inline {\S+} $::env(IO_FILLER_CELLS)]

@@ -6,5 +6,5 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $::env(SAVE_DB)
 write_def $::env(SAVE_DEF)
 
-# Bond pads, corners and pad fillers have no function
-write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $::env(SAVE_NETLIST)
+# Corners and pad fillers have no function
+write_verilog -remove_cells {sg13g2_Corner sg13g2_Filler*} $::env(SAVE_NETLIST)

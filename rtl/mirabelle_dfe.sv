@@ -311,6 +311,79 @@ module mirabelle_dfe (
     (* keep *) sg13g2_IOPadIOVss  u_pad_iovss_s0 ();
 
     // ------------------------------------------------------------------
+    // Bond pads
+    // ------------------------------------------------------------------
+
+    // The supply bond pads join their rails in the layout's global
+    // connection.
+
+    (* keep *) bondpad_70x70 u_bond_core_clk     (.pad (core_clk));
+    (* keep *) bondpad_70x70 u_bond_rst_n        (.pad (rst_n));
+    (* keep *) bondpad_70x70 u_bond_sym_clk      (.pad (sym_clk));
+    (* keep *) bondpad_70x70 u_bond_smp_data0    (.pad (smp_data[0]));
+    (* keep *) bondpad_70x70 u_bond_smp_data1    (.pad (smp_data[1]));
+    (* keep *) bondpad_70x70 u_bond_smp_data2    (.pad (smp_data[2]));
+    (* keep *) bondpad_70x70 u_bond_smp_data3    (.pad (smp_data[3]));
+    (* keep *) bondpad_70x70 u_bond_smp_data4    (.pad (smp_data[4]));
+    (* keep *) bondpad_70x70 u_bond_smp_data5    (.pad (smp_data[5]));
+    (* keep *) bondpad_70x70 u_bond_smp_data6    (.pad (smp_data[6]));
+    (* keep *) bondpad_70x70 u_bond_smp_data7    (.pad (smp_data[7]));
+    (* keep *) bondpad_70x70 u_bond_smp_data8    (.pad (smp_data[8]));
+    (* keep *) bondpad_70x70 u_bond_smp_data9    (.pad (smp_data[9]));
+    (* keep *) bondpad_70x70 u_bond_smp_valid    (.pad (smp_valid));
+    (* keep *) bondpad_70x70 u_bond_smp_seg_sync (.pad (smp_seg_sync));
+    (* keep *) bondpad_70x70 u_bond_smp_fld_sync (.pad (smp_fld_sync));
+    (* keep *) bondpad_70x70 u_bond_out_soft0    (.pad (out_soft[0]));
+    (* keep *) bondpad_70x70 u_bond_out_soft1    (.pad (out_soft[1]));
+    (* keep *) bondpad_70x70 u_bond_out_soft2    (.pad (out_soft[2]));
+    (* keep *) bondpad_70x70 u_bond_out_soft3    (.pad (out_soft[3]));
+    (* keep *) bondpad_70x70 u_bond_out_soft4    (.pad (out_soft[4]));
+    (* keep *) bondpad_70x70 u_bond_out_soft5    (.pad (out_soft[5]));
+    (* keep *) bondpad_70x70 u_bond_out_soft6    (.pad (out_soft[6]));
+    (* keep *) bondpad_70x70 u_bond_out_soft7    (.pad (out_soft[7]));
+    (* keep *) bondpad_70x70 u_bond_out_soft8    (.pad (out_soft[8]));
+    (* keep *) bondpad_70x70 u_bond_out_soft9    (.pad (out_soft[9]));
+    (* keep *) bondpad_70x70 u_bond_out_dec0     (.pad (out_dec[0]));
+    (* keep *) bondpad_70x70 u_bond_out_dec1     (.pad (out_dec[1]));
+    (* keep *) bondpad_70x70 u_bond_out_dec2     (.pad (out_dec[2]));
+    (* keep *) bondpad_70x70 u_bond_out_valid    (.pad (out_valid));
+    (* keep *) bondpad_70x70 u_bond_out_seg_sync (.pad (out_seg_sync));
+    (* keep *) bondpad_70x70 u_bond_out_fld_sync (.pad (out_fld_sync));
+    (* keep *) bondpad_70x70 u_bond_spi_sclk     (.pad (spi_sclk));
+    (* keep *) bondpad_70x70 u_bond_spi_cs_n     (.pad (spi_cs_n));
+    (* keep *) bondpad_70x70 u_bond_spi_mosi     (.pad (spi_mosi));
+    (* keep *) bondpad_70x70 u_bond_spi_miso     (.pad (spi_miso));
+    (* keep *) bondpad_70x70 u_bond_tck          (.pad (tck));
+    (* keep *) bondpad_70x70 u_bond_tms          (.pad (tms));
+    (* keep *) bondpad_70x70 u_bond_tdi          (.pad (tdi));
+    (* keep *) bondpad_70x70 u_bond_trst_n       (.pad (trst_n));
+    (* keep *) bondpad_70x70 u_bond_tdo          (.pad (tdo));
+    (* keep *) bondpad_70x70 u_bond_irq          (.pad (irq));
+    (* keep *) bondpad_70x70 u_bond_lock         (.pad (lock));
+    (* keep *) bondpad_70x70 u_bond_test_mode    (.pad (test_mode));
+
+    (* keep *) bondpad_70x70 u_bond_vdd_w0 ();
+    (* keep *) bondpad_70x70 u_bond_vss_w0 ();
+    (* keep *) bondpad_70x70 u_bond_iovdd_w0 ();
+    (* keep *) bondpad_70x70 u_bond_iovss_w0 ();
+    (* keep *) bondpad_70x70 u_bond_vdd_e0 ();
+    (* keep *) bondpad_70x70 u_bond_vss_e0 ();
+    (* keep *) bondpad_70x70 u_bond_iovdd_e0 ();
+    (* keep *) bondpad_70x70 u_bond_iovss_e0 ();
+    (* keep *) bondpad_70x70 u_bond_vdd_n0 ();
+    (* keep *) bondpad_70x70 u_bond_vdd_n1 ();
+    (* keep *) bondpad_70x70 u_bond_vss_n0 ();
+    (* keep *) bondpad_70x70 u_bond_vss_n1 ();
+    (* keep *) bondpad_70x70 u_bond_iovdd_n0 ();
+    (* keep *) bondpad_70x70 u_bond_iovss_n0 ();
+    (* keep *) bondpad_70x70 u_bond_vdd_s0 ();
+    (* keep *) bondpad_70x70 u_bond_vdd_s1 ();
+    (* keep *) bondpad_70x70 u_bond_vss_s0 ();
+    (* keep *) bondpad_70x70 u_bond_vss_s1 ();
+    (* keep *) bondpad_70x70 u_bond_iovdd_s0 ();
+    (* keep *) bondpad_70x70 u_bond_iovss_s0 ();
+
+    // ------------------------------------------------------------------
     // Core
     // ------------------------------------------------------------------
 
