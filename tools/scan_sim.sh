@@ -45,6 +45,7 @@ macros="RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG1
     for macro in $macros; do
         echo "$sram/$macro.v"
     done
+    echo "$here/signoff/views/bondpad_70x70.v"
     echo "$netlist"
     echo "$here/tb/tb_scan_shift.sv"
 } > "$out/files.f"

@@ -28,6 +28,7 @@ read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach macro $macros {
     read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
+read_liberty signoff/views/bondpad_70x70.lib
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -35,6 +36,7 @@ read_lef $platform/lef/sg13g2_io.lef
 foreach macro $macros {
     read_lef $pdk/sg13g2_sram/lef/$macro.lef
 }
+read_lef $platform/lef/bondpad_70x70.lef
 
 # Pads must never serve as buffers; the platform's barred cells stay barred.
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dllrq_1}
@@ -64,7 +66,7 @@ if {$count_units} {
 link_design mirabelle_dfe
 
 # Kit cells of the RTL
-set_dont_touch [get_cells -quiet {u_pad_* u_core.*u_cell u_core.u_test_ctrl.*}]
+set_dont_touch [get_cells -quiet {u_pad_* u_bond_* u_core.*u_cell u_core.u_test_ctrl.*}]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
