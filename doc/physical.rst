@@ -63,8 +63,12 @@ has no Metal1 rails; only TopMetal1 and TopMetal2 stripes cross it.
 Every side carries its pads of the interface description, section 1,
 spread evenly between the two corner cells: the row between the corners
 (1773.44 um) is cut into one slot per pad and each pad is centred in
-its slot. No two pads abut, and I/O fillers close every gap. Each signal
-pad carries a 70 x 70 um bond pad on its outer end.
+its slot. No two pads abut, and I/O fillers close every gap. Every pad
+carries a 70 x 70 um bond pad (bondpad_70x70) on its outer end. The bond
+pads are instances of the chip top (u_bond_<pad>, beside u_pad_<pad>),
+so that the synthesized and the final netlist hold the same cells. A
+signal bond pad is on its port's net, and a supply bond pad joins its
+rail in the layout's global connection.
 
 .. list-table:: Pads by side, in order (south and north west to east, west and east south to north)
    :header-rows: 1
@@ -285,13 +289,18 @@ The table below lists the layers of the grid.
      - 2 um
      - 20 um
    * - Metal1
-     - rails along the cell rows, joined to TopMetal1 by stacked vias two
-       cuts wide on the routing tracks
+     - rails along the cell rows, ending at the core edge, joined to
+       TopMetal1 by stacked vias two cuts wide on the routing tracks
      - 0.44 um
      - 3.78 um
 
 The six VDD and six VSS core pads are joined to the ring. The ring
 takes 4 + 12 + 3 + 12 = 31 um of the 40 um between core and pad row.
+The rails are not run on to the ring, because each rail would then drop
+a via stack on Metal2 to Metal5 under both ring sides, every 7.56 um,
+and close the ring gap to the upright wires that pass the strips there
+(section 3). The outermost rail ends take their current from the first
+TopMetal1 stripe, 40 um in.
 
 4.2 Static drop
 ---------------

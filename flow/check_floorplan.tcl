@@ -117,16 +117,17 @@ set shapes {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            set layer [$box getTechLayer]
-            if {$layer eq "NULL"} {
-                set layers [list [[$box getBlockVia] getBottomLayer] [[$box getBlockVia] getTopLayer]]
-                if {[$box getBlockVia] eq "NULL"} { continue }
+            # A via counts by the box of each of its layers, since its
+            # TopMetal1 cover reaches further than its Metal5 pad
+            if {[$box isVia]} {
+                set parts [$box getViaBoxes]
             } else {
-                set layers [list $layer]
+                set parts [list $box]
             }
-            foreach layer $layers {
+            foreach part $parts {
+                set layer [$part getTechLayer]
                 if {[$layer getName] in {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1}
-                    && [overlaps $box $kx0 $ky0 $kx1 $ky1]} {
+                    && [overlaps $part $kx0 $ky0 $kx1 $ky1]} {
                     lappend shapes "[$net getName]/[$layer getName]"
                 }
             }

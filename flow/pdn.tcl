@@ -38,7 +38,11 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} \
     -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset \
     -connect_to_pads
 
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The rails end at the core edge and take their supply from the
+# TopMetal1 stripes. Rails run on to the ring would drop a via stack
+# on Metal2 to Metal5 under both ring sides at every row, which closes
+# the ring gap to the upright wires that pass the macro strips there.
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch $stripe_pitch \
     -offset $stripe_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $stripe_width -pitch $stripe_pitch \
