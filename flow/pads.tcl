@@ -14,10 +14,10 @@ add_global_connection -net VSS   -pin_pattern {^vss$}   -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
-add_global_connection -net VDD   -inst_pattern {^u_bond_vdd_}   -pin_pattern {^pad$} -power
-add_global_connection -net VSS   -inst_pattern {^u_bond_vss_}   -pin_pattern {^pad$} -ground
-add_global_connection -net IOVDD -inst_pattern {^u_bond_iovdd_} -pin_pattern {^pad$} -power
-add_global_connection -net IOVSS -inst_pattern {^u_bond_iovss_} -pin_pattern {^pad$} -ground
+add_global_connection -net VDD   -inst_pattern {^u_bond_vdd_.*$}   -pin_pattern {^pad$} -power
+add_global_connection -net VSS   -inst_pattern {^u_bond_vss_.*$}   -pin_pattern {^pad$} -ground
+add_global_connection -net IOVDD -inst_pattern {^u_bond_iovdd_.*$} -pin_pattern {^pad$} -power
+add_global_connection -net IOVSS -inst_pattern {^u_bond_iovss_.*$} -pin_pattern {^pad$} -ground
 
 # ======================================================================
 # Pad rows
@@ -135,6 +135,19 @@ foreach name [concat {*}[dict values $side_pads]] {
     $bond setLocation {*}[$made getLocation]
     $bond setPlacementStatus FIRM
     odb::dbInst_destroy $made
+}
+
+# The supply bond pads are special pins of their rails, as the pad
+# cells' own supply pins are, so that the router leaves them alone
+global_connect
+foreach bond [$block getInsts] {
+    if {[regexp {^u_bond_(io)?v(dd|ss)_} [$bond getName]]} {
+        set iterm [$bond findITerm pad]
+        if {[$iterm getNet] eq "NULL"} {
+            error "pads: [$bond getName] is on no supply net"
+        }
+        $iterm setSpecial
+    }
 }
 
 set fillers [regexp -all -inline {\S+} $::env(IO_FILLER_CELLS)]
