@@ -28,7 +28,7 @@ BOND_LIB       := signoff/views/bondpad_70x70.lib
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB) $(BOND_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck scan-report scan-sim \
-        cts timing-cts route timing-route final signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
+        cts timing-cts route timing-route final handoff signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -194,6 +194,25 @@ $(RESULT)/6_final.gds: $(RESULT)/5_route.def $(BUILD)/seal/sealring.gds
 	    -o $(CURDIR)/$(RESULT)/5_route.odb -o $(CURDIR)/$(RESULT)/5_route.sdc finish \
 	    > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
 	ls -la $(RESULT)/6_final.*
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+HANDOFF := build/handoff
+
+handoff: $(RESULT)/6_final.gds
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/sdc
+	for corner in slow typ fast; do \
+	    HANDOFF_DB=$(RESULT)/6_final.odb HANDOFF_SDC=flow/sdc/func.sdc HANDOFF_SPEF=$(RESULT)/6_final.spef \
+	    HANDOFF_OUT=$(HANDOFF) LOAD_CORNER=$$corner \
+	        $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(RESULT)/6_final.gds $(HANDOFF)/mirabelle_dfe.gds
+	cp $(RESULT)/6_final.v $(HANDOFF)/mirabelle_dfe.v
+	cp $(RESULT)/6_final.spef $(HANDOFF)/mirabelle_dfe.spef
+	cp flow/sdc/*.sdc $(HANDOFF)/sdc/
+	ls -la $(HANDOFF)
 
 # ======================================================================
 # Sign-off

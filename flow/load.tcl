@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# load.tcl    Technology, cells and slow-corner timing views
+# load.tcl    Technology, cells and timing views of one corner
 # ----------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -19,8 +19,24 @@ foreach macro $macros {
     read_lef $srams/lef/$macro.lef
 }
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+# Slow corner unless LOAD_CORNER names typ or fast
+set corner slow
+if {[info exists ::env(LOAD_CORNER)] && $::env(LOAD_CORNER) ne ""} {
+    set corner $::env(LOAD_CORNER)
+}
+# Cells, pads and SRAMs; the SRAMs' fast view is characterized at -55 C
+set corner_names {
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C   typ_1p2V_3p3V_25C    typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $corner_names $corner]} {
+    error "load: unknown corner $corner (slow, typ, fast)"
+}
+lassign [dict get $corner_names $corner] cell_corner pad_corner sram_corner
+
+read_liberty $platform/lib/sg13g2_stdcell_${cell_corner}.lib
+read_liberty $platform/lib/sg13g2_io_${pad_corner}.lib
 foreach macro $macros {
-    read_liberty $srams/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty $srams/lib/${macro}_${sram_corner}.lib
 }

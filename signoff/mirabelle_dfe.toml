@@ -5,11 +5,14 @@
 include = ["signoff/mirabelle_dfe.limits.toml", "signoff/timing.toml"]
 design  = "design.json"
 
-# Built views
+# Built views; -D results=FOLDER judges a saved copy of the layout
+[vars]
+results = "build/flow/results"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def   = "build/flow/results/6_final.def"
-gds   = "build/flow/results/6_final.gds"
+synth = "$results/1_synth.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
 
 # Macros of the kit
 [[macro]]
