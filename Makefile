@@ -28,7 +28,7 @@ BOND_LIB       := signoff/views/bondpad_70x70.lib
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB) $(BOND_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck scan-report scan-sim \
-        cts timing-cts route timing-route final handoff signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
+        cts timing-cts route timing-route final handoff maps signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -267,6 +267,13 @@ $(REPORT)/groute/congestion.rpt: $(RESULT)/3_place.def
 	    $(RUN_LAYOUT) flow/groute.tcl > $(REPORT)/groute/groute.log 2>&1 || { tail -20 $(REPORT)/groute/groute.log; exit 1; }
 	grep -A12 "Final congestion report" $(REPORT)/groute/groute.log | head -16
 
+# Congestion and cell density pictures of the placed layout
+maps: $(REPORT)/groute/congestion.rpt
+	@mkdir -p $(REPORT)/maps
+	python3 flow/congestion_map.py $(REPORT)/groute/congestion.rpt $(REPORT)/groute/route.guide \
+	    $(RESULT)/3_place.def $(REPORT)/maps/congestion.png
+	python3 flow/density_map.py $(RESULT)/3_place.def $(REPORT)/maps/density.png
+
 # ======================================================================
 # Checks
 # ======================================================================
@@ -332,7 +339,7 @@ ci:
 	$(call count_steps,ci,$(CI_STEPS))
 
 ci-signoff:
-	signoff run signoff/mirabelle_dfe.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/mirabelle_dfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci-place:
 	$(MAKE) --no-print-directory synth floorplan place dplace timing groute check-floorplan

@@ -1244,3 +1244,13 @@ boundaries. The step is A(9) - A(3). The tap must lie within 10% of the step
 from A(9) for s = 7 to 9, and must not pass A(9) by more than 20% of the step
 for s = 4 to 9. make_cases.py stops with an error when the model misses either
 figure.
+
+9.4 RTL freeze
+--------------
+
+The RTL is frozen at commit 4703f9b. Its last change placed the 64 bond
+pads in the chip top, because the equivalence and RTL checks of the first
+full sign-off run found them only in the final netlist. From the freeze on,
+coverage of lines and branches is part of CI, and an RTL change needs a
+reason from a report, a review finding or a failing test, which is given
+here with the change.

@@ -6,9 +6,9 @@
 import glob
 import os
 import re
-import struct
 import sys
-import zlib
+
+from png import Picture
 
 if len(sys.argv) != 5:
     sys.exit("usage: congestion_map.py CONGESTION_RPT ROUTE_GUIDE PLACED_DEF OUT_PNG")
@@ -20,7 +20,6 @@ gcell = 7.2
 text = open(def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-scale = pixels / max(die[2] - die[0], die[3] - die[1])
 
 sizes = {}
 for lef in glob.glob(os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef")):
@@ -71,15 +70,8 @@ def shade(ratio):
 cells = re.findall(r"capacity:(\d+) usage:(\d+) congestion:\d+\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)",
                    open(report).read())
 
-image = [[(4, 4, 16)] * pixels for _ in range(pixels)]
-
-
-def fill(box, colour, outline=False):
-    x0, y0, x1, y1 = (int((v - o) * scale) for v, o in zip(box, (die[0], die[1], die[0], die[1])))
-    for y in range(max(0, y0), min(pixels, y1 + 1)):
-        for x in range(max(0, x0), min(pixels, x1 + 1)):
-            if not outline or y in (y0, y1) or x in (x0, x1):
-                image[pixels - 1 - y][x] = colour
+picture = Picture(pixels, die)
+fill = picture.fill
 
 
 for row in range(columns):
@@ -97,15 +89,4 @@ for capacity, usage, *box in cells:
         continue
     fill([float(v) for v in box], (255, 0, 255))
 
-rows = b"".join(b"\x00" + bytes(channel for pixel in row for channel in pixel) for row in image)
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(out_file, "wb") as png:
-    png.write(b"\x89PNG\r\n\x1a\n")
-    png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", pixels, pixels, 8, 2, 0, 0, 0)))
-    png.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-    png.write(chunk(b"IEND", b""))
+picture.write(out_file)
