@@ -187,7 +187,10 @@ $(BUILD)/seal/sealring.gds: flow/config.mk
 
 final: $(RESULT)/6_final.gds
 
-$(RESULT)/6_final.gds: $(RESULT)/5_route.def $(BUILD)/seal/sealring.gds
+$(HASH)/final.key: $(RESULT)/5_route.def FORCE
+	$(call key,final,$(RESULT)/5_route.odb flow/config.mk flow/fill_keepout.tcl,)
+
+$(RESULT)/6_final.gds: $(HASH)/final.key $(BUILD)/seal/sealring.gds
 	rm -f $(RESULT)/6_*
 	$(LAYOUT_FLOW) -o $(CURDIR)/$(RESULT)/3_place.odb -o $(CURDIR)/$(RESULT)/3_place.sdc \
 	    -o $(CURDIR)/$(RESULT)/4_cts.odb -o $(CURDIR)/$(RESULT)/4_cts.sdc \

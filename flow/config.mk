@@ -121,4 +121,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Metal fill to the kit's density rules, and the seal ring round the die
 export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(MIRABELLE_FLOW)/fill_keepout.tcl
 export SEAL_GDS = $(MIRABELLE_BUILD)/seal/sealring.gds
