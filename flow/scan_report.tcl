@@ -313,6 +313,21 @@ proc ::scan_report::routed_total {} {
     return $total
 }
 
+# The global router keeps the wires of a routed layout, so they are
+# taken off first; the saved database is not touched.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+if {$cleared > 0} {
+    puts "scan_report: detailed wires of $cleared nets taken off for global routing"
+}
+
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 source [file join [file dirname [info script]] fastroute.tcl]
@@ -323,6 +338,9 @@ foreach stitch $stitches {
     $sink disconnect
 }
 set stitch_routed [expr {$signal_routed - [::scan_report::routed_total]}]
+if {$stitch_routed <= 0} {
+    error "scan_report: the stitches add no global route wire ($signal_routed um with them), so the share cannot be measured"
+}
 set share_routed  [expr {100.0 * $stitch_routed / $signal_routed}]
 
 # ======================================================================
