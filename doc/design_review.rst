@@ -111,8 +111,9 @@ still to be built says so.
        comparator in each wrapper with a shared command bus and a serial
        status chain.
      - Global routing overflow of the placed layout: 13,636 at the first
-       placement, 0 at run 19, with the congestion maps in the run records
-       (layout run records 2 and 3).
+       placement, 0 at run 19, and 0 at run 22 once the rails no longer
+       drop via stacks under the ring, with the congestion maps in the run
+       records (layout run records 2, 3 and 7).
    * - B2
      - A 2,340 um die leaves 10 um for the core ring between the pad row
        and the core.
@@ -120,25 +121,31 @@ still to be built says so.
      - Die side is the core side plus 720 um, and the ring is sized from
        the drop budget (physical description).
      - The project's floorplan check, and the grid and drop checks of the
-       first full sign-off run on layout run 21: passed.
+       sign-off runs on layout runs 21 and 22: passed, with a static drop
+       of 0.91% on VDD and 0.74% on VSS at the workload power in run 22
+       (limit 1.6%).
    * - B3
      - The macros' inputs need about 1 ns of hold at the slow corner, one
        or two delay cells on each of about 1,400 pins.
      - medium
      - The clock reaches each macro about 0.8 ns ahead of its wrapper
        registers; hold buffers only for what remains.
-     - Hold slack at every corner in every mode in the first full sign-off
-       run (no negative slack), with the macros clocked 0.76 to 0.88 ns
-       ahead and 147 hold buffers (layout run 21).
+     - Hold slack at every corner in every mode in the sign-off runs (no
+       negative slack), with the macros clocked 0.76 to 0.88 ns ahead:
+       147 hold buffers in layout run 21, and 185 in run 22 (76 behind
+       the tree, 109 after global route), worst hold +0.007 ns at the
+       fast corner.
    * - B4
      - A 150 um channel holds 252,000 um2 of the 255,000 um2 that the FFE
        needs, because a 10 x 16 multiplier takes about 600 cells.
      - medium
      - Channel widths follow from the cells in them at 65% density, about
        250 um for channel FF.
-     - Cell count per unit at the first synthesis (FFE 7,146 cells), and
+     - Cell count per unit at the first synthesis (FFE 7,146 cells),
        channel FF kept at 250 um in every run (layout run record of the
-       cell counts).
+       cell counts), and the cell density map of the placed layout of run
+       22 (make maps): no 40 um bin holds cells over 80% of its row area,
+       and 99% hold under 60%.
    * - S1
      - The tracker is near tap 133 when an early sync arrives; pong holds
        400 symbols of partial totals and the unread ping words still hold
@@ -163,10 +170,11 @@ still to be built says so.
      - medium
      - The two-port macros run March C- through port A and then through
        port B, and the status records the port of the first failure.
-     - Bench run tap (BIST through both ports, all macros pass). A port B
-       fault shown with a faulty macro model is still to be committed as a
-       netlist test; the netlist test of a port A fault (bist-stuck)
-       passes.
+     - Bench run tap (BIST through both ports, all macros pass), and the
+       netlist tests bist-stuck (a port A bit of u_kstate stuck at 1) and
+       bist-stuck-b (a port B bit of u_gff_pong stuck at 0), each of which
+       finds exactly its macro, port and first failing address on the
+       placed and the final netlist.
    * - S4
      - Pulsing both clock pads in capture lets a synchronizer capture a
        Gray pointer that the pattern expects unchanged, because the two
