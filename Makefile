@@ -28,7 +28,7 @@ BOND_LIB       := signoff/views/bondpad_70x70.lib
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB) $(BOND_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck scan-report scan-sim \
-        cts timing-cts route timing-route final handoff maps signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
+        cts timing-cts route timing-route final antenna-strict handoff maps signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -199,6 +199,27 @@ $(RESULT)/6_final.gds: $(HASH)/final.key $(BUILD)/seal/sealring.gds
 	ls -la $(RESULT)/6_final.*
 
 # ======================================================================
+# Antenna check of the GDS
+# ======================================================================
+
+# The layout's abstracts of the SRAMs carry no antenna figures, so the
+# router's check cannot see nets into them. The kit's antenna deck also
+# passes a gate whose driver only a higher metal joins. A run-time copy
+# of the deck without that credit reads the final GDS (about 40 minutes
+# on one core).
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA := build/antenna
+
+antenna-strict: $(RESULT)/6_final.gds
+	@rm -rf $(ANTENNA); mkdir -p $(ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(ANTENNA)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA)/strict.drc || { echo "antenna: the deck edit did not apply"; exit 1; }
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(RESULT)/6_final.gds) -rd topcell=mirabelle_dfe \
+	    -rd report=$(abspath $(ANTENNA)/antenna.lyrdb) > $(ANTENNA)/antenna.log 2>&1 || { tail -20 $(ANTENNA)/antenna.log; exit 1; }
+	python3 flow/antenna_count.py $(ANTENNA)/antenna.lyrdb
+
+# ======================================================================
 # Hand-off views
 # ======================================================================
 
@@ -221,9 +242,10 @@ handoff: $(RESULT)/6_final.gds
 # Sign-off
 # ======================================================================
 
-# The full sign-off of the final layout, then the project's own scan and
-# netlist tests on the final netlist, each counted like the steps of ci
-SIGNOFF_STEPS := signoff-run signoff-scan signoff-netsim
+# The full sign-off of the final layout, then the project's own scan,
+# netlist and antenna checks and the hand-off views, each counted like
+# the steps of ci
+SIGNOFF_STEPS := signoff-run signoff-scan signoff-netsim antenna-strict handoff
 
 signoff: $(RESULT)/6_final.gds
 	$(call count_steps,signoff,$(SIGNOFF_STEPS))
