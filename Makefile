@@ -28,7 +28,7 @@ BOND_LIB       := signoff/views/bondpad_70x70.lib
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB) $(BOND_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck scan-report scan-sim \
-        cts timing-cts route timing-route final antenna-strict handoff maps signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
+        cts timing-cts route timing-route final antenna-strict handoff maps picture signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -188,7 +188,7 @@ $(BUILD)/seal/sealring.gds: flow/config.mk
 final: $(RESULT)/6_final.gds
 
 $(HASH)/final.key: $(RESULT)/5_route.def FORCE
-	$(call key,final,$(RESULT)/5_route.odb flow/config.mk flow/fill_keepout.tcl,)
+	$(call key,final,$(RESULT)/5_route.odb flow/config.mk flow/fill_keepout.tcl flow/fill.py,)
 
 $(RESULT)/6_final.gds: $(HASH)/final.key $(BUILD)/seal/sealring.gds
 	rm -f $(RESULT)/6_*
@@ -196,7 +196,15 @@ $(RESULT)/6_final.gds: $(HASH)/final.key $(BUILD)/seal/sealring.gds
 	    -o $(CURDIR)/$(RESULT)/4_cts.odb -o $(CURDIR)/$(RESULT)/4_cts.sdc \
 	    -o $(CURDIR)/$(RESULT)/5_route.odb -o $(CURDIR)/$(RESULT)/5_route.sdc finish \
 	    > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
+	mv $(RESULT)/6_final.gds $(RESULT)/6_final_metal_fill.gds
+	klayout -b -r flow/fill.py -rd input=$(RESULT)/6_final_metal_fill.gds -rd output=$(RESULT)/6_final.gds \
+	    -rd def=$(RESULT)/6_final.def -rd threads=$(THREADS) > $(BUILD)/fill.log 2>&1 || { tail -20 $(BUILD)/fill.log; exit 1; }
+	grep "global" $(BUILD)/fill.log
 	ls -la $(RESULT)/6_final.*
+
+# Small picture of the final GDS, for the README and the run records
+picture: $(RESULT)/6_final.gds
+	klayout -zz -r flow/layout_picture.py -rd input=$(RESULT)/6_final.gds -rd output=$(REPORT)/layout.png
 
 # ======================================================================
 # Antenna check of the GDS
