@@ -374,7 +374,8 @@ past 63 + K read and write but have no effect.
    * - SPI write of CTRL.ADAPT to 0 during a pass
      - the running pass completes; no later pass starts and no swap occurs
        until ADAPT is set again
-   * - SPI read of MSE, BUSY_CYCLES, PASS_CYCLES or a DBG register as it
+   * - SPI read of MSE, BUSY_CYCLES, PASS_CYCLES or a DBG register while the
+       core updates it
      - the register is read as it stood at the eighth rising edge of the
        frame, whole; an update in the same cycle is seen by the next read
    * - W1C write to STATUS or IRQ_STATUS in the cycle in which an event
