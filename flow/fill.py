@@ -208,16 +208,17 @@ for index in feol_layers:
 feol_free = inner - (feol_outlines + loose + keepout).sized(units(feol_space))
 log(f"Activ and GatPoly free area {feol_free.area() * dbu * dbu:.0f} um2")
 
-# Metal fill keeps out of the blocks that draw its layer, and fills over
-# the others (I/O fillers, corners) at the rule spacing. The processor
-# reads its input regions in place, so they must outlive it.
+# Metal fill keeps out of the bond pads and of the blocks that draw its
+# layer, and fills over the others (I/O fillers and corners on Metal2)
+# at the rule spacing. The processor reads its input regions in place,
+# so they must outlive it.
 no_fill = flat(160, 0)
 trans = flat(26, 0)
 
 metal_blocks = {}
 block_cells = {}
 for name, number in metal_layers.items():
-    own = [index for index in (layer(number, 0), layer(number, 2)) if index is not None]
+    own = [index for index in (layer(number, 0), layer(number, 2)) if index is not None] + pad_layers
     block_cells[name] = [cell for cell in block_boxes
                          if any(not layout.cell(cell).bbox(index).empty() for index in own)]
     region = db.Region()
