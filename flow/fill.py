@@ -53,13 +53,16 @@ feol_tiles = [
 ]
 
 # Metal boxes from large to small (um): width, height, pitch in x and y.
-# Metal2 runs upright, so its gaps take upright bars.
+# Metal2 runs upright, so its gaps take upright bars, and Metal3 runs
+# across, so its gaps take flat ones.
 metal_tiles = {
     "Metal1": [(4.6, 4.6, 5.2, 5.2), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
     "Metal2": [(4.6, 4.6, 5.2, 5.2), (1.0, 4.6, 1.5, 5.1), (2.0, 2.0, 2.6, 2.6),
                (1.0, 2.0, 1.5, 2.5), (1.0, 1.0, 1.5, 1.5)],
+    "Metal3": [(4.6, 4.6, 5.2, 5.2), (4.6, 1.0, 5.1, 1.5), (2.0, 2.0, 2.6, 2.6),
+               (2.0, 1.0, 2.5, 1.5), (1.0, 1.0, 1.5, 1.5)],
 }
-metal_layers = {"Metal1": 8, "Metal2": 10}
+metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30}
 
 # ======================================================================
 # Layout and layers
