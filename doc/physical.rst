@@ -526,9 +526,11 @@ head is timed.
    * - Chains
      - 8, of 663 to 664 flops
    * - Lockup latches
-     - 7
+     - 7 (run 20), 5 on the final layout of run 22, whose stitching
+       changes clock domain twice less
    * - Stitch wiring, global route
-     - 2.4% of all signal wiring
+     - 2.4% of all signal wiring (run 20), 2.0% on the final layout of
+       run 22
 
 8 Placement and routing
 =======================
@@ -561,5 +563,11 @@ The table below gives the settings of placement and routing.
      - after global route (5 rounds) and detailed route (3 rounds)
    * - Fill cells
      - sg13g2_fill_1 and sg13g2_fill_2, no decap
-   * - Metal fill, seal ring
-     - the platform's fill rules, the kit's seal ring over the die
+   * - Metal fill in the database
+     - the platform's fill rules on Metal1 to TopMetal2, none below
+       TopMetal1 in the keep-out
+   * - Fill of the GDS
+     - Activ and GatPoly, and denser Metal1 to Metal3, in tiles outside
+       every cell outline and the keep-out, to the kit's fill rules
+   * - Seal ring
+     - the kit's seal ring over the die
