@@ -526,8 +526,8 @@ head is timed.
    * - Chains
      - 8, of 663 to 664 flops
    * - Lockup latches
-     - 7 (run 20), 5 on the final layout of run 22, whose stitching
-       changes clock domain twice less
+     - 7 (run 20), 5 on the final layout of run 22, where the chains
+       change clock domain five times
    * - Stitch wiring, global route
      - 2.4% of all signal wiring (run 20), 2.0% on the final layout of
        run 22
