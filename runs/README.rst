@@ -10,8 +10,8 @@ Each layout run of the chip is listed below with the furthest stage it
 reached. Timing is that of the functional mode at the slow corner, with
 scan flops, clock gates, 5% derates and the clock uncertainty. Up to
 run 20 it is placed timing with ideal clocks, so hold counts there only
-as a pointer for the clock tree; run 21 is timed routed, with extracted
-parasitics and the clock tree. Overflow is the total of the placed
+as a pointer for the clock tree; runs 21 to 24 are timed routed, with
+extracted parasitics and the clock tree. Overflow is the total of the placed
 global route's congestion report, and DRC the detailed router's own
 count. The RTL was still landing during runs 1 to 12, and the netlist
 grew and shrank by some 2% between them; run 12 took the RTL at
@@ -218,15 +218,48 @@ FB_TAPS = 128.
      - 1 (placed)
      - 0
      - 668,060
+   * - 22
+     - bond pads in the netlist, rails ending at the core edge, supply
+       bond pads as special pins
+     - GDS
+     - +0.207
+     - 0
+     - +0.127
+     - 0 (placed)
+     - 0
+     - 670,865
+   * - 23
+     - run 22 with setup margin 0.2 ns and hold margin 0.15 ns in the
+       repairs behind the tree
+     - GDS
+     - +0.260
+     - 0
+     - +0.056
+     - 0 (placed)
+     - 0
+     - -
+   * - 24
+     - run 22 with the repairs at the slow and the fast corner
+     - GDS
+     - +0.576
+     - 0
+     - +0.086
+     - 0 (placed)
+     - 0
+     - -
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
-sym_clk in front of channel FF gave 938; none was kept. Run 21 is the
-state of the flow; its placed global route reads 1 of overflow.
+sym_clk in front of channel FF gave 938; none was kept. Run 22 is the
+state of the flow; runs 23 and 24 were trials of the repair margins and
+corners that were not kept.
 
 The runs that decided something have a record of their own:
 ``r01_first_placement.rst`` (setup repair), ``r02_congestion.rst``
 (the overflow), ``r03_west_lane.rst`` (the overflow cleared),
-``r04_scan_ci.rst`` (scan chains and make ci) and ``r05_tree_route.rst``
-(clock tree, routing and the GDS). ``r00_synthesis.rst`` holds the cell counts of the
-first synthesis and the choice of FB_TAPS.
+``r04_scan_ci.rst`` (scan chains and make ci), ``r05_tree_route.rst``
+(clock tree, routing and the GDS), ``r06_first_signoff.rst`` (the first
+full sign-off run) and ``r07_bond_pads_fill.rst`` (bond pads, ring gap,
+fill and the recorded sign-off run). ``r00_synthesis.rst`` holds the
+cell counts of the first synthesis and the choice of FB_TAPS.
+``signoff.csv`` holds the sign-off command's recorded figures.
