@@ -278,17 +278,20 @@ foreach {unit pin_edge core_edge} $macro_plan {
         [expr {$legal ? "yes" : "no"}]]
 }
 
+# Macros stand apart by the kit's PWell width between NWells (NW.b1)
+set macro_space [expr {round(1.8 * $dbu)}]
 set overlap {}
 for {set i 0} {$i < [llength $macros]} {incr i} {
     for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
         set a [[lindex $macros $i] getBBox]
         set b [[lindex $macros $j] getBBox]
-        if {[overlaps $a [$b xMin] [$b yMin] [$b xMax] [$b yMax]]} {
+        if {[overlaps $a [expr {[$b xMin] - $macro_space}] [expr {[$b yMin] - $macro_space}] \
+                         [expr {[$b xMax] + $macro_space}] [expr {[$b yMax] + $macro_space}]]} {
             lappend overlap "[[lindex $macros $i] getName]/[[lindex $macros $j] getName]"
         }
     }
 }
-verdict macro_overlap [expr {[llength $overlap] == 0}] "[llength $overlap] overlapping macro pairs"
+verdict macro_overlap [expr {[llength $overlap] == 0}] "[llength $overlap] macro pairs closer than 1.8 um [lrange $overlap 0 3]"
 
 # West lane: no cell between the core edge and the column
 set column_top $cy0

@@ -78,13 +78,19 @@ set channel_f1 180.0
 set channel_f2 230.0
 set lane       $::env(WEST_LANE)
 
+# Back-to-back strips stand one row apart. Abutted, their edge shapes
+# break the kit's Metal2 spacing (0.05 um against 0.21 um) and the
+# PWell width between their NWells (M2.b, NW.b1), which sign-off does
+# not count because both shapes lie inside the macros.
+set pair_gap 3.78
+
 set y_ff1 $keepout
 set y_ff0 [expr {$y_ff1 + $strip_h + $channel_ff}]
-set y_fb0 [expr {$y_ff0 + $strip_h}]
+set y_fb0 [expr {$y_ff0 + $strip_h + $pair_gap}]
 set y_fb1 [expr {$y_fb0 + $strip_h + $channel_f1}]
-set y_fb2 [expr {$y_fb1 + $strip_h}]
+set y_fb2 [expr {$y_fb1 + $strip_h + $pair_gap}]
 set y_fb3 [expr {$y_fb2 + $strip_h + $channel_f2}]
-set y_fb4 [expr {$y_fb3 + $strip_h}]
+set y_fb4 [expr {$y_fb3 + $strip_h + $pair_gap}]
 set column_top [expr {$y_fb4 + $strip_h}]
 
 put_macro $ffbank1 $lane $y_ff1 MX
