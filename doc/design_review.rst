@@ -111,9 +111,9 @@ still to be built says so.
        comparator in each wrapper with a shared command bus and a serial
        status chain.
      - Global routing overflow of the placed layout: 13,636 at the first
-       placement, 0 at run 19, and 0 at run 22 once the rails no longer
-       drop via stacks under the ring, with the congestion maps in the run
-       records (layout run records 2, 3 and 7).
+       placement, 0 at run 19, and 0 at runs 22 and 25 once the rails no
+       longer drop via stacks under the ring, with the congestion maps in
+       the run records (layout run records 2, 3 and 7).
    * - B2
      - A 2,340 um die leaves 10 um for the core ring between the pad row
        and the core.
@@ -121,9 +121,9 @@ still to be built says so.
      - Die side is the core side plus 720 um, and the ring is sized from
        the drop budget (physical description).
      - The project's floorplan check, and the grid and drop checks of the
-       sign-off runs on layout runs 21 and 22: passed, with a static drop
-       of 0.91% on VDD and 0.74% on VSS at the workload power in run 22
-       (limit 1.6%).
+       sign-off runs on layout runs 21, 22 and 25: passed, with a static
+       drop of 0.80% on VDD and 0.68% on VSS at the workload power in run
+       25 (limit 1.6%).
    * - B3
      - The macros' inputs need about 1 ns of hold at the slow corner, one
        or two delay cells on each of about 1,400 pins.
@@ -132,8 +132,8 @@ still to be built says so.
        registers; hold buffers only for what remains.
      - Hold slack at every corner in every mode in the sign-off runs (no
        negative slack), with the macros clocked 0.76 to 0.88 ns ahead:
-       147 hold buffers in layout run 21, and 185 in run 22 (76 behind
-       the tree, 109 after global route), worst hold +0.007 ns at the
+       147 hold buffers in layout run 21, and 148 in run 25 (54 behind
+       the tree, 94 after global route), worst hold +0.020 ns at the
        fast corner.
    * - B4
      - A 150 um channel holds 252,000 um2 of the 255,000 um2 that the FFE
@@ -144,8 +144,8 @@ still to be built says so.
      - Cell count per unit at the first synthesis (FFE 7,146 cells),
        channel FF kept at 250 um in every run (layout run record of the
        cell counts), and the cell density map of the placed layout of run
-       22 (make maps): no 40 um bin holds cells over 80% of its row area,
-       and 99% hold under 60%.
+       25 (make maps): no 40 um bin holds cells over 80% of its row area,
+       and 97% hold under 60%.
    * - S1
      - The tracker is near tap 133 when an early sync arrives; pong holds
        400 symbols of partial totals and the unread ping words still hold

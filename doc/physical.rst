@@ -110,7 +110,10 @@ bus bits as u_pad_smp_data0, and supply pads u_pad_<net>_<side><k>.
 All pins of every macro lie on its bottom edge, so a macro placed R0
 faces its pins south and one placed MX faces them north. The seven
 64 x 64 coefficient strips (784.48 x 64.36 um) form one column 24 um
-inside the west edge, in pairs that face a shared channel. The gradient
+inside the west edge, in pairs that face a shared channel. Strips that
+stand back to back keep one row (3.78 um) between them, because their
+edge shapes break the kit's Metal2 spacing and PWell width (M2.b,
+NW.b1) when they abut. The gradient
 pairs (702.83 x 136.97 um) stand on the east edge, each facing one
 channel, and the Kalman macros stand on the south edge east of the
 keep-out.
@@ -135,23 +138,23 @@ coordinates, as the macro script places it.
      - channel FF
    * - u_fbbank0
      - MX
-     - (24.00, 778.72)
+     - (24.00, 782.50)
      - channel F1
    * - u_fbbank1
      - R0
-     - (24.00, 1023.08)
+     - (24.00, 1026.86)
      - channel F1
    * - u_fbbank2
      - MX
-     - (24.00, 1087.45)
+     - (24.00, 1095.00)
      - channel F2
    * - u_fbbank3
      - R0
-     - (24.00, 1381.80)
+     - (24.00, 1389.36)
      - channel F2
    * - u_fbbank4
      - MX
-     - (24.00, 1446.16)
+     - (24.00, 1457.50)
      - channel F3
    * - u_gff_pong
      - MX
@@ -249,7 +252,7 @@ nets at each pair.
 
 The column therefore stands 24 um off the core's west edge. The lane
 between the edge and the column, from the keep-out up to the column's
-top (1510.52 um), is a hard placement blockage and holds wires only.
+top (1521.86 um), is a hard placement blockage and holds wires only.
 Lane and ring gap have no pins, so global routing keeps no capacity
 back on their upright layers, and the west end of each pair offers
 about 250 tracks. A wider lane narrows the way east of the column,
@@ -526,11 +529,11 @@ head is timed.
    * - Chains
      - 8, of 663 to 664 flops
    * - Lockup latches
-     - 7 (run 20), 5 on the final layout of run 22, where the chains
+     - 7 (run 20), 5 on the final layout of run 25, where the chains
        change clock domain five times
    * - Stitch wiring, global route
      - 2.4% of all signal wiring (run 20), 2.0% on the final layout of
-       run 22
+       run 25
 
 8 Placement and routing
 =======================

@@ -10,7 +10,7 @@ Each layout run of the chip is listed below with the furthest stage it
 reached. Timing is that of the functional mode at the slow corner, with
 scan flops, clock gates, 5% derates and the clock uncertainty. Up to
 run 20 it is placed timing with ideal clocks, so hold counts there only
-as a pointer for the clock tree; runs 21 to 24 are timed routed, with
+as a pointer for the clock tree; runs 21 to 25 are timed routed, with
 extracted parasitics and the clock tree. Overflow is the total of the placed
 global route's congestion report, and DRC the detailed router's own
 count. The RTL was still landing during runs 1 to 12, and the netlist
@@ -247,10 +247,19 @@ FB_TAPS = 128.
      - 0 (placed)
      - 0
      - -
+   * - 25
+     - run 22 with back-to-back strips one row apart
+     - GDS
+     - +0.465
+     - 0
+     - +0.101
+     - 0 (placed)
+     - 0
+     - 679,195
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
-sym_clk in front of channel FF gave 938; none was kept. Run 22 is the
+sym_clk in front of channel FF gave 938; none was kept. Run 25 is the
 state of the flow; runs 23 and 24 were trials of the repair margins and
 corners that were not kept.
 
@@ -260,6 +269,6 @@ The runs that decided something have a record of their own:
 ``r04_scan_ci.rst`` (scan chains and make ci), ``r05_tree_route.rst``
 (clock tree, routing and the GDS), ``r06_first_signoff.rst`` (the first
 full sign-off run) and ``r07_bond_pads_fill.rst`` (bond pads, ring gap,
-fill and the recorded sign-off run). ``r00_synthesis.rst`` holds the
+macro spacing, fill and the recorded sign-off runs). ``r00_synthesis.rst`` holds the
 cell counts of the first synthesis and the choice of FB_TAPS.
 ``signoff.csv`` holds the sign-off command's recorded figures.

@@ -1,15 +1,15 @@
 .. ----------------------------------------------------------------------
-.. r07_bond_pads_fill.rst    Bond pads, ring gap, fill and the recorded run
+.. r07_bond_pads_fill.rst    Bond pads, ring gap, fill, macro spacing
 .. ----------------------------------------------------------------------
 
-=================================================
-Run 22: bond pads in the netlist, fill, sign-off
-=================================================
+=======================================================
+Runs 22 to 25: bond pads, fill, macro spacing, sign-off
+=======================================================
 
 The first full sign-off run (run 21, ``r06_first_signoff.rst``) left
 five open items: the bond pads only in the final netlist, their TopMetal2
 ports, the density rules, the recorded figures and the placed overflow
-of 1. Run 22 answers all but the TopMetal2 ports.
+of 1. Runs 22 and 25 answer all but the TopMetal2 ports.
 
 Bond pads
 =========
@@ -84,8 +84,8 @@ passed the six density rules of run 21 and found Metal3 under 25% in
 five 800 um windows (M3Fil.h), so Metal3 was added. The kit's density
 rules then passed on the whole GDS (run_drc.py with density only).
 
-Timing
-======
+Timing of run 22
+================
 
 Sign-off timing of run 22 is thinner than run 21's (+0.379 ns setup,
 +0.055 ns hold). The worst setup path runs from the read register of
@@ -119,18 +119,83 @@ The strict antenna deck (``make antenna-strict``) ran all 31 rules on
 the GDS of run 22 in 41 minutes and found no marker, so no antenna
 cells were added beside the SRAM pins. The scan report on the final
 layout had read the stitch share as 0.00%, because the global router
-kept the detailed wires; it now takes them off first and reads 1.99%.
+kept the detailed wires; it now takes them off first and reads 1.99%
+(run 22) and 1.97% (run 25).
 
-Recorded sign-off run
-=====================
+First recorded run, layout run 22
+=================================
 
-The whole sign-off run with ``--record`` on the filled GDS of run 22,
-from a clean checkout of commit 7a3716e on 8 cores, took 22 minutes and
-gave SIGNOFF OPEN: every check passed but the top signal layer, whose
-row in signoff/pending says why the limit misstates the requirement.
-The kit's extra DRC rules were not run (decks.extra_rules is false over
-10,000 cells), and 822 markers where a bond pad meets its pad cell lie
-inside the kit's black boxes and are not counted.
+The whole sign-off run with ``--record`` on the filled GDS of run 22
+(commit 7a3716e) gave SIGNOFF OPEN, with 28 checks passed. Its DRC
+reports held 3,864 M2.b and 774 NW.b1 markers along the shared edges of
+the three back-to-back strip pairs, which the command does not count
+because both shapes lie inside the macros:
+
+.. code-block:: none
+
+   edge-pair: (1157.93,1141.575;1158.13,1141.575)|(1158.13,1141.625;1157.93,1141.625)   M2.b
+   polygon: (1045.21,1122.68;1045.21,1160.52;1046.87,1160.52;1046.87,1122.68)          NW.b1
+
+Abutted, the strips' edge shapes stand 0.05 um apart on Metal2 (rule
+0.21 um), and their NWells leave too little PWell between them (rule
+1.8 um). That is a fault of the silicon whatever the sign-off counts.
+
+Macro spacing, layout run 25
+============================
+
+Back-to-back strips now stand one row (3.78 um) apart, and the
+floorplan check wants 1.8 um between any two macros; on run 22's
+placement it fails with the three pairs. The column rises by 11.34 um.
+Placed overflow stays 0, routing ends with 0 violations, and timing
+improved: the read registers of u_ffbank0 no longer set the worst path.
+
+.. list-table:: Runs 22 and 25 at sign-off (slow setup, fast hold)
+   :header-rows: 1
+
+   * - Figure
+     - Run 22
+     - Run 25
+   * - Setup slack, func and bist
+     - +0.055 ns
+     - +0.260 ns
+   * - Hold slack, every mode
+     - +0.007 ns
+     - +0.020 ns
+   * - Hold buffers
+     - 185
+     - 148
+   * - M2.b and NW.b1 markers inside the macros
+     - 3,864 and 774
+     - 0 and 0
+   * - Static IR drop, VDD / VSS
+     - 0.91% / 0.74%
+     - 0.80% / 0.68%
+   * - Cell area
+     - 670,865 um2
+     - 679,195 um2
+
+.. code-block:: none
+
+   mode          corner           check   slack ns  startpoint -> endpoint
+   func          slow_1p08V_125C  setup     +0.260  u_core.u_ffe.group_sum[1][3] -> u_core.u_ffe.ffe_sum[31]
+   func          fast_1p32V_m40C  hold      +0.020  u_core.u_coef_ctrl.bank_addr[37] -> u_core.u_fbbank4.g_macro.u_macro
+   bist          slow_1p08V_125C  setup     +0.260  u_core.u_ffe.group_sum[1][3] -> u_core.u_ffe.ffe_sum[31]
+   bist          fast_1p32V_m40C  hold      +0.020  u_core.u_coef_ctrl.bank_addr[37] -> u_core.u_fbbank4.g_macro.u_macro
+   scan_shift    slow_1p08V_125C  setup     +1.534  u_core.u_spi_regs.spi_miso -> spi_miso
+   scan_shift    fast_1p32V_m40C  hold      +0.020  u_core.u_coef_ctrl.bank_addr[37] -> u_core.u_fbbank4.g_macro.u_macro
+   scan_capture  slow_1p08V_125C  setup     +1.534  u_core.u_spi_regs.spi_miso -> spi_miso
+   scan_capture  fast_1p32V_m40C  hold      +0.020  u_core.u_coef_ctrl.bank_addr[37] -> u_core.u_fbbank4.g_macro.u_macro
+
+Recorded sign-off run, layout run 25
+====================================
+
+The whole sign-off run with ``--record`` on the filled GDS of run 25,
+from a clean checkout of commit cfec54f on 10 cores, took 22 minutes
+and gave SIGNOFF OPEN: every check passed but the top signal layer,
+whose row in signoff/pending says why the limit misstates the
+requirement. The kit's extra DRC rules were not run (decks.extra_rules
+is false over 10,000 cells), and 822 markers where a bond pad meets its
+pad cell lie inside the kit's black boxes and are not counted.
 
 .. code-block:: none
 
@@ -149,34 +214,34 @@ inside the kit's black boxes and are not counted.
 
 The table gives the main figures of the run.
 
-.. list-table:: Figures of the recorded sign-off run
+.. list-table:: Figures of the recorded sign-off run on layout run 25
    :header-rows: 1
 
    * - Figure
      - Value
    * - Setup slack, func and bist, slow / typical / fast
-     - +0.055 / +2.886 / +3.539 ns
+     - +0.260 / +2.952 / +3.506 ns
    * - Setup slack, scan modes, slow / typical / fast
-     - +0.823 / +3.470 / +4.726 ns
+     - +1.534 / +3.840 / +4.959 ns
    * - Hold slack, every mode, slow / typical / fast
-     - +0.143 / +0.057 / +0.007 ns
+     - +0.135 / +0.058 / +0.020 ns
    * - Clock skew, insertion delay, clock-pin slew
-     - 0.580 ns, 2.240 ns, 56 ps
+     - 0.627 ns, 2.041 ns, 64 ps
    * - Power at the workload (field-sync window)
-     - 75.9 mW, of which macros 30.5 mW
+     - 75.0 mW, of which macros 30.5 mW
    * - Static IR drop, VDD / VSS
-     - 10.9 mV (0.91%) / 8.9 mV (0.74%), limit 1.6%
+     - 9.6 mV (0.80%) / 8.1 mV (0.68%), limit 1.6%
    * - Router violations, DRC markers
      - 0, 0
    * - Signal wire
      - 3.46 m, Metal2 to Metal5
    * - Utilization, cell area
-     - 53.3%, 670,865 um2
+     - 53.6%, 679,195 um2
    * - Coverage, mutants
      - lines 98.9%, branches 97.3%; 26 of 30 and 15 of 20 caught
 
-Nine mutants survive (four of them BIST compare paths that only a
-failing macro can show, which the chip testbench cannot plant without
-reaching inside the design; the netlist tests bist-stuck and
-bist-stuck-b plant such faults in the kit models). The other five
-change nothing at the pins in any use that the specification allows.
+Nine mutants survive. Four are BIST compare paths that only a failing
+macro can show, which the chip testbench cannot plant without reaching
+inside the design; the netlist tests bist-stuck and bist-stuck-b plant
+such faults in the kit models. The other five change nothing at the
+pins in any use that the specification allows.
