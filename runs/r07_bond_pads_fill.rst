@@ -116,7 +116,8 @@ Checks of the project's own
 ===========================
 
 The strict antenna deck (``make antenna-strict``) ran all 31 rules on
-the GDS of run 22 in 41 minutes and found no marker, so no antenna
+the GDS of run 22 in 41 minutes, and again on that of run 25 within
+make signoff, and found no marker either time, so no antenna
 cells were added beside the SRAM pins. The scan report on the final
 layout had read the stitch share as 0.00%, because the global router
 kept the detailed wires; it now takes them off first and reads 1.99%
