@@ -110,7 +110,7 @@ outputs sg13g2_IOPadOut16mA. Times are at the pads.
      - north
      - tck
      - changes on the falling edge
-     - test data out, low when not shifting
+     - test data out, high impedance outside Shift-IR and Shift-DR
    * - irq
      - out
      - north

@@ -18,7 +18,7 @@ one 10-bit soft symbol and one 3-bit decision per input symbol, with the
 input's flags, launched by sym_clk.
 
 The equalizer is a 64-tap feedforward filter (FFE) and a feedback filter (FBE)
-of K taps, K = 128 as chosen at the first synthesis (section 4.3). Two gradient
+of K taps, K = 164 as chosen from the synthesized cell count (section 4.3). Two gradient
 lanes correlate the slicer error with the sample line and the decision line
 over each 832-symbol segment. A Kalman tracker turns each segment's gradient
 totals into a two-segment prediction of every coefficient, which it writes
@@ -255,7 +255,7 @@ gradient macro for segment s(m). For u < 64 (FFE) or u < K (FBE), the first
 rotation of a segment, the product is written in place of the sum, so that
 every segment's totals start from zero whatever the macro held. In a full
 segment (832 symbols, 9,984 updates) each FFE tap gets 156 updates and, for
-K = 128, each FBE tap 78.
+K = 164, each FBE tap 60 or 61.
 
 The lanes use ping for segment 0 and switch between ping and pong at each
 good boundary. The macro goes with the error: the 24 updates that use the last
@@ -585,17 +585,17 @@ writing.
 4.3 Feedback length
 -------------------
 
-K is the parameter FB_TAPS of dfe_core, 128 to 192 in steps of 4. The FBE has
-ceil(K / 40) banks with four lanes each, and the core holds K + 2 decisions,
-d(n-1) in the final-stage register and a line of K + 1 behind it. The FBE
-gradient lane rotates over K taps. K is set from the first synthesis so that
-the synthesized netlist comes nearest 31,000 standard cells (pads and macros
-excluded). The first synthesis gave 32,717 cells at K = 192, 31,369 at 160 and
-31,144 at 128, so K = 128 (layout run record of the cell counts).
+K is the parameter FB_TAPS of dfe_core, 164 to 192 in steps of 4. The FBE has
+five banks with four lanes each. Banks 0 to 3 hold 40 taps each and bank 4
+holds the last K - 160, so every bank and every lane holds taps. The core
+holds K + 2 decisions, d(n-1) in the final-stage register and a line of K + 1
+behind it. The FBE gradient lane rotates over K taps.
 
-For K of 160 or less the fifth FBE bank holds no tap. It stays in place
-unread, so that the chip keeps its 13 macros, one floorplan and one BIST
-status format for every K.
+K is set so that the synthesized netlist comes nearest 31,000 standard cells
+(pads and macros excluded). The count rises with K from 32,397 at K = 164 to
+32,734 at K = 192, so K = 164 (layout run record of the cell counts). Below
+164 the fifth bank would hold no tap, and a macro that serves no function is
+not built, so the shorter lengths are not used.
 
 5 Schedule
 ==========
@@ -910,10 +910,22 @@ description (doc/test_access.rst).
 -------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
-scan. Its instructions are in the interface description. Private
-instructions take effect only while test_mode is high, so a TAP that was never
-reset cannot start scan or BIST in the vehicle. The integration notes require
-trst_n low at power-up.
+scan. Its instructions are in the interface description. The state and the
+shift registers change on the rising edge of tck. The instruction becomes
+current on the falling edge of tck in Update-IR, and IDCODE on the falling
+edge in Test-Logic-Reset. No data register has an update stage (IDCODE, BYPASS
+and BIST_STATUS are captured and shifted only), so nothing changes in
+Update-DR.
+
+tdo uses a three-state pad. Its data and enable change on the falling edge of
+tck. The pad drives from the falling edge in Shift-IR or Shift-DR and is
+released from the falling edge in the state after, so it is high impedance in
+Test-Logic-Reset, Run-Test/Idle, the pause states and every other state that
+shifts nothing.
+
+Private instructions take effect only while test_mode is high, so a TAP that
+was never reset cannot start scan or BIST in the vehicle. The integration
+notes require trst_n low at power-up.
 
 8 Internal interfaces
 =====================
@@ -1070,8 +1082,8 @@ core side of the pads. mirabelle_dfe connects each pad's p2c or c2p to them.
    * - jtag_tap
      - tck, trst_n, tms, tdi, test_mode (pad), bist_done (core_clk level,
        synchronized inside), bist_status[131:0] (held data)
-     - tdo, ir_scan_mode (instruction is SCAN_MODE), bist_req (level, high
-       from Update-IR of BIST_RUN with test_mode high until the next
+     - tdo, tdo_en (pad enable), ir_scan_mode (instruction is SCAN_MODE),
+       bist_req (level, high from the falling edge in Update-IR of BIST_RUN with test_mode high until the next
        Capture-IR, Test-Logic-Reset or a tck edge with test_mode low, so
        that each Update-IR of BIST_RUN gives a new rising edge)
    * - test_ctrl

@@ -61,7 +61,7 @@ falling edge of tck, and the code is shifted least significant bit first.
    * - 1
      - 1
      - 0
-     - Update-IR, where the instruction becomes current
+     - Update-IR, where the instruction becomes current on the falling edge
    * - 1 or more
      - 0
      - 0

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module dfe_core #(
-    parameter int FB_TAPS = 128
+    parameter int FB_TAPS = 164
 ) (
     input  logic        core_clk,
     input  logic        rst_n,
@@ -30,6 +30,7 @@ module dfe_core #(
     input  logic        tdi,
     input  logic        trst_n,
     output logic        tdo,
+    output logic        tdo_en,
 
     output logic        irq,
     output logic        lock,
@@ -126,6 +127,7 @@ module dfe_core #(
         .tms          (tms),
         .tdi          (tdi),
         .tdo          (tdo),
+        .tdo_en       (tdo_en),
         .test_mode    (test_mode),
         .bist_done    (bist_done),
         .bist_status  (bist_status),
@@ -478,8 +480,6 @@ module dfe_core #(
         .bist_so    (chain_fbbank3)
     );
 
-    // For FB_TAPS of 160 or less this bank holds no tap, but it stays so
-    // that the chip keeps its 13 macros and one BIST status format.
     mem_1p_wrap #(.WORDS(64), .BITS(64)) u_fbbank4 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),

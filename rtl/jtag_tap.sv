@@ -8,6 +8,7 @@ module jtag_tap (
     input  logic         tms,
     input  logic         tdi,
     output logic         tdo,
+    output logic         tdo_en,
 
     input  logic         test_mode,
     input  logic         bist_done,
@@ -95,12 +96,23 @@ module jtag_tap (
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             ir_shift <= '0;
-            ir       <= IR_IDCODE;
+        end else begin
+            case (state)
+                CAPTURE_IR: ir_shift <= IR_CAPTURE;
+                SHIFT_IR:   ir_shift <= {tdi, ir_shift[3:1]};
+                default:    ;
+            endcase
+        end
+    end
+
+    // The instruction becomes current on the falling edge of tck in
+    // Update-IR, and IDCODE on the falling edge in Test-Logic-Reset.
+    always_ff @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            ir <= IR_IDCODE;
         end else begin
             case (state)
                 TEST_LOGIC_RESET: ir <= IR_IDCODE;
-                CAPTURE_IR:       ir_shift <= IR_CAPTURE;
-                SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
                 UPDATE_IR:        ir <= ir_shift;
                 default:          ;
             endcase
@@ -127,9 +139,10 @@ module jtag_tap (
     // BIST request
     // ------------------------------------------------------------------
 
-    // The request drops at Capture-IR, so that every Update-IR of BIST_RUN
-    // gives the core a fresh rising edge.
-    always_ff @(posedge tck or negedge trst_n) begin
+    // The request follows the instruction on the falling edge in
+    // Update-IR and drops at Capture-IR, so that every Update-IR of
+    // BIST_RUN gives the core a fresh rising edge.
+    always_ff @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             bist_req <= 1'b0;
         end else if (!test_mode || state == TEST_LOGIC_RESET || state == CAPTURE_IR) begin
@@ -184,10 +197,14 @@ module jtag_tap (
     // TDO on the falling edge
     // ------------------------------------------------------------------
 
+    // The pad drives only in Shift-IR and Shift-DR and is released
+    // everywhere else, so that other parts can share the TDO line.
     always_ff @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
-            tdo <= 1'b0;
+            tdo    <= 1'b0;
+            tdo_en <= 1'b0;
         end else begin
+            tdo_en <= state == SHIFT_IR || state == SHIFT_DR;
             case (state)
                 SHIFT_IR: tdo <= ir_shift[0];
                 SHIFT_DR: tdo <= data_out;

@@ -54,6 +54,7 @@ module mirabelle_dfe (
     logic       tdi_p2c;
     logic       trst_n_p2c;
     logic       tdo_c2p;
+    logic       tdo_en;
     logic       irq_c2p;
     logic       lock_c2p;
     logic       test_mode_p2c;
@@ -262,9 +263,10 @@ module mirabelle_dfe (
         .p2c (trst_n_p2c)
     );
 
-    sg13g2_IOPadOut16mA u_pad_tdo (
-        .c2p (tdo_c2p),
-        .pad (tdo)
+    sg13g2_IOPadTriOut16mA u_pad_tdo (
+        .c2p    (tdo_c2p),
+        .c2p_en (tdo_en),
+        .pad    (tdo)
     );
 
     sg13g2_IOPadOut16mA u_pad_irq (
@@ -409,6 +411,7 @@ module mirabelle_dfe (
         .tdi          (tdi_p2c),
         .trst_n       (trst_n_p2c),
         .tdo          (tdo_c2p),
+        .tdo_en       (tdo_en),
         .irq          (irq_c2p),
         .lock         (lock_c2p),
         .test_mode    (test_mode_p2c)
