@@ -1266,3 +1266,9 @@ full sign-off run found them only in the final netlist. From the freeze on,
 coverage of lines and branches is part of CI, and an RTL change needs a
 reason from a report, a review finding or a failing test, which is given
 here with the change.
+
+The freeze was reopened once, at commit 2dec44d, for three findings of the
+review of the first full pass (design review, findings P1 and P2): FB_TAPS
+went from 128 to 164 so that the fifth feedback bank holds taps, tdo moved to
+a three-state pad that is released outside the shift states, and the
+instruction register loads on the falling edge in Update-IR.
