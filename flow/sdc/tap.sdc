@@ -5,7 +5,8 @@
 # The mode file sets tap_instruction to the 4-bit code that the TAP
 # holds through the mode. Each bit of the instruction register is held
 # at its Q pin; a bit that resets to 1 is stored inverted, in a flop
-# named $_DFFE_PN1P_, because the kit's flops have a reset pin only.
+# named $_DFFE_NN1P_ (falling edge, reset to 1), because the kit's flops
+# have a reset pin only.
 set ir_cells [get_cells u_core.u_jtag_tap.ir*]
 foreach bit {0 1 2 3} {
     set value [expr {($tap_instruction >> $bit) & 1}]
@@ -18,7 +19,7 @@ foreach bit {0 1 2 3} {
     if {[llength $flop] != 1} {
         error "tap.sdc: no single instruction register flop for bit $bit"
     }
-    if {[string match {*PN1*} [get_full_name $flop]]} {
+    if {[regexp {\$_DFFE?_[NP]N1} [get_full_name $flop]]} {
         set value [expr {1 - $value}]
     }
     # Instruction register bit held for the whole mode
