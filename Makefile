@@ -10,6 +10,7 @@ HASH   := $(BUILD)/hash
 
 include tools/tools.mk
 include tools/netsim.mk
+include flow/handoff.mk
 
 SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_ALL := $(wildcard flow/sdc/*.sdc)
@@ -27,8 +28,8 @@ CORE_LIBS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 BOND_LIB       := signoff/views/bondpad_70x70.lib
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB) $(BOND_LIB)
 
-.PHONY: synth floorplan place dplace groute timing check-floorplan early eqcheck scan-report scan-sim \
-        cts timing-cts route timing-route final antenna-strict handoff maps picture signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
+.PHONY: synth floorplan place dplace groute timing check-floorplan early equivalence scan-report scan-sim \
+        cts timing-cts route eco timing-route final check-keepout check-layers antenna-strict handoff maps picture signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -158,16 +159,38 @@ $(RESULT)/4_cts.def: $(HASH)/cts.key $(CTS_LIBS)
 $(HASH)/route.key: $(RESULT)/4_cts.def FORCE
 	$(call key,route,$(RESULT)/4_cts.odb flow/config.mk flow/pre_groute.tcl flow/fastroute.tcl flow/modes.tcl,)
 
-route: $(RESULT)/5_route.def
+route: $(RESULT)/5_3_fillcell.odb
 
-$(RESULT)/5_route.def: $(HASH)/route.key
+$(RESULT)/5_3_fillcell.odb: $(HASH)/route.key
 	rm -f $(RESULT)/5_* $(RESULT)/6_*
 	$(LAYOUT_FLOW) -o $(CURDIR)/$(RESULT)/3_place.odb -o $(CURDIR)/$(RESULT)/3_place.sdc \
 	    -o $(CURDIR)/$(RESULT)/4_cts.odb -o $(CURDIR)/$(RESULT)/4_cts.sdc route \
 	    > $(BUILD)/route.log 2>&1 || { tail -30 $(BUILD)/route.log; exit 1; }
-	SAVE_DB=$(RESULT)/5_route.odb SAVE_DEF=$@ SAVE_NETLIST=$(RESULT)/5_route.v \
-	    $(RUN_LAYOUT) flow/save.tcl > $(BUILD)/save_route.log 2>&1 || { tail -20 $(BUILD)/save_route.log; exit 1; }
 	grep -h "Total Congestion\|^Total  \|hold buffers\|violations\|antenna" $(BUILD)/logs/5_*.log | tail -20 || true
+
+# ======================================================================
+# ECO
+# ======================================================================
+
+# The last setup and hold misses of the routed layout, at the slow and
+# the fast corner in every mode, are repaired on the routed database. Its
+# result takes the place of the router's 5_route.odb.
+ROUTE_SETTING = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+
+$(HASH)/eco.key: $(RESULT)/5_3_fillcell.odb FORCE
+	$(call key,eco,$(RESULT)/5_3_fillcell.odb flow/eco.tcl flow/load.tcl flow/fastroute.tcl flow/config.mk $(SDC_ALL),)
+
+eco: $(RESULT)/5_route.def
+
+$(RESULT)/5_route.def: $(HASH)/eco.key
+	rm -f $(RESULT)/5_route.odb $(RESULT)/5_route.v $(RESULT)/6_*
+	ECO_IN=$(RESULT)/5_3_fillcell.odb ECO_OUT=$(RESULT)/5_route.odb ECO_DEF=$@.tmp \
+	ECO_NETLIST=$(RESULT)/5_route.v ECO_REPORT=$(REPORT)/eco \
+	MIN_ROUTING_LAYER=$(call ROUTE_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call ROUTE_SETTING,MAX_ROUTING_LAYER) \
+	FILL_CELLS="$(call ROUTE_SETTING,FILL_CELLS)" \
+	    $(RUN_LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
+	mv $@.tmp $@
+	grep -h "^ECO" $(BUILD)/eco.log
 
 # ======================================================================
 # Fill, seal ring and GDS
@@ -198,7 +221,8 @@ $(RESULT)/6_final.gds: $(HASH)/final.key $(BUILD)/seal/sealring.gds
 	    > $(BUILD)/final.log 2>&1 || { tail -30 $(BUILD)/final.log; exit 1; }
 	mv $(RESULT)/6_final.gds $(RESULT)/6_final_metal_fill.gds
 	klayout -b -r flow/fill.py -rd input=$(RESULT)/6_final_metal_fill.gds -rd output=$(RESULT)/6_final.gds \
-	    -rd def=$(RESULT)/6_final.def -rd threads=$(THREADS) > $(BUILD)/fill.log 2>&1 || { tail -20 $(BUILD)/fill.log; exit 1; }
+	    -rd def=$(RESULT)/6_final.def -rd keepout=$(RESULT)/keepout.box -rd threads=$(THREADS) \
+	    > $(BUILD)/fill.log 2>&1 || { tail -20 $(BUILD)/fill.log; exit 1; }
 	grep "global" $(BUILD)/fill.log
 	ls -la $(RESULT)/6_final.*
 
@@ -228,32 +252,13 @@ antenna-strict: $(RESULT)/6_final.gds
 	python3 flow/antenna_count.py $(ANTENNA)/antenna.lyrdb
 
 # ======================================================================
-# Hand-off views
-# ======================================================================
-
-HANDOFF := build/handoff
-
-handoff: $(RESULT)/6_final.gds
-	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/sdc
-	for corner in slow typ fast; do \
-	    HANDOFF_DB=$(RESULT)/6_final.odb HANDOFF_SDC=flow/sdc/func.sdc HANDOFF_SPEF=$(RESULT)/6_final.spef \
-	    HANDOFF_OUT=$(HANDOFF) LOAD_CORNER=$$corner \
-	        $(RUN_LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	cp $(RESULT)/6_final.gds $(HANDOFF)/mirabelle_dfe.gds
-	cp $(RESULT)/6_final.v $(HANDOFF)/mirabelle_dfe.v
-	cp $(RESULT)/6_final.spef $(HANDOFF)/mirabelle_dfe.spef
-	cp flow/sdc/*.sdc $(HANDOFF)/sdc/
-	ls -la $(HANDOFF)
-
-# ======================================================================
 # Sign-off
 # ======================================================================
 
 # The full sign-off of the final layout, then the project's own scan,
 # netlist and antenna checks and the hand-off views, each counted like
 # the steps of ci
-SIGNOFF_STEPS := signoff-run signoff-scan signoff-netsim antenna-strict handoff
+SIGNOFF_STEPS := signoff-run signoff-scan signoff-netsim check-keepout check-layers antenna-strict handoff
 
 signoff: $(RESULT)/6_final.gds
 	$(call count_steps,signoff,$(SIGNOFF_STEPS))
@@ -266,6 +271,18 @@ signoff-scan:
 
 signoff-netsim:
 	$(MAKE) --no-print-directory netsim NETLIST=$(RESULT)/6_final.v NETSIM_OUT=$(BUILD)/netsim NETSIM_THREADS=$(THREADS)
+
+# The keep-out corner holds no shape of any layer in the final GDS
+check-keepout: $(RESULT)/6_final.gds
+	klayout -b -r flow/check_keepout.py -rd input=$(RESULT)/6_final.gds -rd keepout=$(RESULT)/keepout.box \
+	    | tee $(REPORT)/check_keepout.txt
+	@grep -q "^Keep-out: PASS" $(REPORT)/check_keepout.txt
+
+# No signal or clock wire of the final layout above Metal5
+check-layers: $(RESULT)/6_final.gds
+	python3 flow/check_layers.py $(RESULT)/6_final.def $(PLATFORM_DIR)/lef/sg13g2_tech.lef Metal5 \
+	    | tee $(REPORT)/check_layers.txt
+	@grep -q "^Layers: PASS" $(REPORT)/check_layers.txt
 
 timing-route: $(REPORT)/timing_route/summary.txt
 
@@ -320,23 +337,6 @@ check-floorplan: $(RESULT)/3_place.def
 early: $(RESULT)/3_place.def
 	signoff run signoff/mirabelle_dfe.toml --early $(RESULT)/3_place.def --out build/signoff/early
 
-EQ_DIR = $(BUILD)/eqcheck
-
-eqcheck: $(RESULT)/3_place.def
-	rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in
-	$(REFERENCE) $(EQ_DIR)/in/reference.v $(SOURCES) > $(EQ_DIR)/reference.log 2>&1 \
-	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
-	$(call CELL_MODELS,$(EQ_DIR)/in/pads.v,$(PAD_LIB)) > $(EQ_DIR)/models.log 2>&1
-	sed -i '/^module sg13g2_IOPadTri/,/^endmodule/d' $(EQ_DIR)/in/pads.v
-	cp $(RESULT)/3_place.v $(EQ_DIR)/in/netlist.v
-	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
-# Synthesis stages guide the search only with the pad models in each
-	for stage in $(EQ_DIR)/in/stages/*.v; do cat $(EQ_DIR)/in/pads.v >> $$stage; done
-	sed -e "s|LIBERTY_FILES|$(foreach lib,$(CORE_LIBS) $(abspath $(BOND_LIB)),'$(lib)',)|; s|,\]|]|; s|THREAD_COUNT|$(THREADS)|" \
-	    tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
-	cd $$(readlink -f $(EQ_DIR)) && $(CHECK_EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; \
-	    tail -5 run.log; echo "equivalence exit $$status"; exit $$status
-
 # ======================================================================
 # Scan chains of the placed layout
 # ======================================================================
@@ -362,11 +362,11 @@ scan-sim: $(RESULT)/3_place.def
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory synth floorplan place dplace timing groute check-floorplan early eqcheck || exit 1; \
+	$(MAKE) --no-print-directory synth floorplan place dplace timing groute check-floorplan early equivalence || exit 1; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 # Each step of ci runs even when an earlier one failed, and counts once
-CI_STEPS := ci-signoff ci-place early eqcheck ci-scan ci-netsim
+CI_STEPS := ci-signoff ci-place early equivalence ci-scan ci-netsim
 
 ci:
 	$(call count_steps,ci,$(CI_STEPS))

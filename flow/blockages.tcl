@@ -75,10 +75,11 @@ if {$lane > 0} {
 # Keep-out corner
 # ======================================================================
 
-# The southwest corner of the core holds no cell and no wire on Metal1
-# to Metal5; only TopMetal1 and TopMetal2 of the grid cross it. Its rows
-# are cut back to the first whole site east of it, so that it gets no
-# Metal1 rails either.
+# The southwest corner of the core holds no shape of any layer. A hard
+# blockage keeps cells out, and its rows are cut back to the first whole
+# site east of it, so that it gets no Metal1 rails or fillers either.
+# Obstructions on every routing layer keep the router and the grid out:
+# pdngen ends the TopMetal1 and TopMetal2 stripes at their edge.
 set keepout $::env(KEEPOUT_SIDE)
 blockage 0 0 0 $keepout $keepout
 
@@ -96,7 +97,7 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site [expr {$row_x + $cut_sites * $site_w}] $row_y $orient HORIZONTAL $count $site_w
 }
-foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
         [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round(($x0 + $keepout) * $dbu)}] [expr {round(($y0 + $keepout) * $dbu)}]

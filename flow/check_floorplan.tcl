@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # check_floorplan.tcl    Floorplan rules of the chip, checked on a layout
 # ----------------------------------------------------------------------
-# laypnr -exit flow/check_floorplan.tcl, with CHECK_DB (.odb) and
+# Run in the layout tool with CHECK_DB (.odb) and
 # CHECK_CONFIG (the flow settings) in the environment. Exits 1 on any
 # violation.
 

@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------
 
 import os
-import re
 import sys
 import time
 
@@ -28,12 +27,14 @@ def fail(message):
 source = globals().get("input")
 target = globals().get("output")
 def_file = globals().get("def")
+keepout_file = globals().get("keepout")
 top_name = globals().get("top", "mirabelle_dfe")
 threads = int(globals().get("threads", 4))
 
-if not source or not target or not def_file:
-    fail("usage: klayout -b -r fill.py -rd input=IN.gds -rd output=OUT.gds -rd def=FINAL.def [-rd threads=N]")
-for path in (source, def_file):
+if not source or not target or not def_file or not keepout_file:
+    fail("usage: klayout -b -r fill.py -rd input=IN.gds -rd output=OUT.gds -rd def=FINAL.def "
+         "-rd keepout=KEEPOUT.box [-rd threads=N]")
+for path in (source, def_file, keepout_file):
     if not os.path.isfile(path):
         fail(f"{path} not found")
 
@@ -115,12 +116,11 @@ seal_layer = layer(39, 0)
 boundary_layer = layer(189, 4)
 
 # ======================================================================
-# Core corner, row height and keep-out from the DEF
+# Row height from the DEF, keep-out from the layout's box file
 # ======================================================================
 
 def_units = None
 rows = []
-blockages = []
 with open(def_file) as text:
     for line in text:
         if line.startswith("UNITS DISTANCE MICRONS"):
@@ -128,8 +128,6 @@ with open(def_file) as text:
         elif line.startswith("ROW "):
             fields = line.split()
             rows.append((int(fields[3]), int(fields[4])))
-        elif "PLACEMENT" in line and "RECT" in line and "SOFT" not in line and "PARTIAL" not in line:
-            blockages.append([int(value) for value in re.findall(r"-?\d+", line)[-4:]])
         elif line.startswith("END BLOCKAGES") or line.startswith("NETS"):
             break
 if def_units is None or not rows:
@@ -140,15 +138,14 @@ def from_def(value):
     return int(round(value / def_units / dbu))
 
 
-core_x = min(x for x, _ in rows)
-core_y = min(y for _, y in rows)
 row_ys = sorted({y for _, y in rows})
 row_height = from_def(min(b - a for a, b in zip(row_ys, row_ys[1:])))
 
-corner = [box for box in blockages if box[0] == core_x and box[1] == core_y]
-if not corner:
-    fail(f"no hard placement blockage at the core corner in {def_file}")
-keepout = db.Region(db.Box(*(from_def(value) for value in corner[0])))
+with open(keepout_file) as text:
+    corner = [float(value) for value in text.read().split()]
+if len(corner) != 4:
+    fail(f"{keepout_file} does not hold one box")
+keepout = db.Region(db.Box(*(int(round(value / dbu)) for value in corner)))
 log(f"keep-out {keepout.bbox().to_dtype(dbu)}, row height {row_height * dbu:.2f} um")
 
 # ======================================================================

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # handoff.tcl    Abstract and timing view of the final layout
 # ----------------------------------------------------------------------
-# laypnr -exit flow/handoff.tcl, with HANDOFF_DB, HANDOFF_SDC,
+# Run in the layout tool with HANDOFF_DB, HANDOFF_SDC,
 # HANDOFF_SPEF, HANDOFF_OUT and LOAD_CORNER in the environment
 
 source [file join [file dirname [info script]] load.tcl]

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # timing.tcl    Timing of a saved layout in one mode
 # ----------------------------------------------------------------------
-# laypnr -exit flow/timing.tcl, with TIMING_DB (.odb or .v), TIMING_SDC
+# Run in the layout tool with TIMING_DB (.odb or .v), TIMING_SDC
 # and TIMING_OUT (report folder) in the environment
 
 source [file join [file dirname [info script]] load.tcl]
