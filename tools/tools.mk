@@ -51,3 +51,21 @@ EQCHECK ?= eqcheck
 
 # check_equivalence JOB_FILE: run in the job's own folder
 CHECK_EQUIVALENCE = $(EQCHECK) --config
+
+# The placed netlist against the RTL
+EQ_DIR = $(BUILD)/equivalence
+
+equivalence: $(RESULT)/3_place.def
+	rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in
+	$(REFERENCE) $(EQ_DIR)/in/reference.v $(SOURCES) > $(EQ_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	$(call CELL_MODELS,$(EQ_DIR)/in/pads.v,$(PAD_LIB)) > $(EQ_DIR)/models.log 2>&1
+	sed -i '/^module sg13g2_IOPadTri/,/^endmodule/d' $(EQ_DIR)/in/pads.v
+	cp $(RESULT)/3_place.v $(EQ_DIR)/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+# Synthesis stages guide the search only with the pad models in each
+	for stage in $(EQ_DIR)/in/stages/*.v; do cat $(EQ_DIR)/in/pads.v >> $$stage; done
+	sed -e "s|LIBERTY_FILES|$(foreach lib,$(CORE_LIBS) $(abspath $(BOND_LIB)),'$(lib)',)|; s|,\]|]|; s|THREAD_COUNT|$(THREADS)|" \
+	    tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	cd $$(readlink -f $(EQ_DIR)) && $(CHECK_EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; \
+	    tail -5 run.log; echo "equivalence exit $$status"; exit $$status
