@@ -60,12 +60,19 @@ equivalence: $(RESULT)/3_place.def
 	$(REFERENCE) $(EQ_DIR)/in/reference.v $(SOURCES) > $(EQ_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	$(call CELL_MODELS,$(EQ_DIR)/in/pads.v,$(PAD_LIB)) > $(EQ_DIR)/models.log 2>&1
+# eqcheck reads no high-impedance value, so the three-state pad of tdo is
+# a box from its own cell of the pad Liberty, compared at its pins
 	sed -i '/^module sg13g2_IOPadTri/,/^endmodule/d' $(EQ_DIR)/in/pads.v
+	awk '/^ *cell *\(/ && !head { head = 1 } !head { print; next } \
+	     /^ *cell *\(sg13g2_IOPadTriOut16mA\)/ { keep = 1 } \
+	     keep { print; depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth == 0) { keep = 0; print "}" } }' \
+	    $(PAD_LIB) > $(EQ_DIR)/tri_pad.lib
+	grep -q "cell (sg13g2_IOPadTriOut16mA)" $(EQ_DIR)/tri_pad.lib
 	cp $(RESULT)/3_place.v $(EQ_DIR)/in/netlist.v
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 # Synthesis stages guide the search only with the pad models in each
 	for stage in $(EQ_DIR)/in/stages/*.v; do cat $(EQ_DIR)/in/pads.v >> $$stage; done
-	sed -e "s|LIBERTY_FILES|$(foreach lib,$(CORE_LIBS) $(abspath $(BOND_LIB)),'$(lib)',)|; s|,\]|]|; s|THREAD_COUNT|$(THREADS)|" \
+	sed -e "s|LIBERTY_FILES|$(foreach lib,$(CORE_LIBS) $(abspath $(BOND_LIB)) $(abspath $(EQ_DIR)/tri_pad.lib),'$(lib)',)|; s|,\]|]|; s|THREAD_COUNT|$(THREADS)|" \
 	    tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && $(CHECK_EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; \
 	    tail -5 run.log; echo "equivalence exit $$status"; exit $$status
