@@ -561,9 +561,9 @@ class PassRecord:
 
 
 class DfeModel:
-    def __init__(self, fb_taps=192, settings=None, trace=None):
-        if not (128 <= fb_taps <= 192 and fb_taps % 4 == 0):
-            raise ValueError("FB_TAPS must be 128 to 192 in steps of 4")
+    def __init__(self, fb_taps=164, settings=None, trace=None):
+        if not (164 <= fb_taps <= 192 and fb_taps % 4 == 0):
+            raise ValueError("FB_TAPS must be 164 to 192 in steps of 4")
         self.fb_taps = fb_taps
         self.settings = settings or Settings()
         self.trace = trace
@@ -704,7 +704,7 @@ def read_config(path):
     return writes
 
 
-def run_stream(words, fb_taps=192, writes=(), trace=None):
+def run_stream(words, fb_taps=164, writes=(), trace=None):
     settings = Settings()
     for address, data in writes:
         settings.write(address, data)
@@ -731,7 +731,7 @@ def main():
         description="Run the equalizer model on a stream.hex file.")
     parser.add_argument("--stream", required=True)
     parser.add_argument("--config")
-    parser.add_argument("--fb-taps", type=int, default=192)
+    parser.add_argument("--fb-taps", type=int, default=164)
     parser.add_argument("--trace")
     parser.add_argument("--expect",
                         help="expect.hex to compare with the model outputs")

@@ -35,10 +35,17 @@ TRACKER_K1_HIGH = 1 << 14
 # Channels
 # ----------------------------------------------------------------------
 
+# The long post-echo falls on b(162), so that the taps of the last feedback
+# bank adapt away from zero and reach the compared outputs.
+LONG_ECHO_DELAY = 162
+LONG_ECHO_GAIN = 0.03
+
+
 def fading_channel():
     return [Path(0, 1.0),
             Path(5, 0.06, doppler_gain=0.02, doppler_hz=150.0, phase=0.3),
-            Path(-3, 0.025, doppler_gain=0.01, doppler_hz=80.0, phase=1.0)]
+            Path(-3, 0.025, doppler_gain=0.01, doppler_hz=80.0, phase=1.0),
+            Path(LONG_ECHO_DELAY, LONG_ECHO_GAIN)]
 
 
 def step_channel():
@@ -270,13 +277,13 @@ def main():
     parser = argparse.ArgumentParser(
         description="Write the vectors of the verification cases.")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--fb-taps", type=int, default=192)
+    parser.add_argument("--fb-taps", type=int, default=164)
     parser.add_argument("--trace-dir",
                         help="also write NAME.trace of every case here")
     args = parser.parse_args()
 
     command = "python3 model/make_cases.py --out tests/cases"
-    if args.fb_taps != 192:
+    if args.fb_taps != 164:
         command += " --fb-taps %d" % args.fb_taps
 
     cases = build_cases()
