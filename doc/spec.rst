@@ -1182,11 +1182,14 @@ slots run. The entries accepted after the end of the stream are not compared.
 
 Every stream ends a few symbols into the segment after its last one, so that
 the boundary after the last segment is seen and its pass runs. The fading
-channel of the workload, syncfault and invalid cases has a main path, a
-post-echo five symbols late with gain 0.06 + 0.02 cos(2 pi 150 Hz t + 0.3),
-a pre-echo three symbols early with gain 0.025 + 0.01 cos(2 pi 80 Hz t + 1.0),
-and white noise of 3 sample units rms. At reset coefficients its decision
-error rate is about 0.1%.
+channel of the workload, syncfault, invalid and tracker cases has a main
+path, a post-echo five symbols late with gain
+0.06 + 0.02 cos(2 pi 150 Hz t + 0.3), a pre-echo three symbols early with
+gain 0.025 + 0.01 cos(2 pi 80 Hz t + 1.0), a static post-echo 162 symbols
+late with gain 0.03, and white noise of 3 sample units rms. The long echo
+falls on b(162), so the taps of the last FBE bank adapt away from zero and
+a fault in that bank changes the compared outputs. At reset coefficients
+the decision error rate is about 0.1%.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -1195,7 +1198,7 @@ error rate is about 0.1%.
      - Stream
      - Covers
    * - workload
-     - four segments of a fast-fading three-path channel, the second a
+     - four segments of a fast-fading four-path channel, the second a
        field-sync segment, every symbol valid
      - throughput, outputs, power window, exit criterion 2
    * - step
@@ -1235,8 +1238,8 @@ not listed keep their reset values.
      - STEP 0x0A0E, Q1 0x0040, RMEAS 0x0020, DBG_TAP 68
 
 With the reset value of RMEAS the tracker gain is near 1, and the measurement
-noise of the FBE taps, each of which gets only 52 products a segment, raises
-the MSE instead of lowering it. The fading cases therefore set RMEAS to
+noise of the FBE taps, each of which gets only 60 or 61 products a segment,
+raises the MSE instead of lowering it. The fading cases therefore set RMEAS to
 0x8000. LOCK_THR of the workload lies between the reset MSE and the MSE of
 segments 2 and 3, so lock is set at the last boundary. The step case needs a
 gain near 0.8, which stays stable only with few adapted taps. It freezes the
