@@ -75,8 +75,68 @@ three feedback lengths; only u_fbe and u_grad_fb change with K.
      - 5,454
      - +144
 
-FB_TAPS = 128 comes nearest 31,000 standard cells and is the value to
-take; the RTL has since taken it as its default. The FBE keeps five banks at every K (dfe_core keeps the fifth
+FB_TAPS = 128 came nearest 31,000 standard cells and was taken first. The FBE keeps five banks at every K (dfe_core keeps the fifth
 bank whether or not it holds taps), so the count falls slowly with K.
 The first synthesis, on the RTL as it first landed, counted 35,407 cells
 at 192, 34,024 at 160 and 33,764 at 128; the choice was the same.
+
+Feedback length with five working banks
+=======================================
+
+At FB_TAPS = 128 the fifth bank, u_fbbank4, holds no tap and serves no
+function, so the length must lie between 164 and 192, where every bank
+holds taps (banks 0 to 3 hold 40 taps each, bank 4 the last K - 160).
+Each length was synthesized from the RTL of commit 2dec44d with only the
+default of FB_TAPS changed, by the same synthesis script as the layout
+netlist (trial copies, 10 s each on 4 threads). The counts below are
+standard cells with pads and macros left out, from flow/count_cells.py.
+
+.. list-table:: Standard cells of the layout netlist, FB_TAPS 164 to 192
+   :header-rows: 1
+
+   * - FB_TAPS
+     - Cells
+     - Flops
+     - From 31,000
+   * - 164
+     - 32,397
+     - 5,595
+     - +1,397
+   * - 168
+     - 32,571
+     - 5,607
+     - +1,571
+   * - 172
+     - 32,613
+     - 5,619
+     - +1,613
+   * - 176
+     - 32,423
+     - 5,631
+     - +1,423
+   * - 180
+     - 32,537
+     - 5,643
+     - +1,537
+   * - 184
+     - 32,649
+     - 5,655
+     - +1,649
+   * - 188
+     - 32,676
+     - 5,667
+     - +1,676
+   * - 192
+     - 32,734
+     - 5,679
+     - +1,734
+
+FB_TAPS = 164 comes nearest 31,000 and is the RTL's default from commit
+2dec44d. The count is 4.5% above the specification's estimate of 31,000
+and well inside the locked limit of 62,000 cells. It does not fall with K
+because the five banks, their 20 lanes and the fixed 12-cycle slot stay at
+every length; only the decision line and the lane sequencing change.
+Synthesis does not remove buffers monotonically, so 176 comes out below
+168. The layout netlist of run 26 and later, with the three-state TDO of
+the same commit, holds 32,406 cells.
+
