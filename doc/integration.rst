@@ -1,0 +1,336 @@
+.. ----------------------------------------------------------------------
+.. integration.rst    Mirabelle-DFE integration notes
+.. ----------------------------------------------------------------------
+
+=================================
+Mirabelle-DFE integration notes
+=================================
+
+1 Design
+========
+
+Mirabelle-DFE is delivered as one die in IHP SG13G2, 2413.44 um square,
+with a ring of 64 pads on 70 x 70 um bond pads: 44 signal pads and 20
+supply pads. The core runs from a 1.2 V supply and the pad ring from
+3.3 V. The chip takes three clocks, which are asynchronous to each other,
+and is reset by rst_n and, for its test access port, by trst_n.
+
+The tables of this document are written by ``make handoff-docs`` from the
+final layout and from one sign-off run, and each names the run and the
+files that it was read from. They are regenerated from the signed-off run
+before the chip is released. The function, registers and protocols are
+given in the specification and the interface description, and the test
+sequences in the test access description.
+
+2 Pinout
+========
+
+2.1 Pads
+--------
+
+The pads are listed below by side, in the order in which they stand on
+the die, with the centre of each bond pad in die coordinates. Every pad
+cell is joined to all four supply rails along the ring, so the Supply
+column names the rails that drive or receive the pad itself.
+
+.. include:: generated/pinout.rst
+
+2.2 Supplies
+------------
+
+The chip has one core supply and one pad ring supply, with no power
+domains and no power switches. The voltages of the three timing corners
+are given in the table below.
+
+.. list-table:: Supply rails
+   :header-rows: 1
+   :widths: 10 16 16 58
+
+   * - Rail
+     - Nominal
+     - Corners
+     - Feeds
+   * - VDD
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - core ring, stripe mesh and Metal1 rails of the standard cells, the
+       supply pins of the 13 SRAM macros (VDD! and VDDARRAY!), and the core
+       side of every pad cell
+   * - VSS
+     - 0 V
+     - -
+     - the ground of the same
+   * - IOVDD
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - the drivers and receivers of the signal pads along the pad ring
+   * - IOVSS
+     - 0 V
+     - -
+     - the ground of the same
+
+The six VDD and six VSS pads are joined to the core ring, which runs 4 um
+outside the core on TopMetal1 and TopMetal2. The static drop of the grid
+is derived in the physical description, section 4.2.
+
+3 Power-up and reset
+====================
+
+3.1 Order
+---------
+
+The chip is brought up in the order below. The times are those of the
+specification, section 3.2, and of the interface description, section 1.
+
+#. The supplies come up with rst_n, trst_n and test_mode low.
+#. core_clk and sym_clk start. tck may stay stopped.
+#. rst_n is held low for at least 400 ns with both clocks running, and
+   trst_n for at least one tck period, or 100 ns with tck stopped.
+#. rst_n is released. Each clock domain leaves reset through its own
+   two-stage synchronizer, and the sym_clk domain does so up to three
+   sym_clk periods after the core.
+#. The core initializes the macros for 260 core cycles (2.0 us) and then
+   sets STATUS.INIT_DONE. SPI frames are ignored until then, and a frame
+   whose spi_cs_n falls before INIT_DONE is ignored as a whole.
+#. The registers are set over SPI.
+#. The first smp_seg_sync after INIT_DONE has reached the sym_clk domain
+   opens the input FIFO. Samples offered before it are dropped and
+   counted in DROPPED.
+
+trst_n must be low when the supplies come up (specification, section
+7.2). The TAP's registers, the tdo enable among them, have no reset but
+trst_n and the TMS sequence, so until one of them acts the controller
+holds whatever state it powered up in, and tdo may drive its line. The
+private instructions act only while test_mode is high, so such a TAP
+cannot start scan or BIST in the vehicle. trst_n is held low in the
+vehicle by a board pull-down, and only a JTAG tester drives it high.
+
+3.2 Resets
+----------
+
+The two resets act on separate parts of the chip, as the table below
+gives. No reset acts on one of core_clk and sym_clk alone, because rst_n
+serves both domains.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 10 20 35 35
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Leaves as they are
+   * - rst_n
+     - 400 ns
+     - every core_clk and sym_clk register, both FIFOs, the SPI registers
+       and the BIST results; the macros are initialized after the release
+     - the TAP and its instruction; with test_mode high and SCAN_MODE
+       current the chip stays in scan mode whatever rst_n does
+   * - trst_n
+     - one tck period, or 100 ns with tck stopped
+     - the TAP controller, the instruction register (to IDCODE) and the
+       TAP's data registers; scan mode and BIST requests drop
+     - the datapath and its traffic
+
+The TAP also resets when TMS is held high for five rising edges of tck.
+
+4 Clocks
+========
+
+4.1 Clock pads
+--------------
+
+The three clocks enter through input pads and are neither divided nor
+generated in the chip. Their frequencies and relations are given in the
+table below.
+
+.. list-table:: Clock pads
+   :header-rows: 1
+   :widths: 12 10 22 56
+
+   * - Clock
+     - Side
+     - Frequency
+     - Relation
+   * - core_clk
+     - south
+     - 133 MHz (7.519 ns), 50% duty
+     - asynchronous to the others; 20 MHz in the scan modes
+   * - sym_clk
+     - west
+     - 10.762 MHz (92.92 ns)
+     - asynchronous to the others, and the reference of the sample and
+       symbol ports; 20 MHz in the scan modes
+   * - tck
+     - north
+     - 10 MHz (100 ns) at most
+     - asynchronous to the others
+
+In the scan modes core_clk and sym_clk are driven at the same 20 MHz, and
+only one of them pulses in each capture (test access description,
+section 3.2).
+
+4.2 Insertion delay
+-------------------
+
+Each clock has a tree of its own, built on the routed layout. The macro
+clock pins are aimed 0.8 ns ahead of the flip-flops of their wrappers, so
+that the macro inputs meet hold with few delay cells (physical
+description, section 5). The tables below give the insertion delay of each
+clock and the advance of each macro clock as measured on the final layout
+with its extracted parasitics by ``flow/clock_report.tcl``.
+
+.. include:: generated/clocks.rst
+
+The port budgets of section 5 are counted from the clock at its pad, so
+they already hold the insertion delay of the trees.
+
+5 Board
+=======
+
+5.1 Loads and drive
+-------------------
+
+The timing of the chip holds for every output driving 10 pF, with each
+input driven by a strong buffer of the kit (sg13g2_buf_8) in the
+constraints. Each signal pad adds the capacitance of its pad cell and
+bond pad, which the Liberty view of section 8 gives per pin. The output
+pads are push-pull at 16 mA, apart from tdo, which is three-state.
+
+5.2 Stream ports
+----------------
+
+The sample and symbol ports are timed against the rising edge of sym_clk
+at its pad, as the interface description gives in section 1. The budgets
+are listed below, and their margins on the signed-off layout in section 7.
+
+.. list-table:: Budgets against the rising edge of sym_clk
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Budget
+   * - smp_data[9:0], smp_valid, smp_seg_sync, smp_fld_sync
+     - valid from 2 ns to 40 ns after the edge
+   * - out_soft[9:0], out_dec[2:0], out_valid, out_seg_sync, out_fld_sync
+     - valid within 45 ns of the edge into 10 pF, and held until the next
+       edge (an output delay of 47.92 ns against the next edge, and of
+       0 ns for hold)
+
+The front end must raise smp_seg_sync 16 symbols after the first
+segment-sync sample, as the specification gives in section 2.4.
+
+5.3 Straps and control ports
+----------------------------
+
+test_mode is strapped low in the vehicle, which keeps scan mode, the reset
+bypass and the scan-out muxes off and the private TAP instructions
+inactive. It is raised only on the test floor.
+
+spi_miso is a push-pull output that drives low while the port is idle, so
+it cannot share a MISO line with other SPI slaves. The chip gets a MISO
+line of its own, or a board buffer enabled by its spi_cs_n. The SPI
+timing is given in the interface description, section 2.1. irq and lock
+are level outputs, active high, which an outside clock of any phase may
+read.
+
+5.4 JTAG
+--------
+
+The tester changes TDI and TMS on the falling edge of tck and has them
+valid within 10 ns. tdo uses a three-state pad (sg13g2_IOPadTriOut16mA).
+It drives from the falling edge of tck in Shift-IR or Shift-DR and is
+released from the falling edge in the state after, so it is high
+impedance in Test-Logic-Reset, Run-Test/Idle, the pause states and every
+other state that shifts nothing (specification, section 7.2). The TDO line
+therefore needs a pull-up on the board or at the JTAG connector. trst_n
+has the pull-down of section 3.1.
+
+6 Keep-out corner
+=================
+
+The southwest 400 x 400 um of the core is delivered empty on every layer,
+for the temperature sensor and the process monitor of the vehicle. It
+holds no cell, wire, rail, power stripe or fill from Activ to TopMetal2,
+and the final GDS is checked for any shape in it (physical description,
+section 1.2). The core ring passes 4 um outside its south and west edges,
+and the core supply pads of the west and south sides face it. Whatever is
+placed in the corner is wired in by the integration team. Its place on the
+die, with the die and core outlines, is given below.
+
+.. include:: generated/die.rst
+
+7 Timing
+========
+
+The timing of the four modes at the three corners is summarized below
+from one sign-off run. The port margins include the stream budgets of
+section 5.2 and the JTAG and scan budgets of the physical description,
+section 6.2.
+
+.. include:: generated/timing.rst
+
+8 Delivered views
+=================
+
+``make handoff`` writes the views of the final layout into build/handoff
+and lists each file with its size and SHA-256 in manifest.txt. The files
+and what they hold are given in the table below.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - mirabelle_dfe.gds
+     - the final layout with the kit's seal ring around the die and the
+       density fill of Activ, GatPoly and Metal1 to TopMetal2;
+       gds_contents.txt counts the fill shapes of each layer
+   * - mirabelle_dfe.lef
+     - abstract with one pin on each bond pad (TopMetal2), the supply
+       pins on their bond pads, and Metal1 to TopMetal2 obstructed over
+       the die
+   * - mirabelle_dfe_slow_1p08V_125C.lib, mirabelle_dfe_typ_1p20V_25C.lib,
+       mirabelle_dfe_fast_1p32V_m40C.lib
+     - timing view of each corner in the functional mode, with the clock
+       trees propagated and the parasitics of the SPEF, each written in a
+       session of its own
+   * - mirabelle_dfe.v
+     - netlist of the final layout with the pad cells, bond pads and tie
+       cells, without fill and antenna cells
+   * - mirabelle_dfe.spef
+     - parasitics of the final layout, extracted with the kit's rules at
+       typical interconnect
+   * - sdc/func.sdc, sdc/bist.sdc, sdc/scan_shift.sdc,
+       sdc/scan_capture.sdc
+     - the constraints of each mode as one self-contained file, with the
+       files that the mode sources resolved and the instruction register
+       held by case analysis on named pins
+
+The SPEF is one file for every corner. The kit holds one set of
+extraction rules that matches its reference extractor, at typical
+interconnect. It also holds minimum and maximum rule sets made with open
+tools, but on layout run 27 they gave 1,207 pF and 1,526 pF of wire
+capacitance against 589 pF from the typical set, so they do not bracket
+it and are not used. The slow and fast timing views therefore carry the
+cell corners with typical wires.
+
+The Liberty views are written from the functional constraints without
+the board driver, because the view would count the driver's delay into
+every arc from an input. Note that the view leaves out path exceptions
+with -to, which bound the level outputs spi_miso, irq and lock, and that
+its output pins keep the pad cells' own capacitance limit of about 2 pF,
+which any board load exceeds. The pad cells' tables reach well beyond
+10 pF, so that limit is waived at the board. The voltage map of the view
+gives IOVDD the core voltage of the corner; the pad ring voltages are
+those of section 2.2.
+
+Each self-contained SDC is timed again by ``make handoff`` against the
+file that it was written from, and the target stops if the worst setup
+or hold slack differs. The scan_capture file lists the flip-flops of
+each clock domain by name, so it is far larger than the others.
+
+The LEF counts its size from the origin, while the die's lower edge
+stands 2.88 um above it (section 6), so the LEF outline is 2.88 um taller
+than the die.
