@@ -26,10 +26,68 @@ section 3.1.
 2.1 Instructions
 ----------------
 
-The instruction codes, the data registers and the IDCODE value are given in
-the interface description, section 3.1. An instruction is loaded from
-Test-Logic-Reset with the TMS sequence below. TMS and TDI change on the
-falling edge of tck, and the code is shifted least significant bit first.
+The instruction register is 4 bits long, captures 0101 and resets to
+IDCODE. The instructions are listed below as the interface description
+gives them in section 3.1. Codes that are not listed select BYPASS, and
+the private instructions SCAN_MODE and BIST_RUN act as BYPASS while
+test_mode is low.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+   :widths: 10 16 24 50
+
+   * - Code
+     - Name
+     - Data register
+     - Action
+   * - 0001
+     - IDCODE
+     - 32 bits
+     - none; current after Test-Logic-Reset
+   * - 1000
+     - SCAN_MODE
+     - 1-bit bypass
+     - scan mode while current with test_mode high
+   * - 1001
+     - BIST_RUN
+     - 1-bit bypass
+     - starts the BIST at its Update-IR with test_mode high
+   * - 1010
+     - BIST_STATUS
+     - 132 bits
+     - Capture-DR loads the BIST status, whatever test_mode is
+   * - 1111
+     - BYPASS
+     - 1-bit bypass
+     - none
+
+The IDCODE register reads 0x1DFE0001, whose fields are given in the table
+below. Chip integration replaces the manufacturer field with the assigned
+identity.
+
+.. list-table:: IDCODE fields
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Bits
+     - Field
+     - Value
+   * - 31 to 28
+     - version
+     - 0x1
+   * - 27 to 12
+     - part number
+     - 0xDFE0
+   * - 11 to 1
+     - manufacturer
+     - 0x000
+   * - 0
+     - fixed
+     - 1
+
+An instruction is loaded from Test-Logic-Reset with the TMS sequence
+below. TMS and TDI change on the falling edge of tck, and the code is
+shifted least significant bit first.
 
 .. list-table:: Loading an instruction
    :header-rows: 1
@@ -70,6 +128,12 @@ falling edge of tck, and the code is shifted least significant bit first.
 While the code is shifted in, TDO returns the captured value 0101, bit 0
 first. tck may stop in Run-Test/Idle, and the instruction stays current until
 the next Update-IR, Test-Logic-Reset or trst_n.
+
+TDO changes on the falling edge of tck and is strobed on the next rising
+edge. Its pad drives only from the falling edge in Shift-IR or Shift-DR and
+is released from the falling edge in the state after, so TDO is compared
+only in those two states. Elsewhere the line is held by the tester's
+pull-up.
 
 3 Scan
 ======
@@ -117,76 +181,31 @@ shift cycle.
 3.2 Capture
 -----------
 
-Only one clock pad pulses in each capture, and smp_valid is low for it. The
-other clock pad stays low, so that the flip-flops of its domain hold. The
+Each capture pattern pulses one clock pad, core_clk or sym_clk, once, with
+smp_valid low. The other clock pad stays low, so that the flip-flops of its
+domain hold, and the pattern generator must treat them as holding. The
 lockup latches serve only the shift path, and the paths between the domains
 (FIFO words, Gray pointers, INIT_DONE and the event toggles) are
 asynchronous by design, so a capture that pulsed both clocks could load
-values that no pattern can predict. Clock gates follow their functional enable during capture,
-because their test enable is the scan enable.
+values that no pattern can predict. Patterns are therefore generated per
+clock domain, and a test program that pulses both pads in one capture is
+not valid. The capture paths are timed for this rule in the scan_capture
+mode (physical description, section 6.3).
+
+Clock gates follow their functional enable during capture, because their
+test enable is the scan enable.
 
 3.3 Chains as built
 -------------------
 
-The chains of the current layout are listed in the table below. Chain i runs
-from the smp_data[i] pad to the scan-out mux of out_soft[i]. Each lockup is
-placed behind the flip-flop at the given position, counted from 0 at the
-scan input.
+The chains of the final layout are listed below. Chain i runs from the
+smp_data[i] pad to the scan-out mux of out_soft[i]. The two stages of each
+synchronizer are adjacent on their chain, first stage first, and no chain
+ends on a first stage. The table changes with every placement and is
+regenerated from the chain map of the signed-off layout by
+``make handoff-docs``.
 
-.. list-table:: Scan chains
-   :header-rows: 1
-
-   * - Chain
-     - Length
-     - Lockup after
-     - First flip-flop
-     - Last flip-flop
-   * - 0
-     - 691
-     - 221 (sym_clk to core_clk)
-     - u_core.u_in_fifo.capture[2]
-     - u_core.u_kalman.k0[15]
-   * - 1
-     - 691
-     - 16 (sym_clk to core_clk)
-     - u_core.u_in_fifo.capture[8]
-     - u_core.u_kalman.part_lo[9]
-   * - 2
-     - 692
-     - 3 (sym_clk to core_clk)
-     - u_core.u_in_fifo.capture[5]
-     - u_core.u_gff_pong.b_rdata[31]
-   * - 3
-     - 691
-     - 685 (core_clk to sym_clk)
-     - u_core.u_ffe.group_sum[1][19]
-     - u_core.u_out_fifo.out_soft[2]
-   * - 4
-     - 691
-     - 657 (core_clk to sym_clk)
-     - u_core.u_coef_ctrl.bank_wmask[9]
-     - u_core.u_out_fifo.out_soft[0]
-   * - 5
-     - 692
-     - 690 (core_clk to sym_clk)
-     - u_core.u_ffe.group_sum[0][12]
-     - u_core.u_in_fifo.capture[10]
-   * - 6
-     - 691
-     - 0 (sym_clk to core_clk)
-     - u_core.u_in_fifo.capture[11]
-     - u_core.u_mbist.chain[34]
-   * - 7
-     - 692
-     - 0 (sym_clk to core_clk)
-     - u_core.u_in_fifo.capture[12]
-     - u_core.u_gfb_ping.b_rdata[31]
-
-The 5,531 flip-flops give chains of 691 and 692, a spread of 0.14%, with
-eight lockup latches. The two stages of each of the 29 synchronizers are
-adjacent on their chain, first stage first, and no chain ends on a first
-stage. The table changes with every placement and is regenerated from the
-chain map.
+.. include:: generated/chains.rst
 
 3.4 Chain map
 -------------
@@ -244,9 +263,9 @@ signal wire when the stitches are added, found by a global route of the
 layout with them and a second one without them. The limit is judged on
 routing, because a stitch that joins a net which already passes its
 flip-flop adds little wire, and the stitching step orders the chains for
-that. On the current layout the report gives the figures below.
+that. On the final layout of run 27 the report gives the figures below.
 
-.. list-table:: Stitching wire of the current layout
+.. list-table:: Stitching wire of layout run 27 (final layout, scan report)
    :header-rows: 1
 
    * - Estimate
@@ -254,19 +273,19 @@ that. On the current layout the report gives the figures below.
      - Signal wire
      - Share
    * - Placement
-     - 141,752 um
-     - 2,561,183 um
-     - 5.53%
+     - 135,543 um
+     - 2,665,472 um
+     - 5.09%
    * - Global route
-     - 76,673 um
-     - 3,951,158 um
-     - 1.94%
+     - 67,882 um
+     - 3,325,846 um
+     - 2.04%
 
 No order could bring the placement estimate under 3% on this floorplan.
-Half the sum of each flip-flop's distances to its two nearest neighbours,
-a lower bound for any order, is already 80,300 um (3.1% of the
-bounding-box total), and every stitch also spans the 14 um between the Q
-and SCD pins of the kit's scan flip-flop.
+On an earlier layout of it, half the sum of each flip-flop's distances to
+its two nearest neighbours, a lower bound for any order, was already
+80,300 um (3.1% of the bounding-box total), and every stitch also spans
+the 14 um between the Q and SCD pins of the kit's scan flip-flop.
 
 The shift simulation (tb/tb_scan_shift.sv, run by tools/scan_sim.sh on the
 stitched netlist of the layout and its chain map) loads SCAN_MODE through
@@ -278,12 +297,11 @@ bit that crosses to another chain is also seen.
 4 BIST
 ======
 
-4.1 Start and status
---------------------
+4.1 Start
+---------
 
-The BIST is started and read through the TAP with core_clk running. The
-sequence is given in the table below. The status format is given in the
-interface description, section 3.2, and the run time in the same section.
+The BIST is started and read through the TAP with core_clk running at
+133 MHz. The sequence is given in the table below.
 
 .. list-table:: BIST sequence
    :header-rows: 1
@@ -300,8 +318,7 @@ interface description, section 3.2, and the run time in the same section.
    * - 3
      - Load BIST_RUN. The march starts at its Update-IR.
    * - 4
-     - Keep core_clk running for at least the run time of the interface
-       description, section 3.2.
+     - Keep core_clk running for at least the run time of section 4.3.
    * - 5
      - Load BIST_STATUS. Its Capture-IR ends the start request.
    * - 6
@@ -313,3 +330,160 @@ interface description, section 3.2, and the run time in the same section.
        overwrites every macro.
 
 A second run needs a core reset and a new Update-IR of BIST_RUN.
+
+4.2 Status
+----------
+
+BIST_STATUS is shifted out least significant bit first. Its fields are
+given below as the interface description gives them in section 3.2. The
+first failing compare of each macro sets its fail bit and holds its port
+and address; later failures of the same macro leave them as they are.
+With DONE low every other bit reads zero.
+
+.. list-table:: BIST_STATUS fields
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - 0
+     - DONE: the march has ended
+   * - 1
+     - FAIL: some macro failed
+   * - 2 + 10m
+     - fail of macro m
+   * - 3 + 10m
+     - port of the first failure of macro m (0 A, 1 B)
+   * - 4 + 10m to 11 + 10m
+     - address of that failure
+
+The macros are numbered as in the table below. The march runs over
+addresses 0 to 255 on every macro, and a 64-word macro ignores the
+addresses from 64 up, so its failing address is always below 64. Only the
+two-port macros are marched through port B.
+
+.. list-table:: Macro numbers
+   :header-rows: 1
+   :widths: 10 30 40 20
+
+   * - m
+     - Instance
+     - Macro
+     - Ports marched
+   * - 0, 1
+     - u_ffbank0, u_ffbank1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - A
+   * - 2 to 6
+     - u_fbbank0 to u_fbbank4
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - A
+   * - 7, 8
+     - u_gff_ping, u_gff_pong
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - A, B
+   * - 9, 10
+     - u_gfb_ping, u_gfb_pong
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - A, B
+   * - 11
+     - u_kstate
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - A
+   * - 12
+     - u_kcov
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - A
+
+For example, the netlist test bist-stuck of tools/netsim.sh makes bit 7
+of word 0x5A of u_kstate read as 1 and reads 0x001690000000000000000000000000003.
+Bits 0 and 1 give DONE and FAIL, bit 112 the fail of macro 11, bit 113
+port A, and bits 114 to 121 the address 0x5A.
+
+4.3 Run time
+------------
+
+The run time follows from the sequencer of rtl/mbist.sv, counted in rising
+edges of core_clk from the first edge that samples the start request high.
+The request rises at the falling edge of tck in Update-IR of BIST_RUN.
+
+.. list-table:: BIST run time in core_clk cycles
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Step
+     - Derivation
+     - Cycles
+   * - Start request through the two-stage synchronizer
+     - 2 stages
+     - 2
+   * - Start detected, IDLE to CLEAR, result registers cleared
+     - 1 state
+     - 1
+   * - CLEAR to MARCH, bist_en raised
+     - 1 state
+     - 1
+   * - March C- through port A of all 13 macros
+     - 256 + 4 x 512 + 256
+     - 2,560
+   * - Port change with an idle cycle on each side (SWITCH)
+     - 2 states
+     - 2
+   * - March C- through port B of the four two-port macros
+     - 256 + 4 x 512 + 256
+     - 2,560
+   * - Last compares drain (FLUSH, DRAIN = 4)
+     - 4 states
+     - 4
+   * - Result registers shifted into the status (SHIFT), then DONE
+     - 130 + 1
+     - 131
+   * - Total
+     -
+     - 5,261
+
+Each march has six elements over 256 addresses. The write element up w0
+and the read element down r0 take one cycle an address, and the four
+elements that read and then write take two. At 133 MHz the run takes
+5,261 x 7.519 ns = 39.56 us. DONE then passes a two-stage synchronizer
+into tck before Capture-DR of BIST_STATUS can load it. The netlist test
+bist of tools/netsim.sh, which polls DONE through the TAP, saw it set
+40.1 us (5,333 core cycles) after BIST_RUN on the final netlist, which
+includes the polling of the TAP.
+
+5 Test times
+============
+
+The test times below hold at the test frequencies, 20 MHz for scan and
+133 MHz for the BIST, with tck at 10 MHz. A shift pass loads or unloads
+every chain in as many clocks as the longest chain has flip-flops, and the
+lockup latches add none. Its length on the final layout is given with the
+chains in section 3.3. With the unload of each pattern overlapping the load
+of the next, N capture patterns take (N + 1) L + N clocks of 50 ns, where L
+is the length of the longest chain.
+
+.. list-table:: BIST test time
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Step
+     - Clocks
+     - Time
+   * - rst_n low and core initialization
+     - 400 ns and 260 core_clk cycles
+     - 2.4 us
+   * - Load BIST_RUN from Run-Test/Idle
+     - 10 tck
+     - 1.0 us
+   * - March (section 4.3)
+     - 5,261 core_clk cycles
+     - 39.6 us
+   * - Load BIST_STATUS
+     - 10 tck
+     - 1.0 us
+   * - Read 132 status bits, from Run-Test/Idle back to it
+     - 137 tck
+     - 13.7 us
+   * - Total
+     -
+     - 57.7 us
