@@ -30,32 +30,45 @@ The die adds 360 um on each side of the core: 70 um for the seal ring,
 ring. The die corner is moved 2.88 um up from the origin, so that the
 core corner lands on the row grid.
 
-.. list-table:: Core and die at FB_TAPS = 128
+.. list-table:: Core and die at FB_TAPS = 164 (layout run 27)
    :header-rows: 1
 
    * - Item
      - Value
    * - Standard cells, at scan flop area
-     - 588,889 um2
+     - 610,830 um2
    * - Macros
      - 858,829 um2
    * - Core side, exact
-     - sqrt(1,447,718 / 0.52) = 1668.6 um
+     - sqrt(1,469,659 / 0.52) = 1681.2 um
    * - Core side, rounded
      - 56 x 30.24 = 1693.44 um
    * - Utilization at the floorplan
-     - 50.5%
+     - 51.2%
    * - Die side
      - 1693.44 + 2 x 360 = 2413.44 um
+   * - Die area
+     - 5,824,693 um2 (5.82 mm2)
    * - Core corner
      - (360.00, 362.88) um
+
+The die area of this outline is a goal of the sign-off configuration.
 
 1.2 Keep-out corner
 -------------------
 
-The southwest 400 x 400 um of the core is a hard placement blockage and
-a routing obstruction on Metal1 to Metal5. Its rows are removed, so it
-has no Metal1 rails; only TopMetal1 and TopMetal2 stripes cross it.
+The southwest 400 x 400 um of the core, (360.00, 362.88) to
+(760.00, 762.88) um on the die, holds no shape of any layer. It is a hard
+placement blockage and a routing obstruction on Metal1 to TopMetal2, so
+the router stays out and the grid generator ends the TopMetal1 and
+TopMetal2 stripes at its edge. Its rows are removed, so it has no Metal1
+rails and no fillers, and all metal fill is removed from it after the
+density fill. The corner is defined once, by KEEPOUT_SIDE in the flow
+settings and the core corner; the finish stage writes its box
+(keepout.box), which the GDS fill and the keep-out check read. The
+check (flow/check_keepout.py, make check-keepout) fails on any shape in
+the corner of the final GDS; on the GDS of layout run 25 it found 2,594,
+the TopMetal1 and TopMetal2 stripes with their vias and fill.
 
 2 Pad ring
 ==========
@@ -116,7 +129,12 @@ edge shapes break the kit's Metal2 spacing and PWell width (M2.b,
 NW.b1) when they abut. The gradient
 pairs (702.83 x 136.97 um) stand on the east edge, each facing one
 channel, and the Kalman macros stand on the south edge east of the
-keep-out.
+keep-out. The FFE gradient pair ends 10 um below strip FF0. Centred on
+channel FF, as it stood up to run 27, its upper macro faced the
+back-to-back strips FF0 and FB0 across a gap of 182 um, which was then
+the only way north for the upright wires of the east half, and the
+placed global route overflowed there (4 gcells); moved down, it leaves
+that row open and the overflow is 0.
 
 The table below gives each macro's lower left corner in core
 coordinates, as the macro script places it.
@@ -158,11 +176,11 @@ coordinates, as the macro script places it.
      - channel F3
    * - u_gff_pong
      - MX
-     - (990.61, 392.39)
+     - (990.61, 310.42)
      - FFE gradient channel
    * - u_gff_ping
      - R0
-     - (990.61, 649.36)
+     - (990.61, 567.39)
      - FFE gradient channel
    * - u_gfb_pong
      - MX
@@ -187,8 +205,9 @@ coordinates, as the macro script places it.
 Channel widths follow from the cells placed in them and from the
 wiring that leaves them through their ends. The FBE channels were
 widened from 120 um after the first global routes overflowed along
-them; at FB_TAPS = 128 the fifth bank holds no tap, so F3 gave 50 um to
-F2.
+them. F2 took 50 um from F3 while the fifth bank held no tap; at
+FB_TAPS = 164 bank 4 holds four taps in one word, so its four lanes in F3
+need few cells and the channels stay as they are.
 
 .. list-table:: Channels
    :header-rows: 1
@@ -211,7 +230,7 @@ F2.
      - FBE lanes of banks 2 and 3
    * - F3
      - u_fbbank4, north edge
-     - 182.9 um
+     - 171.6 um
      - FBE lanes of bank 4, decision line
    * - FFE gradient
      - u_gff_pong, u_gff_ping
@@ -223,7 +242,7 @@ F2.
      - FBE gradient lane
    * - Kalman
      - u_kstate, u_kcov, u_gff_pong
-     - 273.6 um
+     - 191.6 um
      - tracker
 
 The gradient macros leave 143.9 um of the east half free beside them
@@ -256,8 +275,8 @@ top (1521.86 um), is a hard placement blockage and holds wires only.
 Lane and ring gap have no pins, so global routing keeps no capacity
 back on their upright layers, and the west end of each pair offers
 about 250 tracks. A wider lane narrows the way east of the column,
-between the strips' east ends and u_gff_ping (206 um less the lane): a
-lane of 40 um left 235 of overflow there.
+between the strips' east ends and the gradient macros: a lane of 40 um
+left 235 of overflow there.
 
 4 Power grid
 ============
@@ -303,7 +322,9 @@ The rails are not run on to the ring, because each rail would then drop
 a via stack on Metal2 to Metal5 under both ring sides, every 7.56 um,
 and close the ring gap to the upright wires that pass the strips there
 (section 3). The outermost rail ends take their current from the first
-TopMetal1 stripe, 40 um in.
+TopMetal1 stripe, 40 um in. The three TopMetal1 and the three TopMetal2
+stripes that would cross the keep-out corner end at its edge (section
+1.2), so they are fed from the ring at their north or east end only.
 
 4.2 Static drop
 ---------------
@@ -567,8 +588,8 @@ The table below gives the settings of placement and routing.
    * - Fill cells
      - sg13g2_fill_1 and sg13g2_fill_2, no decap
    * - Metal fill in the database
-     - the platform's fill rules on Metal1 to TopMetal2, none below
-       TopMetal1 in the keep-out
+     - the platform's fill rules on Metal1 to TopMetal2, none in the
+       keep-out
    * - Fill of the GDS
      - Activ and GatPoly, and denser Metal1 to Metal3, in tiles outside
        every cell outline and the keep-out, to the kit's fill rules

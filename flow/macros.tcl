@@ -105,14 +105,16 @@ put_macro $fbbank4 $lane $y_fb4 MX
 # Gradient macros, east edge
 # ======================================================================
 
-# The FFE pair shares a channel level with channel FF, the FBE pair
-# stands at the north edge. Each pair faces one channel.
+# The FFE pair faces channel FF from the east, the FBE pair stands at
+# the north edge. Each pair faces one channel. The FFE pair ends 10 um
+# below strip FF0, because beside the back-to-back strips FF0 and FB0
+# the gap of 182 um to the pair was the only way north for the east
+# half's upright wires and overflowed at placement (run 27).
 set channel_grad 120.0
 set x_grad [expr {$side - $grad_w}]
 
-set y_grad_mid  [expr {$y_ff1 + $strip_h + $channel_ff / 2}]
-set y_gff_pong  [expr {$y_grad_mid - $channel_grad / 2 - $grad_h}]
-set y_gff_ping  [expr {$y_grad_mid + $channel_grad / 2}]
+set y_gff_ping  [expr {$y_ff0 - 10.0 - $grad_h}]
+set y_gff_pong  [expr {$y_gff_ping - $channel_grad - $grad_h}]
 set y_gfb_ping  [expr {$side - $grad_h}]
 set y_gfb_pong  [expr {$y_gfb_ping - $channel_grad - $grad_h}]
 
