@@ -14,18 +14,23 @@ synth = "$results/1_synth.v"
 def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
 
-# Macros of the kit
+# Macros of the kit, simulated by the project's models, which take a read
+# fault planted by the testbench
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # Pad ring cells of the platform
 [[macro]]
