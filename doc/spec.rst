@@ -790,7 +790,7 @@ c_app in tau 21 to its use in tau 20 of the next tap.
 
 The figure kalman_pass_cycles (register PASS_CYCLES) counts the cycles from
 cycle 0 of slot N to the cycle of the last shadow write, both included, and
-must not exceed 9,984. With slots back to back it reads 9,240 or 9,241.
+must not exceed 9,984. At K = 164 the workload run reads 8,233.
 
 6 Implementation notes
 ======================
