@@ -13,7 +13,9 @@ The plan was reviewed twice against the customer requirements, by reading,
 with each finding backed by a failing case. The first review covered
 ordinary operation, limits and mode changes, and the budgets. The second
 review worked further cases through the segment counter, the input FIFO, the
-BIST and the scan modes. No requirement was eased by any fix.
+BIST and the scan modes. A third review read the database of the first full
+pass (layout run 25) before hand-off; its findings are P1 to P5. No
+requirement was eased by any fix.
 
 The table below gives each finding, its fix as it now stands in the
 specification and the RTL, and the test or run that covers it. A cover
@@ -187,3 +189,54 @@ still to be built says so.
      - Hold in scan_shift at every corner in the first full sign-off run
        (no negative slack), and the capture rule in the interface and test
        access descriptions.
+   * - P1
+     - At FB_TAPS = 128 the FBE needs four banks, so u_fbbank4, a 784 x 64
+       um macro, holds no tap and is clocked, powered and tested for
+       nothing.
+     - high
+     - FB_TAPS = 164, the length from 164 to 192 whose netlist comes
+       nearest 31,000 cells (32,397); bank 4 holds taps 161 to 164
+       (specification 4.3).
+     - Synthesis record (counts at 164 to 192); the stream cases carry a
+       long post-echo on b(162), so bank 4's coefficients are non-zero and
+       the bench's model comparison covers its read, lanes and shadow
+       writes.
+   * - P2
+     - tdo was driven in every TAP state, so a second part on a shared TDO
+       line fights it, and the instruction loaded on the rising edge that
+       leaves Update-IR instead of the falling edge in it.
+     - high
+     - tdo on sg13g2_IOPadTriOut16mA, enabled only in Shift-IR and
+       Shift-DR, data and enable on the falling edge; the instruction
+       register and the BIST request load on the falling edge in
+       Update-IR (specification 7.2).
+     - TAP timing in every mode and corner of the sign-off runs on
+       layouts 27 and 28 (slack passes); the tdo release check of the
+       bench is listed as open in the README until it lands.
+   * - P3
+     - Only Metal1 to Metal5 were blocked in the keep-out corner, so the
+       GDS carried TopMetal1 and TopMetal2 stripes, their vias and fill
+       over the sensor's corner.
+     - medium
+     - The corner is an obstruction on every routing layer, the stripes
+       end at its edge and all fill there is removed; one definition
+       feeds the flow, the fill and the check (physical description 1.2).
+     - make check-keepout on the final GDS: 2,594 shapes on the GDS of
+       run 25 (fails), none on runs 27 and 28.
+   * - P4
+     - The locked top signal layer counted the chip's ports, which stand
+       on their TopMetal2 bond pads, so it could never pass.
+     - low
+     - The locked limits hold the supply layers only; the project's own
+       check holds the routed signal and clock wires to Metal5.
+     - make check-layers on the final DEF: passes on runs 26 to 28, fails
+       on a copy with one Metal4 segment moved to TopMetal1.
+   * - P5
+     - The kit's three-state pads are characterized to 10 pF, while the
+       tdo net carries the 10 pF board load and the pad's own 0.25 pF.
+     - low
+     - None in the kit: every three-state or bidirectional pad of the kit
+       stops at 10 pF. The item stands in the pending list with its
+       figure (10.25 pF).
+     - Sign-off electrical check, capacitance items (run 27).
+

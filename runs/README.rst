@@ -256,12 +256,42 @@ FB_TAPS = 128.
      - 0 (placed)
      - 0
      - 679,195
+   * - 26
+     - FB_TAPS 164, three-state TDO, keep-out on every layer, ECO stage;
+       bist held in scan mode by a stale case constraint (not judged)
+     - GDS
+     - +0.091
+     - 0
+     - +0.043
+     - 4 (placed)
+     - 0
+     - -
+   * - 27
+     - run 26 with the case constraint mended
+     - GDS
+     - +0.318
+     - 0
+     - +0.045
+     - 4 (placed)
+     - 0
+     - 697,613
+   * - 28
+     - FFE gradient pair below strip FF0, denser Metal2 gap fill
+     - GDS
+     - +0.519
+     - 0
+     - +0.031
+     - 0 (placed)
+     - 0
+     - -
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
-sym_clk in front of channel FF gave 938; none was kept. Run 25 is the
-state of the flow; runs 23 and 24 were trials of the repair margins and
-corners that were not kept.
+sym_clk in front of channel FF gave 938; none was kept. Runs 23 and 24
+were trials of the repair margins and corners that were not kept. Run
+28 is the state of the flow. From run 26 on, WNS and hold are the ECO
+stage's own figures over all modes and both corners (run 27: the
+sign-off run's func slow setup), with the layout tool's extraction.
 
 The runs that decided something have a record of their own:
 ``r01_first_placement.rst`` (setup repair), ``r02_congestion.rst``
@@ -269,6 +299,8 @@ The runs that decided something have a record of their own:
 ``r04_scan_ci.rst`` (scan chains and make ci), ``r05_tree_route.rst``
 (clock tree, routing and the GDS), ``r06_first_signoff.rst`` (the first
 full sign-off run) and ``r07_bond_pads_fill.rst`` (bond pads, ring gap,
-macro spacing, fill and the recorded sign-off runs). ``r00_synthesis.rst`` holds the
+macro spacing, fill and the recorded sign-off runs) and
+``r08_five_banks_tdo_keepout.rst`` (FB_TAPS 164, three-state TDO, the
+keep-out on every layer, runs 26 to 28). ``r00_synthesis.rst`` holds the
 cell counts of the first synthesis and the choice of FB_TAPS.
 ``signoff.csv`` holds the sign-off command's recorded figures.
