@@ -90,7 +90,7 @@ overflow is 0 (run 28).
      - 0
    * - Metal2 coverage, window at (800, 802.88)
      - 24.80%
-     - see section 4
+     - passes (DRC clean)
    * - Shapes inside the keep-out (run 25: 2,594)
      - 0
      - 0
@@ -101,8 +101,24 @@ overflow is 0 (run 28).
 4 Run 28
 ========
 
-Run 28 is the state of the flow. Its sign-off figures are in the README
-and runs/README.rst, from the sign-off run named there.
+Run 28 is the state of the flow. A sign-off run of its layout, timing,
+decks and logic groups gave SIGNOFF PARTIAL, 21 passed, open only on the
+pending tdo capacitance:
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          28 of 28 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PARTIAL mirabelle_dfe (not signed off): 21 passed; open: electrical
+
+Worst setup slack is +0.393 ns (func and bist, slow corner) and +1.549 ns
+(scan modes); worst hold is +0.035 ns at the fast corner and +0.094 ns at
+the slow one, every mode. IR drop is 0.89% on VDD (10.6 mV) and 0.77% on
+VSS (9.3 mV) at 80.2 mW, against 0.80% and 0.68% at 75.0 mW on run 25,
+before the stripes were cut back from the keep-out. The M2Fil.h window
+passes.
 
 5 Own checks
 ============
