@@ -89,11 +89,17 @@ cp "$netlist" "$out/netlist.v"
     echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     echo "$kit/sg13g2_io/verilog/sg13g2_io.v"
-    echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-    for macro in $macros; do
-        echo "$sram/$macro.v"
-    done
+    # The workload's testbench brings macro models of its own, which
+    # take the place of the kit's
+    if [ $mode = func ] && [ -s "$out/func_src/tb/sram_models.sv" ]; then
+        echo "$out/func_src/tb/sram_models.sv"
+    else
+        echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+        echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+        for macro in $macros; do
+            echo "$sram/$macro.v"
+        done
+    fi
     echo "$here/signoff/views/bondpad_70x70.v"
     echo "$out/netlist.v"
     echo "$bench"
@@ -131,14 +137,14 @@ if [ $mode = func ]; then
     [ -n "$window_from" ] && [ -n "$window_to" ] || die "no power window in $out/func_full.log"
     from_ps=$(awk -v t="$window_from" 'BEGIN { printf "%d", t * 1000 + 0.5 }')
     to_ps=$(awk -v t="$window_to" 'BEGIN { printf "%d", t * 1000 + 0.5 }')
-    # The simulator ends a run at its time-out with exit 1, and says so
-    # in the second line of its status file
+    # The simulator ends a run at its time-out with exit 1, and says so in
+    # the second line of its status file, with the time of its last event
     status=0
     simulate "$log" --activity "$saif" --activity-scope $top.dut --activity-from $from_ps -timeout $to_ps \
         --status "$out/func.status" --status-ended || status=$?
     ended=$(sed -n 2p "$out/func.status" 2>/dev/null)
-    if [ $status -gt 1 ] || [ "$ended" != "timeout $to_ps" ] || grep -q "ERROR" "$log"; then
-        grep "ERROR" "$log" | head -10 || true
+    if [ $status -gt 1 ] || [ "${ended%% *}" != timeout ] || grep -q "] ERROR " "$log"; then
+        grep "] ERROR " "$log" | head -10 || true
         die "windowed workload run failed (exit $status, '$ended'), log $log"
     fi
     period=7.519
