@@ -106,7 +106,7 @@ if {$duration == 0 || $seen == 0} {
     stop "no nets under scope $::env(IR_SCOPE) in $::env(IR_SAIF)"
 }
 
-report_activity_annotation > $out/annotation.txt
+report_activity_annotation -report_unannotated > $out/annotation.txt
 set annotated 0
 set unannotated 0
 set file [open $out/annotation.txt r]
