@@ -1,0 +1,290 @@
+.. ----------------------------------------------------------------------
+.. ir_modes.rst    Static drop per rail in the BIST and scan shift modes
+.. ----------------------------------------------------------------------
+
+=====================================================
+Static drop per rail in the BIST and scan shift modes
+=====================================================
+
+The sign-off command measures power and static drop in the functional
+mode alone. The figures below are the project's own estimates for the
+bist mode (March C- on all 13 macros at 133 MHz) and the scan_shift mode
+(shift at 20 MHz on core_clk and sym_clk), each from the activity of its
+own simulation of the final netlist. The functional workload was run
+through the same steps for comparison. ``make ir-modes``
+(``flow/ir_modes.mk``) reruns every step on the final layout as it
+stands and writes ``build/ir/ir_modes.txt``. The simulator's command is
+kept in ``tools/``.
+
+The figures are those of the final layout as the layout flow had left
+it (41,233 nets, 146,312 pins), from the run of ``make ir-modes`` that
+is quoted below.
+
+Method
+======
+
+Activity
+--------
+
+The simulator runs the final netlist (``6_final.v``) with the kit's
+cell, pad and macro models, without delays, from a random start state
+(seed 1), so that every register and memory bit holds a known value.
+It writes the toggle count and the time high of every net for one
+window as SAIF (``tools/activity.sh``). The test modes use the
+testbench ``tb/tb_activity.sv``. The functional mode uses the committed
+testbench of the sign-off command's workload, with that testbench's own
+macro models, and its power window, the field-sync segment.
+
+The table below gives the window of each mode. The start of each window
+is fixed in the script, and the testbench lines its run up with it or
+fails.
+
+.. list-table:: Activity windows
+   :header-rows: 1
+
+   * - Mode
+     - Run
+     - Window (ns)
+     - Cycles
+   * - bist
+     - BIST_RUN loaded through the TAP, from the falling edge of tck in
+       Update-IR, where the instruction becomes current, to the first
+       poll that reads DONE, whose FAIL bit must read 0
+     - 8,000 to 48,750
+     - 5,419 of core_clk (7.519 ns)
+   * - scan_shift
+     - SCAN_MODE loaded and tck stopped, all eight chains loaded with
+       random bits, then one more load of the longest chain (681 flops)
+       with random bits, with every scan output checked
+     - 38,050 to 72,100
+     - 681 of 50 ns on both clock pads
+   * - func
+     - workload case, field-sync segment
+     - 116,396.0 to 194,077.1
+     - 10,331 of core_clk
+
+The bist window holds the whole march, port A of all 13 macros and then
+port B of the four two-port macros, and the shift of the result
+registers. DONE is polled every seven tck periods, so the window ends
+up to 93 core cycles after the march. sym_clk runs at its functional
+rate in bist, with the sample inputs low.
+
+Power
+-----
+
+The layout tool reads the final database, its extracted parasitics
+(``6_final.spef``) and the mode's constraint file at the typical corner:
+typ_1p20V_25C for the cells and macros, typ_1p2V_3p3V_25C for the pads.
+The file names nets, not cell pins, so every pin takes the toggle
+density and duty of its net (``flow/ir_modes.tcl``). A mode whose
+annotated share is below 95% of all pins fails.
+
+Static drop
+-----------
+
+Each rail is solved on its own. It is fed at 1.2 V (VDD) or 0 V (VSS)
+at the bond pads of its six supply pads (``u_bond_vdd_*`` beside
+``u_pad_vdd_*``, and the same for VSS), on the 70 x 70 um TopMetal2 pins
+that the net has there. These are the rail's pins on its pads, the feed
+that the sign-off command also takes. From there the current runs
+through the pad cells' ring pins and the TopMetal2 straps on the east
+and west sides into the core ring. The pad cells' own power, which is
+mostly that of their drivers on the pad ring supply, is left out of
+the core rails. The sheet resistances are those of the technology LEF.
+The drop is taken as the worst and the mean over every cell pin on the
+rail, against the limit of 1.6% (19.2 mV) of the physical description.
+
+Results
+=======
+
+Every mode annotated 146,269 of 146,312 pins (99.97%). The 43 pins left
+are the 20 output ports, the three clock ports, whose activity the
+layout tool takes from their clocks, and the bond pad pins of the 20
+supply pads. In the test modes two pins lie on a net that stayed
+unknown for most of the window.
+
+The table below gives the power of each mode at the typical corner.
+
+.. list-table:: Power per mode (mW, typical corner)
+   :header-rows: 1
+
+   * - Group
+     - bist
+     - scan_shift
+     - func
+   * - Sequential
+     - 8.93
+     - 6.91
+     - 13.23
+   * - Combinational
+     - 3.00
+     - 4.84
+     - 9.86
+   * - Clock
+     - 8.78
+     - 2.38
+     - 10.52
+   * - Macro
+     - 19.41
+     - 6.16
+     - 33.94
+   * - Pad
+     - 0.02
+     - 13.24
+     - 5.00
+   * - Total
+     - 40.15
+     - 33.52
+     - 194,077.1TAL
+   * - On the core rails (total less pads)
+     - 40.13
+     - 20.28
+     - 67.56
+
+The table below gives the static drop of each rail, from the same run.
+
+.. list-table:: Static drop per rail (typical corner, fed at the supply pads)
+   :header-rows: 1
+
+   * - Mode
+     - VDD worst
+     - VDD mean
+     - VSS worst
+     - VSS mean
+   * - bist
+     - 16.36 mV (1.36%)
+     - 3.89 mV
+     - 17.25 mV (1.44%)
+     - 3.38 mV
+   * - scan_shift
+     - 5.15 mV (0.43%)
+     - 2.13 mV
+     - 7.15 mV (0.60%)
+     - 1.88 mV
+   * - func
+     - 20.99 mV (1.75%)
+     - 6.78 mV
+     - 19.86 mV (1.66%)
+     - 5.89 mV
+
+The summary lines of that run read:
+
+.. code-block:: none
+
+   IR bist: 41233 of 41233 nets of the file found, 146269 of 146312 pins annotated (99.97%)
+   IR bist: VDD worst drop 16.36 mV (1.363%), mean 3.89 mV, 40.13 mW on the core rails
+   IR bist: VSS worst drop 17.25 mV (1.437%), mean 3.38 mV, 40.13 mW on the core rails
+   IR scan_shift: VDD worst drop 5.15 mV (0.429%), mean 2.13 mV, 20.28 mW on the core rails
+   IR scan_shift: VSS worst drop 7.15 mV (0.596%), mean 1.88 mV, 20.28 mW on the core rails
+   IR func: VDD worst drop 20.99 mV (1.749%), mean 6.78 mV, 67.56 mW on the core rails
+   IR func: VSS worst drop 19.86 mV (1.655%), mean 5.89 mV, 67.56 mW on the core rails
+
+Both test modes stay within 1.6%, bist with a margin of about 2 mV on
+VSS. scan_shift draws half the core power of bist, because the macros
+see only the random enables of shifted flops and the 20 MHz clocks
+replace 133 MHz. Its pads take 13.2 mW, as eight scan outputs toggle
+into 10 pF, which the core rails do not carry.
+
+Worst points
+------------
+
+The mean drop is a quarter of the worst in every mode. The worst points
+are ends of Metal1 rails that reach far past their last TopMetal1
+stripe beside a macro, and they are the same in every mode. The VDD
+worst lies at (1324.5, 978.5) um,
+on a rail that runs to x = 1345.4 um, 117 um past the stripe at
+1222 to 1228 um. The VSS worst lies at (1176.9, 1473.9) um, on a rail
+that starts at x = 1173.6 um, 123 um short of the stripe at 1297 to
+1303 um. The physical description budgets 75 um of rail from a
+stripe. A stripe or a Metal5 strap at such rail ends would lower the
+worst points of every mode; that belongs to the grid and was not tried
+here.
+
+Comparison with the functional figure
+-------------------------------------
+
+The sign-off command was run on a copy of the same layout with its power
+and drop checks alone (``--only power,ir``). The table below sets its
+figures beside those of the workload window here.
+
+.. list-table:: Functional mode, same layout
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off command
+     - This estimate
+   * - Power, total
+     - 80.24 mW
+     - 72.56 mW
+   * - Power on the core rails
+     - 75.8 mW
+     - 67.56 mW
+   * - VDD worst drop
+     - 10.6 mV (0.89%)
+     - 20.99 mV (1.75%)
+   * - VSS worst drop
+     - 9.29 mV (0.77%)
+     - 19.86 mV (1.66%)
+
+The power agrees within 10%, but the drop here is twice that of the
+sign-off command, and over the limit on both rails. The difference most
+likely lies in the grid's resistances, although no run with other
+values was made to confirm it. The layout tool solves with those of the
+technology LEF, which gives 20 Ohm a cut for Via1 to Via4 (4 and
+2.2 Ohm for TopVia1 and TopVia2), the upper of the two extraction
+styles of the kit (9 Ohm a cut in the other). Every Metal1 rail reaches
+TopMetal1 through four such via levels. The sign-off command takes the
+kit's resistances whatever the database holds. The estimates here are
+likely pessimistic against the sign-off figure, by about a factor of
+two, and the two test modes stay within 1.6% even so.
+
+Run time
+--------
+
+The whole target took 499 s on two threads. The workload's two
+simulations of the netlist, one for its verdict and window and one that
+stops at the window's end, take 442 s of it. The bist and scan_shift
+simulations take 16 s and 28 s, and each session of the layout tool a
+few seconds.
+
+Checks seen to fail
+-------------------
+
+Each check of the steps was run once on a bad input, as the table below
+gives.
+
+.. list-table:: Checks on bad inputs
+   :header-rows: 1
+
+   * - Input
+     - Outcome
+   * - bist activity cut to its first 4,000 lines
+     - ``only 12.24% of the pins annotated, below 95.0%``, exit 1
+   * - activity read under a wrong scope (``tb_wrong/dut``)
+     - ``no nets under scope tb_wrong/dut``, exit 1
+   * - chain map one flop short on chain 3
+     - the testbench reports mismatches on out_soft[3] from clock 697 on,
+       and the script stops
+   * - bist window start at 3,000 ns, before the TAP can reach it
+     - ``TAP ready at 5150.0 ns, too late for a window from 3000.0 ns``
+
+Not covered
+===========
+
+The items below were not covered by these estimates.
+
+- The macros' BIST power. Their Liberty gives the energy of an access
+  under conditions on MEN, WEN and REN, and the power analysis takes
+  those pins as independent. From the access counts of the march
+  (1,280 reads and 1,280 writes per port of each 256-word macro, a
+  quarter of that for the 64-word macros) and the Liberty's energies,
+  the 13 macros take 996 nJ, or 24.4 mW over the window, against the
+  19.4 mW reported. The bist power is therefore about 5 mW low, and its
+  drops somewhat low with it.
+- The pad cells' current on the core rails, which is left out whole.
+- The slow and fast corners, dynamic drop, current density and the
+  scan_capture mode.
+- Glitches, because the simulation has no delays. The shift data are
+  random bits, not test patterns.
+- The resistance of the pad ring between a supply pad and the straps is
+  that of the pad cells' pin shapes.
