@@ -11,6 +11,7 @@ HASH   := $(BUILD)/hash
 include tools/tools.mk
 include tools/netsim.mk
 include flow/handoff.mk
+include flow/ir_modes.mk
 
 SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_ALL := $(wildcard flow/sdc/*.sdc)
@@ -29,7 +30,7 @@ BOND_LIB       := signoff/views/bondpad_70x70.lib
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB) $(BOND_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early equivalence scan-report scan-sim \
-        cts timing-cts route eco timing-route final check-keepout check-layers antenna-strict handoff maps picture signoff signoff-run signoff-scan signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
+        cts timing-cts route eco timing-route final check-keepout check-layers antenna-strict handoff maps picture signoff signoff-run signoff-scan ir-modes handoff-docs signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -40,9 +41,9 @@ REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB) $(BOND_LIB)
 # $(call key,NAME,FILES,WORDS)
 define key
 	@mkdir -p $(HASH)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(HASH)/$(1).new
-	@if cmp -s $(HASH)/$(1).new $(HASH)/$(1).key; then rm $(HASH)/$(1).new; \
-	 else mv $(HASH)/$(1).new $(HASH)/$(1).key; echo "key $(1) changed"; fi
+	@new=$(HASH)/$(1).new.$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$new; \
+	 if cmp -s $$new $(HASH)/$(1).key; then rm $$new; \
+	 else mv $$new $(HASH)/$(1).key; echo "key $(1) changed"; fi
 endef
 
 # Timing of a saved database in every mode, one summary line a mode
@@ -255,16 +256,42 @@ antenna-strict: $(RESULT)/6_final.gds
 # Sign-off
 # ======================================================================
 
-# The full sign-off of the final layout, then the project's own scan,
-# netlist and antenna checks and the hand-off views, each counted like
-# the steps of ci
-SIGNOFF_STEPS := signoff-run signoff-scan signoff-netsim check-keepout check-layers antenna-strict handoff
+# The full sign-off of the final layout, with the project's own scan,
+# netlist, keep-out, layer and antenna checks, the hand-off views and the
+# drop per mode beside it in three lanes, each step logged and counted
+# once; then the integration tables from that sign-off run.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv, --release applies the
+# release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LANES := "signoff-run" "antenna-strict check-keepout check-layers" \
+                 "signoff-scan signoff-netsim handoff ir-modes"
+SIGNOFF_AFTER := handoff-docs
+SIGNOFF_STEPS := $(subst ",,$(SIGNOFF_LANES)) $(SIGNOFF_AFTER)
+
+# $(call count_lanes,NAME,LANES,STEPS AFTER THE LANES)
+define count_lanes
+	@start=$$(date +%s); log=$(BUILD)/steps/$(1); rm -rf $$log; mkdir -p $$log; \
+	run_step() { echo "$(1): $$1 started $$(date +%T)"; \
+	    $(MAKE) --no-print-directory $$1 > $$log/$$1.log 2>&1; echo $$? > $$log/$$1.rc; \
+	    echo "$(1): $$1 ended $$(date +%T), exit $$(cat $$log/$$1.rc)"; }; \
+	for lane in $(2); do ( for step in $$lane; do run_step $$step; done ) & done; wait; \
+	for step in $(3); do run_step $$step; done; \
+	passed=0; failed=0; \
+	for step in $(subst ",,$(2)) $(3); do \
+	    echo "==== $(1): $$step"; cat $$log/$$step.log; \
+	    if [ "$$(cat $$log/$$step.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "$(1): $$step FAILED"; fi; \
+	done; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, logs in $$log"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
 
 signoff: $(RESULT)/6_final.gds
-	$(call count_steps,signoff,$(SIGNOFF_STEPS))
+	$(call count_lanes,signoff,$(SIGNOFF_LANES),$(SIGNOFF_AFTER))
 
 signoff-run:
-	signoff run signoff/mirabelle_dfe.toml --out build/signoff/mirabelle_dfe
+	signoff run signoff/mirabelle_dfe.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mirabelle_dfe
 
 signoff-scan:
 	$(MAKE) --no-print-directory scan-report scan-sim SCAN_STAGE=6_final SCAN_REPORT=scan_final SCAN_SIM=scan_sim_final
