@@ -45,9 +45,16 @@ name = "sg13g2_Corner"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 
-# The main and extra rules both run at a release only over 10,000 cells
+# The main and the extra rules run in every full run, as a release runs
+# them; over 10,000 cells they run only when asked for
 [decks]
-extra_rules = false
+extra_rules = true
+
+# Die of the outline derived at 52% utilization at the floorplan for
+# FB_TAPS 164 (physical description, core and die): 2413.44 um square
+[[goal]]
+figure = "die_area_um2"
+max    = 5824693
 
 # Pad cells of each corner
 [[corner]]
