@@ -138,9 +138,12 @@ $(RESULT)/3_place.def: $(HASH)/dplace.key
 MACRO_CLOCK_ADVANCE = $(shell sed -n 's/^export MACRO_CLOCK_ADVANCE *= *//p' flow/config.mk)
 CTS_LIBS := $(foreach m,$(SRAMS),$(BUILD)/lib/$(m)_slow_1p08V_125C.lib)
 
+# A view is replaced only when its content changes, so that a fresh
+# checkout, whose files are all new, redoes no stage
 $(BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%.lib flow/clock_tree_path.py flow/config.mk
 	@mkdir -p $(BUILD)/lib
-	python3 flow/clock_tree_path.py $(MACRO_CLOCK_ADVANCE) $< $@
+	python3 flow/clock_tree_path.py $(MACRO_CLOCK_ADVANCE) $< $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 
 cts: $(RESULT)/4_cts.def
 
@@ -199,8 +202,12 @@ $(RESULT)/5_route.def: $(HASH)/eco.key
 
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-# The seal ring spans the die, whose corner stands 2.88 um up
-$(BUILD)/seal/sealring.gds: flow/config.mk
+# The seal ring spans the die, whose corner stands 2.88 um up. It is
+# drawn again when the die or the kit's script changes.
+$(HASH)/seal.key: $(RESULT)/3_place.def FORCE
+	$(call key,seal,$(KIT_KLAYOUT)/tech/scripts/sealring.py,$(shell sed -n '/^DIEAREA/p' $(RESULT)/3_place.def))
+
+$(BUILD)/seal/sealring.gds: $(HASH)/seal.key
 	@mkdir -p $(BUILD)/seal
 	die=$$(sed -n 's/^DIEAREA ( \(-*[0-9]*\) \(-*[0-9]*\) ) ( \(-*[0-9]*\) \(-*[0-9]*\) ) ;/\1 \2 \3 \4/p' $(RESULT)/3_place.def); \
 	set -- $$die; \
