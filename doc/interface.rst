@@ -10,7 +10,8 @@ Mirabelle-DFE interface description
 =======
 
 The chip has 44 signal pads and 20 supply pads. Inputs use sg13g2_IOPadIn and
-outputs sg13g2_IOPadOut16mA. Times are at the pads.
+outputs sg13g2_IOPadOut16mA, except tdo, which uses sg13g2_IOPadTriOut16mA
+and is driven only in Shift-IR and Shift-DR. Times are at the pads.
 
 .. list-table:: Signal ports
    :header-rows: 1
@@ -458,8 +459,8 @@ The register is shifted out least significant bit first.
 
 Macro m is numbered: 0 and 1 u_ffbank0 and 1, 2 to 6 u_fbbank0 to 4, 7
 u_gff_ping, 8 u_gff_pong, 9 u_gfb_ping, 10 u_gfb_pong, 11 u_kstate, 12
-u_kcov. With DONE low every other bit reads zero. A run takes about 5,200
-core cycles (40 us).
+u_kcov. With DONE low every other bit reads zero. A run takes 5,261
+core cycles (39.6 us).
 
 4 Scan
 ======
