@@ -28,6 +28,7 @@ ir-modes:
 	    THREADS=$(IR_THREADS) tools/activity.sh $$mode $(IR_IN)/6_final.v $(IR_BUILD)/activity $(IR_IN)/scan_chains.tsv \
 	        || exit 1; \
 	    IR_DB=$(IR_IN)/6_final.odb IR_SPEF=$(IR_IN)/6_final.spef IR_SDC=flow/sdc/$$mode.sdc \
+	    IR_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    IR_SAIF=$(IR_BUILD)/activity/$$mode.saif IR_SCOPE=tb_$$( [ $$mode = func ] && echo mirabelle || echo activity )/dut \
 	    IR_MODE=$$mode IR_OUT=$(IR_BUILD)/$$mode IR_MIN_ANNOTATED=$(IR_MIN_ANNOTATED) \
 	        $(RUN_LAYOUT) flow/ir_modes.tcl > $(IR_BUILD)/$$mode.log 2>&1 \

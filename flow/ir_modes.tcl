@@ -29,6 +29,29 @@ read_db $::env(IR_DB)
 read_sdc $::env(IR_SDC)
 read_spef $::env(IR_SPEF)
 
+# The database carries the platform's wire estimates for timing, which
+# put Metal1 at ten times its sheet resistance. The grid is solved with
+# the sheet and cut resistances of the technology LEF instead.
+set lef [open $::env(IR_TECH_LEF) r]
+set layer_name ""
+set resistances 0
+while {[gets $lef line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+        set layer_name $name
+    } elseif {$layer_name ne "" && [regexp "^END\\s+$layer_name\\s*$" $line]} {
+        set layer_name ""
+    } elseif {$layer_name ne "" && [regexp {^\s*RESISTANCE\s+(RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> - value]} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        puts "Resistance $layer_name: [$layer getResistance] -> $value"
+        $layer setResistance $value
+        incr resistances
+    }
+}
+close $lef
+if {$resistances < 13} {
+    stop "only $resistances layer resistances read from $::env(IR_TECH_LEF)"
+}
+
 # ======================================================================
 # Activity
 # ======================================================================

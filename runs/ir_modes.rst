@@ -16,7 +16,7 @@ through the same steps for comparison. ``make ir-modes``
 stands and writes ``build/ir/ir_modes.txt``. The simulator's command is
 kept in ``tools/``.
 
-The figures are those of the final layout as the layout flow had left
+The figures are those of the final layout of layout run 28 as the flow left
 it (41,233 nets, 146,312 pins), from the run of ``make ir-modes`` that
 is quoted below.
 
@@ -90,7 +90,15 @@ that the sign-off command also takes. From there the current runs
 through the pad cells' ring pins and the TopMetal2 straps on the east
 and west sides into the core ring. The pad cells' own power, which is
 mostly that of their drivers on the pad ring supply, is left out of
-the core rails. The sheet resistances are those of the technology LEF.
+the core rails.
+
+The layout database holds the platform's wire estimates for timing as
+its layer resistances: 1.367 Ohm a square on Metal1, ten times the
+0.135 of the technology LEF, 0.13 to 0.51 Ohm on Metal2 to Metal5
+against 0.103, and 2 Ohm a cut on Via1 to Via4 against 20. The script
+therefore sets every routing and cut layer to the sheet or cut
+resistance of the technology LEF before the grid is solved, and stops
+if fewer than 13 of them are read.
 The drop is taken as the worst and the mean over every cell pin on the
 rail, against the limit of 1.6% (19.2 mV) of the physical description.
 
@@ -135,7 +143,7 @@ The table below gives the power of each mode at the typical corner.
    * - Total
      - 40.15
      - 33.52
-     - 194,077.1TAL
+     - 72.56
    * - On the core rails (total less pads)
      - 40.13
      - 20.28
@@ -152,59 +160,55 @@ The table below gives the static drop of each rail, from the same run.
      - VSS worst
      - VSS mean
    * - bist
-     - 16.36 mV (1.36%)
-     - 3.89 mV
-     - 17.25 mV (1.44%)
-     - 3.38 mV
+     - 7.64 mV (0.64%)
+     - 4.42 mV
+     - 6.51 mV (0.54%)
+     - 3.66 mV
    * - scan_shift
-     - 5.15 mV (0.43%)
-     - 2.13 mV
-     - 7.15 mV (0.60%)
-     - 1.88 mV
+     - 3.47 mV (0.29%)
+     - 2.40 mV
+     - 3.14 mV (0.26%)
+     - 2.01 mV
    * - func
-     - 20.99 mV (1.75%)
-     - 6.78 mV
-     - 19.86 mV (1.66%)
-     - 5.89 mV
+     - 11.21 mV (0.94%)
+     - 7.68 mV
+     - 9.69 mV (0.81%)
+     - 6.32 mV
 
 The summary lines of that run read:
 
 .. code-block:: none
 
-   IR bist: 41233 of 41233 nets of the file found, 146269 of 146312 pins annotated (99.97%)
-   IR bist: VDD worst drop 16.36 mV (1.363%), mean 3.89 mV, 40.13 mW on the core rails
-   IR bist: VSS worst drop 17.25 mV (1.437%), mean 3.38 mV, 40.13 mW on the core rails
-   IR scan_shift: VDD worst drop 5.15 mV (0.429%), mean 2.13 mV, 20.28 mW on the core rails
-   IR scan_shift: VSS worst drop 7.15 mV (0.596%), mean 1.88 mV, 20.28 mW on the core rails
-   IR func: VDD worst drop 20.99 mV (1.749%), mean 6.78 mV, 67.56 mW on the core rails
-   IR func: VSS worst drop 19.86 mV (1.655%), mean 5.89 mV, 67.56 mW on the core rails
+   IR bist: VDD worst drop 7.64 mV (0.637%), mean 4.42 mV, 40.13 mW on the core rails
+   IR bist: VSS worst drop 6.51 mV (0.543%), mean 3.66 mV, 40.13 mW on the core rails
+   IR scan_shift: VDD worst drop 3.47 mV (0.289%), mean 2.40 mV, 20.28 mW on the core rails
+   IR scan_shift: VSS worst drop 3.14 mV (0.262%), mean 2.01 mV, 20.28 mW on the core rails
+   IR func: VDD worst drop 11.21 mV (0.935%), mean 7.68 mV, 67.56 mW on the core rails
+   IR func: VSS worst drop 9.69 mV (0.808%), mean 6.32 mV, 67.56 mW on the core rails
 
-Both test modes stay within 1.6%, bist with a margin of about 2 mV on
-VSS. scan_shift draws half the core power of bist, because the macros
-see only the random enables of shifted flops and the 20 MHz clocks
-replace 133 MHz. Its pads take 13.2 mW, as eight scan outputs toggle
-into 10 pF, which the core rails do not carry.
+Both test modes stay well within 1.6%, bist at 0.64% and scan_shift
+below 0.3%. scan_shift draws half the core power of bist, because the
+macros see only the random enables of shifted flops and the 20 MHz
+clocks replace 133 MHz. Its pads take 13.2 mW, as eight scan outputs
+toggle into 10 pF, which the core rails do not carry.
 
 Worst points
 ------------
 
-The mean drop is a quarter of the worst in every mode. The worst points
-are ends of Metal1 rails that reach far past their last TopMetal1
-stripe beside a macro, and they are the same in every mode. The VDD
-worst lies at (1324.5, 978.5) um,
-on a rail that runs to x = 1345.4 um, 117 um past the stripe at
-1222 to 1228 um. The VSS worst lies at (1176.9, 1473.9) um, on a rail
-that starts at x = 1173.6 um, 123 um short of the stripe at 1297 to
-1303 um. The physical description budgets 75 um of rail from a
-stripe. A stripe or a Metal5 strap at such rail ends would lower the
-worst points of every mode; that belongs to the grid and was not tried
-here.
+The mean drop is 55 to 70% of the worst in every mode, so the drop is
+set by the straps and the ring more than by single rails. The worst
+points move with the activity: in func the VDD worst lies at
+(1324.5, 978.5) um, a flop of the FFE delay line on a Metal1 rail end
+117 um past its last TopMetal1 stripe, and the VSS worst at
+(779.0, 1376.2) um, a clock buffer. In bist they lie at
+(1705.9, 1811.1) um (VDD) and (1201.5, 756.3) um (VSS), and in
+scan_shift at (844.6, 1380.2) um and (1176.9, 1473.9) um.
 
 Comparison with the functional figure
 -------------------------------------
 
-The sign-off command was run on a copy of the same layout with its power
-and drop checks alone (``--only power,ir``). The table below sets its
+The sign-off command was run on the same layout with its power and drop
+checks (sign-off run on layout run 28). The table below sets its
 figures beside those of the workload window here.
 
 .. list-table:: Functional mode, same layout
@@ -221,27 +225,24 @@ figures beside those of the workload window here.
      - 67.56 mW
    * - VDD worst drop
      - 10.6 mV (0.89%)
-     - 20.99 mV (1.75%)
+     - 11.21 mV (0.94%)
    * - VSS worst drop
      - 9.29 mV (0.77%)
-     - 19.86 mV (1.66%)
+     - 9.69 mV (0.81%)
 
-The power agrees within 10%, but the drop here is twice that of the
-sign-off command, and over the limit on both rails. The difference most
-likely lies in the grid's resistances, although no run with other
-values was made to confirm it. The layout tool solves with those of the
-technology LEF, which gives 20 Ohm a cut for Via1 to Via4 (4 and
-2.2 Ohm for TopVia1 and TopVia2), the upper of the two extraction
-styles of the kit (9 Ohm a cut in the other). Every Metal1 rail reaches
-TopMetal1 through four such via levels. The sign-off command takes the
-kit's resistances whatever the database holds. The estimates here are
-likely pessimistic against the sign-off figure, by about a factor of
-two, and the two test modes stay within 1.6% even so.
+The drops agree within 6%, with about 10% less power here. An earlier
+version of the script solved the grid with the database's own layer
+resistances and gave 1.75% (VDD) and 1.66% (VSS) in func, and 1.36%
+and 1.44% in bist. Setting only the via layers to other values moved
+the func figure by 0.1 point, and setting the layers to the technology
+LEF's resistances brought it to the figures above, so the database's
+Metal1 resistance was the cause. The bist and scan_shift figures are
+therefore taken as comparable with the sign-off command's func figure.
 
 Run time
 --------
 
-The whole target took 499 s on two threads. The workload's two
+The whole target took 494 s on two threads. The workload's two
 simulations of the netlist, one for its verdict and window and one that
 stops at the window's end, take 442 s of it. The bist and scan_shift
 simulations take 16 s and 28 s, and each session of the layout tool a
@@ -267,6 +268,9 @@ gives.
        and the script stops
    * - bist window start at 3,000 ns, before the TAP can reach it
      - ``TAP ready at 5150.0 ns, too late for a window from 3000.0 ns``
+   * - the standard-cell LEF given as the technology LEF
+     - ``only 0 layer resistances read from .../sg13g2_stdcell.lef``,
+       exit 1
 
 Not covered
 ===========
