@@ -540,21 +540,20 @@ pad carries a sym_clk sample and scan enable is low, so the gate holds
 the head's scan input constant and no path from the pad into a core_clk
 head is timed.
 
-.. list-table:: Scan chains of the placed layout
+.. list-table:: Scan chains of layout run 28 (final layout, scan report)
    :header-rows: 1
 
    * - Item
      - Value
    * - Scan flops
-     - 5305
+     - 5446
    * - Chains
-     - 8, of 663 to 664 flops
+     - 8, of 680 to 681 flops
    * - Lockup latches
-     - 7 (run 20), 5 on the final layout of run 25, where the chains
-       change clock domain five times
+     - 3 on the final layout of run 28, where the chains change clock
+       domain three times
    * - Stitch wiring, global route
-     - 2.4% of all signal wiring (run 20), 2.0% on the final layout of
-       run 25
+     - 1.93% of all signal wiring on the final layout of run 28
 
 8 Placement and routing
 =======================
