@@ -134,9 +134,9 @@ still to be built says so.
        registers; hold buffers only for what remains.
      - Hold slack at every corner in every mode in the sign-off runs (no
        negative slack), with the macros clocked 0.76 to 0.88 ns ahead:
-       147 hold buffers in layout run 21, and 148 in run 25 (54 behind
-       the tree, 94 after global route), worst hold +0.020 ns at the
-       fast corner.
+       147 hold buffers in layout run 21, 148 in run 25 and 237 in run
+       28, worst hold +0.035 ns at the fast corner in the full sign-off
+       run of run 28.
    * - B4
      - A 150 um channel holds 252,000 um2 of the 255,000 um2 that the FFE
        needs, because a 10 x 16 multiplier takes about 600 cells.
@@ -210,9 +210,11 @@ still to be built says so.
        Shift-DR, data and enable on the falling edge; the instruction
        register and the BIST request load on the falling edge in
        Update-IR (specification 7.2).
-     - TAP timing in every mode and corner of the sign-off runs on
-       layouts 27 and 28 (slack passes); the tdo release check of the
-       bench is listed as open in the README until it lands.
+     - TAP timing in every mode and corner of the full sign-off run on
+       layout 28 (slack passes); the bench's tap run checks where tdo is
+       driven and the falling-edge update, and the netlist tests check
+       that tdo is high impedance outside the shift states (passed in
+       that run).
    * - P3
      - Only Metal1 to Metal5 were blocked in the keep-out corner, so the
        GDS carried TopMetal1 and TopMetal2 stripes, their vias and fill
@@ -222,7 +224,7 @@ still to be built says so.
        end at its edge and all fill there is removed; one definition
        feeds the flow, the fill and the check (physical description 1.2).
      - make check-keepout on the final GDS: 2,594 shapes on the GDS of
-       run 25 (fails), none on runs 27 and 28.
+       run 25 (fails), none on runs 27 and 28 (run 28 in make signoff).
    * - P4
      - The locked top signal layer counted the chip's ports, which stand
        on their TopMetal2 bond pads, so it could never pass.
@@ -238,5 +240,6 @@ still to be built says so.
      - None in the kit: every three-state or bidirectional pad of the kit
        stops at 10 pF. The item stands in the pending list with its
        figure (10.25 pF).
-     - Sign-off electrical check, capacitance items (run 27).
+     - Sign-off electrical check, capacitance items (runs 27 and 28,
+       the full sign-off run of run 28 included): open.
 

@@ -301,6 +301,8 @@ The runs that decided something have a record of their own:
 full sign-off run) and ``r07_bond_pads_fill.rst`` (bond pads, ring gap,
 macro spacing, fill and the recorded sign-off runs) and
 ``r08_five_banks_tdo_keepout.rst`` (FB_TAPS 164, three-state TDO, the
-keep-out on every layer, runs 26 to 28). ``r00_synthesis.rst`` holds the
+keep-out on every layer, runs 26 to 28) and ``r09_signoff_release.rst``
+(the full sign-off and release runs of run 28).
+``ir_modes.rst`` holds the power and drop per rail of each mode. ``r00_synthesis.rst`` holds the
 cell counts of the first synthesis and the choice of FB_TAPS.
 ``signoff.csv`` holds the sign-off command's recorded figures.
