@@ -141,13 +141,36 @@ repeats the step with the corrected script.
 4 Release run
 =============
 
-The release run's verdict is given in section 5 once it has ended.
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh checkout of c5b50dd
+took 2,052 s, and no layout stage ran. Eight of its nine steps passed.
+The sign-off run gave SIGNOFF FAIL, as a release fails on an open item,
+and the one failed check is electrical, with the same twelve tdo
+capacitance items. Its record check compared 19 figures with
+runs/signoff.csv, and all were within their bounds, so the README's
+figures were reproduced. The tables that make handoff-docs wrote from it
+equal the committed ones.
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 1420 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL mirabelle_dfe (not signed off): 29 passed; failed: electrical;
+     not applicable: frozen, rebuilt, levels, faults
+
+A release of over 10,000 cells leaves out the kit's extra DRC rules,
+whatever the configuration asks (``note: the kit's extra rules were not
+run: this is a release of over 10,000 cells``). They were run in the
+recorded run above, on the same GDS, with no marker. The other steps
+gave the figures of section 2 again: antenna 0 markers, scan shift and
+netlist tests passed, drop per mode with the corrected script as in
+section 3, and keep-out and layer checks passed.
 
 5 Not run or open
 =================
 
 - The tdo capacitance item stays open. A release allows no open item,
-  so release 1.0 is not made.
+  so the release run fails and release 1.0 is not made.
 - Four mutants survive, as listed in the README.
 - The hand-off LEF outline is 2.88 um taller than the die, whose
   lower edge stands at y = 2.88 um (integration notes, Delivered views).
