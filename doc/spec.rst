@@ -906,6 +906,10 @@ description (doc/test_access.rst).
      - one clock pad pulses at a time, so no capture path crosses between
        the domains
 
+A shift leaves every flip-flop of the chains undefined for functional use,
+so the core must be reset with rst_n after scan mode is left and before
+the stream starts.
+
 7.2 TAP
 -------
 
