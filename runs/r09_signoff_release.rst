@@ -166,6 +166,18 @@ gave the figures of section 2 again: antenna 0 markers, scan shift and
 netlist tests passed, drop per mode with the corrected script as in
 section 3, and keep-out and layer checks passed.
 
+A plain ``make signoff`` on a fresh checkout of 9d39b0d, with the extra
+rules, then took 5,862 s. All nine steps passed, no layout stage ran,
+and the tables of doc/generated came out equal to the committed ones.
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 5848 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN mirabelle_dfe (not signed off): 29 passed; open: electrical;
+     not applicable: frozen, rebuilt, levels, faults
+   9 passed, 0 failed
+
 5 Not run or open
 =================
 
