@@ -50,12 +50,6 @@ gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 [decks]
 extra_rules = true
 
-# Die of the outline derived at 52% utilization at the floorplan for
-# FB_TAPS 164 (physical description, core and die): 2413.44 um square
-[[goal]]
-figure = "die_area_um2"
-max    = 5824693
-
 # Pad cells of each corner
 [[corner]]
 name      = "slow_1p08V_125C"

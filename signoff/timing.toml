@@ -56,11 +56,11 @@ output_ns = [0.0, 25.0]
 # Pad outside pins
 # ======================================================================
 
-# The board's 10 pF load lies past the output pads' own Liberty limits,
-# which their tables reach beyond
+# The board loads (10 pF, 5 pF on tdo) lie past the output pads' own
+# Liberty limits, which their tables reach beyond
 [[timing.macro_pin]]
 name   = ["u_pad_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_lock/pad", "u_pad_tdo/pad"]
-reason = "outside pins of the output pads, loaded with the board's 10 pF, which the pads' delay tables cover though their max_capacitance and max_transition lie below it"
+reason = "outside pins of the output pads, loaded with the board's 10 pF (5 pF on tdo), which the pads' delay tables cover though their max_capacitance and max_transition lie below it"
 
 # ======================================================================
 # Crossings
