@@ -202,8 +202,8 @@ $(RESULT)/5_route.def: $(HASH)/eco.key
 
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-# The seal ring spans the die, whose corner stands 2.88 um up. It is
-# drawn again when the die or the kit's script changes.
+# The seal ring spans the die. It is drawn again when the die or the
+# kit's script changes.
 $(HASH)/seal.key: $(RESULT)/3_place.def FORCE
 	$(call key,seal,$(KIT_KLAYOUT)/tech/scripts/sealring.py,$(shell sed -n '/^DIEAREA/p' $(RESULT)/3_place.def))
 

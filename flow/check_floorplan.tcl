@@ -47,11 +47,18 @@ set side   [um [$core dx]]
 set margin [list [um [expr {$cx0 - [$die xMin]}]] [um [expr {$cy0 - [$die yMin]}]] \
                  [um [expr {[$die xMax] - $cx1}]] [um [expr {[$die yMax] - $cy1}]]]
 verdict core_square [expr {[$core dx] == [$core dy]}] [format "core %.2f x %.2f um" $side [um [$core dy]]]
+verdict die_origin [expr {[$die xMin] == 0 && [$die yMin] == 0}] \
+    [format "die corner at (%.2f, %.2f) um" [um [$die xMin]] [um [$die yMin]]]
+verdict die_side [expr {[$die dx] == [$die dy] && [$die dx] == [$core dx] + 720 * $dbu}] \
+    [format "die %.2f um, core + 720 um wanted" [um [$die dx]]]
+
+# The core corner sits on the row grid, so a margin may be short of
+# 360 um by less than one row.
 set margin_ok 1
 foreach m $margin {
-    if {abs($m - 360.0) > 0.01} { set margin_ok 0 }
+    if {$m < 360.0 - 3.78 || $m > 360.0 + 3.78} { set margin_ok 0 }
 }
-verdict die_margin $margin_ok "core to die edge $margin um, 360 um wanted"
+verdict die_margin $margin_ok "core to die edge $margin um, 360 um within a row wanted"
 
 set cell_area  0.0
 set macro_area 0.0

@@ -67,15 +67,17 @@ puts [format "Floorplan: core %.2f um (%.0f steps), die %.2f + 2 x %.0f = %.2f u
     $core_side [expr {$core_side / $step}] $core_side $margin $die_side \
     [expr {100 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
 
-# Rows are laid on a grid of whole sites and rows from (0, 0). The die
-# is moved up and right by the least amount that puts the core corner,
-# 360 um inside it, on that grid.
+# The die starts at the origin, so that the DEF, the GDS and the LEF
+# share one outline. Rows are laid on a grid of whole sites and rows
+# from there, and the core corner is the first grid point at least
+# 360 um inside the die. The north and east margins are shorter by the
+# rounding (2.88 um on the north side).
 set site_w   0.48
 set row_h    3.78
-set die_x0   [expr {ceil($margin / $site_w - 1e-9) * $site_w - $margin}]
-set die_y0   [expr {ceil($margin / $row_h - 1e-9) * $row_h - $margin}]
-set core_x0  [expr {$die_x0 + $margin}]
-set core_y0  [expr {$die_y0 + $margin}]
+set die_x0   0.0
+set die_y0   0.0
+set core_x0  [expr {ceil($margin / $site_w - 1e-9) * $site_w}]
+set core_y0  [expr {ceil($margin / $row_h - 1e-9) * $row_h}]
 puts [format "Floorplan: die corner at (%.2f, %.2f), core corner at (%.2f, %.2f)" $die_x0 $die_y0 $core_x0 $core_y0]
 
 # Pad ring: the longest side must hold its pads between the corners
