@@ -12,6 +12,7 @@ set out  $::env(HANDOFF_OUT)
 set spef $out/mirabelle_dfe.spef
 file mkdir $out/sdc $out/logs
 read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
 
 if {$step ni {views sdc recheck liberty}} {
     puts "handoff: unknown step $step (views, sdc, recheck, liberty)"
@@ -98,5 +99,26 @@ if {$step eq "liberty"} {
     read_sdc $undriven
     read_spef $spef
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name mirabelle_dfe_$cell_corner $out/mirabelle_dfe_$cell_corner.lib
+    set view $out/mirabelle_dfe_$cell_corner.lib
+    write_timing_model -library_name mirabelle_dfe_$cell_corner $view
+
+    # The model keeps the pad cells' own capacitance limits of about 2 pF
+    # on the outputs. Each output gets the board load that its pad's
+    # tables allow instead, with the pad library that sign-off reads.
+    set pad_map $out/logs/pads_$corner.txt
+    set map [open $pad_map w]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_IOPad* [$master getName]]} {
+                puts $map "[$bterm getName] [$master getName]"
+            }
+        }
+    }
+    close $map
+    set pad_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_${pad_corner}.lib
+    puts [exec python3 [file join [file dirname [info script]] liberty_limits.py] $view $pad_lib $pad_map]
 }
