@@ -4,6 +4,9 @@
 
 THREADS ?= 8
 
+# Versions of the synthesis and layout tools, part of every stage key
+TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1); $(shell $(LAYPNR) -version 2>&1 | head -1)
+
 # ======================================================================
 # Synthesis
 # ======================================================================
