@@ -36,15 +36,32 @@ REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB) $(BOND_LIB)
 # Content keys
 # ======================================================================
 
-# A stage's key file is rewritten only when the content of its inputs
-# changes, so that make redoes a stage for a real change alone.
+# A stage's key file lists each input with its SHA-256 and is rewritten
+# only when the content of an input changes, so that make redoes a stage
+# for a real change alone and says which input changed. A missing input
+# stops make.
 # $(call key,NAME,FILES,WORDS)
 define key
 	@mkdir -p $(HASH)
-	@new=$(HASH)/$(1).new.$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$new; \
+	@new=$(HASH)/$(1).new.$$$$; \
+	 sha256sum $(2) > $$new || { rm -f $$new; echo "key $(1): an input cannot be read"; exit 1; }; \
+	 echo '$(3)' >> $$new; \
 	 if cmp -s $$new $(HASH)/$(1).key; then rm $$new; \
-	 else mv $$new $(HASH)/$(1).key; echo "key $(1) changed"; fi
+	 else echo "key $(1) changed:"; \
+	      if [ -f $(HASH)/$(1).key ]; then diff $(HASH)/$(1).key $$new | sed -n 's/^< /  was /p; s/^> /  now /p'; \
+	      else echo "  first key"; fi; \
+	      mv $$new $(HASH)/$(1).key; fi
 endef
+
+# The kit's views and the tool versions, an input of every stage
+KIT_VIEWS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+             $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(REFERENCE_LIBS) \
+             $(foreach corner,fast_1p32V_m40C typ_1p20V_25C,$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
+             $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+$(HASH)/kit.key: FORCE
+	$(call key,kit,$(KIT_VIEWS),$(TOOL_VERSIONS))
 
 # Timing of a saved database in every mode, one summary line a mode
 # $(call time_modes,DATABASE,FOLDER,SETTINGS)
@@ -75,20 +92,20 @@ define count_steps
 	[ $$failed -eq 0 ]
 endef
 
-$(HASH)/synth.key: FORCE
-	$(call key,synth,design.json $(SOURCES) tools/synth.tcl $(BOND_LIB) $(SDC_ALL),$(THREADS))
+$(HASH)/synth.key: $(HASH)/kit.key FORCE
+	$(call key,synth,$(HASH)/kit.key design.json $(SOURCES) tools/synth.tcl tools/tools.mk $(BOND_LIB) $(SDC_ALL),$(THREADS))
 
 $(HASH)/floorplan.key: $(RESULT)/1_synth.v FORCE
-	$(call key,floorplan,$(RESULT)/1_synth.v $(FLOORPLAN_FILES) $(SDC_ALL),$(CORE_UTIL_TARGET))
+	$(call key,floorplan,$(HASH)/kit.key $(RESULT)/1_synth.v $(FLOORPLAN_FILES) $(SDC_ALL),)
 
 $(HASH)/place.key: $(RESULT)/2_floorplan.odb FORCE
-	$(call key,place,$(RESULT)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl,)
+	$(call key,place,$(HASH)/kit.key $(RESULT)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl flow/fastroute.tcl $(SDC_ALL),)
 
 $(HASH)/dplace.key: $(RESULT)/3_4_place_resized.odb FORCE
-	$(call key,dplace,$(RESULT)/3_4_place_resized.odb flow/config.mk flow/repair.tcl,)
+	$(call key,dplace,$(HASH)/kit.key $(RESULT)/3_4_place_resized.odb flow/config.mk flow/repair.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),)
 
 $(HASH)/cts.key: $(RESULT)/3_place.def FORCE
-	$(call key,cts,$(RESULT)/3_place.odb flow/config.mk flow/clock_tree_path.py flow/post_cts.tcl flow/modes.tcl $(SDC_ALL),)
+	$(call key,cts,$(HASH)/kit.key $(RESULT)/3_place.odb flow/config.mk flow/clock_tree_path.py flow/post_cts.tcl flow/modes.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),)
 
 # ======================================================================
 # Synthesis
@@ -161,7 +178,7 @@ $(RESULT)/4_cts.def: $(HASH)/cts.key $(CTS_LIBS)
 # ======================================================================
 
 $(HASH)/route.key: $(RESULT)/4_cts.def FORCE
-	$(call key,route,$(RESULT)/4_cts.odb flow/config.mk flow/pre_groute.tcl flow/fastroute.tcl flow/modes.tcl,)
+	$(call key,route,$(HASH)/kit.key $(RESULT)/4_cts.odb flow/config.mk flow/pre_groute.tcl flow/fastroute.tcl flow/modes.tcl $(SDC_ALL),)
 
 route: $(RESULT)/5_3_fillcell.odb
 
@@ -182,7 +199,7 @@ $(RESULT)/5_3_fillcell.odb: $(HASH)/route.key
 ROUTE_SETTING = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
 $(HASH)/eco.key: $(RESULT)/5_3_fillcell.odb FORCE
-	$(call key,eco,$(RESULT)/5_3_fillcell.odb flow/eco.tcl flow/load.tcl flow/fastroute.tcl flow/config.mk $(SDC_ALL),)
+	$(call key,eco,$(HASH)/kit.key $(RESULT)/5_3_fillcell.odb flow/eco.tcl flow/load.tcl flow/fastroute.tcl flow/config.mk $(SDC_ALL),)
 
 eco: $(RESULT)/5_route.def
 
@@ -219,7 +236,7 @@ $(BUILD)/seal/sealring.gds: $(HASH)/seal.key
 final: $(RESULT)/6_final.gds
 
 $(HASH)/final.key: $(RESULT)/5_route.def FORCE
-	$(call key,final,$(RESULT)/5_route.odb flow/config.mk flow/fill_keepout.tcl flow/fill.py,)
+	$(call key,final,$(HASH)/kit.key $(RESULT)/5_route.odb flow/config.mk flow/fill_keepout.tcl flow/fill.py,)
 
 $(RESULT)/6_final.gds: $(HASH)/final.key $(BUILD)/seal/sealring.gds
 	rm -f $(RESULT)/6_*
