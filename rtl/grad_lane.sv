@@ -194,7 +194,7 @@ module grad_lane #(
                 b_req[g] <= 1'b0;
             end else begin
                 a_req[g] <= lane_read || trk_read;
-                b_req[g] <= lane_write || trk_write || (init_we && !func_block);
+                b_req[g] <= !func_block && (lane_write || trk_write || init_we);
             end
         end
 

@@ -93,7 +93,8 @@ module mbist (
         SWITCH = 3'd3,
         FLUSH  = 3'd4,
         SHIFT  = 3'd5,
-        FINISH = 3'd6
+        FINISH = 3'd6,
+        HOLD   = 3'd7
     } bist_state_t;
 
     bist_state_t state;
@@ -126,8 +127,15 @@ module mbist (
 
             case (state)
                 // The macros need both ports idle in the cycle before and
-                // the cycle after bist_en rises. The clear cycle is the one
-                // before, and the registered commands give the one after.
+                // the cycle after bist_en rises. Functional requests that
+                // were registered before active rose reach the macros in
+                // the hold cycle, the clear cycle is the idle one before,
+                // and the registered commands give the one after.
+                HOLD: begin
+                    state      <= CLEAR;
+                    bist_clear <= 1'b1;
+                end
+
                 CLEAR: begin
                     state       <= MARCH;
                     bist_en     <= 1'b1;
@@ -193,11 +201,10 @@ module mbist (
                 // IDLE and FINISH
                 default: begin
                     if (start) begin
-                        state      <= CLEAR;
-                        active     <= 1'b1;
-                        done       <= 1'b0;
-                        bist_clear <= 1'b1;
-                        bist_port  <= 1'b0;
+                        state     <= HOLD;
+                        active    <= 1'b1;
+                        done      <= 1'b0;
+                        bist_port <= 1'b0;
                     end
                 end
             endcase
