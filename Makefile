@@ -10,6 +10,7 @@ HASH   := $(BUILD)/hash
 
 include tools/tools.mk
 include tools/netsim.mk
+include tools/sram_compare.mk
 include flow/handoff.mk
 include flow/ir_modes.mk
 
@@ -199,7 +200,7 @@ $(RESULT)/5_3_fillcell.odb: $(HASH)/route.key
 ROUTE_SETTING = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
 $(HASH)/eco.key: $(RESULT)/5_3_fillcell.odb FORCE
-	$(call key,eco,$(HASH)/kit.key $(RESULT)/5_3_fillcell.odb flow/eco.tcl flow/load.tcl flow/fastroute.tcl flow/config.mk $(SDC_ALL),)
+	$(call key,eco,$(HASH)/kit.key $(KIT_RULES) $(RESULT)/5_3_fillcell.odb flow/eco.tcl flow/load.tcl flow/fastroute.tcl flow/config.mk $(SDC_ALL),)
 
 eco: $(RESULT)/5_route.def
 
@@ -207,6 +208,7 @@ $(RESULT)/5_route.def: $(HASH)/eco.key
 	rm -f $(RESULT)/5_route.odb $(RESULT)/5_route.v $(RESULT)/6_*
 	ECO_IN=$(RESULT)/5_3_fillcell.odb ECO_OUT=$(RESULT)/5_route.odb ECO_DEF=$@.tmp \
 	ECO_NETLIST=$(RESULT)/5_route.v ECO_REPORT=$(REPORT)/eco \
+	ECO_RULES=$(KIT_RULES) ECO_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	MIN_ROUTING_LAYER=$(call ROUTE_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call ROUTE_SETTING,MAX_ROUTING_LAYER) \
 	FILL_CELLS="$(call ROUTE_SETTING,FILL_CELLS)" \
 	    $(RUN_LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
@@ -417,7 +419,7 @@ ci-flow:
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 # Each step of ci runs even when an earlier one failed, and counts once
-CI_STEPS := ci-signoff ci-place early equivalence ci-scan ci-netsim
+CI_STEPS := ci-signoff sram-compare ci-place early equivalence ci-scan ci-netsim
 
 ci:
 	$(call count_steps,ci,$(CI_STEPS))
