@@ -2,8 +2,9 @@
 # eco.tcl    Last timing repairs on the routed layout
 # ----------------------------------------------------------------------
 # Run with ECO_IN (routed .odb), ECO_OUT (.odb), ECO_DEF, ECO_NETLIST,
-# ECO_REPORT (folder), and the flow's MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER and FILL_CELLS in the environment
+# ECO_REPORT (folder), ECO_RULES (the kit's extraction rules),
+# ECO_TECH_LEF, and the flow's MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and
+# FILL_CELLS in the environment
 
 set flow_dir [file dirname [info script]]
 set ::env(LOAD_CORNER) slow
@@ -21,10 +22,7 @@ set block [ord::get_db_block]
 set out   $::env(ECO_REPORT)
 file mkdir $out
 
-# ======================================================================
-# Modes at the slow and the fast corner
-# ======================================================================
-
+# Libraries of each corner
 set slow_libraries {}
 set fast_libraries {}
 foreach library [get_libs *] {
@@ -35,22 +33,128 @@ foreach library [get_libs *] {
         lappend slow_libraries $name
     }
 }
+
+# ======================================================================
+# Parasitics
+# ======================================================================
+
+# The database and the platform's RC settings keep via resistances of a
+# tenth of the technology LEF's, which moved the clock arrival at the
+# macros by 45 ps (layout run 29). The cut layers take the LEF's values
+# for each extraction.
+set via_ohms {}
+set lef [open $::env(ECO_TECH_LEF)]
+set layer_name ""
+while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer_name $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer_name} {
+        set layer_name ""
+    } elseif {$layer_name ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+            dict set via_ohms $layer_name $ohms
+        }
+    }
+}
+close $lef
+if {[dict size $via_ohms] < 7} {
+    puts "ECO: only [dict size $via_ohms] via resistances read from $::env(ECO_TECH_LEF)"
+    exit 1
+}
+
+# The kit has typical extraction rules alone. The slow and fast corners
+# take the wire capacitance 12% higher and lower, as the sign-off
+# parasitics of those corners do.
+set corner_scale {slow 1.12 fast 0.88}
+
+# Port nets are left out. Each is the pad cell's own pad metal and the
+# bond pad, which the pad's tables already hold; extracted, they put
+# 1.5 pF on core_clk and 37 ps too much clock reconvergence credit into
+# every hold check (layout run 29).
+proc eco_parasitics {} {
+    global block out corner_scale via_ohms
+    dict for {name ohms} $via_ohms {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 typical
+    extract_parasitics -ext_model_file $::env(ECO_RULES)
+    write_spef $out/extracted.spef
+
+    set ports {}
+    foreach net [$block getNets] {
+        if {[llength [$net getBTerms]] > 0} {
+            dict set ports [$net getName] 1
+        }
+    }
+    set spef [open $out/extracted.spef]
+    set names {}
+    set kept {}
+    set skip 0
+    while {[gets $spef line] >= 0} {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+            dict set names *$index [string map {\\ {}} $name]
+        }
+        if {[regexp {^\*D_NET (\S+) } $line -> id]} {
+            set name [expr {[dict exists $names $id] ? [dict get $names $id] : $id}]
+            set skip [dict exists $ports $name]
+        }
+        if {!$skip} {
+            lappend kept $line
+        } elseif {$line eq "*END"} {
+            set skip 0
+        }
+    }
+    close $spef
+
+    dict for {corner scale} $corner_scale {
+        set file [open $out/$corner.spef w]
+        foreach line $kept {
+            if {[string match {\*C_UNIT *} $line]} {
+                set line "*C_UNIT $scale PF"
+            }
+            puts $file $line
+        }
+        close $file
+        read_spef -name $corner $out/$corner.spef
+    }
+}
+
+# ======================================================================
+# Modes at the slow and the fast corner
+# ======================================================================
+
+source $platform/setRC.tcl
+eco_parasitics
+
 set ::clock_tree_built 1
 foreach mode {func scan_shift scan_capture bist} {
     read_sdc -mode $mode [file join $flow_dir sdc $mode.sdc]
     set_mode $mode
     set_propagated_clock [all_clocks]
-    define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
-    define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libraries -spef slow
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libraries -spef fast
 }
 set_mode func
 
-source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+# Pins over their capacitance limit, the pad pins that face the board
+# left out
+proc capacitance_misses {label} {
+    global out
+    report_check_types -max_capacitance -violators > $out/capacitance_$label.rpt
+    set misses {}
+    set report [open $out/capacitance_$label.rpt]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin] && ![string match u_pad_*/pad $pin]} {
+            lappend misses $pin
+        }
+    }
+    close $report
+    return [lsort -unique $misses]
+}
 
 proc eco_slack {label} {
     global out
-    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
     set setup [worst_slack -max]
     set hold  [worst_slack -min]
     set report [open $out/slack_$label.txt w]
@@ -62,8 +166,10 @@ proc eco_slack {label} {
     close $report
     report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold_paths_$label.rpt
     report_checks -path_delay max -group_path_count 5 -digits 3 > $out/setup_paths_$label.rpt
-    puts [format "ECO %s: setup %.3f ns, hold %.3f ns" $label $setup $hold]
-    return [list $setup $hold]
+    set misses [capacitance_misses $label]
+    puts [format "ECO %s: setup %.3f ns, hold %.3f ns, %d pins over their capacitance limit" \
+        $label $setup $hold [llength $misses]]
+    return [list $setup $hold $misses]
 }
 
 # ======================================================================
@@ -75,9 +181,9 @@ proc eco_slack {label} {
 set setup_margin 0.05
 set hold_margin  0.02
 
-lassign [eco_slack before] setup hold
+lassign [eco_slack before] setup hold misses
 set changed 0
-if {$setup < $setup_margin || $hold < $hold_margin} {
+if {$setup < $setup_margin || $hold < $hold_margin || [llength $misses] > 0} {
 
     # ==================================================================
     # Repair
@@ -91,6 +197,15 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
     remove_fillers
     source [file join $flow_dir fastroute.tcl]
     global_route -start_incremental
+
+    # A buffer at the driver takes the long wire of each pin over its
+    # capacitance limit
+    foreach pin $misses {
+        set net [[[$block findITerm $pin] getNet] getName]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [string map {[ \\[ ] \\]} $net] \
+            -buffer_name eco_load -net_name eco_load
+        puts "ECO: buffer after $pin on net $net"
+    }
     if {$hold < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
     }
@@ -128,7 +243,8 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
     global_connect
     check_placement
 
-    lassign [eco_slack after] setup hold
+    eco_parasitics
+    lassign [eco_slack after] setup hold misses
 } else {
     puts "ECO: no repair needed"
 }
