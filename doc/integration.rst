@@ -191,11 +191,16 @@ they already hold the insertion delay of the trees.
 5.1 Loads and drive
 -------------------
 
-The timing of the chip holds for every output driving 10 pF, with each
-input driven by a strong buffer of the kit (sg13g2_buf_8) in the
-constraints. Each signal pad adds the capacitance of its pad cell and
-bond pad, which the Liberty view of section 8 gives per pin. The output
-pads are push-pull at 16 mA, apart from tdo, which is three-state.
+The timing of the chip holds for every output driving 10 pF of board
+load, apart from tdo, which is timed into 5 pF, with each input driven by
+a strong buffer of the kit (sg13g2_buf_8) in the constraints. Each signal
+pad adds the capacitance of its pad cell and bond pad, which the Liberty
+view of section 8 gives per pin. The output pads are push-pull at 16 mA,
+apart from tdo, which is three-state.
+
+tdo drives the TDI of the next device in the JTAG chain and a short
+trace. The three-state pad's tables end at 10 pF with its own pad pin
+(0.25 pF), so a board that hangs more than 5 pF on tdo must buffer it.
 
 5.2 Stream ports
 ----------------
@@ -319,18 +324,36 @@ cell corners with typical wires.
 The Liberty views are written from the functional constraints without
 the board driver, because the view would count the driver's delay into
 every arc from an input. Note that the view leaves out path exceptions
-with -to, which bound the level outputs spi_miso, irq and lock, and that
-its output pins keep the pad cells' own capacitance limit of about 2 pF,
-which any board load exceeds. The pad cells' tables reach well beyond
-10 pF, so that limit is waived at the board. The voltage map of the view
-gives IOVDD the core voltage of the corner; the pad ring voltages are
-those of section 2.2.
+with -to, which bound the level outputs spi_miso, irq and lock. The view
+writer gives each output the pad cells' own capacitance limit of about
+2 pF, which any board load exceeds, so the view script replaces it on every
+output pin with the board load that the pad's tables allow: the largest
+load of the pad pin's tables less that pin's own capacitance, from the pad
+library of the corner. The table below gives the limits.
+
+.. list-table:: Capacitance limit of the outputs in the Liberty views
+   :header-rows: 1
+
+   * - Outputs
+     - Pad cell
+     - Table range
+     - Pad pin
+     - max_capacitance
+   * - out_*, spi_miso, irq, lock
+     - sg13g2_IOPadOut16mA
+     - 15 pF
+     - none given
+     - 15.000 pF at every corner
+   * - tdo
+     - sg13g2_IOPadTriOut16mA
+     - 10 pF
+     - 0.249, 0.241, 0.235 pF (slow, typical, fast)
+     - 9.751, 9.759, 9.765 pF
+
+The voltage map of the view gives IOVDD the core voltage of the corner;
+the pad ring voltages are those of section 2.2.
 
 Each self-contained SDC is timed again by ``make handoff`` against the
 file that it was written from, and the target stops if the worst setup
 or hold slack differs. The scan_capture file lists the flip-flops of
 each clock domain by name, so it is far larger than the others.
-
-The LEF counts its size from the origin, while the die's lower edge
-stands 2.88 um above it (section 6), so the LEF outline is 2.88 um taller
-than the die.

@@ -110,7 +110,7 @@ and is driven only in Shift-IR and Shift-DR. Times are at the pads.
      - out
      - north
      - tck
-     - changes on the falling edge
+     - changes on the falling edge, into 5 pF
      - test data out, high impedance outside Shift-IR and Shift-DR
    * - irq
      - out
@@ -130,6 +130,12 @@ and is driven only in Shift-IR and Shift-DR. Times are at the pads.
      - static
      - held during test
      - enables the private TAP instructions
+
+Every output is specified into a board load of 10 pF, apart from tdo,
+which is specified into 5 pF: the TDI of the next device in the JTAG chain
+and a short trace. A board that hangs more than 5 pF on tdo must buffer it,
+because the three-state pad's tables end at 10 pF with its own pad pin
+(0.25 pF).
 
 The 20 supply pads are distributed over the sides as the table below gives.
 Core pads (VDD, VSS) use sg13g2_IOPadVdd and sg13g2_IOPadVss, and pad ring
@@ -459,7 +465,7 @@ The register is shifted out least significant bit first.
 
 Macro m is numbered: 0 and 1 u_ffbank0 and 1, 2 to 6 u_fbbank0 to 4, 7
 u_gff_ping, 8 u_gff_pong, 9 u_gfb_ping, 10 u_gfb_pong, 11 u_kstate, 12
-u_kcov. With DONE low every other bit reads zero. A run takes 5,261
+u_kcov. With DONE low every other bit reads zero. A run takes 5,262
 core cycles (39.6 us).
 
 4 Scan

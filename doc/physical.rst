@@ -27,8 +27,13 @@ common multiple of the site width (0.48 um) and the row height
 
 The die adds 360 um on each side of the core: 70 um for the seal ring,
 70 um for the bond pads, 180 um for the pad row and 40 um for the core
-ring. The die corner is moved 2.88 um up from the origin, so that the
-core corner lands on the row grid.
+ring. The die's lower left corner stands at the origin, so that the DEF,
+the GDS and the hand-off LEF share one outline. Rows are laid on a grid of
+whole sites (0.48 um) and rows (3.78 um) from the origin, and the core
+corner is the first grid point at least 360 um inside the die, at
+(360.00, 362.88) um. The north margin is therefore 357.12 um, which
+leaves 6.12 um between the core ring (31 um wide with its offset) and the
+pad row.
 
 .. list-table:: Core and die at FB_TAPS = 164 (layout run 27)
    :header-rows: 1
@@ -52,7 +57,7 @@ core corner lands on the row grid.
    * - Core corner
      - (360.00, 362.88) um
 
-The die area of this outline is a goal of the sign-off configuration.
+The die area of this outline is a goal of the sign-off limits.
 
 1.2 Keep-out corner
 -------------------

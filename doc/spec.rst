@@ -40,6 +40,27 @@ The registers, ports and protocols seen from outside are specified in the
 interface description (doc/interface.rst). This document specifies the
 function, the arithmetic, the schedule and the implementation.
 
+Each output is timed into the board load below. tdo drives the TDI of the
+next device in the board's JTAG chain and a short trace. The three-state
+pad's tables end at 10 pF with its own pad pin (0.25 pF), so a board that
+hangs more than 5 pF on tdo must buffer it.
+
+.. list-table:: Board load of the outputs
+   :header-rows: 1
+
+   * - Outputs
+     - Pad cell
+     - Board load
+   * - out_soft[9:0], out_dec[2:0], out_valid, out_seg_sync, out_fld_sync
+     - sg13g2_IOPadOut16mA
+     - 10 pF
+   * - spi_miso, irq, lock
+     - sg13g2_IOPadOut16mA
+     - 10 pF
+   * - tdo
+     - sg13g2_IOPadTriOut16mA
+     - 5 pF
+
 2 Function
 ==========
 
@@ -574,13 +595,20 @@ g_macro, so its full name is, for example, u_core.u_ffbank0.g_macro.u_macro.
 
 Every macro's read data is registered in its wrapper, with no logic between
 DOUT and the register, so a read presented in cycle t is available in cycle
-t + 2. A_DLY and B_DLY are tied to 1. A read and a write of one word of a 2P
-macro never fall in one cycle, because the lanes and the tracker always use
-different macros and each lane's read and write of a tap are 64 or more
-cycles apart from the next access to that word. A lane does not read in the
-first rotation of a segment, so after a bad boundary the first updates of
-the new segment never read a word that the last updates of the old one are
-writing.
+t + 2. A_DLY and B_DLY are tied to 1.
+
+The design never accesses one word of a two-port macro through both ports
+in one cycle while either port writes. The macro's datasheet gives the two
+ports no conflict handling, so the read data and the stored word of such a
+cycle are undefined, although the kit's behavioural model returns the old
+word. Such a cycle cannot occur, because the lanes and the tracker always
+use different macros and each lane's read and write of a tap are 64 or
+more cycles apart from the next access to that word. A lane does not read
+in the first rotation of a segment, so after a bad boundary the first
+updates of the new segment never read a word that the last updates of the
+old one are writing. The testbench's macro models stop the run on such an
+access, and on any access in the cycle before or after a rise of BIST_EN
+(section 6.3).
 
 4.3 Feedback length
 -------------------
@@ -833,7 +861,11 @@ down r0) on all 13 macros at once through their port A, then on the four
 two-port macros through port B. Each data background is a solid word of the
 bit. Addresses run over 0 to 255, and a 64-word macro ignores commands to
 addresses 64 and above. mbist switches A_BIST_EN and B_BIST_EN with both
-ports idle in the cycle before and after the change. The first failing
+ports idle in the cycle before and after the change. A start raises active
+(func_block of the units that own macro ports), which stops new functional
+requests and drops the gradient updates in flight. Requests registered
+before that reach the macros in the following HOLD cycle, the CLEAR cycle
+after it is idle, and bist_en rises at its end. The first failing
 compare of each macro sets its fail bit and holds its port and address. When
 the march ends, mbist shifts the 13 result registers into its status
 register and sets done. The status format is in the interface description.
@@ -841,7 +873,10 @@ The macros' contents are lost, so the core must be reset after BIST.
 
 bist_en rises once, after the cycle that clears the result registers, and
 stays high until reset, so that functional requests cannot reach the macros
-after the march. The change of bist_port between the two marches also has an
+after the march. A core reset lowers it at once, so a reset during a march
+can break the idle rule of the macros. The core initializes every macro
+after reset (table of section 3.2), so no word of that cycle is read before
+it is written again. The change of bist_port between the two marches also has an
 idle cycle on each side. A rising edge of the request after done starts a
 new run. A request that is already high when the core leaves reset starts
 none, because the core must be reset after every run.

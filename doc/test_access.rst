@@ -417,10 +417,13 @@ The request rises at the falling edge of tck in Update-IR of BIST_RUN.
    * - Start request through the two-stage synchronizer
      - 2 stages
      - 2
-   * - Start detected, IDLE to CLEAR, result registers cleared
+   * - Start detected, IDLE to HOLD, functional requests stopped
      - 1 state
      - 1
-   * - CLEAR to MARCH, bist_en raised
+   * - HOLD to CLEAR, the last functional requests served
+     - 1 state
+     - 1
+   * - CLEAR to MARCH, result registers cleared, bist_en raised
      - 1 state
      - 1
    * - March C- through port A of all 13 macros
@@ -440,12 +443,12 @@ The request rises at the falling edge of tck in Update-IR of BIST_RUN.
      - 131
    * - Total
      -
-     - 5,261
+     - 5,262
 
 Each march has six elements over 256 addresses. The write element up w0
 and the read element down r0 take one cycle an address, and the four
 elements that read and then write take two. At 133 MHz the run takes
-5,261 x 7.519 ns = 39.56 us. DONE then passes a two-stage synchronizer
+5,262 x 7.519 ns = 39.57 us. DONE then passes a two-stage synchronizer
 into tck before Capture-DR of BIST_STATUS can load it. The netlist test
 bist of tools/netsim.sh, which polls DONE through the TAP, saw it set
 40.1 us (5,333 core cycles) after BIST_RUN on the final netlist, which
@@ -476,7 +479,7 @@ is the length of the longest chain.
      - 10 tck
      - 1.0 us
    * - March (section 4.3)
-     - 5,261 core_clk cycles
+     - 5,262 core_clk cycles
      - 39.6 us
    * - Load BIST_STATUS
      - 10 tck
