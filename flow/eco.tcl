@@ -137,20 +137,27 @@ foreach mode {func scan_shift scan_capture bist} {
 }
 set_mode func
 
-# Pins over their capacitance limit, the pad pins that face the board
-# left out
-proc capacitance_misses {label} {
-    global out
-    report_check_types -max_capacitance -violators > $out/capacitance_$label.rpt
-    set misses {}
-    set report [open $out/capacitance_$label.rpt]
-    while {[gets $report line] >= 0} {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin] && ![string match u_pad_*/pad $pin]} {
-            lappend misses $pin
+# Nets with a pin over its capacitance or slew limit, the pad pins that
+# face the board left out
+proc limit_misses {label} {
+    global out block
+    set nets {}
+    foreach check {capacitance slew} {
+        report_check_types -max_$check -violators > $out/${check}_$label.rpt
+        set report [open $out/${check}_$label.rpt]
+        while {[gets $report line] >= 0} {
+            if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin] && ![string match u_pad_*/pad $pin]} {
+                set iterm [$block findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    puts "ECO: pin $pin of the $check report not found"
+                    exit 1
+                }
+                dict set nets [[$iterm getNet] getName] $pin
+            }
         }
+        close $report
     }
-    close $report
-    return [lsort -unique $misses]
+    return $nets
 }
 
 proc eco_slack {label} {
@@ -166,9 +173,9 @@ proc eco_slack {label} {
     close $report
     report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold_paths_$label.rpt
     report_checks -path_delay max -group_path_count 5 -digits 3 > $out/setup_paths_$label.rpt
-    set misses [capacitance_misses $label]
-    puts [format "ECO %s: setup %.3f ns, hold %.3f ns, %d pins over their capacitance limit" \
-        $label $setup $hold [llength $misses]]
+    set misses [limit_misses $label]
+    puts [format "ECO %s: setup %.3f ns, hold %.3f ns, %d nets over a capacitance or slew limit" \
+        $label $setup $hold [dict size $misses]]
     return [list $setup $hold $misses]
 }
 
@@ -183,7 +190,7 @@ set hold_margin  0.02
 
 lassign [eco_slack before] setup hold misses
 set changed 0
-if {$setup < $setup_margin || $hold < $hold_margin || [llength $misses] > 0} {
+if {$setup < $setup_margin || $hold < $hold_margin || [dict size $misses] > 0} {
 
     # ==================================================================
     # Repair
@@ -198,13 +205,14 @@ if {$setup < $setup_margin || $hold < $hold_margin || [llength $misses] > 0} {
     source [file join $flow_dir fastroute.tcl]
     global_route -start_incremental
 
-    # A buffer at the driver takes the long wire of each pin over its
-    # capacitance limit
-    foreach pin $misses {
-        set net [[[$block findITerm $pin] getNet] getName]
+    # A buffer at the driver takes the long wire of each net over a
+    # capacitance or slew limit. Such nets pass round a macro, whose
+    # Metal1 to Metal4 no wire crosses (1.4 mm for two cells 160 um
+    # apart on layout run 29).
+    dict for {net pin} $misses {
         insert_buffer -buffer_cell sg13g2_buf_4 -net [string map {[ \\[ ] \\]} $net] \
             -buffer_name eco_load -net_name eco_load
-        puts "ECO: buffer after $pin on net $net"
+        puts "ECO: buffer after the driver of net $net ($pin)"
     }
     if {$hold < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
