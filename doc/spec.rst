@@ -597,8 +597,8 @@ Every macro's read data is registered in its wrapper, with no logic between
 DOUT and the register, so a read presented in cycle t is available in cycle
 t + 2. A_DLY and B_DLY are tied to 1.
 
-The design never accesses one word of a two-port macro through both ports
-in one cycle while either port writes. The macro's datasheet gives the two
+Outside scan mode, the design never accesses one word of a two-port macro
+through both ports in one cycle while either port writes. The macro's datasheet gives the two
 ports no conflict handling, so the read data and the stored word of such a
 cycle are undefined, although the kit's behavioural model returns the old
 word. Such a cycle cannot occur, because the lanes and the tracker always
@@ -606,9 +606,11 @@ use different macros and each lane's read and write of a tap are 64 or
 more cycles apart from the next access to that word. A lane does not read
 in the first rotation of a segment, so after a bad boundary the first
 updates of the new segment never read a word that the last updates of the
-old one are writing. The testbench's macro models stop the run on such an
+old one are writing. In scan mode the chains drive the macro pins at random,
+so the macros' contents are lost, and the core must be reset after scan
+(section 7.1). The testbench's macro models stop the run on such an
 access, and on any access in the cycle before or after a rise of BIST_EN
-(section 6.3).
+(section 6.3), in every run outside scan mode.
 
 4.3 Feedback length
 -------------------
