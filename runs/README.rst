@@ -284,12 +284,51 @@ FB_TAPS = 128.
      - 0 (placed)
      - 0
      - -
+   * - 29a
+     - die at the origin, tdo at 5 pF (dd6944d); hold -0.022 ns and one
+       macro output over its capacitance at sign-off, unseen by the ECO
+     - GDS
+     - +0.314
+     - 0
+     - +0.029
+     - -
+     - 0
+     - -
+   * - 29b
+     - HOLD cycle before bist_en, ECO on sign-off parasitics (71f5ce2);
+       two nets over the slew limit at sign-off
+     - GDS
+     - +0.054
+     - 0
+     - +0.045
+     - -
+     - 0
+     - -
+   * - 29c
+     - run 29 with a 24 um east lane beside the gradient pairs; not kept
+     - GDS
+     - +0.072
+     - 0
+     - +0.068
+     - 37 (placed)
+     - 0
+     - -
+   * - 29
+     - ECO buffers nets over a slew limit too (184a016), rebuilt from an
+       empty build folder
+     - GDS
+     - +0.054
+     - 0
+     - +0.045
+     - 170 (placed)
+     - 0
+     - 694,300
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
 sym_clk in front of channel FF gave 938; none was kept. Runs 23 and 24
 were trials of the repair margins and corners that were not kept. Run
-28 is the state of the flow. From run 26 on, WNS and hold are the ECO
+29 is the state of the flow. From run 26 on, WNS and hold are the ECO
 stage's own figures over all modes and both corners (run 27: the
 sign-off run's func slow setup), with the layout tool's extraction.
 
@@ -301,8 +340,10 @@ The runs that decided something have a record of their own:
 full sign-off run) and ``r07_bond_pads_fill.rst`` (bond pads, ring gap,
 macro spacing, fill and the recorded sign-off runs) and
 ``r08_five_banks_tdo_keepout.rst`` (FB_TAPS 164, three-state TDO, the
-keep-out on every layer, runs 26 to 28) and ``r09_signoff_release.rst``
-(the full sign-off and release runs of run 28).
+keep-out on every layer, runs 26 to 28), ``r09_signoff_release.rst``
+(the full sign-off and release runs of run 28) and
+``r10_release.rst`` (runs 29a to 29, the ECO's parasitics, the stage
+keys, and the recorded and release runs of run 29).
 ``ir_modes.rst`` holds the power and drop per rail of each mode. ``r00_synthesis.rst`` holds the
 cell counts of the first synthesis and the choice of FB_TAPS.
 ``signoff.csv`` holds the sign-off command's recorded figures.

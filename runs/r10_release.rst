@@ -1,0 +1,170 @@
+.. ----------------------------------------------------------------------
+.. r10_release.rst    Layout run 29, its sign-off and release runs
+.. ----------------------------------------------------------------------
+
+=========================================================
+Layout run 29: tdo at 5 pF, die at the origin, release run
+=========================================================
+
+Run 29 takes the chip from synthesis to GDS on a clean checkout with an
+empty build folder, after four changes: tdo is loaded with 5 pF of board
+load, as the limits now give it; the die's lower left corner is at the
+origin, with the core corner on the row grid at (360.00, 362.88) um;
+the hand-off Liberty views carry the board load of each pad's tables as
+the outputs' capacitance limit; and the project's macro models are
+compared with the kit's (make sram-compare). Two first builds of the
+same changes, 29a and 29b, failed the sign-off checks that a quick run
+of the slack and electrical groups makes, and each failure was mended at
+its cause before run 29.
+
+1 Hold and capacitance at the ECO (run 29a)
+===========================================
+
+Run 29a (dd6944d) passed the ECO stage with nothing to repair, but the
+sign-off run found 12 hold misses into macro inputs at the fast corner
+and one macro output over its capacitance limit:
+
+.. code-block:: none
+
+   fail hold/func/fast_1p32V_m40C: -0.02224 ns (at least 0),
+        u_core.u_coef_ctrl.bank_wdata[9]$_DFF_P_/Q to
+        u_core.u_ffbank1.g_macro.u_macro/A_DIN[9]; 12 of 13264 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 1 pins over;
+        worst u_core.u_ffbank0.g_macro.u_macro/A_DOUT[59] 66.91 fF (at most 64)
+
+The ECO's own timing had the same hold path at +0.029 ns. Its report
+and the sign-off report differ in three places, each traced on the
+routed database of run 29a:
+
+- The ECO's extraction puts the pad cell's own pad metal and the bond
+  pad on every port net, 1.52 pF on core_clk, where the sign-off run
+  leaves the 44 port nets out of its parasitics. The clock's delay from
+  its port grew from 0.047 to 0.385 ns at the fast corner, and the
+  common clock path with it, so the clock reconvergence credit was
+  72.5 ps instead of 35.7 ps.
+- The database and the platform's RC settings carry via resistances of
+  2 ohm a cut, where the technology LEF gives 20 (Via1 to Via4). With
+  the LEF's values the clock arrivals at the macro and at the launching
+  register moved to 0.719 and 0.899 ns, against 0.720 and 0.900 ns in
+  the sign-off report.
+- The kit has typical extraction rules alone. The sign-off run takes
+  the slow and fast corners at 1.12 and 0.88 times their capacitance,
+  which the ECO did not, so the DOUT net read 60 fF there.
+
+The ECO now extracts with the kit's rules and the LEF's via resistances,
+leaves the port nets out, and reads the parasitics at 1.12 and 0.88 for
+the slow and fast scenes (71f5ce2). On run 29a it then read the hold
+path at -0.021 ns against the sign-off run's -0.022 ns, and the DOUT pin
+over its limit, and repaired both. The extraction option that the ECO
+used before is the layout tool's own and has gone with it.
+
+2 BIST start and slew (run 29b)
+===============================
+
+The model comparison (section 5) added a check to the macro models that
+stops a run on any access in the cycle before or after a rise of
+BIST_EN, which the macro's datasheet forbids. It failed the bench's tap
+run: a BIST started during a pass read four coefficient banks and both
+ports of two gradient macros in the cycle before the rise, because
+requests registered before active rose still reached the macros, and the
+gradient writes in flight were not blocked. mbist now holds one cycle
+between active and the clear cycle, and those writes are dropped under
+func_block (7071bb8). The BIST run takes 5,262 cycles.
+
+Run 29b (71f5ce2) came to the ECO with a recovery path at -0.931 ns, the
+reset from u_core_rst_sync through 25 buffers that the router stage's
+repair had strung; the ECO repaired it (+0.054 ns in its own timing).
+The sign-off run then passed slack, but four pins on two nets were over
+the slew limit:
+
+.. code-block:: none
+
+   fail slew/func/slow_1p08V_125C: 4 pins over;
+        worst _30102_/A 2.771 ns (at most 2.507), _30092_/Y 2.758 ns
+
+Both nets join cells 160 um apart, on either side of u_gff_pong, whose
+Metal1 to Metal4 no wire crosses; the router took them 1.35 and 1.43 mm
+round its west end. The ECO now buffers the driver of every net with a
+pin over its capacitance or its slew limit (184a016), which on run 29
+put a sg13g2_buf_4 on each of the two nets.
+
+3 Run 29
+========
+
+Run 29 (184a016) ran from synthesis to the filled GDS in 326 s on a
+clean checkout with an empty build folder, and the floorplan check
+passed. The ECO stage read:
+
+.. code-block:: none
+
+   ECO before: setup -0.931 ns, hold 0.045 ns, 2 nets over a capacitance or slew limit
+   ECO: buffer after the driver of net _03349_ (_30092_/Y)
+   ECO: buffer after the driver of net _26049_ (_52790_/Y)
+   ECO: 4 cells new or moved, 8 nets to route again
+   ECO after: setup 0.054 ns, hold 0.045 ns, 0 nets over a capacitance or slew limit
+
+The ECO's setup figure is about 0.1 ns below the sign-off run's
+(+0.155 ns), so its 0.05 ns setup margin errs on the safe side.
+
+The placed global route has an overflow of 170, and the router stage's
+global route 305, against 0 and 6 on run 28, with 0 violations after
+detailed routing in both (``r10_congestion.png``, magenta for overflow).
+89 of the 170 lie in the strip between the core's east edge and the
+ring beside the east end of u_gff_pong, and 81 in the gap between strip
+FF0 and the FFE gradient pair. Of the spi_regs register file, about 100
+cells were placed north and 100 south of u_gff_pong, and their read mux
+crosses it at its east end. The die's move is not the cause: the same
+RTL and constraints with the die at its old place gave 204. A 24 um lane
+between the gradient pairs and the east edge, like the west lane beside
+the strips (run 29c), cut the placed overflow to 37, but the router
+stage's global route still had 150 and the ECO had to move 86 cells, so
+it was not kept. The overflow stays listed as open.
+
+4 Stage keys
+============
+
+The ECO stage's key changed between run 28 and its recorded sign-off
+run with no committed input changed. Two ECO runs on run 28's routed
+database wrote byte-identical databases, and the routed database that
+the recorded run keyed on was byte-identical to the snapshot of run 28.
+The clock tree and routing keys, which cover the constraints and every
+setting that the ECO key holds apart from flow/eco.tcl and
+flow/load.tcl, did not change. The key of run 28 was therefore made
+over a working copy of one of those two scripts that was never
+committed. The key kept only one hash of all its inputs, so which one
+cannot be recovered.
+
+Each key now lists its inputs with their SHA-256, and make names the
+inputs whose content changed (1a4f948). The audit also found inputs
+that the keys left out: flow/save.tcl and flow/load.tcl, which the
+detailed placement and clock tree stages run, flow/fastroute.tcl and
+the constraints at placement, the constraints at routing, the kit's
+views and the versions of the synthesis and layout tools. Every stage
+key holds them now. Layout runs are made on clean checkouts only.
+
+5 Macro models against the kit's
+================================
+
+make sram-compare runs each of the four macro types beside the kit's
+model, renamed at run time, on 4,000 cycles of random traffic through
+both ports and the BIST pins: BIST_EN switches with an idle cycle on
+each side, masks, write-through, reads of a word written the cycle
+before, and same-word accesses on both ports of the two-port macro. Every
+read agrees bit for bit where the kit's model defines it:
+
+.. code-block:: none
+
+   RM_IHPSG13_1P_64x64_c2_bm_bist   all reads  reads 2108  with undefined bits  128  mismatches 0
+   RM_IHPSG13_1P_256x32_c2_bm_bist  all reads  reads 2124  with undefined bits  530  mismatches 0
+   RM_IHPSG13_1P_256x48_c2_bm_bist  all reads  reads 2203  with undefined bits  564  mismatches 0
+   RM_IHPSG13_2P_256x32_c2_bm_bist  all reads  reads 4282  with undefined bits 1030  mismatches 0
+   SRAM COMPARE PASS: 4 macro types, 10717 reads compared, 0 mismatches
+
+The kit's model leaves only never-written bits and the output before the
+first read undefined; it returns the old word for a same-word read and
+write on the two ports, which its datasheet leaves without a result. A
+copy of the project's model whose port B ignores the mask fails with
+2,045 mismatches. The project's models stop a bench run on a same-word
+access with a write and on an access next to a rise of BIST_EN, except
+while the chains shift: the gate-level scan run of run 29 first stopped
+there, since the chains drive the macro pins at random.
