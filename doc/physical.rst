@@ -35,7 +35,7 @@ corner is the first grid point at least 360 um inside the die, at
 leaves 6.12 um between the core ring (31 um wide with its offset) and the
 pad row.
 
-.. list-table:: Core and die at FB_TAPS = 164 (layout run 27)
+.. list-table:: Core and die at FB_TAPS = 164 (layout runs 27 to 29)
    :header-rows: 1
 
    * - Item
@@ -545,7 +545,7 @@ pad carries a sym_clk sample and scan enable is low, so the gate holds
 the head's scan input constant and no path from the pad into a core_clk
 head is timed.
 
-.. list-table:: Scan chains of layout run 28 (final layout, scan report)
+.. list-table:: Scan chains of layout run 29 (final layout, scan report)
    :header-rows: 1
 
    * - Item
@@ -555,10 +555,10 @@ head is timed.
    * - Chains
      - 8, of 680 to 681 flops
    * - Lockup latches
-     - 3 on the final layout of run 28, where the chains change clock
-       domain three times
+     - 6 on the final layout of run 29, where the chains change clock
+       domain six times
    * - Stitch wiring, global route
-     - 1.93% of all signal wiring on the final layout of run 28
+     - 2.02% of all signal wiring on the final layout of run 29
 
 8 Placement and routing
 =======================

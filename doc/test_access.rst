@@ -263,9 +263,9 @@ signal wire when the stitches are added, found by a global route of the
 layout with them and a second one without them. The limit is judged on
 routing, because a stitch that joins a net which already passes its
 flip-flop adds little wire, and the stitching step orders the chains for
-that. On the final layout of run 28 the report gives the figures below.
+that. On the final layout of run 29 the report gives the figures below.
 
-.. list-table:: Stitching wire of layout run 28 (final layout, scan report)
+.. list-table:: Stitching wire of layout run 29 (final layout, scan report)
    :header-rows: 1
 
    * - Estimate
@@ -273,13 +273,13 @@ that. On the final layout of run 28 the report gives the figures below.
      - Signal wire
      - Share
    * - Placement
-     - 134,131 um
-     - 2,674,260 um
-     - 5.02%
+     - 134,604 um
+     - 2,765,451 um
+     - 4.87%
    * - Global route
-     - 65,462 um
-     - 3,384,230 um
-     - 1.93%
+     - 73,022 um
+     - 3,608,006 um
+     - 2.02%
 
 No order could bring the placement estimate under 3% on this floorplan.
 On an earlier layout of it, half the sum of each flip-flop's distances to
