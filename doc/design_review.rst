@@ -136,9 +136,9 @@ still to be built says so.
        registers; hold buffers only for what remains.
      - Hold slack at every corner in every mode in the sign-off runs (no
        negative slack), with the macros clocked 0.76 to 0.88 ns ahead:
-       147 hold buffers in layout run 21, 148 in run 25 and 237 in run
-       28, worst hold +0.035 ns at the fast corner in the full sign-off
-       run of run 28.
+       147 hold buffers in layout run 21, 148 in run 25, 237 in run 28
+       and 173 in run 29, worst hold +0.047 ns at the fast corner in the
+       recorded sign-off run of run 29.
    * - B4
      - A 150 um channel holds 252,000 um2 of the 255,000 um2 that the FFE
        needs, because a 10 x 16 multiplier takes about 600 cells.

@@ -292,3 +292,23 @@ The items below were not covered by these estimates.
   random bits, not test patterns.
 - The resistance of the pad ring between a supply pad and the straps is
   that of the pad cells' pin shapes.
+
+Layout run 29
+=============
+
+The recorded sign-off run of layout run 29 ran ``make ir-modes`` as one
+of its steps. Its summary lines read:
+
+.. code-block:: none
+
+   IR bist: VDD worst drop 6.97 mV (0.581%), mean 4.45 mV, 39.08 mW on the core rails
+   IR bist: VSS worst drop 7.27 mV (0.606%), mean 3.38 mV, 39.08 mW on the core rails
+   IR scan_shift: VDD worst drop 3.19 mV (0.266%), mean 2.36 mV, 19.42 mW on the core rails
+   IR scan_shift: VSS worst drop 2.69 mV (0.225%), mean 1.83 mV, 19.42 mW on the core rails
+   IR func: VDD worst drop 12.00 mV (1.000%), mean 8.01 mV, 68.17 mW on the core rails
+   IR func: VSS worst drop 9.90 mV (0.825%), mean 6.11 mV, 68.17 mW on the core rails
+
+The sign-off command's own func figures on that layout are 0.95%
+(11.4 mV) on VDD and 0.76% (9.1 mV) on VSS at 80.8 mW, so the estimate
+again lies within 6% on VDD and 9% on VSS. Both test modes stay below
+0.61%.
