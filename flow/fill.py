@@ -55,13 +55,16 @@ feol_tiles = [
 
 # Metal boxes from large to small (um): width, height, pitch in x and y.
 # Metal2 runs upright, so its gaps take upright bars, and Metal3 runs
-# across, so its gaps take flat ones.
+# across, so its gaps take flat ones. Metal2 and Metal3 stand at the
+# kit's least filler space (0.42 um): with the die at the origin, the
+# density window from (400, 400) um holds 2.88 um more of the keep-out
+# corner, and at 0.6 um it was 0.16 and 0.35 points short of 25%.
 metal_tiles = {
     "Metal1": [(4.6, 4.6, 5.2, 5.2), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
-    "Metal2": [(4.6, 4.6, 5.2, 5.2), (1.0, 4.6, 1.42, 5.02), (2.0, 2.0, 2.42, 2.42),
+    "Metal2": [(4.6, 4.6, 5.02, 5.02), (1.0, 4.6, 1.42, 5.02), (2.0, 2.0, 2.42, 2.42),
                (1.0, 2.0, 1.42, 2.42), (1.0, 1.0, 1.42, 1.42)],
-    "Metal3": [(4.6, 4.6, 5.2, 5.2), (4.6, 1.0, 5.1, 1.5), (2.0, 2.0, 2.6, 2.6),
-               (2.0, 1.0, 2.5, 1.5), (1.0, 1.0, 1.5, 1.5)],
+    "Metal3": [(4.6, 4.6, 5.02, 5.02), (4.6, 1.0, 5.02, 1.42), (2.0, 2.0, 2.42, 2.42),
+               (2.0, 1.0, 2.42, 1.42), (1.0, 1.0, 1.42, 1.42)],
 }
 metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30}
 
@@ -273,7 +276,7 @@ scratch_top = scratch.create_cell("fill")
 # Every pass keeps one lattice over the die rather than shifting it for
 # each free area, so its boxes stand a full pitch apart even where two
 # free areas meet at a corner.
-def fill(region, shapes, pitch, margin):
+def fill(region, shapes, pitch, margin, origin=(0.0, 0.0)):
     cell = scratch.create_cell(f"tile{scratch.cells()}")
     for number, box in shapes:
         cell.shapes(scratch.layer(number, 22)).insert(box)
@@ -282,7 +285,8 @@ def fill(region, shapes, pitch, margin):
     unfilled = db.Region()
     scratch_top.fill_region(region, cell.cell_index(), footprint,
                             db.Vector(units(pitch[0]), 0), db.Vector(0, units(pitch[1])),
-                            db.Point(0, 0), remaining, db.Vector(units(margin), units(margin)), unfilled)
+                            db.Point(units(origin[0]), units(origin[1])), remaining,
+                            db.Vector(units(margin), units(margin)), unfilled)
     return remaining + unfilled
 
 
@@ -297,6 +301,15 @@ for name, number in metal_layers.items():
     region = metal_free[name]
     for width, height, pitch_x, pitch_y in metal_tiles[name]:
         region = fill(region, [(number, centred(width, height))], (pitch_x, pitch_y), metal_space)
+
+    # Among the routes of Metal2 and Metal3 much of what is left is wide
+    # enough for a box but off the lattice. The small boxes go once more
+    # on a lattice shifted by half a pitch. What is left excludes the
+    # earlier boxes with their spacing, so the passes cannot clash.
+    if name in ("Metal2", "Metal3"):
+        for width, height, pitch_x, pitch_y in metal_tiles[name][-3:]:
+            region = fill(region, [(number, centred(width, height))], (pitch_x, pitch_y), metal_space,
+                          (pitch_x / 2, pitch_y / 2))
 log("fill placed")
 
 # ======================================================================
