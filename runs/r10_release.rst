@@ -168,3 +168,112 @@ copy of the project's model whose port B ignores the mask fails with
 access with a write and on an access next to a rise of BIST_EN, except
 while the chains shift: the gate-level scan run of run 29 first stopped
 there, since the chains drive the macro pins at random.
+
+6 Recorded run
+==============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+877894b with the build folder of run 29; no layout stage ran again. It
+took 7,222 s, of which the sign-off run 7,214 s and its drc check
+7,205 s, and wrote runs/signoff.csv and doc/generated. Its verdict, with
+a few of its lines:
+
+.. code-block:: none
+
+   PASS  slack        78 of 78 items passed, 467 s
+   PASS  electrical   37 of 37 items passed, 456 s
+   PASS  gatesim      24 of 24 items passed, 945 s
+   PASS  lvs          28 of 28 items passed, 1219 s
+   FAIL  drc          3 of 5 items passed, 7205 s
+           fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler
+                coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+                at (800.00, 800.00) in mirabelle_dfe
+           fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: ...' at (800.00, 800.00)
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mirabelle_dfe (not signed off): 27 passed; failed: drc;
+           not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The checkout had no specification folder beside it, so the lock check
+had nothing to compare; CI compares it.
+
+The steps beside it all passed: the scan report and the shift
+simulation through all eight chains (680 to 681 flops, 6 lockup
+latches), the netlist tests (xcheck, idcode, bist, bist-stuck,
+bist-stuck-b), the hand-off views with each mode's SDC re-timed equal,
+the drop per mode, the strict antenna deck (31 rules, 0 markers), the
+keep-out and signal-layer checks, and the tables of doc/generated.
+
+7 Run 28 against run 29
+=======================
+
+The table compares the recorded sign-off runs of layout runs 28 and 29.
+Setup and hold are the worst slack of each mode at each corner; func
+and bist share their figures, as do the two scan modes for hold.
+
+.. list-table:: Run 28 (b5141c4) against run 29 (877894b)
+   :header-rows: 1
+
+   * - Figure
+     - Run 28
+     - Run 29
+   * - Setup, func and bist: slow, typical, fast (ns)
+     - +0.393, +2.990, +3.529
+     - +0.155, +2.948, +3.501
+   * - Setup, scan_shift: slow, typical, fast (ns)
+     - +5.825, +6.440, +6.827
+     - +5.402, +6.247, +6.737
+   * - Setup, scan_capture: slow, typical, fast (ns)
+     - +1.986, +4.232, +5.494
+     - +2.807, +4.677, +5.747
+   * - Hold, every mode: slow, typical, fast (ns)
+     - +0.094, +0.073, +0.035
+     - +0.140, +0.093, +0.047
+   * - Hold buffers in the final netlist
+     - 237
+     - 173, and 2 load buffers of the ECO
+   * - Overflow, placed and at the router stage
+     - 0 and 6
+     - 170 and 305
+   * - Detailed route violations
+     - 0
+     - 0
+   * - DRC, main, density and extra rules
+     - clean (863 rules)
+     - M2Fil.h and M3Fil.h in one window, the rest clean (863 rules);
+       refilled GDS: section 8
+   * - Static drop at the workload power, VDD and VSS
+     - 0.89% (10.6 mV), 0.77% (9.3 mV) at 80.2 mW
+     - 0.95% (11.4 mV), 0.76% (9.1 mV) at 80.8 mW
+   * - Chains, lockup latches
+     - 8 of 680 to 681, 3
+     - 8 of 680 to 681, 6
+   * - Stitching, global route and placement estimate
+     - 1.93%, 5.02%
+     - 2.02%, 4.87%
+   * - Standard cells (sign-off count)
+     - 32,450
+     - 32,437
+
+The func setup slack fell by 0.24 ns; its worst path in run 29 is an
+FFE lane's adder (sample[1] to group_sum[0][26] of bank 0, lane 0). Hold
+rose by 12 ps at the fast corner, with 64 fewer hold buffers.
+
+
+8 Density fill
+==============
+
+The failing window, (400, 400) to (1200, 1200) um, holds 130,637 um2
+of the keep-out corner, 20.4% of it, which takes no fill. The die's
+move to the origin with the core corner kept in place put 2.88 um more
+of the corner into the window than on run 28. A count of the drawn area
+of the recorded run's GDS found 77,900 um2 of that window free of Metal2
+but unfilled, 28,900 um2 of it in pieces at least 1 um wide that lay off
+the fill lattice. Setting the large squares of Metal2 and Metal3 at the
+kit's least filler space (0.42 um) raised the global density by one
+point but that window's Metal2 by 26 um2. A second pass of the three
+smallest boxes of Metal2 and Metal3 on a lattice shifted by half a pitch
+then filled the window to 25.6% (Metal2) and 25.8% (Metal3) by the same
+count (93645aa). The kit's density deck (run_drc.py --density_only)
+passed on the refilled GDS of run 29, and its filler table (Metal1 to
+Metal5, rules a2 and c) passed too. The sign-off drc check with the
+extra rules was started on the same GDS beside the release run.
