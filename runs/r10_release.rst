@@ -135,7 +135,11 @@ committed. The key kept only one hash of all its inputs, so which one
 cannot be recovered.
 
 Each key now lists its inputs with their SHA-256, and make names the
-inputs whose content changed (1a4f948). The audit also found inputs
+inputs whose content changed (1a4f948). Run 29 and the release run were
+built on clean checkouts at two different paths from empty build
+folders: every stage key came out identical, apart from the final
+stage's, whose listing named flow/fill.py, the one input changed between
+them, and every database up to 6_final.def was byte-identical. The audit also found inputs
 that the keys left out: flow/save.tcl and flow/load.tcl, which the
 detailed placement and clock tree stages run, flow/fastroute.tcl and
 the constraints at placement, the constraints at routing, the kit's
@@ -277,3 +281,32 @@ count (93645aa). The kit's density deck (run_drc.py --density_only)
 passed on the refilled GDS of run 29, and its filler table (Metal1 to
 Metal5, rules a2 and c) passed too. The sign-off drc check with the
 extra rules was started on the same GDS beside the release run.
+
+9 Release run
+=============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of the
+release commit bac8608, with the specification folder beside it and an
+empty build folder. It rebuilt every stage from synthesis (the same ECO
+lines as run 29) and took 2,758 s, of which 2,386 s for the steps. Its
+sign-off run gave:
+
+.. code-block:: none
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        78 of 78 items passed, 472 s
+   PASS  electrical   37 of 37 items passed, 462 s
+   PASS  gatesim      24 of 24 items passed, 946 s
+   PASS  lvs          28 of 28 items passed, 1130 s
+   PASS  drc          3 of 3 items passed, 1488 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mirabelle_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+All nine steps passed (``9 passed, 0 failed``): the shift simulation
+through all eight chains, the netlist tests (xcheck, idcode, bist,
+bist-stuck, bist-stuck-b), the hand-off views, the drop per mode, the
+strict antenna deck (31 rules, 0 markers), the keep-out check (no shape
+inside the corner), the signal-layer check (nothing above Metal5) and
+the tables of doc/generated, which came out equal to the committed ones.
