@@ -72,8 +72,8 @@ between active and the clear cycle, and those writes are dropped under
 func_block (7071bb8). The BIST run takes 5,262 cycles.
 
 Run 29b (71f5ce2) came to the ECO with a recovery path at -0.931 ns, the
-reset from u_core_rst_sync through 25 buffers that the router stage's
-repair had strung; the ECO repaired it (+0.054 ns in its own timing).
+reset from u_core_rst_sync through 25 buffers that the flow's earlier
+repairs had strung; the ECO repaired it (+0.054 ns in its own timing).
 The sign-off run then passed slack, but four pins on two nets were over
 the slew limit:
 
@@ -137,10 +137,10 @@ cannot be recovered.
 Each key now lists its inputs with their SHA-256, and make names the
 inputs whose content changed (1a4f948). Run 29 and the release run were
 built on clean checkouts at two different paths from empty build
-folders: every stage key came out identical, apart from the final
+folders. Every stage key came out identical, apart from the final
 stage's, whose listing named flow/fill.py, the one input changed between
-them, and every database up to 6_final.def was byte-identical. The audit also found inputs
-that the keys left out: flow/save.tcl and flow/load.tcl, which the
+them, and every database up to 6_final.def was byte-identical. The audit
+also found inputs that the keys left out: flow/save.tcl and flow/load.tcl, which the
 detailed placement and clock tree stages run, flow/fastroute.tcl and
 the constraints at placement, the constraints at routing, the kit's
 views and the versions of the synthesis and layout tools. Every stage
