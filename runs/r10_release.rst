@@ -2,9 +2,9 @@
 .. r10_release.rst    Layout run 29, its sign-off and release runs
 .. ----------------------------------------------------------------------
 
-=========================================================
+==========================================================
 Layout run 29: tdo at 5 pF, die at the origin, release run
-=========================================================
+==========================================================
 
 Run 29 takes the chip from synthesis to GDS on a clean checkout with an
 empty build folder, after four changes: tdo is loaded with 5 pF of board
@@ -244,7 +244,7 @@ and bist share their figures, as do the two scan modes for hold.
    * - DRC, main, density and extra rules
      - clean (863 rules)
      - M2Fil.h and M3Fil.h in one window, the rest clean (863 rules);
-       refilled GDS: section 8
+       refilled GDS: clean (section 8)
    * - Static drop at the workload power, VDD and VSS
      - 0.89% (10.6 mV), 0.77% (9.3 mV) at 80.2 mW
      - 0.95% (11.4 mV), 0.76% (9.1 mV) at 80.8 mW
@@ -279,8 +279,15 @@ smallest boxes of Metal2 and Metal3 on a lattice shifted by half a pitch
 then filled the window to 25.6% (Metal2) and 25.8% (Metal3) by the same
 count (93645aa). The kit's density deck (run_drc.py --density_only)
 passed on the refilled GDS of run 29, and its filler table (Metal1 to
-Metal5, rules a2 and c) passed too. The sign-off drc check with the
-extra rules was started on the same GDS beside the release run.
+Metal5, rules a2 and c) passed too. The sign-off command's drc check
+alone, with the main, extra and density rules, then passed on the same
+GDS (``signoff run --only drc``, 6,525 s):
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 6525 s
+           note: not counted: 822 markers inside black boxes, where a bond
+                 pad meets its I/O cell (Pad.fR_M2, ... Pad.fR_TM2)
 
 9 Release run
 =============
