@@ -56,9 +56,7 @@ feol_tiles = [
 # Metal boxes from large to small (um): width, height, pitch in x and y.
 # Metal2 runs upright, so its gaps take upright bars, and Metal3 runs
 # across, so its gaps take flat ones. Metal2 and Metal3 stand at the
-# kit's least filler space (0.42 um): with the die at the origin, the
-# density window from (400, 400) um holds 2.88 um more of the keep-out
-# corner, and at 0.6 um it was 0.16 and 0.35 points short of 25%.
+# kit's least filler space (0.42 um).
 metal_tiles = {
     "Metal1": [(4.6, 4.6, 5.2, 5.2), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
     "Metal2": [(4.6, 4.6, 5.02, 5.02), (1.0, 4.6, 1.42, 5.02), (2.0, 2.0, 2.42, 2.42),
@@ -306,6 +304,9 @@ for name, number in metal_layers.items():
     # enough for a box but off the lattice. The small boxes go once more
     # on a lattice shifted by half a pitch. What is left excludes the
     # earlier boxes with their spacing, so the passes cannot clash.
+    # Without this pass the density window from (400, 400) um, which
+    # holds a fifth of the keep-out corner, was 0.16 and 0.35 points
+    # short of 25% (layout run 29).
     if name in ("Metal2", "Metal3"):
         for width, height, pitch_x, pitch_y in metal_tiles[name][-3:]:
             region = fill(region, [(number, centred(width, height))], (pitch_x, pitch_y), metal_space,
