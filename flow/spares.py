@@ -351,12 +351,17 @@ for name, spare in sorted(spares.items()):
 
 
 # The router can hang an antenna diode on any net, and the final netlist
-# leaves diodes out, so diode pins are dropped before the nets are judged.
-def without_diodes(nets, masters):
-    kept = {}
-    for net, pins in nets.items():
-        kept[net] = [(instance, pin) for instance, pin in pins if masters.get(instance, (None,))[0] not in diodes]
-    return kept
+# leaves diodes and supply pins out, so both are dropped before the nets
+# are judged.
+def judged(pin, masters):
+    master = masters.get(pin[0], (None,))[0]
+    if master in diodes:
+        return False
+    return cells.get(master, (None, {}))[1].get(pin[1], ("", "SIGNAL"))[1] not in ("POWER", "GROUND")
+
+
+def signal_nets(nets, masters):
+    return {net: [pin for pin in pins if judged(pin, masters)] for net, pins in nets.items()}
 
 
 def check_connections(label, nets, present):
@@ -434,8 +439,8 @@ def check_connections(label, nets, present):
     return found, pins_of
 
 
-def_nets = without_diodes(def_nets, components)
-netlist_nets = without_diodes(netlist_nets, netlist_cells)
+def_nets = signal_nets(def_nets, components)
+netlist_nets = signal_nets(netlist_nets, netlist_cells)
 def_problems, def_pins = check_connections("DEF", def_nets, components)
 netlist_problems, netlist_pins = check_connections("netlist", netlist_nets, netlist_cells)
 problems += def_problems + netlist_problems
