@@ -595,7 +595,10 @@ g_macro, so its full name is, for example, u_core.u_ffbank0.g_macro.u_macro.
 
 Every macro's read data is registered in its wrapper, with no logic between
 DOUT and the register, so a read presented in cycle t is available in cycle
-t + 2. A_DLY and B_DLY are tied to 1.
+t + 2. A_DLY and B_DLY are tied to 1. The layout places each read register
+within 50 um of its DOUT pin, measured as the Manhattan distance from the
+pin to the register's D pin. A buffer that the layout inserts on that net
+to repair hold or load is allowed, because it changes no function.
 
 Outside scan mode, the design never accesses one word of a two-port macro
 through both ports in one cycle while either port writes. The macro's datasheet gives the two
@@ -897,6 +900,35 @@ The capture registers have no reset, so the word driven after the first
 sym_clk edge that follows the release of rst_n is already offered and
 counted. After a reset, DROPPED therefore equals the number of words driven
 from that edge up to the first accepted segment sync.
+
+6.5 Spare cells
+---------------
+
+Spare cells for later metal changes are placed in groups on a grid of
+8 x 8 tiles over the core, counted from its lower-left corner. Group
+spare_C_R lies inside the tile of column C (0 to 7 from the west) and row R
+(0 to 7 from the south), and a tile without room holds no group. Its cells
+are named spare_C_R_KIND_K, with K counted from 0 for each kind, and use the
+cells below.
+
+.. list-table:: Spare-cell kinds
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+   * - nand2, nor2, inv, a21oi
+     - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1, sg13g2_a21oi_1
+   * - mux2, xor2, buf
+     - sg13g2_mux2_1, sg13g2_xor2_1, sg13g2_buf_4
+   * - dff, cgate
+     - sg13g2_dfrbp_1, sg13g2_slgcp_1
+   * - tielo
+     - sg13g2_tielo
+
+Every input of a spare, clock inputs included, is on net spare_C_R_tie_K,
+which the tie cell spare_C_R_tielo_K of the same group drives with at most
+8 loads. Outputs are left open. The spares serve no function, so their
+flip-flops belong to no clock domain and stand on no scan chain.
 
 7 Test
 ======
