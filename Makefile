@@ -18,7 +18,8 @@ SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('desig
 SDC_ALL := $(wildcard flow/sdc/*.sdc)
 MODES   := func scan_shift scan_capture bist
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl \
-                   flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/pdn.tcl
+                   flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/fixed_cells.tcl flow/read_bands.tcl flow/regions.tcl \
+                   flow/spares.tcl flow/pdn.tcl
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -289,7 +290,7 @@ antenna-strict: $(RESULT)/6_final.gds
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LANES := "signoff-run" "antenna-strict check-keepout check-layers" \
+SIGNOFF_LANES := "signoff-run" "antenna-strict check-keepout check-layers check-read-registers check-spares" \
                  "signoff-scan signoff-netsim handoff ir-modes"
 SIGNOFF_AFTER := handoff-docs
 SIGNOFF_STEPS := $(subst ",,$(SIGNOFF_LANES)) $(SIGNOFF_AFTER)
@@ -331,6 +332,26 @@ check-keepout: $(RESULT)/6_final.gds
 	    | tee $(REPORT)/check_keepout.txt
 	@grep -q "^Keep-out: PASS" $(REPORT)/check_keepout.txt
 
+# Every DOUT bit of the 13 macros within 50 um of its read register
+SRAM_LEFS := $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+
+check-read-registers: $(RESULT)/6_final.gds
+	python3 flow/read_registers.py $(RESULT)/6_final.def $(SRAM_LEFS) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --limit 50 | tee $(REPORT)/read_registers.txt
+	@grep -q "^Read registers: PASS" $(REPORT)/read_registers.txt
+
+# Spare groups tied, unloaded and inside their tiles. The core box is
+# read off the DEF's rows, which start at the core corner (DEF units of
+# 1 nm, rows 3.78 um high).
+CORE_BOX = $(shell awk '/^ROW /{x = $$4; y = $$5; e = x + $$8 * $$12; \
+    if (x0 == "" || x < x0) x0 = x; if (y0 == "" || y < y0) y0 = y; if (e > x1) x1 = e; if (y > y1) y1 = y} \
+    /^COMPONENTS/{exit} END{printf "%.2f %.2f %.2f %.2f", x0 / 1000, y0 / 1000, x1 / 1000, (y1 + 3780) / 1000}' $(RESULT)/6_final.def)
+
+check-spares: $(RESULT)/6_final.gds
+	python3 flow/spares.py --def $(RESULT)/6_final.def --netlist $(RESULT)/6_final.v --core "$(CORE_BOX)" \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef | tee $(REPORT)/spares.txt
+	@grep -q "^Spares: PASS" $(REPORT)/spares.txt
+
 # No signal or clock wire of the final layout above Metal5
 check-layers: $(RESULT)/6_final.gds
 	python3 flow/check_layers.py $(RESULT)/6_final.def $(PLATFORM_DIR)/lef/sg13g2_tech.lef Metal5 \
@@ -355,9 +376,13 @@ timing: $(REPORT)/timing/summary.txt
 
 $(REPORT)/timing/summary.txt: $(RESULT)/3_place.def
 	$(call time_modes,$(RESULT)/3_place.odb,$(REPORT)/timing,)
+# The spare flops' clock pins are tied low, so they are the only
+# unclocked register pins allowed
 	@for mode in $(MODES); do \
-	    if [ -s $(REPORT)/timing/$$mode/check_setup.rpt ]; then \
-	        echo "$$mode: check_setup is not clean"; cat $(REPORT)/timing/$$mode/check_setup.rpt; exit 1; fi; \
+	    [ -f $(REPORT)/timing/$$mode/check_setup.rpt ] || { echo "$$mode: no check_setup report"; exit 1; }; \
+	    if grep -v -E '^Warning: There are [0-9]+ unclocked register/latch pins\.$$|^  spare_[0-9]+_[0-9]+_dff_[0-9]+/CLK$$' \
+	            $(REPORT)/timing/$$mode/check_setup.rpt | grep -q .; then \
+	        echo "$$mode: check_setup is not clean"; grep -v spare_ $(REPORT)/timing/$$mode/check_setup.rpt; exit 1; fi; \
 	    if grep -E "STA-0(337|338|349|350|351|352|353|354|355|356|357|358|359|360)|not found" $(REPORT)/timing/$$mode.log; then \
 	        echo "$$mode: a constraint matches nothing"; exit 1; fi; \
 	done

@@ -57,6 +57,7 @@ export MAKE_TRACKS         = $(MIRABELLE_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(MIRABELLE_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(MIRABELLE_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(MIRABELLE_FLOW)/blockages.tcl
+export POST_TAPCELL_TCL     = $(MIRABELLE_FLOW)/fixed_cells.tcl
 export PDN_TCL             = $(MIRABELLE_FLOW)/pdn.tcl
 
 export DONT_BUFFER_PORTS = 1

@@ -54,8 +54,10 @@ handoff: $(RESULT)/6_final.gds
 # ======================================================================
 
 # The tables of doc/generated come from the final layout and from one
-# sign-off run. LAYOUT_RUN names the layout run in the tables.
+# sign-off run. LAYOUT_RUN names the layout run in the tables, as a
+# number ("layout run 30" gives the same).
 LAYOUT_RUN  ?=
+RUN_NUMBER   = $(lastword $(LAYOUT_RUN))
 SIGNOFF_RUN ?= build/signoff/mirabelle_dfe
 GENERATED   ?= doc/generated
 CLOCK_DIR   ?= build/clocks
@@ -65,9 +67,9 @@ handoff-docs: $(RESULT)/6_final.def $(RESULT)/6_final.odb $(RESULT)/6_final.spef
 	@mkdir -p $(GENERATED) $(CLOCK_DIR)
 	python3 flow/pinout.py $(RESULT)/6_final.def $(RESULT)/keepout.box \
 	    $(foreach lef,sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70,$(PLATFORM_DIR)/lef/$(lef).lef) \
-	    --pinout $(GENERATED)/pinout.rst --die $(GENERATED)/die.rst --run "$(LAYOUT_RUN)"
+	    --pinout $(GENERATED)/pinout.rst --die $(GENERATED)/die.rst --run "$(RUN_NUMBER)"
 	python3 flow/chain_map.py $(RESULT)/scan_chains.tsv $(RESULT)/6_final.v --out $(GENERATED)/chains.rst \
-	    --run "$(LAYOUT_RUN)"
+	    --run "$(RUN_NUMBER)"
 	for corner in slow typ fast; do \
 	    CLOCK_DB=$(RESULT)/6_final.odb CLOCK_SPEF=$(RESULT)/6_final.spef CLOCK_SDC=flow/sdc/func.sdc \
 	    CLOCK_OUT=$(CLOCK_DIR)/$$corner.tsv LOAD_CORNER=$$corner \
@@ -75,5 +77,9 @@ handoff-docs: $(RESULT)/6_final.def $(RESULT)/6_final.odb $(RESULT)/6_final.spef
 	        || { tail -20 $(CLOCK_DIR)/$$corner.log; exit 1; }; \
 	done
 	python3 flow/clock_table.py $(foreach corner,slow typ fast,$(CLOCK_DIR)/$(corner).tsv) \
-	    --source "$(RESULT)/6_final.odb and 6_final.spef" --out $(GENERATED)/clocks.rst --run "$(LAYOUT_RUN)"
+	    --source "$(RESULT)/6_final.odb and 6_final.spef" --out $(GENERATED)/clocks.rst --run "$(RUN_NUMBER)"
 	python3 flow/timing_summary.py $(SIGNOFF_RUN) --out $(GENERATED)/timing.rst
+	python3 flow/read_registers.py $(RESULT)/6_final.def $(SRAM_LEFS) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --limit 50 --out $(GENERATED)/read_registers.rst --run "$(RUN_NUMBER)"
+	python3 flow/spares.py --def $(RESULT)/6_final.def --netlist $(RESULT)/6_final.v --core "$(CORE_BOX)" \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --table $(GENERATED)/spares.rst --run "$(RUN_NUMBER)"
