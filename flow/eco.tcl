@@ -184,9 +184,12 @@ proc eco_slack {label} {
 # ======================================================================
 
 # Repairs aim above zero by these margins, which cover the difference
-# between this extraction and the sign-off one.
-set setup_margin 0.05
-set hold_margin  0.02
+# between this extraction and the sign-off one and keep the worst slack
+# of release 1.0 (0.155 ns setup at the slow corner, 0.047 ns hold at
+# the fast one). On paths with a slow edge this extraction read setup up
+# to 0.05 ns above sign-off (layout run 30).
+set setup_margin 0.25
+set hold_margin  0.06
 
 lassign [eco_slack before] setup hold misses
 set changed 0
