@@ -5,6 +5,13 @@
 include = ["signoff/mirabelle_dfe.limits.toml", "signoff/timing.toml"]
 design  = "design.json"
 
+# Time-outs are eight times the tools' own. The first part of the kit's
+# extra DRC rules runs on one core: it took 6,624 s on the GDS of layout
+# run 29 here and outlasted its 180 minutes (patience 3) on a slower
+# machine. Eight times gives it 480 minutes, 4.3 times its time here and
+# 2.7 times the time that it outlasted there.
+patience = 8
+
 # Built views; -D results=FOLDER judges a saved copy of the layout
 [vars]
 results = "build/flow/results"
