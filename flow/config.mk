@@ -113,8 +113,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(MIRABELLE_FLOW)/pre_groute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# Decap cells break the kit's rule M1.b, so rows are filled with fill cells alone
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Decap cells break the kit's rule M1.b, so rows are filled with fill cells
+# alone. The wide ones come first: with only the 1- and 2-site cells the
+# rows took some 280,000 fillers, whose flattened well and implant shapes
+# held the first part of the kit's extra DRC rules for 4,660 s.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ======================================================================
 # Finish

@@ -8,7 +8,7 @@
 # enables into the gap between strip FF0 and the FFE gradient pair,
 # which then overflowed. A region under the SPI pads, in channel F3,
 # pushed the FB4 lanes and the decision line out of that channel and
-# overflowed far more (runs/r11_spares_bands.rst). The SPI front end,
+# overflowed far more (run record of release 1.1). The SPI front end,
 # which shifts the frames and drives spi_miso, stands under its pads in
 # a region of its own. Other cells may share both regions.
 set block [ord::get_db_block]
