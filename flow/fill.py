@@ -54,17 +54,19 @@ feol_tiles = [
 ]
 
 # Metal boxes from large to small (um): width, height, pitch in x and y.
-# Metal2 runs upright, so its gaps take upright bars, and Metal3 runs
-# across, so its gaps take flat ones. Metal2 and Metal3 stand at the
-# kit's least filler space (0.42 um).
+# Metal2 and Metal4 run upright, so their gaps take upright bars, and
+# Metal3 runs across, so its gaps take flat ones. Metal2 to Metal4 stand
+# at the kit's least filler space (0.42 um).
 metal_tiles = {
     "Metal1": [(4.6, 4.6, 5.2, 5.2), (2.0, 2.0, 2.6, 2.6), (1.0, 1.0, 1.6, 1.6)],
     "Metal2": [(4.6, 4.6, 5.02, 5.02), (1.0, 4.6, 1.42, 5.02), (2.0, 2.0, 2.42, 2.42),
                (1.0, 2.0, 1.42, 2.42), (1.0, 1.0, 1.42, 1.42)],
     "Metal3": [(4.6, 4.6, 5.02, 5.02), (4.6, 1.0, 5.02, 1.42), (2.0, 2.0, 2.42, 2.42),
                (2.0, 1.0, 2.42, 1.42), (1.0, 1.0, 1.42, 1.42)],
+    "Metal4": [(4.6, 4.6, 5.02, 5.02), (1.0, 4.6, 1.42, 5.02), (2.0, 2.0, 2.42, 2.42),
+               (1.0, 2.0, 1.42, 2.42), (1.0, 1.0, 1.42, 1.42)],
 }
-metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30}
+metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50}
 
 # ======================================================================
 # Layout and layers
@@ -307,10 +309,14 @@ for name, number in metal_layers.items():
     # Without this pass the density window from (400, 400) um, which
     # holds a fifth of the keep-out corner, was 0.16 and 0.35 points
     # short of 25% (layout run 29).
-    if name in ("Metal2", "Metal3"):
-        for width, height, pitch_x, pitch_y in metal_tiles[name][-3:]:
-            region = fill(region, [(number, centred(width, height))], (pitch_x, pitch_y), metal_space,
-                          (pitch_x / 2, pitch_y / 2))
+    # Layout run 31 left Metal2 and Metal4 0.07 and 1.41 points short
+    # there, so Metal4 is filled here too and the small boxes take two
+    # more lattices, shifted by half a pitch along one axis each.
+    if name in ("Metal2", "Metal3", "Metal4"):
+        for shift_x, shift_y in ((0.5, 0.5), (0.5, 0.0), (0.0, 0.5)):
+            for width, height, pitch_x, pitch_y in metal_tiles[name][-3:]:
+                region = fill(region, [(number, centred(width, height))], (pitch_x, pitch_y), metal_space,
+                              (pitch_x * shift_x, pitch_y * shift_y))
 log("fill placed")
 
 # ======================================================================
