@@ -16,8 +16,10 @@ review worked further cases through the segment counter, the input FIFO, the
 BIST and the scan modes. A third review read the database of the first full
 pass (layout run 25) before hand-off; its findings are P1 to P5. A
 fourth review read the closure of layout run 28; its findings are P5 to
-P8, and its P5 replaces the earlier one. No requirement was eased by any
-fix.
+P8, and its P5 replaces the earlier one. A fifth review read release
+1.0 (layout run 29); its findings R1 to R6 stand in a table of their
+own (section 2), because the first review's findings also count from
+R1. No requirement was eased by any fix.
 
 The table below gives each finding, its fix as it now stands in the
 specification and the RTL, and the test or run that covers it. A cover
@@ -41,7 +43,7 @@ still to be built says so.
      - The lines hold 66 samples and K + 2 decisions, and the lanes pair
        e(n-2) with x(n-2-k) and d(n-2-k) (specification 2.6).
      - Bench run gradients: the totals of taps 0, 63, 64 and 63 + K against
-       the model, bit for bit, over four passes.
+       the model, bit for bit, over four passes; passed in the recorded run of layout run 33.
    * - R2
      - Segment s is measured with the coefficients of pass s-2 while the
        state holds pass s-1, so with a gain near one a step in the optimum
@@ -51,7 +53,8 @@ still to be built says so.
        overwriting it and forms the measurement from it; the output predicts
        two segments ahead (specification 2.7).
      - Bench run step against the model, and the settling figure of the
-       step case, which the vector generator asserts on the model.
+       step case, which the vector generator asserts on the model; passed
+       in the recorded run of layout run 33.
    * - R3
      - Totals are never cleared, so from segment 3 each pass reads the sum
        of every other segment, and updates that use the last errors of a
@@ -60,14 +63,16 @@ still to be built says so.
      - The first rotation of every segment overwrites the totals, the
        tracker writes zero after each read, and the macro select travels
        with the error (specification 2.6).
-     - Bench run gradients, over at least three segments.
+     - Bench run gradients, over at least three segments; passed in the
+       recorded run of layout run 33.
    * - R4
      - 39 cycles a tap for 256 taps fill the whole segment, and the first
        read and the last shadow write push the pass 3 to 13 cycles past it.
      - medium
      - 36 cycles a tap, 9,216 cycles a pass; the figure is counted from the
        segment start to the last shadow write (specification 5.5).
-     - Goal bench_kalman_pass_cycles at most 9,984 from the workload run.
+     - Goal bench_kalman_pass_cycles at most 9,984 from the workload run:
+       8,233 in the recorded run of layout run 33.
    * - R5
      - The sym_clk side leaves reset before the 256-cycle initialization
        ends, so 20 samples reach the 16-entry FIFO, which overflows and
@@ -77,7 +82,7 @@ still to be built says so.
        INIT_DONE has reached sym_clk; earlier samples are dropped and
        counted (specification 3.2, 6.4).
      - Bench run workload from reset release (DROPPED equals the pre-roll,
-       no overflow) and bench run reset_core.
+       no overflow) and bench run reset_core; passed in the recorded run of layout run 33.
    * - L1
      - A segment sync 400 symbols after the previous one swaps in a half
        whose taps mix two passes, and the lanes return to a macro that the
@@ -86,7 +91,8 @@ still to be built says so.
      - An 832-symbol counter classes every boundary; a bad boundary starts
        the segment afresh without swap or pass, and a running pass ends
        normally (specification 2.2).
-     - Bench run syncfault with an early, a missing and a late flag.
+     - Bench run syncfault with an early, a missing and a late flag; passed
+       in the recorded run of layout run 33.
    * - L2
      - Scan mode synchronized by scan flip-flops drops as a 0 is shifted
        through them, so every chain fails its shift test.
@@ -94,7 +100,7 @@ still to be built says so.
      - Scan mode is the test_mode pad AND the TAP's SCAN_MODE instruction,
        with no flip-flop between (specification 7.1).
      - Scan shift simulation through all eight chains on the final netlist
-       of layout run 21 (make signoff, scan-sim): passed.
+       (make signoff, scan-sim): passed in the recorded run of layout run 33.
    * - L3
      - With JTAG unconnected the instruction register keeps its power-up
        value and a BIST_RUN code can start March C- in live traffic; the
@@ -106,7 +112,7 @@ still to be built says so.
        integration notes require trst_n low at power-up.
      - Bench run tap (private instructions with test_mode low and high,
        BIST pass, BIST started in a running pass) and the four-state reset
-       simulation of the final netlist of layout run 21: passed.
+       simulation of the final netlist: passed in the recorded run of layout run 33.
    * - B1
      - Two rows of strips leave one 111 um gap for all north-south wiring,
        while the BIST comparators alone would bring 551 signals through it.
@@ -115,9 +121,9 @@ still to be built says so.
        comparator in each wrapper with a shared command bus and a serial
        status chain.
      - Global routing overflow of the placed layout: 13,636 at the first
-       placement, 0 at run 19, and 0 at runs 22 and 25 once the rails no
-       longer drop via stacks under the ring, with the congestion maps in
-       the run records (layout run records 2, 3 and 7).
+       placement, 0 at runs 19 to 28, 170 at run 29 (open there, finding
+       R2 of section 2), and 0 at run 33, whose router stage reads 2;
+       congestion maps in the run records.
    * - B2
      - A 2,340 um die leaves 10 um for the core ring between the pad row
        and the core.
@@ -125,9 +131,8 @@ still to be built says so.
      - Die side is the core side plus 720 um, and the ring is sized from
        the drop budget (physical description).
      - The project's floorplan check, and the grid and drop checks of the
-       sign-off runs on layout runs 21, 22 and 25: passed, with a static
-       drop of 0.80% on VDD and 0.68% on VSS at the workload power in run
-       25 (limit 1.6%).
+       sign-off runs: passed in the recorded run of layout run 33, with a static drop of 1.18% on
+       VDD and 0.82% on VSS at the workload power (limit 1.6%).
    * - B3
      - The macros' inputs need about 1 ns of hold at the slow corner, one
        or two delay cells on each of about 1,400 pins.
@@ -135,10 +140,9 @@ still to be built says so.
      - The clock reaches each macro about 0.8 ns ahead of its wrapper
        registers; hold buffers only for what remains.
      - Hold slack at every corner in every mode in the sign-off runs (no
-       negative slack), with the macros clocked 0.76 to 0.88 ns ahead:
-       147 hold buffers in layout run 21, 148 in run 25, 237 in run 28
-       and 173 in run 29, worst hold +0.047 ns at the fast corner in the
-       recorded sign-off run of run 29.
+       negative slack): worst hold +0.071 ns at the fast corner in the
+       recorded run of layout run 33, with the macros clocked 0.67 to 0.89 ns ahead at the slow
+       corner and 758 hold buffers (173 in run 29).
    * - B4
      - A 150 um channel holds 252,000 um2 of the 255,000 um2 that the FFE
        needs, because a 10 x 16 multiplier takes about 600 cells.
@@ -146,10 +150,9 @@ still to be built says so.
      - Channel widths follow from the cells in them at 65% density, about
        250 um for channel FF.
      - Cell count per unit at the first synthesis (FFE 7,146 cells),
-       channel FF kept at 250 um in every run (layout run record of the
-       cell counts), and the cell density map of the placed layout of run
-       25 (make maps): no 40 um bin holds cells over 80% of its row area,
-       and 97% hold under 60%.
+       channel FF kept at 250 um in every run, and the cell density map of
+       the placed layout of run 33 (make maps): no 40 um bin holds cells
+       over 80% of its row area, and 95% hold under 60%.
    * - S1
      - The tracker is near tap 133 when an early sync arrives; pong holds
        400 symbols of partial totals and the unread ping words still hold
@@ -159,7 +162,7 @@ still to be built says so.
        rotation of the new segment overwrites it; the running pass ends, no
        pass starts, and the swap waits for the next good flag.
      - Bench run syncfault, whose early flag falls at symbol 400 while a
-       pass runs.
+       pass runs; passed in the recorded run of layout run 33.
    * - S2
      - The effect of a symbol with smp_valid low was undefined: skipping it
        miscounts the segment, passing it disturbs the coefficients.
@@ -167,7 +170,7 @@ still to be built says so.
      - Every sym_clk writes an entry; an invalid one is counted, enters the
        sample line as zero, has zero error and leaves with out_valid low
        (specification 2.1).
-     - Bench run invalid.
+     - Bench run invalid; passed in the recorded run of layout run 33.
    * - S3
      - BIST through port A alone passes a two-port macro whose port B row
        decoder or write drivers are faulty.
@@ -178,7 +181,7 @@ still to be built says so.
        netlist tests bist-stuck (a port A bit of u_kstate stuck at 1) and
        bist-stuck-b (a port B bit of u_gff_pong stuck at 0), each of which
        finds exactly its macro, port and first failing address on the
-       placed and the final netlist.
+       placed and the final netlist; passed in the recorded run of layout run 33.
    * - S4
      - Pulsing both clock pads in capture lets a synchronizer capture a
        Gray pointer that the pattern expects unchanged, because the two
@@ -188,9 +191,9 @@ still to be built says so.
      - Shift is timed with core_clk and sym_clk as one synchronous pair,
        lockup latches included; in capture only one clock pad pulses per
        pattern, which the test access description states.
-     - Hold in scan_shift at every corner in the first full sign-off run
-       (no negative slack), and the capture rule in the interface and test
-       access descriptions.
+     - Hold in scan_shift at every corner (no negative slack; +0.071 ns at
+       the fast corner in the recorded run of layout run 33), and the capture rule in the
+       interface and test access descriptions.
    * - P1
      - At FB_TAPS = 128 the FBE needs four banks, so u_fbbank4, a 784 x 64
        um macro, holds no tap and is clocked, powered and tested for
@@ -212,11 +215,10 @@ still to be built says so.
        Shift-DR, data and enable on the falling edge; the instruction
        register and the BIST request load on the falling edge in
        Update-IR (specification 7.2).
-     - TAP timing in every mode and corner of the full sign-off run on
-       layout 28 (slack passes); the bench's tap run checks where tdo is
-       driven and the falling-edge update, and the netlist tests check
-       that tdo is high impedance outside the shift states (passed in
-       that run).
+     - TAP timing in every mode and corner (slack passes in the recorded run of layout run 33);
+       the bench's tap run checks where tdo is driven and the falling-edge
+       update, and the netlist tests check that tdo is high impedance
+       outside the shift states (passed in that run).
    * - P3
      - Only Metal1 to Metal5 were blocked in the keep-out corner, so the
        GDS carried TopMetal1 and TopMetal2 stripes, their vias and fill
@@ -226,15 +228,16 @@ still to be built says so.
        end at its edge and all fill there is removed; one definition
        feeds the flow, the fill and the check (physical description 1.2).
      - make check-keepout on the final GDS: 2,594 shapes on the GDS of
-       run 25 (fails), none on runs 27 and 28 (run 28 in make signoff).
+       run 25 (fails), none on runs 27 to 33 (run 33 in its recorded run).
    * - P4
      - The locked top signal layer counted the chip's ports, which stand
        on their TopMetal2 bond pads, so it could never pass.
      - low
      - The locked limits hold the supply layers only; the project's own
        check holds the routed signal and clock wires to Metal5.
-     - make check-layers on the final DEF: passes on runs 26 to 28, fails
-       on a copy with one Metal4 segment moved to TopMetal1.
+     - make check-layers on the final DEF: passes on runs 26 to 33 (run 33
+       in its recorded run), fails on a copy with one Metal4 segment moved
+       to TopMetal1.
    * - P5
      - The limits put the data output's 10 pF on every port, so tdo
        carried 10.25 pF with its pad pin, while every three-state pad of
@@ -244,8 +247,8 @@ still to be built says so.
        a short trace) in the limits, the constraints, the specification,
        the interface description and the integration notes; a heavier
        board net is buffered on the board. The data outputs keep 10 pF.
-     - Electrical check of the sign-off run on layout run 29 with no
-       pending row: passed (37 of 37 items).
+     - Electrical check with no pending row: passed (37 of 37 items) in
+       the recorded run of layout run 33.
    * - P6
      - The die's lower edge stood at y = 2.88 um, so the hand-off LEF,
        which counts from the origin, was 2.88 um taller than the die.
@@ -253,7 +256,7 @@ still to be built says so.
      - The die's lower left corner is at the origin, the core corner on
        the row grid at (360.00, 362.88) um (physical description 1.1).
      - Floorplan check die_origin (fails on run 28's placed layout, passes
-       on run 29); the hand-off LEF of run 29 gives SIZE 2413.44 BY
+       on runs 29 to 33); the hand-off LEF of run 33 gives SIZE 2413.44 BY
        2413.44, and the GDS top cell is 2413.44 x 2413.44 um.
    * - P7
      - The hand-off Liberty views kept the pad cells' output capacitance
@@ -264,7 +267,7 @@ still to be built says so.
        tables less the pin's own capacitance: 15 pF on the
        sg13g2_IOPadOut16mA outputs, 9.751, 9.759 and 9.765 pF on tdo at
        the slow, typical and fast corners. The waiver is gone.
-     - make handoff on run 29: the three views carry these limits on all
+     - make handoff on run 33: the three views carry these limits on all
        20 outputs; flow/liberty_limits.py stops on a port or pad cell
        that it cannot match (seen on a made-up port and on an input pad).
    * - P8
@@ -284,5 +287,94 @@ still to be built says so.
      - make sram-compare in CI: 10,717 reads agree bit for bit where the
        kit's model defines them, and a model copy whose port B ignores
        the mask fails with 2,045 mismatches. The sign-off bench passes
-       with both checks; the BIST_EN check fails the tap run on the
-       earlier RTL.
+       with both checks (recorded run of layout run 33); the BIST_EN check fails the tap run
+       on the earlier RTL.
+
+2 Findings of the review of release 1.0
+=======================================
+
+Release 1.1 answers these findings on the released RTL and testbench.
+The table below gives each finding, its fix and the run that covers it.
+
+.. list-table:: Review findings of release 1.0
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - The read register of a macro must stand within 50 um of its DOUT
+       pin, but in layout run 29 481 of the 784 DOUT bits had their
+       register farther off (worst 1,131 um, mean 138 um), 306 of them
+       behind a buffer.
+     - medium
+     - Every read register is fixed before global placement in a band of
+       three rows beyond its macro's pin halo, at its pin (physical
+       description 3.5).
+     - make check-read-registers on the final DEF: fails on run 29,
+       passes on run 33 (worst 35.27 um, mean 22.03 um,
+       none over 50 um, none behind a buffer).
+   * - R2
+     - The placed global route of run 29 overflowed 170 times, with the
+       register file on both sides of u_gff_pong and its read mux across
+       the macro's east end, and the gap between strip FF0 and the FFE
+       gradient pair full.
+     - medium
+     - The register file stands in one region between the gradient
+       pairs, and its SPI front end in a second region under the SPI
+       pads. The 182 um gap keeps its width; with the register file out
+       of it, its gcells stay under capacity. A region for the whole
+       register file under the SPI pads overflowed 2,105 and 3,577 times
+       (run record of release 1.1).
+     - Placed global route of run 33: 0 overflow; the router stage's
+       global route: 2 (run 28: 6); detailed routing 0 violations.
+       Congestion maps of runs 29 and 33 in the run records.
+   * - R3
+     - The chip had no spare gates, so any change of function after
+       tapeout needs a full mask set.
+     - medium
+     - 44 spare groups of 17 cells on an 8 x 8 grid of 211.68 um tiles,
+       tied low within the group, outputs open, fixed before placement
+       and kept from repair, the clock tree, the chains and the ECO
+       (physical description 3.5, table in doc/generated).
+     - make check-spares on the final DEF and netlist of run 33: passed
+       (748 cells, every input tied, no output loaded, every cell in its
+       tile); it fails on a made-up group with an open input, a loaded
+       output or a cell outside its tile. LVS and equivalence pass in the
+       recorded run of run 33.
+   * - R4
+     - For one recorded run the README gave +5.402 ns (scan_shift) and
+       +2.807 ns (scan_capture) at the slow corner, and the generated
+       timing table +1.221 ns in both, on the spi_miso output path.
+     - low
+     - The README takes every setup and hold figure from the generated
+       timing table of the run that it names, and says which path each
+       one is.
+     - Reading of the README's timing rows against generated timing table
+       of the recorded run of run 33.
+   * - R5
+     - B1's row still cited the zero overflow of runs 22 and 25, not run
+       29's 170.
+     - low
+     - Each row's cover names its latest run and figure, and says open
+       where the cover fails.
+     - Reading of both tables against the run records of run 33.
+   * - R6
+     - Plain make signoff of 686bd48 from an empty build ran the drc
+       check into its time-out: the first part of the kit's extra rules
+       had not finished after 180 minutes, with about 540,000 fill boxes
+       and all routing flat in the top cell.
+     - medium
+     - The rows take fill cells of 8 and 4 sites before the small ones
+       (92,737 fillers for about 280,000), which the profile of that part
+       found to hold most of its time, and Metal4 is filled in the GDS
+       to keep the density windows. Patience 8 follows from the measured
+       times (180 minutes at patience 3 become 480).
+     - Plain make signoff SIGNOFF_FLAGS=--record from an empty build on
+       run 33: the drc check with the main, extra and density rules took
+       2,281 s, its first extra part 1,672 s, against a
+       time-out of 28,800 s (run 31 with the small fillers: 4,695 s).
+

@@ -302,8 +302,8 @@ and what they hold are given in the table below.
        trees propagated and the parasitics of the SPEF, each written in a
        session of its own
    * - mirabelle_dfe.v
-     - netlist of the final layout with the pad cells, bond pads and tie
-       cells, without fill and antenna cells
+     - netlist of the final layout with the pad cells, bond pads, tie
+       cells and spare cells, without fill and antenna cells
    * - mirabelle_dfe.spef
      - parasitics of the final layout, extracted with the kit's rules at
        typical interconnect
@@ -357,3 +357,21 @@ Each self-contained SDC is timed again by ``make handoff`` against the
 file that it was written from, and the target stops if the worst setup
 or hold slack differs. The scan_capture file lists the flip-flops of
 each clock domain by name, so it is far larger than the others.
+
+9 Spare cells
+=============
+
+The layout holds 44 groups of spare cells for changes of function in
+metal alone: two each of NAND2, NOR2 and inverter, an AND-OR-invert, a
+two-input mux, an XOR, a buffer of drive 4, two flip-flops with reset
+and a clock gate, with four tie cells. Every spare input is tied low by
+a tie cell of its own group and every output is open, so the spares
+draw leakage alone. They stand on no scan chain and no clock net, and
+the netlist, the GDS and the SPEF carry them. A metal change connects a
+spare's inputs and output in place of its tie and removes the tie's
+wire; a spare flip-flop or clock gate then needs a clock branch and a
+scan decision of its own. The groups, their cells and their places are
+listed below (physical description, section 3.5).
+
+.. include:: generated/spares.rst
+

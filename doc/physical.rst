@@ -283,6 +283,100 @@ about 250 tracks. A wider lane narrows the way east of the column,
 between the strips' east ends and the gradient macros: a lane of 40 um
 left 235 of overflow there.
 
+3.5 Cells fixed before placement
+--------------------------------
+
+Three groups of cells are placed by script after the rows are cut at
+the macros and before global placement, so that the placer builds the
+rest of the logic round them.
+
+Each macro's read registers (784 flops, every DOUT bit of the 13 macros,
+both ports of the two-port macros) stand in a band of the three rows
+just beyond the 10 um pin halo, each at the x of its pin. The read
+access takes 5.4 ns of the 7.519 ns cycle, so the register must be
+within 50 um of its pin (Manhattan, pin to D pin). A strip's 64 bits at
+an 11.24 um pitch need two of the three rows for 18.24 um scan flops.
+make check-read-registers measures every bit on the final DEF.
+
+Spare-cell groups stand on a grid of 8 x 8 tiles of 211.68 um over the
+core. The mix below covers most small fixes in metal alone: inversion
+and gating, a select, a parity, a drive for a long net, a register and
+a gated clock. Four tie cells of the group hold every input low, with
+at most eight loads each, and the outputs stay open. A group sits in
+the two neighbouring rows nearest its tile's middle that have room for
+it outside macros, halos, blockages and channel mouths. A tile gets a
+group when at least 40% of it is free rows, so that the spares stay
+near 2% of the cells. A tile that is mostly macro leaves its logic to
+the group of a neighbouring tile. The groups are fixed and kept from
+every repair, and no spare stands on a clock net or a scan chain.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - nand2, nor2, inv
+     - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+   * - a21oi, mux2, xor2
+     - sg13g2_a21oi_1, sg13g2_mux2_1, sg13g2_xor2_1
+     - 1 each
+   * - buf
+     - sg13g2_buf_4
+     - 1
+   * - dff
+     - sg13g2_dfrbp_1 (reset held low)
+     - 2
+   * - cgate
+     - sg13g2_slgcp_1
+     - 1
+   * - tielo
+     - sg13g2_tielo
+     - 4
+
+The generated table of spare groups lists every group and every cell
+with its place, for a later metal change. make check-spares confirms on the final
+DEF and netlist that every spare input is tied within its group, every
+output is unloaded and every cell lies inside its tile.
+
+The register file and its SPI front end are held in two placement
+regions, which other cells may share. The register file's 400 flops
+(settings, tap enables, status counters and interrupts) stand between
+the gradient pairs, in a region of 400 um by twice their area at 50%
+density, 10 um east and 15 um north of the northwest corner of
+u_gff_ping. The lock monitor and the tracker, which read the settings,
+are placed beside it. The front end's 58 flops (pad synchronizers,
+frame and read shift registers, spi_miso) stand under the four SPI pads
+along the north edge. The table gives both regions in core coordinates.
+
+.. list-table:: Placement regions
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Lower left (um)
+     - Upper right (um)
+   * - spi_regs
+     - u_core.u_spi_regs storage flops
+     - (1000.6, 719.3)
+     - (1400.6, 973.4)
+   * - spi_front
+     - u_core.u_spi_regs front-end flops
+     - (68.0, 1654.1)
+     - (443.0, 1693.4)
+
+Without a region the placer split the register file about u_gff_pong
+(layout run 29) or put the tap enables into the 182 um gap between
+strip FF0 and the FFE gradient pair, which carries channel FF's
+connections east and the east half's north-south wiring, and which then
+overflowed. With the register file out of it the gap is kept at 182 um,
+and its gcells stay under their capacity at the placed global route. A
+region for the whole register file under the SPI pads, in channel F3,
+pushed the FB4 lanes and the decision line out of that channel: the
+placed global route overflowed 2,105 times with the region across F3
+and 3,577 times with it in F3's west 306 um.
+
 4 Power grid
 ============
 
@@ -587,10 +681,15 @@ The table below gives the settings of placement and routing.
      - Metal2 and Metal4 none, Metal3 30%, Metal5 15%
    * - Hold margin of the repairs
      - 0.1 ns
+   * - Margins of the ECO on the routed layout
+     - 0.25 ns setup, 0.06 ns hold, so that sign-off keeps release 1.0's
+       worst slack (+0.155 ns setup at the slow corner, +0.047 ns hold at
+       the fast one)
    * - Antenna repair
      - after global route (5 rounds) and detailed route (3 rounds)
    * - Fill cells
-     - sg13g2_fill_1 and sg13g2_fill_2, no decap
+     - sg13g2_fill_8, sg13g2_fill_4, sg13g2_fill_2 and sg13g2_fill_1, the
+       widest first, no decap
    * - Metal fill in the database
      - the platform's fill rules on Metal1 to TopMetal2, none in the
        keep-out

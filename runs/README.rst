@@ -323,12 +323,106 @@ FB_TAPS = 128.
      - 170 (placed)
      - 0
      - 694,300
+   * - 30a
+     - read registers fixed in bands at their pins, 32 spare groups, register file free
+     - global route
+     - -
+     - -
+     - -
+     - 14
+     - -
+     - -
+   * - 30b
+     - 30a with the register file in a region over channel F3 (rejected)
+     - global route
+     - -
+     - -
+     - -
+     - 2,105
+     - -
+     - -
+   * - 30c
+     - 30a with the register file in F3's west 306 um (rejected)
+     - global route
+     - -
+     - -
+     - -
+     - 3,577
+     - -
+     - -
+   * - 30
+     - 30a with the register file between the gradient pairs; sign-off +0.069 ns setup, +0.031 ns hold
+     - GDS
+     - +0.115
+     - 0
+     - +0.033
+     - 0 (placed)
+     - 0
+     - -
+   * - 30e
+     - ECO margins 0.25 ns setup and 0.06 ns hold, 44 spare groups (e3370ed)
+     - GDS
+     - +0.254
+     - 0
+     - +0.077
+     - 0 (placed)
+     - 0
+     - 709,670
+   * - 30f
+     - SPI front end in a region under its pads (5511765)
+     - GDS
+     - +0.257
+     - 0
+     - +0.071
+     - 0 (placed)
+     - 0
+     - -
+   * - 31
+     - 30f rebuilt from an empty build folder (5fe3e12); its full run
+       failed two density windows (Metal2, Metal4)
+     - GDS
+     - +0.257
+     - 0
+     - +0.071
+     - 0 (placed)
+     - 0
+     - 712,462
+   * - 30g
+     - run 31 with fill cells of 8 and 4 sites first; extra DRC rules
+       in a third of the time
+     - GDS
+     - +0.257
+     - 0
+     - +0.071
+     - 0 (placed)
+     - 0
+     - 712,462
+   * - 32
+     - 30g rebuilt from an empty build folder (df6213f); stopped for the
+       Metal4 fill
+     - GDS
+     - +0.257
+     - 0
+     - +0.071
+     - 0 (placed)
+     - 0
+     - 712,462
+   * - 33
+     - Metal4 and shifted small boxes in the GDS fill, rebuilt from an
+       empty build folder (fe8f660), release 1.1
+     - GDS
+     - +0.257
+     - 0
+     - +0.071
+     - 0 (placed)
+     - 0
+     - 712,462
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
 sym_clk in front of channel FF gave 938; none was kept. Runs 23 and 24
 were trials of the repair margins and corners that were not kept. Run
-29 is the state of the flow. From run 26 on, WNS and hold are the ECO
+33 is the state of the flow. From run 26 on, WNS and hold are the ECO
 stage's own figures over all modes and both corners (run 27: the
 sign-off run's func slow setup), with the layout tool's extraction.
 
@@ -343,7 +437,10 @@ macro spacing, fill and the recorded sign-off runs) and
 keep-out on every layer, runs 26 to 28), ``r09_signoff_release.rst``
 (the full sign-off and release runs of run 28) and
 ``r10_release.rst`` (runs 29a to 29, the ECO's parasitics, the stage
-keys, and the recorded and release runs of run 29).
+keys, and the recorded and release runs of run 29) and
+``r11_release.rst`` (runs 30a to 33, release 1.1: read-register bands,
+spare cells, the register file's regions, the ECO margins and the DRC
+time).
 ``ir_modes.rst`` holds the power and drop per rail of each mode. ``r00_synthesis.rst`` holds the
 cell counts of the first synthesis and the choice of FB_TAPS.
 ``signoff.csv`` holds the sign-off command's recorded figures.
