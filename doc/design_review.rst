@@ -353,7 +353,7 @@ The table below gives each finding, its fix and the run that covers it.
      - The README takes every setup and hold figure from the generated
        timing table of the run that it names, and says which path each
        one is.
-     - Reading of the README's timing rows against generated timing table
+     - Reading of the README's timing rows against the generated timing table
        of the recorded run of run 33.
    * - R5
      - B1's row still cited the zero overflow of runs 22 and 25, not run

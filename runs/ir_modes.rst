@@ -312,3 +312,25 @@ The sign-off command's own func figures on that layout are 0.95%
 (11.4 mV) on VDD and 0.76% (9.1 mV) on VSS at 80.8 mW, so the estimate
 again lies within 6% on VDD and 9% on VSS. Both test modes stay below
 0.61%.
+
+Layout run 33
+=============
+
+The recorded sign-off run of layout run 33, release 1.1, ran ``make
+ir-modes`` as one of its steps. Its summary lines read:
+
+.. code-block:: none
+
+   IR bist: VDD worst drop 10.28 mV (0.857%), mean 4.41 mV, 38.59 mW on the core rails
+   IR bist: VSS worst drop 7.68 mV (0.640%), mean 3.35 mV, 38.59 mW on the core rails
+   IR scan_shift: VDD worst drop 3.40 mV (0.284%), mean 2.37 mV, 19.36 mW on the core rails
+   IR scan_shift: VSS worst drop 2.81 mV (0.234%), mean 1.83 mV, 19.36 mW on the core rails
+   IR func: VDD worst drop 13.46 mV (1.122%), mean 8.12 mV, 68.61 mW on the core rails
+   IR func: VSS worst drop 10.26 mV (0.855%), mean 6.18 mV, 68.61 mW on the core rails
+
+The sign-off command's own func figures on that layout are 1.18%
+(14.2 mV) on VDD and 0.82% (9.8 mV) on VSS at 81.2 mW. The worst drops
+rose against run 29 while the mean drops rose by 0.1 mV: the
+worst nodes sit at clusters of clock leaf buffers, one of them above the
+register file's region (run record of release 1.1, section 6). Both
+test modes stay below 0.86%.

@@ -11,8 +11,9 @@ testbench and vectors. Every read register now stands in a band at its
 macro's DOUT pins, 44 spare-cell groups stand on a tile grid, and the
 register file is held in one region, so that the placed global route
 has no overflow. The trials below were judged at the placed global
-route, and the chosen layout was then built as run 31 from an empty
-build folder on a clean checkout.
+route. The chosen layout was built as run 31 from an empty build folder
+on a clean checkout, and, after the filler and fill changes of section
+4, as run 33, which is release 1.1.
 
 1 Placement trials
 ==================
@@ -106,8 +107,8 @@ its own under the four SPI pads (5511765). In run 30f the spi_miso path
 is no longer the worst port path, which is now the lock output at
 +1.580 ns, and setup and hold read +0.302 and +0.071 ns.
 
-4 DRC time and fill (runs 31 and 32)
-====================================
+4 DRC time and fill (runs 31 to 33)
+===================================
 
 Plain make signoff on 686bd48 ran the drc check into its time-out on a
 slower machine: the first part of the kit's extra rules (extra0) had not
@@ -132,8 +133,8 @@ that layout (trial 30g) took 1,706 s in all, extra0 1,507 s, against
 5,175 s for the drc check of run 31, whose extra0 ran beside the other
 checks of its full run.
 
-That run failed two density windows, both the window from (400, 400) um
-that holds a fifth of the keep-out corner: Metal2 at 24.93% and Metal4
+Both drc runs failed one density window on two layers, the window from
+(400, 400) um that holds a fifth of the keep-out corner: Metal2 at 24.93% and Metal4
 at 23.59% against 25%. The flow's own fill of Metal4 and the project's
 of Metal2 left too little there once the read registers and the spares
 had moved cells and wires. The GDS fill now covers Metal4 as it does
