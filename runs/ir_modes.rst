@@ -330,7 +330,8 @@ ir-modes`` as one of its steps. Its summary lines read:
 
 The sign-off command's own func figures on that layout are 1.18%
 (14.2 mV) on VDD and 0.82% (9.8 mV) on VSS at 81.2 mW. The worst drops
-rose against run 29 while the mean drops rose by 0.1 mV: the
-worst nodes sit at clusters of clock leaf buffers, one of them above the
-register file's region (run record of release 1.1, section 6). Both
-test modes stay below 0.86%.
+rose against run 29 while the mean drops rose by 0.1 mV. The sign-off
+command's worst VDD node sits at a cluster of clock leaf buffers above
+the register file's region (run record of release 1.1, section 6); the
+worst nodes of the estimate were not located. Both test modes stay
+below 0.86%.
