@@ -428,3 +428,24 @@ buffers, and a region for the register file's clock leaves against the
 drop at their cluster. The extra DRC time was measured on this machine
 only; the slower machine that timed out release 1.0's run was not
 available.
+
+9 Release run
+=============
+
+Release 1.1 is commit 1e09464. Plain ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of it, with an empty build
+folder and the specification folder beside it, took 2,489 s. It rebuilt
+every stage from synthesis to a final DEF byte-equal to run 33's
+(SHA-256 4baad0be281f), and its tables and recorded figures came out
+equal to the committed ones:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 1250 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mirabelle_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: 2052 s, logs in build/flow/steps/signoff
+   11 passed, 0 failed
+
+A release of over 10,000 cells leaves out the kit's extra DRC rules, so
+they ran in the recorded run alone (section 8).
