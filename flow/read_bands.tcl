@@ -51,34 +51,40 @@ proc ::read_bands::nearest {row_x0 site free want w} {
     return $best
 }
 
-# Intervals of a row taken by placed or fixed objects
-proc ::read_bands::row_taken {block row} {
-    set box   [$row getBBox]
-    set taken {}
+# Boxes taken by blockages, by macros with their halos and by every
+# placed cell; soft blockages only when asked for
+proc ::read_bands::taken_boxes {block with_soft} {
+    set boxes {}
     foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} continue
+        if {[$blockage isSoft] && !$with_soft} continue
         set b [$blockage getBBox]
-        if {[$b yMin] < [$box yMax] && [$b yMax] > [$box yMin]} {
-            lappend taken [list [$b xMin] [$b xMax]]
-        }
+        lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
     }
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} continue
         set b [$inst getBBox]
         if {[[$inst getMaster] getType] eq "BLOCK"} {
             set halo [$inst getHalo]
-            set bx0 [expr {[$b xMin] - [$halo xMin]}]
-            set bx1 [expr {[$b xMax] + [$halo xMax]}]
-            set by0 [expr {[$b yMin] - [$halo yMin]}]
-            set by1 [expr {[$b yMax] + [$halo yMax]}]
+            lappend boxes [list [expr {[$b xMin] - [$halo xMin]}] [expr {[$b yMin] - [$halo yMin]}] \
+                                [expr {[$b xMax] + [$halo xMax]}] [expr {[$b yMax] + [$halo yMax]}]]
         } else {
-            lassign [list [$b xMin] [$b xMax] [$b yMin] [$b yMax]] bx0 bx1 by0 by1
+            lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
         }
-        if {$by0 < [$box yMax] && $by1 > [$box yMin]} {
+    }
+    return $boxes
+}
+
+# Free gaps of a row among the taken boxes
+proc ::read_bands::row_gaps {row boxes} {
+    set r     [$row getBBox]
+    set taken {}
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$by0 < [$r yMax] && $by1 > [$r yMin] && $bx0 < [$r xMax] && $bx1 > [$r xMin]} {
             lappend taken [list $bx0 $bx1]
         }
     }
-    return $taken
+    return [gaps [$r xMin] [$r xMax] $taken]
 }
 
 # ======================================================================
@@ -91,6 +97,7 @@ set rows  [$block getRows]
 
 set placed 0
 set worst  0.0
+set boxes  [::read_bands::taken_boxes $block 0]
 foreach macro [$block getInsts] {
     if {[[$macro getMaster] getType] ne "BLOCK" || ![string match u_core.* [$macro getName]]} continue
 
@@ -114,11 +121,6 @@ foreach macro [$block getInsts] {
         error "read_bands: [$macro getName] has [llength $depths] rows in front of its pins"
     }
     set band [lmap entry $band {expr {[lindex $entry 0] in $depths ? $entry : [continue]}}]
-    set taken {}
-    foreach entry $band {
-        set row [lindex $entry 1]
-        dict set taken $row [::read_bands::row_taken $block $row]
-    }
 
     # DOUT bits from west to east, each register at its pin's x
     set bits {}
@@ -153,7 +155,7 @@ foreach macro [$block getInsts] {
             lassign $entry depth row
             set r    [$row getBBox]
             set site [[$row getSite] getWidth]
-            set free [::read_bands::gaps [$r xMin] [$r xMax] [dict get $taken $row]]
+            set free [::read_bands::row_gaps $row $boxes]
             set spot [::read_bands::nearest [lindex [$row getOrigin] 0] $site $free [expr {$pin_x - $w / 2}] $w]
             if {$spot eq ""} continue
             set x    [lindex $spot 0]
@@ -170,7 +172,7 @@ foreach macro [$block getInsts] {
         $register setOrient [$row getOrient]
         $register setLocation $x [[$row getBBox] yMin]
         $register setPlacementStatus FIRM
-        dict lappend taken $row [list $x [expr {$x + $w}]]
+        lappend boxes [list $x [[$row getBBox] yMin] [expr {$x + $w}] [[$row getBBox] yMax]]
         set worst [expr {max($worst, $cost / double($dbu))}]
         incr placed
     }

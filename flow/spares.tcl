@@ -64,34 +64,10 @@ set pitch [expr {([$core xMax] - [$core xMin]) / $::spares::tiles}]
 # Macros with their halos, hard and soft blockages and every placed cell
 # are taken. Soft blockages count here, so that no group stands in a
 # channel mouth.
-set objects {}
-foreach blockage [$block getBlockages] {
-    set b [$blockage getBBox]
-    lappend objects [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-}
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} continue
-    set b [$inst getBBox]
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        set halo [$inst getHalo]
-        lappend objects [list [expr {[$b xMin] - [$halo xMin]}] [expr {[$b yMin] - [$halo yMin]}] \
-                              [expr {[$b xMax] + [$halo xMax]}] [expr {[$b yMax] + [$halo yMax]}]]
-    } else {
-        lappend objects [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-    }
-}
-
+set boxes    [::read_bands::taken_boxes $block 1]
 set row_list {}
 foreach row [$block getRows] {
-    set r [$row getBBox]
-    set taken {}
-    foreach object $objects {
-        lassign $object ox0 oy0 ox1 oy1
-        if {$oy0 < [$r yMax] && $oy1 > [$r yMin] && $ox0 < [$r xMax] && $ox1 > [$r xMin]} {
-            lappend taken [list $ox0 $ox1]
-        }
-    }
-    lappend row_list [list [$r yMin] $row [::read_bands::gaps [$r xMin] [$r xMax] $taken]]
+    lappend row_list [list [[$row getBBox] yMin] $row [::read_bands::row_gaps $row $boxes]]
 }
 set row_list [lsort -integer -index 0 $row_list]
 
