@@ -449,3 +449,7 @@ equal to the committed ones:
 
 A release of over 10,000 cells leaves out the kit's extra DRC rules, so
 they ran in the recorded run alone (section 8).
+
+After the release, commit 25582c1 merged the row-occupancy code of the
+read bands and the spare groups. The layout rebuilt from it gave a
+final DEF and netlist byte-equal to run 33's, and the same fill boxes.
