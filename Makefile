@@ -13,6 +13,7 @@ include tools/netsim.mk
 include tools/sram_compare.mk
 include flow/handoff.mk
 include flow/ir_modes.mk
+include flow/eco.mk
 
 SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_ALL := $(wildcard flow/sdc/*.sdc)
