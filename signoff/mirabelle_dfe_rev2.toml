@@ -16,3 +16,30 @@ results = "build/eco/results"
 synth = "build/eco/synth/mirabelle_dfe.v"
 def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
+
+# Metal and via masks alone: the released cells, fill cells, pins and
+# outline stay, and the grid's layers with them. The ECO's wires end on
+# Metal4, so Metal5 is held as well.
+[frozen]
+start  = "build/flow/results/6_final.def"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopMetal2", "Metal5"]
+reason = "release 1.2 changes release 1.1's function in the metal and via masks alone (eco/connections.tsv)"
+
+# No cell added, removed or moved; no net routed again beyond the 61
+# nets that the connection list joins or leaves
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 61
