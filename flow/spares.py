@@ -25,6 +25,8 @@ parser.add_argument("--lef", nargs="+", default=[default_lef],
                     help="standard-cell LEF (default: the platform's, under $FLOW_HOME)")
 parser.add_argument("--table", help="table to write (.rst)")
 parser.add_argument("--run", default="", help="layout run that made the inputs")
+parser.add_argument("--connections",
+                    help="connection list of a metal change (.tsv: instance, pin, net, net before)")
 args = parser.parse_args()
 
 GRID = 8
@@ -63,6 +65,32 @@ def digest(path):
 
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
+
+
+# ======================================================================
+# Connection list
+# ======================================================================
+
+listed = {}
+connections_digest = None
+if args.connections:
+    connections_digest = digest(args.connections)
+    for number, line in enumerate(open(args.connections).read().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 4 or not all(fields):
+            fail(f"{args.connections}:{number}: expected instance, pin, net and net before, "
+                 f"separated by tabs: {line!r}")
+        instance, pin, net = fields[:3]
+        if (instance, pin) in listed:
+            fail(f"{args.connections}:{number}: {instance} {pin} is listed twice")
+        listed[(instance, pin)] = net
+    if not listed:
+        fail(f"{args.connections}: no connection listed")
+listed_nets = {}
+for (instance, pin), net in listed.items():
+    listed_nets.setdefault(net, set()).add((instance, pin))
 
 
 # ======================================================================
@@ -310,6 +338,16 @@ for name, spare in spares.items():
 if not spares:
     fail(f"no instance spare_* in {args.def_file} or {args.netlist}")
 
+# Instances of the connection list
+for instance, pin in sorted(listed):
+    for source, masters in (("DEF", components), ("netlist", netlist_cells)):
+        if instance not in masters:
+            problems.append(f"{args.connections}: {instance} is not in the {source}")
+            continue
+        master = masters[instance][0]
+        if master in cells and cells[master][1].get(pin, ("", "POWER"))[1] in ("POWER", "GROUND"):
+            problems.append(f"{args.connections}: {instance} ({master} in the {source}) has no signal pin {pin}")
+
 # ======================================================================
 # Places
 # ======================================================================
@@ -364,6 +402,11 @@ def signal_nets(nets, masters):
     return {net: [pin for pin in pins if judged(pin, masters)] for net, pins in nets.items()}
 
 
+unlisted = ", not in the connection list," if args.connections else ""
+driven = {net for (instance, pin), net in listed.items()
+          if instance in spares and pin in signal_pins(KINDS[spares[instance]["kind"]], "OUTPUT")}
+
+
 def check_connections(label, nets, present):
     found = []
     pins_of = {}
@@ -384,6 +427,8 @@ def check_connections(label, nets, present):
                 found.append(f"{label}: {name} {pin} is on nets {', '.join(on)}")
         column, row = spare["group"]
         for pin in inputs:
+            if (name, pin) in listed:
+                continue
             on = pins_of.get(name, {}).get(pin)
             if not on:
                 found.append(f"{label}: {name} {pin} is open")
@@ -391,12 +436,14 @@ def check_connections(label, nets, present):
             net = on[0]
             match = tie_net_name.match(net)
             if not match:
-                found.append(f"{label}: {name} {pin} is on {net}, not on a tie net")
+                found.append(f"{label}: {name} {pin}{unlisted} is on {net}, not on a tie net")
                 continue
             if (int(match.group(1)), int(match.group(2))) != (column, row):
                 found.append(f"{label}: {name} {pin} is on {net}, a tie net of another group")
             tie_nets.add(net)
         for pin in outputs:
+            if (name, pin) in listed:
+                continue
             on = pins_of.get(name, {}).get(pin)
             if not on:
                 continue
@@ -410,7 +457,20 @@ def check_connections(label, nets, present):
                 continue
             others = [f"{instance} {other}" for instance, other in nets[on[0]] if (instance, other) != (name, pin)]
             if others:
-                found.append(f"{label}: output {name} {pin} has loads on {on[0]}: {', '.join(others)}")
+                found.append(f"{label}: output {name} {pin}{unlisted} has loads on {on[0]}: {', '.join(others)}")
+
+    # Listed pins, and the nets that listed spare outputs drive
+    for (instance, pin), net in sorted(listed.items()):
+        if instance not in present:
+            continue
+        on = pins_of.get(instance, {}).get(pin, [])
+        if on != [net]:
+            found.append(f"{label}: {instance} {pin} is {'on ' + ', '.join(on) if on else 'open'}, "
+                         f"the connection list gives {net}")
+    for net in sorted(driven):
+        for instance, pin in sorted(set(nets.get(net, [])) - listed_nets[net]):
+            found.append(f"{label}: {net}, driven by a spare, reaches {instance} {pin}, "
+                         "which the connection list does not give")
 
     for net in sorted(net for net in nets if net.startswith("spare_")):
         if tie_net_name.match(net):
@@ -428,6 +488,8 @@ def check_connections(label, nets, present):
         loads = [pin for pin in pins if pin != driver]
         for instance, pin in loads:
             spare = spares.get(instance)
+            if listed.get((instance, pin)) == net:
+                continue
             if spare is None:
                 found.append(f"{label}: {net} reaches {instance} {pin}, which is no spare")
             elif spare["kind"] == "tielo" or pin not in signal_pins(KINDS[spare["kind"]], "INPUT"):
@@ -473,36 +535,76 @@ groups = {}
 for name, spare in spares.items():
     groups.setdefault(spare["group"], []).append(name)
 missing = [(column, row) for row in range(GRID) for column in range(GRID) if (column, row) not in groups]
+order = list(KINDS)
+
+# Spares of the connection list
+used = {}
+for (instance, pin), net in listed.items():
+    if instance in spares:
+        used.setdefault(instance, {})[pin] = net
+
+
+def output_nets(name):
+    return [used[name][pin] for pin in signal_pins(KINDS[spares[name]["kind"]], "OUTPUT") if pin in used[name]]
+
+
+def by_kind(names):
+    return sorted(names, key=lambda name: (order.index(spares[name]["kind"]), spares[name]["index"]))
+
+
+def left_in(names):
+    return [name for name in names if name not in used and spares[name]["kind"] != "tielo"]
+
 
 print(f"spares: {args.def_file} (SHA-256 {def_digest}), {args.netlist} (SHA-256 {netlist_digest})")
+if args.connections:
+    print(f"spares: connection list {args.connections} (SHA-256 {connections_digest}), "
+          f"{len(listed)} pins, {len(used)} spares")
 print(f"spares: core ({core[0]:.2f}, {core[1]:.2f}) to ({core[2]:.2f}, {core[3]:.2f}), "
       f"tiles {pitch[0]:.2f} x {pitch[1]:.2f} um")
-print(f"{'Group':12} {'Cells':>5} {'Ties':>4} {'Inputs':>6}  Kinds")
-total_cells = total_ties = total_inputs = 0
+use_heading = f" {'Used':>4} {'Left':>4}" if args.connections else ""
+print(f"{'Group':12} {'Cells':>5} {'Ties':>4} {'Inputs':>6}{use_heading}  Kinds")
+total_cells = total_ties = total_inputs = total_used = total_left = 0
 for group in sorted(groups, key=lambda group: (group[1], group[0])):
     names = groups[group]
     kinds = {}
     for name in names:
         kinds[spares[name]["kind"]] = kinds.get(spares[name]["kind"], 0) + 1
     ties = kinds.get("tielo", 0)
-    inputs = sum(len(signal_pins(KINDS[spares[name]["kind"]], "INPUT")) for name in names)
+    inputs = sum(1 for name in names for pin in signal_pins(KINDS[spares[name]["kind"]], "INPUT")
+                 if (name, pin) not in listed)
+    group_used = sum(1 for name in names if name in used)
+    group_left = len(left_in(names))
     total_cells += len(names)
     total_ties += ties
     total_inputs += inputs
-    listed = " ".join(f"{kind} {kinds[kind]}" for kind in KINDS if kind in kinds)
+    total_used += group_used
+    total_left += group_left
+    counted = " ".join(f"{kind} {kinds[kind]}" for kind in KINDS if kind in kinds)
     label = f"spare_{group[0]}_{group[1]}"
-    print(f"{label:12} {len(names):5d} {ties:4d} {inputs:6d}  {listed}")
-print(f"{'Total':12} {total_cells:5d} {total_ties:4d} {total_inputs:6d}  {len(groups)} groups, "
+    use_columns = f" {group_used:4d} {group_left:4d}" if args.connections else ""
+    print(f"{label:12} {len(names):5d} {ties:4d} {inputs:6d}{use_columns}  {counted}")
+use_columns = f" {total_used:4d} {total_left:4d}" if args.connections else ""
+print(f"{'Total':12} {total_cells:5d} {total_ties:4d} {total_inputs:6d}{use_columns}  {len(groups)} groups, "
       f"{len(missing)} tiles without a group")
 if missing:
     print(f"tiles without a group (column, row): {', '.join(f'{column} {row}' for column, row in missing)}")
+for name in by_kind(used):
+    print(f"used: {name} drives {', '.join(output_nets(name)) or 'no net'}")
 for line in problems:
     print(f"problem: {line}")
 
 if args.table:
     run = f"layout run {args.run}" if args.run else "an unnumbered layout run"
     source = (f"{args.def_file} (SHA-256 {def_digest}) and {args.netlist} (SHA-256 {netlist_digest}), {run}")
+    change = f"{args.connections} (SHA-256 {connections_digest})" if args.connections else ""
     name = os.path.basename(args.table)
+    tied = "Every input of a spare is tied low through a tie cell of its own group, and every output is left open."
+    if args.connections:
+        tied = (f"The metal change in the connection list {change} uses {len(used)} spares. Their listed pins "
+                "are on the nets that the list gives, their other inputs stay tied and their other outputs open. "
+                "Every input of an unused spare is tied low through a tie cell of its own group, and every output "
+                "is left open.")
 
     def list_table(title, widths, heading, body):
         out = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
@@ -516,19 +618,22 @@ if args.table:
         ".. " + "-" * 70,
         f".. {name}    Spare-cell groups of the final layout",
         ".. " + "-" * 70,
-        f".. Written by flow/spares.py from {source}.",
+        f".. Written by flow/spares.py from {source}{', with the connection list ' + change if change else ''}.",
         ".. Regenerated by make handoff-docs; edits are lost.",
         "",
         f"flow/spares.py reads the spare cells from {source}. The core from ({core[0]:.2f}, {core[1]:.2f}) to "
         f"({core[2]:.2f}, {core[3]:.2f}) um is cut into {GRID} x {GRID} tiles of {pitch[0]:.2f} x {pitch[1]:.2f} "
-        "um, counted from the south-west corner, and group spare_C_R stands in column C and row R. Every input "
-        "of a spare is tied low through a tie cell of its own group, and every output is left open.",
+        f"um, counted from the south-west corner, and group spare_C_R stands in column C and row R. {tied}",
         "",
     ]
     if missing:
         out.append(f"The tiles below hold no group: {', '.join(f'({column}, {row})' for column, row in missing)}.")
         out.append("")
-    out.append("The groups and their tiles are listed below.")
+    if args.connections:
+        out.append("The groups and their tiles are listed below. A used spare is given as its kind and number "
+                   "with the nets that its outputs drive, and the spares left are counted by kind.")
+    else:
+        out.append("The groups and their tiles are listed below.")
     out.append("")
     body = []
     for group in sorted(groups, key=lambda group: (group[1], group[0])):
@@ -536,15 +641,37 @@ if args.table:
         ties = sum(1 for name in groups[group] if spares[name]["kind"] == "tielo")
         body.append([f"spare_{group[0]}_{group[1]}", f"{group[0]}, {group[1]}", f"{tile[0]:.2f}", f"{tile[1]:.2f}",
                      f"{tile[2]:.2f}", f"{tile[3]:.2f}", len(groups[group]) - ties, ties])
-    out += list_table("Spare-cell groups", [14, 8, 10, 10, 10, 10, 8, 8],
-                      ["Group", "Tile", "x0 (um)", "y0 (um)", "x1 (um)", "y1 (um)", "Spares", "Tie cells"], body)
+        if args.connections:
+            taken = [f"{spares[name]['kind']}_{spares[name]['index']} ({', '.join(output_nets(name)) or 'no output'})"
+                     for name in by_kind(name for name in groups[group] if name in used)]
+            left = [spares[name]["kind"] for name in left_in(groups[group])]
+            body[-1] += [", ".join(taken) or "none",
+                         ", ".join(f"{kind} {left.count(kind)}" for kind in order if kind in left) or "none"]
+    widths = [14, 8, 10, 10, 10, 10, 8, 8]
+    heading = ["Group", "Tile", "x0 (um)", "y0 (um)", "x1 (um)", "y1 (um)", "Spares", "Tie cells"]
+    if args.connections:
+        widths += [36, 30]
+        heading += ["Used", "Left"]
+    out += list_table("Spare-cell groups", widths, heading, body)
+    if args.connections:
+        out.append("The spares used and left are counted by kind below.")
+        out.append("")
+        body = []
+        for kind in order:
+            if kind == "tielo":
+                continue
+            names = [name for name in spares if spares[name]["kind"] == kind]
+            taken = sum(1 for name in names if name in used)
+            body.append([kind, KINDS[kind], len(names), taken, len(names) - taken])
+        body.append(["Total", "", sum(row[2] for row in body), sum(row[3] for row in body),
+                     sum(row[4] for row in body)])
+        out += list_table("Spares by kind", [12, 22, 10, 10, 10], ["Kind", "Cell", "Spares", "Used", "Left"], body)
     for group in sorted(groups, key=lambda group: (group[1], group[0])):
         tile = tile_box(*group)
         out.append(f"Group spare_{group[0]}_{group[1]} stands in tile ({tile[0]:.2f}, {tile[1]:.2f}) to "
                    f"({tile[2]:.2f}, {tile[3]:.2f}) um. Its cells are placed at the lower-left corners below.")
         out.append("")
-        order = list(KINDS)
-        names = sorted(groups[group], key=lambda name: (order.index(spares[name]["kind"]), spares[name]["index"]))
+        names = by_kind(groups[group])
         body = []
         for name in names:
             master = components.get(name, (KINDS[spares[name]["kind"]], None))[0]
@@ -562,4 +689,5 @@ if args.table:
 if problems:
     print(f"Spares: FAIL ({len(problems)} problem{'s' if len(problems) > 1 else ''})")
     sys.exit(1)
-print(f"Spares: PASS ({len(groups)} groups, {total_cells} cells, {total_inputs} inputs tied)")
+used_count = f"{len(used)} used, " if args.connections else ""
+print(f"Spares: PASS ({len(groups)} groups, {total_cells} cells, {used_count}{total_inputs} inputs tied)")
