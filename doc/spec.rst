@@ -930,6 +930,12 @@ which the tie cell spare_C_R_tielo_K of the same group drives with at most
 8 loads. Outputs are left open. The spares serve no function, so their
 flip-flops belong to no clock domain and stand on no scan chain.
 
+A metal change that uses spares gives its connections as a list of
+instance, pin and net. Every listed pin is on the net given there, and a net
+that a used spare drives reaches only the pins listed for it. The other inputs
+of a used spare stay on their tie net and its other outputs stay open. A tie
+cell may be left without a load.
+
 7 Test
 ======
 
