@@ -1,7 +1,7 @@
 diff -ruN a/tb/tb_scan_capture.sv b/tb/tb_scan_capture.sv
 --- a/tb/tb_scan_capture.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/tb_scan_capture.sv	2026-12-25 12:13:56.596702196 +0000
-@@ -0,0 +1,458 @@
++++ b/tb/tb_scan_capture.sv	2026-12-25 12:14:54.775455888 +0000
+@@ -0,0 +1,455 @@
 +// ----------------------------------------------------------------------
 +// tb_scan_capture.sv    Scan capture of the netlist from X
 +// ----------------------------------------------------------------------
@@ -14,7 +14,7 @@ diff -ruN a/tb/tb_scan_capture.sv b/tb/tb_scan_capture.sv
 +  localparam real TCK_NS      = 100.0;
 +  localparam int  MAX_LENGTH  = 2048;
 +  localparam int  READ_BITS   = 16;
-+  localparam int  SPARES      = 3;
++  localparam int  NEW_BITS    = 3;
 +  localparam int  REPORT_MAX  = 20;
 +
 +  `include "bench_tap_codes.svh"
@@ -49,11 +49,10 @@ diff -ruN a/tb/tb_scan_capture.sv b/tb/tb_scan_capture.sv
 +    dut.\u_core.u_spi_regs.read_shift[0]$_DFFE_PN0P_ .D
 +  };
 +
-+  // Release 1.2 flip-flops on spare cells (segment strobe, IRQ_STATUS
-+  // bit 4, IRQ_EN bit 4), which are on no chain
-+  wire [SPARES-1:0] spare_q = {dut.spare_6_4_dff_1.Q, dut.spare_5_4_dff_0.Q, dut.spare_5_4_dff_1.Q};
-+  wire [SPARES-1:0] spare_reset_b = {dut.spare_6_4_dff_1.RESET_B, dut.spare_5_4_dff_0.RESET_B,
-+                                     dut.spare_5_4_dff_1.RESET_B};
++  // Release 1.2 flip-flops on spare cells, on no chain: good-boundary
++  // strobe, IRQ_STATUS bit 4 and IRQ_EN bit 4. They are watched by their
++  // Q nets, which keep their names whichever spares carry them.
++  wire [NEW_BITS-1:0] segment_q = {dut.segment_event, dut.segment_status, dut.segment_en};
 +
 +  // ======================================================================
 +  // Chain map
@@ -214,9 +213,9 @@ diff -ruN a/tb/tb_scan_capture.sv b/tb/tb_scan_capture.sv
 +      set_load($sformatf("u_core.u_spi_regs.irq_status[%0d]$_DFF_PN0_", i), 1'b0);
 +  endtask
 +
-+  // What a pattern generator expects from the load alone, with the bits
-+  // on spare flip-flops at 0. A spare that loads from the shifting bits
-+  // can be known in simulation and still differ from these.
++  // What a pattern generator expects from the load alone, with the
++  // segment flip-flops at 0. One that loads from the shifting bits can be
++  // known in simulation and still differ from these.
 +  function automatic logic predicted_irq();
 +    logic any;
 +    any = 1'b0;
@@ -305,9 +304,8 @@ diff -ruN a/tb/tb_scan_capture.sv b/tb/tb_scan_capture.sv
 +      fail($sformatf("pattern %0d: irq D is %b at the capture", pattern, irq_d));
 +    if ($isunknown(read_d))
 +      fail($sformatf("pattern %0d: read_shift D is %b at the capture", pattern, read_d));
-+    if ($isunknown(spare_q))
-+      fail($sformatf("pattern %0d: spare flip-flops Q %b at the capture (RESET_B %b)",
-+                     pattern, spare_q, spare_reset_b));
++    if ($isunknown(segment_q))
++      fail($sformatf("pattern %0d: segment flip-flops Q %b at the capture", pattern, segment_q));
 +    if (irq_d !== predicted_irq())
 +      fail($sformatf("pattern %0d: irq D is %b, the load gives %b", pattern, irq_d, predicted_irq()));
 +    if (steered_address(pattern) >= 0 && read_d !== predicted_read(steered_address(pattern)))
@@ -426,15 +424,14 @@ diff -ruN a/tb/tb_scan_capture.sv b/tb/tb_scan_capture.sv
 +             CHAINS, shortest, longest, irq_place / MAX_LENGTH, irq_place % MAX_LENGTH,
 +             read_place[0] / MAX_LENGTH, read_place[0] % MAX_LENGTH);
 +
-+    // A known spare here means the run did not start from X, and then the
-+    // checks below prove nothing
++    // A known segment flip-flop here means the run did not start from X,
++    // and then the checks below prove nothing
 +    #200.0;
 +    trst_n = 1'b1;
-+    if (!$isunknown(spare_q))
-+      fail($sformatf("spare flip-flops Q %b before scan mode, expected unknown", spare_q));
++    if (!$isunknown(segment_q))
++      fail($sformatf("segment flip-flops Q %b before scan mode, expected unknown", segment_q));
 +    tap_load(IR_SCAN_MODE);
-+    $display("SCAN_MODE loaded at %0.0f ns, spare flip-flops Q %b, RESET_B %b", $realtime, spare_q,
-+             spare_reset_b);
++    $display("SCAN_MODE loaded at %0.0f ns, segment flip-flops Q %b", $realtime, segment_q);
 +
 +    smp_valid = 1'b1;
 +    #(SHIFT_NS);
@@ -453,7 +450,7 @@ diff -ruN a/tb/tb_scan_capture.sv b/tb/tb_scan_capture.sv
 +    end
 +
 +    if (errors == 0)
-+      $display("PASS: irq, read_shift[15:0] and the spare flip-flops known at %0d captures", patterns);
++      $display("PASS: irq, read_shift[15:0] and the segment flip-flops known at %0d captures", patterns);
 +    else
 +      $error("FAIL: %0d errors in %0d captures", errors, patterns);
 +    $finish;
