@@ -291,9 +291,10 @@ antenna-strict: $(RESULT)/6_final.gds
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LANES := "signoff-run" "antenna-strict check-keepout check-layers check-read-registers check-spares" \
-                 "signoff-scan signoff-netsim handoff ir-modes"
-SIGNOFF_AFTER := handoff-docs
+SIGNOFF_LANES := "signoff-run $(ECO_SIGNOFF_RUN)" \
+                 "antenna-strict check-keepout check-layers check-read-registers check-spares $(ECO_CHECKS)" \
+                 "signoff-scan signoff-netsim handoff ir-modes $(ECO_TESTS)"
+SIGNOFF_AFTER := handoff-docs $(ECO_DOCS)
 SIGNOFF_STEPS := $(subst ",,$(SIGNOFF_LANES)) $(SIGNOFF_AFTER)
 
 # $(call count_lanes,NAME,LANES,STEPS AFTER THE LANES)
@@ -315,7 +316,7 @@ define count_lanes
 	[ $$failed -eq 0 ]
 endef
 
-signoff: $(RESULT)/6_final.gds
+signoff: $(RESULT)/6_final.gds $(ECO_RESULT)/6_final.gds
 	$(call count_lanes,signoff,$(SIGNOFF_LANES),$(SIGNOFF_AFTER))
 
 signoff-run:
@@ -350,7 +351,7 @@ CORE_BOX = $(shell awk '/^ROW /{x = $$4; y = $$5; e = x + $$8 * $$12; \
 
 check-spares: $(RESULT)/6_final.gds
 	python3 flow/spares.py --def $(RESULT)/6_final.def --netlist $(RESULT)/6_final.v --core "$(CORE_BOX)" \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef | tee $(REPORT)/spares.txt
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SPARES_ARGS) | tee $(REPORT)/spares.txt
 	@grep -q "^Spares: PASS" $(REPORT)/spares.txt
 
 # No signal or clock wire of the final layout above Metal5

@@ -3,37 +3,39 @@
 # ----------------------------------------------------------------------
 # instance	pin	net	net before
 # A net before of "-" is a spare's tie or an open output. Spare outputs
-# under another net's Metal2 wire are not used, since that wire is held.
+# under another net's Metal2 wire are not used, since that wire is held,
+# and clock leaves and other nets with Metal5 wiring are avoided where
+# an equal net has none.
 
 # Reset of the new bits, low in scan mode
-spare_5_3_mux2_0	S	net40438	-
-spare_5_3_mux2_0	A1	net15811	-
+spare_5_3_mux2_0	S	net40446	-
+spare_5_3_mux2_0	A0	net15811	-
 spare_5_3_mux2_0	X	segment_rst_n	-
 
 # Good-boundary strobe, registered
-spare_6_4_dff_1	CLK	clknet_leaf_682_u_core_u_test_ctrl_u_core_rst_sync_clk	-
-spare_6_4_dff_1	RESET_B	segment_rst_n	-
-spare_6_4_dff_1	D	_02752_	-
-spare_6_4_dff_1	Q	segment_event	-
+spare_5_4_dff_0	CLK	clknet_leaf_681_u_core_u_test_ctrl_u_core_rst_sync_clk	-
+spare_5_4_dff_0	RESET_B	segment_rst_n	-
+spare_5_4_dff_0	D	_02752_	-
+spare_5_4_dff_0	Q	segment_event	-
 
 # IRQ_STATUS bit 4
-spare_5_4_dff_0	CLK	clknet_leaf_544_u_core_u_test_ctrl_u_core_rst_sync_clk	-
-spare_5_4_dff_0	RESET_B	segment_rst_n	-
-spare_5_4_dff_0	D	segment_status_next	-
-spare_5_4_dff_0	Q	segment_status	-
-spare_5_4_dff_0	Q_N	segment_status_n	-
+spare_6_4_dff_1	CLK	clknet_leaf_544_u_core_u_test_ctrl_u_core_rst_sync_clk	-
+spare_6_4_dff_1	RESET_B	segment_rst_n	-
+spare_6_4_dff_1	D	segment_status_next	-
+spare_6_4_dff_1	Q	segment_status	-
+spare_6_4_dff_1	Q_N	segment_status_n	-
 spare_5_4_inv_1	A	_26470_	-
 spare_5_4_inv_1	Y	write_irq_status	-
-spare_5_4_a21oi_0	A1	write_irq_status	-
-spare_5_4_a21oi_0	A2	net8697	-
-spare_5_4_a21oi_0	B1	segment_status_n	-
-spare_5_4_a21oi_0	Y	segment_keep	-
-spare_5_4_nor2_0	A	segment_event	-
-spare_5_4_nor2_0	B	segment_keep	-
-spare_5_4_nor2_0	Y	segment_status_next_n	-
-spare_6_4_nor2_0	A	segment_status_next_n	-
-spare_6_4_nor2_0	B	segment_status_next_n	-
-spare_6_4_nor2_0	Y	segment_status_next	-
+spare_6_4_a21oi_0	A1	write_irq_status	-
+spare_6_4_a21oi_0	A2	net8697	-
+spare_6_4_a21oi_0	B1	segment_status_n	-
+spare_6_4_a21oi_0	Y	segment_keep	-
+spare_6_4_nor2_0	A	segment_event	-
+spare_6_4_nor2_0	B	segment_keep	-
+spare_6_4_nor2_0	Y	segment_status_next_n	-
+spare_6_4_nor2_1	A	segment_status_next_n	-
+spare_6_4_nor2_1	B	segment_status_next_n	-
+spare_6_4_nor2_1	Y	segment_status_next	-
 
 # IRQ_EN bit 4
 spare_5_4_dff_1	CLK	clknet_leaf_545_u_core_u_test_ctrl_u_core_rst_sync_clk	-
@@ -57,10 +59,10 @@ spare_6_4_nand2_1	Y	irq_next	-
 u_core.u_spi_regs.irq$_DFF_PN0_	D	irq_next	_27844_
 
 # Read data bit 4 at 0x09 and 0x0A
-spare_6_4_a21oi_0	A1	_25534_	-
-spare_6_4_a21oi_0	A2	segment_en	-
-spare_6_4_a21oi_0	B1	_25804_	-
-spare_6_4_a21oi_0	Y	read4_en_n	-
+spare_5_4_a21oi_0	A1	_25534_	-
+spare_5_4_a21oi_0	A2	segment_en	-
+spare_5_4_a21oi_0	B1	_25804_	-
+spare_5_4_a21oi_0	Y	read4_en_n	-
 spare_5_4_nand2_0	A	_25545_	-
 spare_5_4_nand2_0	B	segment_status	-
 spare_5_4_nand2_0	Y	read4_status_n	-

@@ -93,3 +93,71 @@ $(ECO_RESULT)/6_final.gds: $(ECO_RESULT)/6_1_fill.odb
 	    > $(ECO)/fill.log 2>&1 || { tail -20 $(ECO)/fill.log; exit 1; }
 	grep "global" $(ECO)/fill.log
 	ls -la $(ECO_RESULT)/6_final.*
+
+# ======================================================================
+# Sign-off of release 1.2
+# ======================================================================
+
+# make signoff runs these beside release 1.1's steps, in the same lanes.
+# The checks of release 1.1 are run again on the ECO's results folder;
+# -o keeps make from rebuilding that folder's layout by release 1.1's
+# rules.
+ECO_SIGNOFF_RUN := signoff-run-rev2
+ECO_CHECKS      := compare-gds check-spares-rev2 check-keepout-rev2 check-layers-rev2 antenna-strict-rev2
+ECO_TESTS       := signoff-scan-rev2 signoff-netsim-rev2 scan-capture-rev2 handoff-rev2
+ECO_DOCS        := handoff-docs-rev2
+ECO_AS_BUILT     = RESULT=$(ECO_RESULT) REPORT=$(ECO)/reports -o $(ECO_RESULT)/6_final.gds -o $(ECO_RESULT)/3_place.def
+
+# The masks that the ECO may change: every layer but the base layers
+# and the grid's TopMetal1 and TopMetal2 with their vias
+ECO_HELD_LAYERS := TopMetal1,TopMetal2,TopVia1,TopVia2
+
+.PHONY: signoff-run-rev2 compare-gds check-spares-rev2 check-keepout-rev2 check-layers-rev2 antenna-strict-rev2 \
+        signoff-scan-rev2 signoff-netsim-rev2 scan-capture-rev2 handoff-rev2 handoff-docs-rev2
+
+signoff-run-rev2: $(ECO_SRC)/design.json $(ECO)/synth/mirabelle_dfe.v
+	signoff run signoff/mirabelle_dfe_rev2.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mirabelle_dfe_rev2
+
+compare-gds: $(RESULT)/6_final.gds $(ECO_RESULT)/6_final.gds
+	@mkdir -p $(ECO)/reports
+	klayout -b -r flow/compare_gds.py -rd base=$(RESULT)/6_final.gds -rd eco=$(ECO_RESULT)/6_final.gds \
+	    -rd held=$(ECO_HELD_LAYERS) -rd threads=$(THREADS) | tee $(ECO)/reports/compare_gds.txt
+	@grep -q "^GDS compare: PASS" $(ECO)/reports/compare_gds.txt
+
+check-spares-rev2:
+	@mkdir -p $(ECO)/reports
+	$(MAKE) --no-print-directory check-spares $(ECO_AS_BUILT) SPARES_ARGS="--connections eco/connections.tsv"
+
+check-keepout-rev2:
+	@mkdir -p $(ECO)/reports
+	$(MAKE) --no-print-directory check-keepout $(ECO_AS_BUILT)
+
+check-layers-rev2:
+	@mkdir -p $(ECO)/reports
+	$(MAKE) --no-print-directory check-layers $(ECO_AS_BUILT)
+
+antenna-strict-rev2:
+	$(MAKE) --no-print-directory antenna-strict $(ECO_AS_BUILT) ANTENNA=$(ECO)/antenna
+
+signoff-scan-rev2:
+	$(MAKE) --no-print-directory scan-report scan-sim $(ECO_AS_BUILT) SCAN_STAGE=6_final SCAN_REPORT=scan_final \
+	    SCAN_SIM=../eco/scan_sim_final
+
+signoff-netsim-rev2: $(ECO_SRC)/design.json
+	NETSIM_TB=$(ECO_SRC)/tb $(MAKE) --no-print-directory netsim NETLIST=$(ECO_RESULT)/6_final.v \
+	    NETSIM_OUT=$(ECO)/netsim NETSIM_THREADS=$(THREADS)
+
+scan-capture-rev2: $(ECO_SRC)/design.json
+	SCAN_TB=$(ECO_SRC)/tb THREADS=$(THREADS) tools/scan_capture.sh $(ECO_RESULT)/6_final.v \
+	    $(ECO_RESULT)/scan_chains.tsv $(ECO)/scan_capture
+
+handoff-rev2:
+	$(MAKE) --no-print-directory handoff $(ECO_AS_BUILT) HANDOFF=$(ECO)/handoff
+
+# Tables of release 1.2 beside release 1.1's
+handoff-docs-rev2:
+	$(MAKE) --no-print-directory handoff-docs $(ECO_AS_BUILT) -o $(ECO_RESULT)/6_final.def -o $(ECO_RESULT)/6_final.odb \
+	    -o $(ECO_RESULT)/6_final.spef -o $(ECO_RESULT)/6_final.v -o $(ECO_RESULT)/scan_chains.tsv \
+	    -o $(ECO_RESULT)/keepout.box SIGNOFF_RUN=build/signoff/mirabelle_dfe_rev2 GENERATED=doc/generated/rev2 \
+	    CLOCK_DIR=$(ECO)/clocks SPARES_ARGS="--connections eco/connections.tsv"
+	cp $(ECO_WORK)/loads.txt doc/generated/rev2/eco_loads.txt

@@ -109,11 +109,25 @@ foreach row $rows {
     }
 }
 
-# Every touched net is routed again, so its old wiring goes
-set wired 0
+# A net that loses a pin loses its wiring and is routed again. A net
+# that only gains pins keeps its wiring, which the router extends, so
+# that clock leaves and long trunks stay where they are.
+set losing {}
+foreach row $rows {
+    lassign $row name pin net_name before
+    if {$before ne "-" && $before ne $net_name} {
+        lappend losing $before
+    }
+}
 foreach net_name [dict keys $touched] {
+    if {[string match spare_*_tie_* $net_name]} {
+        lappend losing $net_name
+    }
+}
+set wired 0
+foreach net_name [lsort -unique $losing] {
     set net [$block findNet $net_name]
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr wired
     }
@@ -141,7 +155,7 @@ set nets_file [open $::env(ECO_NETS) w]
 puts $nets_file [join [lsort [concat [dict keys $touched] $created]] "\n"]
 close $nets_file
 
-puts "ECO: [llength $rows] connections, [dict size $touched] nets changed ($wired had wiring), [llength $created] new nets"
+puts "ECO: [llength $rows] connections, [dict size $touched] nets changed ($wired lose their wiring), [llength $created] new nets"
 if {$over > 0} {
     error "eco: $over nets over the fanout limit"
 }

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 read_def $::env(ECO_HELD_DEF)
 
-# The ECO's nets stay below Metal5, which keeps its masks
+# The ECO's wiring stays below Metal5
 set_routing_layers -signal Metal2-$::env(ECO_TOP_LAYER)
 global_route -verbose
 

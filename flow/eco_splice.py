@@ -54,13 +54,24 @@ def main():
     if missing:
         raise SystemExit(f"eco_splice: {len(missing)} nets missing from the routed DEF: {sorted(missing)[:5]}")
 
+    # Wiring that the patched DEF already has, which the fill respects
+    start, end = section(patched, "NETS")
+    kept_shapes = set()
+    for entry in split_entries(patched[start + 1:end]):
+        text = "".join(entry)
+        if text.split()[1] in wiring and "+ ROUTED" in text:
+            rects, vias = wire_rects(text.split("+ ROUTED", 1)[1].rstrip().rstrip(";"), width_of)
+            kept_shapes.update(rects)
+            kept_shapes.update(vias)
+
     # New shapes, for the fill
     shapes = []
     for text in wiring.values():
         if "+ ROUTED" not in text:
             continue
         rects, vias = wire_rects(text.split("+ ROUTED", 1)[1].rstrip().rstrip(";"), width_of)
-        shapes.extend(rects)
+        shapes.extend(rect for rect in rects if rect not in kept_shapes)
+        vias = [via for via in vias if via not in kept_shapes]
         reach = round(VIA_REACH * dbu)
         for name, x, y in vias:
             match = re.match(r"Via(\d)", name)
@@ -79,8 +90,6 @@ def main():
         text = "".join(entry)
         name = text.split()[1]
         if name in wiring:
-            if "+ ROUTED" in text:
-                raise SystemExit(f"eco_splice: {name} is already routed in the patched DEF")
             text = wiring[name]
             replaced += 1
         out_nets.append(text)

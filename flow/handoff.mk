@@ -82,4 +82,4 @@ handoff-docs: $(RESULT)/6_final.def $(RESULT)/6_final.odb $(RESULT)/6_final.spef
 	python3 flow/read_registers.py $(RESULT)/6_final.def $(SRAM_LEFS) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    --limit 50 --out $(GENERATED)/read_registers.rst --run "$(RUN_NUMBER)"
 	python3 flow/spares.py --def $(RESULT)/6_final.def --netlist $(RESULT)/6_final.v --core "$(CORE_BOX)" \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --table $(GENERATED)/spares.rst --run "$(RUN_NUMBER)"
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --table $(GENERATED)/spares.rst --run "$(RUN_NUMBER)" $(SPARES_ARGS)
