@@ -936,6 +936,14 @@ that a used spare drives reaches only the pins listed for it. The other inputs
 of a used spare stay on their tie net and its other outputs stay open. A tie
 cell may be left without a load.
 
+A metal change alters the metal masks (Metal1 to Metal5, TopMetal1 and
+TopMetal2) and the via masks (Via1 to Via4, TopVia1 and TopVia2) alone,
+their fill included. Every other layer of the released GDS stays as it is,
+which covers the front-end masks (Activ, GatPoly, Cont, the implants and
+the wells) as well as the marker layers. A change may also keep some metal
+and via masks as released, and it then names them. Text labels carry no
+mask and are not compared.
+
 7 Test
 ======
 
