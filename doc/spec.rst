@@ -37,8 +37,8 @@ module is mirabelle_dfe, which holds the pad cells and one soft core module,
 dfe_core.
 
 The registers, ports and protocols seen from outside are specified in the
-interface description (doc/interface.rst). This document specifies the
-function, the arithmetic, the schedule and the implementation.
+interface description. This document specifies the function, the
+arithmetic, the schedule and the implementation.
 
 Each output is timed into the board load below. tdo drives the TDI of the
 next device in the board's JTAG chain and a short trace. The three-state
@@ -139,7 +139,7 @@ symbol n is equalized with the coefficients of the active half at symbol n.
 With x(m) = 0 for m < 0 and a(m) = a(0) = -7 for m < 0 (the decision line
 resets to code 0), the sums are exact integers:
 
-.. code-block:: none
+.. code-block:: text
 
    FFE(n) = sum over k = 0..63 of f(k) * x(n - k)
    FBP(n) = 32 * sum over k = 2..K of b(k) * a(d(n - k))
@@ -152,7 +152,7 @@ precomputed multiples of b(1) by d(n-1) (section 5.3).
 
 The slicer gives
 
-.. code-block:: none
+.. code-block:: text
 
    y(n)    = sat10(floor(S(n) / 64))                     soft symbol, -512..511
    dsl(n)  = clamp(floor(S(n) / 4096) + 4, 0, 7)         slicer decision
@@ -266,7 +266,7 @@ to d(n-194) give each update its operand. Let s(m) be the segment of symbol m,
 i(m) its index, and u = 12 i(m) + c the update count within the segment, with
 c = 0 to 11 the update within the slot.
 
-.. code-block:: none
+.. code-block:: text
 
    FFE lane   tap k = u mod 64          product  e(m) * x(m - k)
    FBE lane   tap k = 1 + (u mod K)     product  e(m) * a(d(m - k))
@@ -304,7 +304,7 @@ All values are integers. sat16 and sat16u limit to the signed and unsigned
 16-bit ranges, sat17 to the signed 17-bit range; >>> is an arithmetic shift
 (floor).
 
-.. code-block:: none
+.. code-block:: text
 
    predict    c1   = sat16(c + r)
               r1   = r
@@ -726,7 +726,7 @@ z that is set when the low three bits of b(1) are zero, which holds for every
 odd multiple exactly when it holds for b(1). With d = d(n-1), the final stage
 picks i = d(1:0) for d2 = 1 and i = ~d(1:0) for d2 = 0, and forms
 
-.. code-block:: none
+.. code-block:: text
 
    S(n) = A(n) + h(i)            for d2 = 1 (a(d) = 2i + 1)
    S(n) = A(n) + ~h(i) + z       for d2 = 0 (a(d) = -(2i + 1))
@@ -953,7 +953,7 @@ mask and are not compared.
 Every core_clk and sym_clk flip-flop is a scan flip-flop. The TAP's
 flip-flops are not on the chains, because they hold the scan mode. The
 chains as built and the test sequences are given in the test access
-description (doc/test_access.rst).
+description.
 
 .. list-table:: Scan access
    :header-rows: 1
