@@ -40,6 +40,35 @@ The registers, ports and protocols seen from outside are specified in the
 interface description. This document specifies the function, the
 arithmetic, the schedule and the implementation.
 
+This document describes release 1.2. The releases are listed in the table
+below, and where release 1.2 differs from release 1.1 the value of release
+1.1 is given beside it.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Release
+     - Layers changed
+     - Change
+   * - 1.0
+     - all
+     - first release
+   * - 1.1
+     - base and metal layers, on the RTL of release 1.0
+     - spare-cell groups (section 6.5), read registers placed in bands
+       beside their macros, and the register file held in placement
+       regions
+   * - 1.2
+     - metal and via layers alone, on the layout of release 1.1
+     - interrupt bit SEGMENT in IRQ_STATUS and IRQ_EN (section 2.8), new
+       ID and IDCODE, built from spare cells
+
+Release 1.2 reads 0xDFE2 in register ID and 0x2DFE0001 in the TAP's IDCODE
+register, whose version field is 2. Release 1.1 reads 0xDFE1 and
+0x1DFE0001. The part number and the manufacturer field are the same in
+both.
+
 Each output is timed into the board load below. tdo drives the TDI of the
 next device in the board's JTAG chain and a short trace. The three-state
 pad's tables end at 10 pF with its own pad pin (0.25 pF), so a board that
@@ -1362,3 +1391,8 @@ review of the first full pass (design review, findings P1 and P2): FB_TAPS
 went from 128 to 164 so that the fifth feedback bank holds taps, tdo moved to
 a three-state pad that is released outside the shift states, and the
 instruction register loads on the falling edge in Update-IR.
+
+Release 1.2 leaves the frozen RTL as it is. Its change of function (table
+of releases, section 1) is kept as a patch (eco/rtl.patch), which make
+eco-src applies to a copy of the RTL, so the RTL of releases 1.0 and 1.1
+stays the reference for their layouts.
