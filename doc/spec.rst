@@ -379,6 +379,19 @@ segment that misses the condition restarts the count, and so does each change
 of lock. Bad boundaries restart the segment's sum and leave the lock state and
 its counts as they are. Each change of lock sets IRQ_STATUS.LOCK.
 
+Every good boundary sets IRQ_STATUS.SEGMENT (bit 4). The strobe with which
+the lock monitor judges a good boundary and loads MSE (the judging strobe)
+is also registered, and that register sets the bit at the next clock edge.
+SEGMENT is therefore set one core_clk cycle after MSE takes the value of
+the segment that ended. SEG_COUNT counts the boundary earlier, when its
+symbol is popped, so a read that finds SEGMENT set also finds MSE and
+SEG_COUNT of that segment. Bad boundaries and the first boundary do not set
+it. It is set whether CTRL.ADAPT is set or not, because the lock monitor
+judges every good boundary. Writing 1 to the bit clears it, and an event in
+the cycle of the clearing write wins, as for bits 0 to 3. IRQ_EN bit 4
+enables it onto irq. Both bits reset to 0 and read back. In release 1.1 bit
+4 of IRQ_STATUS and IRQ_EN reads 0 and ignores writes.
+
 2.9 Outputs
 -----------
 
@@ -1187,7 +1200,8 @@ core side of the pads. mirabelle_dfe connects each pad's p2c or c2p to them.
        out_fld_sync (sym_clk registers)
    * - spi_regs
      - clk, rst_n, init_done, spi_sclk, spi_cs_n, spi_mosi (from the pads),
-       st_* and ev_* of 8.2, ev_pass_done
+       st_* and ev_* of 8.2, ev_pass_done, and in release 1.2 ev_segment
+       (the lock monitor's judging strobe) and scan_mode
      - spi_miso, irq, cfg_* of 8.2
    * - mbist
      - clk, rst_n, start_req (tck-domain level, synchronized inside),
