@@ -969,8 +969,10 @@ cells below.
 
 Every input of a spare, clock inputs included, is on net spare_C_R_tie_K,
 which the tie cell spare_C_R_tielo_K of the same group drives with at most
-8 loads. Outputs are left open. The spares serve no function, so their
-flip-flops belong to no clock domain and stand on no scan chain.
+8 loads. Outputs are left open. An unused spare serves no function, so
+its flip-flop belongs to no clock domain and stands on no scan chain. A
+spare flip-flop that a metal change uses takes a clock branch of its
+logic's domain and still stands on no chain (section 7.1).
 
 A metal change that uses spares gives its connections as a list of
 instance, pin and net. Every listed pin is on the net given there, and a net
@@ -996,6 +998,14 @@ Every core_clk and sym_clk flip-flop is a scan flip-flop. The TAP's
 flip-flops are not on the chains, because they hold the scan mode. The
 chains as built and the test sequences are given in the test access
 description.
+
+The three core_clk flip-flops that release 1.2 builds from spares (section
+6.5) are an exception as well, because they are plain flip-flops on no
+chain. They are the register of the judging
+strobe, IRQ_STATUS.SEGMENT and IRQ_EN bit 4 (section 2.8). Their reset is
+the core reset gated by scan mode, so they are held at 0 for the whole of
+scan mode and irq and the SPI read data stay known at every capture. The
+chains keep the flip-flops of release 1.1.
 
 .. list-table:: Scan access
    :header-rows: 1
