@@ -1001,11 +1001,11 @@ description.
 
 The three core_clk flip-flops that release 1.2 builds from spares (section
 6.5) are an exception as well, because they are plain flip-flops on no
-chain. They are the register of the judging
-strobe, IRQ_STATUS.SEGMENT and IRQ_EN bit 4 (section 2.8). Their reset is
-the core reset gated by scan mode, so they are held at 0 for the whole of
-scan mode and irq and the SPI read data stay known at every capture. The
-chains keep the flip-flops of release 1.1.
+chain. They are the register of the judging strobe, IRQ_STATUS.SEGMENT and
+IRQ_EN bit 4 (section 2.8). Their reset is the core reset gated by scan
+mode, so they are held at 0 for the whole of scan mode and irq and the SPI
+read data stay known at every capture. The chains keep the flip-flops of
+release 1.1.
 
 .. list-table:: Scan access
    :header-rows: 1
