@@ -117,7 +117,7 @@ and is driven only in Shift-IR and Shift-DR. Times are at the pads.
      - north
      - core_clk
      - level
-     - interrupt, active high
+     - interrupt, active high while an enabled IRQ_STATUS bit is set
    * - lock
      - out
      - north
@@ -222,7 +222,9 @@ whole, even if it ends after INIT_DONE.
 2.2 Register map
 ----------------
 
-The registers are 16 bits wide. Unused bits read as zero.
+The registers are 16 bits wide. Unused bits read as zero. The map below is
+that of release 1.2, and the values of release 1.1 are given where they
+differ.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -235,8 +237,8 @@ The registers are 16 bits wide. Unused bits read as zero.
    * - 0x00
      - ID
      - R
-     - 0xDFE1
-     - chip and revision
+     - 0xDFE2
+     - chip and revision (release 1.1: 0xDFE1)
    * - 0x01
      - CTRL
      - RW
@@ -284,13 +286,16 @@ The registers are 16 bits wide. Unused bits read as zero.
      - IRQ_EN
      - RW
      - 0x0000
-     - enables of the IRQ_STATUS bits
+     - bits 4:0, enable of the IRQ_STATUS bit of the same number (release
+       1.1: bit 4 reads 0 and ignores writes)
    * - 0x0A
      - IRQ_STATUS
      - R, W1C
      - 0x0000
      - bit 0 LOCK (lock changed); bit 1 SEG_ERROR; bit 2 OVERFLOW; bit 3
-       PASS_DONE. irq is high while any enabled bit is set
+       PASS_DONE; bit 4 SEGMENT (good segment boundary, after MSE and
+       SEG_COUNT, specification section 2.8). irq is high while any
+       enabled bit is set (release 1.1: bit 4 reads 0 and ignores writes)
    * - 0x0B
      - MSE
      - R
