@@ -424,7 +424,7 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - Action
    * - 0001
      - IDCODE
-     - 32 bits, 0x1DFE0001
+     - 32 bits, 0x2DFE0001 (release 1.1: 0x1DFE0001)
      - none
    * - 1000
      - SCAN_MODE
@@ -444,8 +444,9 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - 1-bit bypass
      - none
 
-The IDCODE is version 1, part number 0xDFE0 and manufacturer field 0x000,
-which chip integration replaces with the assigned identity.
+The IDCODE is version 2, part number 0xDFE0 and manufacturer field 0x000,
+which chip integration replaces with the assigned identity. Release 1.1 has
+version 1.
 
 3.2 BIST status register
 ------------------------
@@ -484,3 +485,7 @@ sym_clk is pulsed per pattern. The chain map (chain, length, first and last
 flip-flop) is written by the stitching step of the layout flow. The tester
 timing of the scan pads and of the TAP pads is given in the physical
 description, section 6.2.
+
+In release 1.2 the three flip-flops behind bit 4 of IRQ_EN and IRQ_STATUS
+are on no chain. They are held in reset while scan mode is on, so they read 0 at every
+capture (test access description, section 3.5).
