@@ -61,9 +61,10 @@ test_mode is low.
      - 1-bit bypass
      - none
 
-The IDCODE register reads 0x1DFE0001, whose fields are given in the table
-below. Chip integration replaces the manufacturer field with the assigned
-identity.
+The IDCODE register reads 0x2DFE0001 in release 1.2 and 0x1DFE0001 in
+release 1.1. Its fields are given in the table below, and only the version
+differs between the releases. Chip integration replaces the manufacturer
+field with the assigned identity.
 
 .. list-table:: IDCODE fields
    :header-rows: 1
@@ -74,7 +75,7 @@ identity.
      - Value
    * - 31 to 28
      - version
-     - 0x1
+     - 0x2 (release 1.1: 0x1)
    * - 27 to 12
      - part number
      - 0xDFE0
