@@ -14,7 +14,8 @@ macros and an IEEE 1149.1 TAP without boundary scan. The TAP selects scan
 mode and starts and reads the BIST. Every core_clk and sym_clk flip-flop is
 on one of eight scan chains, which are stitched in placement order after
 global placement. The TAP's own flip-flops are not on the chains, because
-they hold the scan mode.
+they hold the scan mode. In release 1.2 three flip-flops built from spare
+cells are left off the chains as well (section 3.5).
 
 The test_mode pad must be high for the whole test. With test_mode low the
 private instructions act as BYPASS, as the interface description gives in
@@ -162,7 +163,8 @@ instruction. The pads are used as the table below gives.
      - 20 MHz, rising together while shifting
    * - rst_n
      - high, because in scan mode it drives every core_clk and sym_clk
-       reset directly
+       reset directly, apart from the three flip-flops of section 3.5,
+       which scan mode holds in reset
    * - tck, tms
      - tck free or stopped after SCAN_MODE is loaded, with TMS low so that
        the TAP stays in Run-Test/Idle
@@ -294,6 +296,26 @@ the TAP, shifts a 12-bit marker of its own into each chain followed by
 alternating bits, and checks that every bit returns on out_soft[i] after
 exactly the chain's length. The marker carries the chain number, so that a
 bit that crosses to another chain is also seen.
+
+In release 1.2 the register of the lock monitor's judging strobe,
+IRQ_STATUS bit 4 and IRQ_EN bit 4 stand on spare flip-flops
+(sg13g2_dfrbp_1), which are on no chain. The scan report looks only for
+scan flip-flops (sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2) on the chains, so
+it passes them by. Their reset is the core reset gated by scan mode, so
+they are held at 0 through every shift and capture, and irq and the SPI
+read data, which they feed, stay known. The chains keep the flip-flops and
+the lengths of release 1.1, 680 and 681.
+
+The capture simulation checks this on the netlist of release 1.2. Its
+bench, tb/tb_scan_capture.sv, is added to the patched copy of the
+testbench by eco/tb_scan.patch, and tools/scan_capture.sh runs it on the
+netlist and its chain map with the kit's cell models. From power-up X the
+bench loads SCAN_MODE through the TAP, loads all eight chains with random
+patterns, some of which set up an SPI read of IRQ_EN or IRQ_STATUS, pulses
+one clock pad per capture and unloads. At every capture the D pins of irq
+and of the SPI read register and the outputs of the three flip-flops must
+be known, irq and the read data must equal what the chain load alone
+gives, and the domain whose clock did not pulse must hold its load.
 
 4 BIST
 ======
