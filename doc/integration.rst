@@ -375,3 +375,43 @@ listed below (physical description, section 3.5).
 
 .. include:: generated/spares.rst
 
+
+10 Release 1.2
+==============
+
+Release 1.2 changes the function of release 1.1 in the metal and via
+masks alone, with 23 of the spare cells of section 9 in six groups. The
+connection list of the change (eco/connections.tsv) names each spare pin
+that it uses and its net. The changes that software and the tester see are
+given in the table below.
+
+.. list-table:: Changes of release 1.2
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ID register (0x00)
+     - 0xDFE1
+     - 0xDFE2
+   * - IDCODE
+     - 0x1DFE0001, version 1
+     - 0x2DFE0001, version 2
+   * - IRQ_STATUS bit 4
+     - reads 0
+     - SEGMENT, set at every good segment boundary and cleared by
+       writing 1
+   * - IRQ_EN bit 4
+     - reads 0
+     - enables SEGMENT onto irq
+
+SEGMENT lets software read MSE and SEG_COUNT once a segment on an
+interrupt in place of polling. The bit is set after both hold the values
+of the segment that ended, and it is also set with CTRL.ADAPT clear
+(specification, section 2.8). Release 1.1 ignores writes to bit 4, so one
+set-up serves both releases, and software tells them apart by ID.
+
+The three flip-flops behind bit 4 are on no scan chain and are held in
+reset in scan mode, so the chains keep their flip-flops and lengths (test
+access description, section 3.5).
