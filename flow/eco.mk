@@ -148,7 +148,7 @@ signoff-netsim-rev2: $(ECO_SRC)/design.json
 	    NETSIM_OUT=$(ECO)/netsim NETSIM_THREADS=$(THREADS)
 
 scan-capture-rev2: $(ECO_SRC)/design.json
-	SCAN_TB=$(ECO_SRC)/tb THREADS=$(THREADS) tools/scan_capture.sh $(ECO_RESULT)/6_final.v \
+	SCAN_BENCH_DIR=$(ECO_SRC)/tb THREADS=$(THREADS) tools/scan_capture.sh $(ECO_RESULT)/6_final.v \
 	    $(ECO_RESULT)/scan_chains.tsv $(ECO)/scan_capture
 
 handoff-rev2:

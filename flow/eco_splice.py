@@ -3,8 +3,8 @@
 # eco_splice.py    ECO wiring spliced into the patched DEF
 # ----------------------------------------------------------------------
 """Copy the routed wiring of the ECO's nets into the patched DEF, whose
-other nets keep their released wiring, and take out the metal fill that
-the new wires cross or come near."""
+other nets keep their released wiring, and take out any metal fill that
+the new wires cross."""
 
 import argparse
 import re
@@ -14,9 +14,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_hold import layer_widths, split_entries, wire_rects  # noqa: E402
 
-# Fill is kept this far from new wires and vias, in microns: more than
-# the fill rules' spacing to drawn metal
-FILL_CLEARANCE = 1.0
+# The router keeps new wires clear of the released fill, which it reads
+# as obstruction, so no fill should touch them. Any fill shape that
+# overlaps a new wire or via is still taken out.
+FILL_CLEARANCE = 0.0
 VIA_REACH = 0.3
 
 
