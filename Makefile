@@ -446,7 +446,7 @@ ci-flow:
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 # Each step of ci runs even when an earlier one failed, and counts once
-CI_STEPS := ci-signoff sram-compare ci-place early equivalence ci-scan ci-netsim
+CI_STEPS := ci-signoff ci-signoff-rev2 sram-compare ci-place early equivalence ci-scan ci-netsim
 
 ci:
 	$(call count_steps,ci,$(CI_STEPS))

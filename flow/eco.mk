@@ -160,4 +160,24 @@ handoff-docs-rev2:
 	    -o $(ECO_RESULT)/6_final.spef -o $(ECO_RESULT)/6_final.v -o $(ECO_RESULT)/scan_chains.tsv \
 	    -o $(ECO_RESULT)/keepout.box SIGNOFF_RUN=build/signoff/mirabelle_dfe_rev2 GENERATED=doc/generated/rev2 \
 	    CLOCK_DIR=$(ECO)/clocks SPARES_ARGS="--connections eco/connections.tsv"
-	cp $(ECO_WORK)/loads.txt doc/generated/rev2/eco_loads.txt
+	for corner in slow typ fast; do \
+	    case $$corner in slow) name=slow_1p08V_125C ;; typ) name=typ_1p20V_25C ;; fast) name=fast_1p32V_m40C ;; esac; \
+	    ECO_DB=$(ECO_RESULT)/6_final.odb ECO_SPEF=build/signoff/mirabelle_dfe_rev2/parasitics/$$name.spef \
+	    ECO_SDC=flow/sdc/func.sdc ECO_OUT=$(ECO)/reports/paths_$$corner.tsv LOAD_CORNER=$$corner \
+	        $(RUN_LAYOUT) flow/eco_paths.tcl > $(ECO)/reports/paths_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO)/reports/paths_$$corner.log; exit 1; }; \
+	done
+	python3 flow/eco_table.py --loads $(ECO_WORK)/loads.txt --list eco/connections.tsv \
+	    --paths $(foreach corner,slow typ fast,$(ECO)/reports/paths_$(corner).tsv) \
+	    --spef build/signoff/mirabelle_dfe_rev2/parasitics --out doc/generated/rev2/eco.rst
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+# The patched copy's bench, its mutants and the planted faults of the
+# new logic, under the release 1.2 configuration
+.PHONY: ci-signoff-rev2
+
+ci-signoff-rev2: $(ECO_SRC)/design.json
+	signoff run signoff/mirabelle_dfe_rev2.toml --only lock,design,bench,mutants,faults -j 8 --out build/signoff/ci_rev2
