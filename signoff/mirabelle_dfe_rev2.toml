@@ -45,3 +45,63 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 61
+
+# ======================================================================
+# Faults of the new logic
+# ======================================================================
+
+# Each is planted in the patched copy's RTL and must fail the bench
+[[fault]]
+name  = "segment_never_set"
+build = '''sed -i 's/segment_event  <= ev_segment;/segment_event  <= ev_segment \&\& scan_mode;/' build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_never_cleared"
+build = '''sed -i 's/!(write_irq_status \&\& write_data\[4\])/!(write_irq_status \&\& write_data[4] \&\& scan_mode)/' build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_clear_wins"
+build = '''sed -i 's/segment_status <= segment_event || (segment_status \&\& /segment_status <= (segment_event || segment_status) \&\& (/' build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_enable_bit"
+build = '''sed -i 's/segment_en <= write_data\[4\]/segment_en <= write_data[3]/' build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_enable_reset"
+build = '''sed -i 's/segment_en     <= 1/segment_en     <= !1/' build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_irq_unmasked"
+build = '''sed -i 's/|| (segment_status \&\& segment_en);/|| segment_status;/' build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_irq_missing"
+build = '''sed -i 's/ || (segment_status \&\& segment_en);/;/' build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_enable_readback"
+build = '''sed -i 's/segment_en, irq_en}/segment_status, irq_en}/' build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_status_readback"
+build = '''sed -i 's/segment_status, irq_status}/segment_en, irq_status}/' build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "id_bit_0"
+build = '''sed -i 's/hDFE2;/hDFE3;/' build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "idcode_version"
+build = '''sed -i 's/h2DFE0001/h3DFE0001/' build/eco/src/rtl/jtag_tap.sv'''
+fails = "bench"
