@@ -14,6 +14,11 @@ POPPY=${POPPY:-poppy}
 NETSIM_THREADS=${NETSIM_THREADS:-2}
 OUT=${NETSIM_OUT:-build/netsim}
 
+# Release 1.2 runs with NETSIM_DESIGN=build/eco/src/design.json and
+# NETSIM_TB=build/eco/src/tb, its patched copy
+DESIGN=${NETSIM_DESIGN:-design.json}
+BENCH=${NETSIM_TB:-tb}
+
 die() {
     echo "netsim: $*" >&2
     exit 2
@@ -34,6 +39,8 @@ esac
 [ -n "$NETLIST" ] || die "usage: tools/netsim.sh TEST NETLIST, with a netlist file or rtl"
 command -v "$POPPY" >/dev/null || die "simulator '$POPPY' not found"
 [ -n "${PDK_ROOT:-}" ] || die "PDK_ROOT is not set"
+[ -s "$BENCH/tb_netlist_smoke.sv" ] || die "bench $BENCH/tb_netlist_smoke.sv is missing"
+[ -s "$DESIGN" ] || die "design file list $DESIGN is missing"
 
 KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 SRAM=$KIT/sg13g2_sram/verilog
@@ -69,7 +76,7 @@ mkdir -p "$WORK"
 
 # The netlist is copied first, because the layout flow rewrites it
 if [ "$NETLIST" = rtl ]; then
-    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > "$WORK/design.f"
+    python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$DESIGN" > "$WORK/design.f"
 else
     cp "$NETLIST" "$WORK/netlist.v"
     echo "$WORK/netlist.v" > "$WORK/design.f"
@@ -157,6 +164,7 @@ fi
 # File list
 {
     echo "+define+FUNCTIONAL"
+    echo "+incdir+$BENCH"
     echo "-nospecify"
     echo "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -172,7 +180,7 @@ fi
         fi
     done
     cat "$WORK/design.f"
-    echo "tb/tb_netlist_smoke.sv"
+    echo "$BENCH/tb_netlist_smoke.sv"
 } > "$WORK/files.f"
 
 # ======================================================================
