@@ -159,7 +159,7 @@ handoff-docs-rev2:
 	$(MAKE) --no-print-directory handoff-docs $(ECO_AS_BUILT) -o $(ECO_RESULT)/6_final.def -o $(ECO_RESULT)/6_final.odb \
 	    -o $(ECO_RESULT)/6_final.spef -o $(ECO_RESULT)/6_final.v -o $(ECO_RESULT)/scan_chains.tsv \
 	    -o $(ECO_RESULT)/keepout.box SIGNOFF_RUN=build/signoff/mirabelle_dfe_rev2 GENERATED=doc/generated/rev2 \
-	    CLOCK_DIR=$(ECO)/clocks SPARES_ARGS="--connections eco/connections.tsv"
+	    CLOCK_DIR=$(ECO)/clocks SPARES_ARGS="--connections eco/connections.tsv" LAYOUT_RUN=34
 	for corner in slow typ fast; do \
 	    case $$corner in slow) name=slow_1p08V_125C ;; typ) name=typ_1p20V_25C ;; fast) name=fast_1p32V_m40C ;; esac; \
 	    ECO_DB=$(ECO_RESULT)/6_final.odb ECO_SPEF=build/signoff/mirabelle_dfe_rev2/parasitics/$$name.spef \

@@ -127,6 +127,7 @@ def special_entry(header, rects, vias):
 
 
 VIA_BOTTOM = {}
+FILL_GROWTH = 0.22
 
 
 def main():
@@ -185,6 +186,20 @@ def main():
     missing = routed - found
     if missing:
         raise SystemExit(f"eco_hold: {len(missing)} listed nets are not in the DEF: {sorted(missing)[:5]}")
+
+    # The fill rules keep fill 0.42 um from drawn metal, twice the
+    # spacing that the router keeps to a fill shape, so the router sees
+    # each fill shape grown by the difference.
+    grow = round(FILL_GROWTH * dbu)
+    fill_start = next(i for i, line in enumerate(lines) if line.startswith("FILLS "))
+    fill_end = next(i for i, line in enumerate(lines) if line.startswith("END FILLS"))
+    for i in range(fill_start + 1, fill_end):
+        match = re.match(r"(\s*- LAYER \S+ (?:\+ \S+ \S+ )?RECT )\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)(.*)$",
+                         lines[i].rstrip("\n"))
+        if not match:
+            raise SystemExit(f"eco_hold: fill line not understood: {lines[i].strip()}")
+        x0, y0, x1, y1 = (int(v) for v in match.groups()[1:5])
+        lines[i] = f"{match.group(1)}( {x0 - grow} {y0 - grow} ) ( {x1 + grow} {y1 + grow} ){match.group(6)}\n"
 
     special_count = int(lines[special_start].split()[1])
     with open(args.def_out, "w") as out:

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 """Copy the routed wiring of the ECO's nets into the patched DEF, whose
 other nets keep their released wiring, and take out any metal fill that
-the new wires cross."""
+the new wires come too near."""
 
 import argparse
 import re
@@ -14,11 +14,29 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_hold import layer_widths, split_entries, wire_rects  # noqa: E402
 
-# The router keeps new wires clear of the released fill, which it reads
-# as obstruction, so no fill should touch them. Any fill shape that
-# overlaps a new wire or via is still taken out.
-FILL_CLEARANCE = 0.0
-VIA_REACH = 0.3
+# The fill rules keep fill 0.42 um from drawn metal. The router was
+# given the fill grown to that distance, so no fill should be nearer; a
+# fill shape that is nearer all the same is taken out.
+FILL_CLEARANCE = 0.42
+
+
+def via_shapes(tech_lef):
+    """Metal rectangles of each technology via, in microns about its origin."""
+    shapes = {}
+    name = None
+    layer = None
+    for line in open(tech_lef):
+        words = line.split()
+        if len(words) >= 2 and words[0].upper() == "VIA":
+            name = words[1]
+            shapes[name] = []
+        elif name and words[:1] == ["END"] and words[1:2] == [name]:
+            name = None
+        elif name and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif name and words[:1] == ["RECT"] and layer and layer.startswith("Metal"):
+            shapes[name].append((layer, *(float(v) for v in words[1:5])))
+    return shapes
 
 
 def section(lines, name):
@@ -42,6 +60,7 @@ def main():
     dbu = int(next(re.match(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
                    for line in patched if line.startswith("UNITS DISTANCE")))
     width_of = {layer: round(width * dbu) for layer, width in layer_widths(args.tech_lef).items()}
+    via_metal = via_shapes(args.tech_lef)
 
     # Routed entries of the ECO's nets
     start, end = section(routed, "NETS")
@@ -73,14 +92,11 @@ def main():
         rects, vias = wire_rects(text.split("+ ROUTED", 1)[1].rstrip().rstrip(";"), width_of)
         shapes.extend(rect for rect in rects if rect not in kept_shapes)
         vias = [via for via in vias if via not in kept_shapes]
-        reach = round(VIA_REACH * dbu)
         for name, x, y in vias:
-            match = re.match(r"Via(\d)", name)
-            if not match:
-                raise SystemExit(f"eco_splice: via {name} not understood")
-            lower = int(match.group(1))
-            for layer in (f"Metal{lower}", f"Metal{lower + 1}"):
-                shapes.append((layer, x - reach, y - reach, x + reach, y + reach))
+            if not via_metal.get(name):
+                raise SystemExit(f"eco_splice: via {name} not in the technology LEF")
+            for layer, x0, y0, x1, y1 in via_metal[name]:
+                shapes.append((layer, x + round(x0 * dbu), y + round(y0 * dbu), x + round(x1 * dbu), y + round(y1 * dbu)))
     top_layer = max(int(layer[5:]) for layer, *_ in shapes if layer.startswith("Metal"))
 
     # Patched DEF with the routed entries in place
