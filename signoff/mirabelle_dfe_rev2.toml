@@ -105,3 +105,28 @@ fails = "bench"
 name  = "idcode_version"
 build = '''sed -i 's/h2DFE0001/h3DFE0001/' build/eco/src/rtl/jtag_tap.sv'''
 fails = "bench"
+
+[[fault]]
+name  = "segment_on_bad_boundary"
+build = '''sed -i "s/segment_event  <= ev_segment;/segment_event  <= ev_segment || ev_seg_error;/" build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_only_when_adapting"
+build = '''sed -i "s/segment_event  <= ev_segment;/segment_event  <= ev_segment \&\& cfg_adapt;/" build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_one_cycle_early"
+build = '''sed -i "s/segment_status <= segment_event ||/segment_status <= ev_segment ||/" build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_not_held_in_scan"
+build = '''sed -i "s/assign segment_rst_n = rst_n \&\& !scan_mode;/assign segment_rst_n = rst_n;/" build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "id_bit_1"
+build = '''sed -i "s/16'hDFE2/16'hDFE0/" build/eco/src/rtl/spi_regs.sv'''
+fails = "bench"
