@@ -19,7 +19,9 @@ fourth review read the closure of layout run 28; its findings are P5 to
 P8, and its P5 replaces the earlier one. A fifth review read release
 1.0 (layout run 29); its findings R1 to R6 stand in a table of their
 own (section 2), because the first review's findings also count from
-R1. No requirement was eased by any fix.
+R1. A sixth review read the plan of release 1.2, a change of function
+in metal alone; its findings E1 to E4 stand in section 3. No
+requirement was eased by any fix.
 
 The table below gives each finding, its fix as it now stands in the
 specification and the RTL, and the test or run that covers it. A cover
@@ -378,3 +380,75 @@ The table below gives each finding, its fix and the run that covers it.
        2,281 s, its first extra part 1,672 s, against a
        time-out of 28,800 s (run 31 with the small fillers: 4,695 s).
 
+3 Findings of the review of release 1.2
+=======================================
+
+Release 1.2 changes the function of release 1.1 in the metal and via
+masks alone. The table below gives each finding of the review of its
+plan, its fix and the run that covers it. "Recorded run" is the run of
+make signoff with --record on release 1.2's layout (run record of
+release 1.2).
+
+.. list-table:: Review findings of release 1.2
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The first interrupt asked for, IRQ_STATUS bit 4 on STATUS.PASS_LATE,
+       can never fire: a pass ends about 8,233 cycles after its boundary
+       and the next good boundary is at least 9,984 cycles away, so no
+       stream sets it, no bench run tests it and its mutants cannot be
+       caught.
+     - high
+     - Bit 4 is SEGMENT, set at every good boundary, which firmware needs
+       for an MSE reading per segment while CTRL.ADAPT is 0
+       (specification 2.8).
+     - The patched bench counts one SEGMENT interrupt per good boundary
+       against SEG_COUNT in workload (ADAPT 1, 4 interrupts), levels
+       (ADAPT 0, 3) and syncfault (2, none at its 5 bad boundaries), and
+       spi places a clearing write on the event's cycle. It passes on the
+       patched RTL and on the ECO's netlists (gate simulation), and 16
+       planted faults of the new logic each fail it (recorded run).
+   * - E2
+     - The spare flip-flops are on no chain. During a chain load they are
+       clocked and out of reset, so they can load ones from the shifting
+       bits, and irq and read data bit 4 at 0x09 and 0x0A are unknown at
+       capture. Equivalence compares functional mode only.
+     - high
+     - The three new flip-flops take their reset from a mux that gives 0
+       in scan mode (specification 7.1).
+     - make scan-capture-rev2: from power-up X, 8 captures with all chains
+       loaded, irq and read_shift[15:0] known and equal to what the load
+       gives; with the spares' reset on the plain core reset the check
+       fails with 13 errors. The shift simulation passes through all 8
+       chains of 680 and 681 flops (recorded run).
+   * - E3
+     - A clock leaf near the register file may belong to a gated unit
+       clock, which would drop one-cycle events and clearing writes, and
+       the reset repeaters and write_data[4] may already carry 8 loads.
+     - high
+     - The new flip-flops hang on clock leaves 681, 544 and 545, which
+       clock IRQ_EN and IRQ_STATUS bits 0 to 3 and no gated unit, and
+       every new pin goes on a net with at most 7 loads after the ECO.
+     - eco/connections.tsv with each net's loads before and after
+       (doc/generated/rev2/eco.rst), the connection step's fanout check,
+       and sign-off's electrical check (recorded run).
+   * - E4
+     - Detailed routing on a routed database moves neighbouring wires and
+       clock trunks even when they are marked fixed, and release 1.1
+       meets hold by only 0.071 ns.
+     - medium
+     - Every net outside the connection list is read as special wiring
+       while the ECO's nets are routed, and the routed wires are spliced
+       back into release 1.1's DEF. A net that only gains a pin keeps
+       its wiring; the clock leaves used have no Metal5 wiring, so they
+       are extended, not redrawn.
+     - Goal nets_rerouted at most 61, the nets of the connection list,
+       with cells added, removed and moved at 0; the frozen check of the
+       base layers, placement, pins and TopMetal1 and TopMetal2; and
+       make compare-gds, which names the changed masks (recorded run).

@@ -698,3 +698,29 @@ The table below gives the settings of placement and routing.
        every cell outline and the keep-out, to the kit's fill rules
    * - Seal ring
      - the kit's seal ring over the die
+
+9 Metal-only change of release 1.2
+==================================
+
+Release 1.2 is made on release 1.1's final database by make eco-final,
+which keeps every cell, fill cell, pin and the grid where they are. The
+connection list (eco/connections.tsv) moves 77 pins, 71 of them on 23
+spares of six groups near the register file, the SPI front end and the
+TAP. The three new flip-flops hang on clock leaves 681, 544 and 545,
+which clock IRQ_EN and IRQ_STATUS bits 0 to 3.
+
+Every net outside the list is read as special wiring, so the detailed
+router leaves its wires and the clock tree as they are. A listed net
+that only gains a pin keeps its wiring and is extended; a net that loses
+a pin, and every tie whose spare is taken, is routed anew. New wiring
+stays on Metal2 to Metal4. The router sees the released metal fill
+grown by 0.22 um, so that new wires keep the fill rules' 0.42 um and no
+fill is taken out. The routed wires are then spliced into release 1.1's
+DEF, and the final report, GDS and GDS fill follow as for release 1.1.
+
+The masks that change are Metal2 to Metal5 and Via1 to Via4. Metal5 and
+Via4 change because five listed nets had Metal5 wiring in release 1.1
+(_25534_, _26470_, net12904, net8697 and net8698): the router draws a
+net that has wire above its top layer anew, below it. Release 1.2's
+sign-off configuration holds TopMetal1 and TopMetal2, and make
+compare-gds compares every layer of the two GDS files.

@@ -417,14 +417,72 @@ FB_TAPS = 128.
      - 0 (placed)
      - 0
      - 712,462
+   * - 34a
+     - release 1.2 ECO on run 33: 77 connections, every changed net
+       routed anew on Metal2 to Metal4 beside held special wiring
+     - GDS (ECO)
+     - -2.069
+     - -2.069
+     - +0.071
+     - -
+     - -
+     - 712,462
+   * - 34b
+     - nets that only gain a pin keep their wiring; read data bit 4
+       logic in the spare group beside the read mux
+     - GDS (ECO)
+     - +0.125
+     - 0
+     - +0.071
+     - -
+     - -
+     - 712,462
+   * - 34c
+     - detailed route up to Metal5, so that nets with Metal5 wiring keep
+       it (18 Metal5 changes instead of 7; not kept)
+     - GDS (ECO)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 712,462
+   * - 34d
+     - clock leaf and scan-mode net without Metal5 wiring, Metal5 not
+       held; fill within 1 um of new wires taken out
+     - GDS (ECO)
+     - +0.133
+     - 0
+     - +0.071
+     - -
+     - -
+     - 712,462
+   * - 34e
+     - no fill taken out
+     - GDS (ECO)
+     - +0.133
+     - 0
+     - +0.071
+     - -
+     - 146 (fill spacing)
+     - 712,462
+   * - 34
+     - released fill grown by 0.22 um for the ECO's route, release 1.2
+     - GDS (ECO)
+     - +0.088
+     - 0
+     - +0.071
+     - -
+     - 0
+     - 712,462
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
 sym_clk in front of channel FF gave 938; none was kept. Runs 23 and 24
 were trials of the repair margins and corners that were not kept. Run
-33 is the state of the flow. From run 26 on, WNS and hold are the ECO
+33 is the state of the flow, and run 34 is release 1.2, an ECO on it. From run 26 on, WNS and hold are the ECO
 stage's own figures over all modes and both corners (run 27: the
-sign-off run's func slow setup), with the layout tool's extraction.
+sign-off run's func slow setup), with the layout tool's extraction. Runs 34a to 34 give the sign-off command's func slow setup and fast hold of quick runs on the ECO's layout (run 34: its recorded run), and the DRC column the sign-off drc check.
 
 The runs that decided something have a record of their own:
 ``r01_first_placement.rst`` (setup repair), ``r02_congestion.rst``
@@ -440,7 +498,8 @@ keep-out on every layer, runs 26 to 28), ``r09_signoff_release.rst``
 keys, and the recorded and release runs of run 29) and
 ``r11_release.rst`` (runs 30a to 33, release 1.1: read-register bands,
 spare cells, the register file's regions, the ECO margins and the DRC
-time).
+time) and ``r12_eco.rst`` (runs 34a to 34, release 1.2: the change of
+function in metal alone, its held route and its sign-off).
 ``ir_modes.rst`` holds the power and drop per rail of each mode. ``r00_synthesis.rst`` holds the
 cell counts of the first synthesis and the choice of FB_TAPS.
 ``signoff.csv`` holds the sign-off command's recorded figures.
