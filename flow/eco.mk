@@ -170,6 +170,12 @@ handoff-docs-rev2:
 	python3 flow/eco_table.py --loads $(ECO_WORK)/loads.txt --list eco/connections.tsv \
 	    --paths $(foreach corner,slow typ fast,$(ECO)/reports/paths_$(corner).tsv) \
 	    --spef build/signoff/mirabelle_dfe_rev2/parasitics --out doc/generated/rev2/eco.rst
+	{ echo "# ----------------------------------------------------------------------"; \
+	  echo "# net_loads.txt    Loads of the nets that the ECO changes"; \
+	  echo "# ----------------------------------------------------------------------"; \
+	  echo "# Written by flow/eco_connect.tcl in make eco-final, copied here by make"; \
+	  echo "# handoff-docs-rev2; input pins before and after the connection list."; \
+	  cat $(ECO_WORK)/loads.txt; } > eco/net_loads.txt
 
 # ======================================================================
 # Continuous integration
