@@ -48,7 +48,8 @@ wire, which the held route could not move:
      - reset of the new flip-flops, 0 in scan mode
    * - spare_5_4
      - 2 dff, a21oi, inv, 2 nand2, xor2
-     - strobe register, IRQ_EN bit 4, read data bits 4 and 1
+     - strobe register, IRQ_EN bit 4, write strobe of IRQ_STATUS,
+       read data bits 4 and 1
    * - spare_5_5
      - mux2, buf
      - IRQ_EN bit 4 write, address 0 to the SPI front end
@@ -149,6 +150,14 @@ the 16 planted faults of the new logic each failed the bench (16 of
    PASS: scan shift through 8 chains
    antenna: 31 rules, 0 markers
 
+
+The release run, make signoff SIGNOFF_FLAGS=--release on a clean
+checkout of a51c711 with an empty build folder, rebuilt both final DEFs
+byte-equal to the recorded run's (release 1.1 4baad0be281f, release 1.2
+59610a5db6eb) in 579 s and gave SIGNOFF PASS for both configurations in
+3,993 s: release 1.1 with 30 checks passed in 1,154 s, release 1.2 with
+32 passed in 1,639 s, the record check 19 of 19 in each. All 22 steps
+passed, and the generated tables came out equal to the committed ones.
 
 4 Figures
 =========
