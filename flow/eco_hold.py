@@ -26,6 +26,46 @@ def layer_widths(tech_lef):
     return widths
 
 
+def via_shapes(tech_lef):
+    """Metal rectangles of each technology via, in microns about its
+    origin, the layer under the cut first."""
+    shapes = {}
+    name = None
+    layer = None
+    for line in open(tech_lef):
+        words = line.split()
+        if len(words) >= 2 and words[0].upper() == "VIA":
+            name = words[1]
+            shapes[name] = []
+        elif name and words[:1] == ["END"] and words[1:2] == [name]:
+            name = None
+        elif name and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif name and words[:1] == ["RECT"] and layer and layer.startswith("Metal"):
+            shapes[name].append((layer, *(float(v) for v in words[1:5])))
+    return shapes
+
+
+def def_units(lines):
+    """Database units per micron of a DEF."""
+    for line in lines:
+        match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            return int(match.group(1))
+    raise SystemExit("eco_hold: the DEF gives no units")
+
+
+def section(lines, name):
+    """Line numbers of a DEF section's head and of its END line."""
+    start = next(i for i, line in enumerate(lines) if line.startswith(name + " "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END " + name))
+    return start, end
+
+
+# A fill line: its head, then the two corners, then the rest of the line
+FILL_LINE = re.compile(r"(\s*- LAYER (\S+) (?:\+ \S+ \S+ )?RECT )\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)(.*)$")
+
+
 def split_entries(lines):
     """Net entries of a NETS section: each starts with '-' and ends with ';'."""
     entries = []
@@ -79,12 +119,9 @@ def wire_rects(text, width_of):
                 if after_point and last is not None:
                     x0, x1 = sorted((last[0], x))
                     y0, y1 = sorted((last[1], y))
-                    if y0 == y1:
-                        rects.append((layer, x0 - half, y0 - half, x1 + half, y1 + half))
-                    elif x0 == x1:
-                        rects.append((layer, x0 - half, y0 - half, x1 + half, y1 + half))
-                    else:
+                    if x0 != x1 and y0 != y1:
                         raise SystemExit("eco_hold: diagonal wire")
+                    rects.append((layer, x0 - half, y0 - half, x1 + half, y1 + half))
                 last = (x, y)
                 after_point = True
             elif token == "RECT":
@@ -103,7 +140,7 @@ def wire_rects(text, width_of):
     return rects, vias
 
 
-def special_entry(header, rects, vias):
+def special_entry(header, rects, vias, via_bottom):
     """A SPECIALNETS entry holding the shapes as flush-ended paths."""
     header = re.sub(r"\+ NONDEFAULTRULE \S+", "", header).rstrip()
     parts = []
@@ -119,14 +156,13 @@ def special_entry(header, rects, vias):
             for x in sorted({x0 + width // 2, x1 - width // 2}):
                 parts.append(f"{layer} {width // 2 * 2} ( {x} {y0} ) ( {x} {y1} )")
     for name, x, y in vias:
-        parts.append(f"{VIA_BOTTOM[name]} 0 ( {x} {y} ) {name}")
+        parts.append(f"{via_bottom[name]} 0 ( {x} {y} ) {name}")
     if not parts:
         return header + " ;\n"
     body = "\n      NEW ".join(parts)
     return f"{header}\n      + ROUTED {body} ;\n"
 
 
-VIA_BOTTOM = {}
 FILL_GROWTH = 0.22
 
 
@@ -140,30 +176,22 @@ def main():
 
     lines = open(args.def_in).readlines()
     routed = {name.strip() for name in open(args.nets) if name.strip()}
-    dbu = None
-    for line in lines:
-        match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-        if match:
-            dbu = int(match.group(1))
-            break
+    dbu = def_units(lines)
     width_of = {layer: round(width * dbu) for layer, width in layer_widths(args.tech_lef).items()}
 
     # Vias by name, with the layer under the cut
-    start = next(i for i, line in enumerate(lines) if line.startswith("VIAS "))
-    end = next(i for i, line in enumerate(lines) if line.startswith("END VIAS"))
+    via_bottom = {}
+    start, end = section(lines, "VIAS")
     for line in lines[start + 1:end]:
         match = re.match(r"\s*- (\S+) .*\+ LAYERS (\S+) ", line)
         if match:
-            VIA_BOTTOM[match.group(1)] = match.group(2)
-    tech_vias = re.findall(r"^VIA\s+(\S+)[^\n]*\n.*?^\s*LAYER (\S+) ;", open(args.tech_lef).read(),
-                           re.M | re.S | re.I)
-    for name, layer in tech_vias:
-        VIA_BOTTOM.setdefault(name, layer)
+            via_bottom[match.group(1)] = match.group(2)
+    for name, shapes in via_shapes(args.tech_lef).items():
+        if shapes:
+            via_bottom.setdefault(name, shapes[0][0])
 
-    nets_start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
-    nets_end = next(i for i, line in enumerate(lines) if line.startswith("END NETS"))
-    special_end = next(i for i, line in enumerate(lines) if line.startswith("END SPECIALNETS"))
-    special_start = next(i for i, line in enumerate(lines) if line.startswith("SPECIALNETS "))
+    nets_start, nets_end = section(lines, "NETS")
+    special_start, special_end = section(lines, "SPECIALNETS")
 
     kept = []
     held = []
@@ -181,7 +209,7 @@ def main():
         header, wiring = text.split("+ ROUTED", 1)
         wiring = wiring.rstrip().rstrip(";")
         rects, vias = wire_rects(wiring, width_of)
-        held.append(special_entry(header, rects, vias))
+        held.append(special_entry(header, rects, vias, via_bottom))
 
     missing = routed - found
     if missing:
@@ -191,15 +219,13 @@ def main():
     # spacing that the router keeps to a fill shape, so the router sees
     # each fill shape grown by the difference.
     grow = round(FILL_GROWTH * dbu)
-    fill_start = next(i for i, line in enumerate(lines) if line.startswith("FILLS "))
-    fill_end = next(i for i, line in enumerate(lines) if line.startswith("END FILLS"))
+    fill_start, fill_end = section(lines, "FILLS")
     for i in range(fill_start + 1, fill_end):
-        match = re.match(r"(\s*- LAYER \S+ (?:\+ \S+ \S+ )?RECT )\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)(.*)$",
-                         lines[i].rstrip("\n"))
+        match = FILL_LINE.match(lines[i].rstrip("\n"))
         if not match:
             raise SystemExit(f"eco_hold: fill line not understood: {lines[i].strip()}")
-        x0, y0, x1, y1 = (int(v) for v in match.groups()[1:5])
-        lines[i] = f"{match.group(1)}( {x0 - grow} {y0 - grow} ) ( {x1 + grow} {y1 + grow} ){match.group(6)}\n"
+        x0, y0, x1, y1 = (int(v) for v in match.groups()[2:6])
+        lines[i] = f"{match.group(1)}( {x0 - grow} {y0 - grow} ) ( {x1 + grow} {y1 + grow} ){match.group(7)}\n"
 
     special_count = int(lines[special_start].split()[1])
     with open(args.def_out, "w") as out:

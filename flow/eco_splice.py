@@ -7,42 +7,16 @@ other nets keep their released wiring, and take out any metal fill that
 the new wires come too near."""
 
 import argparse
-import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_hold import layer_widths, split_entries, wire_rects  # noqa: E402
+from eco_hold import FILL_LINE, def_units, layer_widths, section, split_entries, via_shapes, wire_rects  # noqa: E402
 
 # The fill rules keep fill 0.42 um from drawn metal. The router was
 # given the fill grown to that distance, so no fill should be nearer; a
 # fill shape that is nearer all the same is taken out.
 FILL_CLEARANCE = 0.42
-
-
-def via_shapes(tech_lef):
-    """Metal rectangles of each technology via, in microns about its origin."""
-    shapes = {}
-    name = None
-    layer = None
-    for line in open(tech_lef):
-        words = line.split()
-        if len(words) >= 2 and words[0].upper() == "VIA":
-            name = words[1]
-            shapes[name] = []
-        elif name and words[:1] == ["END"] and words[1:2] == [name]:
-            name = None
-        elif name and words[:1] == ["LAYER"]:
-            layer = words[1]
-        elif name and words[:1] == ["RECT"] and layer and layer.startswith("Metal"):
-            shapes[name].append((layer, *(float(v) for v in words[1:5])))
-    return shapes
-
-
-def section(lines, name):
-    start = next(i for i, line in enumerate(lines) if line.startswith(name + " "))
-    end = next(i for i, line in enumerate(lines) if line.startswith("END " + name))
-    return start, end
 
 
 def main():
@@ -57,8 +31,7 @@ def main():
     eco_nets = {name.strip() for name in open(args.nets) if name.strip()}
     patched = open(args.patched_def).readlines()
     routed = open(args.routed_def).readlines()
-    dbu = int(next(re.match(r"UNITS DISTANCE MICRONS (\d+)", line).group(1)
-                   for line in patched if line.startswith("UNITS DISTANCE")))
+    dbu = def_units(patched)
     width_of = {layer: round(width * dbu) for layer, width in layer_widths(args.tech_lef).items()}
     via_metal = via_shapes(args.tech_lef)
 
@@ -74,15 +47,23 @@ def main():
     if missing:
         raise SystemExit(f"eco_splice: {len(missing)} nets missing from the routed DEF: {sorted(missing)[:5]}")
 
-    # Wiring that the patched DEF already has, which the fill respects
+    # Patched DEF with the routed entries in place, and the wiring that it
+    # already has for them, which the fill respects
     start, end = section(patched, "NETS")
+    out_nets = []
+    replaced = 0
     kept_shapes = set()
     for entry in split_entries(patched[start + 1:end]):
         text = "".join(entry)
-        if text.split()[1] in wiring and "+ ROUTED" in text:
-            rects, vias = wire_rects(text.split("+ ROUTED", 1)[1].rstrip().rstrip(";"), width_of)
-            kept_shapes.update(rects)
-            kept_shapes.update(vias)
+        name = text.split()[1]
+        if name in wiring:
+            if "+ ROUTED" in text:
+                rects, vias = wire_rects(text.split("+ ROUTED", 1)[1].rstrip().rstrip(";"), width_of)
+                kept_shapes.update(rects)
+                kept_shapes.update(vias)
+            text = wiring[name]
+            replaced += 1
+        out_nets.append(text)
 
     # New shapes, for the fill
     shapes = []
@@ -99,18 +80,6 @@ def main():
                 shapes.append((layer, x + round(x0 * dbu), y + round(y0 * dbu), x + round(x1 * dbu), y + round(y1 * dbu)))
     top_layer = max(int(layer[5:]) for layer, *_ in shapes if layer.startswith("Metal"))
 
-    # Patched DEF with the routed entries in place
-    start, end = section(patched, "NETS")
-    out_nets = []
-    replaced = 0
-    for entry in split_entries(patched[start + 1:end]):
-        text = "".join(entry)
-        name = text.split()[1]
-        if name in wiring:
-            text = wiring[name]
-            replaced += 1
-        out_nets.append(text)
-
     # Fill near the new shapes goes
     clearance = round(FILL_CLEARANCE * dbu)
     by_layer = {}
@@ -120,11 +89,11 @@ def main():
     kept_fill = []
     removed = 0
     for line in patched[fill_start + 1:fill_end]:
-        match = re.match(r"\s*- LAYER (\S+) (?:\+ \S+ \S+ )?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        match = FILL_LINE.match(line.rstrip("\n"))
         if not match:
             raise SystemExit(f"eco_splice: fill line not understood: {line.strip()}")
-        layer = match.group(1)
-        x0, y0, x1, y1 = (int(v) for v in match.groups()[1:])
+        layer = match.group(2)
+        x0, y0, x1, y1 = (int(v) for v in match.groups()[2:6])
         if any(x0 < bx1 and x1 > bx0 and y0 < by1 and y1 > by0 for bx0, by0, bx1, by1 in by_layer.get(layer, [])):
             removed += 1
             continue
