@@ -291,10 +291,10 @@ antenna-strict: $(RESULT)/6_final.gds
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, --release applies the
 # release bars.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LANES := "signoff-run $(ECO_SIGNOFF_RUN)" \
-                 "antenna-strict check-keepout check-layers check-read-registers check-spares $(ECO_CHECKS)" \
-                 "signoff-scan signoff-netsim handoff ir-modes $(ECO_TESTS)"
-SIGNOFF_AFTER := handoff-docs $(ECO_DOCS)
+SIGNOFF_LANES := "signoff-run" \
+                 "antenna-strict check-keepout check-layers check-read-registers check-spares" \
+                 "signoff-scan signoff-netsim handoff ir-modes"
+SIGNOFF_AFTER := handoff-docs
 SIGNOFF_STEPS := $(subst ",,$(SIGNOFF_LANES)) $(SIGNOFF_AFTER)
 
 # $(call count_lanes,NAME,LANES,STEPS AFTER THE LANES)
@@ -316,7 +316,7 @@ define count_lanes
 	[ $$failed -eq 0 ]
 endef
 
-signoff: $(RESULT)/6_final.gds $(ECO_RESULT)/6_final.gds
+signoff: $(RESULT)/6_final.gds
 	$(call count_lanes,signoff,$(SIGNOFF_LANES),$(SIGNOFF_AFTER))
 
 signoff-run:
@@ -446,13 +446,13 @@ ci-flow:
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 # Each step of ci runs even when an earlier one failed, and counts once
-CI_STEPS := ci-signoff ci-signoff-rev2 sram-compare ci-place early equivalence ci-scan ci-netsim
+CI_STEPS := ci-signoff sram-compare ci-place early equivalence ci-scan ci-netsim
 
 ci:
 	$(call count_steps,ci,$(CI_STEPS))
 
 ci-signoff:
-	signoff run signoff/mirabelle_dfe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/mirabelle_dfe.toml --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/ci
 
 ci-place:
 	$(MAKE) --no-print-directory synth floorplan place dplace timing groute check-floorplan

@@ -211,6 +211,7 @@ module dfe_core #(
     logic         ev_pass_late;
     logic         ev_lock_change;
     logic         pass_done;
+    logic         seg_judged;
 
     spi_regs u_spi_regs (
         .clk            (core_clk),
@@ -221,6 +222,7 @@ module dfe_core #(
         .spi_mosi       (spi_mosi),
         .spi_miso       (spi_miso),
         .irq            (irq),
+        .scan_mode      (scan_mode),
         .cfg_adapt      (cfg_adapt),
         .cfg_train      (cfg_train),
         .cfg_step_ff    (cfg_step_ff),
@@ -249,7 +251,8 @@ module dfe_core #(
         .ev_lock_change (ev_lock_change),
         .ev_drop        (ev_drop),
         .ev_overflow    (ev_overflow),
-        .ev_pass_done   (pass_done)
+        .ev_pass_done   (pass_done),
+        .ev_segment     (seg_judged)
     );
 
     // ==================================================================
@@ -585,7 +588,8 @@ module dfe_core #(
         .cfg_lock_hyst  (cfg_lock_hyst),
         .lock           (lock),
         .mse            (mse),
-        .ev_lock_change (ev_lock_change)
+        .ev_lock_change (ev_lock_change),
+        .judge          (seg_judged)
     );
 
     // ==================================================================

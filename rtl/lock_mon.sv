@@ -18,7 +18,8 @@ module lock_mon (
 
     output logic                lock,
     output logic [15:0]         mse,
-    output logic                ev_lock_change
+    output logic                ev_lock_change,
+    output logic                judge
 );
 
     localparam logic [1:0] NONE = 2'd0;
@@ -31,7 +32,6 @@ module lock_mon (
     logic slot_clk;
     logic judge_clk;
     logic take;
-    logic judge;
 
     assign take  = slot_run && (slot_cyc == 4'd5) && err_live;
     assign judge = take && (err_class == GOOD);

@@ -12,6 +12,7 @@ module spi_regs (
     input  logic         spi_mosi,
     output logic         spi_miso,
     output logic         irq,
+    input  logic         scan_mode,
 
     output logic         cfg_adapt,
     output logic         cfg_train,
@@ -43,7 +44,8 @@ module spi_regs (
     input  logic         ev_lock_change,
     input  logic         ev_drop,
     input  logic         ev_overflow,
-    input  logic         ev_pass_done
+    input  logic         ev_pass_done,
+    input  logic         ev_segment
 );
 
     // ------------------------------------------------------------------
@@ -75,7 +77,7 @@ module spi_regs (
     localparam logic [6:0] ADDR_DBG_COEF    = 7'h16;
     localparam logic [6:0] ADDR_TAP_EN      = 7'h20;
 
-    localparam logic [15:0] CHIP_ID = 16'hDFE1;
+    localparam logic [15:0] CHIP_ID = 16'hDFE2;
 
     // ------------------------------------------------------------------
     // Input synchronizers and edges
@@ -197,7 +199,7 @@ module spi_regs (
     assign write_dropped    = write && frame_addr == ADDR_DROPPED;
     assign write_seg_errors = write && frame_addr == ADDR_SEG_ERRORS;
 
-    logic [3:0] irq_en;
+    logic [4:0] irq_en;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -221,7 +223,7 @@ module spi_regs (
                 ADDR_RMEAS:     cfg_rmeas <= write_data;
                 ADDR_LOCK_THR:  cfg_lock_thr <= write_data;
                 ADDR_LOCK_HYST: cfg_lock_hyst <= write_data;
-                ADDR_IRQ_EN:    irq_en <= write_data[3:0];
+                ADDR_IRQ_EN:    irq_en <= write_data[4:0];
                 ADDR_DBG_TAP:   cfg_dbg_tap <= write_data[7:0];
                 default:        ;
             endcase
@@ -246,22 +248,25 @@ module spi_regs (
     logic       seg_error_sticky;
     logic       overflow_sticky;
     logic       pass_late_sticky;
-    logic [3:0] irq_status;
-    logic [3:0] irq_events;
+    logic       segment_event;
+    logic [4:0] irq_status;
+    logic [4:0] irq_events;
 
-    assign irq_events = {ev_pass_done, ev_overflow, ev_seg_error, ev_lock_change};
+    assign irq_events = {segment_event, ev_pass_done, ev_overflow, ev_seg_error, ev_lock_change};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seg_error_sticky <= 1'b0;
             overflow_sticky  <= 1'b0;
             pass_late_sticky <= 1'b0;
+            segment_event    <= 1'b0;
             irq_status       <= '0;
         end else begin
+            segment_event    <= ev_segment;
             seg_error_sticky <= ev_seg_error || (seg_error_sticky && !(write_status && write_data[4]));
             overflow_sticky  <= ev_overflow  || (overflow_sticky  && !(write_status && write_data[5]));
             pass_late_sticky <= ev_pass_late || (pass_late_sticky && !(write_status && write_data[6]));
-            irq_status       <= irq_events | (irq_status & ~({4{write_irq_status}} & write_data[3:0]));
+            irq_status       <= irq_events | (irq_status & ~({5{write_irq_status}} & write_data[4:0]));
         end
     end
 
@@ -286,13 +291,18 @@ module spi_regs (
         end
     end
 
+    // The pin is held low in scan mode, where the register is on a chain
+    logic irq_pending;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            irq <= 1'b0;
+            irq_pending <= 1'b0;
         end else begin
-            irq <= |(irq_status & irq_en);
+            irq_pending <= |(irq_status & irq_en);
         end
     end
+
+    assign irq = irq_pending && !scan_mode;
 
     // ------------------------------------------------------------------
     // Read mux
@@ -316,8 +326,8 @@ module spi_regs (
             ADDR_LOCK_HYST:   read_value = cfg_lock_hyst;
             ADDR_STATUS:      read_value = {9'd0, pass_late_sticky, overflow_sticky, seg_error_sticky,
                                             st_pass_busy, st_pn63_pol, st_init_done, st_lock};
-            ADDR_IRQ_EN:      read_value = {12'd0, irq_en};
-            ADDR_IRQ_STATUS:  read_value = {12'd0, irq_status};
+            ADDR_IRQ_EN:      read_value = {11'd0, irq_en};
+            ADDR_IRQ_STATUS:  read_value = {11'd0, irq_status};
             ADDR_MSE:         read_value = st_mse;
             ADDR_DROPPED:     read_value = dropped;
             ADDR_SEG_ERRORS:  read_value = seg_errors;

@@ -20,3 +20,88 @@ results = "build/flow/results"
 synth = "$results/1_synth.v"
 def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
+
+# ======================================================================
+# Faults of the segment interrupt and the identification
+# ======================================================================
+
+# Each is planted in the RTL and must fail the bench
+[[fault]]
+name  = "segment_never_set"
+build = '''sed -i 's/segment_event    <= ev_segment;/segment_event    <= ev_segment \&\& scan_mode;/' rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_never_cleared"
+build = '''sed -i 's/& write_data\[4:0\]));/\& {1'"'"'b0, write_data[3:0]}));/' rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_clear_wins"
+build = '''sed -i 's/irq_status       <= irq_events | (irq_status \& ~(\(.*\)));/irq_status       <= (irq_events | (irq_status \& ~(\1))) \& ~({1'"'"'b1, 4'"'"'b0} \& \1);/' rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_enable_bit"
+build = '''sed -i 's/irq_en <= write_data\[4:0\];/irq_en <= {write_data[3], write_data[3:0]};/' rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_enable_reset"
+build = '''sed -i "s/irq_en        <= '0;/irq_en        <= 5'b10000;/" rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_irq_unmasked"
+build = '''sed -i 's/irq_pending <= |(irq_status \& irq_en);/irq_pending <= |(irq_status \& (irq_en | 5'"'"'b10000));/' rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_irq_missing"
+build = '''sed -i 's/irq_pending <= |(irq_status \& irq_en);/irq_pending <= |(irq_status[3:0] \& irq_en[3:0]);/' rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_enable_readback"
+build = '''sed -i "s/read_value = {11'd0, irq_en};/read_value = {11'd0, irq_status[4], irq_en[3:0]};/" rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_status_readback"
+build = '''sed -i "s/read_value = {11'd0, irq_status};/read_value = {11'd0, irq_en[4], irq_status[3:0]};/" rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "id_bit_0"
+build = '''sed -i 's/hDFE2;/hDFE3;/' rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "id_bit_1"
+build = '''sed -i "s/16'hDFE2/16'hDFE0/" rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "idcode_version"
+build = '''sed -i 's/h3DFE0001/h2DFE0001/' rtl/jtag_tap.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_on_bad_boundary"
+build = '''sed -i "s/segment_event    <= ev_segment;/segment_event    <= ev_segment || ev_seg_error;/" rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_only_when_adapting"
+build = '''sed -i "s/segment_event    <= ev_segment;/segment_event    <= ev_segment \&\& cfg_adapt;/" rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "segment_one_cycle_early"
+build = '''sed -i "s/assign irq_events = {segment_event,/assign irq_events = {ev_segment,/" rtl/spi_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name  = "irq_not_held_in_scan"
+build = '''sed -i "s/assign irq = irq_pending \&\& !scan_mode;/assign irq = irq_pending;/" rtl/spi_regs.sv'''
+fails = "bench"
