@@ -14,8 +14,7 @@ POPPY=${POPPY:-poppy}
 NETSIM_THREADS=${NETSIM_THREADS:-2}
 OUT=${NETSIM_OUT:-build/netsim}
 
-# Release 1.2 runs with NETSIM_DESIGN=build/eco/src/design.json and
-# NETSIM_TB=build/eco/src/tb, its patched copy
+# A metal ECO runs its patched copy with NETSIM_DESIGN and NETSIM_TB
 DESIGN=${NETSIM_DESIGN:-design.json}
 BENCH=${NETSIM_TB:-tb}
 
