@@ -337,6 +337,21 @@ foreach inst $macros {
 }
 verdict east_half_open [expr {[llength $narrow] == 0}] "macros with less than 100 um of free east half beside them: $narrow"
 
+# Gap between strip FF0 and the FFE gradient pair, the east half's way
+# north past the back-to-back strips FF0 and FB0
+set strip_x1 ""
+set grad_x0  ""
+foreach inst $macros {
+    set name [$inst getName]
+    if {[string match u_core.u_ffbank0.* $name]} { set strip_x1 [[$inst getBBox] xMax] }
+    if {[string match u_core.u_gff_p* $name]} {
+        set x [[$inst getBBox] xMin]
+        if {$grad_x0 eq "" || $x < $grad_x0} { set grad_x0 $x }
+    }
+}
+set east_gap [expr {$strip_x1 eq "" || $grad_x0 eq "" ? -1.0 : [um [expr {$grad_x0 - $strip_x1}]]}]
+verdict east_gap [expr {$east_gap >= 182.0}] [format "%.2f um from strip FF0 to the FFE gradient pair, 182 um wanted" $east_gap]
+
 # ======================================================================
 # Placement and supplies
 # ======================================================================

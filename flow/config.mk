@@ -50,6 +50,7 @@ export CORE_UTIL_TARGET = 0.52
 export CORE_TO_DIE      = 360
 export KEEPOUT_SIDE     = 400
 export WEST_LANE        = 24
+export EAST_GAP         = 182
 
 export PRE_FLOORPLAN_TCL   = $(MIRABELLE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(MIRABELLE_FLOW)/pads.tcl

@@ -57,12 +57,22 @@ set_dont_touch $test_buffers
 set utilization $::env(CORE_UTIL_TARGET)
 set step        30.24
 set side_exact  [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_side   [expr {ceil($side_exact / $step) * $step}]
+
+# The core also spans the macro row of strip FF0 and the FFE gradient
+# pair with the gap between them, the only way north for the east half's
+# upright wires. A 166 um gap overflowed at placement (layout run 15).
+proc master_width {name} {
+    set master [[ord::get_db] findMaster $name]
+    expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+set row_span [expr {$::env(WEST_LANE) + [master_width RM_IHPSG13_1P_64x64_c2_bm_bist] + $::env(EAST_GAP) \
+                    + [master_width RM_IHPSG13_2P_256x32_c2_bm_bist]}]
+set core_side [expr {ceil(max($side_exact, $row_span) / $step) * $step}]
 set margin      $::env(CORE_TO_DIE)
 set die_side    [expr {$core_side + 2 * $margin}]
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, at %.0f%% a side of %.1f um" \
-    $cell_area $macro_area [expr {100 * $utilization}] $side_exact]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, at %.0f%% a side of %.1f um, macro row %.2f um" \
+    $cell_area $macro_area [expr {100 * $utilization}] $side_exact $row_span]
 puts [format "Floorplan: core %.2f um (%.0f steps), die %.2f + 2 x %.0f = %.2f um, utilization %.1f%%" \
     $core_side [expr {$core_side / $step}] $core_side $margin $die_side \
     [expr {100 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
