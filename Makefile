@@ -405,6 +405,19 @@ maps: $(REPORT)/groute/congestion.rpt
 	python3 flow/density_map.py $(RESULT)/3_place.def $(REPORT)/maps/density.png
 
 # ======================================================================
+# Clock gating estimate
+# ======================================================================
+
+# Saving of the register groups in flow/gating_plan.tsv, from the
+# per-instance power of a sign-off run of the layout before they are
+# gated (release 1.3: layout run 35 on commit ab2cfa2)
+GATING_RUN ?= build/signoff/mirabelle_dfe
+
+gating-estimate:
+	python3 flow/gating_estimate.py --run $(GATING_RUN) --plan flow/gating_plan.tsv \
+	    --layout "layout run 35 (baseline of release 1.3)" --out doc/generated/gating_estimate.rst
+
+# ======================================================================
 # Checks
 # ======================================================================
 
