@@ -333,6 +333,20 @@ module coef_ctrl #(
                 bank_addr[b] <= init_cnt[5:0];
             end
         end
+    end
+
+    // The banks read the write word only in a write cycle, so it is loaded
+    // only while a write is pending or the banks are initialized.
+    logic wdata_clk;
+
+    cell_clock_gate u_cg_wdata (
+        .clk     (clk),
+        .en      (init_main || init_clear || (op_req && op_we)),
+        .test_en (scan_en),
+        .gclk    (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
         if (init_main) begin
             bank_wdata <= {48'd0, 16'd16384};
             bank_wmask <= {48'd0, 16'hFFFF};

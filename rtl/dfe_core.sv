@@ -104,6 +104,7 @@ module dfe_core #(
     mbist u_mbist (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .start_req   (bist_start),
         .bist_so_in  (chain_ffbank0),
         .active      (bist_active),
@@ -154,6 +155,7 @@ module dfe_core #(
         .sym_rst_n    (sym_rst_n),
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
+        .scan_en      (scan_en),
         .smp_data     (smp_data),
         .smp_valid    (smp_valid),
         .smp_seg_sync (smp_seg_sync),
@@ -169,6 +171,7 @@ module dfe_core #(
     out_fifo u_out_fifo (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
+        .scan_en      (scan_en),
         .sym_clk      (sym_clk),
         .sym_rst_n    (sym_rst_n),
         .wr_en        (out_wr_en),
@@ -216,6 +219,7 @@ module dfe_core #(
     spi_regs u_spi_regs (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .init_done      (init_done),
         .spi_sclk       (spi_sclk),
         .spi_cs_n       (spi_cs_n),
@@ -354,6 +358,7 @@ module dfe_core #(
     mem_1p_wrap #(.WORDS(64), .BITS(64)) u_ffbank0 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .req        (bank_req[0]),
         .we         (bank_we[0]),
         .addr       (bank_addr[0]),
@@ -376,6 +381,7 @@ module dfe_core #(
     mem_1p_wrap #(.WORDS(64), .BITS(64)) u_ffbank1 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .req        (bank_req[1]),
         .we         (bank_we[1]),
         .addr       (bank_addr[1]),
@@ -398,6 +404,7 @@ module dfe_core #(
     mem_1p_wrap #(.WORDS(64), .BITS(64)) u_fbbank0 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .req        (bank_req[2]),
         .we         (bank_we[2]),
         .addr       (bank_addr[2]),
@@ -420,6 +427,7 @@ module dfe_core #(
     mem_1p_wrap #(.WORDS(64), .BITS(64)) u_fbbank1 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .req        (bank_req[3]),
         .we         (bank_we[3]),
         .addr       (bank_addr[3]),
@@ -442,6 +450,7 @@ module dfe_core #(
     mem_1p_wrap #(.WORDS(64), .BITS(64)) u_fbbank2 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .req        (bank_req[4]),
         .we         (bank_we[4]),
         .addr       (bank_addr[4]),
@@ -464,6 +473,7 @@ module dfe_core #(
     mem_1p_wrap #(.WORDS(64), .BITS(64)) u_fbbank3 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .req        (bank_req[5]),
         .we         (bank_we[5]),
         .addr       (bank_addr[5]),
@@ -486,6 +496,7 @@ module dfe_core #(
     mem_1p_wrap #(.WORDS(64), .BITS(64)) u_fbbank4 (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .req        (bank_req[6]),
         .we         (bank_we[6]),
         .addr       (bank_addr[6]),
@@ -685,6 +696,7 @@ module dfe_core #(
     mem_2p_wrap #(.WORDS(256), .BITS(32)) u_gff_ping (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .a_req      (gff_a_req[0]),
         .a_addr     (gff_a_addr[0]),
         .a_rdata    (gff_a_rdata[0]),
@@ -707,6 +719,7 @@ module dfe_core #(
     mem_2p_wrap #(.WORDS(256), .BITS(32)) u_gff_pong (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .a_req      (gff_a_req[1]),
         .a_addr     (gff_a_addr[1]),
         .a_rdata    (gff_a_rdata[1]),
@@ -729,6 +742,7 @@ module dfe_core #(
     mem_2p_wrap #(.WORDS(256), .BITS(32)) u_gfb_ping (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .a_req      (gfb_a_req[0]),
         .a_addr     (gfb_a_addr[0]),
         .a_rdata    (gfb_a_rdata[0]),
@@ -751,6 +765,7 @@ module dfe_core #(
     mem_2p_wrap #(.WORDS(256), .BITS(32)) u_gfb_pong (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .a_req      (gfb_a_req[1]),
         .a_addr     (gfb_a_addr[1]),
         .a_rdata    (gfb_a_rdata[1]),
@@ -837,9 +852,10 @@ module dfe_core #(
         .dbg_coef     (dbg_coef)
     );
 
-    mem_1p_wrap #(.WORDS(256), .BITS(32)) u_kstate (
+    mem_1p_wrap #(.WORDS(256), .BITS(32), .GATED_READ(1'b1)) u_kstate (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .req        (kst_req),
         .we         (kst_we),
         .addr       (kst_addr),
@@ -859,9 +875,10 @@ module dfe_core #(
         .bist_so    (chain_kstate)
     );
 
-    mem_1p_wrap #(.WORDS(256), .BITS(48)) u_kcov (
+    mem_1p_wrap #(.WORDS(256), .BITS(48), .GATED_READ(1'b1)) u_kcov (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .req        (kcv_req),
         .we         (kcv_we),
         .addr       (kcv_addr),

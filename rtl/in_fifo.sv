@@ -7,6 +7,7 @@ module in_fifo (
     input  logic        sym_rst_n,
     input  logic        core_clk,
     input  logic        core_rst_n,
+    input  logic        scan_en,
 
     input  logic [9:0]  smp_data,
     input  logic        smp_valid,
@@ -84,9 +85,18 @@ module in_fifo (
     assign full  = wr_gray == {~rd_gray_sym[AW:AW-1], rd_gray_sym[AW-2:0]};
     assign write = open_now && !full;
 
-    always_ff @(posedge sym_clk) begin
-        if (write) begin
-            storage[wr_bin[AW-1:0]] <= capture;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        logic entry_clk;
+
+        cell_clock_gate u_cg (
+            .clk     (sym_clk),
+            .en      (write && wr_bin[AW-1:0] == AW'(i)),
+            .test_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            storage[i] <= capture;
         end
     end
 

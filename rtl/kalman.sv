@@ -658,24 +658,49 @@ module kalman #(
     // ==================================================================
 
     logic dbg_hit;
+    logic dbg_take;
+    logic dbg_take_clk;
+    logic dbg_coef_clk;
+
+    assign dbg_take = phase[20] && (tap == cfg_dbg_tap);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dbg_hit  <= 1'b0;
+            dbg_hit <= 1'b0;
+        end else if (phase[20]) begin
+            dbg_hit <= (tap == cfg_dbg_tap);
+        end
+    end
+
+    cell_clock_gate u_cg_dbg_take (
+        .clk     (clk),
+        .en      (dbg_take),
+        .test_en (scan_en),
+        .gclk    (dbg_take_clk)
+    );
+
+    cell_clock_gate u_cg_dbg_coef (
+        .clk     (clk),
+        .en      (state_write && dbg_hit),
+        .test_en (scan_en),
+        .gclk    (dbg_coef_clk)
+    );
+
+    always_ff @(posedge dbg_take_clk or negedge rst_n) begin
+        if (!rst_n) begin
             dbg_grad <= '0;
             dbg_capp <= '0;
+        end else begin
+            dbg_grad <= grad;
+            dbg_capp <= c_app;
+        end
+    end
+
+    always_ff @(posedge dbg_coef_clk or negedge rst_n) begin
+        if (!rst_n) begin
             dbg_coef <= '0;
         end else begin
-            if (phase[20]) begin
-                dbg_hit <= (tap == cfg_dbg_tap);
-                if (tap == cfg_dbg_tap) begin
-                    dbg_grad <= grad;
-                    dbg_capp <= c_app;
-                end
-            end
-            if (state_write && dbg_hit) begin
-                dbg_coef <= written;
-            end
+            dbg_coef <= written;
         end
     end
 

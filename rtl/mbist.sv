@@ -5,6 +5,7 @@
 module mbist (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         start_req,
     output logic         active,
@@ -216,13 +217,21 @@ module mbist (
     // ------------------------------------------------------------------
 
     logic [CHAIN_BITS-1:0] chain;
+    logic                  chain_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    cell_clock_gate u_cg_chain (
+        .clk     (clk),
+        .en      (bist_clear || bist_shift),
+        .test_en (scan_en),
+        .gclk    (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk or negedge rst_n) begin
         if (!rst_n) begin
             chain <= '0;
         end else if (bist_clear) begin
             chain <= '0;
-        end else if (bist_shift) begin
+        end else begin
             chain <= {bist_so_in, chain[CHAIN_BITS-1:1]};
         end
     end

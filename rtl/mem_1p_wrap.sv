@@ -4,10 +4,12 @@
 
 module mem_1p_wrap #(
     parameter int WORDS = 64,
-    parameter int BITS  = 64
+    parameter int BITS  = 64,
+    parameter bit GATED_READ = 1'b0
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
 
     input  logic                     req,
     input  logic                     we,
@@ -127,21 +129,57 @@ module mem_1p_wrap #(
     // ------------------------------------------------------------------
 
     // DOUT goes straight into the register because the macro's access time
-    // leaves no room for logic in that cycle. DOUT holds between reads.
-    always_ff @(posedge clk) begin
-        rdata <= macro_dout;
+    // leaves no room for logic in that cycle. DOUT holds between reads, so
+    // a macro that is seldom read loads the register only after a read.
+    if (GATED_READ) begin : g_read
+        logic read_next;
+        logic read_clk;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_next <= 1'b0;
+            end else begin
+                read_next <= (req && !we) || macro_bist_ren;
+            end
+        end
+
+        cell_clock_gate u_cg_read (
+            .clk     (clk),
+            .en      (read_next),
+            .test_en (scan_en),
+            .gclk    (read_clk)
+        );
+
+        always_ff @(posedge read_clk) begin
+            rdata <= macro_dout;
+        end
+    end else begin : g_read
+        always_ff @(posedge clk) begin
+            rdata <= macro_dout;
+        end
     end
 
     // ------------------------------------------------------------------
     // Comparator
     // ------------------------------------------------------------------
 
+    // The comparator and the result register change only under BIST, so
+    // they stay behind a gate until the first BIST run clears them.
+    logic bist_clk;
+
+    cell_clock_gate u_cg_bist (
+        .clk     (clk),
+        .en      (bist_en || bist_clear),
+        .test_en (scan_en),
+        .gclk    (bist_clk)
+    );
+
     logic [1:0] cmp_pipe;
     logic [1:0] bg_pipe;
     logic [7:0] addr_pipe [2];
     logic       mismatch;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             cmp_pipe     <= '0;
             bg_pipe      <= '0;
@@ -163,7 +201,7 @@ module mem_1p_wrap #(
 
     logic [9:0] result;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             result <= '0;
         end else if (bist_clear) begin

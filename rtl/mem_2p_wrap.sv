@@ -8,6 +8,7 @@ module mem_2p_wrap #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
 
     input  logic                     a_req,
     input  logic [$clog2(WORDS)-1:0] a_addr,
@@ -101,12 +102,26 @@ module mem_2p_wrap #(
     // Read registers
     // ------------------------------------------------------------------
 
+    // The comparator and the result register change only under BIST, so
+    // they stay behind a gate until the first BIST run clears them.
+    logic bist_clk;
+
+    cell_clock_gate u_cg_bist (
+        .clk     (clk),
+        .en      (bist_en || bist_clear),
+        .test_en (scan_en),
+        .gclk    (bist_clk)
+    );
+
     // Port B reads only under BIST. Both registers take DOUT with no logic
     // in front, because the access time fills that cycle.
     logic [BITS-1:0] b_rdata;
 
     always_ff @(posedge clk) begin
         a_rdata <= macro_dout_a;
+    end
+
+    always_ff @(posedge bist_clk) begin
         b_rdata <= macro_dout_b;
     end
 
@@ -122,7 +137,7 @@ module mem_2p_wrap #(
     logic       mismatch_b;
     logic       mismatch;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             cmp_pipe     <= '0;
             port_pipe    <= '0;
@@ -148,7 +163,7 @@ module mem_2p_wrap #(
 
     logic [9:0] result;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bist_clk or negedge rst_n) begin
         if (!rst_n) begin
             result <= '0;
         end else if (bist_clear) begin

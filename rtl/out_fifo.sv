@@ -7,6 +7,7 @@ module out_fifo (
     input  logic        core_rst_n,
     input  logic        sym_clk,
     input  logic        sym_rst_n,
+    input  logic        scan_en,
 
     input  logic        wr_en,
     input  logic [15:0] wr_data,
@@ -39,9 +40,18 @@ module out_fifo (
     assign wr_full = wr_gray == {~rd_gray_core[AW:AW-1], rd_gray_core[AW-2:0]};
     assign write   = wr_en && !wr_full;
 
-    always_ff @(posedge core_clk) begin
-        if (write) begin
-            storage[wr_bin[AW-1:0]] <= wr_data;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        logic entry_clk;
+
+        cell_clock_gate u_cg (
+            .clk     (core_clk),
+            .en      (write && wr_bin[AW-1:0] == AW'(i)),
+            .test_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            storage[i] <= wr_data;
         end
     end
 

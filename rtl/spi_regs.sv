@@ -13,6 +13,7 @@ module spi_regs (
     output logic         spi_miso,
     output logic         irq,
     input  logic         scan_mode,
+    input  logic         scan_en,
 
     output logic         cfg_adapt,
     output logic         cfg_train,
@@ -145,7 +146,6 @@ module spi_regs (
         if (!rst_n) begin
             frame_on    <= 1'b0;
             bit_count   <= '0;
-            frame_shift <= '0;
             header_done <= 1'b0;
             frame_done  <= 1'b0;
         end else begin
@@ -158,11 +158,27 @@ module spi_regs (
                 frame_on  <= init_done;
                 bit_count <= '0;
             end else if (frame_on && sclk_rise && bit_count != 5'd25) begin
-                frame_shift <= {frame_shift[14:0], mosi_sync};
                 bit_count   <= bit_count + 1'b1;
                 header_done <= bit_count == 5'd7;
                 frame_done  <= bit_count == 5'd23;
             end
+        end
+    end
+
+    logic shift_clk;
+
+    cell_clock_gate u_cg_shift (
+        .clk     (clk),
+        .en      (!cs_n_sync && !frame_start && frame_on && sclk_rise && bit_count != 5'd25),
+        .test_en (scan_en),
+        .gclk    (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_shift <= '0;
+        end else begin
+            frame_shift <= {frame_shift[14:0], mosi_sync};
         end
     end
 
@@ -200,8 +216,16 @@ module spi_regs (
     assign write_seg_errors = write && frame_addr == ADDR_SEG_ERRORS;
 
     logic [4:0] irq_en;
+    logic       config_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    cell_clock_gate u_cg_config (
+        .clk     (clk),
+        .en      (write),
+        .test_en (scan_en),
+        .gclk    (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_adapt     <= 1'b1;
             cfg_train     <= 1'b1;
@@ -214,7 +238,7 @@ module spi_regs (
             cfg_lock_hyst <= 16'h0100;
             irq_en        <= '0;
             cfg_dbg_tap   <= '0;
-        end else if (write) begin
+        end else begin
             case (frame_addr)
                 ADDR_CTRL:      {cfg_train, cfg_adapt} <= write_data[1:0];
                 ADDR_STEP:      {cfg_step_fb, cfg_step_ff} <= {write_data[12:8], write_data[4:0]};
@@ -231,10 +255,19 @@ module spi_regs (
     end
 
     for (genvar i = 0; i < 16; i++) begin : g_tap_en
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic word_clk;
+
+        cell_clock_gate u_cg (
+            .clk     (clk),
+            .en      (write && frame_addr == ADDR_TAP_EN + 7'(i)),
+            .test_en (scan_en),
+            .gclk    (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge rst_n) begin
             if (!rst_n) begin
                 cfg_tap_en[16*i +: 16] <= 16'hFFFF;
-            end else if (write && frame_addr == ADDR_TAP_EN + 7'(i)) begin
+            end else begin
                 cfg_tap_en[16*i +: 16] <= write_data;
             end
         end
@@ -272,22 +305,40 @@ module spi_regs (
 
     logic [15:0] dropped;
     logic [15:0] seg_errors;
+    logic        dropped_clk;
+    logic        seg_errors_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    cell_clock_gate u_cg_dropped (
+        .clk     (clk),
+        .en      (write_dropped || (ev_drop && dropped != 16'hFFFF)),
+        .test_en (scan_en),
+        .gclk    (dropped_clk)
+    );
+
+    cell_clock_gate u_cg_seg_errors (
+        .clk     (clk),
+        .en      (write_seg_errors || (ev_seg_error && seg_errors != 16'hFFFF)),
+        .test_en (scan_en),
+        .gclk    (seg_errors_clk)
+    );
+
+    always_ff @(posedge dropped_clk or negedge rst_n) begin
         if (!rst_n) begin
-            dropped    <= '0;
-            seg_errors <= '0;
+            dropped <= '0;
+        end else if (write_dropped) begin
+            dropped <= {15'd0, ev_drop};
         end else begin
-            if (write_dropped) begin
-                dropped <= {15'd0, ev_drop};
-            end else if (ev_drop && dropped != 16'hFFFF) begin
-                dropped <= dropped + 1'b1;
-            end
-            if (write_seg_errors) begin
-                seg_errors <= {15'd0, ev_seg_error};
-            end else if (ev_seg_error && seg_errors != 16'hFFFF) begin
-                seg_errors <= seg_errors + 1'b1;
-            end
+            dropped <= dropped + 1'b1;
+        end
+    end
+
+    always_ff @(posedge seg_errors_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seg_errors <= '0;
+        end else if (write_seg_errors) begin
+            seg_errors <= {15'd0, ev_seg_error};
+        end else begin
+            seg_errors <= seg_errors + 1'b1;
         end
     end
 
@@ -356,28 +407,42 @@ module spi_regs (
     // leaves from the eighth falling edge on, bit 15 first.
     logic        read_on;
     logic [15:0] read_shift;
+    logic        read_out;
+    logic        read_clk;
+
+    assign read_out = sclk_fall && read_on && bit_count >= 5'd8 && bit_count <= 5'd23;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_on    <= 1'b0;
-            read_shift <= '0;
-            spi_miso   <= 1'b0;
+            read_on  <= 1'b0;
+            spi_miso <= 1'b0;
         end else if (cs_n_sync || !frame_on) begin
-            read_on    <= 1'b0;
-            spi_miso   <= 1'b0;
+            read_on  <= 1'b0;
+            spi_miso <= 1'b0;
         end else begin
             if (header_done) begin
-                read_on    <= frame_shift[7];
-                read_shift <= read_value;
+                read_on <= frame_shift[7];
             end
             if (sclk_fall) begin
-                if (read_on && bit_count >= 5'd8 && bit_count <= 5'd23) begin
-                    spi_miso   <= read_shift[15];
-                    read_shift <= {read_shift[14:0], 1'b0};
-                end else begin
-                    spi_miso   <= 1'b0;
-                end
+                spi_miso <= read_out && read_shift[15];
             end
+        end
+    end
+
+    cell_clock_gate u_cg_read (
+        .clk     (clk),
+        .en      (!cs_n_sync && frame_on && (header_done || read_out)),
+        .test_en (scan_en),
+        .gclk    (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_shift <= '0;
+        end else if (read_out) begin
+            read_shift <= {read_shift[14:0], 1'b0};
+        end else begin
+            read_shift <= read_value;
         end
     end
 
