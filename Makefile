@@ -105,7 +105,7 @@ $(HASH)/place.key: $(RESULT)/2_floorplan.odb FORCE
 	$(call key,place,$(HASH)/kit.key $(RESULT)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl flow/fastroute.tcl $(SDC_ALL),)
 
 $(HASH)/dplace.key: $(RESULT)/3_4_place_resized.odb FORCE
-	$(call key,dplace,$(HASH)/kit.key $(RESULT)/3_4_place_resized.odb flow/config.mk flow/repair.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),)
+	$(call key,dplace,$(HASH)/kit.key $(RESULT)/3_4_place_resized.odb flow/config.mk flow/gate_place.tcl flow/repair.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),)
 
 $(HASH)/cts.key: $(RESULT)/3_place.def FORCE
 	$(call key,cts,$(HASH)/kit.key $(RESULT)/3_place.odb flow/config.mk flow/clock_tree_path.py flow/post_cts.tcl flow/modes.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),)

@@ -76,6 +76,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_TCL  = $(MIRABELLE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(MIRABELLE_FLOW)/repair.tcl
+export PRE_DETAIL_PLACE_TCL   = $(MIRABELLE_FLOW)/gate_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(MIRABELLE_FLOW)/repair.tcl
 
 # Pin swaps of setup repair left the adder trees of the stitched netlist
@@ -92,7 +93,9 @@ export CTS_CLUSTER_SIZE = 8
 # Each macro's clock comes this much ahead of its wrapper registers, so
 # that the macros' inputs need few hold cells. The tree builder reads it
 # as the macros' insertion delay from run-time copies of their Liberty.
-export MACRO_CLOCK_ADVANCE = 0.8
+# Of 0.8 ns the tree gave 0.74 ns at the slow corner and 0.31 ns at the
+# fast one (layout run 33), where A_ADDR needs about 0.34 ns of hold.
+export MACRO_CLOCK_ADVANCE = 1.1
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(MIRABELLE_FLOW)/post_cts.tcl

@@ -193,72 +193,73 @@ set hold_margin  0.06
 
 lassign [eco_slack before] setup hold misses
 set changed 0
-if {$setup < $setup_margin || $hold < $hold_margin || [dict size $misses] > 0} {
 
-    # ==================================================================
-    # Repair
-    # ==================================================================
+# ======================================================================
+# Repair
+# ======================================================================
 
-    set places {}
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
-    }
-
-    remove_fillers
-    source [file join $flow_dir fastroute.tcl]
-    global_route -start_incremental
-
-    # A buffer at the driver takes the long wire of each net over a
-    # capacitance or slew limit. Such nets pass round a macro, whose
-    # Metal1 to Metal4 no wire crosses (1.4 mm for two cells 160 um
-    # apart on layout run 29).
-    dict for {net pin} $misses {
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [string map {[ \\[ ] \\]} $net] \
-            -buffer_name eco_load -net_name eco_load
-        puts "ECO: buffer after the driver of net $net ($pin)"
-    }
-    if {$hold < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-    }
-    if {$setup < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-    }
-    detailed_placement
-
-    # Nets of new and moved cells lose their wires, so that the router
-    # draws them again from the new global routes.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "ECO: $changed cells new or moved, [dict size $touched] nets to route again"
-
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -output_drc $out/route_drc.rpt -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-
-    eco_parasitics
-    lassign [eco_slack after] setup hold misses
-} else {
-    puts "ECO: no repair needed"
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+remove_fillers
+source [file join $flow_dir fastroute.tcl]
+global_route -start_incremental
+
+# A buffer at the driver takes the long wire of each net over a
+# capacitance or slew limit. Such nets pass round a macro, whose
+# Metal1 to Metal4 no wire crosses (1.4 mm for two cells 160 um
+# apart on layout run 29).
+dict for {net pin} $misses {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [string map {[ \\[ ] \\]} $net] \
+        -buffer_name eco_load -net_name eco_load
+    puts "ECO: buffer after the driver of net $net ($pin)"
+}
+
+# Cells off the critical paths are sized down first, keeping the
+# setup margin, so that hold repair sees the final sizes.
+repair_timing -recover_power 100 -setup_margin $setup_margin -skip_pin_swap
+
+# Only ends under the margin get hold cells. Without -hold_missed_only
+# the repair also pads ends that meet it: 414 hold buffers for 68
+# ends on layout run 36, against 79 with it at the same 0.061 ns.
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -hold_missed_only
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+detailed_placement
+
+# Nets of new, moved and resized cells lose their wires, so that the
+# router draws them again from the new global routes.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name]
+        && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: $changed cells new, moved or resized, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $out/route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_parasitics
+lassign [eco_slack after] setup hold misses
 
 # ======================================================================
 # Outputs

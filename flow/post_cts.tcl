@@ -9,7 +9,8 @@ source [file join $::env(MIRABELLE_FLOW) modes.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper -setup
-repair_timing_helper -hold
+# Only ends under the margin get hold cells (see flow/eco.tcl)
+repair_timing_helper -hold -hold_missed_only
 detailed_placement
 estimate_parasitics -placement
 
