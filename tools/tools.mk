@@ -32,6 +32,12 @@ LAYPNR ?= /usr/local/bin/laypnr
 # run_layout SCRIPT: one session of the layout tool
 RUN_LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
 
+# Hold repair after the tree and in the routed-database ECO takes only
+# the ends under its margin. By default laypnr also pads ends that meet
+# it: on layout run 36 its ECO put 414 hold buffers on 68 failing ends,
+# and 79 with this option, at the same 0.061 ns.
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
 # The stock flow, driven with the layout tool in place of OpenROAD
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
