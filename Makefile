@@ -108,7 +108,7 @@ $(HASH)/dplace.key: $(RESULT)/3_4_place_resized.odb FORCE
 	$(call key,dplace,$(HASH)/kit.key $(RESULT)/3_4_place_resized.odb flow/config.mk flow/gate_place.tcl flow/repair.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),)
 
 $(HASH)/cts.key: $(RESULT)/3_place.def FORCE
-	$(call key,cts,$(HASH)/kit.key $(RESULT)/3_place.odb flow/config.mk flow/clock_tree_path.py flow/post_cts.tcl flow/modes.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),)
+	$(call key,cts,$(HASH)/kit.key $(RESULT)/3_place.odb flow/config.mk flow/clock_tree_path.py flow/post_cts.tcl flow/modes.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),$(HOLD_REPAIR_OPTIONS))
 
 # ======================================================================
 # Synthesis
@@ -202,7 +202,7 @@ $(RESULT)/5_3_fillcell.odb: $(HASH)/route.key
 ROUTE_SETTING = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
 $(HASH)/eco.key: $(RESULT)/5_3_fillcell.odb FORCE
-	$(call key,eco,$(HASH)/kit.key $(KIT_RULES) $(RESULT)/5_3_fillcell.odb flow/eco.tcl flow/load.tcl flow/fastroute.tcl flow/config.mk $(SDC_ALL),)
+	$(call key,eco,$(HASH)/kit.key $(KIT_RULES) $(RESULT)/5_3_fillcell.odb flow/eco.tcl flow/load.tcl flow/fastroute.tcl flow/config.mk $(SDC_ALL),$(HOLD_REPAIR_OPTIONS))
 
 eco: $(RESULT)/5_route.def
 

@@ -221,10 +221,9 @@ dict for {net pin} $misses {
 # setup margin, so that hold repair sees the final sizes.
 repair_timing -recover_power 100 -setup_margin $setup_margin -skip_pin_swap
 
-# Only ends under the margin get hold cells. Without -hold_missed_only
-# the repair also pads ends that meet it: 414 hold buffers for 68
-# ends on layout run 36, against 79 with it at the same 0.061 ns.
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -hold_missed_only
+# Only ends under the margin get hold cells (HOLD_REPAIR_OPTIONS)
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
 

@@ -9,8 +9,9 @@ source [file join $::env(MIRABELLE_FLOW) modes.tcl]
 estimate_parasitics -placement
 
 repair_timing_helper -setup
-# Only ends under the margin get hold cells (see flow/eco.tcl)
-repair_timing_helper -hold -hold_missed_only
+# Only ends under the margin get hold cells (HOLD_REPAIR_OPTIONS)
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+repair_timing_helper -hold {*}$hold_options
 detailed_placement
 estimate_parasitics -placement
 
