@@ -14,6 +14,7 @@ include tools/sram_compare.mk
 include flow/handoff.mk
 include flow/ir_modes.mk
 include flow/eco.mk
+include flow/power.mk
 
 SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_ALL := $(wildcard flow/sdc/*.sdc)
@@ -294,7 +295,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LANES := "signoff-run" \
                  "antenna-strict check-keepout check-layers check-read-registers check-spares" \
                  "signoff-scan signoff-netsim handoff ir-modes"
-SIGNOFF_AFTER := handoff-docs
+SIGNOFF_AFTER := handoff-docs power-table check-recovery
 SIGNOFF_STEPS := $(subst ",,$(SIGNOFF_LANES)) $(SIGNOFF_AFTER)
 
 # $(call count_lanes,NAME,LANES,STEPS AFTER THE LANES)
@@ -333,6 +334,13 @@ check-keepout: $(RESULT)/6_final.gds
 	klayout -b -r flow/check_keepout.py -rd input=$(RESULT)/6_final.gds -rd keepout=$(RESULT)/keepout.box \
 	    | tee $(REPORT)/check_keepout.txt
 	@grep -q "^Keep-out: PASS" $(REPORT)/check_keepout.txt
+
+# Release 1.3's targets that sign-off does not bound: hold buffers in
+# all and on macro inputs, and each rail's drop below release 1.2's
+check-recovery:
+	python3 flow/check_recovery.py --report $(SIGNOFF_RUN)/report.json --summary $(POWER_REPORT)/summary.tsv \
+	    --hold-total 350 --hold-macro 60 --vdd-below 1.22 --vss-below 0.82 | tee $(REPORT)/recovery.txt
+	@grep -q "^Recovery: PASS" $(REPORT)/recovery.txt
 
 # Every DOUT bit of the 13 macros within 50 um of its read register
 SRAM_LEFS := $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
