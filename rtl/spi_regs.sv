@@ -236,7 +236,6 @@ module spi_regs (
             cfg_rmeas     <= 16'h0100;
             cfg_lock_thr  <= 16'h0400;
             cfg_lock_hyst <= 16'h0100;
-            irq_en        <= '0;
             cfg_dbg_tap   <= '0;
         end else begin
             case (frame_addr)
@@ -247,10 +246,20 @@ module spi_regs (
                 ADDR_RMEAS:     cfg_rmeas <= write_data;
                 ADDR_LOCK_THR:  cfg_lock_thr <= write_data;
                 ADDR_LOCK_HYST: cfg_lock_hyst <= write_data;
-                ADDR_IRQ_EN:    irq_en <= write_data[4:0];
                 ADDR_DBG_TAP:   cfg_dbg_tap <= write_data[7:0];
                 default:        ;
             endcase
+        end
+    end
+
+    // IRQ_EN stays on the free clock. A gated register loads in scan
+    // shift, and the scan run checks with SEGMENT enabled before scan
+    // mode that irq is held low in it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_en        <= '0;
+        end else if (write && frame_addr == ADDR_IRQ_EN) begin
+            irq_en <= write_data[4:0];
         end
     end
 
