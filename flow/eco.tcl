@@ -217,9 +217,12 @@ dict for {net pin} $misses {
     puts "ECO: buffer after the driver of net $net ($pin)"
 }
 
-# Cells off the critical paths are sized down first, keeping the
-# setup margin, so that hold repair sees the final sizes.
-repair_timing -recover_power 100 -setup_margin $setup_margin -skip_pin_swap
+# Cells off the critical paths are sized down first, so that hold
+# repair sees the final sizes. Sizing keeps twice the repair margin: with
+# 0.25 ns, sign-off read the bank read path into capp (slews up to 1.1 ns
+# on long wires) 0.17 ns below this extraction (layout run 37).
+set sizing_margin 0.5
+repair_timing -recover_power 100 -setup_margin $sizing_margin -skip_pin_swap
 
 # Only ends under the margin get hold cells (HOLD_REPAIR_OPTIONS)
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
