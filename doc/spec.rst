@@ -40,9 +40,9 @@ The registers, ports and protocols seen from outside are specified in the
 interface description. This document specifies the function, the
 arithmetic, the schedule and the implementation.
 
-This document describes release 1.2. The releases are listed in the table
-below, and where release 1.2 differs from release 1.1 the value of release
-1.1 is given beside it.
+This document describes release 1.3. The releases are listed in the table
+below, and where release 1.3 differs from an earlier release the value of
+that release is given beside it.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -63,11 +63,18 @@ below, and where release 1.2 differs from release 1.1 the value of release
      - metal and via layers alone, on the layout of release 1.1
      - interrupt bit SEGMENT in IRQ_STATUS and IRQ_EN (section 2.8), new
        ID and IDCODE, built from spare cells
+   * - 1.3
+     - full mask set
+     - release 1.2's function in the RTL (section 9.4), clock gating of
+       low-enable registers (section 6.1), IDCODE version 3
 
-Release 1.2 reads 0xDFE2 in register ID and 0x2DFE0001 in the TAP's IDCODE
-register, whose version field is 2. Release 1.1 reads 0xDFE1 and
-0x1DFE0001. The part number and the manufacturer field are the same in
-both.
+Release 1.3 reads 0xDFE2 in register ID, as release 1.2 does, and
+0x3DFE0001 in the TAP's IDCODE register, whose version field is 3.
+Release 1.2 reads 0x2DFE0001 in IDCODE, and release 1.1 reads 0xDFE1 in ID
+and 0x1DFE0001 in IDCODE. The part number and the manufacturer field are
+the same in all three. Release 1.3 keeps release 1.2's ID because its
+registers and function are the same, so software needs no change, and the
+tester tells the two apart by IDCODE.
 
 Each output is timed into the board load below. tdo drives the TDI of the
 next device in the board's JTAG chain and a short trace. The three-state
@@ -879,7 +886,79 @@ the pipeline registers of the filters, the slicer and the lock monitor (slot
 cycles), b(1) and its multiples, the accumulators, the slicer's symbol hold,
 the final-stage and error registers, one group for each step of the Kalman
 tap, and the registers of coef_ctrl that load on a pop, a boundary, a pass
-end or a captured c_app.
+end or a captured c_app, 37 gates in all.
+
+Release 1.3 adds 72 gates in front of registers whose enable is seldom set,
+which brings the core to 109 gates. The groups are listed in the table
+below. A register behind one of these gates has no hold multiplexer, and
+its enable comes from a register or a short decode. Each enable is set in
+every cycle in which its registers take a value that is used later, so the
+gating changes nothing that is seen at the pins or in the registers.
+
+.. list-table:: Clock gates of release 1.3
+   :header-rows: 1
+   :widths: 40 20 8 32
+
+   * - Registers
+     - Unit
+     - Gates
+     - Enable
+   * - CTRL, STEP, Q0, Q1, RMEAS, LOCK_THR, LOCK_HYST and DBG_TAP
+     - spi_regs
+     - 1
+     - a register write
+   * - TAP_EN0 to TAP_EN15, one gate a word
+     - spi_regs
+     - 16
+     - a write to the word
+   * - DROPPED, SEG_ERRORS
+     - spi_regs
+     - 2
+     - a counted event below saturation, or a clearing write
+   * - frame shifter, read shifter
+     - spi_regs
+     - 2
+     - an SPI clock edge within the frame, and for the read shifter the
+       end of the header
+   * - output FIFO entries (core_clk)
+     - out_fifo
+     - 16
+     - a write into the entry
+   * - input FIFO entries (sym_clk)
+     - in_fifo
+     - 16
+     - a write into the entry
+   * - BIST status chain
+     - mbist
+     - 1
+     - bist_clear or bist_shift
+   * - BIST comparator, result register and port B read register of each
+       wrapper
+     - mem_1p_wrap, mem_2p_wrap
+     - 13
+     - bist_en or bist_clear
+   * - read registers of u_kstate and u_kcov (GATED_READ)
+     - mem_1p_wrap
+     - 2
+     - a read, or a BIST read, in the cycle before
+   * - DBG_GRAD, DBG_CAPP and DBG_COEF
+     - kalman
+     - 2
+     - the tap that DBG_TAP names, at tau 20 and at its state write
+   * - coefficient write word and mask
+     - coef_ctrl
+     - 1
+     - a pending shadow write or the initialization
+
+While the scan enable is high, every gate passes the clock through its test
+enable, so every gated register loads at each edge and the chains shift
+through them. In capture a gate follows its functional enable.
+
+IRQ_EN is kept on the free clock, outside the configuration gate. A gated
+register loads at every edge while the scan enable is high, so in RTL
+simulation, which has no chains, IRQ_EN would lose the enable that the
+testbench writes before scan mode, and the scan run could not show that
+irq is held low (section 7.1).
 
 The sample line resets to zero and the decision line and the final-stage
 register to code 0, the values that section 2.3 gives for symbols before
@@ -972,7 +1051,9 @@ which the tie cell spare_C_R_tielo_K of the same group drives with at most
 8 loads. Outputs are left open. An unused spare serves no function, so
 its flip-flop belongs to no clock domain and stands on no scan chain. A
 spare flip-flop that a metal change uses takes a clock branch of its
-logic's domain and still stands on no chain (section 7.1).
+logic's domain and still stands on no chain, so the change must keep it
+at a known value in scan mode, for example with its reset gated by scan
+mode. Release 1.3 uses no spare.
 
 A metal change that uses spares gives its connections as a list of
 instance, pin and net. Every listed pin is on the net given there, and a net
@@ -999,13 +1080,12 @@ flip-flops are not on the chains, because they hold the scan mode. The
 chains as built and the test sequences are given in the test access
 description.
 
-The three core_clk flip-flops that release 1.2 builds from spares (section
-6.5) are an exception as well, because they are plain flip-flops on no
-chain. They are the register of the judging strobe, IRQ_STATUS.SEGMENT and
-IRQ_EN bit 4 (section 2.8). Their reset is the core reset gated by scan
-mode, so they are held at 0 for the whole of scan mode and irq and the SPI
-read data stay known at every capture. The chains keep the flip-flops of
-release 1.1.
+The three flip-flops of the SEGMENT interrupt (the register of the judging
+strobe, IRQ_STATUS bit 4 and IRQ_EN bit 4, section 2.8) are ordinary
+core_clk flip-flops on the core reset and stand on the chains like bits 0
+to 3. The register behind the irq pin (irq_pending) is on a chain as
+well, so the pin is held low in scan mode (irq = irq_pending AND NOT
+scan_mode) and stays low through every shift and capture.
 
 .. list-table:: Scan access
    :header-rows: 1
@@ -1036,7 +1116,9 @@ release 1.1.
    * - Resets
      - synchronizers bypassed: rst_n drives the resets directly
    * - Clock gates
-     - test enable = scan enable
+     - test enable = scan enable, so every gated register shifts
+   * - Interrupt
+     - irq held low while scan mode is on
    * - Capture
      - one clock pad pulses at a time, so no capture path crosses between
        the domains
@@ -1075,7 +1157,7 @@ notes require trst_n low at power-up.
 A functional request is presented in cycle t from registers; read data is in
 rdata in cycle t + 2 and holds until the next read.
 
-.. list-table:: mem_1p_wrap (parameters WORDS, BITS)
+.. list-table:: mem_1p_wrap (parameters WORDS, BITS, GATED_READ)
    :header-rows: 1
 
    * - Port
@@ -1086,6 +1168,10 @@ rdata in cycle t + 2 and holds until the next read.
      - in
      - 1
      - core clock, core reset
+   * - scan_en
+     - in
+     - 1
+     - test enable of the wrapper's clock gates
    * - req, we
      - in
      - 1
@@ -1135,9 +1221,13 @@ rdata in cycle t + 2 and holds until the next read.
      - 1
      - last bit of the result register
 
-mem_2p_wrap has the same BIST ports and, in place of the functional ones,
-a_req, a_addr and a_rdata (port A, read) and b_req, b_addr and b_wdata (port
-B, full-word write).
+mem_2p_wrap has the same clock, reset, scan_en and BIST ports and, in place
+of the functional ones, a_req, a_addr and a_rdata (port A, read) and b_req,
+b_addr and b_wdata (port B, full-word write).
+
+With GATED_READ set, as in u_kstate and u_kcov, the read register loads
+only at the end of the cycle after a read. Because DOUT holds between
+reads, rdata is the same as with the register loaded every cycle.
 
 8.2 Register file outputs
 -------------------------
@@ -1199,23 +1289,24 @@ core side of the pads. mirabelle_dfe connects each pad's p2c or c2p to them.
      - Inputs
      - Outputs
    * - in_fifo
-     - sym_clk, sym_rst_n, core_clk, core_rst_n, smp_data[9:0], smp_valid,
-       smp_seg_sync, smp_fld_sync, init_done (core_clk level), rd_en
+     - sym_clk, sym_rst_n, core_clk, core_rst_n, scan_en, smp_data[9:0],
+       smp_valid, smp_seg_sync, smp_fld_sync, init_done (core_clk level),
+       rd_en
      - rd_empty, rd_data[12:0] = {fld, seg, valid, data[9:0]}, ev_drop,
        ev_overflow (one core_clk cycle each)
    * - out_fifo
-     - core_clk, core_rst_n, sym_clk, sym_rst_n, wr_en,
+     - core_clk, core_rst_n, sym_clk, sym_rst_n, scan_en, wr_en,
        wr_data[15:0] = {fld, seg, valid, dec[2:0], soft[9:0]}
      - wr_full, out_soft[9:0], out_dec[2:0], out_valid, out_seg_sync,
        out_fld_sync (sym_clk registers)
    * - spi_regs
-     - clk, rst_n, init_done, spi_sclk, spi_cs_n, spi_mosi (from the pads),
-       st_* and ev_* of 8.2, ev_pass_done, and in release 1.2 ev_segment
-       (the lock monitor's judging strobe) and scan_mode
+     - clk, rst_n, scan_mode, scan_en, init_done, spi_sclk, spi_cs_n,
+       spi_mosi (from the pads), st_* and ev_* of 8.2, ev_pass_done,
+       ev_segment (the lock monitor's judging strobe)
      - spi_miso, irq, cfg_* of 8.2
    * - mbist
-     - clk, rst_n, start_req (tck-domain level, synchronized inside),
-       bist_so_in (from u_ffbank0)
+     - clk, rst_n, scan_en, start_req (tck-domain level, synchronized
+       inside), bist_so_in (from u_ffbank0)
      - active (BIST owns the macros), done, status[131:0] (held), bist_en,
        bist_req, bist_we, bist_port, bist_addr[7:0], bist_bg, bist_cmp,
        bist_clear, bist_shift, bist_si_out (to u_kcov)
@@ -1416,7 +1507,31 @@ went from 128 to 164 so that the fifth feedback bank holds taps, tdo moved to
 a three-state pad that is released outside the shift states, and the
 instruction register loads on the falling edge in Update-IR.
 
-Release 1.2 leaves the frozen RTL as it is. Its change of function (table
-of releases, section 1) is kept as a patch (eco/rtl.patch), which make
-eco-src applies to a copy of the RTL, so the RTL of releases 1.0 and 1.1
-stays the reference for their layouts.
+Release 1.2 left the frozen RTL as it was and made its change of function
+on a patched copy for its metal change. Release 1.3 reopens the freeze for
+the changes in the table below, each with its reason. Releases 1.0, 1.1
+and 1.2 are rebuilt from their own commits (bac8608, 1e09464 and a51c711),
+so the RTL as it now stands is the reference of release 1.3 alone.
+
+.. list-table:: RTL changes of release 1.3
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - Release 1.2's function in the RTL: IRQ_STATUS and IRQ_EN of five
+       bits with SEGMENT (section 2.8), ID 0xDFE2 and IDCODE 0x3DFE0001
+     - A full mask set needs no spare cells for it, and the RTL becomes
+       the reference for the layout again.
+   * - The three SEGMENT flip-flops on the core reset and the chains, and
+       irq held low in scan mode (section 7.1)
+     - Release 1.2's reset gated by scan mode would hold a flip-flop on a
+       chain at 0 through the shift and break the chain (design review,
+       finding G4).
+   * - 72 clock gates in front of low-enable registers (section 6.1)
+     - The power goal of release 1.3 (design review, finding G1). The
+       saving of each group was estimated on the baseline layout before
+       the change.
+   * - IRQ_EN on the free clock, outside the configuration gate
+     - With IRQ_EN gated, the testbench's scan run could not show that irq
+       is held low (section 6.1).
