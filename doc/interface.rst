@@ -117,7 +117,8 @@ and is driven only in Shift-IR and Shift-DR. Times are at the pads.
      - north
      - core_clk
      - level
-     - interrupt, active high while an enabled IRQ_STATUS bit is set
+     - interrupt, active high while an enabled IRQ_STATUS bit is set; low
+       in scan mode
    * - lock
      - out
      - north
@@ -223,8 +224,8 @@ whole, even if it ends after INIT_DONE.
 ----------------
 
 The registers are 16 bits wide. Unused bits read as zero. The map below is
-that of release 1.2, and the values of release 1.1 are given where they
-differ.
+that of release 1.3, which is the same as that of release 1.2, and the
+values of release 1.1 are given where they differ.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -238,7 +239,8 @@ differ.
      - ID
      - R
      - 0xDFE2
-     - chip and revision (release 1.1: 0xDFE1)
+     - chip and revision; release 1.3 keeps release 1.2's value, because
+       its registers are the same (release 1.1: 0xDFE1)
    * - 0x01
      - CTRL
      - RW
@@ -424,7 +426,8 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - Action
    * - 0001
      - IDCODE
-     - 32 bits, 0x2DFE0001 (release 1.1: 0x1DFE0001)
+     - 32 bits, 0x3DFE0001 (release 1.2: 0x2DFE0001, release 1.1:
+       0x1DFE0001)
      - none
    * - 1000
      - SCAN_MODE
@@ -444,9 +447,9 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - 1-bit bypass
      - none
 
-The IDCODE is version 2, part number 0xDFE0 and manufacturer field 0x000,
-which chip integration replaces with the assigned identity. Release 1.1 has
-version 1.
+The IDCODE is version 3, part number 0xDFE0 and manufacturer field 0x000,
+which chip integration replaces with the assigned identity. Release 1.2 has
+version 2 and release 1.1 version 1.
 
 3.2 BIST status register
 ------------------------
@@ -482,10 +485,12 @@ SCAN_MODE. In it smp_valid is the scan enable, smp_data[i] is the scan input
 and out_soft[i] the scan output of chain i, and both clock pads are driven at
 20 MHz. Chains shift on the rising edge. In capture only one of core_clk and
 sym_clk is pulsed per pattern. The chain map (chain, length, first and last
-flip-flop) is written by the stitching step of the layout flow. The tester
-timing of the scan pads and of the TAP pads is given in the physical
-description, section 6.2.
+flip-flop) is written by the stitching step of the layout flow. It changes
+with every new placement, as in release 1.3, so a tester picks the patterns
+of a part by its IDCODE. The tester timing of the scan pads and of the TAP
+pads is given in the physical description, section 6.2.
 
-In release 1.2 the three flip-flops behind bit 4 of IRQ_EN and IRQ_STATUS
-are on no chain. They are held in reset while scan mode is on, so they read 0 at every
-capture (test access description, section 3.5).
+irq is held low while scan mode is on. The three flip-flops behind bit 4 of
+IRQ_EN and IRQ_STATUS are on the chains like the other bits (test access
+description, section 3.5). In release 1.2 they are on no chain and are
+held in reset in scan mode.
