@@ -14,8 +14,7 @@ macros and an IEEE 1149.1 TAP without boundary scan. The TAP selects scan
 mode and starts and reads the BIST. Every core_clk and sym_clk flip-flop is
 on one of eight scan chains, which are stitched in placement order after
 global placement. The TAP's own flip-flops are not on the chains, because
-they hold the scan mode. In release 1.2 three flip-flops built from spare
-cells are left off the chains as well (section 3.5).
+they hold the scan mode.
 
 The test_mode pad must be high for the whole test. With test_mode low the
 private instructions act as BYPASS, as the interface description gives in
@@ -62,10 +61,15 @@ test_mode is low.
      - 1-bit bypass
      - none
 
-The IDCODE register reads 0x2DFE0001 in release 1.2 and 0x1DFE0001 in
-release 1.1. Its fields are given in the table below, and only the version
-differs between the releases. Chip integration replaces the manufacturer
-field with the assigned identity.
+The IDCODE register reads 0x3DFE0001 in release 1.3, 0x2DFE0001 in
+release 1.2 and 0x1DFE0001 in release 1.1. Its fields are given in the
+table below, and only the version differs between the releases. Chip
+integration replaces the manufacturer field with the assigned identity.
+
+The tester chooses the scan patterns of a part by its IDCODE. Release 1.3
+is a full mask set with a new placement, so its chain map and every
+pattern differ from those of release 1.2, while its register ID reads the
+same as release 1.2's.
 
 .. list-table:: IDCODE fields
    :header-rows: 1
@@ -76,7 +80,7 @@ field with the assigned identity.
      - Value
    * - 31 to 28
      - version
-     - 0x2 (release 1.1: 0x1)
+     - 0x3 (release 1.2: 0x2, release 1.1: 0x1)
    * - 27 to 12
      - part number
      - 0xDFE0
@@ -163,8 +167,9 @@ instruction. The pads are used as the table below gives.
      - 20 MHz, rising together while shifting
    * - rst_n
      - high, because in scan mode it drives every core_clk and sym_clk
-       reset directly, apart from the three flip-flops of section 3.5,
-       which scan mode holds in reset
+       reset directly
+   * - irq
+     - held low
    * - tck, tms
      - tck free or stopped after SCAN_MODE is loaded, with TMS low so that
        the TAP stays in Run-Test/Idle
@@ -181,6 +186,11 @@ the clock of the flip-flop before it is low, so that the bit crosses half a
 cycle after its launch edge whichever clock arrives first. The latch adds no
 shift cycle.
 
+Every clock gate takes the scan enable as its test enable, so while
+smp_valid is high each gate passes every shift clock and the flip-flops
+behind it shift like the others. This holds for the 72 gates that release
+1.3 adds in front of low-enable registers (specification, section 6.1).
+
 3.2 Capture
 -----------
 
@@ -196,7 +206,8 @@ not valid. The capture paths are timed for this rule in the scan_capture
 mode (physical description, section 6.3).
 
 Clock gates follow their functional enable during capture, because their
-test enable is the scan enable.
+test enable is the scan enable. A gated flip-flop therefore captures only
+where the loaded pattern sets its gate's enable, and holds otherwise.
 
 3.3 Chains as built
 -------------------
@@ -206,7 +217,8 @@ smp_data[i] pad to the scan-out mux of out_soft[i]. The two stages of each
 synchronizer are adjacent on their chain, first stage first, and no chain
 ends on a first stage. The table changes with every placement and is
 regenerated from the chain map of the signed-off layout by
-``make handoff-docs``.
+``make handoff-docs``, and for release 1.3 it is taken from the layout of
+the release's recorded run.
 
 .. include:: generated/chains.rst
 
@@ -237,7 +249,8 @@ a header line that starts with #. Its columns are given in the table below.
      - core_clk or sym_clk; for a lockup, the clock that opens it
 
 The length of chain i is the number of its flop lines, and the shift
-simulation takes the lengths from the map.
+simulation takes the lengths from the map. The chains of release 1.3's
+final layout, read from its map, are the table Scan chains of section 3.3.
 
 3.5 Checks
 ----------
@@ -297,25 +310,18 @@ alternating bits, and checks that every bit returns on out_soft[i] after
 exactly the chain's length. The marker carries the chain number, so that a
 bit that crosses to another chain is also seen.
 
-In release 1.2 the register of the lock monitor's judging strobe,
-IRQ_STATUS bit 4 and IRQ_EN bit 4 stand on spare flip-flops
-(sg13g2_dfrbp_1), which are on no chain. The scan report looks only for
-scan flip-flops (sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2) on the chains, so
-it passes them by. Their reset is the core reset gated by scan mode, so
-they are held at 0 through every shift and capture, and irq and the SPI
-read data, which they feed, stay known. The chains keep the flip-flops and
-the lengths of release 1.1, 680 and 681.
+The three flip-flops of the SEGMENT interrupt (the register of the lock
+monitor's judging strobe, IRQ_STATUS bit 4 and IRQ_EN bit 4) are scan
+flip-flops on the core reset, so the scan report and the shift simulation
+cover them like every other core flip-flop. The irq pin is held low in
+scan mode, so it stays known through shift and capture although the
+register behind it is on a chain. The testbench's scan run sets SEGMENT
+and enables it before scan mode and expects irq low in scan mode.
 
-The capture simulation checks this on the netlist of release 1.2. Its
-bench, tb/tb_scan_capture.sv, is added to the patched copy of the
-testbench by eco/tb_scan.patch, and tools/scan_capture.sh runs it on the
-netlist and its chain map with the kit's cell models. From power-up X the
-bench loads SCAN_MODE through the TAP, loads all eight chains with random
-patterns, some of which set up an SPI read of IRQ_EN or IRQ_STATUS, pulses
-one clock pad per capture and unloads. At every capture the D pins of irq
-and of the SPI read register and the outputs of the three flip-flops must
-be known, irq and the read data must equal what the chain load alone
-gives, and the domain whose clock did not pulse must hold its load.
+Release 1.2 kept these flip-flops off the chains, on spare cells held in
+reset in scan mode, and checked its netlist with a capture simulation of
+its own. That bench is retired in release 1.3, because the flip-flops now
+load by shift like every other core flip-flop.
 
 4 BIST
 ======
