@@ -20,7 +20,8 @@ final layout and from one sign-off run, and each names the run and the
 files that it was read from. They are regenerated from the signed-off run
 before the chip is released. The function, registers and protocols are
 given in the specification and the interface description, and the test
-sequences in the test access description.
+sequences in the test access description. The notes describe release 1.3,
+and sections 10 and 11 give what changed in releases 1.2 and 1.3.
 
 2 Pinout
 ========
@@ -174,11 +175,12 @@ section 3.2).
 -------------------
 
 Each clock has a tree of its own, built on the routed layout. The macro
-clock pins are aimed 0.8 ns ahead of the flip-flops of their wrappers, so
-that the macro inputs meet hold with few delay cells (physical
-description, section 5). The tables below give the insertion delay of each
-clock and the advance of each macro clock as measured on the final layout
-with its extracted parasitics by ``flow/clock_report.tcl``.
+clock pins are aimed 1.1 ns ahead of the flip-flops of their wrappers
+(0.8 ns up to release 1.2), so that the macro inputs meet hold with few
+delay cells (physical description, section 5). The tables below give the
+insertion delay of each clock and the advance of each macro clock as
+measured on the final layout with its extracted parasitics by
+``flow/clock_report.tcl``.
 
 .. include:: generated/clocks.rst
 
@@ -381,9 +383,7 @@ listed below (physical description, section 3.5).
 
 Release 1.2 changes the function of release 1.1 in the metal and via
 masks alone, with 23 of the spare cells of section 9 in six groups. The
-connection list of the change (eco/connections.tsv) names each spare pin
-that it uses and its net. The changes that software and the tester see are
-given in the table below.
+changes that software and the tester see are given in the table below.
 
 .. list-table:: Changes of release 1.2
    :header-rows: 1
@@ -412,6 +412,73 @@ of the segment that ended, and it is also set with CTRL.ADAPT clear
 (specification, section 2.8). Release 1.1 ignores writes to bit 4, so one
 set-up serves both releases, and software tells them apart by ID.
 
-The three flip-flops behind bit 4 are on no scan chain and are held in
-reset in scan mode, so the chains keep their flip-flops and lengths (test
-access description, section 3.5).
+In release 1.2 the three flip-flops behind bit 4 are on no scan chain and
+are held in reset in scan mode, so the chains keep their flip-flops and
+lengths. Release 1.3 puts them on the chains (section 11).
+
+11 Release 1.3
+==============
+
+Release 1.3 is a full mask set. It keeps the function, the registers and
+the ID of release 1.2, now built in the RTL, and places clock gates in
+front of registers that seldom load, so that the chip draws less power on
+the same die. The changes that the integrator, software and the tester
+see are given in the table below.
+
+.. list-table:: Changes of release 1.3
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Masks
+     - metal and via layers on release 1.1's base layers
+     - every layer
+   * - ID register (0x00)
+     - 0xDFE2
+     - 0xDFE2
+   * - IDCODE
+     - 0x2DFE0001, version 2
+     - 0x3DFE0001, version 3
+   * - Power at the workload
+     - 81.24 mW
+     - at most 77.2 mW (goal), measured in the release's sign-off run
+   * - Static drop at the workload
+     - 1.22% on VDD, 0.82% on VSS
+     - below release 1.2's on both nets (required)
+   * - Macro clock advance
+     - 0.8 ns
+     - 1.1 ns
+   * - irq in scan mode
+     - follows its flip-flop on the chain
+     - held low
+   * - Scan chains
+     - those of release 1.1
+     - new, with the three SEGMENT flip-flops on them
+   * - Spare cells used
+     - 23
+     - none
+   * - Die, pads and pinout
+     - as release 1.1
+     - unchanged
+
+The measured power of release 1.3 is given by class, by unit and for the
+hold buffers in the generated power tables of its recorded sign-off run
+(``make power-table``), beginning with the table Power by class. The goal
+holds the workload power at 95% of release 1.2's. The saving comes from
+the clock gates (design review, finding G1), from fewer hold buffers and
+from cells sized down off the critical paths.
+
+Every view of section 8 is written anew from the layout of release 1.3:
+the GDS, the LEF, the three Liberty views, the netlist, the SPEF and the
+four SDC files. The die outline, the bond pads and their places, the
+supply pads and the pinout of section 2 stay as in release 1.2, so the
+LEF keeps its outline and pins and the board and package need no change.
+The timing, clock, chain and spare-cell tables of this document and of
+the test access description are regenerated from release 1.3's recorded
+run.
+
+Software written for release 1.2 runs unchanged on release 1.3. The
+tester tells the two apart by the TAP's IDCODE and takes the scan
+patterns of release 1.3 for it (test access description, section 2.1).
