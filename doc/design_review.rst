@@ -20,8 +20,12 @@ P8, and its P5 replaces the earlier one. A fifth review read release
 1.0 (layout run 29); its findings R1 to R6 stand in a table of their
 own (section 2), because the first review's findings also count from
 R1. A sixth review read the plan of release 1.2, a change of function
-in metal alone; its findings E1 to E4 stand in section 3. No
-requirement was eased by any fix.
+in metal alone; its findings E1 to E4 stand in section 3. A seventh
+review read the plan of release 1.3, a full mask set that keeps release
+1.2's function and spends less power and area; its findings G1 to G4
+stand in section 4. No requirement was eased by any fix. The power goal
+of release 1.3's plan was lowered from 10% to 5% below release 1.2,
+because 10% was out of reach (G1).
 
 The table below gives each finding, its fix as it now stands in the
 specification and the RTL, and the test or run that covers it. A cover
@@ -139,8 +143,9 @@ still to be built says so.
      - The macros' inputs need about 1 ns of hold at the slow corner, one
        or two delay cells on each of about 1,400 pins.
      - medium
-     - The clock reaches each macro about 0.8 ns ahead of its wrapper
-       registers; hold buffers only for what remains.
+     - The clock reaches each macro about 1.1 ns ahead of its wrapper
+       registers (0.8 ns up to release 1.2, finding G2 of section 4);
+       hold buffers only for what remains.
      - Hold slack at every corner in every mode in the sign-off runs (no
        negative slack): worst hold +0.071 ns at the fast corner in the
        recorded run of layout run 33, with the macros clocked 0.67 to 0.89 ns ahead at the slow
@@ -421,7 +426,8 @@ release 1.2).
        capture. Equivalence compares functional mode only.
      - high
      - The three new flip-flops take their reset from a mux that gives 0
-       in scan mode (specification 7.1).
+       in scan mode. Release 1.3 replaces this fix (finding G4 of
+       section 4).
      - make scan-capture-rev2: from power-up X, 8 captures with all chains
        loaded, irq and read_shift[15:0] known and equal to what the load
        gives; with the spares' reset on the plain core reset the check
@@ -452,3 +458,85 @@ release 1.2).
        with cells added, removed and moved at 0; the frozen check of the
        base layers, placement, pins and TopMetal1 and TopMetal2; and
        make compare-gds, which names the changed masks (recorded run).
+
+4 Findings of the review of release 1.3
+=======================================
+
+Release 1.3 is a full mask set that keeps release 1.2's function, now in
+the RTL, and spends less power and area. The table below gives each
+finding of the review of its plan, its fix as it now stands and the test
+or run that covers it. Layout run 35 is the baseline of release 1.3, the
+folded RTL on the new floorplan before the clock gates. "Recorded run of
+release 1.3" is the run of make signoff with --record on its final
+layout.
+
+.. list-table:: Review findings of release 1.3
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - Two power steps of the first plan could save nothing, and its 10%
+       goal was out of reach. With the macros (33.9 mW) and the pads
+       (4.4 mW) left out, 8.1 mW had to come from about 43 mW. The macro
+       ports are already enabled only when used, and a disabled port
+       draws nothing in the macro Liberty. The leaf clusters already hold
+       8 sinks, the fanout limit. Only clock gating of roughly 1,000 to
+       1,300 ungated low-enable flip-flops, at about 5 uW each, remained.
+     - high
+     - The macro-enable step is dropped, and the tree step is restated
+       within the fanout limit, with each gate placed at the centre of
+       its registers. The saving of each register group was estimated
+       from the baseline's per-instance power before the RTL changed,
+       and 72 gates stand in front of 11 groups (specification 6.1). The
+       goal is 77.2 mW, 5% below release 1.2.
+     - The gating estimate of layout run 35 (table Planned clock gates,
+       8.713 mW planned for 1,817 flip-flops), and the goal power_mw at
+       most 77.2 mW in the recorded run of release 1.3.
+   * - G2
+     - The larger macro clock advance alone could not bring the hold
+       buffers to 200. Of release 1.2's 758, 263 are not on macro inputs,
+       and the repair margin of 0.06 ns must stay. A shallower register
+       branch would cut the advance as well, to 0.261 to 0.361 ns at the
+       fast corner against an A_ADDR hold of about 0.34 ns.
+     - medium
+     - The advance and the tree are set together. The advance rises from
+       0.8 to 1.1 ns, the register branch keeps its insertion delay, and
+       hold repair adds cells only at ends under its margin. The goals
+       are at most 350 hold buffers and at most 60 of them on macro
+       inputs.
+     - make check-recovery and the hold buffers by the pins they drive in
+       the power table, in the recorded run of release 1.3; the check
+       fails on release 1.2's recorded run (758 hold buffers).
+   * - G3
+     - The 52% rule would not shrink the die, and a smaller core would
+       close the east gap below the 166 um that overflowed in layout run
+       15. One 30.24 um step less needs 5.1% less cell and macro area,
+       while a gated flip-flop sheds an 18.14 um2 multiplexer and a gate
+       adds 30.84 um2.
+     - medium
+     - The core side is the larger of the 52% side and the span of the
+       macro row (west lane, strip FF0, east gap and FFE gradient pair,
+       24 + 784.48 + 182 + 702.83 um), rounded up on the 30.24 um grid
+       to 1693.44 um, so the die stays 2413.44 um. The floorplan check
+       fails on a gap under 182 um.
+     - Floorplan check east_gap in the recorded run of release 1.3
+       (182.13 um on layout run 35); it fails at 142.13 um on a copy
+       with the gradient pair moved 40 um west.
+   * - G4
+     - Folding release 1.2's patch as written, with the reset of the three
+       new flip-flops gated by scan mode, would break a chain, because
+       such a flip-flop on a chain gives 0 through the whole shift.
+     - low
+     - The three flip-flops take the core reset like IRQ bits 0 to 3 and
+       stand on the chains, and irq is held low in scan mode
+       (specification 7.1). The scan exception and its planted fault are
+       gone, and the fault irq_not_held_in_scan takes its place.
+     - The shift simulation through all eight chains of the final netlist
+       and the bench's scan run on the RTL, in the recorded run of
+       release 1.3; the planted fault irq_not_held_in_scan fails the
+       bench.
