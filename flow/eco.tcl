@@ -217,17 +217,20 @@ dict for {net pin} $misses {
     puts "ECO: buffer after the driver of net $net ($pin)"
 }
 
-# Cells off the critical paths are sized down first, so that hold
-# repair sees the final sizes. Sizing keeps twice the repair margin: with
-# 0.25 ns, sign-off read the bank read path into capp (slews up to 1.1 ns
-# on long wires) 0.17 ns below this extraction (layout run 37).
-set sizing_margin 0.5
-repair_timing -recover_power 100 -setup_margin $sizing_margin -skip_pin_swap
-
 # Only ends under the margin get hold cells (HOLD_REPAIR_OPTIONS)
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# Cells off the critical paths are then sized down, keeping 0.4 ns of
+# setup where a path has it, and hold is repaired again behind them.
+# Sized at 0.25 ns, the bank read path into capp (slews up to 1.1 ns on
+# long wires) read 0.17 ns worse at sign-off than here (layout run 37),
+# and sized ahead of the setup repair, that repair stopped at 0.147 ns
+# (run 38).
+set sizing_margin 0.4
+repair_timing -recover_power 100 -setup_margin $sizing_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options
 detailed_placement
 
 # Nets of new, moved and resized cells lose their wires, so that the
