@@ -418,7 +418,8 @@ maps: $(REPORT)/groute/congestion.rpt
 
 # Saving of the register groups in flow/gating_plan.tsv, from the
 # per-instance power of a sign-off run of the layout before they are
-# gated (release 1.3: layout run 35 on commit ab2cfa2)
+# gated (release 1.3: layout run 35 on commit ab2cfa2; make signoff
+# leaves it out, since that run is not rebuilt)
 GATING_RUN ?= build/signoff/mirabelle_dfe
 
 gating-estimate:

@@ -22,6 +22,30 @@ def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
 
 # ======================================================================
+# Targets of release 1.3
+# ======================================================================
+
+# Power in the workload window at most 95% of release 1.2's 81.24 mW,
+# and no more cell area than release 1.2's
+[[goal]]
+figure = "power_mw"
+max    = 77.2
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 712462
+
+# Setup margin of release 1.0 at the slow corner, func and bist being the
+# worst modes, and hold at the fast one
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.155
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.047
+
+# ======================================================================
 # Faults of the segment interrupt and the identification
 # ======================================================================
 
