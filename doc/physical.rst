@@ -21,9 +21,15 @@ TopMetal2.
 The core is sized at the floorplan stage for 52% utilization of standard
 cells and macros, the keep-out corner included in the core area. Flops
 count at the area of the scan flops that replace them in the same stage.
-The side is rounded up to a whole number of 30.24 um steps, the least
-common multiple of the site width (0.48 um) and the row height
-(3.78 um), so that rows fill the core exactly.
+The side is also never less than the macro row of strip FF0 and the FFE
+gradient pair: the 24 um west lane, the strip (784.48 um), a gap of at
+least 182 um and the pair (702.83 um), 1693.31 um in all. The gap is the
+only way north for the east half's upright wires beside the
+back-to-back strips FF0 and FB0, and 166 um of it overflowed at
+placement (layout run 15). The larger of the two sides is rounded up to
+a whole number of 30.24 um steps, the least common multiple of the site
+width (0.48 um) and the row height (3.78 um), so that rows fill the core
+exactly. The floorplan check fails on a gap under 182 um.
 
 The die adds 360 um on each side of the core: 70 um for the seal ring,
 70 um for the bond pads, 180 um for the pad row and 40 um for the core
@@ -35,21 +41,25 @@ corner is the first grid point at least 360 um inside the die, at
 leaves 6.12 um between the core ring (31 um wide with its offset) and the
 pad row.
 
-.. list-table:: Core and die at FB_TAPS = 164 (layout runs 27 to 29)
+.. list-table:: Core and die of release 1.3 (layout run 39)
    :header-rows: 1
 
    * - Item
      - Value
    * - Standard cells, at scan flop area
-     - 610,830 um2
+     - 600,975 um2 (release 1.2: 610,830 um2)
    * - Macros
      - 858,829 um2
-   * - Core side, exact
-     - sqrt(1,469,659 / 0.52) = 1681.2 um
+   * - Core side at 52%
+     - sqrt(1,459,804 / 0.52) = 1675.5 um
+   * - Macro row
+     - 24 + 784.48 + 182 + 702.83 = 1693.31 um
    * - Core side, rounded
      - 56 x 30.24 = 1693.44 um
+   * - Gap from strip FF0 to the FFE gradient pair
+     - 182.13 um
    * - Utilization at the floorplan
-     - 51.2%
+     - 50.9%
    * - Die side
      - 1693.44 + 2 x 360 = 2413.44 um
    * - Die area
@@ -472,30 +482,38 @@ through input pads; tck enters on the north side. No clock is divided
 or generated in the chip. Each clock has a tree of its own, whose leaf
 buffers drive at most 8 clock pins, the kit's fanout limit.
 
-Each macro's clock arrives about 0.8 ns ahead of its wrapper registers,
-so that the macros' input hold needs few delay cells. The tree builder
-takes the advance as the macros' insertion delay, from run-time copies
-of their Liberty that add it to each clock pin. The table below gives
-the trees as built.
+Registers whose enable is true in few cycles stand behind clock gates
+(cell_clock_gate, sg13g2_slgcp_1), whose test enable is the scan enable,
+so that every gated register shifts. Release 1.3 has 109 gates: the 37
+of the filter, slicer, tracker, lock monitor and coefficient control,
+and 72 that release 1.3 adds before 1,812 flops of the register file,
+the FIFO storage, the BIST status chain, the macro wrappers' BIST
+registers, the tracker's state and covariance read registers and debug
+capture, and the coefficient write word. Each group's saving was
+estimated from the per-instance power of layout run 35 before the RTL
+changed (doc/generated/gating_estimate.rst). Before detailed placement
+every gate is moved to the mean place of the registers that it clocks,
+so that the tree builder hangs the buffers below it beside them and they
+are gated too.
 
-.. list-table:: Clock trees at the slow corner, placed estimate
-   :header-rows: 1
-
-   * - Clock
-     - Latency (ns)
-     - Macro advance (ns)
-   * - core_clk
-     - 1.15 to 2.45
-     - 0.76 to 0.88
-   * - sym_clk
-     - 1.22 to 1.83
-     - -
-   * - tck
-     - 1.18 to 1.63
-     - -
+Each macro's clock arrives ahead of its wrapper registers, so that the
+macros' input hold needs few delay cells. The tree builder takes the
+advance as the macros' insertion delay, from run-time copies of their
+Liberty that add it to each clock pin. Release 1.3 asks for 1.1 ns, up
+from 0.8 ns: of 0.8 ns the tree gave 0.74 ns at the slow corner and
+0.31 ns at the fast one (layout run 33), short of the A_ADDR hold of
+about 0.34 ns there, and 495 hold buffers stood on macro inputs in
+release 1.2. The register branch keeps its insertion delay. The
+insertion delay of each tree, as built, is given by the table Clock
+insertion delay (doc/generated/clocks.rst), and the tree's buffers,
+levels and power by the power table (doc/generated/power.rst).
 
 After the tree, setup and hold are repaired with all four modes as
-scenes of one session, and again after global route.
+scenes of one session, and again after global route. Hold repair adds
+cells only at ends under its margin. By default the repair also pads
+ends that meet it, which on layout run 36 gave 414 hold buffers for 68
+failing ends in the routed-database ECO, against 79 at the same worst
+hold with only the failing ends taken.
 
 6 Constraints
 =============
@@ -685,6 +703,9 @@ The table below gives the settings of placement and routing.
      - 0.25 ns setup, 0.06 ns hold, so that sign-off keeps release 1.0's
        worst slack (+0.155 ns setup at the slow corner, +0.047 ns hold at
        the fast one)
+   * - Sizing in the ECO
+     - after setup repair, cells sized down where a path keeps 0.4 ns of
+       setup, then hold repaired again (layout runs 37 to 39)
    * - Antenna repair
      - after global route (5 rounds) and detailed route (3 rounds)
    * - Fill cells
@@ -699,8 +720,14 @@ The table below gives the settings of placement and routing.
    * - Seal ring
      - the kit's seal ring over the die
 
-9 Metal-only change of release 1.2
-==================================
+9 Metal-only change
+===================
+
+flow/eco.mk keeps the stage of a change in metal alone for a later
+release. It starts from the final database that make rebuilds, applies
+a connection list (ECO_LIST) and routes only the nets that it changes.
+Release 1.2 was made this way on release 1.1 and is rebuilt from its
+commit (a51c711), where its connection list and patches stand.
 
 Release 1.2 is made on release 1.1's final database by make eco-final,
 which keeps every cell, fill cell, pin and the grid where they are. The
