@@ -392,7 +392,9 @@ Release 1.2 changes the function of release 1.1 in the metal and via
 masks alone. The table below gives each finding of the review of its
 plan, its fix and the run that covers it. "Recorded run" is the run of
 make signoff with --record on release 1.2's layout (run record of
-release 1.2).
+release 1.2). The make targets, files and tables named below stand at
+release 1.2's commit (a51c711); release 1.3 folds the change into the
+RTL and drops them.
 
 .. list-table:: Review findings of release 1.2
    :header-rows: 1
@@ -524,9 +526,9 @@ layout.
        24 + 784.48 + 182 + 702.83 um), rounded up on the 30.24 um grid
        to 1693.44 um, so the die stays 2413.44 um. The floorplan check
        fails on a gap under 182 um.
-     - Floorplan check east_gap in the recorded run of release 1.3
-       (182.13 um on layout run 35); it fails at 142.13 um on a copy
-       with the gradient pair moved 40 um west.
+     - Floorplan check east_gap (make check-floorplan, run by make ci on
+       the placed layout): 182.13 um on layout runs 35 and 39; it fails
+       at 142.13 um on a copy with the gradient pair moved 40 um west.
    * - G4
      - Folding release 1.2's patch as written, with the reset of the three
        new flip-flops gated by scan mode, would break a chain, because

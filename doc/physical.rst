@@ -731,7 +731,7 @@ commit (a51c711), where its connection list and patches stand.
 
 Release 1.2 is made on release 1.1's final database by make eco-final,
 which keeps every cell, fill cell, pin and the grid where they are. The
-connection list (eco/connections.tsv) moves 77 pins, 71 of them on 23
+connection list (eco/connections.tsv at that commit) moves 77 pins, 71 of them on 23
 spares of six groups near the register file, the SPI front end and the
 TAP. The three new flip-flops hang on clock leaves 681, 544 and 545,
 which clock IRQ_EN and IRQ_STATUS bits 0 to 3.
