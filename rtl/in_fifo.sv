@@ -73,7 +73,7 @@ module in_fifo (
     // Write side
     // ------------------------------------------------------------------
 
-    logic [12:0]   storage [DEPTH];
+    logic [DEPTH-1:0][12:0] storage;
     logic [AW:0]   wr_bin;
     logic [AW:0]   wr_gray;
     logic [AW:0]   rd_gray_sym;

@@ -31,7 +31,7 @@ module out_fifo (
     // Write side on core_clk
     // ------------------------------------------------------------------
 
-    logic [15:0] storage [DEPTH];
+    logic [DEPTH-1:0][15:0] storage;
     logic [AW:0] wr_bin;
     logic [AW:0] wr_gray;
     logic [AW:0] rd_gray_core;
