@@ -92,43 +92,57 @@ for name, (cell, pins) in cells.items():
         pad_ports[name] = pins["pad"]
 
 
+# Repair buffers, delay cells and inverter pairs stand on the scan paths;
+# an odd count of inverters would invert the chain, and is not passed.
 def passes_through(cell):
-    return re.match(r"sg13g2_(buf|dlygate)", cell) is not None
+    return re.match(r"sg13g2_(buf|dlygate|inv)", cell) is not None
+
+
+def inverts(cell):
+    return cell.startswith("sg13g2_inv")
+
+
+def output_of(pins):
+    return pins.get("X", pins.get("Y"))
 
 
 def pad_behind(net, steps=12):
+    inverted = False
     while steps > 0 and net in drivers:
         name, pin = drivers[net]
         cell, pins = cells[name]
         if name in pad_ports and pin == "p2c":
-            return pad_ports[name]
+            return None if inverted else pad_ports[name]
         if not passes_through(cell):
             return None
+        inverted ^= inverts(cell)
         net = pins["A"]
         steps -= 1
     return None
 
 
 def pad_ahead(net, steps=12):
-    frontier = [(net, steps)]
+    frontier = [(net, steps, False)]
     while frontier:
-        net, left = frontier.pop()
+        net, left, inverted = frontier.pop()
         for name, pin in loads.get(net, []):
             cell, pins = cells[name]
-            if name in pad_ports and pin == "c2p":
+            if name in pad_ports and pin == "c2p" and not inverted:
                 return pad_ports[name]
             through = passes_through(cell) and pin == "A" or cell.startswith("sg13g2_mux2") and pin in ("A0", "A1")
-            if through and left > 0 and "X" in pins:
-                frontier.append((pins["X"], left - 1))
+            if through and left > 0 and output_of(pins):
+                frontier.append((output_of(pins), left - 1, inverted ^ inverts(cell)))
     return None
 
 
 def element_driving(net, steps=12):
+    inverted = False
     while steps > 0 and net in drivers:
         name, pin = drivers[net]
         cell, pins = cells[name]
         if not passes_through(cell):
-            return name
+            return None if inverted else name
+        inverted ^= inverts(cell)
         net = pins["A"]
         steps -= 1
     return None
