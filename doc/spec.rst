@@ -893,7 +893,7 @@ which brings the core to 109 gates. The groups are listed in the table
 below. A register behind one of these gates has no hold multiplexer, and
 its enable comes from a register or a short decode. Each enable is set in
 every cycle in which its registers take a value that is used later, so the
-gating changes nothing that is seen at the pins or in the registers.
+gating changes nothing that is seen at the pins or read through SPI.
 
 .. list-table:: Clock gates of release 1.3
    :header-rows: 1
@@ -1226,8 +1226,8 @@ of the functional ones, a_req, a_addr and a_rdata (port A, read) and b_req,
 b_addr and b_wdata (port B, full-word write).
 
 With GATED_READ set, as in u_kstate and u_kcov, the read register loads
-only at the end of the cycle after a read. Because DOUT holds between
-reads, rdata is the same as with the register loaded every cycle.
+only at the end of the cycle after a read, and holds the last word read,
+which is all that its readers use.
 
 8.2 Register file outputs
 -------------------------
