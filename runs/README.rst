@@ -512,7 +512,7 @@ FB_TAPS = 128.
      - -
      - 697,440
    * - 39
-     - ECO sizing at 0.4 ns behind setup repair, release 1.3
+     - ECO sizing at 0.4 ns behind setup repair
      - GDS
      - +0.237
      - 0
@@ -520,6 +520,15 @@ FB_TAPS = 128.
      - 0
      - 0
      - 696,980
+   * - 40
+     - FIFO storage as packed arrays for the rtl check, release 1.3
+     - GDS
+     - +0.296
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 700,190
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
@@ -527,7 +536,7 @@ sym_clk in front of channel FF gave 938; none was kept. Runs 23 and 24
 were trials of the repair margins and corners that were not kept. Run
 33 is the state of the flow, and run 34 is release 1.2, an ECO on it. From run 26 on, WNS and hold are the ECO
 stage's own figures over all modes and both corners (run 27: the
-sign-off run's func slow setup), with the layout tool's extraction. Runs 34a to 34 give the sign-off command's func slow setup and fast hold of quick runs on the ECO's layout (run 34: its recorded run), and the DRC column the sign-off drc check. Runs 35 to 39 are release 1.3's, with the sign-off command's func slow setup, fast hold and cell area of quick runs on each final layout; their overflow was read on run 39 alone, and its DRC column is the sign-off routing check.
+sign-off run's func slow setup), with the layout tool's extraction. Runs 34a to 34 give the sign-off command's func slow setup and fast hold of quick runs on the ECO's layout (run 34: its recorded run), and the DRC column the sign-off drc check. Runs 35 to 40 are release 1.3's, with the sign-off command's func slow setup, fast hold and cell area of quick runs on each final layout (run 40: its recorded run); their overflow was read on runs 39 and 40 alone, and their DRC column is the sign-off routing check.
 
 The runs that decided something have a record of their own:
 ``r01_first_placement.rst`` (setup repair), ``r02_congestion.rst``
@@ -545,8 +554,8 @@ keys, and the recorded and release runs of run 29) and
 spare cells, the register file's regions, the ECO margins and the DRC
 time) and ``r12_eco.rst`` (runs 34a to 34, release 1.2: the change of
 function in metal alone, its held route and its sign-off) and
-``r13_recovery.rst`` (runs 35 to 39, release 1.3: the baseline, clock
-gating, hold repair, the macro advance and sizing).
+``r13_recovery.rst`` (runs 35 to 40, release 1.3: the baseline, clock
+gating, hold repair, the macro advance, sizing and the recorded run).
 ``ir_modes.rst`` holds the power and drop per rail of each mode. ``r00_synthesis.rst`` holds the
 cell counts of the first synthesis and the choice of FB_TAPS.
 ``signoff.csv`` holds the sign-off command's recorded figures.

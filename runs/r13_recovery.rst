@@ -8,7 +8,7 @@ Release 1.3: power and area in a new mask set
 
 Release 1.3 keeps release 1.2's function, now in the RTL, and lays the
 chip out again with every mask new. Layout run 35 is the baseline: the
-folded RTL as it stands (commit ab2cfa2). Runs 36 to 39 add the
+folded RTL as it stands (commit ab2cfa2). Runs 36 to 40 add the
 recovery steps one at a time, each judged by a quick sign-off run
 (slack, power, ir and placement checks) on its final layout. The figures
 below are the sign-off command's, at the slow corner for setup and the
@@ -30,55 +30,64 @@ as follows.
      - Baseline (run 35)
      - Run 36
      - Run 37
-     - Release 1.3 (run 39)
+     - Run 39
+     - Release 1.3 (run 40)
    * - Macros
      - 33.918
      - 33.918
      - 33.703
      - 33.703
      - 33.703
+     - 33.704
    * - Pads
      - 4.407
      - 4.402
      - 4.407
      - 4.405
      - 4.409
+     - 4.403
    * - Flip-flops and latches
      - 21.697
      - 21.728
      - 13.112
      - 13.069
      - 13.302
+     - 13.181
    * - Clock tree
      - 9.785
      - 11.139
      - 6.982
      - 7.159
      - 6.968
+     - 7.317
    * - Clock gates
      - 0.115
      - 0.120
      - 0.232
      - 0.231
      - 0.228
+     - 0.231
    * - Hold buffers
      - 0.123
      - 0.093
      - 0.064
      - 0.006
      - 0.009
+     - 0.017
    * - Combinational
      - 11.190
      - 9.703
      - 10.433
      - 9.865
      - 9.982
+     - 10.234
    * - Total
      - 81.235
      - 81.103
      - 68.934
      - 68.439
      - 68.600
+     - 69.087
 
 Of the 43 mW that is neither macro nor pad, 21.7 mW went to flip-flops
 and 11.1 mW to the clock tree. 3,385 of the 5,692 registers were on the
@@ -87,6 +96,98 @@ the macro wrappers' BIST registers (3.0 mW), the output FIFO (1.3 mW)
 and the BIST status chain (0.7 mW) with almost no data toggling. The
 hold buffers were 595: 255 on macro inputs, 203 on scan data, 76 on
 flip-flop data and 61 on other pins.
+
+The table below gives the power of each unit, by instance name, in the
+same three layouts. Cells that the flow adds (tree, repair and hold
+buffers) and logic that synthesis names by number carry no unit.
+
+.. list-table:: Power by unit, mW
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2 (run 34)
+     - Baseline (run 35)
+     - Release 1.3 (run 40)
+   * - Macros
+     - 33.918
+     - 33.918
+     - 33.704
+   * - Memory wrappers (without macros)
+     - 6.924
+     - 7.015
+     - 3.587
+   * - Tree, repair, hold and unnamed logic
+     - 21.113
+     - 20.930
+     - 17.563
+   * - Pad ring
+     - 4.407
+     - 4.402
+     - 4.403
+   * - spi_regs
+     - 2.595
+     - 2.623
+     - 0.274
+   * - out_fifo
+     - 1.295
+     - 1.302
+     - 0.203
+   * - mbist
+     - 0.994
+     - 0.999
+     - 0.255
+   * - kalman
+     - 1.672
+     - 1.670
+     - 1.341
+   * - coef_ctrl
+     - 1.478
+     - 1.488
+     - 0.956
+   * - in_fifo
+     - 0.233
+     - 0.233
+     - 0.195
+   * - ffe
+     - 1.816
+     - 1.795
+     - 1.769
+   * - fbe
+     - 1.696
+     - 1.719
+     - 1.694
+   * - grad_ff
+     - 1.369
+     - 1.330
+     - 1.388
+   * - grad_fb
+     - 1.128
+     - 1.093
+     - 1.161
+   * - lock_mon
+     - 0.384
+     - 0.384
+     - 0.381
+   * - slicer
+     - 0.100
+     - 0.096
+     - 0.103
+   * - jtag_tap
+     - 0.080
+     - 0.080
+     - 0.080
+   * - test_ctrl
+     - 0.018
+     - 0.017
+     - 0.017
+   * - Lockup latches and scan gates
+     - 0.016
+     - 0.010
+     - 0.012
+   * - Total
+     - 81.235
+     - 81.103
+     - 69.087
 
 2 Clock gating (run 36)
 =======================
@@ -106,7 +207,7 @@ result of the final layout (flip-flop power of each group).
      - Flops
      - Run 35
      - Estimated saving
-     - Run 39
+     - Run 40
      - Saved
    * - Register file configuration
      - 105
@@ -142,46 +243,46 @@ result of the final layout (flip-flop power of each group).
      - 208
      - 0.083
      - 0.075
-     - 0.043
-     - 0.040
+     - 0.044
+     - 0.039
    * - BIST status chain
      - 130
      - 0.747
      - 0.744
-     - 0.001
-     - 0.746
+     - 0.002
+     - 0.745
    * - Macro wrapper BIST registers
      - 526
      - 3.047
      - 3.015
-     - 0.048
-     - 2.999
+     - 0.046
+     - 3.001
    * - Tracker read registers
      - 80
      - 0.460
      - 0.432
-     - 0.013
-     - 0.447
+     - 0.011
+     - 0.449
    * - Tracker debug capture
      - 64
      - 0.347
      - 0.342
-     - 0.020
-     - 0.328
+     - 0.017
+     - 0.330
    * - Coefficient write word
      - 128
      - 0.628
      - 0.594
-     - 0.091
-     - 0.537
+     - 0.093
+     - 0.535
    * - Total
      - 1,817
      - 8.929
      - 8.713
-     - 0.309
-     - 8.620
+     - 0.306
+     - 8.623
 
-The 72 gates drew 0.108 mW, against 0.144 mW estimated. The five
+The 72 gates drew 0.111 mW in run 40, against 0.144 mW estimated. The five
 IRQ_EN flops of the configuration group stay on the free clock (section
 5), so 1,812 flops are gated. The core_clk tree fell from 11.0 to
 6.9 mW.
@@ -251,58 +352,131 @@ trial, which kept the drivers of nets over 400 um from sizing at
 0.25 ns, reached +0.151 ns in the ECO's own view and was not timed by
 sign-off. Run 39 takes the last order of the table (commit 81127fb).
 
-4 Release 1.3 layout (run 39)
-=============================
+4 Recorded run and run 40
+=========================
 
-.. list-table:: Targets, quick sign-off run of run 39
+make signoff SIGNOFF_FLAGS=--record on a clean checkout of 4ce07b4 with
+an empty build folder rebuilt run 39 byte for byte (final DEF SHA-256
+bac80926931e) and gave SIGNOFF FAIL with 29 checks passed and one
+failed: the rtl check could not read the RTL.
+
+::
+
+    ERROR rtl  0 of 1 items passed, 304 s
+      error run: read_slang: these cells are in no Liberty file and no
+      [[macro]]: $mem_v2; read_verilog: yosys exited with 1
+
+With one gated clock an entry, the FIFOs' unpacked storage arrays read
+as memories with 16 write clocks, which the check's reader leaves as
+$mem_v2. As packed arrays they read as the same 208 and 256 flip-flops
+(commit b14a448). The same run's make handoff-docs stopped in the chain
+map: ECO sizing had put an inverter pair between chain 1's last flop and
+its scan-out buffer, which the map did not pass (commit ee83ccf passes
+even counts of inverters). Run 40 is the layout with both.
+
+make signoff SIGNOFF_FLAGS=--record on a clean checkout of ee83ccf with
+an empty build folder built run 40 from synthesis (final DEF SHA-256
+93ec951ea164, equal to the working build's) in 328 s and gave SIGNOFF
+PASS: 30 checks passed, 4 had nothing to judge (frozen, rebuilt,
+levels, record), with the drc check (main, extra and density rules, 863
+rules) in 1,720 s. All 13 steps beside it passed, in 1,977 s. The
+figures below are that run's, and runs/signoff.csv holds them.
+
+.. list-table:: Targets, recorded run of release 1.3 (run 40)
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - Run 39
+     - Run 40
      - Target
    * - Power (mW)
      - 81.24
-     - 68.600
+     - 69.087
      - at most 77.2
    * - Cell area (um2)
      - 712,462
-     - 696,980
+     - 700,190
      - at most 712,462
-   * - Setup, slow (ns)
+   * - Setup, slow, func and bist (ns)
      - +0.088
-     - +0.237
+     - +0.296
      - at least +0.155
    * - Hold, fast (ns)
      - +0.071
-     - +0.056
+     - +0.061
      - at least +0.047
    * - Hold buffers
      - 758
-     - 161
+     - 197
      - at most 350
    * - Hold buffers on macro inputs
      - 527
-     - 14
+     - 29
      - at most 60
    * - VDD drop
      - 1.220%
-     - 0.846%
+     - 0.896%
      - below 1.22%
    * - VSS drop
      - 0.820%
-     - 0.669%
+     - 0.746%
      - below 0.82%
+
+Run 40's power by class is macros 33.704 mW, pads 4.403 mW,
+flip-flops 13.181 mW, clock tree 7.317 mW, clock gates 0.231 mW, hold
+buffers 0.017 mW and combinational logic 10.234 mW (doc/generated/power.rst).
+Its 197 hold buffers are 29 on macro inputs, 92 on scan data, 64 on
+flip-flop data and 12 on other pins. The core_clk tree has 1,157
+buffers in 14 levels and 93 gates, and draws 7.21 mW. Its insertion
+delay at the slow corner is 2.102 to 2.695 ns to the registers and
+1.095 to 1.310 ns to the macros (advance 1.12 ns on the means), and at
+the fast corner 0.900 to 1.125 ns and 0.458 to 0.591 ns (0.48 ns).
+The synthesized netlist has 31,123 cells.
+
+.. list-table:: Worst slack of the recorded run (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func, bist
+     - +0.296
+     - +2.926
+     - +3.374
+     - +0.238
+     - +0.137
+     - +0.061
+   * - scan_shift
+     - +1.587
+     - +3.904
+     - +5.052
+     - +0.238
+     - +0.137
+     - +0.061
+   * - scan_capture
+     - +0.808
+     - +3.364
+     - +4.794
+     - +0.238
+     - +0.137
+     - +0.061
+
+Run 39, the layout before it, had 161 hold buffers (14 on macro
+inputs), +0.237 ns setup and 68.600 mW; the packed arrays changed the
+synthesized netlist slightly (31,123 against 31,073 cells in run 36),
+and with it the ECO's start (-0.136 ns against +0.063 ns).
 
 Release 1.2's hold buffers are counted here by flow/power_table.py,
 which traces each buffer to the pins it finally drives (527 on macro
 inputs, 88 scan data, 69 flip-flop data, 74 other); release 1.2's own
 record gave 495, 95, 65 and 103 by an earlier count that is not kept.
-Run 39's 161 hold buffers are 14 on macro inputs, 76 on scan data, 61
-on flip-flop data and 10 on other pins, and the tree has 385 buffers,
-871 inverters, 16 levels and 93 gates on core_clk. The placed global
-route has no overflow (0 on every layer, 15.3% used), and the floorplan
-check passes with 182.13 um between strip FF0 and the FFE gradient pair.
+The placed global route of run 40 has no overflow (0 on every layer,
+15.2% used), and the floorplan check passes with 182.13 um between
+strip FF0 and the FFE gradient pair.
 
 5 IRQ_EN on the free clock
 ==========================

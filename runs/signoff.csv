@@ -3,19 +3,19 @@ mirabelle_dfe,bench_cycles_per_symbol,12
 mirabelle_dfe,bench_fs_end_ns,194077
 mirabelle_dfe,bench_fs_start_ns,116396
 mirabelle_dfe,bench_kalman_pass_cycles,8233
-mirabelle_dfe,cell_area_um2,712462
+mirabelle_dfe,cell_area_um2,700190
 mirabelle_dfe,core_area_um2,2.86774e+06
 mirabelle_dfe,die_area_um2,5.82469e+06
-mirabelle_dfe,excepted_endpoints,7320
+mirabelle_dfe,excepted_endpoints,7330
 mirabelle_dfe,exceptions,24
-mirabelle_dfe,hold_slack_ns,0.071176
+mirabelle_dfe,hold_slack_ns,0.060671
 mirabelle_dfe,max_delays_ns,107.519
 mirabelle_dfe,period_ns,7.519
-mirabelle_dfe,power_mw,81.1845
-mirabelle_dfe,setup_slack_ns,0.30169
-mirabelle_dfe,synth_cells,32437
-mirabelle_dfe,timed_endpoints,67267
-mirabelle_dfe,wire_length_um,3.61873e+06
+mirabelle_dfe,power_mw,69.0869
+mirabelle_dfe,setup_slack_ns,0.296242
+mirabelle_dfe,synth_cells,31123
+mirabelle_dfe,timed_endpoints,67689
+mirabelle_dfe,wire_length_um,3.56955e+06
 mirabelle_dfe_rev2,bench_cycles_per_symbol,12
 mirabelle_dfe_rev2,bench_fs_end_ns,194077
 mirabelle_dfe_rev2,bench_fs_start_ns,116396
