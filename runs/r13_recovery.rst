@@ -465,6 +465,13 @@ The synthesized netlist has 31,123 cells.
      - +0.137
      - +0.061
 
+make signoff SIGNOFF_FLAGS=--release on a clean checkout of 1feac55,
+the release commit, with an empty build folder rebuilt run 40 byte for
+byte (93ec951ea164) in 368 s and gave SIGNOFF PASS with 31 checks
+passed, the record check 19 of 19, in 1,308 s (drc with the main and
+density rules, as a release runs it, 1,060 s). All 13 steps passed in
+1,659 s, and the generated tables came out equal to the committed ones.
+
 Run 39, the layout before it, had 161 hold buffers (14 on macro
 inputs), +0.237 ns setup and 68.600 mW; the packed arrays changed the
 synthesized netlist slightly (31,123 against 31,073 cells in run 36),
