@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from rst_table import list_table
+
 
 def fail(message):
     sys.exit(f"chain_map: {message}")
@@ -207,15 +209,6 @@ source = (f"{args.chain_map} (SHA-256 {map_digest}) and {args.netlist} (SHA-256 
 longest = max(lengths.values())
 shortest = min(lengths.values())
 period_ns = 1000.0 / args.shift_mhz
-
-
-def list_table(title, widths, heading, body):
-    out = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
-    for row in [heading] + body:
-        out.append(f"   * - {row[0]}")
-        out += [f"     - {cell}" for cell in row[1:]]
-    out.append("")
-    return out
 
 
 name = os.path.basename(args.out)

@@ -7,6 +7,8 @@ import argparse
 import os
 import sys
 
+from rst_table import list_table
+
 
 def fail(message):
     sys.exit(f"clock_table: {message}")
@@ -55,15 +57,6 @@ if len(order) != len(corners):
 clocks = [clock for clock in ("core_clk", "sym_clk", "tck") if (clock, "registers", order[0]) in trees]
 if len(clocks) != 3:
     fail(f"expected core_clk, sym_clk and tck, found {clocks}")
-
-
-def list_table(title, widths, heading, body):
-    out = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
-    for row in [heading] + body:
-        out.append(f"   * - {row[0]}")
-        out += [f"     - {cell}" for cell in row[1:]]
-    out.append("")
-    return out
 
 
 run = f"layout run {args.run}" if args.run else "an unnumbered layout run"

@@ -12,6 +12,8 @@ import re
 import sys
 from collections import defaultdict
 
+from rst_table import list_table
+
 
 def fail(message):
     sys.exit(f"power_table: {message}")
@@ -627,14 +629,6 @@ for note in clock_notes:
 # ======================================================================
 # Table
 # ======================================================================
-
-def list_table(title, widths, heading, body):
-    out = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
-    for row in [heading] + body:
-        out.append(f"   * - {row[0]}")
-        out += [f"     - {cell}" for cell in row[1:]]
-    out.append("")
-    return out
 
 
 def share(value):

@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from rst_table import list_table
+
 
 def fail(message):
     sys.exit(f"timing_summary: {message}")
@@ -134,15 +136,6 @@ for (mode, corner), folder in folders.items():
 # ======================================================================
 # Tables
 # ======================================================================
-
-
-def list_table(title, widths, heading, body):
-    out = [f".. list-table:: {title}", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
-    for row in [heading] + body:
-        out.append(f"   * - {row[0]}")
-        out += [f"     - {cell}" for cell in row[1:]]
-    out.append("")
-    return out
 
 
 def number(value):
