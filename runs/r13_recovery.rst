@@ -471,6 +471,29 @@ byte (93ec951ea164) in 368 s and gave SIGNOFF PASS with 31 checks
 passed, the record check 19 of 19, in 1,308 s (drc with the main and
 density rules, as a release runs it, 1,060 s). All 13 steps passed in
 1,659 s, and the generated tables came out equal to the committed ones.
+Lines of its sign-off report and of make check-recovery, and the placed
+global route of run 40 (make groute):
+
+::
+
+    PASS  slack        78 of 78 items passed, 338 s
+    PASS  power        5 of 5 items passed, 725 s
+    PASS  ir           2 of 2 items passed, 797 s
+    PASS  rtl          7 of 7 items passed, 817 s
+    PASS  lvs          28 of 28 items passed, 1037 s
+    PASS  drc          3 of 3 items passed, 1060 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mirabelle_dfe: 31 passed; not applicable: frozen, rebuilt, levels
+
+    PASS  hold buffers                          197 (at most 350)
+    PASS  hold buffers on macro inputs           29 (at most 60)
+    PASS  VDD drop (%)                        0.896 (below 1.22)
+    PASS  VSS drop (%)                      0.74625 (below 0.82)
+    Recovery: PASS
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    Total          3060465        465181           15.20%             0 /  0 /  0
 
 Run 39, the layout before it, had 161 hold buffers (14 on macro
 inputs), +0.237 ns setup and 68.600 mW; the packed arrays changed the
