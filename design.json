@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.519,
-      "target_ns": 7.519
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "sym_clk",
@@ -67,7 +67,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=gradients",
+      "+period_ns=7.519 +test=gradients",
       "+test=step",
       "+test=syncfault",
       "+test=invalid",

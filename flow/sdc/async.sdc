@@ -12,8 +12,12 @@
 set async_inputs [get_ports {spi_sclk spi_cs_n spi_mosi test_mode rst_n}]
 set_input_delay 0.0 -clock core_clk $async_inputs
 
-# Asynchronous pads: each path bounded to one core_clk period, no hold check
-set_max_delay 7.519 -ignore_clock_latency -from $async_inputs
+# Asynchronous pads: each path bounded to one core_clk period, no hold
+# check. rst_n takes the mode's reset bound, which is the scan clock
+# period in the scan modes, where it reaches every flip-flop's reset
+# pin through the bypass.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {spi_sclk spi_cs_n spi_mosi test_mode}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from $async_inputs
 
 # ======================================================================
@@ -26,7 +30,7 @@ set level_outputs [get_ports {spi_miso irq lock}]
 set_output_delay 0.0 -clock core_clk $level_outputs
 
 # Level outputs: bounded to one core_clk period from their registers
-set_max_delay 7.519 -ignore_clock_latency -to $level_outputs
+set_max_delay $core_period -ignore_clock_latency -to $level_outputs
 set_false_path -hold -to $level_outputs
 
 # ======================================================================
@@ -35,7 +39,7 @@ set_false_path -hold -to $level_outputs
 
 # BIST start request into core_clk, BIST done and held status into tck,
 # each through a two-stage synchronizer: bounded to one core_clk period.
-set_max_delay 7.519 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
-set_max_delay 7.519 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]

@@ -8,7 +8,10 @@ set sdc_dir [file dirname [info script]]
 # Clocks
 # ======================================================================
 
-create_clock -name core_clk -period 7.519 [get_ports core_clk]
+source [file join $sdc_dir core_period.sdc]
+set reset_bound $core_period
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name sym_clk  -period 92.92 [get_ports sym_clk]
 create_clock -name tck      -period 100.0 [get_ports tck]
 

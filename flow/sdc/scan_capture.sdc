@@ -8,8 +8,18 @@ set sdc_dir [file dirname [info script]]
 # Clocks
 # ======================================================================
 
-create_clock -name core_clk -period 50.0  [get_ports core_clk]
-create_clock -name sym_clk  -period 50.0  [get_ports sym_clk]
+source [file join $sdc_dir core_period.sdc]
+set scan_period 50.0
+
+# In capture the reset bypass drives every flip-flop's reset pin from
+# rst_n. The tester moves rst_n only on a scan clock edge and captures
+# one scan clock later, so that path is bounded by the scan period, not
+# by the functional one, which func and bist apply to the synchronized
+# reset.
+set reset_bound $scan_period
+
+create_clock -name core_clk -period $scan_period [get_ports core_clk]
+create_clock -name sym_clk  -period $scan_period [get_ports sym_clk]
 create_clock -name tck      -period 100.0 [get_ports tck]
 
 set_clock_uncertainty -setup 1.5  [get_clocks {core_clk sym_clk}]
@@ -46,7 +56,7 @@ source [file join $sdc_dir async.sdc]
 # period and have no hold check. Port paths stay timed against both.
 set sym_registers  [all_registers -clock sym_clk]
 set core_registers [all_registers -clock core_clk]
-set_max_delay 7.519 -ignore_clock_latency -from $sym_registers -to $core_registers
+set_max_delay $core_period -ignore_clock_latency -from $sym_registers -to $core_registers
 set_false_path -hold -from $sym_registers -to $core_registers
-set_max_delay 7.519 -ignore_clock_latency -from $core_registers -to $sym_registers
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to $sym_registers
 set_false_path -hold -from $core_registers -to $sym_registers

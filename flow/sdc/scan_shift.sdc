@@ -11,8 +11,12 @@ set sdc_dir [file dirname [info script]]
 # Both clock pads carry the 20 MHz scan clock. They are timed as one
 # synchronous pair, so shift paths across the lockup latches are
 # checked for setup and hold.
-create_clock -name core_clk -period 50.0  [get_ports core_clk]
-create_clock -name sym_clk  -period 50.0  [get_ports sym_clk]
+source [file join $sdc_dir core_period.sdc]
+set scan_period 50.0
+set reset_bound $scan_period
+
+create_clock -name core_clk -period $scan_period [get_ports core_clk]
+create_clock -name sym_clk  -period $scan_period [get_ports sym_clk]
 create_clock -name tck      -period 100.0 [get_ports tck]
 
 set_clock_uncertainty -setup 1.5  [get_clocks {core_clk sym_clk}]
