@@ -22,28 +22,33 @@ def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
 
 # ======================================================================
-# Targets of release 1.3
+# Targets of release 1.4
 # ======================================================================
 
-# Power in the workload window at most 95% of release 1.2's 81.24 mW,
-# and no more cell area than release 1.2's
+# 150 MHz grade at the slow corner, with no negative slack in any mode
+# or corner
 [[goal]]
-figure = "power_mw"
-max    = 77.2
+figure = "period_ns"
+max    = 6.667
 
-[[goal]]
-figure = "cell_area_um2"
-max    = 712462
-
-# Setup margin of release 1.0 at the slow corner, func and bist being the
-# worst modes, and hold at the fast one
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.155
+min    = 0.0
 
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.047
+
+# Power at 150 MHz at most 75.5 mW, the level at which the VSS drop
+# stays under 0.82%, and at most 5% more cell area than release 1.3's
+# 700,190 um2
+[[goal]]
+figure = "power_mw"
+max    = 75.5
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 735000
 
 # ======================================================================
 # Faults of the segment interrupt and the identification
@@ -107,7 +112,7 @@ fails = "bench"
 
 [[fault]]
 name  = "idcode_version"
-build = '''sed -i 's/h3DFE0001/h2DFE0001/' rtl/jtag_tap.sv'''
+build = '''sed -i 's/h4DFE0001/h3DFE0001/' rtl/jtag_tap.sv'''
 fails = "bench"
 
 [[fault]]
