@@ -15,6 +15,7 @@ include flow/handoff.mk
 include flow/ir_modes.mk
 include flow/eco.mk
 include flow/power.mk
+include flow/slack.mk
 
 SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_ALL := $(wildcard flow/sdc/*.sdc)
