@@ -27,7 +27,7 @@ module ffe (
 
     logic acc_en;
 
-    assign acc_en = slot_run && (slot_cyc >= 4'd3) && (slot_cyc <= 4'd10);
+    assign acc_en = slot_run && (slot_cyc >= 4'd4);
 
     cell_clock_gate u_cg_slot (
         .clk     (clk),
@@ -67,9 +67,11 @@ module ffe (
     // Products
     // ------------------------------------------------------------------
 
-    // Word w of both banks arrives in cycle w + 2, and the four products of
-    // each bank are summed in that cycle. Their samples are picked from the
-    // line one cycle earlier, so that the products start from registers.
+    // Word w of both banks arrives in cycle w + 2. The products of each
+    // bank are added in pairs in that cycle and the pairs in the next, so
+    // that no cycle holds a product and a four-way sum. Their samples are
+    // picked from the line one cycle earlier, so that the products start
+    // from registers.
     logic [2:0] word;
 
     assign word = 3'(slot_cyc - 4'd1);
@@ -78,6 +80,7 @@ module ffe (
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         logic signed [25:0] product [4];
+        logic signed [26:0] pair_sum [2];
 
         for (genvar j = 0; j < 4; j++) begin : g_lane
             logic signed [15:0] coef;
@@ -92,8 +95,12 @@ module ffe (
         end
 
         always_ff @(posedge slot_clk) begin
-            group_sum[bank] <= 28'(product[0]) + 28'(product[1])
-                             + 28'(product[2]) + 28'(product[3]);
+            pair_sum[0] <= 27'(product[0]) + 27'(product[1]);
+            pair_sum[1] <= 27'(product[2]) + 27'(product[3]);
+        end
+
+        always_ff @(posedge slot_clk) begin
+            group_sum[bank] <= 28'(pair_sum[0]) + 28'(pair_sum[1]);
         end
     end
 
@@ -101,10 +108,10 @@ module ffe (
     // Accumulator
     // ------------------------------------------------------------------
 
-    // Words 0 to 7 are summed in cycles 3 to 10. The total then holds until
-    // cycle 3 of the next slot.
+    // Words 0 to 7 are summed in cycles 4 to 11. The total then holds until
+    // cycle 4 of the next slot, past the slicer's read in its cycle 2.
     always_ff @(posedge acc_clk) begin
-        if (slot_cyc == 4'd3) begin
+        if (slot_cyc == 4'd4) begin
             ffe_sum <= 32'(group_sum[0]) + 32'(group_sum[1]);
         end else begin
             ffe_sum <= ffe_sum + 32'(group_sum[0]) + 32'(group_sum[1]);
