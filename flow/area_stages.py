@@ -141,7 +141,9 @@ def main():
             "The rest come from repair, and so do the inverters named rebuffer.",
             check, "",
             f"The area is largest after the stage '{rows[largest][0]}' ({rows[largest][1]}), at "
-            f"{sum(rows[largest][2].values()):,.0f} um2.", ""]
+            f"{sum(rows[largest][2].values()):,.0f} um2. The ECO stage repairs hold and setup and then",
+            "sizes cells down in one session of the layout tool, so no saved database holds the layout",
+            "between its repair and its sizing.", ""]
 
     out += ["The table below gives the area of each stage and its change from the stage before, in um2.", ""]
     labels = [label for label, _ in CLASSES]

@@ -11,6 +11,9 @@ from rst_table import list_table
 from slack_paths import read_paths, signoff_slacks
 from slack_table import fail, layout_of
 
+# Data slew from which a path counts as one with a slow edge, in ns
+SLOW_EDGE = 0.8
+
 
 def write_ends(args):
     slacks, sta_file = signoff_slacks(args.signoff)
@@ -24,11 +27,11 @@ def write_ends(args):
 
 
 def paths_by_end(report, ends):
+    # An endpoint in two path groups gets a path in each; the worst counts
     paths = {}
     for path in read_paths(report):
-        if path.end_pin in paths:
-            fail(f"{report}: two paths to {path.end_pin}")
-        paths[path.end_pin] = path
+        if path.end_pin not in paths or path.slack < paths[path.end_pin].slack:
+            paths[path.end_pin] = path
     missing = [end for end in ends if end not in paths]
     if missing:
         fail(f"{report}: no path to {len(missing)} endpoints, the first {missing[0]}")
@@ -64,6 +67,9 @@ def write_table(args):
     worst = max(differences, key=abs)
     worst_end = ends[differences.index(worst)]
     replay_worst = max(replay_differences, key=abs)
+    slow_edges = [difference for end, difference in zip(ends, differences) if replayed[end].max_slew >= SLOW_EDGE]
+    other_edges = [difference for end, difference in zip(ends, differences) if replayed[end].max_slew < SLOW_EDGE]
+    average = lambda values: sum(values) / len(values) if values else 0.0
     print(f"slack_correlation: {len(ends)} endpoints, extraction less sign-off mean {mean:+.4f} ns, "
           f"worst {worst:+.4f} ns at {worst_end}; sign-off parasitics in the layout tool within "
           f"{abs(replay_worst) * 1000:.1f} ps")
@@ -93,7 +99,10 @@ def write_table(args):
             "of the sign-off slack, more than the 5 ps that the two timers should agree within.",
             "Note that the ECO stage (flow/eco.tcl) extracts with the via resistances of the technology",
             "LEF and the wire capacitance 12% higher at the slow corner, which this view leaves out.",
-            "The slews are the largest on each path's data nets, in ns.", ""]
+            "The slews are the largest on each path's data nets, in ns.", "",
+            f"{len(slow_edges)} of the paths have a data slew of {SLOW_EDGE} ns or more with the sign-off "
+            f"parasitics. Their mean difference is {average(slow_edges):+.3f} ns, against "
+            f"{average(other_edges):+.3f} ns for the other {len(other_edges)}.", ""]
     out += ["The table below lists the endpoints in the order of their sign-off slack.", ""]
     out += list_table("Setup slack in ns, sign-off and layout tool extraction", [4, 40, 10, 10, 10, 10, 10],
                       ["#", "Endpoint", "Sign-off", "Extraction", "Difference", "Slew, sign-off parasitics",
