@@ -104,13 +104,13 @@ $(HASH)/floorplan.key: $(RESULT)/1_synth.v FORCE
 	$(call key,floorplan,$(HASH)/kit.key $(RESULT)/1_synth.v $(FLOORPLAN_FILES) $(SDC_ALL),)
 
 $(HASH)/place.key: $(RESULT)/2_floorplan.odb FORCE
-	$(call key,place,$(HASH)/kit.key $(RESULT)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl flow/fastroute.tcl $(SDC_ALL),)
+	$(call key,place,$(HASH)/kit.key $(RESULT)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/slew.tcl flow/repair.tcl flow/fastroute.tcl $(SDC_ALL),)
 
 $(HASH)/dplace.key: $(RESULT)/3_4_place_resized.odb FORCE
-	$(call key,dplace,$(HASH)/kit.key $(RESULT)/3_4_place_resized.odb flow/config.mk flow/gate_place.tcl flow/repair.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),)
+	$(call key,dplace,$(HASH)/kit.key $(RESULT)/3_4_place_resized.odb flow/config.mk flow/gate_place.tcl flow/slew.tcl flow/repair.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),)
 
 $(HASH)/cts.key: $(RESULT)/3_place.def FORCE
-	$(call key,cts,$(HASH)/kit.key $(RESULT)/3_place.odb flow/config.mk flow/clock_tree_path.py flow/post_cts.tcl flow/modes.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),$(HOLD_REPAIR_OPTIONS))
+	$(call key,cts,$(HASH)/kit.key $(RESULT)/3_place.odb flow/config.mk flow/clock_tree_path.py flow/post_cts.tcl flow/modes.tcl flow/slew.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),$(HOLD_REPAIR_OPTIONS))
 
 # ======================================================================
 # Synthesis
@@ -183,7 +183,7 @@ $(RESULT)/4_cts.def: $(HASH)/cts.key $(CTS_LIBS)
 # ======================================================================
 
 $(HASH)/route.key: $(RESULT)/4_cts.def FORCE
-	$(call key,route,$(HASH)/kit.key $(RESULT)/4_cts.odb flow/config.mk flow/pre_groute.tcl flow/fastroute.tcl flow/modes.tcl $(SDC_ALL),)
+	$(call key,route,$(HASH)/kit.key $(RESULT)/4_cts.odb flow/config.mk flow/pre_groute.tcl flow/fastroute.tcl flow/modes.tcl flow/slew.tcl $(SDC_ALL),)
 
 route: $(RESULT)/5_3_fillcell.odb
 
@@ -204,7 +204,7 @@ $(RESULT)/5_3_fillcell.odb: $(HASH)/route.key
 ROUTE_SETTING = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 
 $(HASH)/eco.key: $(RESULT)/5_3_fillcell.odb FORCE
-	$(call key,eco,$(HASH)/kit.key $(KIT_RULES) $(RESULT)/5_3_fillcell.odb flow/eco.tcl flow/load.tcl flow/fastroute.tcl flow/config.mk $(SDC_ALL),$(HOLD_REPAIR_OPTIONS))
+	$(call key,eco,$(HASH)/kit.key $(KIT_RULES) $(RESULT)/5_3_fillcell.odb flow/eco.tcl flow/slew.tcl flow/load.tcl flow/fastroute.tcl flow/config.mk $(SDC_ALL),$(HOLD_REPAIR_OPTIONS))
 
 eco: $(RESULT)/5_route.def
 
@@ -214,7 +214,7 @@ $(RESULT)/5_route.def: $(HASH)/eco.key
 	ECO_NETLIST=$(RESULT)/5_route.v ECO_REPORT=$(REPORT)/eco \
 	ECO_RULES=$(KIT_RULES) ECO_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	MIN_ROUTING_LAYER=$(call ROUTE_SETTING,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call ROUTE_SETTING,MAX_ROUTING_LAYER) \
-	FILL_CELLS="$(call ROUTE_SETTING,FILL_CELLS)" \
+	FILL_CELLS="$(call ROUTE_SETTING,FILL_CELLS)" DATA_MAX_TRANSITION=$(call ROUTE_SETTING,DATA_MAX_TRANSITION) \
 	    $(RUN_LAYOUT) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
 	mv $@.tmp $@
 	grep -h "^ECO" $(BUILD)/eco.log

@@ -75,9 +75,17 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_TCL  = $(MIRABELLE_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(MIRABELLE_FLOW)/slew.tcl
 export POST_RESIZE_TCL        = $(MIRABELLE_FLOW)/repair.tcl
 export PRE_DETAIL_PLACE_TCL   = $(MIRABELLE_FLOW)/gate_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(MIRABELLE_FLOW)/repair.tcl
+
+# Slew limit of data nets for every repair from placement to the ECO.
+# The kit's own limit is 2.507 ns. With it, the 150 MHz baseline (layout
+# run 41) had 728 pins over 1 ns at sign-off, up to 2.02 ns into a clock
+# gate's enable, and the layout's extraction read such paths up to
+# 0.17 ns better than sign-off (run 37).
+export DATA_MAX_TRANSITION    = 0.7
 
 # Pin swaps of setup repair left the adder trees of the stitched netlist
 # beyond the equivalence checker's budget, so repairs keep logic and pins

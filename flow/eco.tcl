@@ -132,13 +132,14 @@ foreach mode {func scan_shift scan_capture bist} {
     read_sdc -mode $mode [file join $flow_dir sdc $mode.sdc]
     set_mode $mode
     set_propagated_clock [all_clocks]
+    source [file join $flow_dir slew.tcl]
     define_scene ${mode}_slow -mode $mode -liberty $slow_libraries -spef slow
     define_scene ${mode}_fast -mode $mode -liberty $fast_libraries -spef fast
 }
 set_mode func
 
-# Nets with a pin over its capacitance or slew limit, the pad pins that
-# face the board left out
+# Nets with a pin over its capacitance or slew limit, the ports and the
+# pad pins that face the board left out
 proc limit_misses {label} {
     global out block
     set nets {}
@@ -146,7 +147,7 @@ proc limit_misses {label} {
         report_check_types -max_$check -violators > $out/${check}_$label.rpt
         set report [open $out/${check}_$label.rpt]
         while {[gets $report line] >= 0} {
-            if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin] && ![string match u_pad_*/pad $pin]} {
+            if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin] && [string match */* $pin] && ![string match u_pad_*/pad $pin] && ![string match u_bond_*/pad $pin]} {
                 set iterm [$block findITerm $pin]
                 if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                     puts "ECO: pin $pin of the $check report not found"

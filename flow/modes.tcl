@@ -10,6 +10,7 @@ foreach mode {func scan_shift scan_capture bist} {
     read_sdc -mode $mode [file join $::env(MIRABELLE_FLOW) sdc $mode.sdc]
     set_mode $mode
     set_propagated_clock [all_clocks]
+    source [file join $::env(MIRABELLE_FLOW) slew.tcl]
     define_scene ${mode}_slow -mode $mode -liberty $libraries
 }
 set_mode func
