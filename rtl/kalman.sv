@@ -189,6 +189,15 @@ module kalman #(
         end
     end
 
+    // The limited total is held from tau 19, so that the adder of tau 20
+    // starts from a register and not from the macro's read register
+    // through the shifter.
+    logic signed [17:0] grad_held;
+
+    always_ff @(posedge step_clk[7]) begin
+        grad_held <= grad_part;
+    end
+
     // ==================================================================
     // State of the tap
     // ==================================================================
@@ -270,7 +279,7 @@ module kalman #(
             6'd4:    alu_b = 20'(divisor);
             6'd5:    alu_b = 20'(r_old);
             6'd6:    alu_b = 20'({1'b0, q1});
-            6'd20:   alu_b = 20'(grad_part);
+            6'd20:   alu_b = 20'(grad_held);
             6'd21:   alu_b = 20'(c1);
             6'd23,
             6'd25,
