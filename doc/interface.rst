@@ -26,7 +26,7 @@ and is driven only in Shift-IR and Shift-DR. Times are at the pads.
      - in
      - south
      - (clock)
-     - 7.519 ns, 50% duty
+     - 6.667 ns (150 MHz grade) or 7.519 ns (133 MHz grade), 50% duty
      - core clock
    * - rst_n
      - in
@@ -212,7 +212,8 @@ A frame is 24 clocks with spi_cs_n low: a header byte and a 16-bit data word.
 For a read, spi_miso carries bit 15 of the register from the eighth falling
 edge of spi_sclk, and each later bit from the following falling edge, within
 60 ns of that edge. The read value is captured at the eighth rising edge, at
-most four core cycles (30 ns) after it because of the synchronizers. A
+most four core cycles after it because of the synchronizers (30 ns at
+133 MHz, 27 ns at 150 MHz). A
 write takes effect within 60 ns after the 24th rising edge. A frame that ends
 early, before its 24th rising edge, has no effect; a read of an unused
 address returns zero, and a write to it or to a read-only register is
@@ -224,8 +225,8 @@ whole, even if it ends after INIT_DONE.
 ----------------
 
 The registers are 16 bits wide. Unused bits read as zero. The map below is
-that of release 1.3, which is the same as that of release 1.2, and the
-values of release 1.1 are given where they differ.
+that of release 1.4, which is the same as that of releases 1.2 and 1.3,
+and the values of release 1.1 are given where they differ.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -239,8 +240,8 @@ values of release 1.1 are given where they differ.
      - ID
      - R
      - 0xDFE2
-     - chip and revision; release 1.3 keeps release 1.2's value, because
-       its registers are the same (release 1.1: 0xDFE1)
+     - chip and revision; releases 1.3 and 1.4 keep release 1.2's value,
+       because their registers are the same (release 1.1: 0xDFE1)
    * - 0x01
      - CTRL
      - RW
@@ -426,8 +427,8 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - Action
    * - 0001
      - IDCODE
-     - 32 bits, 0x3DFE0001 (release 1.2: 0x2DFE0001, release 1.1:
-       0x1DFE0001)
+     - 32 bits, 0x4DFE0001 (release 1.3: 0x3DFE0001, release 1.2:
+       0x2DFE0001, release 1.1: 0x1DFE0001)
      - none
    * - 1000
      - SCAN_MODE
@@ -447,9 +448,10 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - 1-bit bypass
      - none
 
-The IDCODE is version 3, part number 0xDFE0 and manufacturer field 0x000,
-which chip integration replaces with the assigned identity. Release 1.2 has
-version 2 and release 1.1 version 1.
+The IDCODE is version 4, part number 0xDFE0 and manufacturer field 0x000,
+which chip integration replaces with the assigned identity. Release 1.3 has
+version 3, release 1.2 version 2 and release 1.1 version 1. Both speed
+grades of release 1.4 are the same die and read the same IDCODE.
 
 3.2 BIST status register
 ------------------------
@@ -475,7 +477,7 @@ The register is shifted out least significant bit first.
 Macro m is numbered: 0 and 1 u_ffbank0 and 1, 2 to 6 u_fbbank0 to 4, 7
 u_gff_ping, 8 u_gff_pong, 9 u_gfb_ping, 10 u_gfb_pong, 11 u_kstate, 12
 u_kcov. With DONE low every other bit reads zero. A run takes 5,262
-core cycles (39.6 us).
+core cycles (39.6 us at 133 MHz, 35.1 us at 150 MHz).
 
 4 Scan
 ======
@@ -486,9 +488,9 @@ and out_soft[i] the scan output of chain i, and both clock pads are driven at
 20 MHz. Chains shift on the rising edge. In capture only one of core_clk and
 sym_clk is pulsed per pattern. The chain map (chain, length, first and last
 flip-flop) is written by the stitching step of the layout flow. It changes
-with every new placement, as in release 1.3, so a tester picks the patterns
-of a part by its IDCODE. The tester timing of the scan pads and of the TAP
-pads is given in the physical description, section 6.2.
+with every new placement, as in releases 1.3 and 1.4, so a tester picks
+the patterns of a part by its IDCODE. The tester timing of the scan pads
+and of the TAP pads is given in the physical description, section 6.2.
 
 irq is held low while scan mode is on. The three flip-flops behind bit 4 of
 IRQ_EN and IRQ_STATUS are on the chains like the other bits (test access
