@@ -61,15 +61,18 @@ test_mode is low.
      - 1-bit bypass
      - none
 
-The IDCODE register reads 0x3DFE0001 in release 1.3, 0x2DFE0001 in
-release 1.2 and 0x1DFE0001 in release 1.1. Its fields are given in the
-table below, and only the version differs between the releases. Chip
-integration replaces the manufacturer field with the assigned identity.
+The IDCODE register reads 0x4DFE0001 in release 1.4, 0x3DFE0001 in
+release 1.3, 0x2DFE0001 in release 1.2 and 0x1DFE0001 in release 1.1. Its
+fields are given in the table below, and only the version differs between
+the releases. Chip integration replaces the manufacturer field with the
+assigned identity.
 
-The tester chooses the scan patterns of a part by its IDCODE. Release 1.3
+The tester chooses the scan patterns of a part by its IDCODE. Release 1.4
 is a full mask set with a new placement, so its chain map and every
-pattern differ from those of release 1.2, while its register ID reads the
-same as release 1.2's.
+pattern differ from those of release 1.3, while its register ID reads the
+same as in releases 1.2 and 1.3. The 150 MHz and 133 MHz grades of
+release 1.4 are the same die, so they read the same IDCODE and take the
+same patterns.
 
 .. list-table:: IDCODE fields
    :header-rows: 1
@@ -80,7 +83,7 @@ same as release 1.2's.
      - Value
    * - 31 to 28
      - version
-     - 0x3 (release 1.2: 0x2, release 1.1: 0x1)
+     - 0x4 (release 1.3: 0x3, release 1.2: 0x2, release 1.1: 0x1)
    * - 27 to 12
      - part number
      - 0xDFE0
@@ -189,7 +192,7 @@ shift cycle.
 Every clock gate takes the scan enable as its test enable, so while
 smp_valid is high each gate passes every shift clock and the flip-flops
 behind it shift like the others. This holds for the 72 gates that release
-1.3 adds in front of low-enable registers (specification, section 6.1).
+1.3 added in front of low-enable registers (specification, section 6.1).
 
 3.2 Capture
 -----------
@@ -217,7 +220,7 @@ smp_data[i] pad to the scan-out mux of out_soft[i]. The two stages of each
 synchronizer are adjacent on their chain, first stage first, and no chain
 ends on a first stage. The table changes with every placement and is
 regenerated from the chain map of the signed-off layout by
-``make handoff-docs``, and for release 1.3 it is taken from the layout of
+``make handoff-docs``, and for each release it is taken from the layout of
 the release's recorded run.
 
 .. include:: generated/chains.rst
@@ -249,7 +252,7 @@ a header line that starts with #. Its columns are given in the table below.
      - core_clk or sym_clk; for a lockup, the clock that opens it
 
 The length of chain i is the number of its flop lines, and the shift
-simulation takes the lengths from the map. The chains of release 1.3's
+simulation takes the lengths from the map. The chains of the release's
 final layout, read from its map, are the table Scan chains of section 3.3.
 
 3.5 Checks
@@ -330,7 +333,13 @@ load by shift like every other core flip-flop.
 ---------
 
 The BIST is started and read through the TAP with core_clk running at
-133 MHz. The sequence is given in the table below.
+133 MHz in both speed grades. The sequence is given in the table below.
+
+The bist mode is timed with core_clk at 6.667 ns like the functional
+mode, so the march would also run at 150 MHz. The test program keeps
+133 MHz because the static drop of the march was estimated from activity
+with core_clk at 7.519 ns (run record of the static drop in the BIST and
+scan shift modes), and the march draws more current at 150 MHz.
 
 .. list-table:: BIST sequence
    :header-rows: 1
@@ -477,11 +486,11 @@ The request rises at the falling edge of tck in Update-IR of BIST_RUN.
 Each march has six elements over 256 addresses. The write element up w0
 and the read element down r0 take one cycle an address, and the four
 elements that read and then write take two. At 133 MHz the run takes
-5,262 x 7.519 ns = 39.57 us. DONE then passes a two-stage synchronizer
-into tck before Capture-DR of BIST_STATUS can load it. The netlist test
-bist of tools/netsim.sh, which polls DONE through the TAP, saw it set
-40.1 us (5,333 core cycles) after BIST_RUN on the final netlist, which
-includes the polling of the TAP.
+5,262 x 7.519 ns = 39.57 us (35.08 us at 150 MHz). DONE then passes a
+two-stage synchronizer into tck before Capture-DR of BIST_STATUS can load
+it. The netlist test bist of tools/netsim.sh, which polls DONE through the
+TAP with core_clk at 133 MHz, saw it set 40.1 us (5,333 core cycles) after
+BIST_RUN on the final netlist, which includes the polling of the TAP.
 
 5 Test times
 ============
