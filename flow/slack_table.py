@@ -195,6 +195,7 @@ def main():
 
     summary = []
     sections = []
+    class_tables = []
     for (mode, corner), path in folders.items():
         run = StaRun(path)
         failing = {"max": {}, "min": {}}
@@ -219,6 +220,19 @@ def main():
         if args.near is not None:
             row.append(len(near))
         summary.append(row)
+
+        # Worst slack of every class, failing or not: setup at the slow
+        # corner, hold at the fast one
+        check_side = {"slow": ("max", "setup"), "fast": ("min", "hold")}.get(corner)
+        if check_side:
+            side, check = check_side
+            by_class = collections.defaultdict(list)
+            for end_side, role, is_port, slack, end, start in run.slacks:
+                if end_side == side:
+                    by_class[run.path_class(role, is_port, end, start)].append(slack)
+            body = [[path_class, len(slacks), sum(1 for slack in slacks if slack < 0), ns(min(slacks))]
+                    for path_class, slacks in sorted(by_class.items(), key=lambda item: CLASSES.index(item[0]))]
+            class_tables.append((f"{mode}, {row[1]}, {check}", body))
 
         for side, check in (("max", "setup"), ("min", "hold")):
             if not failing[side]:
@@ -272,6 +286,14 @@ def main():
         for label, body in sections:
             out += list_table(f"Failing endpoints, {label}", [40, 20, 10, 10],
                               ["Class", "Unit", "Endpoints", "Worst (ns)"], body)
+
+    out += ["3 Worst slack by class", "======================", "",
+            "Each table below gives, for one mode, the endpoints of every class with their count,",
+            "the count that fails and the worst slack in ns, setup at the slow corner and hold at",
+            "the fast one.", ""]
+    for label, body in class_tables:
+        out += list_table(f"Slack by class, {label}", [40, 10, 10, 10],
+                          ["Class", "Endpoints", "Failing", "Worst (ns)"], body)
 
     try:
         with open(args.out, "w") as file:
