@@ -23,7 +23,10 @@ R1. A sixth review read the plan of release 1.2, a change of function
 in metal alone; its findings E1 to E4 stand in section 3. A seventh
 review read the plan of release 1.3, a full mask set that keeps release
 1.2's function and spends less power and area; its findings G1 to G4
-stand in section 4. No requirement was eased by any fix. The power goal
+stand in section 4. An eighth review read the plan of release 1.4, a
+150 MHz grade of release 1.3's function; its findings S1 to S5 stand in
+section 5, apart from the second review's S1 to S4. No requirement was
+eased by any fix. The power goal
 of release 1.3's plan was lowered from 10% to 5% below release 1.2,
 because 10% was out of reach (G1).
 
@@ -542,3 +545,84 @@ layout.
        and the bench's scan run on the RTL, in the recorded run of
        release 1.3; the planted fault irq_not_held_in_scan fails the
        bench.
+
+5 Findings of the review of release 1.4
+=======================================
+
+Release 1.4 is a full mask set with release 1.3's function, timed with
+core_clk at 6.667 ns for a 150 MHz grade. The 133 MHz grade is the same
+silicon. The table below gives each finding of the review of its plan,
+its fix as it now stands and the test or run that covers it. Layout run
+41 is the baseline of release 1.4, release 1.3's RTL laid out at
+6.667 ns, and base150 is its sign-off run. "Recorded run of release 1.4"
+is the run of make signoff with --record on its final layout.
+
+.. list-table:: Review findings of release 1.4
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A maximum transition in the sign-off constraints would fail every
+       output pad. The 20 output pads drive 10 pF, and tdo 5 pF, with
+       slews of about 3.8 ns and 2 ns at the slow corner, so a limit
+       under 1 ns fails all 20. Ports are not buffered and pads are not
+       sized, so no repair can reach them.
+     - high
+     - The maximum transition of data nets (0.7 ns) is a setting of the
+       layout's repairs alone and stays out of the mode files that
+       sign-off reads.
+     - The electrical check of the recorded run of release 1.4, and the
+       correlation table of its layout with no data net near 1 ns.
+   * - S2
+     - With every bound following the period, the reset path of scan
+       capture fails: rst_n to u_spi_regs.cfg_tap_en[95]/RESET_B has
+       +0.808 ns at 7.519 ns and -0.044 ns at 6.667 ns at the slow
+       corner.
+     - medium
+     - Bounds are set per mode. func and bist bound rst_n by the core
+       period. The scan modes bound the reset bypass by the 50 ns scan
+       clock, because the tester moves rst_n on a scan clock edge and
+       captures one scan clock later (specification 3.1).
+     - scan_capture setup in base150, worst +0.418 ns at the slow
+       corner, and in the recorded run of release 1.4.
+   * - S3
+     - The gradient lanes have room for two more stages, not for a
+       rotation. At a segment boundary the last FFE update (tap 63) is
+       written through port B in cycle 3 of the slot in which the Kalman
+       pass reads tap 0 in cycle 5 and clears it through port B in cycle
+       6. Three more lane stages put the lane's write and the pass's
+       clearing write on port B in the same cycle.
+     - medium
+     - At most two lane stages, or a pass start moved as many cycles
+       later out of the cycles that the pass leaves spare below 9,984
+       (specification 5.5). Release 1.4 adds no lane stage.
+     - The bench's segment-boundary runs (gradients, workload) on the RTL
+       and the netlists, and the figure bench_kalman_pass_cycles.
+   * - S4
+     - The power goal allowed more than the drop goal does. The drop
+       scales with the current of the core rails. Release 1.3 has 0.746%
+       on VSS with 64.68 mW on the core rails (69.087 mW less 4.403 mW of
+       pads), so 0.82% allows about 71.1 mW there, 75.5 mW in all.
+     - low
+     - The power goal is 75.5 mW at 150 MHz.
+     - Goal power_mw and make check-recovery in the recorded run of
+       release 1.4.
+   * - S5
+     - The benches did not follow the period. Sign-off appends
+       +period_ns last to each of the bench's twelve runs and the
+       simulator takes the first match of a plusarg, so every run
+       streamed at 6.667 ns and none at 133 MHz. The activity bench of
+       the bist drop is locked at 7.519 ns.
+     - low
+     - The gradients run takes +period_ns=7.519 first and streams the
+       whole workload case at 133 MHz. The workload run, and so the
+       power, stays at 6.667 ns. The bist drop is stated as measured at
+       133 MHz activity until the lock reopens, and the tester runs the
+       BIST at 133 MHz.
+     - The gradients run at 7.519 ns in every bench check, and the note
+       of the IR mode table.
