@@ -20,8 +20,8 @@ final layout and from one sign-off run, and each names the run and the
 files that it was read from. They are regenerated from the signed-off run
 before the chip is released. The function, registers and protocols are
 given in the specification and the interface description, and the test
-sequences in the test access description. The notes describe release 1.3,
-and sections 10 and 11 give what changed in releases 1.2 and 1.3.
+sequences in the test access description. The notes describe release 1.4,
+and sections 10 to 12 give what changed in releases 1.2, 1.3 and 1.4.
 
 2 Pinout
 ========
@@ -90,8 +90,8 @@ specification, section 3.2, and of the interface description, section 1.
 #. rst_n is released. Each clock domain leaves reset through its own
    two-stage synchronizer, and the sym_clk domain does so up to three
    sym_clk periods after the core.
-#. The core initializes the macros for 260 core cycles (2.0 us) and then
-   sets STATUS.INIT_DONE. SPI frames are ignored until then, and a frame
+#. The core initializes the macros for 260 core cycles (1.7 us at
+   150 MHz, 2.0 us at 133 MHz) and then sets STATUS.INIT_DONE. SPI frames are ignored until then, and a frame
    whose spi_cs_n falls before INIT_DONE is ignored as a whole.
 #. The registers are set over SPI.
 #. The first smp_seg_sync after INIT_DONE has reached the sym_clk domain
@@ -155,7 +155,8 @@ table below.
      - Relation
    * - core_clk
      - south
-     - 133 MHz (7.519 ns), 50% duty
+     - 150 MHz (6.667 ns) or, in the 133 MHz grade, 133 MHz (7.519 ns),
+       50% duty
      - asynchronous to the others; 20 MHz in the scan modes
    * - sym_clk
      - west
@@ -482,3 +483,115 @@ run.
 Software written for release 1.2 runs unchanged on release 1.3. The
 tester tells the two apart by the TAP's IDCODE and takes the scan
 patterns of release 1.3 for it (test access description, section 2.1).
+
+12 Release 1.4
+==============
+
+12.1 Changes
+------------
+
+Release 1.4 is a full mask set. It keeps the function, the registers and
+the ID of release 1.3 and is timed for core_clk at 150 MHz. The 133 MHz
+grade is the same die run at 7.519 ns, so one set of views and one test
+program serve both grades, and the core_clk source on the board sets the
+grade. The changes that the integrator, software and the tester see are
+given in the table below.
+
+.. list-table:: Changes of release 1.4
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Masks
+     - every layer
+     - every layer
+   * - core_clk
+     - 133 MHz (7.519 ns)
+     - 150 MHz (6.667 ns), or 133 MHz (7.519 ns) in the 133 MHz grade
+   * - ID register (0x00)
+     - 0xDFE2
+     - 0xDFE2
+   * - IDCODE
+     - 0x3DFE0001, version 3
+     - 0x4DFE0001, version 4, in both grades
+   * - Power goal at the workload
+     - at most 77.2 mW at 133 MHz
+     - at most 75.5 mW at 150 MHz
+   * - FFE
+     - four products added in one cycle
+     - products added in pairs over two cycles, with no change seen at
+       the pins or through SPI (specification, section 9.4)
+   * - Scan chains
+     - those of release 1.3
+     - new, from the new placement
+   * - BIST on the tester
+     - 133 MHz
+     - 133 MHz in both grades (test access description, section 4.1)
+   * - Die, pads and pinout
+     - as release 1.1
+     - unchanged
+
+12.2 Checks of the two grades
+-----------------------------
+
+Each grade is covered by the checks in the table below. A longer period
+only adds setup slack, and hold does not depend on the period, so the
+timing closed at 6.667 ns holds for both grades.
+
+.. list-table:: Checks of the two grades
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - Condition
+     - Grade covered
+   * - Setup
+     - core_clk at 6.667 ns, in every mode and at every corner
+     - both
+   * - Hold
+     - every mode and every corner
+     - both
+   * - Testbench, gradients run
+     - the whole workload case streamed with core_clk at 7.519 ns
+     - 133 MHz, where the input FIFO has the least room
+   * - Testbench, other runs
+     - core_clk at 6.667 ns
+     - 150 MHz
+   * - Power and static drop
+     - workload window with core_clk at 6.667 ns
+     - 150 MHz, which bounds the 133 MHz grade
+   * - Static drop of the BIST
+     - activity with core_clk at 7.519 ns
+     - 133 MHz, the BIST frequency on the tester
+
+12.3 Views
+----------
+
+Every view of section 8 is written anew from the layout of release 1.4,
+in the same kinds of file as before: the GDS, the LEF, the three Liberty
+views, the netlist, the SPEF and the four SDC files. The SDC files give
+core_clk at 6.667 ns, which serves the 133 MHz grade as it stands. The
+die outline, the bond pads and their places, the supply pads and the
+pinout of section 2 stay as in release 1.3, so the LEF keeps its outline
+and pins and the board and package need no change. The timing, clock,
+chain and spare-cell tables of this document and of the test access
+description are regenerated from release 1.4's recorded run.
+
+Software written for releases 1.2 and 1.3 runs unchanged on release 1.4.
+The tester tells the releases apart by the TAP's IDCODE and takes the
+scan patterns of release 1.4 for both grades (test access description,
+section 2.1).
+
+12.4 Power and timing figures
+-----------------------------
+
+The figures of release 1.4 are given by its recorded sign-off run and
+will be added here from it. The figures below are not those of release
+1.4. The baseline of release 1.4, release 1.3's RTL laid out at 6.667 ns
+(layout run 41, sign-off run base150), drew 66.794 mW in the workload
+window at 150 MHz. It missed setup at 6 FFE endpoints in func and bist at
+the slow corner, by 0.056 ns at worst, which the FFE change of release 1.4
+answers, and met hold at every corner (+0.056 ns at the fast corner).
+Release 1.3 drew 69.087 mW in its recorded run, measured at 133 MHz.
