@@ -25,11 +25,13 @@ totals into a two-segment prediction of every coefficient, which it writes
 into the shadow half of the coefficient banks. The shadow half becomes active
 at the next good segment sync.
 
-The core clock (core_clk, 133 MHz, 7.519 ns) processes one symbol in a slot of
-exactly 12 cycles. At the symbol rate a symbol lasts 12.36 core cycles, and
-the input FIFO absorbs the difference. An SPI port, oversampled in the core
-clock domain, sets step sizes, noise variances and tap enables, and reads
-status. Production test uses full scan with eight chains, March C- BIST of the
+The core clock (core_clk) runs at 150 MHz (6.667 ns) in the 150 MHz grade
+and at 133 MHz (7.519 ns) in the 133 MHz grade, which is the same silicon
+(section 3.1). The core processes one symbol in a slot of exactly 12
+cycles. At the symbol rate a symbol lasts 13.94 core cycles at 150 MHz and
+12.36 at 133 MHz, and the input FIFO absorbs the difference. An SPI port,
+oversampled in the core clock domain, sets step sizes, noise variances and
+tap enables, and reads status. Production test uses full scan with eight chains, March C- BIST of the
 13 SRAM macros and an IEEE 1149.1 TAP without boundary scan.
 
 The chip is built in IHP SG13G2 as one flat level with a 64-pad ring. The top
@@ -40,8 +42,8 @@ The registers, ports and protocols seen from outside are specified in the
 interface description. This document specifies the function, the
 arithmetic, the schedule and the implementation.
 
-This document describes release 1.3. The releases are listed in the table
-below, and where release 1.3 differs from an earlier release the value of
+This document describes release 1.4. The releases are listed in the table
+below, and where release 1.4 differs from an earlier release the value of
 that release is given beside it.
 
 .. list-table:: Releases
@@ -67,14 +69,21 @@ that release is given beside it.
      - full mask set
      - release 1.2's function in the RTL (section 9.4), clock gating of
        low-enable registers (section 6.1), IDCODE version 3
+   * - 1.4
+     - full mask set
+     - release 1.3's function in a 150 MHz grade, with the 133 MHz grade
+       as the same silicon (section 3.1), FFE products added in pairs
+       (section 9.4), IDCODE version 4
 
-Release 1.3 reads 0xDFE2 in register ID, as release 1.2 does, and
-0x3DFE0001 in the TAP's IDCODE register, whose version field is 3.
-Release 1.2 reads 0x2DFE0001 in IDCODE, and release 1.1 reads 0xDFE1 in ID
-and 0x1DFE0001 in IDCODE. The part number and the manufacturer field are
-the same in all three. Release 1.3 keeps release 1.2's ID because its
-registers and function are the same, so software needs no change, and the
-tester tells the two apart by IDCODE.
+Release 1.4 reads 0xDFE2 in register ID, as releases 1.2 and 1.3 do, and
+0x4DFE0001 in the TAP's IDCODE register, whose version field is 4.
+Release 1.3 reads 0x3DFE0001 in IDCODE and release 1.2 reads 0x2DFE0001,
+and release 1.1 reads 0xDFE1 in ID and 0x1DFE0001 in IDCODE. The part
+number and the manufacturer field are the same in all four. Releases 1.3
+and 1.4 keep release 1.2's ID because their registers and function are the
+same, so software needs no change, and the tester tells the releases apart
+by IDCODE. Both speed grades of release 1.4 are the same die and read the
+same ID and IDCODE.
 
 Each output is timed into the board load below. tdo drives the TDI of the
 next device in the board's JTAG chain and a short trace. The three-state
@@ -185,6 +194,13 @@ resets to code 0), the sums are exact integers:
 FFE(n) and FBP(n) never leave 32 bits for legal coefficients. S(n) is a 26-bit
 two's complement value in units of 2^-6 sample. M(n) is selected from eight
 precomputed multiples of b(1) by d(n-1) (section 5.3).
+
+The FFE adds its 64 products exactly. Each product of a 16-bit coefficient
+and a 10-bit sample takes 26 bits. The four products of a bank word are
+added in pairs into 27 bits, the two pair sums into a 28-bit group sum,
+and the 16 group sums of a symbol, two a cycle, are accumulated in 32 bits
+(section 5.2). No step rounds, saturates or wraps, so the order of the
+additions does not change FFE(n).
 
 The slicer gives
 
@@ -426,7 +442,7 @@ generated in the chip.
      - Serves
    * - core_clk
      - south
-     - 7.519 ns (133 MHz)
+     - 6.667 ns (150 MHz grade) or 7.519 ns (133 MHz grade)
      - all logic but those below, and the macros
    * - sym_clk
      - west
@@ -440,6 +456,28 @@ generated in the chip.
 
 In the scan modes both core_clk and sym_clk are driven from their pads at
 20 MHz. In capture, only one of them pulses at a time (section 7.1).
+
+The two speed grades of release 1.4 are one die. It is timed with
+core_clk at 6.667 ns in every mode and at every corner, and setup must
+close there with no negative slack, the slow corner (1.08 V, 125 C) being
+the worst. Setup that closes at 6.667 ns also holds at 7.519 ns, and hold
+does not depend on the period. The 133 MHz grade therefore needs no
+timing run of its own. It is the harder grade for the input FIFO alone, because a
+symbol lasts only 12.36 core cycles there against the 12 of a slot, and
+the testbench covers it with a run at 7.519 ns (section 9.3).
+
+In the constraints one value, the core period, sets core_clk in func and
+bist and every bound that follows the period: the crossings of section
+3.3, the asynchronous inputs, the level outputs (spi_miso, irq, lock) and,
+in the scan modes, the register paths between the two domains. rst_n has
+a bound of its own in each mode. In func and bist it is the core period,
+and rst_n reaches only the reset synchronizers. In scan shift and capture
+the reset bypass takes rst_n to the reset pin of every flip-flop (section
+7.1). The tester moves rst_n only on a scan clock edge and captures one
+scan clock later, so that path is bounded by the 50 ns scan period. Held
+to 6.667 ns it would fail at the slow corner, by 0.044 ns from rst_n to
+u_spi_regs.cfg_tap_en[95]/RESET_B, where it passes by 0.808 ns at
+7.519 ns.
 
 3.2 Resets
 ----------
@@ -532,7 +570,7 @@ core is in reset, and a frame that is cut by a reset has no effect.
      - reset synchronizer
 
 Every crossing is bounded by set_max_delay of one destination period at most
-(7.519 ns where core_clk is one side).
+(6.667 ns where core_clk is one side, in both grades).
 
 4 Units
 =======
@@ -557,7 +595,8 @@ Every crossing is bounded by set_max_delay of one destination period at most
      - sample capture on sym_clk, 16 x 13 asynchronous FIFO, drop counting
    * - ffe
      - u_core.u_ffe
-     - sample line (66 x 10), 8 lanes of 10 x 16 multipliers, FFE sum
+     - sample line (66 x 10), 8 lanes of 10 x 16 multipliers, pair and
+       group sums, FFE sum
    * - fbe
      - u_core.u_fbe
      - decision line ((K + 1) x 3), four lanes a bank, FBE partial sum,
@@ -726,15 +765,18 @@ when those slots run.
    * - 2
      - b(1) registered from FBE bank 0
    * - 2 to 9
-     - FFE products of each bank summed and registered
+     - FFE products of each bank added in pairs and the pair sums
+       registered
    * - 2 to 11
      - FBE products of each bank summed and registered
    * - 3
      - multiples of b(1) registered
    * - 3 to 10
-     - FFE sum accumulated, complete in cycle 11
+     - pair sums of each FFE bank added and the group sum registered
    * - 3 to 12
      - FBE partial sum accumulated, complete in cycle 13
+   * - 4 to 11
+     - FFE sum accumulated, complete in cycle 12 and held through cycle 16
    * - 11
      - training code and attributes of symbol n registered in the slicer
    * - 14
@@ -755,6 +797,10 @@ when those slots run.
      - free cycles of the FFE banks (tracker reads and writes)
    * - 10, 11, and idle
      - free cycles of the FBE banks
+
+The slicer reads FFE(n) in cycle 14. The accumulator keeps it until it
+takes the first group sums of symbol n + 1 in cycle 16, so the read has
+two cycles in hand.
 
 During slot n the sample line holds x(n) to x(n-65) from cycle 1 on, and the
 decision line holds d(n-2) to d(n-2-K). d(n-1) stays in the final-stage
@@ -823,10 +869,11 @@ the next slot or in idle cycles.
 A pass starts in cycle 0 of slot N + 2, where N is the first symbol of the
 new segment, and its first tap begins in the next cycle. By then the lanes
 have issued every update of the old segment, and the last of their writes
-(at the latest in cycle 3 of slot N + 2) comes before the tracker's first
-access to that macro. Each tap takes 36 cycles, tau = 0 to 35, and the next
-tap follows at once, so 256 taps take 9,216 cycles. The steps of a tap are
-listed below.
+(at the latest in cycle 3 of slot N + 2, tap 63 of the FFE lane) comes
+before the tracker's first access to that macro, the read of tap 0 through
+port A in cycle 5 and its clearing write through port B in cycle 6. Each
+tap takes 36 cycles, tau = 0 to 35, and the next tap follows at once, so
+256 taps take 9,216 cycles. The steps of a tap are listed below.
 
 .. list-table:: Steps of one tap
    :header-rows: 1
@@ -848,10 +895,11 @@ listed below.
    * - 4 to 18
      - 15 quotient bits of K0 and K1, side by side
    * - 19
-     - K0 and K1 registered
+     - K0 and K1 registered; g' registered, where g' is g >>> STEP
+       limited to 18 bits, which leaves z unchanged
    * - 20
-     - z = sat16(c_app - g'), where g' is g >>> STEP limited to 18 bits,
-       which leaves z unchanged; debug capture of g and c_app
+     - z = sat16(c_app - g') from the registered g'; debug capture of g
+       and c_app
    * - 21
      - nu = z - c1; shadow read of c_app for the next tap requested
    * - 20 to 29
@@ -874,6 +922,13 @@ The figure kalman_pass_cycles (register PASS_CYCLES) counts the cycles from
 cycle 0 of slot N to the cycle of the last shadow write, both included, and
 must not exceed 9,984. At K = 164 the workload run reads 8,233.
 
+Each stage added to the lanes' update steps moves their last write one
+cycle later. Two stages fit. A third would put the lane's write of tap 63
+and the tracker's clearing write of tap 0 on port B in the same cycle, so
+it must come with a pass start moved as many cycles later, out of the
+cycles that the pass leaves spare below 9,984 (design review, finding S3
+of release 1.4).
+
 6 Implementation notes
 ======================
 
@@ -888,9 +943,9 @@ the final-stage and error registers, one group for each step of the Kalman
 tap, and the registers of coef_ctrl that load on a pop, a boundary, a pass
 end or a captured c_app, 37 gates in all.
 
-Release 1.3 adds 72 gates in front of registers whose enable is seldom set,
-which brings the core to 109 gates. The groups are listed in the table
-below. A register behind one of these gates has no hold multiplexer, and
+Release 1.3 added 72 gates in front of registers whose enable is seldom set,
+which brought the core to 109 gates, and release 1.4 keeps them. The
+groups are listed in the table below. A register behind one of these gates has no hold multiplexer, and
 its enable comes from a register or a short decode. Each enable is set in
 every cycle in which its registers take a value that is used later, so the
 gating changes nothing that is seen at the pins or read through SPI.
@@ -1007,6 +1062,11 @@ idle cycle on each side. A rising edge of the request after done starts a
 new run. A request that is already high when the core leaves reset starts
 none, because the core must be reset after every run.
 
+The bist mode is timed with core_clk at 6.667 ns. The tester runs the
+march at 133 MHz in both grades, because the static drop of the march
+was estimated from activity at 7.519 ns (test access description,
+section 4.1).
+
 6.4 Input FIFO
 --------------
 
@@ -1053,7 +1113,7 @@ its flip-flop belongs to no clock domain and stands on no scan chain. A
 spare flip-flop that a metal change uses takes a clock branch of its
 logic's domain and still stands on no chain, so the change must keep it
 at a known value in scan mode, for example with its reset gated by scan
-mode. Release 1.3 uses no spare.
+mode. Releases 1.3 and 1.4 use no spare.
 
 A metal change that uses spares gives its connections as a list of
 instance, pin and net. Every listed pin is on the net given there, and a net
@@ -1449,6 +1509,11 @@ the decision error rate is about 0.1%.
        (Q1 0x0040) and a small RMEAS (0x0020)
      - gain divider over its range, K1 from 498 to 20,128
 
+The testbench runs with core_clk at 6.667 ns, apart from its gradients
+run, which streams the whole workload case at 7.519 ns. That run covers
+the 133 MHz grade, where the input FIFO has the least room, and the
+workload run, which gives the power window, stays at 150 MHz.
+
 The settings of each case are written through config.hex. Registers that are
 not listed keep their reset values.
 
@@ -1508,10 +1573,8 @@ a three-state pad that is released outside the shift states, and the
 instruction register loads on the falling edge in Update-IR.
 
 Release 1.2 left the frozen RTL as it was and made its change of function
-on a patched copy for its metal change. Release 1.3 reopens the freeze for
-the changes in the table below, each with its reason. Releases 1.0, 1.1
-and 1.2 are rebuilt from their own commits (bac8608, 1e09464 and a51c711),
-so the RTL as it now stands is the reference of release 1.3 alone.
+on a patched copy for its metal change. Release 1.3 reopened the freeze for
+the changes in the table below, each with its reason.
 
 .. list-table:: RTL changes of release 1.3
    :header-rows: 1
@@ -1535,3 +1598,38 @@ so the RTL as it now stands is the reference of release 1.3 alone.
    * - IRQ_EN on the free clock, outside the configuration gate
      - With IRQ_EN gated, the testbench's scan run could not show that irq
        is held low (section 6.1).
+
+Release 1.4 reopens the freeze for the changes in the table below, each
+with its reason, and the FFE change with the report line that asked for
+it. Releases 1.0 to 1.3 are rebuilt from their own commits (bac8608,
+1e09464, a51c711 and 1feac55), so the RTL as it now stands is the
+reference of release 1.4 alone.
+
+.. list-table:: RTL changes of release 1.4
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - The four FFE products of each bank word are added in pairs in the
+       cycle in which the word arrives, and the two pair sums in the next,
+       through 108 pair-sum flip-flops. The group sums are registered in
+       cycles 3 to 10, the accumulation runs in cycles 4 to 11, and FFE(n)
+       is complete in cycle 12 and held through cycle 16 (section 5.2).
+     - Release 1.3's RTL laid out at 6.667 ns (layout run 41) failed setup
+       at 6 endpoints, all FFE group sums, in func and bist at the slow
+       corner: "setup/func/slow_1p08V_125C: -0.056027 ns,
+       u_core.u_ffe.g_bank[1].g_lane[2].sample[1] to
+       u_core.u_ffe.group_sum[1][20]; 6 of 13387 endpoints miss".
+   * - The Kalman tracker registers g' in tau 19 (18 flip-flops behind
+       the gate of tau 19), so the shared adder of tau 20 starts from a
+       register and not from the gradient macro's read register through
+       the shifter and the limiter (section 5.5). The pass keeps its
+       length.
+     - The ECO of layout run 43 left its last misses on that path:
+       u_kalman.wr_data[15] from u_gfb_ping.a_rdata[31] (-0.030 ns in the
+       layout's own timing, 44 cells) and u_kalman.div_zero from
+       u_kalman.tap[6], both through the limited total into the adder.
+   * - IDCODE 0x4DFE0001, version 4
+     - A new mask set needs its own scan patterns, which the tester picks
+       by IDCODE.
