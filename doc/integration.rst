@@ -519,10 +519,11 @@ given in the table below.
    * - Power goal at the workload
      - at most 77.2 mW at 133 MHz
      - at most 75.5 mW at 150 MHz
-   * - FFE
-     - four products added in one cycle
-     - products added in pairs over two cycles, with no change seen at
-       the pins or through SPI (specification, section 9.4)
+   * - Datapath
+     - as built in release 1.3
+     - one more register stage in the FFE sums and in the Kalman
+       tracker's measurement, with no change seen at the pins or through
+       SPI (specification, section 9.4)
    * - Scan chains
      - those of release 1.3
      - new, from the new placement
