@@ -134,3 +134,15 @@ fails = "bench"
 name  = "irq_not_held_in_scan"
 build = '''sed -i "s/assign irq = irq_pending \&\& !scan_mode;/assign irq = irq_pending;/" rtl/spi_regs.sv'''
 fails = "bench"
+
+# ======================================================================
+# Extra bench
+# ======================================================================
+
+# Runs of the same top for the mutant and coverage checks alone
+[[extra_bench]]
+top       = "tb_extra"
+files     = ["tests/tb_extra.sv"]
+inc       = ["tb"]
+plusargs  = ["+test=scan_load"]
+timescale = "1ns/1ps"
