@@ -474,10 +474,10 @@ a bound of its own in each mode. In func and bist it is the core period,
 and rst_n reaches only the reset synchronizers. In scan shift and capture
 the reset bypass takes rst_n to the reset pin of every flip-flop (section
 7.1). The tester moves rst_n only on a scan clock edge and captures one
-scan clock later, so that path is bounded by the 50 ns scan period. Held
-to 6.667 ns it would fail at the slow corner, by 0.044 ns from rst_n to
-u_spi_regs.cfg_tap_en[95]/RESET_B, where it passes by 0.808 ns at
-7.519 ns.
+scan clock later, so that path is bounded by the 50 ns scan period.
+Bounded by 6.667 ns, the path from rst_n to
+u_spi_regs.cfg_tap_en[95]/RESET_B would fail by 0.044 ns at the slow
+corner, against +0.808 ns at 7.519 ns.
 
 3.2 Resets
 ----------
@@ -920,14 +920,17 @@ c_app in tau 21 to its use in tau 20 of the next tap.
 
 The figure kalman_pass_cycles (register PASS_CYCLES) counts the cycles from
 cycle 0 of slot N to the cycle of the last shadow write, both included, and
-must not exceed 9,984. At K = 164 the workload run reads 8,233.
+must not exceed 9,984. At K = 164 the workload run reads 8,236 at
+150 MHz and 8,233 at 133 MHz. The last shadow write waits for a free cycle
+of its bank, and the idle cycles that give one fall differently at the
+two periods.
 
 Each stage added to the lanes' update steps moves their last write one
 cycle later. Two stages fit. A third would put the lane's write of tap 63
 and the tracker's clearing write of tap 0 on port B in the same cycle, so
 it must come with a pass start moved as many cycles later, out of the
-cycles that the pass leaves spare below 9,984 (design review, finding S3
-of release 1.4).
+1,748 cycles that the pass leaves spare below 9,984 at 150 MHz (design
+review, finding S3 of release 1.4).
 
 6 Implementation notes
 ======================
