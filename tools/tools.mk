@@ -38,6 +38,12 @@ RUN_LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
 # and 79 with this option, at the same 0.061 ns.
 export HOLD_REPAIR_OPTIONS = -hold_missed_only
 
+# Setup repair behind the tree changes only cells of failing paths. By
+# default laypnr sizes all cells together once the tree leaves positive
+# slack: on layout run 45 it resized 6,628 cells and added 699 buffers
+# (63,000 um2 with the tree, 2.7%) to take 0.040 ns to 0.049 ns.
+export SETUP_REPAIR_OPTIONS = -few_cells
+
 # The stock flow, driven with the layout tool in place of OpenROAD
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
