@@ -110,7 +110,7 @@ $(HASH)/dplace.key: $(RESULT)/3_4_place_resized.odb FORCE
 	$(call key,dplace,$(HASH)/kit.key $(RESULT)/3_4_place_resized.odb flow/config.mk flow/gate_place.tcl flow/slew.tcl flow/repair.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),)
 
 $(HASH)/cts.key: $(RESULT)/3_place.def FORCE
-	$(call key,cts,$(HASH)/kit.key $(RESULT)/3_place.odb flow/config.mk flow/clock_tree_path.py flow/post_cts.tcl flow/modes.tcl flow/slew.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),$(HOLD_REPAIR_OPTIONS))
+	$(call key,cts,$(HASH)/kit.key $(RESULT)/3_place.odb flow/config.mk flow/clock_tree_path.py flow/post_cts.tcl flow/modes.tcl flow/slew.tcl flow/save.tcl flow/load.tcl $(SDC_ALL),$(HOLD_REPAIR_OPTIONS) $(SETUP_REPAIR_OPTIONS))
 
 # ======================================================================
 # Synthesis
