@@ -223,13 +223,14 @@ set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_R
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
-# Cells off the critical paths are then sized down, keeping 0.4 ns of
-# setup where a path has it, and hold is repaired again behind them.
-# Sized at 0.25 ns, the bank read path into capp (slews up to 1.1 ns on
-# long wires) read 0.17 ns worse at sign-off than here (layout run 37),
-# and sized ahead of the setup repair, that repair stopped at 0.147 ns
-# (run 38).
-set sizing_margin 0.4
+# Cells off the critical paths are then sized down, keeping the sizing
+# margin where a path has it, and hold is repaired again behind them.
+# The margin is the worst difference of the correlation table: on layout
+# run 48 this extraction read 0.411 ns more slack than sign-off at
+# u_coef_ctrl.capp[5] (mean 0.067 ns over the 100 worst ends, no data
+# slew over 0.35 ns). Where the repair leaves less than the margin, the
+# sizing is taken back.
+set sizing_margin 0.42
 repair_timing -recover_power 100 -setup_margin $sizing_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$hold_options
 detailed_placement
