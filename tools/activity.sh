@@ -63,7 +63,10 @@ case "$mode" in
         top=tb_mirabelle
         bench=$out/func_src/tb/tb_mirabelle.sv
         incdir=$out/func_src/tb
-        plusargs="+test=workload +cases=$out/func_src/tests/cases"
+        # The workload runs at the core period of the design description,
+        # as the sign-off power run does; the bench alone would take 7.519 ns.
+        period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+        plusargs="+test=workload +period_ns=$period +cases=$out/func_src/tests/cases"
         ;;
     *)
         die "unknown mode '$mode' (bist, scan_shift, func)"
