@@ -303,7 +303,7 @@ rest of the logic round them.
 Each macro's read registers (784 flops, every DOUT bit of the 13 macros,
 both ports of the two-port macros) stand in a band of the three rows
 just beyond the 10 um pin halo, each at the x of its pin. The read
-access takes 5.4 ns of the 7.519 ns cycle, so the register must be
+access takes 5.4 ns of the 6.667 ns cycle, so the register must be
 within 50 um of its pin (Manhattan, pin to D pin). A strip's 64 bits at
 an 11.24 um pitch need two of the three rows for 18.24 um scan flops.
 make check-read-registers measures every bit on the final DEF.
@@ -503,7 +503,28 @@ Liberty that add it to each clock pin. Release 1.3 asks for 1.1 ns, up
 from 0.8 ns: of 0.8 ns the tree gave 0.74 ns at the slow corner and
 0.31 ns at the fast one (layout run 33), short of the A_ADDR hold of
 about 0.34 ns there, and 495 hold buffers stood on macro inputs in
-release 1.2. The register branch keeps its insertion delay. The
+release 1.2. The register branch keeps its insertion delay.
+
+Release 1.4 keeps the advance at 1.1 ns. At 6.667 ns the macro read
+paths kept +1.365 ns of setup at the slow corner and the address,
+enable and data paths +0.593 ns on the baseline (layout run 41), both
+well above the register paths that set the period, and the macro
+inputs kept +0.134 ns of hold at the fast corner. A shorter advance
+would move read slack that no path needs to the inputs, and hold cells
+back onto the macro inputs (351 of them at 0.8 ns on layout run 36).
+
+On the baseline the 30 worst setup paths lost 0.300 ns on average to
+skew (capture latency 2.07 to 2.16 ns, launch 2.31 to 2.48 ns): they
+run from the bank read registers, on the register branch, to the
+filters' registers behind their slot gates. Two tree settings meant to
+balance that were tried and dropped. With skew on purpose allowed
+(layout run 44) the tree builder declined it, because hold at the clock
+gates is not checked, and built the same tree. With the skew bounded to
+0.25 ns (run 46) the register skew stayed at 0.53 ns while the
+insertion delay rose from 1.10 to 2.62 ns to 1.64 to 3.20 ns and the
+clock wire from 193 to 209 mm. The paths were closed in the RTL and the
+repairs instead (section 8.1), and the skew that remains on the worst
+paths is given in the run record of release 1.4. The
 insertion delay of each tree, as built, is given by the table Clock
 insertion delay (doc/generated/clocks.rst), and the tree's buffers,
 levels and power by the power table (doc/generated/power.rst).
@@ -533,7 +554,7 @@ share the board, port and crossing parts.
      - tck
      - Held by case analysis
    * - func
-     - 7.519 ns
+     - 6.667 ns
      - 92.92 ns
      - 100 ns
      - test_mode = 0
@@ -548,14 +569,19 @@ share the board, port and crossing parts.
      - 100 ns
      - test_mode = 1, TAP instruction SCAN_MODE, smp_valid = 0
    * - bist
-     - 7.519 ns
+     - 6.667 ns
      - 92.92 ns
      - 100 ns
      - TAP instruction BIST_RUN
 
 The TAP instruction is held at the Q pins of the instruction register.
-Setup uncertainty is 3% of each period (0.2256, 2.788 and 3.0 ns, and
-1.5 ns for the scan clocks), hold uncertainty 0.05 ns. Cells and nets
+core_clk runs at 6.667 ns (150 MHz) in func and bist. The 133 MHz grade
+(7.519 ns) is the same silicon and is not timed apart, since setup met
+at 6.667 ns holds at 7.519 ns and hold does not depend on the period.
+The period stands once, as core_period in ``flow/sdc/core_period.sdc``,
+which every mode reads. Setup uncertainty is 0.2256 ns on core_clk
+(3% of 7.519 ns, 3.4% of 6.667 ns), 2.788 ns on sym_clk, 3.0 ns on tck
+and 1.5 ns on the scan clocks, hold uncertainty 0.05 ns. Cells and nets
 are derated by 5% early and late. Every input is driven by sg13g2_buf_8
 and every output loaded with 10 pF. The fanout limit is 8.
 
@@ -624,10 +650,17 @@ either clock domain, so the scan ports are timed against both clocks.
 -----------------------------------
 
 Every crossing of specification 3.3 is bounded by a maximum delay of
-one core_clk period (7.519 ns) that ignores clock latency, with no hold
-check. The SPI inputs, test_mode and rst_n are bounded in the same way,
-and so are the level outputs spi_miso, irq and lock, which an outside
-clock of no fixed phase reads. trst_n is bounded to one tck period.
+one core_clk period (core_period, 6.667 ns) that ignores clock latency,
+with no hold check. The SPI inputs and test_mode are bounded in the same
+way. rst_n takes the reset bound of its mode: one core_clk period in
+func and bist, where it enters a two-stage synchronizer, and the 50 ns
+scan period in scan_shift and scan_capture, where the reset bypass
+drives every flip-flop's reset pin from the pad and the tester moves
+rst_n only on a scan clock edge. Bounded by 6.667 ns, that path would
+fail by 0.044 ns at the slow corner (rst_n to
+u_spi_regs.cfg_tap_en[95]). The level outputs spi_miso, irq and lock,
+which an outside clock of no fixed phase reads, are bounded by one
+core_clk period too. trst_n is bounded to one tck period.
 These ports carry an input or output delay of 0 only to name a clock
 for the constraint checks.
 
@@ -688,7 +721,9 @@ The table below gives the settings of placement and routing.
      - timing and routability driven
    * - Setup repair
      - after global placement and again after detailed placement,
-       without pin swaps
+       without pin swaps; behind the tree only on failing paths
+   * - Slew limit of data nets in the repairs
+     - 0.7 ns, set in the layout session alone (section 8.1)
    * - Signal layers
      - Metal2 to Metal5
    * - Routing tracks, Metal1 to Metal5
@@ -704,8 +739,9 @@ The table below gives the settings of placement and routing.
        worst slack (+0.155 ns setup at the slow corner, +0.047 ns hold at
        the fast one)
    * - Sizing in the ECO
-     - after setup repair, cells sized down where a path keeps 0.4 ns of
-       setup, then hold repaired again (layout runs 37 to 39)
+     - after setup repair, cells sized down where a path keeps 0.42 ns
+       of setup, then hold repaired again; taken back where the repair
+       leaves less (section 8.1)
    * - Antenna repair
      - after global route (5 rounds) and detailed route (3 rounds)
    * - Fill cells
@@ -719,6 +755,75 @@ The table below gives the settings of placement and routing.
        every cell outline and the keep-out, to the kit's fill rules
    * - Seal ring
      - the kit's seal ring over the die
+
+8.1 Repair at 150 MHz
+---------------------
+
+The repairs hold data nets to a slew of 0.7 ns (``flow/slew.tcl``,
+DATA_MAX_TRANSITION), against the kit's limit of 2.507 ns. The limit is
+set in the layout session before placement repair, behind the tree, at
+global route and in the ECO, and never in the mode files that sign-off
+reads: there it would also hold the output pads' board-side pins, whose
+slews of 2 to 4 ns into 5 to 10 pF no repair can reach. On the
+baseline (layout run 41) 728 data pins stood above 1 ns at sign-off, up
+to 2.02 ns into a clock gate's enable, and the layout's extraction read
+such paths up to 0.408 ns better than sign-off (u_coef_ctrl.capp[1],
+1.13 ns slew). With the limit, no path among the 100 worst has a data
+slew above 0.35 ns (layout run 48).
+
+Behind the tree, setup repair changes only cells of failing paths. Once
+the tree left positive slack, the repair otherwise sized all cells
+together: on layout run 45 it resized 6,628 cells and added 699
+buffers for 9 ps, and the cell area went from 706,796 um2 after
+detailed placement to 770,050 um2. The same run with failing paths alone
+repaired (layout run 48) resized 37 cells there and ended at
+728,140 um2 with +0.182 ns of setup at sign-off. Release 1.3's growth
+to about 765,000 um2 before its ECO was seen on layout run 38, whose
+database is no longer kept; its saved stages do not show where it
+arose.
+
+The ECO sizes cells down only where a path keeps the sizing margin, and
+takes the sizing back where the repair leaves less. The margin, 0.42 ns,
+is the worst difference of the correlation table of layout run 48
+(section 8.2). On the layouts of release 1.4 the ECO's setup repair
+ends below it, so the sizing changes nothing.
+
+8.2 Correlation and area
+------------------------
+
+make slack-correlation times the 100 worst setup endpoints of a sign-off
+run again in the layout tool, once with its own extraction and once with
+the sign-off parasitics. The timer agrees with sign-off within 2 ps on
+the sign-off parasitics, so the differences come from the extraction.
+
+.. list-table:: Layout extraction against sign-off, 100 worst setup ends
+   :header-rows: 1
+
+   * - Layout run
+     - Mean difference
+     - Worst difference
+     - Paths with a data slew of 0.8 ns or more
+   * - 41 (baseline)
+     - +0.059 ns
+     - +0.408 ns
+     - 2
+   * - 45
+     - +0.076 ns
+     - +0.319 ns
+     - 0
+   * - 48
+     - +0.067 ns
+     - +0.411 ns
+     - 0
+
+make area-stages gives the cell area of every saved stage, by class, and
+runs/r14_area_stages.rst and runs/r13_area_stages.rst hold it for the
+baseline and for release 1.3's layout run 40. The scan flops and spares
+add about 123,000 um2 at the floorplan, global placement about
+41,000 um2 and placement repair 9,000 to 14,000 um2 in every run. The
+tree and its repair add about 20,000 um2 where only failing paths are
+repaired behind it (layout runs 43 and 48), against 63,000 um2 where
+all cells were sized (run 45), and the ECO adds less than 1,000 um2.
 
 9 Metal-only change
 ===================
