@@ -529,7 +529,8 @@ given in the table below.
      - new, from the new placement
    * - BIST on the tester
      - 133 MHz
-     - 133 MHz in both grades (test access description, section 4.1)
+     - the grade's core clock, 150 MHz or 133 MHz (test access
+       description, section 4.1)
    * - Die, pads and pinout
      - as release 1.1
      - unchanged
@@ -565,7 +566,7 @@ timing closed at 6.667 ns holds for both grades.
      - 150 MHz, which bounds the 133 MHz grade
    * - Static drop of the BIST
      - activity with core_clk at 7.519 ns
-     - 133 MHz, the BIST frequency on the tester
+     - 133 MHz, and bounded at 150 MHz by the ratio of the clocks
 
 12.3 Views
 ----------

@@ -1065,10 +1065,9 @@ idle cycle on each side. A rising edge of the request after done starts a
 new run. A request that is already high when the core leaves reset starts
 none, because the core must be reset after every run.
 
-The bist mode is timed with core_clk at 6.667 ns. The tester runs the
-march at 133 MHz in both grades, because the static drop of the march
-was estimated from activity at 7.519 ns (test access description,
-section 4.1).
+The bist mode is timed with core_clk at 6.667 ns, and the march runs at
+the core clock of either grade. Its static drop was estimated from
+activity at 7.519 ns (test access description, section 4.1).
 
 6.4 Input FIFO
 --------------

@@ -333,13 +333,14 @@ load by shift like every other core flip-flop.
 ---------
 
 The BIST is started and read through the TAP with core_clk running at
-133 MHz in both speed grades. The sequence is given in the table below.
-
-The bist mode is timed with core_clk at 6.667 ns like the functional
-mode, so the march would also run at 150 MHz. The test program keeps
-133 MHz because the static drop of the march was estimated from activity
-with core_clk at 7.519 ns (run record of the static drop in the BIST and
-scan shift modes), and the march draws more current at 150 MHz.
+the grade's frequency, 150 MHz or 133 MHz. The bist mode is timed with
+core_clk at 6.667 ns like the functional mode. Its static drop was
+estimated from activity with core_clk at 7.519 ns, the clock of the
+activity testbench (0.632% on VDD and 0.526% on VSS on release 1.4's
+final layout, make ir-modes). At 150 MHz the current of the core can
+grow by at most the ratio of the clocks, 1.128, which leaves the drop
+below 0.72% against the limit of 1.6%. The sequence is given in the
+table below.
 
 .. list-table:: BIST sequence
    :header-rows: 1
