@@ -622,7 +622,8 @@ is the run of make signoff with --record on its final layout.
      - The gradients run takes +period_ns=7.519 first and streams the
        whole workload case at 133 MHz. The workload run, and so the
        power, stays at 6.667 ns. The bist drop is stated as measured at
-       133 MHz activity until the lock reopens, and the tester runs the
-       BIST at 133 MHz.
+       133 MHz activity until the lock reopens, with its bound at
+       150 MHz by the ratio of the clocks (test access description,
+       section 4.1).
      - The gradients run at 7.519 ns in every bench check, and the note
        of the IR mode table.
