@@ -589,11 +589,34 @@ section 2.1).
 12.4 Power and timing figures
 -----------------------------
 
-The figures of release 1.4 are given by its recorded sign-off run and
-will be added here from it. The figures below are not those of release
-1.4. The baseline of release 1.4, release 1.3's RTL laid out at 6.667 ns
-(layout run 41, sign-off run base150), drew 66.794 mW in the workload
-window at 150 MHz. It missed setup at 6 FFE endpoints in func and bist at
-the slow corner, by 0.056 ns at worst, which the FFE change of release 1.4
-answers, and met hold at every corner (+0.056 ns at the fast corner).
-Release 1.3 drew 69.087 mW in its recorded run, measured at 133 MHz.
+The figures below come from the recorded sign-off run of release 1.4
+(layout run 49) and hold for both grades unless a grade is named.
+
+.. list-table:: Figures of release 1.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3
+   * - Power in the workload window
+     - 67.65 mW at 150 MHz
+     - 69.087 mW at 133 MHz
+   * - Worst setup slack, slow corner
+     - +0.182 ns at 6.667 ns
+     - +0.296 ns at 7.519 ns
+   * - Worst hold slack, fast corner
+     - +0.061 ns
+     - +0.061 ns
+   * - Static drop at the workload, VDD and VSS
+     - 0.902% and 0.703%
+     - 0.896% and 0.746%
+   * - Core clock insertion to registers, slow corner
+     - 1.945 to 2.258 ns
+     - 2.102 to 2.695 ns
+
+Power at 133 MHz was not measured on release 1.4; the workload window
+runs at 150 MHz only. The per-corner timing views of the hand-off are
+written with core_clk at 6.667 ns, and an integrator who clocks the
+133 MHz grade can time against them unchanged.
+

@@ -529,6 +529,87 @@ FB_TAPS = 128.
      - 0
      - 0
      - 700,190
+   * - 41
+     - release 1.3's RTL and settings at 6.667 ns, baseline of release 1.4
+     - GDS
+     - -0.056
+     - -0.143
+     - +0.056
+     - -
+     - -
+     - 701,696
+   * - 42
+     - FFE products added in pairs
+     - GDS
+     - -0.050
+     - -0.092
+     - +0.055
+     - -
+     - -
+     - 701,340
+   * - 43
+     - data slew limit of 0.7 ns in the repairs
+     - GDS
+     - +0.033
+     - 0
+     - +0.063
+     - -
+     - -
+     - 720,220
+   * - 44
+     - skew on purpose in the tree, the same tree as run 43; stopped
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 45
+     - Kalman gradient term registered at tau 19
+     - GDS
+     - +0.232
+     - 0
+     - +0.058
+     - -
+     - -
+     - 763,376
+   * - 46
+     - skew bounded to 0.25 ns in the tree; stopped
+     - tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 47
+     - ECO of run 45 with sizing at 0.15 ns, sizing taken back
+     - ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 48
+     - setup repair behind the tree on failing paths only
+     - GDS
+     - +0.182
+     - 0
+     - +0.061
+     - -
+     - -
+     - 728,140
+   * - 49
+     - ECO sizing margin 0.42 ns, release 1.4
+     - GDS
+     - +0.182
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 728,140
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
@@ -536,7 +617,7 @@ sym_clk in front of channel FF gave 938; none was kept. Runs 23 and 24
 were trials of the repair margins and corners that were not kept. Run
 33 is the state of the flow, and run 34 is release 1.2, an ECO on it. From run 26 on, WNS and hold are the ECO
 stage's own figures over all modes and both corners (run 27: the
-sign-off run's func slow setup), with the layout tool's extraction. Runs 34a to 34 give the sign-off command's func slow setup and fast hold of quick runs on the ECO's layout (run 34: its recorded run), and the DRC column the sign-off drc check. Runs 35 to 40 are release 1.3's, with the sign-off command's func slow setup, fast hold and cell area of quick runs on each final layout (run 40: its recorded run); their overflow was read on runs 39 and 40 alone, and their DRC column is the sign-off routing check.
+sign-off run's func slow setup), with the layout tool's extraction. Runs 34a to 34 give the sign-off command's func slow setup and fast hold of quick runs on the ECO's layout (run 34: its recorded run), and the DRC column the sign-off drc check. Runs 35 to 40 are release 1.3's, with the sign-off command's func slow setup, fast hold and cell area of quick runs on each final layout (run 40: its recorded run); their overflow was read on runs 39 and 40 alone, and their DRC column is the sign-off routing check. Runs 41 to 49 are release 1.4's, read in the same way (run 49: its recorded run; overflow read on run 49 alone); runs 44, 46 and 47 were trials that stopped before a sign-off run.
 
 The runs that decided something have a record of their own:
 ``r01_first_placement.rst`` (setup repair), ``r02_congestion.rst``
@@ -555,7 +636,13 @@ spare cells, the register file's regions, the ECO margins and the DRC
 time) and ``r12_eco.rst`` (runs 34a to 34, release 1.2: the change of
 function in metal alone, its held route and its sign-off) and
 ``r13_recovery.rst`` (runs 35 to 40, release 1.3: the baseline, clock
-gating, hold repair, the macro advance, sizing and the recorded run).
+gating, hold repair, the macro advance, sizing and the recorded run) and
+``r14_speed_grade.rst`` (runs 41 to 49, release 1.4: the 150 MHz
+baseline, the FFE and Kalman stages, the slew limit, the tree trials,
+the repair behind the tree and the recorded run), with the generated
+tables ``r14_baseline_*.rst``, ``r14_correlation.rst``,
+``r14_area_stages.rst`` and ``r13_area_stages.rst`` of the baseline and
+of run 40, and ``r14_final_*.rst`` of run 49.
 ``ir_modes.rst`` holds the power and drop per rail of each mode. ``r00_synthesis.rst`` holds the
 cell counts of the first synthesis and the choice of FB_TAPS.
 ``signoff.csv`` holds the sign-off command's recorded figures.

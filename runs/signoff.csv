@@ -2,20 +2,20 @@ name,figure,value
 mirabelle_dfe,bench_cycles_per_symbol,12
 mirabelle_dfe,bench_fs_end_ns,194077
 mirabelle_dfe,bench_fs_start_ns,116396
-mirabelle_dfe,bench_kalman_pass_cycles,8233
-mirabelle_dfe,cell_area_um2,700190
+mirabelle_dfe,bench_kalman_pass_cycles,8236
+mirabelle_dfe,cell_area_um2,728135
 mirabelle_dfe,core_area_um2,2.86774e+06
 mirabelle_dfe,die_area_um2,5.82469e+06
-mirabelle_dfe,excepted_endpoints,7330
-mirabelle_dfe,exceptions,24
-mirabelle_dfe,hold_slack_ns,0.060671
-mirabelle_dfe,max_delays_ns,107.519
-mirabelle_dfe,period_ns,7.519
-mirabelle_dfe,power_mw,69.0869
-mirabelle_dfe,setup_slack_ns,0.296242
-mirabelle_dfe,synth_cells,31123
-mirabelle_dfe,timed_endpoints,67689
-mirabelle_dfe,wire_length_um,3.56955e+06
+mirabelle_dfe,excepted_endpoints,7328
+mirabelle_dfe,exceptions,25
+mirabelle_dfe,hold_slack_ns,0.060885
+mirabelle_dfe,max_delays_ns,156.667
+mirabelle_dfe,period_ns,6.667
+mirabelle_dfe,power_mw,67.6504
+mirabelle_dfe,setup_slack_ns,0.181827
+mirabelle_dfe,synth_cells,31166
+mirabelle_dfe,timed_endpoints,68820
+mirabelle_dfe,wire_length_um,3.45754e+06
 mirabelle_dfe_rev2,bench_cycles_per_symbol,12
 mirabelle_dfe_rev2,bench_fs_end_ns,194077
 mirabelle_dfe_rev2,bench_fs_start_ns,116396
