@@ -576,8 +576,9 @@ is the run of make signoff with --record on its final layout.
      - The maximum transition of data nets (0.7 ns) is a setting of the
        layout's repairs alone and stays out of the mode files that
        sign-off reads.
-     - The electrical check of the recorded run of release 1.4, and the
-       correlation table of its layout with no data net near 1 ns.
+     - The electrical check of the recorded run of release 1.4 (37 of
+       37 items), and the correlation table of its layout (run 49),
+       with no data slew above 0.35 ns on the 100 worst ends.
    * - S2
      - With every bound following the period, the reset path of scan
        capture fails: rst_n to u_spi_regs.cfg_tap_en[95]/RESET_B has
@@ -589,7 +590,7 @@ is the run of make signoff with --record on its final layout.
        clock, because the tester moves rst_n on a scan clock edge and
        captures one scan clock later (specification 3.1).
      - scan_capture setup in base150, worst +0.418 ns at the slow
-       corner, and in the recorded run of release 1.4.
+       corner, and in the recorded run of release 1.4, +1.004 ns.
    * - S3
      - The gradient lanes have room for two more stages, not for a
        rotation. At a segment boundary the last FFE update (tap 63) is
@@ -602,7 +603,8 @@ is the run of make signoff with --record on its final layout.
        later out of the cycles that the pass leaves spare below 9,984
        (specification 5.5). Release 1.4 adds no lane stage.
      - The bench's segment-boundary runs (gradients, workload) on the RTL
-       and the netlists, and the figure bench_kalman_pass_cycles.
+       and the netlists, and the figure bench_kalman_pass_cycles (8,236)
+       in the recorded run of release 1.4.
    * - S4
      - The power goal allowed more than the drop goal does. The drop
        scales with the current of the core rails. Release 1.3 has 0.746%
@@ -610,8 +612,8 @@ is the run of make signoff with --record on its final layout.
        pads), so 0.82% allows about 71.1 mW there, 75.5 mW in all.
      - low
      - The power goal is 75.5 mW at 150 MHz.
-     - Goal power_mw and make check-recovery in the recorded run of
-       release 1.4.
+     - Goal power_mw (67.65 mW) and make check-recovery (0.902% and
+       0.703%) in the recorded run of release 1.4.
    * - S5
      - The benches did not follow the period. Sign-off appends
        +period_ns last to each of the bench's twelve runs and the
