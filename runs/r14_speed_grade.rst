@@ -337,6 +337,22 @@ about 31,000 um2 that the 52% rule allows before the core side grows
 are used; the side stays the macro row's 1693.44 um (52% side
 1680.5 um) and the die 2413.44 um.
 
+The release commit is 0189b9e. make signoff SIGNOFF_FLAGS=--release on a
+clean checkout of it with an empty build folder rebuilt run 49 in 333 s
+to the same final DEF (4196c69289d9) and gave SIGNOFF PASS in 1,252 s,
+with the extra DRC rules left out as a release does (drc 992 s); all 13
+steps passed in 1,664 s and doc/generated came out equal to the
+committed tables.
+
+.. code-block:: none
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       16 of 16 items passed, 255 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mirabelle_dfe: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff: 1664 s, logs in build/flow/steps/signoff
+   13 passed, 0 failed
+
 5 Not done or not checked
 =========================
 
