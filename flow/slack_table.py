@@ -11,9 +11,8 @@ import re
 import sys
 
 from rst_table import list_table
+from signoff_run import MODES, corner_folders
 
-MODES = ["func", "bist", "scan_shift", "scan_capture"]
-CORNERS = ["slow", "typ", "fast"]
 
 # Field counts of each line kind of sta.tsv, as (least, most); None
 # means any count from the least
@@ -149,18 +148,8 @@ def unit_of(end, is_port):
 
 
 def run_folders(timing):
-    folders = {}
-    for mode in MODES:
-        try:
-            found = os.listdir(os.path.join(timing, mode))
-        except OSError as error:
-            fail(f"{timing}/{mode}: {error.strerror}")
-        for corner in CORNERS:
-            matches = [name for name in found if name.split("_")[0] == corner]
-            if len(matches) != 1:
-                fail(f"{timing}/{mode}: expected one {corner} corner folder, found {matches}")
-            folders[(mode, corner)] = os.path.join(timing, mode, matches[0], "sta.tsv")
-    return folders
+    return {(mode, corner): os.path.join(timing, mode, name, "sta.tsv")
+            for (mode, corner), name in corner_folders(timing, fail).items()}
 
 
 def layout_of(run_folder):

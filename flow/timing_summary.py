@@ -10,6 +10,7 @@ import re
 import sys
 
 from rst_table import list_table
+from signoff_run import CORNERS, MODES, corner_folders
 
 
 def fail(message):
@@ -20,9 +21,6 @@ parser = argparse.ArgumentParser(description="Timing tables of a sign-off run fo
 parser.add_argument("run_folder", help="folder of one sign-off run (report.json, timing/)")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
-
-modes = ["func", "bist", "scan_shift", "scan_capture"]
-corner_names = ["slow", "typ", "fast"]
 
 # ======================================================================
 # Run
@@ -38,17 +36,7 @@ layouts = [f"{path} (SHA-256 {digest[:12]})" for path, digest in sorted(report.g
            if path.endswith(".def")]
 
 timing = os.path.join(args.run_folder, "timing")
-folders = {}
-for mode in modes:
-    try:
-        found = os.listdir(os.path.join(timing, mode))
-    except OSError as error:
-        fail(f"{timing}/{mode}: {error.strerror}")
-    for corner in corner_names:
-        matches = [name for name in found if name.split("_")[0] == corner]
-        if len(matches) != 1:
-            fail(f"{timing}/{mode}: expected one {corner} corner folder, found {matches}")
-        folders[(mode, corner)] = matches[0]
+folders = corner_folders(timing, fail)
 
 # ======================================================================
 # Port groups
@@ -57,7 +45,7 @@ for mode in modes:
 sample_inputs = [f"smp_data[{bit}]" for bit in range(10)] + ["smp_valid", "smp_seg_sync", "smp_fld_sync"]
 symbol_outputs = [f"out_soft[{bit}]" for bit in range(10)] + [f"out_dec[{bit}]" for bit in range(3)] \
     + ["out_valid", "out_seg_sync", "out_fld_sync"]
-all_modes = modes
+all_modes = MODES
 scan_modes = ["scan_shift", "scan_capture"]
 port_groups = [
     ("smp_* samples", "input", sample_inputs, ["func", "bist"]),
@@ -159,8 +147,8 @@ out = [
     "",
 ]
 body = []
-for mode in modes:
-    for corner in corner_names:
+for mode in MODES:
+    for corner in CORNERS:
         result = results[(mode, corner)]
         body.append([mode, folders[(mode, corner)], number(result["worst"]["max"][0]),
                      f"{result['negative']['max']:.3f}", number(result["worst"]["min"][0]),
@@ -171,8 +159,8 @@ out += list_table("Worst slack and TNS", [14, 18, 12, 12, 12, 12],
 out.append("The worst setup and hold path of each mode and corner runs between the points below.")
 out.append("")
 body = []
-for mode in modes:
-    for corner in corner_names:
+for mode in MODES:
+    for corner in CORNERS:
         for side, check in (("max", "setup"), ("min", "hold")):
             slack, start, end = results[(mode, corner)]["worst"][side]
             body.append([mode, corner, check, number(slack), point(start), point(end)])
@@ -207,7 +195,7 @@ for label, direction, ports, group_modes in port_groups:
     for mode in group_modes:
         row = [label, mode, budget(ports, mode)]
         for side in ("max", "min"):
-            for corner in corner_names:
+            for corner in CORNERS:
                 values = [results[(mode, corner)]["ports"].get((port, side)) for port in ports]
                 values = [value for value in values if value is not None]
                 row.append(number(min(values)) if values else "-")
@@ -219,4 +207,4 @@ out += list_table("Port budget margins (ns)", [22, 11, 17, 7, 7, 7, 7, 7, 7],
 os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
 with open(args.out, "w") as table:
     table.write("\n".join(out))
-print(f"timing_summary: {len(modes)} modes at {len(corner_names)} corners from {args.run_folder}")
+print(f"timing_summary: {len(MODES)} modes at {len(CORNERS)} corners from {args.run_folder}")
