@@ -180,8 +180,12 @@ u_pad_vdd_n1). The layout flow places the pads by these names.
 The outputs follow the input stream by a latency that depends on the FIFO
 fill and the phase of the two clocks, between 3 and 5 sym_clk periods. It is
 counted from the sym_clk edge that captures a sample to the edge that
-launches its output entry. Output entries keep the order and the number of
-the input symbols that the FIFO accepted.
+launches its output entry. While core_clk runs at a grade's frequency (133
+or 150 MHz), output entries keep the order and the number of the input
+symbols that the FIFO accepted, and DROPPED counts the words it refused.
+After a spell with core_clk below that frequency, the input FIFO can hold a
+backlog, which overflows the output FIFO as it drains. The entries lost there
+are not counted (specification, section 6.4).
 
 2 SPI
 =====

@@ -1084,6 +1084,17 @@ sym_clk edge that follows the release of rst_n is already offered and
 counted. After a reset, DROPPED therefore equals the number of words driven
 from that edge up to the first accepted segment sync.
 
+DROPPED and the number of output entries are exact while core_clk runs at
+a grade's frequency (133 or 150 MHz). The core reads one word per 12-cycle
+slot, and the input FIFO builds a backlog only when 12 core cycles last
+longer than a symbol, that is with core_clk below 129.1 MHz. When the clock
+returns to a grade's frequency, the core drains the backlog at one word per
+12 cycles (80 ns at 150 MHz), while the output FIFO is read once per sym_clk
+period (92.92 ns). The backlog therefore moves into the output FIFO and can
+overflow it. A write into a full output FIFO is dropped with no count and
+no event, so the lost entries are missing from the outputs and are not
+counted in DROPPED.
+
 6.5 Spare cells
 ---------------
 
