@@ -261,17 +261,17 @@ and the values of release 1.1 are given where they differ.
      - Q0
      - RW
      - 0x0010
-     - process noise of the coefficient
+     - process noise of the coefficient, unsigned
    * - 0x04
      - Q1
      - RW
      - 0x0001
-     - process noise of the drift rate
+     - process noise of the drift rate, unsigned
    * - 0x05
      - RMEAS
      - RW
      - 0x0100
-     - measurement noise
+     - measurement noise, unsigned
    * - 0x06
      - LOCK_THR
      - RW
