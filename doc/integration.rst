@@ -90,9 +90,11 @@ specification, section 3.2, and of the interface description, section 1.
 #. rst_n is released. Each clock domain leaves reset through its own
    two-stage synchronizer, and the sym_clk domain does so up to three
    sym_clk periods after the core.
-#. The core initializes the macros for 260 core cycles (1.7 us at
-   150 MHz, 2.0 us at 133 MHz) and then sets STATUS.INIT_DONE. SPI frames are ignored until then, and a frame
-   whose spi_cs_n falls before INIT_DONE is ignored as a whole.
+#. The core initializes the macros and sets STATUS.INIT_DONE at the
+   259th or 260th rising edge of core_clk after rst_n rises at the pad
+   (1.7 us at 150 MHz, 2.0 us at 133 MHz). SPI frames are ignored until
+   then, and a frame whose spi_cs_n falls before INIT_DONE is ignored as a
+   whole.
 #. The registers are set over SPI.
 #. The first smp_seg_sync after INIT_DONE has reached the sym_clk domain
    opens the input FIFO. Samples offered before it are dropped and

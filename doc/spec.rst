@@ -498,9 +498,10 @@ the TAP also resets when TMS is held high for five tck edges.
        synchronizers
      - all core_clk and sym_clk registers, both FIFOs, the SPI registers
        (to their reset values), BIST results
-     - the core initializes the macros for 260 cycles, then sets INIT_DONE;
-       the input FIFO opens at the first smp_seg_sync after INIT_DONE has
-       reached the sym_clk domain
+     - the core initializes the macros and sets INIT_DONE at the 259th or
+       260th rising edge of core_clk after rst_n rises at the pad, of which
+       the reset synchronizer takes two or three; the input FIFO opens at
+       the first smp_seg_sync after INIT_DONE has reached the sym_clk domain
    * - trst_n
      - one tck period, or 100 ns with tck stopped
      - the TAP controller, the instruction register (to IDCODE) and its data

@@ -351,9 +351,9 @@ table below.
      - Set test_mode high, release trst_n and reset the core with rst_n
        as the specification gives in section 3.2.
    * - 2
-     - Wait until the core has initialized (STATUS.INIT_DONE, 260 core
-       cycles after the reset), so that the march does not meet the
-       initialization writes.
+     - Wait until the core has initialized (STATUS.INIT_DONE, set at the
+       259th or 260th rising edge of core_clk after rst_n rises at the
+       pad), so that the march does not meet the initialization writes.
    * - 3
      - Load BIST_RUN. The march starts at its Update-IR.
    * - 4
@@ -512,7 +512,8 @@ is the length of the longest chain.
      - Clocks
      - Time
    * - rst_n low and core initialization
-     - 400 ns and 260 core_clk cycles
+     - 400 ns, then at most 260 core_clk cycles from the rise of rst_n at
+       the pad
      - 2.4 us
    * - Load BIST_RUN from Run-Test/Idle
      - 10 tck
