@@ -506,7 +506,9 @@ the TAP also resets when TMS is held high for five tck edges.
      - one tck period, or 100 ns with tck stopped
      - the TAP controller, the instruction register (to IDCODE) and its data
        registers
-     - the TAP is in Test-Logic-Reset; scan mode and BIST requests drop
+     - the TAP is in Test-Logic-Reset; scan mode and BIST requests drop, a
+       march that runs goes on to its end, and the core holds its status
+       (DONE and the result) until rst_n or the next run
 
 rst_n alone leaves the TAP as it is. While the TAP holds SCAN_MODE with
 test_mode high the chip is in scan mode whatever rst_n does. trst_n alone
@@ -1054,7 +1056,8 @@ after it is idle, and bist_en rises at its end. The first failing
 compare of each macro sets its fail bit and holds its port and address. When
 the march ends, mbist shifts the 13 result registers into its status
 register and sets done. The status format is in the interface description.
-The macros' contents are lost, so the core must be reset after BIST.
+The macros' contents are lost, so the core must be reset before functional
+use after BIST.
 
 bist_en rises once, after the cycle that clears the result registers, and
 stays high until reset, so that functional requests cannot reach the macros
@@ -1062,9 +1065,16 @@ after the march. A core reset lowers it at once, so a reset during a march
 can break the idle rule of the macros. The core initializes every macro
 after reset (table of section 3.2), so no word of that cycle is read before
 it is written again. The change of bist_port between the two marches also has an
-idle cycle on each side. A rising edge of the request after done starts a
-new run. A request that is already high when the core leaves reset starts
-none, because the core must be reset after every run.
+idle cycle on each side.
+
+A rising edge of the request after done starts a new run without a core
+reset. At its start done falls and the result registers are cleared. A
+rising edge while a march runs is ignored, and done rises at the end of the
+first run. trst_n during a march drops the request, but the march runs to
+its end. The status is held in the core, with done set and the result of
+the march, until rst_n or the next run. Both registers of the request
+synchronizer reset to 1, so that a request that is still high when the core
+leaves reset does not start a run over the reset.
 
 The bist mode is timed with core_clk at 6.667 ns, and the march runs at
 the core clock of either grade. Its static drop was estimated from

@@ -368,7 +368,11 @@ table below.
      - Reset the core with rst_n before functional use, because the march
        overwrites every macro.
 
-A second run needs a core reset and a new Update-IR of BIST_RUN.
+A new Update-IR of BIST_RUN starts a second run without a core reset,
+whether another instruction was loaded in between or BIST_RUN is loaded
+again while it is current. DONE falls at the start and rises again after
+the run time of section 4.3, with the result of the new run alone. The
+core reset of step 7 is needed before functional use after BIST.
 
 4.2 Status
 ----------
