@@ -214,11 +214,17 @@ A frame is 24 clocks with spi_cs_n low: a header byte and a 16-bit data word.
      - write data (mosi) or read data (miso)
 
 For a read, spi_miso carries bit 15 of the register from the eighth falling
-edge of spi_sclk, and each later bit from the following falling edge, within
-60 ns of that edge. The read value is captured at the eighth rising edge, at
-most four core cycles after it because of the synchronizers (30 ns at
-133 MHz, 27 ns at 150 MHz). A
-write takes effect within 60 ns after the 24th rising edge. A frame that ends
+edge of spi_sclk, and each later bit from the following falling edge.
+spi_miso changes at most three core cycles after the falling edge (two
+synchronizer stages and the output register), and the timing constraints
+bound the path from that register to the pad by one core period. The delay
+is therefore at most four core periods (30.1 ns at 133 MHz, 26.7 ns at
+150 MHz), and each bit is valid within 35 ns of its falling edge at the pad
+at both grades. This leaves a master at 10 MHz 15 ns of setup before the
+next rising edge, 50 ns after the falling one. The read value is captured
+at the eighth rising edge, at most four core cycles after it because of the
+synchronizers. A write takes effect within 60 ns after the 24th rising
+edge. A frame that ends
 early, before its 24th rising edge, has no effect; a read of an unused
 address returns zero, and a write to it or to a read-only register is
 ignored. Frames received while rst_n is low or the core is initializing are
