@@ -220,8 +220,10 @@ value to the range of their width or bounds.
 --------------------
 
 In a field-sync segment, with CTRL.TRAIN set, the symbols below are known and
-their codes t(i) replace the slicer decision. The binary levels are +5
-(code 6) and -5 (code 1). A bit of value 1 is sent as +5.
+their codes t(i) replace the slicer decision. They are the field-sync symbols
+of the ATSC Digital Television Standard, Part 2, RF/Transmission System
+Characteristics (A/53 Part 2), section Data Field Sync. The binary levels
+are +5 (code 6) and -5 (code 1). A bit of value 1 is sent as +5.
 
 .. list-table:: Known symbols of the field-sync segment
    :header-rows: 1
@@ -246,17 +248,19 @@ their codes t(i) replace the slicer decision. The binary levels are +5
      - G6
    * - 704 to 727
      - VSB mode
-     - 0000 1111 0101 1010 0101 1010 (first bit first)
+     - 0000 1010 0101 1111 0101 1010 (first bit first)
    * - 728 to 831
      - Reserved and precode
      - unknown: slicer decisions are used
 
-G9 is a 9-bit Fibonacci shift register s(8..0), preloaded with 010000000
-(s8 first). Each symbol outputs s8 and then shifts left, with the new s0 equal
-to s8 xor s6 xor s5 xor s3 xor s2 xor s0 (the polynomial
-x^9 + x^7 + x^6 + x^4 + x^3 + x + 1). G6 is a 6-bit register s(5..0), preloaded
-with 100111 at the start of each PN63, which outputs s5 and takes
-s5 xor s0 as its new s0 (x^6 + x + 1).
+G9 gives the bits o(0) to o(510) of PN511 in that order. It starts from
+o(0) to o(8) = 0, 0, 0, 0, 0, 0, 0, 1, 0, and each later bit is
+o(n + 9) = o(n + 7) xor o(n + 6) xor o(n + 4) xor o(n + 3) xor o(n + 1) xor o(n),
+so PN511 begins 0000000 1 0111111111 0010101 0101110. G6 gives PN63 in the
+same way from o(0) to o(5) = 1, 1, 1, 0, 0, 1 with o(n + 6) = o(n + 1) xor o(n),
+so each PN63 begins 111001 001011 011101 100110. In the RTL each generator
+is a shift register that holds the next nine (six) bits, outputs the oldest
+and appends the new one. G6 restarts at index 515, 578 and 641.
 
 The polarity flag is 0 after reset. Over the second PN63 of every field-sync
 segment, whether CTRL.TRAIN is set or not, the tracker of the polarity sums

@@ -132,7 +132,7 @@ CODE_PLUS5 = 6
 CODE_MINUS5 = 1
 
 SYNC_BITS = [1, 0, 0, 1]
-VSB_MODE_BITS = [int(bit) for bit in "000011110101101001011010"]
+VSB_MODE_BITS = [int(bit) for bit in "000010100101111101011010"]
 
 PN511_START = 4
 PN63_START = (515, 578, 641)
@@ -141,23 +141,19 @@ KNOWN_END = 728
 
 
 def g9_bits():
-    register = [0, 1, 0, 0, 0, 0, 0, 0, 0]   # s8 first
-    bits = []
-    for _ in range(511):
-        s8, s7, s6, s5, s4, s3, s2, s1, s0 = register
-        bits.append(s8)
-        feedback = s8 ^ s6 ^ s5 ^ s3 ^ s2 ^ s0
-        register = register[1:] + [feedback]
+    bits = [0, 0, 0, 0, 0, 0, 0, 1, 0]
+    while len(bits) < 511:
+        n = len(bits) - 9
+        bits.append(bits[n + 7] ^ bits[n + 6] ^ bits[n + 4] ^ bits[n + 3]
+                    ^ bits[n + 1] ^ bits[n])
     return bits
 
 
 def g6_bits():
-    register = [1, 0, 0, 1, 1, 1]   # s5 first
-    bits = []
-    for _ in range(63):
-        s5, s4, s3, s2, s1, s0 = register
-        bits.append(s5)
-        register = register[1:] + [s5 ^ s0]
+    bits = [1, 1, 1, 0, 0, 1]
+    while len(bits) < 63:
+        n = len(bits) - 6
+        bits.append(bits[n + 1] ^ bits[n])
     return bits
 
 

@@ -79,9 +79,9 @@ module slicer (
     // Training symbols
     // ------------------------------------------------------------------
 
-    localparam logic [8:0]  G9_SEED  = 9'b010000000;
-    localparam logic [5:0]  G6_SEED  = 6'b100111;
-    localparam logic [31:0] VSB_MODE = {24'b0000_1111_0101_1010_0101_1010, 8'd0};
+    localparam logic [8:0]  G9_SEED  = 9'b000000010;
+    localparam logic [5:0]  G6_SEED  = 6'b111001;
+    localparam logic [31:0] VSB_MODE = {24'b0000_1010_0101_1111_0101_1010, 8'd0};
 
     logic [8:0] g9;
     logic [5:0] g6;
@@ -149,9 +149,9 @@ module slicer (
         pol_first  <= (sym_idx == 10'd578);
         pol_last   <= (sym_idx == 10'd640);
         pol_weight <= g6_now[5];
-        g9         <= {g9_now[7:0], g9_now[8] ^ g9_now[6] ^ g9_now[5] ^ g9_now[3]
-                                  ^ g9_now[2] ^ g9_now[0]};
-        g6         <= {g6_now[4:0], g6_now[5] ^ g6_now[0]};
+        g9         <= {g9_now[7:0], g9_now[8] ^ g9_now[7] ^ g9_now[5] ^ g9_now[4]
+                                  ^ g9_now[2] ^ g9_now[1]};
+        g6         <= {g6_now[4:0], g6_now[5] ^ g6_now[4]};
     end
 
     // ------------------------------------------------------------------
