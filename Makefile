@@ -294,7 +294,7 @@ antenna-strict: $(RESULT)/6_final.gds
 # release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANES := "signoff-run" \
-                 "antenna-strict check-keepout check-layers check-read-registers check-spares" \
+                 "antenna-strict check-keepout check-layers check-read-registers check-spares check-tracking" \
                  "signoff-scan signoff-netsim handoff ir-modes"
 SIGNOFF_AFTER := handoff-docs power-table check-recovery
 SIGNOFF_STEPS := $(subst ",,$(SIGNOFF_LANES)) $(SIGNOFF_AFTER)
@@ -368,6 +368,14 @@ check-layers: $(RESULT)/6_final.gds
 	python3 flow/check_layers.py $(RESULT)/6_final.def $(PLATFORM_DIR)/lef/sg13g2_tech.lef Metal5 \
 	    | tee $(REPORT)/check_layers.txt
 	@grep -q "^Layers: PASS" $(REPORT)/check_layers.txt
+
+# The model keeps every decision of the clean and echo streams right and
+# the fading stream within the reset coefficients' errors, with lock held,
+# over 64 segments at both feedback lengths
+check-tracking:
+	@mkdir -p $(REPORT)
+	python3 model/check_tracking.py --jobs $(THREADS) | tee $(REPORT)/check_tracking.txt
+	@grep -q "^Tracking: PASS" $(REPORT)/check_tracking.txt
 
 timing-route: $(REPORT)/timing_route/summary.txt
 
@@ -469,7 +477,7 @@ ci-flow:
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 # Each step of ci runs even when an earlier one failed, and counts once
-CI_STEPS := ci-signoff sram-compare ci-place early equivalence ci-scan ci-netsim
+CI_STEPS := ci-signoff sram-compare check-tracking ci-place early equivalence ci-scan ci-netsim
 
 ci:
 	$(call count_steps,ci,$(CI_STEPS))

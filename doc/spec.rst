@@ -363,10 +363,10 @@ All values are integers. sat16 and sat16u limit to the signed and unsigned
 .. code-block:: text
 
    predict    c1   = sat16(c + r)
-              r1   = r
+              r1   = r >>> 1
               P00m = sat16u(P00 + 2 * P01 + P11 + Q0)
-              P01m = sat16(P01 + P11)
-              P11m = sat16u(P11 + Q1)
+              P01m = sat16(P01 + P11) >>> 1
+              P11m = sat16u((P11 >>> 2) + Q1)
    measure    z    = sat16(c_app - (g >>> STEP))          STEP_FF or STEP_FB
               nu   = sat17(z - c1)
    gain       Sd   = P00m + RMEAS                         17 bits, unsigned
@@ -378,12 +378,26 @@ All values are integers. sat16 and sat16u limit to the signed and unsigned
               P00  = sat16u(P00m - ((K0 * P00m) >>> 15))
               P01  = sat16(P01m - ((K0 * P01m) >>> 15))
               P11  = sat16u(P11m - ((K1 * P01m) >>> 15))
-   output     c_out = sat16(c2 + 2 * r2)
+   output     c_out = sat16(c2 + r2 + (r2 >>> 1))
 
 The state after the pass is the estimate for segment s; c_out is the
 prediction for segment s + 2, in which it becomes active. After reset each
-tap starts with c equal to its reset coefficient (2.5), r = 0, P00 = 4096,
-P01 = 0 and P11 = 64.
+tap starts with c equal to its reset coefficient (2.5), r = 0, P00 = 0,
+P01 = 0 and P11 = 0.
+
+The drift rate halves from one segment to the next, so the state model is
+c(s + 1) = c(s) + r(s) and r(s + 1) = r(s) / 2 plus the drift noise Q1, and
+the prediction two segments ahead adds r2 + r2 / 2. A drift that did not
+decay would integrate the measurement noise wherever a segment's totals
+carry no information. Such directions exist at every channel: f(16 + j)
+and b(j) multiply the same decisions once the reset equalizer is in place,
+and z is measured around the applied coefficient, which holds the drift's
+own prediction. The covariance starts at zero because the reset
+coefficients are a good start, so the first gain is Q0 / (Q0 + RMEAS)
+(0.06 at the reset settings) and rises to its steady value over about ten
+passes (K0 = 0.229 at the reset settings, with P00 = 59 and P11 = 1). The first passes then move
+the taps little, although the first segment begins with 16 symbols whose
+main-tap samples are the sample line's reset zeros.
 
 The kstate word holds c in bits 15 to 0 and r in bits 31 to 16. The kcov word
 holds P00, P01 and P11 in bits 15 to 0, 31 to 16 and 47 to 32. Both are
@@ -890,7 +904,7 @@ tap takes 36 cycles, tau = 0 to 35, and the next tap follows at once, so
    * - 0
      - kstate and kcov read
    * - 2
-     - P01m from the shared adder, P00m from its own adder
+     - P01m from the shared adder, halved by wiring; P00m from its own adder
    * - 3
      - Sd = P00m + RMEAS; dividers loaded with P00m, abs(P01m) and Sd
    * - 4
@@ -898,7 +912,7 @@ tap takes 36 cycles, tau = 0 to 35, and the next tap follows at once, so
    * - 5
      - gradient word cleared through port B; c1
    * - 6
-     - P11m
+     - P11m, from P11 quartered by wiring
    * - 4 to 18
      - 15 quotient bits of K0 and K1, side by side
    * - 19
@@ -913,9 +927,10 @@ tap takes 36 cycles, tau = 0 to 35, and the next tap follows at once, so
      - five products, each in two multiplier passes (low nine bits, then
        high eight bits of the second operand)
    * - 23, 25, 27, 29, 31
-     - P00, P01, P11, c2 and r2
+     - P00, P01, P11, c2 and r2 (from r halved by wiring)
    * - 32
-     - c_out, or zero for a disabled tap; shadow write requested
+     - c_out from c2 and r2 + r2 / 2, which an adder of its own forms, or
+       zero for a disabled tap; shadow write requested
    * - 33
      - kstate and kcov written
 
@@ -1535,7 +1550,7 @@ the decision error rate is about 0.1%.
    * - tracker
      - four segments of the workload channel with a large drift variance
        (Q1 0x0040) and a small RMEAS (0x0020)
-     - gain divider over its range, K1 from 498 to 20,128
+     - gain divider, K1 from 0 to 8,525
 
 The testbench runs with core_clk at 6.667 ns, apart from its gradients
 run, which streams the whole workload case at 7.519 ns. That run covers
@@ -1551,21 +1566,21 @@ not listed keep their reset values.
    * - Case
      - Register writes
    * - workload
-     - RMEAS 0x8000, LOCK_THR 0x1C00, DBG_TAP 68
+     - LOCK_THR 0x1F00, DBG_TAP 68
    * - step
      - STEP 0x1F0C, Q0 0x4000, RMEAS 0x1000, DBG_TAP 21
    * - syncfault
-     - RMEAS 0x8000, DBG_TAP 68
+     - DBG_TAP 68
    * - invalid
-     - RMEAS 0x8000, TAP_EN0 0xFFF0, TAP_EN4 0xFFEF, TAP_EN6 0xFF00, DBG_TAP 68
+     - TAP_EN0 0xFFF0, TAP_EN4 0xFFEF, TAP_EN6 0xFF00, DBG_TAP 68
    * - tracker
      - STEP 0x0A0E, Q1 0x0040, RMEAS 0x0020, DBG_TAP 68
 
-With the reset value of RMEAS the tracker gain is near 1, and the measurement
-noise of the FBE taps, each of which gets only 60 or 61 products a segment,
-raises the MSE instead of lowering it. The fading cases therefore set RMEAS to
-0x8000. LOCK_THR of the workload lies between the reset MSE and the MSE of
-segments 2 and 3, so lock is set at the last boundary. The step case needs a
+The fading cases run the tracker at its reset settings. LOCK_THR of the
+workload lies between the MSE of segments 0 and 1 and that of segments 2 and
+3, so lock is set at the last boundary. The drift rate cannot give K1 above
+one half, because P01m is at most half of P01 + P11 while Sd holds
+P00 + 2 P01 + P11, so the tracker case reaches K1 = 8,525 at most. The step case needs a
 gain near 0.8, which stays stable only with few adapted taps. It freezes the
 FBE with a gradient shift of 31, and the echo is followed by f(21) alone.
 
@@ -1661,3 +1676,41 @@ reference of release 1.4 alone.
    * - IDCODE 0x4DFE0001, version 4
      - A new mask set needs its own scan patterns, which the tester picks
        by IDCODE.
+
+9.5 Tracking streams
+--------------------
+
+The cases above run four to eight segments, too short to show whether the
+tracker holds the decisions over a field. Four longer streams run 68
+segments each, and every decision from segment 4 on is compared with the
+symbol sent. model/track_streams.py defines them, model/check_tracking.py
+runs the model on each at K = 164 and K = 192 from several seeds (make
+check-tracking), and model/make_cases.py writes three of them for the RTL
+testbench as tests/cases/NAME/ with stream.hex, config.hex and sent.hex,
+the code sent for each accepted symbol.
+
+.. list-table:: Tracking streams
+   :header-rows: 1
+
+   * - Stream
+     - Channel and settings
+     - Pass when, from segment 4 on
+   * - track_clean
+     - no echo, noise 0.5 rms, a field-sync segment every fourth segment,
+       reset settings
+     - no wrong decision; lock set and held
+   * - track_echo
+     - post-echo 0.1 three symbols late, noise 1.0, otherwise as
+       track_clean
+     - no wrong decision; lock set and held
+   * - track_field
+     - as track_clean with one field-sync segment, the first
+     - no wrong decision; lock set and held
+   * - track_fading
+     - the fading channel above, field sync in segment 1, the workload's
+       settings
+     - at most 8 wrong decisions in a segment (the reset coefficients make
+       up to 5); lock set and held
+   * - track_fading_slow
+     - as track_fading with RMEAS 0x8000 and LOCK_THR 0x1C00
+     - as track_fading

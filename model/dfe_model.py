@@ -339,21 +339,21 @@ class KalmanState:
     def __init__(self, taps):
         self.c = [reset_coefficient(t) for t in range(taps)]
         self.r = [0] * taps
-        self.p00 = [4096] * taps
+        self.p00 = [0] * taps
         self.p01 = [0] * taps
-        self.p11 = [64] * taps
+        self.p11 = [0] * taps
 
 
 def kalman_tap(g, c_app, c, r, p00, p01, p11, step, q0, q1, rmeas):
     v = {"g": g, "c_app": c_app, "c": c, "r": r,
          "P00": p00, "P01": p01, "P11": p11}
 
-    # predict
+    # predict, with the drift rate halving each segment
     c1 = sat16(c + r)
-    r1 = r
+    r1 = r >> 1
     p00m = sat16u(p00 + 2 * p01 + p11 + q0)
-    p01m = sat16(p01 + p11)
-    p11m = sat16u(p11 + q1)
+    p01m = sat16(p01 + p11) >> 1
+    p11m = sat16u((p11 >> 2) + q1)
 
     # measure
     z = sat16(c_app - (g >> step))
@@ -371,8 +371,8 @@ def kalman_tap(g, c_app, c, r, p00, p01, p11, step, q0, q1, rmeas):
     p01_new = sat16(p01m - ((k0 * p01m) >> 15))
     p11_new = sat16u(p11m - ((k1 * p01m) >> 15))
 
-    # output
-    c_out = sat16(c2 + 2 * r2)
+    # output, two segments ahead
+    c_out = sat16(c2 + r2 + (r2 >> 1))
 
     v.update({"c1": c1, "P00m": p00m, "P01m": p01m, "P11m": p11m,
               "z": z, "nu": nu, "Sd": sd, "K0": k0, "K1": k1,

@@ -223,9 +223,11 @@ module kalman #(
     //   tau  3  Sd   = P00m + RMEAS           tau 23  P00  = sat16u(P00m - p)
     //   tau  4  |P01m| - Sd, sign only        tau 25  P01  = sat16(P01m - p)
     //   tau  5  c1   = sat16(c + r)           tau 27  P11  = sat16u(P11m - p)
-    //   tau  6  P11m = sat16u(P11 + Q1)       tau 29  c2   = sat16(c1 + p)
-    //   tau 20  z    = sat16(c_app - g')      tau 31  r2   = sat16(r + p)
-    //                                         tau 32  cout = sat16(c2 + 2 r2)
+    //   tau  6  P11m = sat16u(P11/4 + Q1)     tau 29  c2   = sat16(c1 + p)
+    //   tau 20  z    = sat16(c_app - g')      tau 31  r2   = sat16(r/2 + p)
+    //                                         tau 32  cout = sat16(c2 + 1.5 r2)
+    // The drift rate halves each segment, so P01m is halved and P11
+    // quartered, both by wiring.
     // P00m has an adder of its own, so that the divider can start in tau 4.
     localparam logic [1:0] WIDE   = 2'd0;
     localparam logic [1:0] SIGNED = 2'd1;
@@ -246,6 +248,7 @@ module kalman #(
     logic        [15:0] p11n;
     logic signed [15:0] c2;
     logic signed [15:0] r2;
+    logic signed [19:0] r2_ahead;
 
     logic signed [19:0] alu_a;
     logic signed [19:0] alu_b;
@@ -260,14 +263,14 @@ module kalman #(
             6'd3:    alu_a = 20'({1'b0, p00m});
             6'd4:    alu_a = 20'(mag1);
             6'd5:    alu_a = 20'(c_old);
-            6'd6:    alu_a = 20'({1'b0, p11_old});
+            6'd6:    alu_a = 20'(p11_old[15:2]);
             6'd20:   alu_a = 20'(c_app);
             6'd21:   alu_a = 20'(z);
             6'd23:   alu_a = 20'({1'b0, p00m});
             6'd25:   alu_a = 20'(p01m);
             6'd27:   alu_a = 20'({1'b0, p11m});
             6'd29:   alu_a = 20'(c1);
-            6'd31:   alu_a = 20'(r_old);
+            6'd31:   alu_a = 20'(r_old >>> 1);
             default: alu_a = 20'(c2);
         endcase
     end
@@ -286,7 +289,7 @@ module kalman #(
             6'd27,
             6'd29,
             6'd31:   alu_b = 20'(shifted);
-            default: alu_b = 20'(r2) <<< 1;
+            default: alu_b = r2_ahead;
         endcase
     end
 
@@ -344,7 +347,7 @@ module kalman #(
                    + 20'({1'b0, q0});
 
     always_ff @(posedge step_clk[1]) begin
-        p01m <= alu_out[15:0];
+        p01m <= $signed(alu_out[15:0]) >>> 1;
     end
 
     always_ff @(posedge step_clk[2]) begin
@@ -534,6 +537,9 @@ module kalman #(
         r2 <= alu_out[15:0];
     end
 
+    // Drift over the two segments ahead: r2 + r2 / 2
+    assign r2_ahead = 20'(r2) + 20'(r2 >>> 1);
+
     logic state_write;
     logic signed [15:0] written;
 
@@ -577,7 +583,7 @@ module kalman #(
     assign kcv_addr  = kst_addr;
     assign kst_wdata = init_phase ? {16'd0, (kst_addr == 8'd16) ? 16'd16384 : 16'd0}
                                   : {r2, c2};
-    assign kcv_wdata = init_phase ? {16'd64, 16'd0, 16'd4096} : {p11n, p01n, p00n};
+    assign kcv_wdata = init_phase ? 48'd0 : {p11n, p01n, p00n};
 
     // ==================================================================
     // Shadow half

@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_tracking.py    Long-stream tracking check of the model
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+from multiprocessing import Pool
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from dfe_model import run_stream
+from track_streams import (FADING_WRONG_LIMIT, FIRST_JUDGED, track_streams,
+                           wrong_per_segment)
+
+SEEDS = {"track_clean": (1, 2, 3), "track_echo": (1, 2, 3),
+         "track_field": (1, 2), "track_fading": (11, 12, 13),
+         "track_fading_slow": (11,)}
+FB_TAPS = (164, 192)
+
+# CTRL with TRAIN alone: the reset coefficients stay in place
+FROZEN = [(0x01, 0x0002)]
+
+
+def run_one(job):
+    name, seed, fb_taps, frozen = job
+    track = {t.name: t for t in track_streams()}[name]
+    stream = track.make(seed)
+    writes = track.writes + (FROZEN if frozen else [])
+    model = run_stream(stream.words, fb_taps, writes)
+    decisions = [entry[3] for entry in model.outputs]
+    wrong = wrong_per_segment(stream, decisions)
+    locks = [lock for lock, _ in model.segments]
+    mse = [value for _, value in model.segments]
+    return job, wrong, locks, mse
+
+
+def lock_held(locks):
+    """Set at some boundary and never cleared after it."""
+    if 1 not in locks:
+        return False, None
+    first = locks.index(1)
+    return all(locks[first:]), first
+
+
+def judge(job, wrong, locks, mse, reference):
+    name, seed, fb_taps, _ = job
+    track = {t.name: t for t in track_streams()}[name]
+    judged = wrong[FIRST_JUDGED:]
+    held, first = lock_held(locks)
+    faults = []
+    if track.exact and max(judged) > 0:
+        segment = FIRST_JUDGED + judged.index(max(judged))
+        faults.append("%d wrong decisions in segment %d" % (max(judged),
+                                                            segment))
+    if not track.exact:
+        limit = FADING_WRONG_LIMIT
+        if max(judged) > limit:
+            segment = FIRST_JUDGED + judged.index(max(judged))
+            faults.append("%d wrong decisions in segment %d, over %d"
+                          % (max(judged), segment, limit))
+    if not held:
+        faults.append("lock not set and held (lock per boundary %s)"
+                      % "".join(str(lock) for lock in locks))
+    line = ("%-12s seed %2d  K %d  wrong from segment %d: max %3d, total %5d"
+            "  lock from boundary %s  MSE last %5d, max from %d %5d"
+            % (name, seed, fb_taps, FIRST_JUDGED, max(judged), sum(judged),
+               "-" if first is None else first, mse[-1], FIRST_JUDGED,
+               max(mse[FIRST_JUDGED:])))
+    if reference is not None:
+        line += "  reset coefficients: max %d" % max(reference[FIRST_JUDGED:])
+    return line, faults
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Run the model on the long tracking streams and judge "
+                    "the decisions against the symbols sent.")
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+
+    jobs = []
+    for name, seeds in SEEDS.items():
+        for seed in seeds:
+            for fb_taps in FB_TAPS:
+                jobs.append((name, seed, fb_taps, False))
+            if name.startswith("track_fading"):
+                jobs.append((name, seed, FB_TAPS[0], True))
+
+    with Pool(args.jobs) as pool:
+        results = pool.map(run_one, jobs)
+
+    reference = {}
+    for job, wrong, _, _ in results:
+        if job[3]:
+            reference[(job[0], job[1])] = wrong
+
+    failed = 0
+    for job, wrong, locks, mse in results:
+        if job[3]:
+            continue
+        line, faults = judge(job, wrong, locks, mse,
+                             reference.get((job[0], job[1])))
+        print(line)
+        for fault in faults:
+            print("  FAIL %s seed %d K %d: %s" % (job[0], job[1], job[2],
+                                                  fault))
+        failed += bool(faults)
+
+    runs = len([job for job in jobs if not job[3]])
+    if failed:
+        print("Tracking: FAIL, %d of %d runs" % (failed, runs))
+        return 1
+    print("Tracking: PASS, %d runs" % runs)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
