@@ -119,21 +119,35 @@ module jtag_tap (
         end
     end
 
-    // Private codes act as BYPASS while test_mode is low, and unknown codes
-    // always do.
+    // SCAN_MODE and BIST_RUN act as BYPASS while test_mode is low, and
+    // unknown codes always do. BIST_STATUS reads whatever test_mode is.
     logic [3:0] instruction;
 
     always_comb begin
         case (ir)
             IR_IDCODE:      instruction = IR_IDCODE;
+            IR_BIST_STATUS: instruction = IR_BIST_STATUS;
             IR_SCAN_MODE,
-            IR_BIST_RUN,
-            IR_BIST_STATUS: instruction = test_mode ? ir : IR_BYPASS;
+            IR_BIST_RUN:    instruction = test_mode ? ir : IR_BYPASS;
             default:        instruction = IR_BYPASS;
         endcase
     end
 
-    assign ir_scan_mode = ir == IR_SCAN_MODE;
+    // Scan mode has a register of its own that loads with the
+    // instruction. A decode of the four instruction bits could pulse high
+    // while they change at Update-IR, for example from BIST_RUN to
+    // BIST_STATUS, and reach the scan enable and the reset bypass.
+    always_ff @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            ir_scan_mode <= 1'b0;
+        end else begin
+            case (state)
+                TEST_LOGIC_RESET: ir_scan_mode <= 1'b0;
+                UPDATE_IR:        ir_scan_mode <= ir_shift == IR_SCAN_MODE;
+                default:          ;
+            endcase
+        end
+    end
 
     // ------------------------------------------------------------------
     // BIST request

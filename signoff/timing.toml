@@ -102,7 +102,7 @@ reason = "BIST start request and done through two-stage synchronizers"
 [[crossing]]
 scheme = "static"
 from   = ["test_mode", "u_core.u_jtag_tap.ir*"]
-reason = "test_mode and the TAP instruction hold scan mode for the whole test, with no register between (specification 3.3)"
+reason = "test_mode and the TAP's scan-mode register hold scan mode for the whole test (specification 3.3); the register changes only when SCAN_MODE is loaded or left, never when the instruction moves between other codes (BIST_RUN to BIST_STATUS during a march), and the instruction bits reach core_clk logic only through it"
 
 [[crossing]]
 scheme = "reset"

@@ -25,3 +25,16 @@ foreach bit {0 1 2 3} {
     # Instruction register bit held for the whole mode
     set_case_analysis $value [get_pins -of_objects $flop -filter "direction == output"]
 }
+
+# The scan-mode register loads with the instruction and is high only
+# under SCAN_MODE (1000).
+set scan_flop {}
+foreach cell $ir_cells {
+    if {[string first "u_core.u_jtag_tap.ir_scan_mode\$" [get_full_name $cell]] == 0} {
+        lappend scan_flop $cell
+    }
+}
+if {[llength $scan_flop] != 1} {
+    error "tap.sdc: no single scan-mode register flop"
+}
+set_case_analysis [expr {$tap_instruction == 0x8}] [get_pins -of_objects $scan_flop -filter "direction == output"]
