@@ -436,7 +436,8 @@ enables it onto irq. Both bits reset to 0 and read back. In release 1.1 bit
 2.9 Outputs
 -----------
 
-Every symbol that enters the core leaves it, in order, as one output entry:
+While core_clk runs at a grade's frequency (section 6.4), every symbol that
+enters the core leaves it, in order, as one output entry:
 out_soft = y(n), out_dec = d(n), out_valid = smp_valid of the symbol, and
 out_seg_sync and out_fld_sync as they came in. The output FIFO delivers one
 entry per sym_clk edge while it holds entries, and drives all outputs low when
@@ -573,9 +574,11 @@ core is in reset, and a frame that is cut by a reset has no effect.
      - two-stage synchronizer
    * - test_mode pad, tck
      - core_clk, sym_clk, tck
-     - test_mode, and scan_mode from it and the TAP instruction
+     - test_mode, and scan_mode from it and the TAP's scan-mode register
      - static: held for the whole test, with no synchronizer, because a
-       register in the scan-mode path would be shifted (section 7.1)
+       core register in the scan-mode path would be shifted (section 7.1);
+       the scan-mode register changes only when SCAN_MODE is loaded or
+       left
    * - tck
      - core_clk
      - BIST start request
@@ -1196,8 +1199,11 @@ scan_mode) and stays low through every shift and capture.
    * - Item
      - Implementation
    * - Scan mode
-     - test_mode pad AND (TAP instruction = SCAN_MODE), with no flip-flop
-       between
+     - test_mode pad AND the TAP's scan-mode register, with no core
+       flip-flop between. The register loads (instruction = SCAN_MODE) on
+       the falling edge of tck in Update-IR and clears in Test-Logic-Reset
+       and with trst_n, so that no change between other instructions
+       (BIST_RUN to BIST_STATUS during a march) can pulse it
    * - Scan enable
      - smp_valid pad, while in scan mode
    * - Scan in
@@ -1416,7 +1422,7 @@ core side of the pads. mirabelle_dfe connects each pad's p2c or c2p to them.
    * - jtag_tap
      - tck, trst_n, tms, tdi, test_mode (pad), bist_done (core_clk level,
        synchronized inside), bist_status[131:0] (held data)
-     - tdo, tdo_en (pad enable), ir_scan_mode (instruction is SCAN_MODE),
+     - tdo, tdo_en (pad enable), ir_scan_mode (scan-mode register),
        bist_req (level, high from the falling edge in Update-IR of BIST_RUN with test_mode high until the next
        Capture-IR, Test-Logic-Reset or a tck edge with test_mode low, so
        that each Update-IR of BIST_RUN gives a new rising edge)
