@@ -2,7 +2,7 @@
 # slack.mk    Slack, path, correlation and area tables of a layout
 # ----------------------------------------------------------------------
 
-.PHONY: slack-table slack-paths slack-correlation area-stages
+.PHONY: slack-table slack-paths slack-correlation area-stages tap-paths
 
 # The tables read a finished sign-off run and a saved layout. They have
 # no prerequisites, so that they never start the flow or a sign-off
@@ -61,3 +61,26 @@ area-stages:
 	done
 	python3 flow/area_stages.py $(AREA_RESULTS) --lists $(AREA_WORK) --title "$(AREA_TITLE)" \
 	    $(if $(AREA_SIGNOFF),--signoff $(AREA_SIGNOFF)) --out $(AREA_OUT)
+
+# ======================================================================
+# BIST status register
+# ======================================================================
+
+# The checks of data_shift[131:32] in every mode and corner of a sign-off
+# run, and the shift, tdi and capture paths into it in func and bist at
+# the slow and fast corners, each corner in a run of its own
+TAP_SIGNOFF ?= $(SLACK_SIGNOFF)
+TAP_WORK    ?= $(REPORT)/tap
+TAP_OUT     ?= $(TAP_WORK)/table.rst
+
+tap-paths:
+	@mkdir -p $(TAP_WORK)
+	python3 flow/tap_paths.py $(TAP_SIGNOFF) --out $(TAP_OUT)
+	@for mode in func bist; do for corner in slow fast; do \
+	    spef=$$(ls $(TAP_SIGNOFF)/parasitics/$${corner}_*.spef) || exit 1; \
+	    TAP_DB=$(SLACK_DB) TAP_SDC=flow/sdc/$$mode.sdc TAP_SPEF=$$spef LOAD_CORNER=$$corner \
+	    TAP_REPORT=$(TAP_WORK)/$${mode}_$$corner.rpt \
+	        $(RUN_LAYOUT) flow/tap_paths.tcl > $(TAP_WORK)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(TAP_WORK)/$${mode}_$$corner.log; exit 1; }; \
+	    echo "tap-paths: $$mode $$corner: $$(grep -c 'slack (' $(TAP_WORK)/$${mode}_$$corner.rpt) timed paths of 5"; \
+	done; done
