@@ -144,5 +144,6 @@ fails = "bench"
 top       = "tb_extra"
 files     = ["tests/tb_extra.sv"]
 inc       = ["tb"]
-plusargs  = ["+test=scan_load"]
+plusargs  = ["+test=scan_load", "+test=training", "+test=bist_status", "+test=track_clean", "+test=track_echo",
+             "+test=track_fading"]
 timescale = "1ns/1ps"
