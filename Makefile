@@ -16,6 +16,7 @@ include flow/ir_modes.mk
 include flow/eco.mk
 include flow/power.mk
 include flow/slack.mk
+include tests/tests.mk
 
 SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_ALL := $(wildcard flow/sdc/*.sdc)
@@ -294,7 +295,7 @@ antenna-strict: $(RESULT)/6_final.gds
 # release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANES := "signoff-run" \
-                 "antenna-strict check-keepout check-layers check-read-registers check-spares check-tracking" \
+                 "antenna-strict check-keepout check-layers check-read-registers check-spares check-tracking check-scan-mode" \
                  "signoff-scan signoff-netsim handoff ir-modes"
 SIGNOFF_AFTER := handoff-docs power-table check-recovery
 SIGNOFF_STEPS := $(subst ",,$(SIGNOFF_LANES)) $(SIGNOFF_AFTER)
@@ -477,7 +478,7 @@ ci-flow:
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 # Each step of ci runs even when an earlier one failed, and counts once
-CI_STEPS := ci-signoff sram-compare check-tracking ci-place early equivalence ci-scan ci-netsim
+CI_STEPS := ci-signoff sram-compare check-tracking check-scan-mode ci-place early equivalence ci-scan ci-netsim
 
 ci:
 	$(call count_steps,ci,$(CI_STEPS))

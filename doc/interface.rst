@@ -277,7 +277,8 @@ and the values of release 1.1 are given where they differ.
      - RMEAS
      - RW
      - 0x0100
-     - measurement noise, unsigned
+     - measurement noise added to the one that the tracker takes from the
+       segment's MSE, unsigned
    * - 0x06
      - LOCK_THR
      - RW
@@ -437,8 +438,8 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - Action
    * - 0001
      - IDCODE
-     - 32 bits, 0x4DFE0001 (release 1.3: 0x3DFE0001, release 1.2:
-       0x2DFE0001, release 1.1: 0x1DFE0001)
+     - 32 bits, 0x5DFE0001 (release 1.4: 0x4DFE0001, release 1.3:
+       0x3DFE0001, release 1.2: 0x2DFE0001, release 1.1: 0x1DFE0001)
      - none
    * - 1000
      - SCAN_MODE
@@ -458,10 +459,11 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - 1-bit bypass
      - none
 
-The IDCODE is version 4, part number 0xDFE0 and manufacturer field 0x000,
-which chip integration replaces with the assigned identity. Release 1.3 has
-version 3, release 1.2 version 2 and release 1.1 version 1. Both speed
-grades of release 1.4 are the same die and read the same IDCODE.
+The IDCODE is version 5, part number 0xDFE0 and manufacturer field 0x000,
+which chip integration replaces with the assigned identity. Release 1.4 has
+version 4, release 1.3 version 3, release 1.2 version 2 and release 1.1
+version 1. Both speed grades of release 1.5 are the same die and read the
+same IDCODE.
 
 3.2 BIST status register
 ------------------------

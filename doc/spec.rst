@@ -74,16 +74,22 @@ that release is given beside it.
      - release 1.3's function in a 150 MHz grade, with the 133 MHz grade
        as the same silicon (section 3.1), FFE products added in pairs
        (section 9.4), IDCODE version 4
+   * - 1.5
+     - full mask set
+     - training symbols of ATSC A/53 (section 2.4), tracker with a decaying
+       drift and a measurement noise from the segment's MSE (section 2.7),
+       BIST_STATUS readable whatever test_mode is, scan mode from a TAP
+       register (section 7.1), IDCODE version 5
 
-Release 1.4 reads 0xDFE2 in register ID, as releases 1.2 and 1.3 do, and
-0x4DFE0001 in the TAP's IDCODE register, whose version field is 4.
-Release 1.3 reads 0x3DFE0001 in IDCODE and release 1.2 reads 0x2DFE0001,
-and release 1.1 reads 0xDFE1 in ID and 0x1DFE0001 in IDCODE. The part
-number and the manufacturer field are the same in all four. Releases 1.3
-and 1.4 keep release 1.2's ID because their registers and function are the
-same, so software needs no change, and the tester tells the releases apart
-by IDCODE. Both speed grades of release 1.4 are the same die and read the
-same ID and IDCODE.
+Release 1.5 reads 0xDFE2 in register ID, as releases 1.2 to 1.4 do, and
+0x5DFE0001 in the TAP's IDCODE register, whose version field is 5.
+Release 1.4 reads 0x4DFE0001 in IDCODE, release 1.3 0x3DFE0001 and
+release 1.2 0x2DFE0001, and release 1.1 reads 0xDFE1 in ID and 0x1DFE0001
+in IDCODE. The part number and the manufacturer field are the same in all
+five. Releases 1.3 to 1.5 keep release 1.2's ID because their registers
+are the same, so software needs no change, and the tester tells the
+releases apart by IDCODE. Both speed grades of a release are the same die
+and read the same ID and IDCODE.
 
 Each output is timed into the board load below. tdo drives the TDI of the
 next device in the board's JTAG chain and a short trace. The three-state
@@ -344,7 +350,7 @@ macro of the segment that ended. Word addresses are k (FFE) and k - 1 (FBE).
 
 A pass starts for segment s at the good boundary that ends s (section 2.2),
 when CTRL.ADAPT is set. It reads its settings (STEP_FF, STEP_FB, Q0, Q1,
-RMEAS) once, at its start. It processes the 64 + K taps in the order
+RMEAS) and the MSE of segment s (section 2.8) once, at its start. It processes the 64 + K taps in the order
 t = 0 to 63 (f(t)) and t = 64 to 63 + K (b(t - 63)), and for each tap:
 
 1. reads the gradient total g of segment s, then writes zero to that word;
@@ -369,7 +375,10 @@ All values are integers. sat16 and sat16u limit to the signed and unsigned
               P11m = sat16u((P11 >>> 2) + Q1)
    measure    z    = sat16(c_app - (g >>> STEP))          STEP_FF or STEP_FB
               nu   = sat17(z - c1)
-   gain       Sd   = P00m + RMEAS                         17 bits, unsigned
+   noise      N    = min(MSE * 2^(24 - 2 * STEP_FF), 131071)        FFE tap
+              N    = min(3 * MSE * 2^(11 - 2 * STEP_FB), 131071)    FBE tap
+              R    = min(RMEAS + N, 131071)
+   gain       Sd   = min(P00m + R, 131071)
               K0   = q(P00m, Sd)
               K1   = sign(P01m) * q(|P01m|, Sd)
               with q(a, S) = 0 if S = 0; 32767 if a >= S; else floor(a * 32768 / S)
@@ -382,8 +391,22 @@ All values are integers. sat16 and sat16u limit to the signed and unsigned
 
 The state after the pass is the estimate for segment s; c_out is the
 prediction for segment s + 2, in which it becomes active. After reset each
-tap starts with c equal to its reset coefficient (2.5), r = 0, P00 = 0,
-P01 = 0 and P11 = 0.
+tap starts with c equal to its reset coefficient (2.5), r = 0, P00 = 1024,
+P01 = 0 and P11 = 0. A power of two with a negative exponent is a right
+shift (floor), and N and R are the same for every tap of a filter in a
+pass.
+
+N is the variance of the measurement. A tap's total sums n products of the
+error with its operand, n = 156 for an FFE tap and 9,984 / K for an FBE tap,
+so the variance of g >>> STEP is n E[e^2] E[v^2] / 4^STEP, with
+E[e^2] = 4096 MSE / 832 and v the sample (E[x^2] = 21,504) or the decision
+level (E[a^2] = 21). That gives 16,515,072 MSE / 4^STEP_FF for the FFE and
+1,032,192 MSE / (K 4^STEP_FB) for the FBE, which N takes as 2^24 and
+6,144 (the value at K = 168). The error holds the residual echo that every
+other tap leaves, so N grows with the misadjustment. A fixed noise would
+let a misadjusted equalizer apply noisy totals with a high gain and grow
+its own error, most on the FBE, whose taps see 52 to 61 products a
+segment. RMEAS adds a noise of the user's choice.
 
 The drift rate halves from one segment to the next, so the state model is
 c(s + 1) = c(s) + r(s) and r(s + 1) = r(s) / 2 plus the drift noise Q1, and
@@ -392,12 +415,10 @@ decay would integrate the measurement noise wherever a segment's totals
 carry no information. Such directions exist at every channel: f(16 + j)
 and b(j) multiply the same decisions once the reset equalizer is in place,
 and z is measured around the applied coefficient, which holds the drift's
-own prediction. The covariance starts at zero because the reset
-coefficients are a good start, so the first gain is Q0 / (Q0 + RMEAS)
-(0.06 at the reset settings) and rises to its steady value over about ten
-passes (K0 = 0.229 at the reset settings, with P00 = 59 and P11 = 1). The first passes then move
-the taps little, although the first segment begins with 16 symbols whose
-main-tap samples are the sample line's reset zeros.
+own prediction. With Q1 below 2 the drift's gain K1 rounds to zero, so at
+the reset settings the drift state stays at zero. P00 starts small, so
+that the first passes, whose totals hold the start-up of the sample line
+and a large misadjustment, move the taps little.
 
 The kstate word holds c in bits 15 to 0 and r in bits 31 to 16. The kcov word
 holds P00, P01 and P11 in bits 15 to 0, 31 to 16 and 47 to 32. Both are
@@ -1555,8 +1576,8 @@ the decision error rate is about 0.1%.
      - invalid symbols, tap enables
    * - tracker
      - four segments of the workload channel with a large drift variance
-       (Q1 0x0040) and a small RMEAS (0x0020)
-     - gain divider, K1 from 0 to 8,525
+       (Q1 0x0400) and a small RMEAS (0x0020)
+     - gain divider, K0 up to 31,143 and K1 from 0 to 14,050
 
 The testbench runs with core_clk at 6.667 ns, apart from its gradients
 run, which streams the whole workload case at 7.519 ns. That run covers
@@ -1580,13 +1601,13 @@ not listed keep their reset values.
    * - invalid
      - TAP_EN0 0xFFF0, TAP_EN4 0xFFEF, TAP_EN6 0xFF00, DBG_TAP 68
    * - tracker
-     - STEP 0x0A0E, Q1 0x0040, RMEAS 0x0020, DBG_TAP 68
+     - STEP 0x0A0E, Q1 0x0400, RMEAS 0x0020, DBG_TAP 68
 
 The fading cases run the tracker at its reset settings. LOCK_THR of the
 workload lies between the MSE of segments 0 and 1 and that of segments 2 and
 3, so lock is set at the last boundary. The drift rate cannot give K1 above
 one half, because P01m is at most half of P01 + P11 while Sd holds
-P00 + 2 P01 + P11, so the tracker case reaches K1 = 8,525 at most. The step case needs a
+P00 + 2 P01 + P11. The step case needs a
 gain near 0.8, which stays stable only with few adapted taps. It freezes the
 FBE with a gradient shift of 31, and the echo is followed by f(21) alone.
 
@@ -1683,11 +1704,45 @@ reference of release 1.4 alone.
      - A new mask set needs its own scan patterns, which the tester picks
        by IDCODE.
 
+Release 1.5 reopens the freeze for the changes in the table below. Release
+1.4 is rebuilt from its own commit (0189b9e), so the RTL as it now stands
+is the reference of release 1.5 alone.
+
+.. list-table:: RTL changes of release 1.5
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - G9 and G6 start from 000000010 and 111001, oldest bit first, with
+       the taps of A/53 Part 2, and the VSB mode bits read
+       0000 1010 0101 1111 0101 1010 (section 2.4)
+     - Release 1.4's generators gave 360 of the 728 known symbols the wrong
+       code, and its polarity tracker correlated with the wrong PN63.
+   * - The tracker takes its measurement noise from the segment's MSE,
+       its drift rate halves each segment, and P00 starts at 1024 and P01
+       and P11 at zero (section 2.7). 16 flip-flops take the MSE with the
+       settings at the start of the pass, and 34 behind a gate of their
+       own hold the noise of each filter for the pass.
+     - At its reset settings release 1.4's tracker lost every decision of
+       a clean stream from segment 2 on, and at RMEAS 0x8000 the fading
+       channel drifted off after 30 to 40 segments.
+   * - BIST_STATUS is decoded on its own, whatever test_mode is
+     - Release 1.4 shifted it as BYPASS with test_mode low, and no mode
+       timed its data register.
+   * - Scan mode comes from a TAP flip-flop loaded at Update-IR (section
+       7.1)
+     - The decode of four instruction bits could pulse at Update-IR, for
+       example from BIST_RUN to BIST_STATUS during a march.
+   * - IDCODE 0x5DFE0001, version 5
+     - A new mask set needs its own scan patterns, which the tester picks
+       by IDCODE.
+
 9.5 Tracking streams
 --------------------
 
 The cases above run four to eight segments, too short to show whether the
-tracker holds the decisions over a field. Four longer streams run 68
+tracker holds the decisions over a field. Seven longer streams run 68
 segments each, and every decision from segment 4 on is compared with the
 symbol sent. model/track_streams.py defines them, model/check_tracking.py
 runs the model on each at K = 164 and K = 192 from several seeds (make
@@ -1712,11 +1767,18 @@ the code sent for each accepted symbol.
    * - track_field
      - as track_clean with one field-sync segment, the first
      - no wrong decision; lock set and held
+   * - track_pre
+     - pre-echo 0.1 three symbols early, noise 1.0, otherwise as
+       track_clean
+     - no wrong decision; lock set and held
+   * - track_drift
+     - as track_echo with Q1 0x0010, which wakes the drift state
+     - no wrong decision; lock set and held
    * - track_fading
      - the fading channel above, field sync in segment 1, the workload's
        settings
-     - at most 8 wrong decisions in a segment (the reset coefficients make
-       up to 5); lock set and held
+     - at most 8 wrong decisions in a segment, and no more in all than
+       the reset coefficients make on the same stream; lock set and held
    * - track_fading_slow
      - as track_fading with RMEAS 0x8000 and LOCK_THR 0x1C00
      - as track_fading

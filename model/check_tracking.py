@@ -15,8 +15,8 @@ from track_streams import (FADING_WRONG_LIMIT, FIRST_JUDGED, track_streams,
                            wrong_per_segment)
 
 SEEDS = {"track_clean": (1, 2, 3), "track_echo": (1, 2, 3),
-         "track_field": (1, 2), "track_fading": (11, 12, 13),
-         "track_fading_slow": (11,)}
+         "track_field": (1, 2), "track_pre": (1, 2), "track_drift": (1, 2),
+         "track_fading": (11, 12, 13), "track_fading_slow": (11,)}
 FB_TAPS = (164, 192)
 
 # CTRL with TRAIN alone: the reset coefficients stay in place
@@ -60,6 +60,13 @@ def judge(job, wrong, locks, mse, reference):
             segment = FIRST_JUDGED + judged.index(max(judged))
             faults.append("%d wrong decisions in segment %d, over %d"
                           % (max(judged), segment, limit))
+    if reference is None:
+        faults.append("no run at the reset coefficients")
+    elif sum(judged) > sum(reference[FIRST_JUDGED:]):
+        faults.append("%d wrong decisions from segment %d on, more than the "
+                      "reset coefficients' %d" % (
+                          sum(judged), FIRST_JUDGED,
+                          sum(reference[FIRST_JUDGED:])))
     if not held:
         faults.append("lock not set and held (lock per boundary %s)"
                       % "".join(str(lock) for lock in locks))
@@ -69,7 +76,8 @@ def judge(job, wrong, locks, mse, reference):
                "-" if first is None else first, mse[-1], FIRST_JUDGED,
                max(mse[FIRST_JUDGED:])))
     if reference is not None:
-        line += "  reset coefficients: max %d" % max(reference[FIRST_JUDGED:])
+        line += "  reset coefficients: max %d, total %d" % (
+            max(reference[FIRST_JUDGED:]), sum(reference[FIRST_JUDGED:]))
     return line, faults
 
 
@@ -85,8 +93,7 @@ def main():
         for seed in seeds:
             for fb_taps in FB_TAPS:
                 jobs.append((name, seed, fb_taps, False))
-            if name.startswith("track_fading"):
-                jobs.append((name, seed, FB_TAPS[0], True))
+            jobs.append((name, seed, FB_TAPS[0], True))
 
     with Pool(args.jobs) as pool:
         results = pool.map(run_one, jobs)

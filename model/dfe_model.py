@@ -339,12 +339,29 @@ class KalmanState:
     def __init__(self, taps):
         self.c = [reset_coefficient(t) for t in range(taps)]
         self.r = [0] * taps
-        self.p00 = [0] * taps
+        self.p00 = [1024] * taps
         self.p01 = [0] * taps
         self.p11 = [0] * taps
 
 
+# Measurement noise of a tap's total from the segment's MSE:
+# MSE * 2^(24 - 2 STEP_FF) for the FFE, 3 MSE * 2^(11 - 2 STEP_FB) for the
+# FBE (specification 2.7)
+SD_MAX = (1 << 17) - 1
+
+
+def measurement_noise(mse, step, fb_lane):
+    if fb_lane:
+        value, shift = 3 * mse, 11 - 2 * step
+    else:
+        value, shift = mse, 24 - 2 * step
+    noise = value << shift if shift >= 0 else value >> -shift
+    return min(noise, SD_MAX)
+
+
 def kalman_tap(g, c_app, c, r, p00, p01, p11, step, q0, q1, rmeas):
+    """rmeas is the tap's whole measurement noise R, RMEAS and the
+    segment's own noise together."""
     v = {"g": g, "c_app": c_app, "c": c, "r": r,
          "P00": p00, "P01": p01, "P11": p11}
 
@@ -360,7 +377,7 @@ def kalman_tap(g, c_app, c, r, p00, p01, p11, step, q0, q1, rmeas):
     nu = sat17(z - c1)
 
     # gain
-    sd = p00m + rmeas
+    sd = min(p00m + rmeas, SD_MAX)
     k0 = gain_quotient(p00m, sd)
     k1 = sign(p01m) * gain_quotient(abs(p01m), sd)
 
@@ -389,12 +406,16 @@ class KalmanTracker:
         self.dbg_capp = 0
         self.dbg_coef = 0
 
-    def run_pass(self, lanes, macro, banks, settings):
+    def run_pass(self, lanes, macro, banks, settings, mse):
         step_ff = settings.step_ff
         step_fb = settings.step_fb
         q0 = settings.q0
         q1 = settings.q1
-        rmeas = settings.rmeas
+        noise_ff = min(settings.rmeas + measurement_noise(
+            mse, step_ff, False), SD_MAX)
+        noise_fb = min(settings.rmeas + measurement_noise(
+            mse, step_fb, True), SD_MAX)
+        self.noise = (noise_ff, noise_fb)
         shadow = banks.shadow_half()
         st = self.state
         records = []
@@ -402,8 +423,10 @@ class KalmanTracker:
             # gradient total, then clear the word
             if t < FF_TAPS:
                 words, word, step = lanes.ff_macro[macro], t, step_ff
+                rmeas = noise_ff
             else:
                 words, word, step = lanes.fb_macro[macro], t - FF_TAPS, step_fb
+                rmeas = noise_fb
             g = words[word]
             words[word] = 0
 
@@ -528,13 +551,14 @@ class Trace:
         self.stream.write("   fb %s %s\n" % (name, " ".join(
             "%d:%d" % pair for pair in fb_touched)))
 
-    def kalman(self, number, segment, macro, active, settings, records):
+    def kalman(self, number, segment, macro, active, settings, noise,
+               records):
         self.stream.write(
             "pass %d segment %d macro %s shadow half %d STEP_FF %d "
-            "STEP_FB %d Q0 %d Q1 %d RMEAS %d\n"
+            "STEP_FB %d Q0 %d Q1 %d RMEAS %d R_FF %d R_FB %d\n"
             % (number, segment, "ping" if macro == PING else "pong",
                active ^ 1, settings.step_ff, settings.step_fb, settings.q0,
-               settings.q1, settings.rmeas))
+               settings.q1, settings.rmeas, noise[0], noise[1]))
         self.stream.write("# %4s" % "t" + "".join(
             " %10s" % name for name in KALMAN_COLUMNS) + "\n")
         for t, v in enumerate(records):
@@ -554,6 +578,8 @@ class PassRecord:
         self.g = [v["g"] for v in records]
         self.c_app = [v["c_app"] for v in records]
         self.c_out = [v["written"] for v in records]
+        self.k0 = [v["K0"] for v in records]
+        self.k1 = [v["K1"] for v in records]
 
 
 class DfeModel:
@@ -589,8 +615,9 @@ class DfeModel:
         text = "good, segment %d ended" % ended
         if self.settings.adapt:
             self.banks.swap()
+            mse = min(65535, self.lock_monitor.sum // 4096)
             records = self.tracker.run_pass(self.lanes, self.lanes.macro,
-                                            self.banks, self.settings)
+                                            self.banks, self.settings, mse)
             number = len(self.passes)
             self.passes.append(PassRecord(number, ended, records))
             pass_macro = self.lanes.macro
@@ -605,7 +632,8 @@ class DfeModel:
             self.trace.event(n, "boundary", text)
             if self.settings.adapt:
                 self.trace.kalman(number, ended, pass_macro,
-                                  self.banks.active, self.settings, records)
+                                  self.banks.active, self.settings,
+                                  self.tracker.noise, records)
 
     def bad_boundary(self, n):
         self.bad_boundaries += 1

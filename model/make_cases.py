@@ -10,9 +10,8 @@ import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dfe_model import (SEGMENT_LENGTH, TAP_INDICES, Settings, Trace,
-                       kalman_tap, pack_output_word, reset_coefficient,
-                       run_stream)
+from dfe_model import (FF_TAPS, SEGMENT_LENGTH, TAP_INDICES, Trace,
+                       pack_output_word, reset_coefficient, run_stream)
 from stream_gen import Path, make_stream, symbol_error_rate
 from track_streams import RTL_STREAMS, track_streams
 
@@ -94,7 +93,7 @@ def build_cases():
               (0x26, 0xFF00), (0x12, 68)],
              invalid=[(SEGMENT_LENGTH + 300, SEGMENT_LENGTH + 309)]),
         Case("tracker", 53, 4, fading_channel(), 3.0,
-             [(0x02, 0x0A0E), (0x04, 0x0040), (0x05, 0x0020), (0x12, 68)],
+             [(0x02, 0x0A0E), (0x04, 0x0400), (0x05, 0x0020), (0x12, 68)],
              field_sync=(1,)),
     ]
     return cases
@@ -168,24 +167,14 @@ def check_step(model):
     return "f(%d) applied per segment %s, step %d" % (STEP_TAP, applied, step)
 
 
-def tracker_gains(case, passes):
-    """K1 of each pass. The covariance does not depend on the samples, so
-    every tap has the same gain in a pass."""
-    settings = Settings()
-    for address, data in case.writes:
-        settings.write(address, data)
-    p00, p01, p11 = 0, 0, 0
-    gains = []
-    for _ in range(passes):
-        v = kalman_tap(0, 0, 0, 0, p00, p01, p11, 0, settings.q0,
-                       settings.q1, settings.rmeas)
-        gains.append(v["K1"])
-        p00, p01, p11 = v["P00n"], v["P01n"], v["P11n"]
-    return gains
+def tracker_gains(model, lane_first):
+    """K1 of each pass. Every tap of a lane has the same covariance, and
+    so the same gain, in a pass."""
+    return [record.k1[lane_first] for record in model.passes]
 
 
 def check_tracker(case, model):
-    gains = tracker_gains(case, len(model.passes))
+    gains = tracker_gains(model, FF_TAPS)
     mse = segment_mse(model)
     if min(gains) >= TRACKER_K1_LOW or max(gains) <= TRACKER_K1_HIGH:
         raise CaseError("tracker: K1 per pass %s does not reach below %d "

@@ -50,9 +50,10 @@ def fading_paths():
             Path(162, 0.03)]
 
 
-# Reset settings on the clean and echo streams. The fading stream takes
-# the workload case's settings (specification 9.3), and its slow twin
-# a large RMEAS.
+# Reset settings on the clean, echo and pre-echo streams, and a drift
+# variance that wakes the drift state on track_drift. The fading stream
+# takes the workload case's settings (specification 9.3), and its slow
+# twin a large RMEAS.
 def track_streams():
     return [
         TrackStream("track_clean", [Path(0, 1.0)], 0.5, every_fourth,
@@ -61,6 +62,10 @@ def track_streams():
                     every_fourth, [], True),
         TrackStream("track_field", [Path(0, 1.0)], 0.5, first_only,
                     [], True),
+        TrackStream("track_pre", [Path(0, 1.0), Path(-3, 0.1)], 1.0,
+                    every_fourth, [], True),
+        TrackStream("track_drift", [Path(0, 1.0), Path(3, 0.1)], 1.0,
+                    every_fourth, [(0x04, 0x0010)], True),
         TrackStream("track_fading", fading_paths(), 3.0, second_only,
                     [(0x06, 0x1F00)], False),
         TrackStream("track_fading_slow", fading_paths(), 3.0, second_only,

@@ -816,6 +816,7 @@ module dfe_core #(
         .cfg_q0       (cfg_q0),
         .cfg_q1       (cfg_q1),
         .cfg_rmeas    (cfg_rmeas),
+        .seg_mse      (mse),
         .cfg_tap_en   (cfg_tap_en),
         .cfg_dbg_tap  (cfg_dbg_tap),
         .init_we      (init_we),

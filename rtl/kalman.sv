@@ -20,6 +20,7 @@ module kalman #(
     input  logic [15:0]         cfg_q0,
     input  logic [15:0]         cfg_q1,
     input  logic [15:0]         cfg_rmeas,
+    input  logic [15:0]         seg_mse,
     input  logic [255:0]        cfg_tap_en,
     input  logic [7:0]          cfg_dbg_tap,
 
@@ -110,7 +111,7 @@ module kalman #(
 
     // Each group of registers loads in one step of the tap and is clocked
     // through its own gate.
-    localparam int STEPS = 16;
+    localparam int STEPS = 17;
 
     logic [STEPS-1:0] step_en;
     logic [STEPS-1:0] step_clk;
@@ -131,6 +132,7 @@ module kalman #(
     assign step_en[13] = phase[29];
     assign step_en[14] = phase[31];
     assign step_en[15] = capp_valid;
+    assign step_en[16] = phase[0] && (tap == 8'd0);
 
     for (genvar i = 0; i < STEPS; i++) begin : g_gate
         cell_clock_gate u_cg (
@@ -150,6 +152,7 @@ module kalman #(
     logic [15:0] q0;
     logic [15:0] q1;
     logic [15:0] rmeas;
+    logic [15:0] mse;
 
     always_ff @(posedge step_clk[0]) begin
         step_ff  <= cfg_step_ff;
@@ -157,7 +160,47 @@ module kalman #(
         q0       <= cfg_q0;
         q1       <= cfg_q1;
         rmeas    <= cfg_rmeas;
+        mse      <= seg_mse;
         trk_gsel <= pass_gsel;
+    end
+
+    // ==================================================================
+    // Measurement noise of the pass
+    // ==================================================================
+
+    // The variance of a tap's scaled total follows the error power of the
+    // segment: MSE * 2^(24 - 2 STEP_FF) for the FFE and
+    // 3 MSE * 2^(11 - 2 STEP_FB) for the FBE. RMEAS adds to it, and each
+    // sum saturates at 17 bits. Both are formed in tau 0 of tap 0 from
+    // the settings that the pass took at its start.
+    function automatic logic [16:0] scaled_noise(input logic [17:0] value, input logic [4:0] step,
+                                                 input int weight);
+        int          shift;
+        logic [63:0] wide;
+        shift = weight - 2 * int'(step);
+        if (shift >= 0) begin
+            wide = 64'(value) << shift;
+        end else begin
+            wide = 64'(value) >> (-shift);
+        end
+        return (wide > 64'd131071) ? 17'h1FFFF : wide[16:0];
+    endfunction
+
+    logic [16:0] raw_ff;
+    logic [16:0] raw_fb;
+    logic [17:0] sum_ff;
+    logic [17:0] sum_fb;
+    logic [16:0] noise_ff;
+    logic [16:0] noise_fb;
+
+    assign raw_ff = scaled_noise(18'(mse), step_ff, 24);
+    assign raw_fb = scaled_noise(18'(mse) + (18'(mse) << 1), step_fb, 11);
+    assign sum_ff = 18'(rmeas) + 18'(raw_ff);
+    assign sum_fb = 18'(rmeas) + 18'(raw_fb);
+
+    always_ff @(posedge step_clk[16]) begin
+        noise_ff <= sum_ff[17] ? 17'h1FFFF : sum_ff[16:0];
+        noise_fb <= sum_fb[17] ? 17'h1FFFF : sum_fb[16:0];
     end
 
     // ==================================================================
@@ -220,7 +263,7 @@ module kalman #(
 
     // One adder with saturation serves the sums of the tap in turn:
     //   tau  2  P01m = sat16(P01 + P11)       tau 21  nu   = z - c1
-    //   tau  3  Sd   = P00m + RMEAS           tau 23  P00  = sat16u(P00m - p)
+    //   tau  3  Sd   = P00m + R               tau 23  P00  = sat16u(P00m - p)
     //   tau  4  |P01m| - Sd, sign only        tau 25  P01  = sat16(P01m - p)
     //   tau  5  c1   = sat16(c + r)           tau 27  P11  = sat16u(P11m - p)
     //   tau  6  P11m = sat16u(P11/4 + Q1)     tau 29  c2   = sat16(c1 + p)
@@ -278,7 +321,7 @@ module kalman #(
     always_comb begin
         case (tau)
             6'd2:    alu_b = 20'({1'b0, p11_old});
-            6'd3:    alu_b = 20'({1'b0, rmeas});
+            6'd3:    alu_b = 20'(ff_tap ? noise_ff : noise_fb);
             6'd4:    alu_b = 20'(divisor);
             6'd5:    alu_b = 20'(r_old);
             6'd6:    alu_b = 20'({1'b0, q1});
@@ -396,11 +439,11 @@ module kalman #(
 
     always_ff @(posedge step_clk[4]) begin
         if (tau == 6'd3) begin
-            divisor  <= alu_out[16:0];
+            divisor  <= (alu_out[19:17] != 3'd0) ? 17'h1FFFF : alu_out[16:0];
             rem0     <= 17'(p00m);
             rem1     <= mag1;
-            div_zero <= (alu_out[16:0] == 17'd0);
-            full0    <= (rmeas == 16'd0);
+            div_zero <= (alu_out == 20'sd0);
+            full0    <= ((ff_tap ? noise_ff : noise_fb) == 17'd0);
             neg1     <= p01m[15];
         end else begin
             rem0 <= bit0 ? 17'(twice0 - 18'(divisor)) : 17'(twice0);
@@ -583,7 +626,7 @@ module kalman #(
     assign kcv_addr  = kst_addr;
     assign kst_wdata = init_phase ? {16'd0, (kst_addr == 8'd16) ? 16'd16384 : 16'd0}
                                   : {r2, c2};
-    assign kcv_wdata = init_phase ? 48'd0 : {p11n, p01n, p00n};
+    assign kcv_wdata = init_phase ? 48'd1024 : {p11n, p01n, p00n};
 
     // ==================================================================
     // Shadow half

@@ -112,7 +112,7 @@ fails = "bench"
 
 [[fault]]
 name  = "idcode_version"
-build = '''sed -i 's/h4DFE0001/h3DFE0001/' rtl/jtag_tap.sv'''
+build = '''sed -i 's/h5DFE0001/h4DFE0001/' rtl/jtag_tap.sv'''
 fails = "bench"
 
 [[fault]]
@@ -134,6 +134,24 @@ fails = "bench"
 name  = "irq_not_held_in_scan"
 build = '''sed -i "s/assign irq = irq_pending \&\& !scan_mode;/assign irq = irq_pending;/" rtl/spi_regs.sv'''
 fails = "bench"
+
+# ======================================================================
+# Faults of the tracking check and the scan-mode check
+# ======================================================================
+
+# A tracker whose measurement noise is RMEAS alone, as in release 1.4
+[[fault]]
+name    = "tracker_fixed_noise"
+build   = '''sed -i 's/    return min(noise, SD_MAX)/    return 0/' model/dfe_model.py'''
+command = "make check-tracking"
+says    = "Tracking: FAIL"
+
+# Scan mode decoded from the instruction register, as in release 1.4
+[[fault]]
+name    = "scan_mode_decoded"
+build   = '''perl -0pi -e 's/    always_ff \@\(negedge tck or negedge trst_n\) begin\n        if \(!trst_n\) begin\n            ir_scan_mode <= 1.b0;\n.*?\n    end\n/    assign ir_scan_mode = ir == IR_SCAN_MODE;\n/s' rtl/jtag_tap.sv'''
+command = "make check-scan-mode"
+says    = "Scan mode: FAIL"
 
 # ======================================================================
 # Extra bench
