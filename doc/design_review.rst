@@ -25,7 +25,9 @@ review read the plan of release 1.3, a full mask set that keeps release
 1.2's function and spends less power and area; its findings G1 to G4
 stand in section 4. An eighth review read the plan of release 1.4, a
 150 MHz grade of release 1.3's function; its findings S1 to S5 stand in
-section 5, apart from the second review's S1 to S4. No requirement was
+section 5, apart from the second review's S1 to S4. A ninth review read
+the plan of release 1.5, which mends five defects of release 1.4; its
+findings V1 to V5 stand in section 6. No requirement was
 eased by any fix. The power goal
 of release 1.3's plan was lowered from 10% to 5% below release 1.2,
 because 10% was out of reach (G1).
@@ -629,3 +631,87 @@ is the run of make signoff with --record on its final layout.
        section 4.1).
      - The gradients run at 7.519 ns in every bench check, and the note
        of the IR mode table.
+
+6 Findings of the review of release 1.5
+=======================================
+
+Release 1.5 is a full mask set that mends five defects of release 1.4: the
+training symbols, the coefficient tracking, the BIST_STATUS decode with
+test_mode low, the timing of the BIST status register and the scan-mode
+decode (run record of release 1.5). The review read the first plan of the
+mends, in which the tracker's drift rate halved each segment and its
+covariance started at zero, and worked cases through the model with the
+streams of specification 9.5 and others. The table below gives each
+finding, its fix and its cover. Wrong decisions are counted from segment 4
+on against the symbols sent, "reset" is the same stream with the reset
+coefficients, and K is 164 unless named.
+
+.. list-table:: Review findings of release 1.5
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - At the tracker case's settings (STEP 0x0A0E, Q1 0x0040, RMEAS
+       0x0020) the tracker diverged on long streams: on a clean channel
+       the MSE rose to 16,470 by segment 129 with 573 wrong decisions
+       from segment 102 on, and the echo stream lost lock at boundary 50
+       (reset: no wrong decision). In a direction that a segment's totals
+       do not observe, the loop of the two-segment prediction had an
+       eigenvalue of -1.049 at K0 0.804 and K1 0.245.
+     - high
+     - The measurement noise of each filter follows the segment's MSE
+       (specification 2.7), so a misadjusted tracker takes smaller gains.
+     - The same streams over 130 segments at K = 164 and 192 on the
+       model: no wrong decision. make check-tracking runs the drift stream
+       (Q1 0x0010).
+   * - V2
+     - At the reset STEP a small change of Q0, Q1 or RMEAS made the
+       tracker diverge: Q1 0x0010 gave 7,673 wrong decisions on a clean
+       stream, Q0 0x0040 12,446 and STEP 0x040C 20,563 on the echo
+       stream. Each FBE total carries the products of every other tap's
+       error, which a fixed RMEAS cannot follow, and with Q1 = 1 the drift
+       gain rounded to zero, so the halving drift was never exercised.
+     - high
+     - As V1. With Q1 below 2 the drift state stays at zero, which the
+       specification now states.
+     - Each of these settings over 130 segments on the model: no wrong
+       decision. make check-tracking: 32 of 32 runs pass.
+   * - V3
+     - The PN63 polarity flag is a prediction. It is 0 after reset, so a
+       first field-sync segment whose second PN63 is inverted trains 63
+       symbols on the wrong codes (MSE 65535 in that segment, lock at
+       boundary 6 in place of 2, 8 to 13 wrong decisions in segments 2
+       and 3 of the echo stream). A field sync without smp_fld_sync
+       leaves the flag unchanged and gives the next one the same 63 wrong
+       codes.
+     - high
+     - None in release 1.5, whose changes are held to the five defects
+       of release 1.4. A polarity that is not yet known could leave the
+       second PN63 to the slicer.
+     - Open. No stream of the project sends an inverted first PN63.
+   * - V4
+     - At the reset settings the tracker made channels worse than the
+       reset coefficients: a pre-echo of 0.1 three symbols early gave 17
+       wrong decisions at K = 192, a pre-echo of 0.12 gave 84, and a
+       post-echo stepping from 0 to 0.12 gave 13 (reset: none). The cause
+       is V2's.
+     - medium
+     - As V1.
+     - The pre-echo stream of make check-tracking (0.1 three symbols
+       early) and the review's cases over 130 segments on the model: no
+       wrong decision.
+   * - V5
+     - make check-tracking could not see V1 to V4: it did not compare a
+       stream with the reset coefficients, ran no setting that wakes the
+       drift, and no pre-echo.
+     - medium
+     - Every stream is compared with the reset coefficients on the same
+       stream, and a pre-echo and a drift stream were added
+       (specification 9.5).
+     - make check-tracking in CI and in make signoff.
+
