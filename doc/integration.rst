@@ -622,3 +622,50 @@ runs at 150 MHz only. The per-corner timing views of the hand-off are
 written with core_clk at 6.667 ns, and an integrator who clocks the
 133 MHz grade can time against them unchanged.
 
+
+13 Release 1.5
+==============
+
+13.1 Changes
+------------
+
+Release 1.5 is a full mask set that mends five defects of release 1.4. It
+keeps the registers, their reset values, the ID, both speed grades, the
+die and the pinout. The changes that the integrator, software and the
+tester see are given in the table below.
+
+.. list-table:: Changes of release 1.5
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Training symbols
+     - 360 of the 728 known symbols of a field-sync segment wrong
+     - those of ATSC A/53 Part 2 (specification, section 2.4)
+   * - Coefficient tracking at the reset settings
+     - decisions lost from segment 2 of a clean stream on; the fading
+       cases needed RMEAS 0x8000
+     - the tracker takes its measurement noise from each segment's MSE
+       (specification, section 2.7); the reset settings serve the clean,
+       echo and fading streams of specification 9.5, and RMEAS adds to
+       the segment's own noise
+   * - BIST_STATUS with test_mode low
+     - shifted as BYPASS
+     - reads the BIST status whatever test_mode is
+   * - Scan mode
+     - decoded from the instruction register
+     - a TAP register loaded at Update-IR
+   * - IDCODE
+     - 0x4DFE0001, version 4
+     - 0x5DFE0001, version 5, in both grades
+   * - Scan chains
+     - those of release 1.4
+     - new, from the new placement
+
+Software that sets RMEAS to 0x8000 for fading channels, as release 1.4's
+cases did, still tracks on release 1.5, with lock two or three segments
+later than at the reset value (specification, section 9.5, stream
+track_fading_slow). Software that polled BIST_STATUS only with test_mode
+high needs no change.

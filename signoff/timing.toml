@@ -94,6 +94,14 @@ modes  = ["func", "scan_capture", "bist"]
 reason = "SPI pads sampled by core_clk through two-stage synchronizers"
 
 [[crossing]]
+scheme   = "qualified"
+from     = ["u_core.u_mbist.chain*", "u_core.u_mbist.done*"]
+to       = ["u_core.u_jtag_tap.data_shift*"]
+gated_by = ["u_core.u_mbist.done*"]
+modes    = ["func"]
+reason   = "BIST status held in the core once done is set; Capture-DR of BIST_STATUS loads it only when done has passed the TAP's two-stage synchronizer, and zeros before (test access description, section 2.1)"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_jtag_tap.bist_req*", "u_core.u_mbist.done*"]
 modes  = ["func", "scan_capture", "bist"]
