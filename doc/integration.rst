@@ -669,3 +669,38 @@ cases did, still tracks on release 1.5, with lock two or three segments
 later than at the reset value (specification, section 9.5, stream
 track_fading_slow). Software that polled BIST_STATUS only with test_mode
 high needs no change.
+
+13.2 Views and figures
+----------------------
+
+Every view of section 8 is written anew from layout run 51 in the same
+kinds of file as before, and the die outline, the pads and the pinout stay
+as in release 1.4. The timing, clock, chain, power and spare-cell tables of
+this document and of the test access description are regenerated from
+release 1.5's recorded run, from which the figures below come.
+
+.. list-table:: Figures of release 1.5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5
+     - Release 1.4
+   * - Power in the workload window
+     - 67.67 mW at 150 MHz
+     - 67.65 mW at 150 MHz
+   * - Worst setup slack, slow corner
+     - +0.308 ns at 6.667 ns
+     - +0.182 ns at 6.667 ns
+   * - Worst hold slack, fast corner
+     - +0.063 ns
+     - +0.061 ns
+   * - Static drop at the workload, VDD and VSS
+     - 0.870% and 0.698%
+     - 0.902% and 0.703%
+   * - Core clock insertion to registers, slow corner
+     - 2.048 to 2.404 ns
+     - 1.945 to 2.258 ns
+   * - Scan chains
+     - 8 of 703 or 704 flip-flops
+     - 8 of 697 or 698 flip-flops
