@@ -350,8 +350,9 @@ macro of the segment that ended. Word addresses are k (FFE) and k - 1 (FBE).
 
 A pass starts for segment s at the good boundary that ends s (section 2.2),
 when CTRL.ADAPT is set. It reads its settings (STEP_FF, STEP_FB, Q0, Q1,
-RMEAS) and the MSE of segment s (section 2.8) once, at its start. It processes the 64 + K taps in the order
-t = 0 to 63 (f(t)) and t = 64 to 63 + K (b(t - 63)), and for each tap:
+RMEAS) and the MSE of segment s (section 2.8) once, at its start. It
+processes the 64 + K taps in the order t = 0 to 63 (f(t)) and t = 64 to
+63 + K (b(t - 63)), and for each tap:
 
 1. reads the gradient total g of segment s, then writes zero to that word;
 2. reads c_app, the tap's coefficient in the shadow half, which is the
@@ -926,11 +927,13 @@ tap takes 36 cycles, tau = 0 to 35, and the next tap follows at once, so
    * - tau
      - Step
    * - 0
-     - kstate and kcov read
+     - kstate and kcov read; in tap 0, R of both filters registered from
+       the MSE and the settings taken at the start of the pass
    * - 2
      - P01m from the shared adder, halved by wiring; P00m from its own adder
    * - 3
-     - Sd = P00m + RMEAS; dividers loaded with P00m, abs(P01m) and Sd
+     - Sd = P00m + R, saturated at 17 bits; dividers loaded with P00m,
+       abs(P01m) and Sd
    * - 4
      - gradient total read through port A; abs(P01m) >= Sd tested
    * - 5
