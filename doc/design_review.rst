@@ -668,7 +668,9 @@ coefficients, and K is 164 unless named.
        (specification 2.7), so a misadjusted tracker takes smaller gains.
      - The same streams over 130 segments at K = 164 and 192 on the
        model: no wrong decision. make check-tracking runs the drift stream
-       (Q1 0x0010).
+       (Q1 0x0010). Open in part: at these settings the MSE of the clean
+       stream still creeps, from about 100 to 4,489 over 400 segments,
+       with no wrong decision; at Q1 0x0010 it stays below 300.
    * - V2
      - At the reset STEP a small change of Q0, Q1 or RMEAS made the
        tracker diverge: Q1 0x0010 gave 7,673 wrong decisions on a clean

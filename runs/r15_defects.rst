@@ -286,6 +286,10 @@ area goal of 735,000 um2 is met with little room.
   project sends one.
 - The drift state stays at zero at the reset Q1 (the gain rounds to
   zero below Q1 = 2); make check-tracking wakes it only on track_drift.
+- At the tracker case's former settings (Q1 0x0040, RMEAS 0x0020) the
+  MSE of the clean stream creeps from about 100 to 4,489 over 400
+  segments with no wrong decision (model, outside the project's
+  scripts); at Q1 0x0010 it stays below 300.
 - The extra bench's runs count for the coverage and mutant checks but not
   for a release's bench check, so a release run does not repeat them.
 - IDCODE moved to version 5 (0x5DFE0001) for the new mask set, so that
