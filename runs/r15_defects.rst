@@ -277,6 +277,13 @@ filters is formed by two saturating shifters of the 16-bit MSE, which
 gatesyn builds as barrel shifters (9,094 um2 more at synthesis). The
 area goal of 735,000 um2 is met with little room.
 
+The release run, make signoff SIGNOFF_FLAGS=--release on a clean
+checkout of faae78f with an empty build folder, rebuilt run 51 in 394 s to
+a final DEF byte-equal to the recorded run's (bee4fe9daf56) and gave
+SIGNOFF PASS, 31 passed with the record check 19 of 19, in 1,418 s (drc
+with the main and density rules 1,129 s); all 15 steps passed in 1,790 s
+and doc/generated came out equal to the committed tables.
+
 7 Not done or not checked
 =========================
 
