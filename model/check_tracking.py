@@ -11,7 +11,7 @@ from multiprocessing import Pool
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dfe_model import run_stream
-from track_streams import (FADING_WRONG_LIMIT, FIRST_JUDGED, track_streams,
+from track_streams import (FADING_WRONG_LIMIT, FIRST_JUDGED, track_stream,
                            wrong_per_segment)
 
 SEEDS = {"track_clean": (1, 2, 3), "track_echo": (1, 2, 3),
@@ -25,7 +25,7 @@ FROZEN = [(0x01, 0x0002)]
 
 def run_one(job):
     name, seed, fb_taps, frozen = job
-    track = {t.name: t for t in track_streams()}[name]
+    track = track_stream(name)
     stream = track.make(seed)
     writes = track.writes + (FROZEN if frozen else [])
     model = run_stream(stream.words, fb_taps, writes)
@@ -46,7 +46,7 @@ def lock_held(locks):
 
 def judge(job, wrong, locks, mse, reference):
     name, seed, fb_taps, _ = job
-    track = {t.name: t for t in track_streams()}[name]
+    track = track_stream(name)
     judged = wrong[FIRST_JUDGED:]
     held, first = lock_held(locks)
     faults = []

@@ -472,8 +472,11 @@ class LockMonitor:
     def restart(self):
         self.sum = 0
 
+    def segment_mse(self):
+        return min(65535, self.sum // 4096)
+
     def judge(self, settings):
-        self.mse = min(65535, self.sum // 4096)
+        self.mse = self.segment_mse()
         if self.lock:
             hit = self.mse >= settings.lock_thr + settings.lock_hyst
         else:
@@ -615,9 +618,9 @@ class DfeModel:
         text = "good, segment %d ended" % ended
         if self.settings.adapt:
             self.banks.swap()
-            mse = min(65535, self.lock_monitor.sum // 4096)
-            records = self.tracker.run_pass(self.lanes, self.lanes.macro,
-                                            self.banks, self.settings, mse)
+            records = self.tracker.run_pass(
+                self.lanes, self.lanes.macro, self.banks, self.settings,
+                self.lock_monitor.segment_mse())
             number = len(self.passes)
             self.passes.append(PassRecord(number, ended, records))
             pass_macro = self.lanes.macro

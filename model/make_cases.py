@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dfe_model import (FF_TAPS, SEGMENT_LENGTH, TAP_INDICES, Trace,
                        pack_output_word, reset_coefficient, run_stream)
-from stream_gen import Path, make_stream, symbol_error_rate
+from stream_gen import Path, fading_channel, make_stream, symbol_error_rate
 from track_streams import RTL_STREAMS, track_streams
 
 PREROLL = 400
@@ -34,19 +34,6 @@ TRACKER_K1_HIGH = 1 << 13
 # ----------------------------------------------------------------------
 # Channels
 # ----------------------------------------------------------------------
-
-# The long post-echo falls on b(162), so that the taps of the last feedback
-# bank adapt away from zero and reach the compared outputs.
-LONG_ECHO_DELAY = 162
-LONG_ECHO_GAIN = 0.03
-
-
-def fading_channel():
-    return [Path(0, 1.0),
-            Path(5, 0.06, doppler_gain=0.02, doppler_hz=150.0, phase=0.3),
-            Path(-3, 0.025, doppler_gain=0.01, doppler_hz=80.0, phase=1.0),
-            Path(LONG_ECHO_DELAY, LONG_ECHO_GAIN)]
-
 
 def step_channel():
     return [Path(0, 1.0),
@@ -252,7 +239,8 @@ def write_case(out, case, stream, model, fb_taps, command):
 
 def write_track_stream(out, track, seed, command):
     """Long stream for the RTL tracking runs: the pad words, the settings
-    and the code sent at each accepted symbol, without model outputs."""
+    and the code sent at each accepted symbol, without model outputs.
+    Returns the stream."""
     directory = os.path.join(out, track.name)
     os.makedirs(directory, exist_ok=True)
     stream = track.make(seed)
@@ -275,6 +263,7 @@ def write_track_stream(out, track, seed, command):
         banner, title, banner, track.name, "=" * len(track.name), body)
     with open(os.path.join(directory, "README.rst"), "w") as handle:
         handle.write(text)
+    return stream
 
 
 def tree_size(out, names):
@@ -327,11 +316,11 @@ def main():
 
     for track in track_streams():
         if track.name in RTL_STREAMS:
-            write_track_stream(args.out, track, RTL_STREAMS[track.name],
-                               command)
+            stream = write_track_stream(args.out, track,
+                                        RTL_STREAMS[track.name], command)
             print("%-12s %d segments, seed %d" % (
-                track.name, track.make(RTL_STREAMS[track.name]).sent.size
-                // SEGMENT_LENGTH, RTL_STREAMS[track.name]))
+                track.name, stream.sent.size // SEGMENT_LENGTH,
+                RTL_STREAMS[track.name]))
 
     if args.trace_dir:
         os.makedirs(args.trace_dir, exist_ok=True)

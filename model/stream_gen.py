@@ -41,6 +41,20 @@ class Path:
         return static + self.doppler_gain * rotation
 
 
+# The fading channel of specification 9.3. Its long post-echo falls on
+# b(162), so that the taps of the last feedback bank adapt away from zero
+# and reach the compared outputs.
+LONG_ECHO_DELAY = 162
+LONG_ECHO_GAIN = 0.03
+
+
+def fading_channel():
+    return [Path(0, 1.0),
+            Path(5, 0.06, doppler_gain=0.02, doppler_hz=150.0, phase=0.3),
+            Path(-3, 0.025, doppler_gain=0.01, doppler_hz=80.0, phase=1.0),
+            Path(LONG_ECHO_DELAY, LONG_ECHO_GAIN)]
+
+
 # ----------------------------------------------------------------------
 # Transmitted symbols
 # ----------------------------------------------------------------------

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 from dfe_model import SEGMENT_LENGTH
-from stream_gen import Path, make_stream
+from stream_gen import Path, fading_channel, make_stream
 
 # 64 segments from segment 4 on
 TRACK_SEGMENTS = 68
@@ -43,13 +43,6 @@ def second_only(segments):
     return (1,)
 
 
-def fading_paths():
-    return [Path(0, 1.0),
-            Path(5, 0.06, doppler_gain=0.02, doppler_hz=150.0, phase=0.3),
-            Path(-3, 0.025, doppler_gain=0.01, doppler_hz=80.0, phase=1.0),
-            Path(162, 0.03)]
-
-
 # Reset settings on the clean, echo and pre-echo streams, and a drift
 # variance that wakes the drift state on track_drift. The fading stream
 # takes the workload case's settings (specification 9.3), and its slow
@@ -66,9 +59,9 @@ def track_streams():
                     every_fourth, [], True),
         TrackStream("track_drift", [Path(0, 1.0), Path(3, 0.1)], 1.0,
                     every_fourth, [(0x04, 0x0010)], True),
-        TrackStream("track_fading", fading_paths(), 3.0, second_only,
+        TrackStream("track_fading", fading_channel(), 3.0, second_only,
                     [(0x06, 0x1F00)], False),
-        TrackStream("track_fading_slow", fading_paths(), 3.0, second_only,
+        TrackStream("track_fading_slow", fading_channel(), 3.0, second_only,
                     [(0x05, 0x8000), (0x06, 0x1C00)], False),
     ]
 
@@ -77,13 +70,13 @@ def track_streams():
 RTL_STREAMS = {"track_clean": 1, "track_echo": 1, "track_fading": 11}
 
 
-def segment_count(stream, decisions):
-    return len(decisions) // SEGMENT_LENGTH
+def track_stream(name):
+    return {track.name: track for track in track_streams()}[name]
 
 
 def wrong_per_segment(stream, decisions):
     wrong = []
-    for segment in range(segment_count(stream, decisions)):
+    for segment in range(len(decisions) // SEGMENT_LENGTH):
         first = segment * SEGMENT_LENGTH
         last = first + SEGMENT_LENGTH
         wrong.append(sum(int(sent != got) for sent, got in
