@@ -344,46 +344,71 @@ class KalmanState:
         self.p11 = [0] * taps
 
 
-# Measurement noise of a tap's total from the segment's MSE:
-# MSE * 2^(24 - 2 STEP_FF) for the FFE, 3 MSE * 2^(11 - 2 STEP_FB) for the
-# FBE (specification 2.7)
+# A tap's total, shifted right by REF_FF (FFE) or REF_FB (FBE), measures
+# the coefficient's error with a gain near one. Its measurement noise is
+# MSE (FFE) or 6 MSE (FBE) plus RMEAS * 4^(STEP - REF), each term and the
+# sum saturating at 17 bits (specification 2.7).
 SD_MAX = (1 << 17) - 1
+REF_FF = 12
+REF_FB = 5
 
 
-def measurement_noise(mse, step, fb_lane):
+def scaled_rmeas(rmeas, step, ref_step):
+    shift = 2 * (step - ref_step)
+    value = rmeas << shift if shift >= 0 else rmeas >> -shift
+    return min(value, SD_MAX)
+
+
+def measurement_noise(mse, rmeas, step, fb_lane):
     if fb_lane:
-        value, shift = 3 * mse, 11 - 2 * step
+        own, user = 6 * mse, scaled_rmeas(rmeas, step, REF_FB)
     else:
-        value, shift = mse, 24 - 2 * step
-    noise = value << shift if shift >= 0 else value >> -shift
-    return min(noise, SD_MAX)
+        own, user = mse, scaled_rmeas(rmeas, step, REF_FF)
+    return min(own + user, SD_MAX)
 
 
-def kalman_tap(g, c_app, c, r, p00, p01, p11, step, q0, q1, rmeas):
-    """rmeas is the tap's whole measurement noise R, RMEAS and the
-    segment's own noise together."""
+def half_toward_zero(value):
+    return -((-value) >> 1) if value < 0 else value >> 1
+
+
+def round_product(product):
+    """(product + 2^14) >> 15: a Q15 product rounded to the nearest."""
+    return (product + (1 << 14)) >> 15
+
+
+def gain_limit(step, ref_step):
+    """Largest gain at STEP: 2^(REF - STEP) in Q15, and 1 at STEP <= REF."""
+    shift = step - ref_step
+    return 32767 >> shift if shift > 0 else 32767
+
+
+def kalman_tap(g, c_app, c, r, p00, p01, p11, ref_step, q0, q1, rnoise,
+               limit=32767):
+    """rnoise is the tap's whole measurement noise R, the segment's own
+    noise and the scaled RMEAS together; limit is the filter's largest
+    gain at its STEP."""
     v = {"g": g, "c_app": c_app, "c": c, "r": r,
          "P00": p00, "P01": p01, "P11": p11}
 
     # predict, with the drift rate halving each segment
     c1 = sat16(c + r)
-    r1 = r >> 1
+    r1 = half_toward_zero(r)
     p00m = sat16u(p00 + 2 * p01 + p11 + q0)
     p01m = sat16(p01 + p11) >> 1
     p11m = sat16u((p11 >> 2) + q1)
 
-    # measure
-    z = sat16(c_app - (g >> step))
+    # measure, in coefficient units
+    z = sat16(c_app - (g >> ref_step))
     nu = sat17(z - c1)
 
     # gain
-    sd = min(p00m + rmeas, SD_MAX)
-    k0 = gain_quotient(p00m, sd)
-    k1 = sign(p01m) * gain_quotient(abs(p01m), sd)
+    sd = min(p00m + rnoise, SD_MAX)
+    k0 = min(gain_quotient(p00m, sd), limit)
+    k1 = sign(p01m) * min(gain_quotient(abs(p01m), sd), limit)
 
     # update
-    c2 = sat16(c1 + ((k0 * nu) >> 15))
-    r2 = sat16(r1 + ((k1 * nu) >> 15))
+    c2 = sat16(c1 + round_product(k0 * nu))
+    r2 = sat16(r1 + round_product(k1 * nu))
     p00_new = sat16u(p00m - ((k0 * p00m) >> 15))
     p01_new = sat16(p01m - ((k0 * p01m) >> 15))
     p11_new = sat16u(p11m - ((k1 * p01m) >> 15))
@@ -391,7 +416,7 @@ def kalman_tap(g, c_app, c, r, p00, p01, p11, step, q0, q1, rmeas):
     # output, two segments ahead
     c_out = sat16(c2 + r2 + (r2 >> 1))
 
-    v.update({"c1": c1, "P00m": p00m, "P01m": p01m, "P11m": p11m,
+    v.update({"c1": c1, "r1": r1, "P00m": p00m, "P01m": p01m, "P11m": p11m,
               "z": z, "nu": nu, "Sd": sd, "K0": k0, "K1": k1,
               "c2": c2, "r2": r2, "P00n": p00_new, "P01n": p01_new,
               "P11n": p11_new, "c_out": c_out})
@@ -411,28 +436,29 @@ class KalmanTracker:
         step_fb = settings.step_fb
         q0 = settings.q0
         q1 = settings.q1
-        noise_ff = min(settings.rmeas + measurement_noise(
-            mse, step_ff, False), SD_MAX)
-        noise_fb = min(settings.rmeas + measurement_noise(
-            mse, step_fb, True), SD_MAX)
+        noise_ff = measurement_noise(mse, settings.rmeas, step_ff, False)
+        noise_fb = measurement_noise(mse, settings.rmeas, step_fb, True)
         self.noise = (noise_ff, noise_fb)
+        limit_ff = gain_limit(step_ff, REF_FF)
+        limit_fb = gain_limit(step_fb, REF_FB)
         shadow = banks.shadow_half()
         st = self.state
         records = []
         for t in range(self.taps):
             # gradient total, then clear the word
             if t < FF_TAPS:
-                words, word, step = lanes.ff_macro[macro], t, step_ff
-                rmeas = noise_ff
+                words, word, ref_step = lanes.ff_macro[macro], t, REF_FF
+                rnoise, limit = noise_ff, limit_ff
             else:
-                words, word, step = lanes.fb_macro[macro], t - FF_TAPS, step_fb
-                rmeas = noise_fb
+                words, word, ref_step = (lanes.fb_macro[macro], t - FF_TAPS,
+                                         REF_FB)
+                rnoise, limit = noise_fb, limit_fb
             g = words[word]
             words[word] = 0
 
             c_app = shadow[t]
             v = kalman_tap(g, c_app, st.c[t], st.r[t], st.p00[t], st.p01[t],
-                           st.p11[t], step, q0, q1, rmeas)
+                           st.p11[t], ref_step, q0, q1, rnoise, limit)
 
             st.c[t] = v["c2"]
             st.r[t] = v["r2"]

@@ -10,10 +10,15 @@ import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dfe_model import (FF_TAPS, SEGMENT_LENGTH, TAP_INDICES, Trace,
+from dfe_model import (FF_TAPS, REF_FB, REF_FF, SEGMENT_LENGTH, Settings,
+                       TAP_INDICES, Trace, gain_limit,
                        pack_output_word, reset_coefficient, run_stream)
 from stream_gen import Path, fading_channel, make_stream, symbol_error_rate
-from track_streams import RTL_STREAMS, track_streams
+from track_streams import (FIRST_JUDGED, RTL_STREAMS, TRACK_SEGMENTS,
+                           track_streams, wrong_per_segment)
+
+# CTRL with TRAIN alone: the reset coefficients stay in place
+RESET_ONLY = [(0x01, 0x0002)]
 
 PREROLL = 400
 TAIL = 6
@@ -26,9 +31,10 @@ SETTLE_SEGMENT = 7
 SETTLE_BAND = 0.10
 OVERSHOOT_LIMIT = 0.20
 
-# tracker case gain range
+# tracker case gain range: K1 of the FFE crosses both bounds, and K0 of
+# each filter reaches the gain limit of its STEP (specification 2.7)
 TRACKER_K1_LOW = 1 << 10
-TRACKER_K1_HIGH = 1 << 13
+TRACKER_K1_HIGH = 1 << 11
 
 
 # ----------------------------------------------------------------------
@@ -154,22 +160,34 @@ def check_step(model):
     return "f(%d) applied per segment %s, step %d" % (STEP_TAP, applied, step)
 
 
-def tracker_gains(model, lane_first):
-    """K1 of each pass. Every tap of a lane has the same covariance, and
-    so the same gain, in a pass."""
-    return [record.k1[lane_first] for record in model.passes]
+def tracker_gains(model, lane_first, name="k1"):
+    """K0 or K1 of each pass. Every tap of a lane has the same covariance,
+    and so the same gain, in a pass."""
+    return [getattr(record, name)[lane_first] for record in model.passes]
 
 
 def check_tracker(case, model):
-    gains = tracker_gains(model, FF_TAPS)
+    gains = tracker_gains(model, 0)
     mse = segment_mse(model)
     if min(gains) >= TRACKER_K1_LOW or max(gains) <= TRACKER_K1_HIGH:
-        raise CaseError("tracker: K1 per pass %s does not reach below %d "
-                        "and above %d" % (gains, TRACKER_K1_LOW,
-                                          TRACKER_K1_HIGH))
+        raise CaseError("tracker: K1 of the FFE per pass %s does not reach "
+                        "below %d and above %d" % (gains, TRACKER_K1_LOW,
+                                                   TRACKER_K1_HIGH))
+    settings = Settings()
+    for address, data in case.writes:
+        settings.write(address, data)
+    for lane_first, step, ref_step in ((0, settings.step_ff, REF_FF),
+                                       (FF_TAPS, settings.step_fb, REF_FB)):
+        limit = gain_limit(step, ref_step)
+        k0 = tracker_gains(model, lane_first, "k0")
+        if max(k0) != limit:
+            raise CaseError("tracker: K0 of tap %d per pass %s does not "
+                            "reach the gain limit %d" % (lane_first, k0,
+                                                         limit))
     if mse[-1] >= min(mse[0], mse[1]):
         raise CaseError("tracker: MSE %s does not improve" % mse)
-    return "K1 per pass %s, MSE per segment %s" % (gains, mse)
+    return "K1 of the FFE per pass %s, K0 at the gain limits, MSE per " \
+        "segment %s" % (gains, mse)
 
 
 # ----------------------------------------------------------------------
@@ -243,13 +261,18 @@ def write_track_stream(out, track, seed, command):
     Returns the stream."""
     directory = os.path.join(out, track.name)
     os.makedirs(directory, exist_ok=True)
-    stream = track.make(seed)
+    stream = track.make(seed, TRACK_SEGMENTS)
     write_lines(os.path.join(directory, "stream.hex"), stream.words, 4)
     config = []
     for address, data in track.writes:
         config += [address, data]
     write_lines(os.path.join(directory, "config.hex"), config + [0xFF], 4)
     write_lines(os.path.join(directory, "sent.hex"), list(stream.sent), 1)
+    reset_run = run_stream(stream.words, 164, track.writes + RESET_ONLY)
+    wrong = wrong_per_segment(stream, [entry[3] for entry in
+                                       reset_run.outputs])
+    write_lines(os.path.join(directory, "reference.hex"),
+                [sum(wrong[FIRST_JUDGED:])], 4)
     banner = "-" * 70
     title = "Generated stream of the %s run" % track.name
     body = textwrap.fill(
@@ -257,8 +280,10 @@ def write_track_stream(out, track, seed, command):
         "with the command ``%s`` (stream seed %d) and must not be edited by "
         "hand. stream.hex and config.hex have the formats of section 9.2 of "
         "the specification. sent.hex holds, for each accepted symbol n, the "
-        "code of the symbol sent, which output entry n must carry."
-        % (command, seed), 76)
+        "code of the symbol sent, which output entry n must carry. "
+        "reference.hex holds the wrong decisions that the reset "
+        "coefficients (CTRL 0x0002) make on the stream from segment %d on."
+        % (command, seed, FIRST_JUDGED), 76)
     text = ".. %s\n.. README.rst    %s\n.. %s\n\n%s\n%s\n\n%s\n" % (
         banner, title, banner, track.name, "=" * len(track.name), body)
     with open(os.path.join(directory, "README.rst"), "w") as handle:

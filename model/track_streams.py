@@ -18,15 +18,26 @@ FADING_WRONG_LIMIT = 8
 
 
 class TrackStream:
-    def __init__(self, name, paths, noise, field_sync, writes, exact):
+    """A stream of the tracking checks. channel names the channel, noise
+    and field-sync pattern, so that runs at different settings share one
+    run at the reset coefficients. lock asks for lock set and held."""
+
+    def __init__(self, name, paths, noise, field_sync, writes, exact,
+                 channel=None, seeds=(1,), segments=TRACK_SEGMENTS,
+                 lock=True):
         self.name = name
         self.paths = paths
         self.noise = noise
         self.field_sync = field_sync
         self.writes = writes
         self.exact = exact
+        self.channel = channel or name
+        self.seeds = seeds
+        self.segments = segments
+        self.lock = lock
 
-    def make(self, seed, segments=TRACK_SEGMENTS):
+    def make(self, seed, segments=None):
+        segments = segments or self.segments
         return make_stream(seed, segments, self.paths, self.noise,
                            self.field_sync(segments), PREROLL, TAIL)
 
@@ -43,31 +54,79 @@ def second_only(segments):
     return (1,)
 
 
+# The tracker case's settings (specification 9.3)
+TRACKER_WRITES = [(0x02, 0x0A0E), (0x04, 0x0400), (0x05, 0x0020)]
+
+
 # Reset settings on the clean, echo and pre-echo streams, and a drift
 # variance that wakes the drift state on track_drift. The fading stream
 # takes the workload case's settings (specification 9.3), and its slow
-# twin a large RMEAS.
+# twin a large RMEAS; track_tracker runs the tracker case's settings on the
+# same channel.
 def track_streams():
     return [
         TrackStream("track_clean", [Path(0, 1.0)], 0.5, every_fourth,
-                    [], True),
+                    [], True, seeds=(1, 2, 3)),
         TrackStream("track_echo", [Path(0, 1.0), Path(3, 0.1)], 1.0,
-                    every_fourth, [], True),
+                    every_fourth, [], True, seeds=(1, 2, 3)),
         TrackStream("track_field", [Path(0, 1.0)], 0.5, first_only,
-                    [], True),
+                    [], True, seeds=(1, 2)),
         TrackStream("track_pre", [Path(0, 1.0), Path(-3, 0.1)], 1.0,
-                    every_fourth, [], True),
+                    every_fourth, [], True, seeds=(1, 2)),
         TrackStream("track_drift", [Path(0, 1.0), Path(3, 0.1)], 1.0,
-                    every_fourth, [(0x04, 0x0010)], True),
+                    every_fourth, [(0x04, 0x0010)], True, seeds=(1, 2)),
         TrackStream("track_fading", fading_channel(), 3.0, second_only,
-                    [(0x06, 0x1F00)], False),
+                    [(0x06, 0x1F00)], False, seeds=(11, 12, 13)),
         TrackStream("track_fading_slow", fading_channel(), 3.0, second_only,
-                    [(0x05, 0x8000), (0x06, 0x1C00)], False),
-    ]
+                    [(0x05, 0x8000), (0x06, 0x1C00)], False, seeds=(11,)),
+        TrackStream("track_tracker", fading_channel(), 3.0, second_only,
+                    TRACKER_WRITES, False, seeds=(11, 12), segments=300,
+                    lock=False),
+    ] + drift_streams()
+
+
+# The drift state awake (specification 9.5): STEP 0x0A0E with Q1 2, 0x0010
+# and 0x0400, RMEAS at reset and 0x0020, and the reset STEP with Q1 from 2
+# to 0x0400, on a static post-echo and on the fading channel, 600 segments
+# each. The bound is the fading streams' one; the reset coefficients make
+# no wrong decision on the echo, so there none is allowed.
+DRIFT_SEGMENTS = 600
+DRIFT_SETTINGS = ([(0x0A0E, q1, rmeas) for q1 in (0x0002, 0x0010, 0x0400)
+                   for rmeas in (0x0100, 0x0020)]
+                  + [(0x050C, q1, 0x0100)
+                     for q1 in (0x0002, 0x0004, 0x0010, 0x0040, 0x0100,
+                                0x0400)])
+
+
+def drift_streams():
+    streams = []
+    for channel, paths, noise, field_sync in (
+            ("echo", [Path(0, 1.0), Path(3, 0.1)], 1.0, every_fourth),
+            ("fading", fading_channel(), 3.0, second_only)):
+        for step, q1, rmeas in DRIFT_SETTINGS:
+            name = "drift_%s_%04X_%04X_%04X" % (channel, step, q1, rmeas)
+            writes = [(0x02, step), (0x04, q1), (0x05, rmeas)]
+            streams.append(TrackStream(name, paths, noise, field_sync,
+                                       writes, False,
+                                       channel="drift_" + channel,
+                                       segments=DRIFT_SEGMENTS, lock=False))
+    return streams
+
+
+# Runs that miss the bound, each with its reason. They stay in the check
+# and are reported as misses; one that passes fails the check, so that
+# the list stays true.
+LISTED_MISSES = {
+    ("drift_echo_050C_0400_0100", 164): "at the reset STEP the noise of a "
+    "drift variance of 1,024 a segment sets the MSE near 4.4 Q1",
+    ("drift_echo_050C_0400_0100", 192): "at the reset STEP the noise of a "
+    "drift variance of 1,024 a segment sets the MSE near 4.4 Q1",
+}
 
 
 # Streams written for the RTL testbench, with their seeds
-RTL_STREAMS = {"track_clean": 1, "track_echo": 1, "track_fading": 11}
+RTL_STREAMS = {"track_clean": 1, "track_echo": 1, "track_fading": 11,
+               "track_tracker": 12}
 
 
 def track_stream(name):

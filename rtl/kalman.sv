@@ -168,39 +168,50 @@ module kalman #(
     // Measurement noise of the pass
     // ==================================================================
 
-    // The variance of a tap's scaled total follows the error power of the
-    // segment: MSE * 2^(24 - 2 STEP_FF) for the FFE and
-    // 3 MSE * 2^(11 - 2 STEP_FB) for the FBE. RMEAS adds to it, and each
-    // sum saturates at 17 bits. Both are formed in tau 0 of tap 0 from
-    // the settings that the pass took at its start.
-    function automatic logic [16:0] scaled_noise(input logic [17:0] value, input logic [4:0] step,
-                                                 input int weight);
+    // A tap's total, shifted right by 12 (FFE) or 5 (FBE), measures the
+    // coefficient's error with a gain near one. Its variance follows the
+    // error power of the segment: MSE for the FFE and 6 MSE for the FBE.
+    // RMEAS adds to it, scaled by 4^(STEP - 12) or 4^(STEP - 5), so that a
+    // larger STEP gives a smaller gain. Each value saturates at 17 bits.
+    // Both are formed in tau 0 of tap 0 from the settings that the pass
+    // took at its start.
+    localparam int REF_FF = 12;
+    localparam int REF_FB = 5;
+
+    function automatic logic [16:0] scaled_rmeas(input logic [15:0] value, input logic [4:0] step,
+                                                 input int ref_step);
         int          shift;
-        logic [63:0] wide;
-        shift = weight - 2 * int'(step);
-        if (shift >= 0) begin
-            wide = 64'(value) << shift;
+        logic [32:0] wide;
+        shift = 2 * (int'(step) - ref_step);
+        if (shift > 17) begin
+            wide = (value != 16'd0) ? 33'h1FFFF : 33'd0;
+        end else if (shift >= 0) begin
+            wide = 33'(value) << shift;
+        end else if (shift > -17) begin
+            wide = 33'(value) >> (-shift);
         end else begin
-            wide = 64'(value) >> (-shift);
+            wide = 33'd0;
         end
-        return (wide > 64'd131071) ? 17'h1FFFF : wide[16:0];
+        return (wide > 33'd131071) ? 17'h1FFFF : wide[16:0];
     endfunction
 
-    logic [16:0] raw_ff;
-    logic [16:0] raw_fb;
-    logic [17:0] sum_ff;
-    logic [17:0] sum_fb;
+    logic [16:0] user_ff;
+    logic [16:0] user_fb;
+    logic [18:0] mse_fb;
+    logic [19:0] sum_ff;
+    logic [19:0] sum_fb;
     logic [16:0] noise_ff;
     logic [16:0] noise_fb;
 
-    assign raw_ff = scaled_noise(18'(mse), step_ff, 24);
-    assign raw_fb = scaled_noise(18'(mse) + (18'(mse) << 1), step_fb, 11);
-    assign sum_ff = 18'(rmeas) + 18'(raw_ff);
-    assign sum_fb = 18'(rmeas) + 18'(raw_fb);
+    assign user_ff = scaled_rmeas(rmeas, step_ff, REF_FF);
+    assign user_fb = scaled_rmeas(rmeas, step_fb, REF_FB);
+    assign mse_fb  = (19'(mse) << 2) + (19'(mse) << 1);
+    assign sum_ff  = 20'(mse) + 20'(user_ff);
+    assign sum_fb  = 20'(mse_fb) + 20'(user_fb);
 
     always_ff @(posedge step_clk[16]) begin
-        noise_ff <= sum_ff[17] ? 17'h1FFFF : sum_ff[16:0];
-        noise_fb <= sum_fb[17] ? 17'h1FFFF : sum_fb[16:0];
+        noise_ff <= (sum_ff > 20'd131071) ? 17'h1FFFF : sum_ff[16:0];
+        noise_fb <= (sum_fb > 20'd131071) ? 17'h1FFFF : sum_fb[16:0];
     end
 
     // ==================================================================
@@ -220,7 +231,7 @@ module kalman #(
     logic signed [17:0] grad_part;
 
     assign grad   = ff_tap ? trk_ff_rdata : trk_fb_rdata;
-    assign scaled = grad >>> (ff_tap ? step_ff : step_fb);
+    assign scaled = ff_tap ? (grad >>> REF_FF) : (grad >>> REF_FB);
 
     // Limiting the scaled total to 18 bits leaves sat16(c_app - total)
     // unchanged and keeps the adder at 20 bits.
@@ -266,11 +277,13 @@ module kalman #(
     //   tau  3  Sd   = P00m + R               tau 23  P00  = sat16u(P00m - p)
     //   tau  4  |P01m| - Sd, sign only        tau 25  P01  = sat16(P01m - p)
     //   tau  5  c1   = sat16(c + r)           tau 27  P11  = sat16u(P11m - p)
-    //   tau  6  P11m = sat16u(P11/4 + Q1)     tau 29  c2   = sat16(c1 + p)
-    //   tau 20  z    = sat16(c_app - g')      tau 31  r2   = sat16(r/2 + p)
+    //   tau  6  P11m = sat16u(P11/4 + Q1)     tau 29  c2   = sat16(c1 + p')
+    //   tau 20  z    = sat16(c_app - g')      tau 31  r2   = sat16(r1 + p')
     //                                         tau 32  cout = sat16(c2 + 1.5 r2)
     // The drift rate halves each segment, so P01m is halved and P11
-    // quartered, both by wiring.
+    // quartered, both by wiring; r1 is r / 2 rounded toward zero. p is a
+    // product shifted right by 15, and p' the same product rounded to the
+    // nearest, by a carry into the adder.
     // P00m has an adder of its own, so that the divider can start in tau 4.
     localparam logic [1:0] WIDE   = 2'd0;
     localparam logic [1:0] SIGNED = 2'd1;
@@ -296,6 +309,8 @@ module kalman #(
     logic signed [19:0] alu_a;
     logic signed [19:0] alu_b;
     logic               alu_sub;
+    logic               alu_cin;
+    logic signed [15:0] r1;
     logic [1:0]         alu_mode;
     logic signed [19:0] alu_sum;
     logic signed [19:0] alu_out;
@@ -313,7 +328,7 @@ module kalman #(
             6'd25:   alu_a = 20'(p01m);
             6'd27:   alu_a = 20'({1'b0, p11m});
             6'd29:   alu_a = 20'(c1);
-            6'd31:   alu_a = 20'(r_old >>> 1);
+            6'd31:   alu_a = 20'(r1);
             default: alu_a = 20'(c2);
         endcase
     end
@@ -354,7 +369,13 @@ module kalman #(
 
     assign alu_sub = (tau == 6'd4) || (tau == 6'd20) || (tau == 6'd21) || (tau == 6'd23)
                   || (tau == 6'd25) || (tau == 6'd27);
-    assign alu_sum = alu_sub ? alu_a - alu_b : alu_a + alu_b;
+    assign alu_sum = alu_sub ? alu_a - alu_b : alu_a + alu_b + $signed({19'd0, alu_cin});
+
+    // r / 2 rounded toward zero, so that a drift of -1 decays as +1 does
+    logic signed [15:0] r_half;
+
+    assign r_half = r_old >>> 1;
+    assign r1     = r_half + $signed({15'd0, r_old[15] && r_old[0]});
 
     always_comb begin
         case (alu_mode)
@@ -457,15 +478,36 @@ module kalman #(
         full1 <= !alu_out[19];
     end
 
+    // Neither gain exceeds 2^(12 - STEP_FF) (FFE) or 2^(5 - STEP_FB) (FBE),
+    // so that a tap moves by at most its total shifted right by STEP, and
+    // a STEP of 27 (FFE) or 20 (FBE) and above freezes the filter.
+    function automatic logic [14:0] gain_limit(input logic [4:0] step, input int ref_step);
+        int shift;
+        shift = int'(step) - ref_step;
+        if (shift <= 0) begin
+            return 15'h7FFF;
+        end else if (shift >= 15) begin
+            return 15'd0;
+        end else begin
+            return 15'h7FFF >> shift;
+        end
+    endfunction
+
+    logic        [14:0] limit;
+    logic        [14:0] gain0;
+    logic        [14:0] gain1;
     logic        [14:0] k0;
     logic signed [15:0] k1;
-    logic        [14:0] gain1;
+    logic        [14:0] mag_k1;
 
-    assign gain1 = div_zero ? 15'd0 : (full1 ? 15'h7FFF : quo1);
+    assign limit  = ff_tap ? gain_limit(step_ff, REF_FF) : gain_limit(step_fb, REF_FB);
+    assign gain0  = div_zero ? 15'd0 : (full0 ? 15'h7FFF : quo0);
+    assign gain1  = div_zero ? 15'd0 : (full1 ? 15'h7FFF : quo1);
+    assign mag_k1 = (gain1 > limit) ? limit : gain1;
 
     always_ff @(posedge step_clk[7]) begin
-        k0 <= div_zero ? 15'd0 : (full0 ? 15'h7FFF : quo0);
-        k1 <= neg1 ? -16'($unsigned(gain1)) : 16'($unsigned(gain1));
+        k0 <= (gain0 > limit) ? limit : gain0;
+        k1 <= neg1 ? -16'($unsigned(mag_k1)) : 16'($unsigned(mag_k1));
     end
 
     // ==================================================================
@@ -555,6 +597,9 @@ module kalman #(
     end
 
     assign shifted = prod[32:15];
+
+    // Rounding carry of c2 and r2 into the shared adder
+    assign alu_cin = ((tau == 6'd29) || (tau == 6'd31)) && prod[14];
 
     // ==================================================================
     // Update (tau 23 to 32)

@@ -112,7 +112,7 @@ fails = "bench"
 
 [[fault]]
 name  = "idcode_version"
-build = '''sed -i 's/h5DFE0001/h4DFE0001/' rtl/jtag_tap.sv'''
+build = '''sed -i 's/h6DFE0001/h5DFE0001/' rtl/jtag_tap.sv'''
 fails = "bench"
 
 [[fault]]
@@ -142,9 +142,22 @@ fails = "bench"
 # A tracker whose measurement noise is RMEAS alone, as in release 1.4
 [[fault]]
 name    = "tracker_fixed_noise"
-build   = '''sed -i 's/    return min(noise, SD_MAX)/    return 0/' model/dfe_model.py'''
+build   = '''sed -i 's/    return min(own + user, SD_MAX)/    return min(rmeas, SD_MAX)/' model/dfe_model.py'''
 command = "make check-tracking"
 says    = "Tracking: FAIL"
+
+# Drift halving and gain products rounded down, as in release 1.5
+[[fault]]
+name    = "tracker_floor_rounding"
+build   = '''sed -i -e 's/    r1 = half_toward_zero(r)/    r1 = r >> 1/' -e 's/    return (product + (1 << 14)) >> 15/    return product >> 15/' model/dfe_model.py'''
+command = "make check-tracking"
+says    = "Tracking: FAIL"
+
+# The total shifted by STEP in place of the fixed shift, as in release 1.5
+[[fault]]
+name  = "tracker_step_shifted_total"
+build = '''sed -i 's/    assign scaled = ff_tap ? (grad >>> REF_FF) : (grad >>> REF_FB);/    assign scaled = grad >>> (ff_tap ? step_ff : step_fb);/' rtl/kalman.sv'''
+fails = "bench"
 
 # Scan mode decoded from the instruction register, as in release 1.4
 [[fault]]
