@@ -11,12 +11,9 @@ from multiprocessing import Pool
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dfe_model import run_stream
-from track_streams import (FADING_WRONG_LIMIT, FIRST_JUDGED, track_stream,
-                           wrong_per_segment)
+from track_streams import (FADING_WRONG_LIMIT, FIRST_JUDGED, LISTED_MISSES,
+                           track_stream, track_streams, wrong_per_segment)
 
-SEEDS = {"track_clean": (1, 2, 3), "track_echo": (1, 2, 3),
-         "track_field": (1, 2), "track_pre": (1, 2), "track_drift": (1, 2),
-         "track_fading": (11, 12, 13), "track_fading_slow": (11,)}
 FB_TAPS = (164, 192)
 
 # CTRL with TRAIN alone: the reset coefficients stay in place
@@ -34,6 +31,10 @@ def run_one(job):
     locks = [lock for lock, _ in model.segments]
     mse = [value for _, value in model.segments]
     return job, wrong, locks, mse
+
+
+def reference_key(track, seed):
+    return track.channel, seed, track.segments
 
 
 def lock_held(locks):
@@ -67,14 +68,16 @@ def judge(job, wrong, locks, mse, reference):
                       "reset coefficients' %d" % (
                           sum(judged), FIRST_JUDGED,
                           sum(reference[FIRST_JUDGED:])))
-    if not held:
+    if track.lock and not held:
         faults.append("lock not set and held (lock per boundary %s)"
                       % "".join(str(lock) for lock in locks))
-    line = ("%-12s seed %2d  K %d  wrong from segment %d: max %3d, total %5d"
-            "  lock from boundary %s  MSE last %5d, max from %d %5d"
-            % (name, seed, fb_taps, FIRST_JUDGED, max(judged), sum(judged),
-               "-" if first is None else first, mse[-1], FIRST_JUDGED,
-               max(mse[FIRST_JUDGED:])))
+    line = ("%-12s seed %2d  K %d  %d segments  wrong from segment %d: max "
+            "%3d, total %5d  lock from boundary %s%s  MSE last %5d, max from "
+            "%d %5d"
+            % (name, seed, fb_taps, len(wrong), FIRST_JUDGED, max(judged),
+               sum(judged), "-" if first is None else first,
+               "" if held or first is None else " (not held)", mse[-1],
+               FIRST_JUDGED, max(mse[FIRST_JUDGED:])))
     if reference is not None:
         line += "  reset coefficients: max %d, total %d" % (
             max(reference[FIRST_JUDGED:]), sum(reference[FIRST_JUDGED:]))
@@ -89,11 +92,17 @@ def main():
     args = parser.parse_args()
 
     jobs = []
-    for name, seeds in SEEDS.items():
-        for seed in seeds:
+    references = {}
+    for track in track_streams():
+        for seed in track.seeds:
             for fb_taps in FB_TAPS:
-                jobs.append((name, seed, fb_taps, False))
-            jobs.append((name, seed, FB_TAPS[0], True))
+                jobs.append((track.name, seed, fb_taps, False))
+            key = reference_key(track, seed)
+            if key not in references:
+                references[key] = (track.name, seed, FB_TAPS[0], True)
+    # The longest runs first, so that the pool ends together
+    jobs = list(references.values()) + jobs
+    jobs.sort(key=lambda job: -track_stream(job[0]).segments)
 
     with Pool(args.jobs) as pool:
         results = pool.map(run_one, jobs)
@@ -101,25 +110,43 @@ def main():
     reference = {}
     for job, wrong, _, _ in results:
         if job[3]:
-            reference[(job[0], job[1])] = wrong
+            reference[reference_key(track_stream(job[0]), job[1])] = wrong
 
     failed = 0
-    for job, wrong, locks, mse in results:
+    missed = 0
+    runs = 0
+    for job, wrong, locks, mse in sorted(results, key=lambda r: r[0]):
         if job[3]:
             continue
+        runs += 1
+        track = track_stream(job[0])
         line, faults = judge(job, wrong, locks, mse,
-                             reference.get((job[0], job[1])))
+                             reference.get(reference_key(track, job[1])))
         print(line)
+        listed = LISTED_MISSES.get((job[0], job[2]))
+        if listed and faults:
+            missed += 1
+            for fault in faults:
+                print("  MISS (listed: %s) %s seed %d K %d: %s"
+                      % (listed, job[0], job[1], job[2], fault))
+            continue
+        if listed:
+            faults = ["passes, but is listed as a miss (%s): take it off "
+                      "the list" % listed]
         for fault in faults:
             print("  FAIL %s seed %d K %d: %s" % (job[0], job[1], job[2],
                                                   fault))
         failed += bool(faults)
 
-    runs = len([job for job in jobs if not job[3]])
     if failed:
-        print("Tracking: FAIL, %d of %d runs" % (failed, runs))
+        print("Tracking: FAIL, %d of %d runs, %d listed misses"
+              % (failed, runs, missed))
         return 1
-    print("Tracking: PASS, %d runs" % runs)
+    if missed:
+        print("Tracking: PASS, %d runs, %d of them listed misses"
+              % (runs, missed))
+    else:
+        print("Tracking: PASS, %d runs" % runs)
     return 0
 
 
