@@ -111,6 +111,7 @@ module tb_extra;
     track_lock_falls = 0;
     track_fall_entry = -1;
     track_lock_ns    = 0.0;
+    track_reference  = 0;
     for (int n = 0; n < LONG_LINES; n++)
       decision_seen[n] = 3'bxxx;
     put_word(13'd0);
@@ -570,6 +571,10 @@ module tb_extra;
   int  track_fall_entry;
   real track_lock_ns;
 
+  // Wrong decisions of the reset coefficients on the same stream
+  logic [32:0] reference_mem [0:1];
+  int          track_reference;
+
   always @(lock)
     if (track_lock_watch) begin
       if (lock === 1'b1 && !track_lock_set) begin
@@ -586,21 +591,27 @@ module tb_extra;
   task automatic load_track_case(input string name);
     string dir;
     int    config_lines;
+    int    reference_lines;
     dir = {cases_root, "/", name, "/"};
     check_file({dir, "stream.hex"});
     check_file({dir, "sent.hex"});
     check_file({dir, "config.hex"});
-    `BENCH_LOAD(long_stream, {dir, "stream.hex"}, long_lines)
-    `BENCH_LOAD(long_sent,   {dir, "sent.hex"},   long_symbols)
-    `BENCH_LOAD(config_mem,  {dir, "config.hex"}, config_lines)
+    check_file({dir, "reference.hex"});
+    `BENCH_LOAD(long_stream,   {dir, "stream.hex"},    long_lines)
+    `BENCH_LOAD(long_sent,     {dir, "sent.hex"},      long_symbols)
+    `BENCH_LOAD(config_mem,    {dir, "config.hex"},    config_lines)
+    `BENCH_LOAD(reference_mem, {dir, "reference.hex"}, reference_lines)
+    track_reference = int'(reference_mem[0][31:0]);
     n_config = 0;
     while (n_config < 32 && config_mem[2*n_config][7:0] != 8'hFF && !config_mem[2*n_config][32])
       n_config++;
     long_pre = 0;
     while (long_pre < long_lines && !long_stream[long_pre][11])
       long_pre++;
-    note($sformatf("case %s: %0d stream lines, pre-roll %0d, %0d symbols sent, %0d writes", name, long_lines,
-                   long_pre, long_symbols, n_config));
+    note($sformatf("case %s: %0d stream lines, pre-roll %0d, %0d symbols sent, %0d writes, reference %0d", name,
+                   long_lines, long_pre, long_symbols, n_config, track_reference));
+    if (reference_lines != 1)
+      fail($sformatf("vectors: %sreference.hex has %0d lines, expected 1", dir, reference_lines));
     if (long_lines >= LONG_LINES)
       fail($sformatf("vectors: %sstream.hex fills all %0d lines of the bench's array", dir, LONG_LINES));
     if (long_pre + long_symbols != long_lines)
@@ -612,10 +623,11 @@ module tb_extra;
       finish_run();
   endtask
 
-  task automatic run_track(input string name, input int limit);
+  task automatic run_track(input string name, input int limit, input bit lock_needed);
     logic [15:0] status;
     logic [15:0] irq_status;
     logic [15:0] dropped;
+    logic [15:0] mse;
     int          segments;
     int          worst;
     int          worst_segment;
@@ -637,6 +649,7 @@ module tb_extra;
     spi_read(REG_STATUS, status);
     spi_read(REG_IRQ_STATUS, irq_status);
     spi_read(REG_DROPPED, dropped);
+    spi_read(REG_MSE, mse);
 
     // Wrong decisions of each segment
     segments = (long_symbols + SEG_LEN - 1) / SEG_LEN;
@@ -662,15 +675,15 @@ module tb_extra;
         worst_segment = s;
       end
     end
-    note($sformatf("%s: %0d wrong decisions in whole segments from %0d on, at most %0d in one (segment %0d), limit %0d",
-                   name, total, TRACK_FIRST, worst, worst_segment, limit));
+    note($sformatf("%s at core_clk %0.3f ns: %0d wrong decisions in whole segments from %0d on, reference %0d, at most %0d in one (segment %0d), limit %0d",
+                   name, core_period_ns, total, TRACK_FIRST, track_reference, worst, worst_segment, limit));
     if (track_lock_set)
       note($sformatf("lock set at %0.1f ns, output entry %0d (segment %0d), %0d falls after it", track_lock_ns,
                      track_lock_entry, track_lock_entry / SEG_LEN, track_lock_falls));
     else
       note("lock never set");
-    note($sformatf("%0d output entries with out_valid for %0d symbols, first tail entry %0d, STATUS %04h, IRQ_STATUS %04h, DROPPED %0d",
-                   valid_entries, long_symbols, first_invalid, status, irq_status, dropped));
+    note($sformatf("%0d output entries with out_valid for %0d symbols, first tail entry %0d, STATUS %04h, IRQ_STATUS %04h, DROPPED %0d, MSE %0d",
+                   valid_entries, long_symbols, first_invalid, status, irq_status, dropped, mse));
 
     over  = 0;
     first = -1;
@@ -683,9 +696,12 @@ module tb_extra;
     if (over != 0)
       fail($sformatf("%0d whole segments from %0d on have more than %0d wrong decisions, first segment %0d with %0d, worst segment %0d with %0d, expected at most %0d in each",
                      over, TRACK_FIRST, limit, first, segment_wrong[first], worst_segment, worst, limit));
-    if (!track_lock_set)
+    if (total > track_reference)
+      fail($sformatf("%0d wrong decisions in whole segments from %0d on, expected at most %0d, the count of the reset coefficients",
+                     total, TRACK_FIRST, track_reference));
+    if (lock_needed && !track_lock_set)
       fail("lock pin never set during the stream, expected set and held");
-    else if (track_lock_falls != 0)
+    else if (lock_needed && track_lock_falls != 0)
       fail($sformatf("lock pin fell %0d times, first at output entry %0d (segment %0d), expected held once set",
                      track_lock_falls, track_fall_entry, track_fall_entry / SEG_LEN));
     if (valid_entries != long_symbols || first_invalid != long_symbols)
@@ -715,13 +731,14 @@ module tb_extra;
     note($sformatf("run %s, core_clk %0.3f ns, sym_clk %0.2f ns, tck %0.1f ns", run_name, core_period_ns,
                    sym_period_ns, tck_period_ns));
     case (run_name)
-      "scan_load":    run_scan_load();
-      "training":     begin watchdog_ns = 0.5e6; run_training(); end
-      "bist_status":  begin watchdog_ns = 0.3e6; run_bist_status(); end
-      "track_clean":  begin watchdog_ns = 5.6e6; run_track("track_clean", 0); end
-      "track_echo":   begin watchdog_ns = 5.6e6; run_track("track_echo", 0); end
-      "track_fading": begin watchdog_ns = 5.6e6; run_track("track_fading", 8); end
-      default:        fail($sformatf("unknown run +test=%s", run_name));
+      "scan_load":     run_scan_load();
+      "training":      begin watchdog_ns = 0.5e6; run_training(); end
+      "bist_status":   begin watchdog_ns = 0.3e6; run_bist_status(); end
+      "track_clean":   begin watchdog_ns = 5.6e6; run_track("track_clean", 0, 1); end
+      "track_echo":    begin watchdog_ns = 5.6e6; run_track("track_echo", 0, 1); end
+      "track_fading":  begin watchdog_ns = 5.6e6; run_track("track_fading", 8, 1); end
+      "track_tracker": begin watchdog_ns = 5.6e6; run_track("track_tracker", 8, 0); end
+      default:         fail($sformatf("unknown run +test=%s", run_name));
     endcase
     finish_run();
   end
