@@ -42,8 +42,8 @@ The registers, ports and protocols seen from outside are specified in the
 interface description. This document specifies the function, the
 arithmetic, the schedule and the implementation.
 
-This document describes release 1.4. The releases are listed in the table
-below, and where release 1.4 differs from an earlier release the value of
+This document describes release 1.6. The releases are listed in the table
+below, and where release 1.6 differs from an earlier release the value of
 that release is given beside it.
 
 .. list-table:: Releases
@@ -80,14 +80,19 @@ that release is given beside it.
        drift and a measurement noise from the segment's MSE (section 2.7),
        BIST_STATUS readable whatever test_mode is, scan mode from a TAP
        register (section 7.1), IDCODE version 5
+   * - 1.6
+     - full mask set
+     - tracker measurement in coefficient units, with STEP acting on the
+       measurement noise and the gain, and rounded drift and updates
+       (section 2.7), IDCODE version 6
 
-Release 1.5 reads 0xDFE2 in register ID, as releases 1.2 to 1.4 do, and
-0x5DFE0001 in the TAP's IDCODE register, whose version field is 5.
-Release 1.4 reads 0x4DFE0001 in IDCODE, release 1.3 0x3DFE0001 and
-release 1.2 0x2DFE0001, and release 1.1 reads 0xDFE1 in ID and 0x1DFE0001
-in IDCODE. The part number and the manufacturer field are the same in all
-five. Releases 1.3 to 1.5 keep release 1.2's ID because their registers
-are the same, so software needs no change, and the tester tells the
+Release 1.6 reads 0xDFE2 in register ID, as releases 1.2 to 1.5 do, and
+0x6DFE0001 in the TAP's IDCODE register, whose version field is 6.
+Release 1.5 reads 0x5DFE0001 in IDCODE, release 1.4 0x4DFE0001, release
+1.3 0x3DFE0001 and release 1.2 0x2DFE0001, and release 1.1 reads 0xDFE1
+in ID and 0x1DFE0001 in IDCODE. The part number and the manufacturer
+field are the same in all six. Releases 1.3 to 1.6 keep release 1.2's ID
+because their register maps are the same, and the tester tells the
 releases apart by IDCODE. Both speed grades of a release are the same die
 and read the same ID and IDCODE.
 
@@ -365,26 +370,28 @@ processes the 64 + K taps in the order t = 0 to 63 (f(t)) and t = 64 to
 
 All values are integers. sat16 and sat16u limit to the signed and unsigned
 16-bit ranges, sat17 to the signed 17-bit range; >>> is an arithmetic shift
-(floor).
+(floor). STEP is STEP_FF and ref is 12 for an FFE tap, and STEP is STEP_FB
+and ref is 5 for an FBE tap.
 
 .. code-block:: text
 
    predict    c1   = sat16(c + r)
-              r1   = r >>> 1
+              r1   = r / 2, rounded toward zero
               P00m = sat16u(P00 + 2 * P01 + P11 + Q0)
               P01m = sat16(P01 + P11) >>> 1
               P11m = sat16u((P11 >>> 2) + Q1)
-   measure    z    = sat16(c_app - (g >>> STEP))          STEP_FF or STEP_FB
+   measure    z    = sat16(c_app - (g >>> ref))
               nu   = sat17(z - c1)
-   noise      N    = min(MSE * 2^(24 - 2 * STEP_FF), 131071)        FFE tap
-              N    = min(3 * MSE * 2^(11 - 2 * STEP_FB), 131071)    FBE tap
-              R    = min(RMEAS + N, 131071)
+   noise      N    = MSE                                        FFE tap
+              N    = 6 * MSE                                    FBE tap
+              R    = min(N + min(RMEAS * 4^(STEP - ref), 131071), 131071)
    gain       Sd   = min(P00m + R, 131071)
-              K0   = q(P00m, Sd)
-              K1   = sign(P01m) * q(|P01m|, Sd)
+              L    = 32767 >> (STEP - ref) if STEP > ref, else 32767
+              K0   = min(q(P00m, Sd), L)
+              K1   = sign(P01m) * min(q(|P01m|, Sd), L)
               with q(a, S) = 0 if S = 0; 32767 if a >= S; else floor(a * 32768 / S)
-   update     c2   = sat16(c1 + ((K0 * nu) >>> 15))
-              r2   = sat16(r1 + ((K1 * nu) >>> 15))
+   update     c2   = sat16(c1 + ((K0 * nu + 16384) >>> 15))
+              r2   = sat16(r1 + ((K1 * nu + 16384) >>> 15))
               P00  = sat16u(P00m - ((K0 * P00m) >>> 15))
               P01  = sat16(P01m - ((K0 * P01m) >>> 15))
               P11  = sat16u(P11m - ((K1 * P01m) >>> 15))
@@ -394,32 +401,53 @@ The state after the pass is the estimate for segment s; c_out is the
 prediction for segment s + 2, in which it becomes active. After reset each
 tap starts with c equal to its reset coefficient (2.5), r = 0, P00 = 1024,
 P01 = 0 and P11 = 0. A power of two with a negative exponent is a right
-shift (floor), and N and R are the same for every tap of a filter in a
-pass.
+shift (floor). R and L are the same for every tap of a filter in a pass.
 
-N is the variance of the measurement. A tap's total sums n products of the
-error with its operand, n = 156 for an FFE tap and 9,984 / K for an FBE tap,
-so the variance of g >>> STEP is n E[e^2] E[v^2] / 4^STEP, with
+The total shifted by ref measures the coefficient in its own units. Over a
+full segment an FFE tap's total is about 156 x 21,504 / 1,024 = 3,276
+times the coefficient's error (0.8 x 2^12), and an FBE tap's about
+(9,984 / K) x 21 / 32 times, which is 40 at K = 164 and 34 at K = 192
+(1.25 and 1.07 x 2^5). g >>> ref therefore measures the error with a gain
+near one at any STEP.
+
+N is the variance of that measurement. A tap's total sums n products of
+the error with its operand, n = 156 for an FFE tap and 9,984 / K for an
+FBE tap, so the variance of g >>> ref is n E[e^2] E[v^2] / 4^ref, with
 E[e^2] = 4096 MSE / 832 and v the sample (E[x^2] = 21,504) or the decision
-level (E[a^2] = 21). That gives 16,515,072 MSE / 4^STEP_FF for the FFE and
-1,032,192 MSE / (K 4^STEP_FB) for the FBE, which N takes as 2^24 and
-6,144 (the value at K = 168). The error holds the residual echo that every
-other tap leaves, so N grows with the misadjustment. A fixed noise would
-let a misadjusted equalizer apply noisy totals with a high gain and grow
-its own error, most on the FBE, whose taps see 52 to 61 products a
-segment. RMEAS adds a noise of the user's choice.
+level (E[a^2] = 21). That gives 16,515,072 MSE / 4^12 = 0.98 MSE for the
+FFE and 1,032,192 MSE / (K 4^5) for the FBE, which is 6 MSE at K = 168.
+The error holds the residual echo that every other tap leaves, so N grows
+with the misadjustment. A fixed noise would let a misadjusted equalizer
+apply noisy totals with a high gain and grow its own error, most on the
+FBE, whose taps see 52 to 61 products a segment.
+
+STEP sets the step size of each filter. RMEAS is a noise of the user's
+choice in the units of the total shifted by STEP, so it enters R scaled by
+4^(STEP - ref). The gain limit L keeps K0 and K1 at or below
+2^(ref - STEP), so a tap moves in a pass by at most its total shifted
+right by STEP, plus its own prediction. L is zero from STEP_FF 27 and
+STEP_FB 20 on, which freezes that filter. At the reset STEP (0x050C) L is
+one and RMEAS enters unscaled.
 
 The drift rate halves from one segment to the next, so the state model is
 c(s + 1) = c(s) + r(s) and r(s + 1) = r(s) / 2 plus the drift noise Q1, and
-the prediction two segments ahead adds r2 + r2 / 2. A drift that did not
-decay would integrate the measurement noise wherever a segment's totals
-carry no information. Such directions exist at every channel: f(16 + j)
-and b(j) multiply the same decisions once the reset equalizer is in place,
-and z is measured around the applied coefficient, which holds the drift's
-own prediction. With Q1 below 2 the drift's gain K1 rounds to zero, so at
-the reset settings the drift state stays at zero. P00 starts small, so
-that the first passes, whose totals hold the start-up of the sample line
-and a large misadjustment, move the taps little.
+the prediction two segments ahead adds r2 + r2 / 2. Because r1 rounds
+toward zero, the drift of a static channel decays to zero. With Q1 below 2, P01m rounds to zero and so does
+the drift's gain K1, so at the reset settings the drift state stays at
+zero. P00 starts small, so that the first passes, whose totals hold the
+start-up of the sample line and a large misadjustment, move the taps
+little.
+
+Q1 is the variance of the drift rate's change from one segment to the
+next, in coefficient LSB squared. The fastest path of the fading channel
+of section 9.3 changes its drift rate by up to about 1.7 LSB a segment,
+which a Q1 of 2 to 4 describes. At the reset STEP the MSE settles near
+4.4 Q1 for Q1 above about 0x0040, because the tracker then follows
+measurement noise as large as the drift that it is told to expect. On a
+static post-echo of 0.1 (noise 1.0) a Q1 up to 0x0100 makes no wrong
+decision over 600 segments (MSE about 1,200), while Q1 0x0400 makes 138 to
+153 of 496,000 decisions wrong, at most 4 in a segment, where the reset
+coefficients make none.
 
 The kstate word holds c in bits 15 to 0 and r in bits 31 to 16. The kcov word
 holds P00, P01 and P11 in bits 15 to 0, 31 to 16 and 47 to 32. Both are
@@ -498,7 +526,7 @@ generated in the chip.
 In the scan modes both core_clk and sym_clk are driven from their pads at
 20 MHz. In capture, only one of them pulses at a time (section 7.1).
 
-The two speed grades of release 1.4 are one die. It is timed with
+The two speed grades of release 1.6 are one die. It is timed with
 core_clk at 6.667 ns in every mode and at every corner, and setup must
 close there with no negative slack, the slow corner (1.08 V, 125 C) being
 the worst. Setup that closes at 6.667 ns also holds at 7.519 ns, and hold
@@ -943,8 +971,9 @@ tap takes 36 cycles, tau = 0 to 35, and the next tap follows at once, so
    * - 4 to 18
      - 15 quotient bits of K0 and K1, side by side
    * - 19
-     - K0 and K1 registered; g' registered, where g' is g >>> STEP
-       limited to 18 bits, which leaves z unchanged
+     - K0 and K1 registered, each held to the gain limit L of its filter;
+       g' registered, where g' is g >>> ref limited to 18 bits, which
+       leaves z unchanged
    * - 20
      - z = sat16(c_app - g') from the registered g'; debug capture of g
        and c_app
@@ -954,7 +983,9 @@ tap takes 36 cycles, tau = 0 to 35, and the next tap follows at once, so
      - five products, each in two multiplier passes (low nine bits, then
        high eight bits of the second operand)
    * - 23, 25, 27, 29, 31
-     - P00, P01, P11, c2 and r2 (from r halved by wiring)
+     - P00, P01, P11, c2 and r2; c2 (tau 29) and r2 (tau 31) add bit 14
+       of their product as a carry into the shared adder, and the first
+       operand of tau 31 is r1, r / 2 rounded toward zero
    * - 32
      - c_out from c2 and r2 + r2 / 2, which an adder of its own forms, or
        zero for a disabled tap; shadow write requested
@@ -1580,7 +1611,8 @@ the decision error rate is about 0.1%.
    * - tracker
      - four segments of the workload channel with a large drift variance
        (Q1 0x0400) and a small RMEAS (0x0020)
-     - gain divider, K0 up to 31,143 and K1 from 0 to 14,050
+     - gain divider, K0 at the gain limits (8,191 FFE, 1,023 FBE), K1 of
+       the FFE from 0 to 2,847
 
 The testbench runs with core_clk at 6.667 ns, apart from its gradients
 run, which streams the whole workload case at 7.519 ns. That run covers
@@ -1612,7 +1644,8 @@ workload lies between the MSE of segments 0 and 1 and that of segments 2 and
 one half, because P01m is at most half of P01 + P11 while Sd holds
 P00 + 2 P01 + P11. The step case needs a
 gain near 0.8, which stays stable only with few adapted taps. It freezes the
-FBE with a gradient shift of 31, and the echo is followed by f(21) alone.
+FBE with a STEP_FB of 31, whose gain limit is zero, and the echo is followed
+by f(21) alone.
 
 In the syncfault case smp_seg_sync is high at n = 0, 832, 1232 (early, while
 pass 0 runs), 1664, 2496 and 4164 (late), and low at 3328 and 4160. The
@@ -1741,47 +1774,125 @@ is the reference of release 1.5 alone.
      - A new mask set needs its own scan patterns, which the tester picks
        by IDCODE.
 
+Release 1.6 reopens the freeze for the changes in the table below.
+Release 1.5 is rebuilt from its own commit (faae78f), so the RTL as it now
+stands is the reference of release 1.6 alone.
+
+.. list-table:: RTL changes of release 1.6
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - The tracker shifts each total by the fixed ref (12 for the FFE, 5
+       for the FBE), and STEP scales RMEAS and sets the gain limit, which
+       is applied when K0 and K1 are registered in tau 19 (sections 2.7
+       and 5.5). Release 1.5 shifted the total by STEP, took
+       R = min(RMEAS + N, 131071) with N = MSE 4^(12 - STEP_FF) or
+       6 MSE 4^(5 - STEP_FB), and had no gain limit.
+     - The total shifted by STEP is the coefficient's error times
+       2^(ref - STEP). At a STEP above ref, z was mostly c_app, which
+       holds the drift's own prediction, and K1 fed that prediction back
+       into the drift. At the tracker case's settings on the fading
+       channel, more than 700 of 832 decisions a segment were wrong from
+       segment 30 on.
+   * - r1 is r / 2 rounded toward zero, and c2 and r2 add their products
+       rounded to the nearest, by bit 14 of the product as a carry into
+       the shared adder (section 5.5). Release 1.5 rounded all three down.
+     - Rounding down kept a drift of -1 for ever and biased every gain
+       product downward.
+   * - IDCODE 0x6DFE0001, version 6
+     - A new mask set needs its own scan patterns, which the tester picks
+       by IDCODE.
+
 9.5 Tracking streams
 --------------------
 
 The cases above run four to eight segments, too short to show whether the
-tracker holds the decisions over a field. Seven longer streams run 68
-segments each, and every decision from segment 4 on is compared with the
-symbol sent. model/track_streams.py defines them, model/check_tracking.py
-runs the model on each at K = 164 and K = 192 from several seeds (make
-check-tracking), and model/make_cases.py writes three of them for the RTL
-testbench as tests/cases/NAME/ with stream.hex, config.hex and sent.hex,
-the code sent for each accepted symbol.
+tracker holds the decisions over a field. The longer streams below run 68
+to 600 segments, and every decision from segment 4 on is compared with the
+symbol sent. model/track_streams.py defines them, and
+model/check_tracking.py runs the model on each at K = 164 and K = 192 from
+the seeds given (make check-tracking). Each stream is also run once with
+the reset coefficients held (CTRL.TRAIN alone), and its count of wrong
+decisions is compared with that run's.
 
 .. list-table:: Tracking streams
    :header-rows: 1
 
    * - Stream
      - Channel and settings
+     - Segments and seeds
      - Pass when, from segment 4 on
    * - track_clean
      - no echo, noise 0.5 rms, a field-sync segment every fourth segment,
        reset settings
+     - 68; 1, 2, 3
      - no wrong decision; lock set and held
    * - track_echo
      - post-echo 0.1 three symbols late, noise 1.0, otherwise as
        track_clean
+     - 68; 1, 2, 3
      - no wrong decision; lock set and held
    * - track_field
      - as track_clean with one field-sync segment, the first
+     - 68; 1, 2
      - no wrong decision; lock set and held
    * - track_pre
      - pre-echo 0.1 three symbols early, noise 1.0, otherwise as
        track_clean
+     - 68; 1, 2
      - no wrong decision; lock set and held
    * - track_drift
      - as track_echo with Q1 0x0010, which wakes the drift state
+     - 68; 1, 2
      - no wrong decision; lock set and held
    * - track_fading
-     - the fading channel above, field sync in segment 1, the workload's
-       settings
-     - at most 8 wrong decisions in a segment, and no more in all than
-       the reset coefficients make on the same stream; lock set and held
+     - the fading channel of section 9.3, field sync in segment 1, the
+       workload's settings
+     - 68; 11, 12, 13
+     - the bound; lock set and held
    * - track_fading_slow
      - as track_fading with RMEAS 0x8000 and LOCK_THR 0x1C00
-     - as track_fading
+     - 68; 11
+     - the bound; lock set and held
+   * - track_tracker
+     - as track_fading with the tracker case's settings (STEP 0x0A0E, Q1
+       0x0400, RMEAS 0x0020)
+     - 300; 11, 12
+     - the bound
+   * - drift_echo_STEP_Q1_RMEAS
+     - static post-echo 0.1 three symbols late, noise 1.0, a field-sync
+       segment every fourth segment, the settings of the name
+     - 600; 1
+     - the bound
+   * - drift_fading_STEP_Q1_RMEAS
+     - as track_fading with the settings of the name
+     - 600; 1
+     - the bound
+
+The bound is at most 8 wrong decisions in a segment, and no more in all
+than the reset coefficients make on the same stream. Lock is judged only
+where the table asks for it. The drift streams
+take twelve settings, each on both channels, and their names give STEP,
+Q1 and RMEAS in hex (for example drift_echo_050C_0400_0100). They are STEP
+0x0A0E with Q1 0x0002, 0x0010 and 0x0400, each at RMEAS 0x0100 and
+0x0020, and the reset STEP with Q1 0x0002, 0x0004, 0x0010, 0x0040, 0x0100
+and 0x0400 at RMEAS 0x0100.
+
+make check-tracking has 84 runs and takes about 4 minutes at 8 jobs. Two runs
+are listed misses, drift_echo_050C_0400_0100 at K = 164 and at K = 192,
+for the reason given in section 2.7. The check prints each of them as
+MISS with its reason, and a listed run that passes fails the check, so
+the list stays true. The present design passes with these two misses.
+
+model/make_cases.py writes four of the streams for the RTL as
+tests/cases/NAME/, each 68 segments long: track_clean, track_echo and
+track_fading from seeds 1, 1 and 11, and track_tracker from seed 12. Each
+holds stream.hex, config.hex, sent.hex (the code sent for each accepted
+symbol) and reference.hex (the count of wrong decisions that the reset
+coefficients make from segment 4 on, at K = 164). The extra testbench
+(tests/tb_extra.sv) streams each of them through the RTL at 6.667 ns, and
+track_tracker also at 7.519 ns. It judges every run as the table does,
+with the count of reference.hex in place of a run at the reset
+coefficients. Release 1.5 fails both runs of track_tracker.
