@@ -20,8 +20,8 @@ final layout and from one sign-off run, and each names the run and the
 files that it was read from. They are regenerated from the signed-off run
 before the chip is released. The function, registers and protocols are
 given in the specification and the interface description, and the test
-sequences in the test access description. The notes describe release 1.4,
-and sections 10 to 12 give what changed in releases 1.2, 1.3 and 1.4.
+sequences in the test access description. The notes describe release 1.6,
+and sections 10 to 14 give what changed in releases 1.2 to 1.6.
 
 2 Pinout
 ========
@@ -704,3 +704,61 @@ release 1.5's recorded run, from which the figures below come.
    * - Scan chains
      - 8 of 703 or 704 flip-flops
      - 8 of 697 or 698 flip-flops
+
+
+14 Release 1.6
+==============
+
+Release 1.6 is a full mask set that mends the Kalman tracker of release
+1.5. With the drift state awake (Q1 of 2 or more), release 1.5 walked off
+channels that the reset coefficients decide almost without error, because
+it took the gradient total shifted by STEP as the coefficient's error. It
+keeps the registers, their reset values, the ID, both speed grades, the
+die and the pinout. The changes that the integrator, software and the
+tester see are given in the table below.
+
+.. list-table:: Changes of release 1.6
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - Tracker measurement
+     - the gradient total shifted by STEP
+     - the total shifted by 12 (FFE) or 5 (FBE), which measures the
+       coefficient in its own units at any STEP (specification, section
+       2.7)
+   * - STEP
+     - shift of the gradient total
+     - gain limit 2^(12 - STEP_FF) or 2^(5 - STEP_FB), and RMEAS scaled
+       by 4^(STEP_FF - 12) or 4^(STEP_FB - 5)
+   * - Rounding of the drift and of the state update
+     - down
+     - toward zero for the halved drift, to the nearest for the updates
+       of c and r
+   * - Tracker case settings on the fading channel (STEP 0x0A0E, Q1
+       0x0400, RMEAS 0x0020)
+     - more than 700 of 832 decisions a segment wrong from segment 30 on
+     - no wrong decision from segment 4 on (specification, section 9.5,
+       stream track_tracker)
+   * - IDCODE
+     - 0x5DFE0001, version 5
+     - 0x6DFE0001, version 6, in both grades
+   * - Scan chains
+     - those of release 1.5
+     - new, from the new placement
+
+Software that leaves STEP at its reset value (0x050C) sees the tracking of
+release 1.5 apart from rounding, because the gain limit is then one and
+RMEAS enters unscaled. At a larger STEP, RMEAS keeps the units of release
+1.5, those of the total shifted by STEP, and each tap still moves in a
+pass by at most its total shifted right by STEP, now through the gain
+limit. STEP_FF of 27 or more freezes the FFE, and STEP_FB of 20 or more
+the FBE. Q1 should suit the channel, because a Q1 far above the channel's
+drift makes the tracker follow its measurement noise, and a Q1 below 2
+leaves the drift state at zero (specification, section 2.7).
+
+The tester tells release 1.6 from release 1.5 by IDCODE version 6 and
+takes the scan patterns of release 1.6 for both grades (test access
+description, section 2.1).

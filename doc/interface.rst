@@ -235,8 +235,11 @@ whole, even if it ends after INIT_DONE.
 ----------------
 
 The registers are 16 bits wide. Unused bits read as zero. The map below is
-that of release 1.4, which is the same as that of releases 1.2 and 1.3,
-and the values of release 1.1 are given where they differ.
+that of release 1.6, which is the same as that of releases 1.2 to 1.5,
+and the values of release 1.1 are given where they differ. Release 1.6
+changes the meaning of STEP alone. Up to release 1.5 it was the shift of
+each gradient total, and from release 1.6 on it sets each filter's gain
+limit and the scale of RMEAS.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -250,7 +253,7 @@ and the values of release 1.1 are given where they differ.
      - ID
      - R
      - 0xDFE2
-     - chip and revision; releases 1.3 and 1.4 keep release 1.2's value,
+     - chip and revision; releases 1.3 to 1.6 keep release 1.2's value,
        because their registers are the same (release 1.1: 0xDFE1)
    * - 0x01
      - CTRL
@@ -262,7 +265,10 @@ and the values of release 1.1 are given where they differ.
      - STEP
      - RW
      - 0x050C
-     - bits 4:0 FF, gradient shift of the FFE; bits 12:8 FB, of the FBE
+     - bits 4:0 FF, step of the FFE: gain limit 2^(12 - FF) and RMEAS
+       scaled by 4^(FF - 12); bits 12:8 FB, step of the FBE: gain limit
+       2^(5 - FB) and RMEAS scaled by 4^(FB - 5). The reset value gives
+       a gain limit of one and RMEAS unscaled
    * - 0x03
      - Q0
      - RW
@@ -272,13 +278,15 @@ and the values of release 1.1 are given where they differ.
      - Q1
      - RW
      - 0x0001
-     - process noise of the drift rate, unsigned
+     - process noise of the drift rate, unsigned (specification, section
+       2.7)
    * - 0x05
      - RMEAS
      - RW
      - 0x0100
      - measurement noise added to the one that the tracker takes from the
-       segment's MSE, unsigned
+       segment's MSE, in units of the gradient total shifted by STEP,
+       unsigned
    * - 0x06
      - LOCK_THR
      - RW
@@ -438,8 +446,9 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - Action
    * - 0001
      - IDCODE
-     - 32 bits, 0x5DFE0001 (release 1.4: 0x4DFE0001, release 1.3:
-       0x3DFE0001, release 1.2: 0x2DFE0001, release 1.1: 0x1DFE0001)
+     - 32 bits, 0x6DFE0001 (release 1.5: 0x5DFE0001, release 1.4:
+       0x4DFE0001, release 1.3: 0x3DFE0001, release 1.2: 0x2DFE0001,
+       release 1.1: 0x1DFE0001)
      - none
    * - 1000
      - SCAN_MODE
@@ -459,11 +468,11 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - 1-bit bypass
      - none
 
-The IDCODE is version 5, part number 0xDFE0 and manufacturer field 0x000,
-which chip integration replaces with the assigned identity. Release 1.4 has
-version 4, release 1.3 version 3, release 1.2 version 2 and release 1.1
-version 1. Both speed grades of release 1.5 are the same die and read the
-same IDCODE.
+The IDCODE is version 6, part number 0xDFE0 and manufacturer field 0x000,
+which chip integration replaces with the assigned identity. Release 1.5 has
+version 5, release 1.4 version 4, release 1.3 version 3, release 1.2
+version 2 and release 1.1 version 1. Both speed grades of release 1.6 are
+the same die and read the same IDCODE.
 
 3.2 BIST status register
 ------------------------
