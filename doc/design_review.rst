@@ -27,7 +27,9 @@ stand in section 4. An eighth review read the plan of release 1.4, a
 150 MHz grade of release 1.3's function; its findings S1 to S5 stand in
 section 5, apart from the second review's S1 to S4. A ninth review read
 the plan of release 1.5, which mends five defects of release 1.4; its
-findings V1 to V5 stand in section 6. No requirement was
+findings V1 to V5 stand in section 6. Section 6 also holds finding V6 of
+release 1.5, which came from operation and not from a review, and which
+release 1.6 mends. No requirement was
 eased by any fix. The power goal
 of release 1.3's plan was lowered from 10% to 5% below release 1.2,
 because 10% was out of reach (G1).
@@ -644,7 +646,8 @@ covariance started at zero, and worked cases through the model with the
 streams of specification 9.5 and others. The table below gives each
 finding, its fix and its cover. Wrong decisions are counted from segment 4
 on against the symbols sent, "reset" is the same stream with the reset
-coefficients, and K is 164 unless named.
+coefficients, and K is 164 unless named. V6 was found after the review,
+with the drift state awake.
 
 .. list-table:: Review findings of release 1.5
    :header-rows: 1
@@ -668,9 +671,11 @@ coefficients, and K is 164 unless named.
        (specification 2.7), so a misadjusted tracker takes smaller gains.
      - The same streams over 130 segments at K = 164 and 192 on the
        model: no wrong decision. make check-tracking runs the drift stream
-       (Q1 0x0010). Open in part: at these settings the MSE of the clean
-       stream still creeps, from about 100 to 4,489 over 400 segments,
-       with no wrong decision; at Q1 0x0010 it stays below 300.
+       (Q1 0x0010). Release 1.5 left the MSE of the clean stream creeping
+       at these settings, from about 100 to 4,489 over 400 segments. With
+       V6 mended it stays between 16 and 30 over 400 segments on the
+       model, and at the reset STEP with the same Q1 and RMEAS between
+       120 and 440, with no wrong decision at K = 164 and 192.
    * - V2
      - At the reset STEP a small change of Q0, Q1 or RMEAS made the
        tracker diverge: Q1 0x0010 gave 7,673 wrong decisions on a clean
@@ -716,4 +721,26 @@ coefficients, and K is 164 unless named.
        stream, and a pre-echo and a drift stream were added
        (specification 9.5).
      - make check-tracking in CI and in make signoff.
-
+   * - V6
+     - With the drift state awake (Q1 of 2 or more) the tracker walked off
+       channels that the reset coefficients decide almost without error.
+       At the tracker case's settings (STEP 0x0A0E, Q1 0x0400, RMEAS
+       0x0020) on the fading channel more than 700 of 832 decisions a
+       segment were wrong from segment 30 on. The total shifted by STEP
+       is the coefficient's error times 2^(ref - STEP), with ref 12 for
+       the FFE and 5 for the FBE, so at a STEP above ref z was mostly
+       c_app, which holds the drift's own prediction, and K1 fed that
+       prediction back into the drift. Rounding down also kept a drift
+       of -1 for ever and biased every gain product downward.
+     - high
+     - In release 1.6 the total is shifted by ref, so z measures the
+       coefficient in its own units, and STEP scales RMEAS and limits the
+       gain. The halved drift rounds toward zero, and c2 and r2 round to
+       the nearest (specification 2.7).
+     - make check-tracking's track_tracker and drift streams
+       (specification 9.5), the extra testbench's run track_tracker at
+       6.667 ns and 7.519 ns, and the faults tracker_floor_rounding and
+       tracker_step_shifted_total. Open in part: at the reset STEP, Q1
+       0x0400 on a static echo makes 138 to 153 wrong decisions over 600
+       segments where the reset coefficients make none, a listed miss of
+       make check-tracking.
