@@ -432,11 +432,11 @@ one and RMEAS enters unscaled.
 The drift rate halves from one segment to the next, so the state model is
 c(s + 1) = c(s) + r(s) and r(s + 1) = r(s) / 2 plus the drift noise Q1, and
 the prediction two segments ahead adds r2 + r2 / 2. Because r1 rounds
-toward zero, the drift of a static channel decays to zero. With Q1 below 2, P01m rounds to zero and so does
-the drift's gain K1, so at the reset settings the drift state stays at
-zero. P00 starts small, so that the first passes, whose totals hold the
-start-up of the sample line and a large misadjustment, move the taps
-little.
+toward zero, the drift of a static channel decays to zero. With Q1 below
+2, P01m rounds to zero and so does the drift's gain K1, so at the reset
+settings the drift state stays at zero. P00 starts small, so that the
+first passes, whose totals hold the start-up of the sample line and a
+large misadjustment, move the taps little.
 
 Q1 is the variance of the drift rate's change from one segment to the
 next, in coefficient LSB squared. The fastest path of the fading channel
