@@ -111,7 +111,7 @@ module kalman #(
 
     // Each group of registers loads in one step of the tap and is clocked
     // through its own gate.
-    localparam int STEPS = 17;
+    localparam int STEPS = 18;
 
     logic [STEPS-1:0] step_en;
     logic [STEPS-1:0] step_clk;
@@ -133,6 +133,7 @@ module kalman #(
     assign step_en[14] = phase[31];
     assign step_en[15] = capp_valid;
     assign step_en[16] = phase[0] && (tap == 8'd0);
+    assign step_en[17] = phase[1] && (tap == 8'd0);
 
     for (genvar i = 0; i < STEPS; i++) begin : g_gate
         cell_clock_gate u_cg (
@@ -173,45 +174,52 @@ module kalman #(
     // error power of the segment: MSE for the FFE and 6 MSE for the FBE.
     // RMEAS adds to it, scaled by 4^(STEP - 12) or 4^(STEP - 5), so that a
     // larger STEP gives a smaller gain. Each value saturates at 17 bits.
-    // Both are formed in tau 0 of tap 0 from the settings that the pass
-    // took at its start.
+    // One shifter forms the FFE's noise in tau 0 and the FBE's in tau 1 of
+    // tap 0, from the settings that the pass took at its start.
     localparam int REF_FF = 12;
     localparam int REF_FB = 5;
 
-    function automatic logic [16:0] scaled_rmeas(input logic [15:0] value, input logic [4:0] step,
-                                                 input int ref_step);
-        int          shift;
+    // STEP - ref of each filter, -12 to 26
+    logic signed [6:0] excess_ff;
+    logic signed [6:0] excess_fb;
+
+    assign excess_ff = $signed({2'b00, step_ff}) - 7'sd12;
+    assign excess_fb = $signed({2'b00, step_fb}) - 7'sd5;
+
+    function automatic logic [16:0] scaled_rmeas(input logic [15:0] value, input logic signed [6:0] excess);
         logic [32:0] wide;
-        shift = 2 * (int'(step) - ref_step);
-        if (shift > 17) begin
+        if (excess > 7'sd8) begin
             wide = (value != 16'd0) ? 33'h1FFFF : 33'd0;
-        end else if (shift >= 0) begin
-            wide = 33'(value) << shift;
-        end else if (shift > -17) begin
-            wide = 33'(value) >> (-shift);
+        end else if (excess >= 7'sd0) begin
+            wide = 33'(value) << (2 * excess);
+        end else if (excess > -7'sd9) begin
+            wide = 33'(value) >> (-2 * excess);
         end else begin
             wide = 33'd0;
         end
         return (wide > 33'd131071) ? 17'h1FFFF : wide[16:0];
     endfunction
 
-    logic [16:0] user_ff;
-    logic [16:0] user_fb;
-    logic [18:0] mse_fb;
-    logic [19:0] sum_ff;
-    logic [19:0] sum_fb;
+    logic        noise_fb_turn;
+    logic [16:0] user_noise;
+    logic [18:0] own_noise;
+    logic [19:0] noise_sum;
+    logic [16:0] noise_new;
     logic [16:0] noise_ff;
     logic [16:0] noise_fb;
 
-    assign user_ff = scaled_rmeas(rmeas, step_ff, REF_FF);
-    assign user_fb = scaled_rmeas(rmeas, step_fb, REF_FB);
-    assign mse_fb  = (19'(mse) << 2) + (19'(mse) << 1);
-    assign sum_ff  = 20'(mse) + 20'(user_ff);
-    assign sum_fb  = 20'(mse_fb) + 20'(user_fb);
+    assign noise_fb_turn = phase[1];
+    assign user_noise    = scaled_rmeas(rmeas, noise_fb_turn ? excess_fb : excess_ff);
+    assign own_noise     = noise_fb_turn ? (19'(mse) << 2) + (19'(mse) << 1) : 19'(mse);
+    assign noise_sum     = 20'(own_noise) + 20'(user_noise);
+    assign noise_new     = (noise_sum > 20'd131071) ? 17'h1FFFF : noise_sum[16:0];
 
     always_ff @(posedge step_clk[16]) begin
-        noise_ff <= (sum_ff > 20'd131071) ? 17'h1FFFF : sum_ff[16:0];
-        noise_fb <= (sum_fb > 20'd131071) ? 17'h1FFFF : sum_fb[16:0];
+        noise_ff <= noise_new;
+    end
+
+    always_ff @(posedge step_clk[17]) begin
+        noise_fb <= noise_new;
     end
 
     // ==================================================================
@@ -481,15 +489,13 @@ module kalman #(
     // Neither gain exceeds 2^(12 - STEP_FF) (FFE) or 2^(5 - STEP_FB) (FBE),
     // so that a tap moves by at most its total shifted right by STEP, and
     // a STEP of 27 (FFE) or 20 (FBE) and above freezes the filter.
-    function automatic logic [14:0] gain_limit(input logic [4:0] step, input int ref_step);
-        int shift;
-        shift = int'(step) - ref_step;
-        if (shift <= 0) begin
+    function automatic logic [14:0] gain_limit(input logic signed [6:0] excess);
+        if (excess <= 7'sd0) begin
             return 15'h7FFF;
-        end else if (shift >= 15) begin
+        end else if (excess >= 7'sd15) begin
             return 15'd0;
         end else begin
-            return 15'h7FFF >> shift;
+            return 15'h7FFF >> excess;
         end
     endfunction
 
@@ -500,7 +506,7 @@ module kalman #(
     logic signed [15:0] k1;
     logic        [14:0] mag_k1;
 
-    assign limit  = ff_tap ? gain_limit(step_ff, REF_FF) : gain_limit(step_fb, REF_FB);
+    assign limit  = gain_limit(ff_tap ? excess_ff : excess_fb);
     assign gain0  = div_zero ? 15'd0 : (full0 ? 15'h7FFF : quo0);
     assign gain1  = div_zero ? 15'd0 : (full1 ? 15'h7FFF : quo1);
     assign mag_k1 = (gain1 > limit) ? limit : gain1;
