@@ -762,3 +762,35 @@ leaves the drift state at zero (specification, section 2.7).
 The tester tells release 1.6 from release 1.5 by IDCODE version 6 and
 takes the scan patterns of release 1.6 for both grades (test access
 description, section 2.1).
+
+Every view of section 8 is written anew from layout run 53, and the die
+outline, the pads and the pinout stay as in release 1.4. The timing,
+clock, chain, power and spare-cell tables of this document and of the
+test access description are regenerated from release 1.6's recorded
+run, from which the figures below come.
+
+.. list-table:: Figures of release 1.6
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.6
+     - Release 1.5
+   * - Power in the workload window
+     - 66.58 mW at 150 MHz
+     - 67.67 mW at 150 MHz
+   * - Worst setup slack, slow corner
+     - +0.348 ns at 6.667 ns
+     - +0.308 ns at 6.667 ns
+   * - Worst hold slack, fast corner
+     - +0.060 ns
+     - +0.063 ns
+   * - Static drop at the workload, VDD and VSS
+     - 0.942% and 0.721%
+     - 0.870% and 0.698%
+   * - Core clock insertion to registers, slow corner
+     - 2.197 to 2.576 ns
+     - 2.048 to 2.404 ns
+   * - Scan chains
+     - 8 of 703 or 704 flip-flops
+     - 8 of 703 or 704 flip-flops
