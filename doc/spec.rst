@@ -1613,6 +1613,12 @@ the decision error rate is about 0.1%.
        (Q1 0x0400) and a small RMEAS (0x0020)
      - gain divider, K0 at the gain limits (8,191 FFE, 1,023 FBE), K1 of
        the FFE from 0 to 2,847
+   * - drift
+     - four segments of the main path alone with white noise of 0.5
+       sample units rms, at the reset STEP with the tracker case's drift
+       variance and RMEAS
+     - gain divider at a small Sd, K1 up to 12,444 (FFE) and 8,120 (FBE)
+       under the gain limit of one
 
 The testbench runs with core_clk at 6.667 ns, apart from its gradients
 run, which streams the whole workload case at 7.519 ns. That run covers
@@ -1637,6 +1643,8 @@ not listed keep their reset values.
      - TAP_EN0 0xFFF0, TAP_EN4 0xFFEF, TAP_EN6 0xFF00, DBG_TAP 68
    * - tracker
      - STEP 0x0A0E, Q1 0x0400, RMEAS 0x0020, DBG_TAP 68
+   * - drift
+     - Q1 0x0400, RMEAS 0x0020, DBG_TAP 68
 
 The fading cases run the tracker at its reset settings. LOCK_THR of the
 workload lies between the MSE of segments 0 and 1 and that of segments 2 and

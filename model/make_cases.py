@@ -36,10 +36,18 @@ OVERSHOOT_LIMIT = 0.20
 TRACKER_K1_LOW = 1 << 10
 TRACKER_K1_HIGH = 1 << 11
 
+# drift case: K1 of each filter, unclamped at the reset STEP, rises above
+# one eighth while Sd stays small
+DRIFT_K1_LOW = 1 << 12
+
 
 # ----------------------------------------------------------------------
 # Channels
 # ----------------------------------------------------------------------
+
+def clean_channel():
+    return [Path(0, 1.0)]
+
 
 def step_channel():
     return [Path(0, 1.0),
@@ -87,6 +95,9 @@ def build_cases():
              invalid=[(SEGMENT_LENGTH + 300, SEGMENT_LENGTH + 309)]),
         Case("tracker", 53, 4, fading_channel(), 3.0,
              [(0x02, 0x0A0E), (0x04, 0x0400), (0x05, 0x0020), (0x12, 68)],
+             field_sync=(1,)),
+        Case("drift", 59, 4, clean_channel(), 0.5,
+             [(0x04, 0x0400), (0x05, 0x0020), (0x12, 68)],
              field_sync=(1,)),
     ]
     return cases
@@ -188,6 +199,17 @@ def check_tracker(case, model):
         raise CaseError("tracker: MSE %s does not improve" % mse)
     return "K1 of the FFE per pass %s, K0 at the gain limits, MSE per " \
         "segment %s" % (gains, mse)
+
+
+def check_drift(model):
+    ffe = tracker_gains(model, 0)
+    fbe = tracker_gains(model, FF_TAPS)
+    if max(ffe) <= DRIFT_K1_LOW or max(fbe) <= DRIFT_K1_LOW:
+        raise CaseError("drift: K1 per pass %s (FFE) and %s (FBE) does not "
+                        "reach above %d in both filters" % (ffe, fbe,
+                                                            DRIFT_K1_LOW))
+    return "K1 per pass %s (FFE) and %s (FBE), MSE per segment %s" % (
+        ffe, fbe, segment_mse(model))
 
 
 # ----------------------------------------------------------------------
@@ -328,6 +350,8 @@ def main():
                 print("step: " + check_step(model))
             if case.name == "tracker":
                 print("tracker: " + check_tracker(case, model))
+            if case.name == "drift":
+                print("drift: " + check_drift(model))
             results.append((case, stream, model))
     except CaseError as error:
         print("FAIL " + str(error))
