@@ -176,5 +176,6 @@ top       = "tb_extra"
 files     = ["tests/tb_extra.sv"]
 inc       = ["tb"]
 plusargs  = ["+test=scan_load", "+test=training", "+test=bist_status", "+test=track_clean", "+test=track_echo",
-             "+test=track_fading", "+test=track_tracker", "+period_ns=7.519 +test=track_tracker"]
+             "+test=track_fading", "+test=track_tracker", "+period_ns=7.519 +test=track_tracker",
+             "+test=drift"]
 timescale = "1ns/1ps"

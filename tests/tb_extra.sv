@@ -38,6 +38,7 @@ module tb_extra;
   `include "bench_common.svh"
   `include "bench_levels.svh"
   `include "bench_segment.svh"
+  `include "bench_runs.svh"
 
   real clock_period_arg;
 
@@ -80,9 +81,13 @@ module tb_extra;
     first_word       = 13'd0;
     line_edge0       = 0;
     acc_edge0        = 1 << 30;
+    busy_figure      = 0.0;
+    pass_figure      = 0;
     dropped_expected = 0;
     n_expect         = 1;
     cnt_pre          = 0;
+    for (int i = 0; i < MAX_LINES; i++)
+      entry_ns[i] = 0.0;
     rst_n            = 1;
     trst_n           = 1;
     test_mode        = 0;
@@ -95,7 +100,7 @@ module tb_extra;
     tap_known        = 0;
     tdo_seen_clear();
     segment_init();
-    macro_fault::target = "";
+    plant_fault("", 0, 0, 0, 1'b0);
     long_lines       = 0;
     long_pre         = 0;
     long_symbols     = 0;
@@ -715,6 +720,20 @@ module tb_extra;
   endtask
 
   // ======================================================================
+  // Drift gain at a small Sd
+  // ======================================================================
+
+  // The clean channel keeps Sd below 4,000, where an error in a low bit of
+  // the K1 divider's remainder changes most quotients. At the tracker
+  // case's Sd of 11,000 and more the same error can leave every quotient
+  // of the run unchanged.
+  task automatic run_drift();
+    begin_phase("drift");
+    start_whole_case("drift");
+    captures_and_end(1, 0);
+  endtask
+
+  // ======================================================================
   // Run selection
   // ======================================================================
   initial begin : bench_main
@@ -738,6 +757,7 @@ module tb_extra;
       "track_echo":    begin watchdog_ns = 5.6e6; run_track("track_echo", 0, 1); end
       "track_fading":  begin watchdog_ns = 5.6e6; run_track("track_fading", 8, 1); end
       "track_tracker": begin watchdog_ns = 5.6e6; run_track("track_tracker", 8, 0); end
+      "drift":         begin watchdog_ns = 0.6e6; run_drift(); end
       default:         fail($sformatf("unknown run +test=%s", run_name));
     endcase
     finish_run();
