@@ -239,10 +239,22 @@ layout run 51, because LAYOUT_RUN in flow/handoff.mk had not been moved
 on; they were written again from the same sign-off run with LAYOUT_RUN 53
 (make handoff-docs power-table), and only the run number changed.
 
-Mutant 19 is new: with the gain limit, the tracker case's K1 of the FBE
-stays at 1,023 or below whatever the divider gives, and the bench reads
-no FFE tap's coefficient. The other survivors (24, 93, 97, 102, 103) are
-release 1.5's.
+Mutant 19 is new. The covariance does not depend on the data, so every
+tap of a filter shares one K1 division in a pass, and the tracker case's
+eight divisions (Sd 11,035 to 100,375) give the same quotient with the
+mutant. The extra bench's run drift (commit 21693dc) streams a new case,
+a clean channel at the reset STEP with Q1 0x0400 and RMEAS 0x0020, where
+Sd stays between 1,493 and 3,896 and K1 reaches 0.38, and compares every
+output entry and the captures of taps 68 and 227 with the model. With
+the mutant planted it fails at the first capture:
+
+.. code-block:: none
+
+   ERROR pass 1: early tap: pass 1 tap 68 DBG_COEF 001f, expected 0016
+
+signoff --only design,mutants on 21693dc caught 29 of 30 and 16 of 20,
+mutant 19 by the run drift. The other survivors (24, 93, 97, 102, 103)
+are release 1.5's.
 
 Global routing came out busier than in run 51. The placed global route
 (make groute) has two GCells at capacity, one of them one track over,
