@@ -370,12 +370,14 @@ check-layers: $(RESULT)/6_final.gds
 	    | tee $(REPORT)/check_layers.txt
 	@grep -q "^Layers: PASS" $(REPORT)/check_layers.txt
 
-# The model keeps every decision of the clean and echo streams right and
-# the fading stream within the reset coefficients' errors, with lock held,
-# over 64 segments at both feedback lengths
+# The model keeps the decisions of the tracking streams within the bounds
+# of specification 9.5 at both feedback lengths. Its runs do not depend on
+# the number of jobs, so they take 14 of the 15 cores.
+TRACK_JOBS ?= 14
+
 check-tracking:
 	@mkdir -p $(REPORT)
-	python3 model/check_tracking.py --jobs $(THREADS) | tee $(REPORT)/check_tracking.txt
+	python3 model/check_tracking.py --jobs $(TRACK_JOBS) | tee $(REPORT)/check_tracking.txt
 	@grep -q "^Tracking: PASS" $(REPORT)/check_tracking.txt
 
 timing-route: $(REPORT)/timing_route/summary.txt
