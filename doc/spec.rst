@@ -1888,7 +1888,7 @@ Q1 and RMEAS in hex (for example drift_echo_050C_0400_0100). They are STEP
 0x0020, and the reset STEP with Q1 0x0002, 0x0004, 0x0010, 0x0040, 0x0100
 and 0x0400 at RMEAS 0x0100.
 
-make check-tracking has 84 runs and takes about 4 minutes at 8 jobs. Two runs
+make check-tracking has 84 runs and takes about 2 minutes at 14 jobs. Two runs
 are listed misses, drift_echo_050C_0400_0100 at K = 164 and at K = 192,
 for the reason given in section 2.7. The check prints each of them as
 MISS with its reason, and a listed run that passes fails the check, so

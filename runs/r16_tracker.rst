@@ -262,3 +262,20 @@ where run 51 had none, and the route stage's global route ended with 188
 tracks of overflow on 106 edges (run 51: 9 tracks on 8 edges). Detailed
 routing cleared them, and the routing and drc checks passed; the cause
 was not traced.
+
+6 Release run
+=============
+
+make signoff SIGNOFF_FLAGS=--release on a clean checkout of 65c252f with
+an empty build folder rebuilt run 53 from synthesis in about 345 s to the
+recorded final DEF (SHA-256 7b1a985b3bc5) and gave SIGNOFF PASS:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 1018 s
+   PASS  faults       20 of 20 items passed, 764 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mirabelle_dfe: 31 passed; not applicable: frozen, rebuilt, levels
+
+All 15 steps passed in 1,906 s and doc/generated came out equal to the
+committed tables. The run took 2,251 s in all.
