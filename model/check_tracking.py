@@ -10,24 +10,19 @@ from multiprocessing import Pool
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dfe_model import run_stream
 from track_streams import (FADING_WRONG_LIMIT, FIRST_JUDGED, LISTED_MISSES,
-                           track_stream, track_streams, wrong_per_segment)
+                           RESET_COEFFICIENTS, decide, track_stream,
+                           track_streams)
 
 FB_TAPS = (164, 192)
-
-# CTRL with TRAIN alone: the reset coefficients stay in place
-FROZEN = [(0x01, 0x0002)]
 
 
 def run_one(job):
     name, seed, fb_taps, frozen = job
     track = track_stream(name)
     stream = track.make(seed)
-    writes = track.writes + (FROZEN if frozen else [])
-    model = run_stream(stream.words, fb_taps, writes)
-    decisions = [entry[3] for entry in model.outputs]
-    wrong = wrong_per_segment(stream, decisions)
+    writes = track.writes + (RESET_COEFFICIENTS if frozen else [])
+    model, wrong = decide(stream, fb_taps, writes)
     locks = [lock for lock, _ in model.segments]
     mse = [value for _, value in model.segments]
     return job, wrong, locks, mse

@@ -14,11 +14,8 @@ from dfe_model import (FF_TAPS, REF_FB, REF_FF, SEGMENT_LENGTH, Settings,
                        TAP_INDICES, Trace, gain_limit,
                        pack_output_word, reset_coefficient, run_stream)
 from stream_gen import Path, fading_channel, make_stream, symbol_error_rate
-from track_streams import (FIRST_JUDGED, RTL_STREAMS, TRACK_SEGMENTS,
-                           track_streams, wrong_per_segment)
-
-# CTRL with TRAIN alone: the reset coefficients stay in place
-RESET_ONLY = [(0x01, 0x0002)]
+from track_streams import (FIRST_JUDGED, RESET_COEFFICIENTS, RTL_STREAMS,
+                           TRACK_SEGMENTS, decide, track_streams)
 
 PREROLL = 400
 TAIL = 6
@@ -290,9 +287,7 @@ def write_track_stream(out, track, seed, command):
         config += [address, data]
     write_lines(os.path.join(directory, "config.hex"), config + [0xFF], 4)
     write_lines(os.path.join(directory, "sent.hex"), list(stream.sent), 1)
-    reset_run = run_stream(stream.words, 164, track.writes + RESET_ONLY)
-    wrong = wrong_per_segment(stream, [entry[3] for entry in
-                                       reset_run.outputs])
+    _, wrong = decide(stream, 164, track.writes + RESET_COEFFICIENTS)
     write_lines(os.path.join(directory, "reference.hex"),
                 [sum(wrong[FIRST_JUDGED:])], 4)
     banner = "-" * 70

@@ -3,7 +3,7 @@
 # track_streams.py    Long streams of the coefficient tracking checks
 # ----------------------------------------------------------------------
 
-from dfe_model import SEGMENT_LENGTH
+from dfe_model import SEGMENT_LENGTH, run_stream
 from stream_gen import Path, fading_channel, make_stream
 
 # 64 segments from segment 4 on
@@ -116,11 +116,11 @@ def drift_streams():
 # Runs that miss the bound, each with its reason. They stay in the check
 # and are reported as misses; one that passes fails the check, so that
 # the list stays true.
+NOISY_DRIFT = ("at the reset STEP the noise of a drift variance of 1,024 a "
+               "segment sets the MSE near 4.4 Q1")
 LISTED_MISSES = {
-    ("drift_echo_050C_0400_0100", 164): "at the reset STEP the noise of a "
-    "drift variance of 1,024 a segment sets the MSE near 4.4 Q1",
-    ("drift_echo_050C_0400_0100", 192): "at the reset STEP the noise of a "
-    "drift variance of 1,024 a segment sets the MSE near 4.4 Q1",
+    ("drift_echo_050C_0400_0100", 164): NOISY_DRIFT,
+    ("drift_echo_050C_0400_0100", 192): NOISY_DRIFT,
 }
 
 
@@ -141,3 +141,14 @@ def wrong_per_segment(stream, decisions):
         wrong.append(sum(int(sent != got) for sent, got in
                          zip(stream.sent[first:last], decisions[first:last])))
     return wrong
+
+
+# CTRL with TRAIN alone: the reset coefficients stay in place
+RESET_COEFFICIENTS = [(0x01, 0x0002)]
+
+
+def decide(stream, fb_taps, writes):
+    """The model's run of a stream and its wrong decisions per segment."""
+    model = run_stream(stream.words, fb_taps, writes)
+    return model, wrong_per_segment(stream, [entry[3] for entry in
+                                             model.outputs])
