@@ -10,7 +10,7 @@ from multiprocessing import Pool
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from track_streams import (FADING_WRONG_LIMIT, FIRST_JUDGED, LISTED_MISSES,
+from track_streams import (FADING_WRONG_LIMIT, FIRST_JUDGED,
                            RESET_COEFFICIENTS, decide, track_stream,
                            track_streams)
 
@@ -108,7 +108,6 @@ def main():
             reference[reference_key(track_stream(job[0]), job[1])] = wrong
 
     failed = 0
-    missed = 0
     runs = 0
     for job, wrong, locks, mse in sorted(results, key=lambda r: r[0]):
         if job[3]:
@@ -118,30 +117,15 @@ def main():
         line, faults = judge(job, wrong, locks, mse,
                              reference.get(reference_key(track, job[1])))
         print(line)
-        listed = LISTED_MISSES.get((job[0], job[2]))
-        if listed and faults:
-            missed += 1
-            for fault in faults:
-                print("  MISS (listed: %s) %s seed %d K %d: %s"
-                      % (listed, job[0], job[1], job[2], fault))
-            continue
-        if listed:
-            faults = ["passes, but is listed as a miss (%s): take it off "
-                      "the list" % listed]
         for fault in faults:
             print("  FAIL %s seed %d K %d: %s" % (job[0], job[1], job[2],
                                                   fault))
         failed += bool(faults)
 
     if failed:
-        print("Tracking: FAIL, %d of %d runs, %d listed misses"
-              % (failed, runs, missed))
+        print("Tracking: FAIL, %d of %d runs" % (failed, runs))
         return 1
-    if missed:
-        print("Tracking: PASS, %d runs, %d of them listed misses"
-              % (runs, missed))
-    else:
-        print("Tracking: PASS, %d runs" % runs)
+    print("Tracking: PASS, %d runs" % runs)
     return 0
 
 

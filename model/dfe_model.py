@@ -376,10 +376,16 @@ def round_product(product):
     return (product + (1 << 14)) >> 15
 
 
+# Every tap's update noise reaches every other tap's total through the
+# error. The FBE, whose taps see few products each, adds the most, so its
+# gain is held to 1/8 at any STEP (specification 2.7).
+GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 3}
+
+
 def gain_limit(step, ref_step):
-    """Largest gain at STEP: 2^(REF - STEP) in Q15, and 1 at STEP <= REF."""
-    shift = step - ref_step
-    return 32767 >> shift if shift > 0 else 32767
+    """Largest gain at STEP: 2^(REF - STEP) in Q15, at most 1 (FFE) or
+    1/8 (FBE)."""
+    return 32767 >> max(step - ref_step, GAIN_SHIFT_MIN[ref_step])
 
 
 def kalman_tap(g, c_app, c, r, p00, p01, p11, ref_step, q0, q1, rnoise,

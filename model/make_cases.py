@@ -33,8 +33,8 @@ OVERSHOOT_LIMIT = 0.20
 TRACKER_K1_LOW = 1 << 10
 TRACKER_K1_HIGH = 1 << 11
 
-# drift case: K1 of each filter, unclamped at the reset STEP, rises above
-# one eighth while Sd stays small
+# drift case: K1 of the FFE, unclamped at the reset STEP, rises above one
+# eighth while Sd stays small, and K1 of the FBE reaches its limit of 1/8
 DRIFT_K1_LOW = 1 << 12
 
 
@@ -201,10 +201,11 @@ def check_tracker(case, model):
 def check_drift(model):
     ffe = tracker_gains(model, 0)
     fbe = tracker_gains(model, FF_TAPS)
-    if max(ffe) <= DRIFT_K1_LOW or max(fbe) <= DRIFT_K1_LOW:
-        raise CaseError("drift: K1 per pass %s (FFE) and %s (FBE) does not "
-                        "reach above %d in both filters" % (ffe, fbe,
-                                                            DRIFT_K1_LOW))
+    limit = gain_limit(Settings().step_fb, REF_FB)
+    if max(ffe) <= DRIFT_K1_LOW or max(fbe) != limit:
+        raise CaseError("drift: K1 per pass %s (FFE) does not reach above %d "
+                        "or %s (FBE) does not reach the limit %d"
+                        % (ffe, DRIFT_K1_LOW, fbe, limit))
     return "K1 per pass %s (FFE) and %s (FBE), MSE per segment %s" % (
         ffe, fbe, segment_mse(model))
 

@@ -113,17 +113,6 @@ def drift_streams():
     return streams
 
 
-# Runs that miss the bound, each with its reason. They stay in the check
-# and are reported as misses; one that passes fails the check, so that
-# the list stays true.
-NOISY_DRIFT = ("at the reset STEP the noise of a drift variance of 1,024 a "
-               "segment sets the MSE near 4.4 Q1")
-LISTED_MISSES = {
-    ("drift_echo_050C_0400_0100", 164): NOISY_DRIFT,
-    ("drift_echo_050C_0400_0100", 192): NOISY_DRIFT,
-}
-
-
 # Streams written for the RTL testbench, with their seeds
 RTL_STREAMS = {"track_clean": 1, "track_echo": 1, "track_fading": 11,
                "track_tracker": 12}

@@ -488,9 +488,14 @@ module kalman #(
 
     // Neither gain exceeds 2^(12 - STEP_FF) (FFE) or 2^(5 - STEP_FB) (FBE),
     // so that a tap moves by at most its total shifted right by STEP, and
-    // a STEP of 27 (FFE) or 20 (FBE) and above freezes the filter.
-    function automatic logic [14:0] gain_limit(input logic signed [6:0] excess);
-        if (excess <= 7'sd0) begin
+    // a STEP of 27 (FFE) or 20 (FBE) and above freezes the filter. The FBE
+    // gain also stays at or below 1/8, because the update noise of its many
+    // taps, each with few products, returns through the error in every
+    // other tap's total.
+    function automatic logic [14:0] gain_limit(input logic signed [6:0] excess, input logic fb_lane);
+        if (fb_lane && excess <= 7'sd3) begin
+            return 15'h0FFF;
+        end else if (excess <= 7'sd0) begin
             return 15'h7FFF;
         end else if (excess >= 7'sd15) begin
             return 15'd0;
@@ -506,7 +511,7 @@ module kalman #(
     logic signed [15:0] k1;
     logic        [14:0] mag_k1;
 
-    assign limit  = gain_limit(ff_tap ? excess_ff : excess_fb);
+    assign limit  = ff_tap ? gain_limit(excess_ff, 1'b0) : gain_limit(excess_fb, 1'b1);
     assign gain0  = div_zero ? 15'd0 : (full0 ? 15'h7FFF : quo0);
     assign gain1  = div_zero ? 15'd0 : (full1 ? 15'h7FFF : quo1);
     assign mag_k1 = (gain1 > limit) ? limit : gain1;

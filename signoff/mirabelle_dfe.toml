@@ -159,6 +159,19 @@ name  = "tracker_step_shifted_total"
 build = '''sed -i 's/    assign scaled = ff_tap ? (grad >>> REF_FF) : (grad >>> REF_FB);/    assign scaled = grad >>> (ff_tap ? step_ff : step_fb);/' rtl/kalman.sv'''
 fails = "bench"
 
+# The FBE gain without its limit of 1/8, as in release 1.6
+[[fault]]
+name    = "tracker_fbe_gain_unlimited"
+build   = '''sed -i 's/^GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 3}/GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 0}/' model/dfe_model.py'''
+command = "make check-tracking"
+says    = "Tracking: FAIL"
+
+# The same in the RTL
+[[fault]]
+name  = "tracker_fbe_gain_rtl"
+build = '''sed -i "s/            return 15'h0FFF;/            return 15'h7FFF;/" rtl/kalman.sv'''
+fails = "coverage"
+
 # Scan mode decoded from the instruction register, as in release 1.4
 [[fault]]
 name    = "scan_mode_decoded"
