@@ -29,7 +29,7 @@ section 5, apart from the second review's S1 to S4. A ninth review read
 the plan of release 1.5, which mends five defects of release 1.4; its
 findings V1 to V5 stand in section 6. Section 6 also holds finding V6 of
 release 1.5, which came from operation and not from a review, and which
-release 1.6 mends. No requirement was
+releases 1.6 and 1.7 mend. No requirement was
 eased by any fix. The power goal
 of release 1.3's plan was lowered from 10% to 5% below release 1.2,
 because 10% was out of reach (G1).
@@ -673,9 +673,10 @@ with the drift state awake.
        model: no wrong decision. make check-tracking runs the drift stream
        (Q1 0x0010). Release 1.5 left the MSE of the clean stream creeping
        at these settings, from about 100 to 4,489 over 400 segments. With
-       V6 mended it stays between 16 and 30 over 400 segments on the
-       model, and at the reset STEP with the same Q1 and RMEAS between
-       120 and 440, with no wrong decision at K = 164 and 192.
+       V6 mended (release 1.7) it stays between 16 and 24 from segment 20
+       to 400 on the model, and at the reset STEP with the same Q1 and
+       RMEAS between 33 and 69, with no wrong decision at K = 164 and
+       192.
    * - V2
      - At the reset STEP a small change of Q0, Q1 or RMEAS made the
        tracker diverge: Q1 0x0010 gave 7,673 wrong decisions on a clean
@@ -736,11 +737,13 @@ with the drift state awake.
      - In release 1.6 the total is shifted by ref, so z measures the
        coefficient in its own units, and STEP scales RMEAS and limits the
        gain. The halved drift rounds toward zero, and c2 and r2 round to
-       the nearest (specification 2.7).
+       the nearest. Release 1.6 still made 138 to 153 wrong decisions
+       over 600 segments at the reset STEP with Q1 0x0400 on a static
+       echo, because the FBE's update noise, returned through the error,
+       left the error power unbounded at its gains. Release 1.7 holds the
+       FBE's gain at 1/8 or below (specification 2.7).
      - make check-tracking's track_tracker and drift streams
-       (specification 9.5), the extra testbench's run track_tracker at
-       6.667 ns and 7.519 ns, and the faults tracker_floor_rounding and
-       tracker_step_shifted_total. Open in part: at the reset STEP, Q1
-       0x0400 on a static echo makes 138 to 153 wrong decisions over 600
-       segments where the reset coefficients make none, a listed miss of
-       make check-tracking.
+       (specification 9.5), the extra testbench's runs track_tracker at
+       6.667 ns and 7.519 ns and drift, and the faults
+       tracker_floor_rounding, tracker_step_shifted_total,
+       tracker_fbe_gain_unlimited and tracker_fbe_gain_rtl.

@@ -42,8 +42,8 @@ The registers, ports and protocols seen from outside are specified in the
 interface description. This document specifies the function, the
 arithmetic, the schedule and the implementation.
 
-This document describes release 1.6. The releases are listed in the table
-below, and where release 1.6 differs from an earlier release the value of
+This document describes release 1.7. The releases are listed in the table
+below, and where release 1.7 differs from an earlier release the value of
 that release is given beside it.
 
 .. list-table:: Releases
@@ -85,14 +85,19 @@ that release is given beside it.
      - tracker measurement in coefficient units, with STEP acting on the
        measurement noise and the gain, and rounded drift and updates
        (section 2.7), IDCODE version 6
+   * - 1.7
+     - full mask set
+     - FBE gain of the tracker limited to 1/8 (section 2.7), IDCODE
+       version 7
 
-Release 1.6 reads 0xDFE2 in register ID, as releases 1.2 to 1.5 do, and
-0x6DFE0001 in the TAP's IDCODE register, whose version field is 6.
-Release 1.5 reads 0x5DFE0001 in IDCODE, release 1.4 0x4DFE0001, release
-1.3 0x3DFE0001 and release 1.2 0x2DFE0001, and release 1.1 reads 0xDFE1
-in ID and 0x1DFE0001 in IDCODE. The part number and the manufacturer
-field are the same in all six. Releases 1.3 to 1.6 keep release 1.2's ID
-because their register maps are the same, and the tester tells the
+Release 1.7 reads 0xDFE2 in register ID, as releases 1.2 to 1.6 do, and
+0x7DFE0001 in the TAP's IDCODE register, whose version field is 7.
+Release 1.6 reads 0x6DFE0001 in IDCODE, release 1.5 0x5DFE0001, release
+1.4 0x4DFE0001, release 1.3 0x3DFE0001 and release 1.2 0x2DFE0001, and
+release 1.1 reads 0xDFE1 in ID and 0x1DFE0001 in IDCODE. The part number
+and the manufacturer field are the same in all seven. Releases 1.3 to 1.7
+keep release 1.2's ID because their register maps are the same, and the
+tester tells the
 releases apart by IDCODE. Both speed grades of a release are the same die
 and read the same ID and IDCODE.
 
@@ -386,7 +391,7 @@ and ref is 5 for an FBE tap.
               N    = 6 * MSE                                    FBE tap
               R    = min(N + min(RMEAS * 4^(STEP - ref), 131071), 131071)
    gain       Sd   = min(P00m + R, 131071)
-              L    = 32767 >> (STEP - ref) if STEP > ref, else 32767
+              L    = 32767 >> max(STEP - ref, m), with m = 0 (FFE) or 3 (FBE)
               K0   = min(q(P00m, Sd), L)
               K1   = sign(P01m) * min(q(|P01m|, Sd), L)
               with q(a, S) = 0 if S = 0; 32767 if a >= S; else floor(a * 32768 / S)
@@ -427,7 +432,23 @@ choice in the units of the total shifted by STEP, so it enters R scaled by
 2^(ref - STEP), so a tap moves in a pass by at most its total shifted
 right by STEP, plus its own prediction. L is zero from STEP_FF 27 and
 STEP_FB 20 on, which freezes that filter. At the reset STEP (0x050C) L is
-one and RMEAS enters unscaled.
+one for the FFE and 1/8 for the FBE, and RMEAS enters unscaled.
+
+The FBE's gain never exceeds 1/8, because the update noise of every tap
+returns through the error into the totals of all the others. A tap
+updated with gain K on a measurement of variance R takes on a noise of
+variance K / (2 - K) R, and R is in proportion to the error power E (N
+above). Summed over the taps, this noise adds Gamma K / (2 - K) E to E,
+with Gamma the sum of G^2 / n over a filter's taps, G the gain of a tap's
+shifted total and n its products. E therefore settles at
+E0 / (1 - Gamma_FF K_FF / (2 - K_FF) - Gamma_FB K_FB / (2 - K_FB)), with
+E0 the error power without the noise of the updates. Gamma is
+64 x 0.8^2 / 156 = 0.26 for the FFE and 9,984 x (21 / 1,024)^2 = 4.2 for
+the FBE at any K. Without the limit the FBE alone leaves E unbounded at
+gains of 0.38 and above, which a large Q1 reaches, so E then grows with
+Q1. At 1/8 the FBE's share is 0.28 and the FFE's at most 0.26, so E
+stays below 2.2 E0 for the coefficient state alone. The drift state adds
+noise of its own, which the measured figures below include.
 
 The drift rate halves from one segment to the next, so the state model is
 c(s + 1) = c(s) + r(s) and r(s + 1) = r(s) / 2 plus the drift noise Q1, and
@@ -441,13 +462,13 @@ large misadjustment, move the taps little.
 Q1 is the variance of the drift rate's change from one segment to the
 next, in coefficient LSB squared. The fastest path of the fading channel
 of section 9.3 changes its drift rate by up to about 1.7 LSB a segment,
-which a Q1 of 2 to 4 describes. At the reset STEP the MSE settles near
-4.4 Q1 for Q1 above about 0x0040, because the tracker then follows
-measurement noise as large as the drift that it is told to expect. On a
-static post-echo of 0.1 (noise 1.0) a Q1 up to 0x0100 makes no wrong
-decision over 600 segments (MSE about 1,200), while Q1 0x0400 makes 138 to
-153 of 496,000 decisions wrong, at most 4 in a segment, where the reset
-coefficients make none.
+which a Q1 of 2 to 4 describes. A larger Q1 makes the tracker follow more
+of the measurement noise. At the reset STEP on a static post-echo of 0.1
+(noise 1.0) the MSE after 600 segments is about 75 with Q1 from 2 to
+0x0010, 125 to 160 with 0x0100 and 290 to 310 with 0x0400, and no
+decision is wrong. On the fading channel it is about 530 with Q1 2 and
+990 to 1,040 with Q1 0x0400, against 328 wrong decisions at the reset
+coefficients and none with the tracker.
 
 The kstate word holds c in bits 15 to 0 and r in bits 31 to 16. The kcov word
 holds P00, P01 and P11 in bits 15 to 0, 31 to 16 and 47 to 32. Both are
@@ -526,7 +547,7 @@ generated in the chip.
 In the scan modes both core_clk and sym_clk are driven from their pads at
 20 MHz. In capture, only one of them pulses at a time (section 7.1).
 
-The two speed grades of release 1.6 are one die. It is timed with
+The two speed grades of release 1.7 are one die. It is timed with
 core_clk at 6.667 ns in every mode and at every corner, and setup must
 close there with no negative slack, the slow corner (1.08 V, 125 C) being
 the worst. Setup that closes at 6.667 ns also holds at 7.519 ns, and hold
@@ -1617,8 +1638,8 @@ the decision error rate is about 0.1%.
      - four segments of the main path alone with white noise of 0.5
        sample units rms, at the reset STEP with the tracker case's drift
        variance and RMEAS
-     - gain divider at a small Sd, K1 up to 12,444 (FFE) and 8,120 (FBE)
-       under the gain limit of one
+     - gain divider at a small Sd, K1 of the FFE up to 12,893 under its
+       gain limit of one, and K1 of the FBE at its limit of 1/8 (4,095)
 
 The testbench runs with core_clk at 6.667 ns, apart from its gradients
 run, which streams the whole workload case at 7.519 ns. That run covers
@@ -1813,6 +1834,29 @@ stands is the reference of release 1.6 alone.
      - A new mask set needs its own scan patterns, which the tester picks
        by IDCODE.
 
+Release 1.7 reopens the freeze for the changes in the table below.
+Release 1.6 is rebuilt from its own commit (65c252f), so the RTL as it now
+stands is the reference of release 1.7 alone.
+
+.. list-table:: RTL changes of release 1.7
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - The FBE's gain limit is at most 1/8 at any STEP_FB, in the limit
+       applied when K0 and K1 are registered in tau 19 (section 2.7).
+       Release 1.6 limited it to 2^(5 - STEP_FB) only, which is one at
+       the reset STEP.
+     - The update noise of the FBE's taps returns through the error into
+       every total, and at gains above 0.38 the error power has no bound.
+       At the reset STEP a Q1 of 0x0400 made 153 (K = 164) and 138
+       (K = 192) of 496,000 decisions wrong on a static post-echo that the
+       reset coefficients decide without error.
+   * - IDCODE 0x7DFE0001, version 7
+     - A new mask set needs its own scan patterns, which the tester picks
+       by IDCODE.
+
 9.5 Tracking streams
 --------------------
 
@@ -1888,11 +1932,8 @@ Q1 and RMEAS in hex (for example drift_echo_050C_0400_0100). They are STEP
 0x0020, and the reset STEP with Q1 0x0002, 0x0004, 0x0010, 0x0040, 0x0100
 and 0x0400 at RMEAS 0x0100.
 
-make check-tracking has 84 runs and takes about 2 minutes at 14 jobs. Two runs
-are listed misses, drift_echo_050C_0400_0100 at K = 164 and at K = 192,
-for the reason given in section 2.7. The check prints each of them as
-MISS with its reason, and a listed run that passes fails the check, so
-the list stays true. The present design passes with these two misses.
+make check-tracking has 84 runs and takes about 2 minutes at 14 jobs.
+The present design passes every run.
 
 model/make_cases.py writes four of the streams for the RTL as
 tests/cases/NAME/, each 68 segments long: track_clean, track_echo and

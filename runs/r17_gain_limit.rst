@@ -1,0 +1,99 @@
+.. ----------------------------------------------------------------------
+.. r17_gain_limit.rst    Release 1.7: the FBE's gain limit
+.. ----------------------------------------------------------------------
+
+===================================
+Release 1.7: the FBE's gain limit
+===================================
+
+Release 1.6 (65c252f, layout run 53) mended the tracker with its drift
+state awake, apart from one setting: at the reset STEP, Q1 0x0400 on a
+static post-echo of 0.1 three symbols late (noise 1.0) made 153 (K = 164)
+and 138 (K = 192) of 496,000 decisions wrong over 600 segments, at most 4
+in a segment, where the reset coefficients make none. make
+check-tracking carried the two runs as listed misses. Release 1.7 is a
+new mask set that mends it. Sign-off figures are setup at the slow corner
+and hold at the fast one.
+
+1 Cause
+=======
+
+On release 1.6's model the MSE of that stream settled near 4.4 Q1, about
+4,400, with K0 near 0.46 on the FFE and 0.26 on the FBE. The innovations
+matched their predicted variance (the mean of nu^2 over Sd was 0.68 to
+1.09 per group of taps over segments 50 to 200 at K = 164), so the filter
+was consistent with its own noise model. What it did not see is that the noise of its updates returns.
+Every tap's update noise enters the error, the error sets the measurement
+noise of every total through N, and the gain P00m / (P00m + R) then stays
+where it is while P and R grow together with Q1.
+
+With gain K on every tap of a filter, a tap carries a noise of variance
+K / (2 - K) R. Each tap adds G^2 / n of that, in units of the error
+power E, where G is the gain of its shifted total and n its products, so
+E settles at E0 / (1 - Gamma_FF K_FF / (2 - K_FF) - Gamma_FB K_FB /
+(2 - K_FB)). Gamma is 64 x 0.8^2 / 156 = 0.26 for the FFE and
+9,984 x (21 / 1,024)^2 = 4.2 for the FBE, for any feedback length,
+because an FBE tap's gain grows with its products. The FBE alone leaves
+E unbounded from a gain of 0.38 on. The coefficient noise per tap on
+release 1.6's model shows the FBE's share: at K = 192 over 300 segments
+the 145 FBE taps that cancel no echo (b(48) to b(192)) carried 66 LSB rms
+each, which alone accounts for about 2,600 of the mean MSE of 4,300.
+
+Two other readings were tried on the model and dropped. The FFE tap
+f(16 + k) and the FBE tap b(k) multiply the same symbol, so their totals
+measure one error; giving each half of it (a shift of ref + 1 for the 47
+pairs) took the wrong decisions at K = 164 to none but left 4 at
+K = 192 with the MSE near 2,600. The pair's unobservable difference
+walks slowly as well, but its share of the error is small.
+
+2 Mend
+======
+
+The FBE's gain limit is held at 1/8 or below at any STEP_FB
+(specification 2.7, commit 65a079c):
+
+.. code-block:: none
+
+   L = 32767 >> max(STEP - ref, m),   m = 0 (FFE), 3 (FBE)
+
+At 1/8 the FBE's share of the sum is 0.28, and with the FFE's at most
+0.26 the error power of the coefficient state stays below 2.2 E0. The
+FFE keeps a gain limit of one, so the step case still settles within its
+figure (f(21) within 10% of its final value from segment 7 on). A cap
+of 1/8 on both filters gave a lower MSE on the static echo (about 97)
+but failed the step case's settling (29% off in segment 7), and was not
+used. In the RTL the limit takes the lane (gain_limit in rtl/kalman.sv);
+the pass keeps its 8,236 cycles and the slot its 12.
+
+3 Tests
+=======
+
+make check-tracking, 84 runs, on release 1.6's model with the listed
+misses taken off and on release 1.7's:
+
+.. code-block:: none
+
+   release 1.6:
+   FAIL drift_echo_050C_0400_0100 seed 1 K 164: 153 wrong decisions from segment 4 on, more than the reset coefficients' 0
+   FAIL drift_echo_050C_0400_0100 seed 1 K 192: 138 wrong decisions from segment 4 on, more than the reset coefficients' 0
+   Tracking: FAIL, 2 of 84 runs
+
+   release 1.7:
+   drift_echo_050C_0400_0100 seed  1  K 164  600 segments  wrong from segment 4: max   0, total     0  MSE last   312
+   drift_echo_050C_0400_0100 seed  1  K 192  600 segments  wrong from segment 4: max   0, total     0  MSE last   293
+   drift_fading_050C_0400_0100 seed  1  K 164  600 segments  wrong from segment 4: max   0, total     0  MSE last  1043  reset coefficients: max 9, total 328
+   Tracking: PASS, 84 runs
+
+On release 1.6 the fading channel at the reset STEP and Q1 0x0400 made
+303 and 298 wrong decisions (reset coefficients 328); release 1.7 makes
+none. The listed-miss list of the check goes with its last entries.
+
+The drift case (tests/cases/drift, the reset STEP with Q1 0x0400 on a
+clean channel) now reaches the FBE's limit: K1 of the FBE is 4,095 in
+passes 1 to 3 and K1 of the FFE reaches 12,893. Its vectors are the only
+ones that change. The extra testbench's run drift fails on release 1.6's
+RTL with them ("early tap: pass 0 tap 68 DBG_COEF fff3, expected fff5")
+and passes on release 1.7's. The faults tracker_fbe_gain_unlimited (the
+model without the limit, for make check-tracking) and tracker_fbe_gain_rtl
+(the RTL's limit of one, for the extra bench) join the sign-off
+configuration. IDCODE reads 0x7DFE0001 (version 7).
