@@ -184,7 +184,7 @@ $(RESULT)/4_cts.def: $(HASH)/cts.key $(CTS_LIBS)
 # ======================================================================
 
 $(HASH)/route.key: $(RESULT)/4_cts.def FORCE
-	$(call key,route,$(HASH)/kit.key $(RESULT)/4_cts.odb flow/config.mk flow/pre_groute.tcl flow/fastroute.tcl flow/modes.tcl flow/slew.tcl $(SDC_ALL),)
+	$(call key,route,$(HASH)/kit.key $(RESULT)/4_cts.odb flow/config.mk flow/pre_groute.tcl flow/fastroute.tcl flow/modes.tcl flow/slew.tcl $(SDC_ALL),$(HOLD_REPAIR_OPTIONS))
 
 route: $(RESULT)/5_3_fillcell.odb
 
