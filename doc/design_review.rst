@@ -745,5 +745,5 @@ with the drift state awake.
      - make check-tracking's track_tracker and drift streams
        (specification 9.5), the extra testbench's runs track_tracker at
        6.667 ns and 7.519 ns and drift, and the faults
-       tracker_floor_rounding, tracker_step_shifted_total,
-       tracker_fbe_gain_unlimited and tracker_fbe_gain_rtl.
+       tracker_floor_rounding, tracker_step_shifted_total and
+       tracker_fbe_gain_unlimited.

@@ -448,7 +448,10 @@ the FBE at any K. Without the limit the FBE alone leaves E unbounded at
 gains of 0.38 and above, which a large Q1 reaches, so E then grows with
 Q1. At 1/8 the FBE's share is 0.28 and the FFE's at most 0.26, so E
 stays below 2.2 E0 for the coefficient state alone. The drift state adds
-noise of its own, which the measured figures below include.
+noise of its own, which the measured figures below include. At the reset
+settings the FBE's gain is at the limit in most passes on a clean or
+echoed channel with little noise, and below it on the fading channel of
+section 9.3.
 
 The drift rate halves from one segment to the next, so the state model is
 c(s + 1) = c(s) + r(s) and r(s + 1) = r(s) / 2 plus the drift noise Q1, and

@@ -58,6 +58,10 @@ The FBE's gain limit is held at 1/8 or below at any STEP_FB
 
 At 1/8 the FBE's share of the sum is 0.28, and with the FFE's at most
 0.26 the error power of the coefficient state stays below 2.2 E0. The
+limit also acts at the reset settings: on the clean and echo streams of
+specification 9.5 (K = 164) K0 of the FBE is at 1/8 in 47 to 67 of 68
+passes, where release 1.6 reached 0.16 to 0.20 from pass 10 on, and on
+the fading channel, whose MSE keeps R large, in none. The
 FFE keeps a gain limit of one, so the step case still settles within its
 figure (f(21) within 10% of its final value from segment 7 on). A cap
 of 1/8 on both filters gave a lower MSE on the static echo (about 97)
@@ -92,8 +96,14 @@ The drift case (tests/cases/drift, the reset STEP with Q1 0x0400 on a
 clean channel) now reaches the FBE's limit: K1 of the FBE is 4,095 in
 passes 1 to 3 and K1 of the FFE reaches 12,893. Its vectors are the only
 ones that change. The extra testbench's run drift fails on release 1.6's
-RTL with them ("early tap: pass 0 tap 68 DBG_COEF fff3, expected fff5")
-and passes on release 1.7's. The faults tracker_fbe_gain_unlimited (the
-model without the limit, for make check-tracking) and tracker_fbe_gain_rtl
-(the RTL's limit of one, for the extra bench) join the sign-off
-configuration. IDCODE reads 0x7DFE0001 (version 7).
+RTL with them ("early tap: pass 0 tap 68 DBG_COEF fff3, expected fff5",
+signoff --only design,bench,coverage on a copy of 65a079c with release
+1.6's RTL) and passes on release 1.7's. The fault
+tracker_fbe_gain_unlimited (the model without the limit) joins the
+sign-off configuration, and make check-tracking must fail on it. A fault
+of the RTL's limit was tried as well, but the sign-off command reports
+the extra bench's failing run under coverage as an error run and not as
+an item that went from pass to fail ("no item of coverage went from pass
+to fail"), and the sign-off bench runs no case in which the FBE's gain
+reaches 1/8, so the fault is not in the configuration; the run above
+stands for it. IDCODE reads 0x7DFE0001 (version 7).

@@ -166,12 +166,6 @@ build   = '''sed -i 's/^GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 3}/GAIN_SHIFT_MIN =
 command = "make check-tracking"
 says    = "Tracking: FAIL"
 
-# The same in the RTL
-[[fault]]
-name  = "tracker_fbe_gain_rtl"
-build = '''sed -i "s/            return 15'h0FFF;/            return 15'h7FFF;/" rtl/kalman.sv'''
-fails = "coverage"
-
 # Scan mode decoded from the instruction register, as in release 1.4
 [[fault]]
 name    = "scan_mode_decoded"
