@@ -20,8 +20,8 @@ final layout and from one sign-off run, and each names the run and the
 files that it was read from. They are regenerated from the signed-off run
 before the chip is released. The function, registers and protocols are
 given in the specification and the interface description, and the test
-sequences in the test access description. The notes describe release 1.6,
-and sections 10 to 14 give what changed in releases 1.2 to 1.6.
+sequences in the test access description. The notes describe release 1.7,
+and sections 10 to 15 give what changed in releases 1.2 to 1.7.
 
 2 Pinout
 ========
@@ -791,6 +791,86 @@ run, from which the figures below come.
    * - Core clock insertion to registers, slow corner
      - 2.197 to 2.576 ns
      - 2.048 to 2.404 ns
+   * - Scan chains
+     - 8 of 703 or 704 flip-flops
+     - 8 of 703 or 704 flip-flops
+
+
+15 Release 1.7
+==============
+
+Release 1.7 is a full mask set that limits the gain of the tracker's FBE
+to 1/8. At the reset STEP with a large Q1 (0x0400), release 1.6 made up
+to 4 wrong decisions a segment on a static echo that the reset
+coefficients decide without error, because the update noise of the FBE's
+many taps returned through the error and left the error power without a
+bound. It keeps the registers, their reset values, the ID, both speed
+grades, the die and the pinout. The changes that the integrator, software
+and the tester see are given in the table below.
+
+.. list-table:: Changes of release 1.7
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+   * - FBE gain limit
+     - 2^(5 - STEP_FB), one at the reset STEP
+     - 2^(5 - STEP_FB), at most 1/8 (specification, section 2.7)
+   * - Reset STEP, Q1 0x0400, static post-echo of 0.1 (600 segments)
+     - 138 to 153 wrong decisions, MSE near 4,400
+     - none, MSE about 300
+   * - Reset STEP, Q1 0x0400, fading channel (600 segments)
+     - 298 to 303 wrong decisions (reset coefficients 328)
+     - none, MSE about 1,000
+   * - IDCODE
+     - 0x6DFE0001, version 6
+     - 0x7DFE0001, version 7, in both grades
+   * - Scan chains
+     - those of release 1.6
+     - new, from the new placement
+
+The limit acts at STEP_FB of 7 or less, the reset value among them. At
+the reset settings it holds the FBE's gain in most passes on a channel
+with little noise: on the clean and echo streams of specification 9.5
+(K = 164) K0 of the FBE is at 1/8 in 47 to 67 of 68 passes, where release
+1.6 reached about 0.2, and on the fading channel in none. Every stream of
+specification 9.5 passes, and the step case, which freezes the FBE,
+settles as before. At STEP_FB of 8 and more the limit is release 1.6's.
+
+The tester tells release 1.7 from release 1.6 by IDCODE version 7 and
+takes the scan patterns of release 1.7 for both grades (test access
+description, section 2.1).
+
+Every view of section 8 is written anew from layout run 55, and the die
+outline, the pads and the pinout stay as in release 1.4. The timing,
+clock, chain, power and spare-cell tables of this document and of the
+test access description are regenerated from release 1.7's recorded
+run, from which the figures below come.
+
+.. list-table:: Figures of release 1.7
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.7
+     - Release 1.6
+   * - Power in the workload window
+     - 67.12 mW at 150 MHz
+     - 66.58 mW at 150 MHz
+   * - Worst setup slack, slow corner
+     - +0.265 ns at 6.667 ns
+     - +0.348 ns at 6.667 ns
+   * - Worst hold slack, fast corner
+     - +0.055 ns
+     - +0.060 ns
+   * - Static drop at the workload, VDD and VSS
+     - 0.871% and 0.669%
+     - 0.942% and 0.721%
+   * - Core clock insertion to registers, slow corner
+     - 2.211 to 3.224 ns
+     - 2.197 to 2.576 ns
    * - Scan chains
      - 8 of 703 or 704 flip-flops
      - 8 of 703 or 704 flip-flops

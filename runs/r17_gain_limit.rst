@@ -107,3 +107,84 @@ an item that went from pass to fail ("no item of coverage went from pass
 to fail"), and the sign-off bench runs no case in which the FBE's gain
 reaches 1/8, so the fault is not in the configuration; the run above
 stands for it. IDCODE reads 0x7DFE0001 (version 7).
+
+4 Hold cells after global route
+===============================
+
+Layout run 54 (commit bb652b7) met timing, area and power, but its
+recorded run failed make check-recovery:
+
+.. code-block:: none
+
+   FAIL  hold buffers                          357 (at most 350)
+   PASS  hold buffers on macro inputs           46 (at most 60)
+
+Run 53 had 271. By stage, run 54 inserted 83 behind the clock tree, 210
+in the repair after global route and 14 in the ECO (run 53: 55, 176 and
+none). The repair after global route found 15 ends under its margin of
+0.1 ns, the worst at -0.075 ns on a scan data input, but went on through
+the other modes. In the final netlist the 357 buffers drive about 210
+ends, 138 of them through one buffer: 184 buffers on scan data, 114 on
+flip-flop data (among them the first stages of the FIFO pointer
+synchronizers, which scan_shift times), 46 on macro inputs and 13
+elsewhere. The stages behind the tree and the
+ECO give hold cells to failing ends alone; the flow scripts' own repair
+after global route took no such option. flow/pre_groute.tcl now passes
+it (commit 00d780e), and run 55 inserted 83, 14 and 37, 184 in all.
+Lowering that stage's margin to the ECO's 0.06 ns instead gave 225 and
+was not kept.
+
+.. list-table:: Layout runs of release 1.7
+   :header-rows: 1
+   :widths: 24 14 14 14 14 20
+
+   * - Figure
+     - Run 53 (1.6, recorded)
+     - Run 54 (recorded)
+     - Run 55 (q54c)
+     - Run 55 (recorded)
+     - Goal
+   * - Setup, func slow (ns)
+     - +0.348
+     - +0.270
+     - +0.265
+     - +0.265
+     - at least 0
+   * - Hold, fast (ns)
+     - +0.060
+     - +0.060
+     - +0.055
+     - +0.055
+     - at least +0.047
+   * - Power (mW)
+     - 66.58
+     - 67.13
+     - 67.12
+     - 67.12
+     - at most 75.5
+   * - Cell area (um2)
+     - 724,838
+     - 733,856
+     - 732,081
+     - 732,081
+     - at most 735,000
+   * - Hold buffers
+     - 271
+     - 357
+     - 184
+     - 184
+     - at most 350
+   * - Drop, VDD (%)
+     - 0.942
+     - 0.872
+     - 0.871
+     - 0.871
+     - below 1.22
+
+Runs 54 and 55 came out 9,000 and 7,200 um2 of cells above run 53
+because the ECO's area recovery resized no cell in either (every step
+was taken back, RSZ-9933), where run 53's resized 1,787. It was not
+traced. Run 55's tree also reaches the register file's TAP_EN
+flip-flops last, at up to 3.224 ns at the slow corner against a mean of
+2.430 ns (skew 1.012 ns; run 53: 0.379 ns); runs 54 and 55 share the
+tree, and setup and hold are met everywhere.
