@@ -188,3 +188,16 @@ traced. Run 55's tree also reaches the register file's TAP_EN
 flip-flops last, at up to 3.224 ns at the slow corner against a mean of
 2.430 ns (skew 1.012 ns; run 53: 0.379 ns); runs 54 and 55 share the
 tree, and setup and hold are met everywhere.
+
+5 Sign-off
+==========
+
+The recorded run, make signoff SIGNOFF_FLAGS=--record on a clean
+checkout of c37174b with an empty build folder, built layout run 55
+(final DEF SHA-256 e8b4ed4468c6) and gave SIGNOFF PASS, 30 checks
+passed and 4 N/A, 21 of 21 faults caught, drc with every rule set in
+2,036 s, and all 15 steps passed in 2,734 s. The release run on 86be527
+rebuilt the same DEF and gave SIGNOFF PASS, 31 passed with the record
+check 19 of 19, all 15 steps in 1,926 s and the generated tables equal
+to the committed ones.
+
