@@ -201,3 +201,19 @@ rebuilt the same DEF and gave SIGNOFF PASS, 31 passed with the record
 check 19 of 19, all 15 steps in 1,926 s and the generated tables equal
 to the committed ones.
 
+Lines from the recorded run (sign-off log, the route stage's log, the
+ECO's log and make check-recovery):
+
+.. code-block:: none
+
+   PASS  slack        78 of 78 items passed, 394 s
+   PASS  drc          3 of 3 items passed, 2036 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       21 of 21 items passed, 673 s
+   SIGNOFF PASS mirabelle_dfe: 30 passed; not applicable: frozen, rebuilt, levels, record
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+   ECO before: setup -0.037 ns, hold 0.000 ns, 0 nets over a capacitance or slew limit
+   ECO after: setup 0.232 ns, hold 0.060 ns, 0 nets over a capacitance or slew limit
+   PASS  hold buffers                          184 (at most 350)
+   PASS  hold buffers on macro inputs           46 (at most 60)
+
