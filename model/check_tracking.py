@@ -11,8 +11,8 @@ from multiprocessing import Pool
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from track_streams import (FADING_WRONG_LIMIT, FIRST_JUDGED,
-                           RESET_COEFFICIENTS, decide, track_stream,
-                           track_streams)
+                           RESET_COEFFICIENTS, decide, sweep_streams,
+                           track_stream, track_streams)
 
 FB_TAPS = (164, 192)
 
@@ -84,11 +84,14 @@ def main():
         description="Run the model on the long tracking streams and judge "
                     "the decisions against the symbols sent.")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--sweep", action="store_true",
+                        help="run the sweep of STEP, Q1 and Q0 in place of "
+                             "the tracking streams")
     args = parser.parse_args()
 
     jobs = []
     references = {}
-    for track in track_streams():
+    for track in (sweep_streams() if args.sweep else track_streams()):
         for seed in track.seeds:
             for fb_taps in FB_TAPS:
                 jobs.append((track.name, seed, fb_taps, False))

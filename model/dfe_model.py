@@ -410,7 +410,11 @@ def kalman_tap(g, c_app, c, r, p00, p01, p11, ref_step, q0, q1, rnoise,
     # gain
     sd = min(p00m + rnoise, SD_MAX)
     k0 = min(gain_quotient(p00m, sd), limit)
-    k1 = sign(p01m) * min(gain_quotient(abs(p01m), sd), limit)
+    # the drift rate halves each segment, so K1 nu moves the coefficient by
+    # 2 K1 nu in all: K0 + 2 |K1| stays at or below the limit
+    k1_quotient = gain_quotient(abs(p01m), sd)
+    k1_limit = (limit - k0) >> 1
+    k1 = sign(p01m) * min(k1_quotient, k1_limit)
 
     # update
     c2 = sat16(c1 + round_product(k0 * nu))
@@ -424,7 +428,7 @@ def kalman_tap(g, c_app, c, r, p00, p01, p11, ref_step, q0, q1, rnoise,
 
     v.update({"c1": c1, "r1": r1, "P00m": p00m, "P01m": p01m, "P11m": p11m,
               "z": z, "nu": nu, "Sd": sd, "K0": k0, "K1": k1,
-              "c2": c2, "r2": r2, "P00n": p00_new, "P01n": p01_new,
+              "K1q": k1_quotient, "K1L": k1_limit, "c2": c2, "r2": r2, "P00n": p00_new, "P01n": p01_new,
               "P11n": p11_new, "c_out": c_out})
     return v
 
@@ -615,6 +619,8 @@ class PassRecord:
         self.c_out = [v["written"] for v in records]
         self.k0 = [v["K0"] for v in records]
         self.k1 = [v["K1"] for v in records]
+        self.k1_quotient = [v["K1q"] for v in records]
+        self.k1_limit = [v["K1L"] for v in records]
 
 
 class DfeModel:

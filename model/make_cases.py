@@ -28,13 +28,15 @@ SETTLE_SEGMENT = 7
 SETTLE_BAND = 0.10
 OVERSHOOT_LIMIT = 0.20
 
-# tracker case gain range: K1 of the FFE crosses both bounds, and K0 of
-# each filter reaches the gain limit of its STEP (specification 2.7)
+# tracker case gains: K0 of each filter reaches the gain limit of its STEP,
+# K1 of the FFE passes below its limit (limit - K0) / 2 and above
+# TRACKER_K1_LOW in one pass, and is held to zero with K0 at the limit
+# and its quotient above zero in another (specification 2.7)
 TRACKER_K1_LOW = 1 << 10
-TRACKER_K1_HIGH = 1 << 11
 
-# drift case: K1 of the FFE, unclamped at the reset STEP, rises above one
-# eighth while Sd stays small, and K1 of the FBE reaches its limit of 1/8
+# drift case: at a small Sd, K1 of the FFE passes below its limit and
+# above one eighth in one pass, and is held to its limit, above zero, in
+# another; K0 of the FBE reaches its limit of 1/8
 DRIFT_K1_LOW = 1 << 12
 
 
@@ -94,7 +96,7 @@ def build_cases():
              [(0x02, 0x0A0E), (0x04, 0x0400), (0x05, 0x0020), (0x12, 68)],
              field_sync=(1,)),
         Case("drift", 59, 4, clean_channel(), 0.5,
-             [(0x04, 0x0400), (0x05, 0x0020), (0x12, 68)],
+             [(0x04, 0x0200), (0x05, 0x0200), (0x12, 68)],
              field_sync=(1,)),
     ]
     return cases
@@ -169,18 +171,39 @@ def check_step(model):
 
 
 def tracker_gains(model, lane_first, name="k1"):
-    """K0 or K1 of each pass. Every tap of a lane has the same covariance,
-    and so the same gain, in a pass."""
+    """K0 or K1 of each pass, or K1's quotient (k1_quotient) or limit
+    (k1_limit). Every tap of a lane has the same covariance, and so the
+    same gain, in a pass."""
     return [getattr(record, name)[lane_first] for record in model.passes]
 
 
+def drift_gains(model, lane_first):
+    """(K1, quotient, limit) of each pass of a lane"""
+    return list(zip(tracker_gains(model, lane_first),
+                    tracker_gains(model, lane_first, "k1_quotient"),
+                    tracker_gains(model, lane_first, "k1_limit")))
+
+
+def k1_passed(gains, low):
+    """A pass whose K1 is its quotient, under the limit and above low"""
+    return any(abs(k1) == quotient and quotient < limit and abs(k1) > low
+               for k1, quotient, limit in gains)
+
+
+def k1_held(gains, low):
+    """A pass whose K1 is held to its limit, at least low, under the
+    quotient"""
+    return any(abs(k1) == limit and limit < quotient and limit >= low
+               for k1, quotient, limit in gains)
+
+
 def check_tracker(case, model):
-    gains = tracker_gains(model, 0)
-    mse = segment_mse(model)
-    if min(gains) >= TRACKER_K1_LOW or max(gains) <= TRACKER_K1_HIGH:
-        raise CaseError("tracker: K1 of the FFE per pass %s does not reach "
-                        "below %d and above %d" % (gains, TRACKER_K1_LOW,
-                                                   TRACKER_K1_HIGH))
+    gains = drift_gains(model, 0)
+    if not k1_passed(gains, TRACKER_K1_LOW) or not k1_held(gains, 0):
+        raise CaseError("tracker: K1, quotient and limit of the FFE per "
+                        "pass %s: K1 does not pass above %d under its limit "
+                        "in one pass and stay held to its limit in another"
+                        % (gains, TRACKER_K1_LOW))
     settings = Settings()
     for address, data in case.writes:
         settings.write(address, data)
@@ -192,22 +215,26 @@ def check_tracker(case, model):
             raise CaseError("tracker: K0 of tap %d per pass %s does not "
                             "reach the gain limit %d" % (lane_first, k0,
                                                          limit))
+    mse = segment_mse(model)
     if mse[-1] >= min(mse[0], mse[1]):
         raise CaseError("tracker: MSE %s does not improve" % mse)
-    return "K1 of the FFE per pass %s, K0 at the gain limits, MSE per " \
-        "segment %s" % (gains, mse)
+    return "K1, quotient and limit of the FFE per pass %s, K0 at the gain " \
+        "limits, MSE per segment %s" % (gains, mse)
 
 
 def check_drift(model):
-    ffe = tracker_gains(model, 0)
-    fbe = tracker_gains(model, FF_TAPS)
+    ffe = drift_gains(model, 0)
+    fbe = tracker_gains(model, FF_TAPS, "k0")
     limit = gain_limit(Settings().step_fb, REF_FB)
-    if max(ffe) <= DRIFT_K1_LOW or max(fbe) != limit:
-        raise CaseError("drift: K1 per pass %s (FFE) does not reach above %d "
-                        "or %s (FBE) does not reach the limit %d"
-                        % (ffe, DRIFT_K1_LOW, fbe, limit))
-    return "K1 per pass %s (FFE) and %s (FBE), MSE per segment %s" % (
-        ffe, fbe, segment_mse(model))
+    if not k1_passed(ffe, DRIFT_K1_LOW) or not k1_held(ffe, 1) \
+            or max(fbe) != limit:
+        raise CaseError("drift: K1, quotient and limit of the FFE per pass "
+                        "%s: K1 does not pass above %d under its limit in one "
+                        "pass and stay held to a limit above zero in "
+                        "another, or K0 of the FBE per pass %s does not reach "
+                        "its limit %d" % (ffe, DRIFT_K1_LOW, fbe, limit))
+    return "K1, quotient and limit of the FFE per pass %s, K0 of the FBE " \
+        "per pass %s, MSE per segment %s" % (ffe, fbe, segment_mse(model))
 
 
 # ----------------------------------------------------------------------
@@ -275,33 +302,42 @@ def write_case(out, case, stream, model, fb_taps, command):
     write_readme(directory, case, command, fb_taps)
 
 
-def write_track_stream(out, track, seed, command):
+def write_track_stream(out, track, seed, command, shared_with=None):
     """Long stream for the RTL tracking runs: the pad words, the settings
     and the code sent at each accepted symbol, without model outputs.
-    Returns the stream."""
+    A run on the stream of another run (shared_with) gets only its
+    settings and reference count. Returns the stream."""
     directory = os.path.join(out, track.name)
     os.makedirs(directory, exist_ok=True)
     stream = track.make(seed, TRACK_SEGMENTS)
-    write_lines(os.path.join(directory, "stream.hex"), stream.words, 4)
+    if shared_with is None:
+        write_lines(os.path.join(directory, "stream.hex"), stream.words, 4)
+        write_lines(os.path.join(directory, "sent.hex"), list(stream.sent),
+                    1)
     config = []
     for address, data in track.writes:
         config += [address, data]
     write_lines(os.path.join(directory, "config.hex"), config + [0xFF], 4)
-    write_lines(os.path.join(directory, "sent.hex"), list(stream.sent), 1)
     _, wrong = decide(stream, 164, track.writes + RESET_COEFFICIENTS)
     write_lines(os.path.join(directory, "reference.hex"),
                 [sum(wrong[FIRST_JUDGED:])], 4)
     banner = "-" * 70
     title = "Generated stream of the %s run" % track.name
+    if shared_with is None:
+        files = ("stream.hex and config.hex have the formats of section 9.2 "
+                 "of the specification. sent.hex holds, for each accepted "
+                 "symbol n, the code of the symbol sent, which output entry "
+                 "n must carry.")
+    else:
+        files = ("The run streams stream.hex of %s and judges its decisions "
+                 "against sent.hex there. config.hex has the format of "
+                 "section 9.2 of the specification." % shared_with)
     body = textwrap.fill(
         "The files of this directory are generated by model/make_cases.py "
         "with the command ``%s`` (stream seed %d) and must not be edited by "
-        "hand. stream.hex and config.hex have the formats of section 9.2 of "
-        "the specification. sent.hex holds, for each accepted symbol n, the "
-        "code of the symbol sent, which output entry n must carry. "
-        "reference.hex holds the wrong decisions that the reset "
+        "hand. %s reference.hex holds the wrong decisions that the reset "
         "coefficients (CTRL 0x0002) make on the stream from segment %d on."
-        % (command, seed, FIRST_JUDGED), 76)
+        % (command, seed, files, FIRST_JUDGED), 76)
     text = ".. %s\n.. README.rst    %s\n.. %s\n\n%s\n%s\n\n%s\n" % (
         banner, title, banner, track.name, "=" * len(track.name), body)
     with open(os.path.join(directory, "README.rst"), "w") as handle:
@@ -359,10 +395,14 @@ def main():
               % (case.name, model.n, model.good_boundaries,
                  model.bad_boundaries, len(model.passes), segment_mse(model)))
 
+    written = {}
     for track in track_streams():
         if track.name in RTL_STREAMS:
+            key = (track.channel, RTL_STREAMS[track.name])
             stream = write_track_stream(args.out, track,
-                                        RTL_STREAMS[track.name], command)
+                                        RTL_STREAMS[track.name], command,
+                                        written.get(key))
+            written.setdefault(key, track.name)
             print("%-12s %d segments, seed %d" % (
                 track.name, stream.sent.size // SEGMENT_LENGTH,
                 RTL_STREAMS[track.name]))

@@ -82,44 +82,86 @@ def track_streams():
         TrackStream("track_tracker", fading_channel(), 3.0, second_only,
                     TRACKER_WRITES, False, seeds=(11, 12), segments=300,
                     lock=False),
+        TrackStream("track_q1", ECHO_PATHS, 1.0, every_fourth,
+                    [(0x04, 0x4000)], False, channel="track_echo",
+                    lock=False),
     ] + drift_streams()
 
 
-# The drift state awake (specification 9.5): STEP 0x0A0E with Q1 2, 0x0010
-# and 0x0400, RMEAS at reset and 0x0020, and the reset STEP with Q1 from 2
-# to 0x0400, on a static post-echo and on the fading channel, 600 segments
-# each. The bound is the fading streams' one; the reset coefficients make
-# no wrong decision on the echo, so there none is allowed.
+# The drift state awake (specification 9.5), 600 segments each: STEP
+# 0x0A0E with Q1 2, 0x0010 and 0x0400, RMEAS at reset and 0x0020, and the
+# reset STEP with Q1 from 2 to 0x0400, on a static post-echo and on the
+# fading channel; the reset STEP with Q1 0x4000 and 0xFFFF on the clean
+# channel too. The bound is the fading streams' one; the reset
+# coefficients make no wrong decision on the clean channel and the echo,
+# so there none is allowed.
 DRIFT_SEGMENTS = 600
+ECHO_PATHS = [Path(0, 1.0), Path(3, 0.1)]
+DRIFT_CHANNELS = (("clean", [Path(0, 1.0)], 0.5, every_fourth),
+                  ("echo", ECHO_PATHS, 1.0, every_fourth),
+                  ("fading", fading_channel(), 3.0, second_only))
 DRIFT_SETTINGS = ([(0x0A0E, q1, rmeas) for q1 in (0x0002, 0x0010, 0x0400)
                    for rmeas in (0x0100, 0x0020)]
                   + [(0x050C, q1, 0x0100)
                      for q1 in (0x0002, 0x0004, 0x0010, 0x0040, 0x0100,
                                 0x0400)])
+LARGE_Q1_SETTINGS = [(0x050C, q1, 0x0100) for q1 in (0x4000, 0xFFFF)]
+
+
+def drift_stream(prefix, channel, writes, name):
+    _, paths, noise, field_sync = [entry for entry in DRIFT_CHANNELS
+                                   if entry[0] == channel][0]
+    return TrackStream("%s_%s_%s" % (prefix, channel, name), paths, noise,
+                       field_sync, writes, False, channel="drift_" + channel,
+                       segments=DRIFT_SEGMENTS, lock=False)
 
 
 def drift_streams():
     streams = []
-    for channel, paths, noise, field_sync in (
-            ("echo", [Path(0, 1.0), Path(3, 0.1)], 1.0, every_fourth),
-            ("fading", fading_channel(), 3.0, second_only)):
-        for step, q1, rmeas in DRIFT_SETTINGS:
-            name = "drift_%s_%04X_%04X_%04X" % (channel, step, q1, rmeas)
-            writes = [(0x02, step), (0x04, q1), (0x05, rmeas)]
-            streams.append(TrackStream(name, paths, noise, field_sync,
-                                       writes, False,
-                                       channel="drift_" + channel,
-                                       segments=DRIFT_SEGMENTS, lock=False))
+    for channel, _, _, _ in DRIFT_CHANNELS:
+        settings = LARGE_Q1_SETTINGS
+        if channel != "clean":
+            settings = DRIFT_SETTINGS + settings
+        for step, q1, rmeas in settings:
+            streams.append(drift_stream(
+                "drift", channel, [(0x02, step), (0x04, q1), (0x05, rmeas)],
+                "%04X_%04X_%04X" % (step, q1, rmeas)))
+    return streams
+
+
+# The sweep of make check-tracking-sweep, 600 segments each on the three
+# channels: every STEP of SWEEP_STEPS with every Q1 of SWEEP_Q1, and the
+# reset STEP with Q0 0xFFFF at Q1 0x4000 and 0xFFFF, the other settings at
+# reset. No setting of Q1 may make the equalizer worse than the reset
+# coefficients (specification 9.5).
+SWEEP_STEPS = (0x0000, 0x050C, 0x080C, 0x050E, 0x0510, 0x0A0E)
+SWEEP_Q1 = (0x0002, 0x0400, 0x1000, 0x2000, 0x4000, 0x8000, 0xFFFF)
+SWEEP_Q0 = [(0xFFFF, q1) for q1 in (0x4000, 0xFFFF)]
+
+
+def sweep_streams():
+    streams = []
+    for channel, _, _, _ in DRIFT_CHANNELS:
+        for step in SWEEP_STEPS:
+            for q1 in SWEEP_Q1:
+                streams.append(drift_stream(
+                    "sweep", channel, [(0x02, step), (0x04, q1)],
+                    "%04X_%04X" % (step, q1)))
+        for q0, q1 in SWEEP_Q0:
+            streams.append(drift_stream(
+                "sweep", channel, [(0x03, q0), (0x04, q1)],
+                "050C_%04X_Q0_%04X" % (q1, q0)))
     return streams
 
 
 # Streams written for the RTL testbench, with their seeds
 RTL_STREAMS = {"track_clean": 1, "track_echo": 1, "track_fading": 11,
-               "track_tracker": 12}
+               "track_tracker": 12, "track_q1": 1}
 
 
 def track_stream(name):
-    return {track.name: track for track in track_streams()}[name]
+    return {track.name: track
+            for track in track_streams() + sweep_streams()}[name]
 
 
 def wrong_per_segment(stream, decisions):

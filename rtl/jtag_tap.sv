@@ -29,7 +29,7 @@ module jtag_tap (
     localparam logic [3:0] IR_BYPASS      = 4'b1111;
     localparam logic [3:0] IR_CAPTURE     = 4'b0101;
 
-    localparam logic [31:0] IDCODE = 32'h7DFE0001;
+    localparam logic [31:0] IDCODE = 32'h8DFE0001;
 
     // ------------------------------------------------------------------
     // Controller

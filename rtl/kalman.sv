@@ -441,7 +441,7 @@ module kalman #(
     end
 
     // ==================================================================
-    // Gain (tau 3 to 19)
+    // Gain (tau 3 to 20)
     // ==================================================================
 
     // K0 and K1 share the divisor Sd and are found side by side, one
@@ -505,6 +505,7 @@ module kalman #(
     endfunction
 
     logic        [14:0] limit;
+    logic        [14:0] limit1;
     logic        [14:0] gain0;
     logic        [14:0] gain1;
     logic        [14:0] k0;
@@ -514,10 +515,20 @@ module kalman #(
     assign limit  = ff_tap ? gain_limit(excess_ff, 1'b0) : gain_limit(excess_fb, 1'b1);
     assign gain0  = div_zero ? 15'd0 : (full0 ? 15'h7FFF : quo0);
     assign gain1  = div_zero ? 15'd0 : (full1 ? 15'h7FFF : quo1);
-    assign mag_k1 = (gain1 > limit) ? limit : gain1;
 
     always_ff @(posedge step_clk[7]) begin
         k0 <= (gain0 > limit) ? limit : gain0;
+    end
+
+    // The drift rate halves each segment, so an update of it by K1 nu
+    // moves the coefficient by 2 K1 nu in all. |K1| is held to
+    // (limit - K0) / 2, so that one innovation moves the coefficient by at
+    // most the limit, the coefficient gain and the drift gain together.
+    // K1 is first used in tau 24 and loads in tau 20, from K0.
+    assign limit1 = (limit - k0) >> 1;
+    assign mag_k1 = (gain1 > limit1) ? limit1 : gain1;
+
+    always_ff @(posedge step_clk[8]) begin
         k1 <= neg1 ? -16'($unsigned(mag_k1)) : 16'($unsigned(mag_k1));
     end
 

@@ -112,7 +112,7 @@ fails = "bench"
 
 [[fault]]
 name  = "idcode_version"
-build = '''sed -i 's/h7DFE0001/h6DFE0001/' rtl/jtag_tap.sv'''
+build = '''sed -i 's/h8DFE0001/h7DFE0001/' rtl/jtag_tap.sv'''
 fails = "bench"
 
 [[fault]]
