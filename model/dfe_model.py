@@ -378,13 +378,13 @@ def round_product(product):
 
 # Every tap's update noise reaches every other tap's total through the
 # error. The FBE, whose taps see few products each, adds the most, so its
-# gain is held to 1/8 at any STEP (specification 2.7).
-GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 3}
+# gain is held to 1/16 at any STEP (specification 2.7).
+GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 4}
 
 
 def gain_limit(step, ref_step):
     """Largest gain at STEP: 2^(REF - STEP) in Q15, at most 1 (FFE) or
-    1/8 (FBE)."""
+    1/16 (FBE)."""
     return 32767 >> max(step - ref_step, GAIN_SHIFT_MIN[ref_step])
 
 

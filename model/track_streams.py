@@ -91,10 +91,10 @@ def track_streams():
 # The drift state awake (specification 9.5), 600 segments each: STEP
 # 0x0A0E with Q1 2, 0x0010 and 0x0400, RMEAS at reset and 0x0020, and the
 # reset STEP with Q1 from 2 to 0x0400, on a static post-echo and on the
-# fading channel; the reset STEP with Q1 0x4000 and 0xFFFF on the clean
-# channel too. The bound is the fading streams' one; the reset
-# coefficients make no wrong decision on the clean channel and the echo,
-# so there none is allowed.
+# fading channel; the reset STEP with Q1 0x4000 and 0xFFFF, with Q0 at
+# reset and at 0xFFFF, on the clean channel too. The bound is the fading
+# streams' one; the reset coefficients make no wrong decision on the clean
+# channel and the echo, so there none is allowed.
 DRIFT_SEGMENTS = 600
 ECHO_PATHS = [Path(0, 1.0), Path(3, 0.1)]
 DRIFT_CHANNELS = (("clean", [Path(0, 1.0)], 0.5, every_fourth),
@@ -106,6 +106,7 @@ DRIFT_SETTINGS = ([(0x0A0E, q1, rmeas) for q1 in (0x0002, 0x0010, 0x0400)
                      for q1 in (0x0002, 0x0004, 0x0010, 0x0040, 0x0100,
                                 0x0400)])
 LARGE_Q1_SETTINGS = [(0x050C, q1, 0x0100) for q1 in (0x4000, 0xFFFF)]
+LARGE_Q1_Q0 = [(0xFFFF, q1) for q1 in (0x4000, 0xFFFF)]
 
 
 def drift_stream(prefix, channel, writes, name):
@@ -126,6 +127,10 @@ def drift_streams():
             streams.append(drift_stream(
                 "drift", channel, [(0x02, step), (0x04, q1), (0x05, rmeas)],
                 "%04X_%04X_%04X" % (step, q1, rmeas)))
+        for q0, q1 in LARGE_Q1_Q0:
+            streams.append(drift_stream(
+                "drift", channel, [(0x03, q0), (0x04, q1)],
+                "050C_%04X_Q0_%04X" % (q1, q0)))
     return streams
 
 
@@ -136,7 +141,7 @@ def drift_streams():
 # coefficients (specification 9.5).
 SWEEP_STEPS = (0x0000, 0x050C, 0x080C, 0x050E, 0x0510, 0x0A0E)
 SWEEP_Q1 = (0x0002, 0x0400, 0x1000, 0x2000, 0x4000, 0x8000, 0xFFFF)
-SWEEP_Q0 = [(0xFFFF, q1) for q1 in (0x4000, 0xFFFF)]
+SWEEP_Q0 = LARGE_Q1_Q0
 
 
 def sweep_streams():

@@ -489,12 +489,12 @@ module kalman #(
     // Neither gain exceeds 2^(12 - STEP_FF) (FFE) or 2^(5 - STEP_FB) (FBE),
     // so that a tap moves by at most its total shifted right by STEP, and
     // a STEP of 27 (FFE) or 20 (FBE) and above freezes the filter. The FBE
-    // gain also stays at or below 1/8, because the update noise of its many
+    // gain also stays at or below 1/16, because the update noise of its many
     // taps, each with few products, returns through the error in every
     // other tap's total.
     function automatic logic [14:0] gain_limit(input logic signed [6:0] excess, input logic fb_lane);
-        if (fb_lane && excess <= 7'sd3) begin
-            return 15'h0FFF;
+        if (fb_lane && excess <= 7'sd4) begin
+            return 15'h07FF;
         end else if (excess <= 7'sd0) begin
             return 15'h7FFF;
         end else if (excess >= 7'sd15) begin

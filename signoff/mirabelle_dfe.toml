@@ -159,12 +159,32 @@ name  = "tracker_step_shifted_total"
 build = '''sed -i 's/    assign scaled = ff_tap ? (grad >>> REF_FF) : (grad >>> REF_FB);/    assign scaled = grad >>> (ff_tap ? step_ff : step_fb);/' rtl/kalman.sv'''
 fails = "bench"
 
-# The FBE gain without its limit of 1/8, as in release 1.6
+# The FBE gain without its limit of 1/16, as in release 1.6
 [[fault]]
 name    = "tracker_fbe_gain_unlimited"
-build   = '''sed -i 's/^GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 3}/GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 0}/' model/dfe_model.py'''
+build   = '''sed -i 's/^GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 4}/GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 0}/' model/dfe_model.py'''
 command = "make check-tracking"
 says    = "Tracking: FAIL"
+
+# The FBE gain limit at 1/8, as in release 1.7
+[[fault]]
+name    = "tracker_fbe_gain_eighth"
+build   = '''sed -i 's/^GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 4}/GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 3}/' model/dfe_model.py'''
+command = "make check-tracking"
+says    = "Tracking: FAIL"
+
+# The drift gain held to the gain limit alone, as in release 1.7
+[[fault]]
+name    = "tracker_drift_gain_unheld"
+build   = '''sed -i 's/^    k1_limit = (limit - k0) >> 1$/    k1_limit = limit/' model/dfe_model.py'''
+command = "make check-tracking"
+says    = "Tracking: FAIL"
+
+[[fault]]
+name    = "tracker_drift_gain_unheld_rtl"
+build   = '''sed -i 's/^    assign limit1 = (limit - k0) >> 1;$/    assign limit1 = limit;/' rtl/kalman.sv'''
+command = "make check-track-rtl"
+says    = "Tracking RTL: FAIL"
 
 # Scan mode decoded from the instruction register, as in release 1.4
 [[fault]]
