@@ -203,6 +203,6 @@ top       = "tb_extra"
 files     = ["tests/tb_extra.sv"]
 inc       = ["tb"]
 plusargs  = ["+test=scan_load", "+test=training", "+test=bist_status", "+test=track_clean", "+test=track_echo",
-             "+test=track_fading", "+test=track_tracker", "+period_ns=7.519 +test=track_tracker",
-             "+test=drift"]
+             "+test=track_fading", "+period_ns=6.667 +test=track_tracker", "+period_ns=7.519 +test=track_tracker",
+             "+period_ns=6.667 +test=track_q1", "+period_ns=7.519 +test=track_q1", "+test=drift"]
 timescale = "1ns/1ps"

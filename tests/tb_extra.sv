@@ -593,19 +593,24 @@ module tb_extra;
       end
     end
 
-  task automatic load_track_case(input string name);
+  // Stream and sent codes come from stream_case, settings and reference
+  // from name
+  task automatic load_track_case(input string name, input string stream_case);
     string dir;
+    string stream_dir;
+    string source;
     int    config_lines;
     int    reference_lines;
-    dir = {cases_root, "/", name, "/"};
-    check_file({dir, "stream.hex"});
-    check_file({dir, "sent.hex"});
+    dir        = {cases_root, "/", name, "/"};
+    stream_dir = {cases_root, "/", stream_case, "/"};
+    check_file({stream_dir, "stream.hex"});
+    check_file({stream_dir, "sent.hex"});
     check_file({dir, "config.hex"});
     check_file({dir, "reference.hex"});
-    `BENCH_LOAD(long_stream,   {dir, "stream.hex"},    long_lines)
-    `BENCH_LOAD(long_sent,     {dir, "sent.hex"},      long_symbols)
-    `BENCH_LOAD(config_mem,    {dir, "config.hex"},    config_lines)
-    `BENCH_LOAD(reference_mem, {dir, "reference.hex"}, reference_lines)
+    `BENCH_LOAD(long_stream,   {stream_dir, "stream.hex"}, long_lines)
+    `BENCH_LOAD(long_sent,     {stream_dir, "sent.hex"},   long_symbols)
+    `BENCH_LOAD(config_mem,    {dir, "config.hex"},        config_lines)
+    `BENCH_LOAD(reference_mem, {dir, "reference.hex"},     reference_lines)
     track_reference = int'(reference_mem[0][31:0]);
     n_config = 0;
     while (n_config < 32 && config_mem[2*n_config][7:0] != 8'hFF && !config_mem[2*n_config][32])
@@ -613,22 +618,23 @@ module tb_extra;
     long_pre = 0;
     while (long_pre < long_lines && !long_stream[long_pre][11])
       long_pre++;
-    note($sformatf("case %s: %0d stream lines, pre-roll %0d, %0d symbols sent, %0d writes, reference %0d", name,
-                   long_lines, long_pre, long_symbols, n_config, track_reference));
+    source = (stream_case == name) ? "" : {" on the stream of ", stream_case};
+    note($sformatf("case %s%s: %0d stream lines, pre-roll %0d, %0d symbols sent, %0d writes, reference %0d", name,
+                   source, long_lines, long_pre, long_symbols, n_config, track_reference));
     if (reference_lines != 1)
       fail($sformatf("vectors: %sreference.hex has %0d lines, expected 1", dir, reference_lines));
     if (long_lines >= LONG_LINES)
-      fail($sformatf("vectors: %sstream.hex fills all %0d lines of the bench's array", dir, LONG_LINES));
+      fail($sformatf("vectors: %sstream.hex fills all %0d lines of the bench's array", stream_dir, LONG_LINES));
     if (long_pre + long_symbols != long_lines)
-      fail($sformatf("vectors: %0d stream lines after the first segment sync, %0d codes in sent.hex",
-                     long_lines - long_pre, long_symbols));
+      fail($sformatf("vectors: %0d stream lines after the first segment sync, %0d codes in %ssent.hex",
+                     long_lines - long_pre, long_symbols, stream_dir));
     if (long_symbols < 68 * SEG_LEN)
       fail($sformatf("vectors: %0d symbols sent, expected at least 68 segments of %0d", long_symbols, SEG_LEN));
     if (error_count != 0)
       finish_run();
   endtask
 
-  task automatic run_track(input string name, input int limit, input bit lock_needed);
+  task automatic run_track(input string name, input string stream_case, input int limit, input bit lock_needed);
     logic [15:0] status;
     logic [15:0] irq_status;
     logic [15:0] dropped;
@@ -642,7 +648,7 @@ module tb_extra;
     int          segment_wrong [0:127];
     string       counts;
     begin_phase({name, ": load"});
-    load_track_case(name);
+    load_track_case(name, stream_case);
 
     begin_phase({name, ": stream"});
     power_up();
@@ -753,10 +759,11 @@ module tb_extra;
       "scan_load":     run_scan_load();
       "training":      begin watchdog_ns = 0.5e6; run_training(); end
       "bist_status":   begin watchdog_ns = 0.3e6; run_bist_status(); end
-      "track_clean":   begin watchdog_ns = 5.6e6; run_track("track_clean", 0, 1); end
-      "track_echo":    begin watchdog_ns = 5.6e6; run_track("track_echo", 0, 1); end
-      "track_fading":  begin watchdog_ns = 5.6e6; run_track("track_fading", 8, 1); end
-      "track_tracker": begin watchdog_ns = 5.6e6; run_track("track_tracker", 8, 0); end
+      "track_clean":   begin watchdog_ns = 5.6e6; run_track("track_clean", "track_clean", 0, 1); end
+      "track_echo":    begin watchdog_ns = 5.6e6; run_track("track_echo", "track_echo", 0, 1); end
+      "track_fading":  begin watchdog_ns = 5.6e6; run_track("track_fading", "track_fading", 8, 1); end
+      "track_tracker": begin watchdog_ns = 5.6e6; run_track("track_tracker", "track_tracker", 8, 0); end
+      "track_q1":      begin watchdog_ns = 5.6e6; run_track("track_q1", "track_echo", 8, 0); end
       "drift":         begin watchdog_ns = 0.6e6; run_drift(); end
       default:         fail($sformatf("unknown run +test=%s", run_name));
     endcase
