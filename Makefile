@@ -11,6 +11,7 @@ HASH   := $(BUILD)/hash
 include tools/tools.mk
 include tools/netsim.mk
 include tools/sram_compare.mk
+include tools/track_rtl.mk
 include flow/handoff.mk
 include flow/ir_modes.mk
 include flow/eco.mk
@@ -296,7 +297,8 @@ antenna-strict: $(RESULT)/6_final.gds
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANES := "signoff-run" \
                  "antenna-strict check-keepout check-layers check-read-registers check-spares check-tracking check-scan-mode" \
-                 "signoff-scan signoff-netsim handoff ir-modes"
+                 "signoff-scan signoff-netsim handoff ir-modes" \
+                 "check-track-rtl check-tracking-sweep"
 SIGNOFF_AFTER := handoff-docs power-table check-recovery
 SIGNOFF_STEPS := $(subst ",,$(SIGNOFF_LANES)) $(SIGNOFF_AFTER)
 
@@ -379,6 +381,15 @@ check-tracking:
 	@mkdir -p $(REPORT)
 	python3 model/check_tracking.py --jobs $(TRACK_JOBS) | tee $(REPORT)/check_tracking.txt
 	@grep -q "^Tracking: PASS" $(REPORT)/check_tracking.txt
+
+# Every STEP, Q1 and Q0 of the sweep, 264 runs of 600 segments, beside the
+# sign-off run's other lanes
+TRACK_SWEEP_JOBS ?= 6
+
+check-tracking-sweep:
+	@mkdir -p $(REPORT)
+	python3 model/check_tracking.py --sweep --jobs $(TRACK_SWEEP_JOBS) | tee $(REPORT)/check_tracking_sweep.txt
+	@grep -q "^Tracking: PASS" $(REPORT)/check_tracking_sweep.txt
 
 timing-route: $(REPORT)/timing_route/summary.txt
 
@@ -480,7 +491,7 @@ ci-flow:
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 # Each step of ci runs even when an earlier one failed, and counts once
-CI_STEPS := ci-signoff sram-compare check-tracking check-scan-mode ci-place early equivalence ci-scan ci-netsim
+CI_STEPS := ci-signoff sram-compare check-tracking check-track-rtl check-scan-mode ci-place early equivalence ci-scan ci-netsim
 
 ci:
 	$(call count_steps,ci,$(CI_STEPS))
