@@ -61,16 +61,15 @@ test_mode is low.
      - 1-bit bypass
      - none
 
-The IDCODE register reads 0x7DFE0001 in release 1.7, 0x6DFE0001 in
-release 1.6, 0x5DFE0001 in release 1.5, 0x4DFE0001 in release 1.4,
-0x3DFE0001 in release 1.3, 0x2DFE0001 in release 1.2 and 0x1DFE0001 in
-release 1.1. Its fields are
-given in the table below, and only the version differs between the
-releases. Chip integration replaces the manufacturer field with the
+The IDCODE register reads 0x8DFE0001 in release 1.8, 0x7DFE0001 in
+release 1.7, 0x6DFE0001 in release 1.6, 0x5DFE0001 in release 1.5,
+0x4DFE0001 in release 1.4, 0x3DFE0001 in release 1.3, 0x2DFE0001 in
+release 1.2 and 0x1DFE0001 in release 1.1. Its fields are given in the
+table below, and only the version differs between the releases. Chip integration replaces the manufacturer field with the
 assigned identity.
 
 The tester chooses the scan patterns of a part by its IDCODE. Releases 1.4
-to 1.7 are full mask sets with new placements, so their chain maps and
+to 1.8 are full mask sets with new placements, so their chain maps and
 every pattern differ from those of the release before, while their
 register ID reads the same as in releases 1.2 and 1.3. The 150 MHz and
 133 MHz grades of a release are the same die, so they read the same IDCODE
@@ -85,8 +84,9 @@ and take the same patterns.
      - Value
    * - 31 to 28
      - version
-     - 0x6 (release 1.5: 0x5, release 1.4: 0x4, release 1.3: 0x3,
-       release 1.2: 0x2, release 1.1: 0x1)
+     - 0x8 (release 1.7: 0x7, release 1.6: 0x6, release 1.5: 0x5,
+       release 1.4: 0x4, release 1.3: 0x3, release 1.2: 0x2, release 1.1:
+       0x1)
    * - 27 to 12
      - part number
      - 0xDFE0
