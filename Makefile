@@ -23,7 +23,7 @@ SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('desig
 SDC_ALL := $(wildcard flow/sdc/*.sdc)
 MODES   := func scan_shift scan_capture bist
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/pads.tcl flow/tracks.tcl flow/fastroute.tcl \
-                   flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/fixed_cells.tcl flow/read_bands.tcl flow/regions.tcl \
+                   flow/post_floorplan.tcl flow/scan_replace.tcl flow/tie_share.tcl flow/macros.tcl flow/blockages.tcl flow/fixed_cells.tcl flow/read_bands.tcl flow/regions.tcl \
                    flow/spares.tcl flow/pdn.tcl
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
