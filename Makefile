@@ -377,9 +377,10 @@ check-layers: $(RESULT)/6_final.gds
 # the number of jobs, so they take 14 of the 15 cores.
 TRACK_JOBS ?= 14
 
+# TRACK_FAIL_FAST=1 stops at the first failing run, for the planted faults
 check-tracking:
 	@mkdir -p $(REPORT)
-	python3 model/check_tracking.py --jobs $(TRACK_JOBS) | tee $(REPORT)/check_tracking.txt
+	python3 model/check_tracking.py --jobs $(TRACK_JOBS) $(if $(TRACK_FAIL_FAST),--fail-fast) | tee $(REPORT)/check_tracking.txt
 	@grep -q "^Tracking: PASS" $(REPORT)/check_tracking.txt
 
 # Every STEP, Q1 and Q0 of the sweep, 264 runs of 600 segments, beside the

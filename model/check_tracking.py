@@ -79,6 +79,45 @@ def judge(job, wrong, locks, mse, reference):
     return line, faults
 
 
+def first_failure(jobs, processes):
+    """Judges each run as soon as it and its reference are in, and stops
+    the pool at the first that fails."""
+    references = {}
+    waiting = {}
+    judged = 0
+    runs = sum(1 for job in jobs if not job[3])
+    with Pool(processes) as pool:
+        for result in pool.imap_unordered(run_one, jobs):
+            job = result[0]
+            key = reference_key(track_stream(job[0]), job[1])
+            if job[3]:
+                references[key] = result[1]
+                ready = waiting.pop(key, [])
+            elif key in references:
+                ready = [result]
+            else:
+                waiting.setdefault(key, []).append(result)
+                ready = []
+            for run_job, wrong, locks, mse in ready:
+                judged += 1
+                line, faults = judge(run_job, wrong, locks, mse,
+                                     references[key])
+                if faults:
+                    print(line)
+                    for fault in faults:
+                        print("  FAIL %s seed %d K %d: %s" % (
+                            run_job[0], run_job[1], run_job[2], fault))
+                    pool.terminate()
+                    print("Tracking: FAIL, stopped at the first failing "
+                          "run, %d of %d runs judged" % (judged, runs))
+                    return 1
+    if waiting or judged != runs:
+        print("Tracking: FAIL, %d of %d runs judged" % (judged, runs))
+        return 1
+    print("Tracking: PASS, %d runs" % runs)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Run the model on the long tracking streams and judge "
@@ -87,6 +126,8 @@ def main():
     parser.add_argument("--sweep", action="store_true",
                         help="run the sweep of STEP, Q1 and Q0 in place of "
                              "the tracking streams")
+    parser.add_argument("--fail-fast", action="store_true",
+                        help="stop at the first failing run")
     args = parser.parse_args()
 
     jobs = []
@@ -101,6 +142,9 @@ def main():
     # The longest runs first, so that the pool ends together
     jobs = list(references.values()) + jobs
     jobs.sort(key=lambda job: -track_stream(job[0]).segments)
+
+    if args.fail_fast:
+        return first_failure(jobs, args.jobs)
 
     with Pool(args.jobs) as pool:
         results = pool.map(run_one, jobs)

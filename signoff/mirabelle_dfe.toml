@@ -143,14 +143,14 @@ fails = "bench"
 [[fault]]
 name    = "tracker_fixed_noise"
 build   = '''sed -i 's/    return min(own + user, SD_MAX)/    return min(rmeas, SD_MAX)/' model/dfe_model.py'''
-command = "make check-tracking"
+command = "make check-tracking TRACK_FAIL_FAST=1"
 says    = "Tracking: FAIL"
 
 # Drift halving and gain products rounded down, as in release 1.5
 [[fault]]
 name    = "tracker_floor_rounding"
 build   = '''sed -i -e 's/    r1 = half_toward_zero(r)/    r1 = r >> 1/' -e 's/    return (product + (1 << 14)) >> 15/    return product >> 15/' model/dfe_model.py'''
-command = "make check-tracking"
+command = "make check-tracking TRACK_FAIL_FAST=1"
 says    = "Tracking: FAIL"
 
 # The total shifted by STEP in place of the fixed shift, as in release 1.5
@@ -163,21 +163,21 @@ fails = "bench"
 [[fault]]
 name    = "tracker_fbe_gain_unlimited"
 build   = '''sed -i 's/^GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 4}/GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 0}/' model/dfe_model.py'''
-command = "make check-tracking"
+command = "make check-tracking TRACK_FAIL_FAST=1"
 says    = "Tracking: FAIL"
 
 # The FBE gain limit at 1/8, as in release 1.7
 [[fault]]
 name    = "tracker_fbe_gain_eighth"
 build   = '''sed -i 's/^GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 4}/GAIN_SHIFT_MIN = {REF_FF: 0, REF_FB: 3}/' model/dfe_model.py'''
-command = "make check-tracking"
+command = "make check-tracking TRACK_FAIL_FAST=1"
 says    = "Tracking: FAIL"
 
 # The drift gain held to the gain limit alone, as in release 1.7
 [[fault]]
 name    = "tracker_drift_gain_unheld"
 build   = '''sed -i 's/^    k1_limit = (limit - k0) >> 1$/    k1_limit = limit/' model/dfe_model.py'''
-command = "make check-tracking"
+command = "make check-tracking TRACK_FAIL_FAST=1"
 says    = "Tracking: FAIL"
 
 [[fault]]
