@@ -296,7 +296,7 @@ antenna-strict: $(RESULT)/6_final.gds
 # release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANES := "signoff-run" \
-                 "antenna-strict check-keepout check-layers check-read-registers check-spares check-tracking check-scan-mode" \
+                 "antenna-strict check-keepout check-layers check-read-registers check-spares check-vectors check-tracking check-scan-mode" \
                  "signoff-scan signoff-netsim handoff ir-modes" \
                  "check-track-rtl check-tracking-sweep"
 SIGNOFF_AFTER := handoff-docs power-table check-recovery
@@ -382,6 +382,20 @@ check-tracking:
 	@mkdir -p $(REPORT)
 	python3 model/check_tracking.py --jobs $(TRACK_JOBS) $(if $(TRACK_FAIL_FAST),--fail-fast) | tee $(REPORT)/check_tracking.txt
 	@grep -q "^Tracking: PASS" $(REPORT)/check_tracking.txt
+
+# The model passes its case checks and writes the committed vectors
+check-vectors:
+	@rm -rf $(BUILD)/cases; mkdir -p $(BUILD)/cases $(REPORT)
+	@if python3 model/make_cases.py --out $(BUILD)/cases > $(REPORT)/check_vectors.txt 2>&1; then \
+	    if diff -r $(BUILD)/cases tests/cases > $(REPORT)/check_vectors.diff; then \
+	        echo "Vectors: PASS"; \
+	    else \
+	        echo "Vectors: FAIL, $$(grep -c '' $(REPORT)/check_vectors.diff) lines of difference from tests/cases"; exit 1; \
+	    fi; \
+	else \
+	    grep "FAIL" $(REPORT)/check_vectors.txt || tail -3 $(REPORT)/check_vectors.txt; \
+	    echo "Vectors: FAIL, model/make_cases.py stopped"; exit 1; \
+	fi
 
 # Every STEP, Q1 and Q0 of the sweep, 264 runs of 600 segments, beside the
 # sign-off run's other lanes
@@ -492,7 +506,7 @@ ci-flow:
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 # Each step of ci runs even when an earlier one failed, and counts once
-CI_STEPS := ci-signoff sram-compare check-tracking check-track-rtl check-scan-mode ci-place early equivalence ci-scan ci-netsim
+CI_STEPS := ci-signoff sram-compare check-vectors check-tracking check-track-rtl check-scan-mode ci-place early equivalence ci-scan ci-netsim
 
 ci:
 	$(call count_steps,ci,$(CI_STEPS))

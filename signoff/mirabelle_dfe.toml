@@ -139,12 +139,14 @@ fails = "bench"
 # Faults of the tracking check and the scan-mode check
 # ======================================================================
 
-# A tracker whose measurement noise is RMEAS alone, as in release 1.4
+# A tracker whose measurement noise is RMEAS alone, as in release 1.4.
+# With the gain limits of release 1.8 no tracking stream tells it apart;
+# the tracker case's gain check does.
 [[fault]]
 name    = "tracker_fixed_noise"
 build   = '''sed -i 's/    return min(own + user, SD_MAX)/    return min(rmeas, SD_MAX)/' model/dfe_model.py'''
-command = "make check-tracking TRACK_FAIL_FAST=1"
-says    = "Tracking: FAIL"
+command = "make check-vectors"
+says    = "Vectors: FAIL"
 
 # Drift halving and gain products rounded down, as in release 1.5
 [[fault]]
