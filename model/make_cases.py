@@ -96,7 +96,7 @@ def build_cases():
              [(0x02, 0x0A0E), (0x04, 0x0400), (0x05, 0x0020), (0x12, 68)],
              field_sync=(1,)),
         Case("drift", 59, 4, clean_channel(), 0.5,
-             [(0x04, 0x0200), (0x05, 0x0200), (0x12, 68)],
+             [(0x04, 0x0400), (0x05, 0x0400), (0x12, 68)],
              field_sync=(1,)),
     ]
     return cases
