@@ -646,8 +646,8 @@ covariance started at zero, and worked cases through the model with the
 streams of specification 9.5 and others. The table below gives each
 finding, its fix and its cover. Wrong decisions are counted from segment 4
 on against the symbols sent, "reset" is the same stream with the reset
-coefficients, and K is 164 unless named. V6 was found after the review,
-with the drift state awake.
+coefficients, and K is 164 unless named. V6 and V7 were found after the
+review, with the drift state awake.
 
 .. list-table:: Review findings of release 1.5
    :header-rows: 1
@@ -741,9 +741,31 @@ with the drift state awake.
        over 600 segments at the reset STEP with Q1 0x0400 on a static
        echo, because the FBE's update noise, returned through the error,
        left the error power unbounded at its gains. Release 1.7 holds the
-       FBE's gain at 1/8 or below (specification 2.7).
+       FBE's gain at 1/8 or below, and release 1.8 at 1/16 (V7).
      - make check-tracking's track_tracker and drift streams
        (specification 9.5), the extra testbench's runs track_tracker at
        6.667 ns and 7.519 ns and drift, and the faults
        tracker_floor_rounding, tracker_step_shifted_total and
        tracker_fbe_gain_unlimited.
+   * - V7
+     - With a large Q1 the drift state still walked off the channel in
+       release 1.7. At the reset STEP, Q1 0x4000 and 0xFFFF gave 307,539
+       to 397,887 wrong decisions over 600 segments on the clean, echo
+       and fading channels (reset: none, none and 328), and the RTL
+       18,647 on 68 segments of the echo at Q1 0x4000. K0 and K1 were
+       each held to L, and the drift rate, which halves each segment and
+       adds itself to the coefficient, moved it by up to 2 K1 nu more, so
+       an FBE tap followed up to 3/8 of each innovation.
+     - high
+     - Release 1.8 holds K1 to (L - K0) / 2, so that a tap follows at
+       most L of each innovation (specification 2.7). A large Q1 still
+       puts K0 at its limit from the second pass, as a large Q0 does, and
+       at 1/8 the FBE's update noise then left one or two wrong
+       decisions in segment 5 of the echo at STEP 0x0510 (K = 192) and at
+       the reset STEP with Q0 0xFFFF, so the FBE's gain limit is 1/16.
+     - make check-tracking's streams at Q1 0x4000 and 0xFFFF with Q0 at
+       reset and at 0xFFFF, make check-tracking-sweep (264 runs), the
+       extra testbench's run track_q1 at 6.667 ns and 7.519 ns, make
+       check-track-rtl at K = 164 and 192, and the faults
+       tracker_drift_gain_unheld, tracker_drift_gain_unheld_rtl and
+       tracker_fbe_gain_eighth.

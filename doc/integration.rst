@@ -20,8 +20,8 @@ final layout and from one sign-off run, and each names the run and the
 files that it was read from. They are regenerated from the signed-off run
 before the chip is released. The function, registers and protocols are
 given in the specification and the interface description, and the test
-sequences in the test access description. The notes describe release 1.7,
-and sections 10 to 15 give what changed in releases 1.2 to 1.7.
+sequences in the test access description. The notes describe release 1.8,
+and sections 10 to 16 give what changed in releases 1.2 to 1.8.
 
 2 Pinout
 ========
@@ -755,9 +755,7 @@ RMEAS enters unscaled. At a larger STEP, RMEAS keeps the units of release
 1.5, those of the total shifted by STEP, and each tap still moves in a
 pass by at most its total shifted right by STEP, now through the gain
 limit. STEP_FF of 27 or more freezes the FFE, and STEP_FB of 20 or more
-the FBE. Q1 should suit the channel, because a Q1 far above the channel's
-drift makes the tracker follow its measurement noise, and a Q1 below 2
-leaves the drift state at zero (specification, section 2.7).
+the FBE.
 
 The tester tells release 1.6 from release 1.5 by IDCODE version 6 and
 takes the scan patterns of release 1.6 for both grades (test access
@@ -871,6 +869,98 @@ run, from which the figures below come.
    * - Core clock insertion to registers, slow corner
      - 2.211 to 3.224 ns
      - 2.197 to 2.576 ns
+   * - Scan chains
+     - 8 of 703 or 704 flip-flops
+     - 8 of 703 or 704 flip-flops
+
+
+16 Release 1.8
+==============
+
+Release 1.8 is a full mask set that holds the tracker's drift gain K1 to
+(L - K0) / 2, so that a tap follows at most its gain limit L of each
+innovation with its coefficient and its drift rate together, and limits
+the FBE's gain to 1/16. From Q1 0x2000 on, release 1.7 made thousands of
+wrong decisions on channels that the reset coefficients decide without
+error, and from 0x4000 on it lost the channel, because the drift rate,
+updated with a gain up to L beside the coefficient, added up to 2 L of
+each innovation. It keeps the registers, their reset values, the ID,
+both speed grades, the die and the pinout. The changes that the
+integrator, software and the tester see are given in the table below.
+
+.. list-table:: Changes of release 1.8
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - Release 1.7
+     - Release 1.8
+   * - Drift gain K1
+     - at most L
+     - at most (L - K0) / 2 (specification, section 2.7)
+   * - FBE gain limit
+     - 2^(5 - STEP_FB), at most 1/8
+     - 2^(5 - STEP_FB), at most 1/16
+   * - Reset STEP, Q1 0x4000 and 0xFFFF, clean channel, static post-echo
+       and fading channel (600 segments, K = 164 and 192)
+     - 307,539 to 397,887 wrong decisions
+     - none on the clean channel and the echo, at most one on the
+       fading channel (reset coefficients 328)
+   * - Stream track_q1 through the RTL (Q1 0x4000, 68 segments)
+     - 18,647 (K = 164) and 20,724 (K = 192) wrong decisions
+     - none
+   * - IDCODE
+     - 0x7DFE0001, version 7
+     - 0x8DFE0001, version 8, in both grades
+   * - Scan chains
+     - those of release 1.7
+     - new, from the new placement
+
+Q1 takes any value up to 0xFFFF. A Q1 far above the channel's drift makes
+the tracker follow more of its measurement noise and raises the MSE a
+little (on the static post-echo of specification 9.5 from about 62 at Q1
+2 to at most 100 at 0xFFFF), but no setting of STEP, Q0 and Q1 that the
+tracking checks run makes more wrong decisions than the reset
+coefficients (specification, section 9.5). From about Q1 0x4000 on the
+tracker acts as with a large Q0. A Q1 below 2 leaves the drift state at
+zero. At the reset settings the FBE's gain is at 1/16 in most passes, 59
+to 67 of 68 on the clean, echo and fading streams of specification 9.5
+(K = 164), and the drift state stays asleep. Every stream of
+specification 9.5 passes, and the step case, which freezes the FBE,
+settles as before.
+
+The tester tells release 1.8 from release 1.7 by IDCODE version 8 and
+takes the scan patterns of release 1.8 for both grades (test access
+description, section 2.1).
+
+Every view of section 8 is written anew from layout run 57, and the die
+outline, the pads and the pinout stay as in release 1.4. The timing,
+clock, chain, power and spare-cell tables of this document and of the
+test access description are regenerated from release 1.8's recorded
+run, from which the figures below come.
+
+.. list-table:: Figures of release 1.8
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.8
+     - Release 1.7
+   * - Power in the workload window
+     - 67.04 mW at 150 MHz
+     - 67.12 mW at 150 MHz
+   * - Worst setup slack, slow corner
+     - +0.340 ns at 6.667 ns
+     - +0.265 ns at 6.667 ns
+   * - Worst hold slack, fast corner
+     - +0.058 ns
+     - +0.055 ns
+   * - Static drop at the workload, VDD and VSS
+     - 0.935% and 0.665%
+     - 0.871% and 0.669%
+   * - Core clock insertion to registers, slow corner
+     - 2.370 to 2.952 ns
+     - 2.211 to 3.224 ns
    * - Scan chains
      - 8 of 703 or 704 flip-flops
      - 8 of 703 or 704 flip-flops

@@ -235,12 +235,12 @@ whole, even if it ends after INIT_DONE.
 ----------------
 
 The registers are 16 bits wide. Unused bits read as zero. The map below is
-that of release 1.7, which is the same as that of releases 1.2 to 1.6,
+that of release 1.8, which is the same as that of releases 1.2 to 1.7,
 and the values of release 1.1 are given where they differ. Release 1.6
 changed the meaning of STEP alone. Up to release 1.5 it was the shift of
 each gradient total, and from release 1.6 on it sets each filter's gain
-limit and the scale of RMEAS. Release 1.7 holds the FBE's gain limit at
-1/8 or below.
+limit and the scale of RMEAS. The FBE's gain limit is at most 1/16
+(release 1.7: 1/8, release 1.6: one).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -254,7 +254,7 @@ limit and the scale of RMEAS. Release 1.7 holds the FBE's gain limit at
      - ID
      - R
      - 0xDFE2
-     - chip and revision; releases 1.3 to 1.7 keep release 1.2's value,
+     - chip and revision; releases 1.3 to 1.8 keep release 1.2's value,
        because their registers are the same (release 1.1: 0xDFE1)
    * - 0x01
      - CTRL
@@ -268,9 +268,9 @@ limit and the scale of RMEAS. Release 1.7 holds the FBE's gain limit at
      - 0x050C
      - bits 4:0 FF, step of the FFE: gain limit 2^(12 - FF), at most
        one, and RMEAS scaled by 4^(FF - 12); bits 12:8 FB, step of the
-       FBE: gain limit 2^(5 - FB), at most 1/8, and RMEAS scaled by
-       4^(FB - 5). The reset value gives gain limits of one (FFE) and 1/8
-       (FBE) and RMEAS unscaled
+       FBE: gain limit 2^(5 - FB), at most 1/16, and RMEAS scaled by
+       4^(FB - 5). The reset value gives gain limits of one (FFE) and
+       1/16 (FBE) and RMEAS unscaled
    * - 0x03
      - Q0
      - RW
@@ -280,8 +280,8 @@ limit and the scale of RMEAS. Release 1.7 holds the FBE's gain limit at
      - Q1
      - RW
      - 0x0001
-     - process noise of the drift rate, unsigned (specification, section
-       2.7)
+     - process noise of the drift rate, unsigned, any value (specification,
+       section 2.7)
    * - 0x05
      - RMEAS
      - RW
@@ -448,9 +448,10 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - Action
    * - 0001
      - IDCODE
-     - 32 bits, 0x7DFE0001 (release 1.6: 0x6DFE0001, release 1.5:
-       0x5DFE0001, release 1.4: 0x4DFE0001, release 1.3: 0x3DFE0001,
-       release 1.2: 0x2DFE0001, release 1.1: 0x1DFE0001)
+     - 32 bits, 0x8DFE0001 (release 1.7: 0x7DFE0001, release 1.6:
+       0x6DFE0001, release 1.5: 0x5DFE0001, release 1.4: 0x4DFE0001,
+       release 1.3: 0x3DFE0001, release 1.2: 0x2DFE0001, release 1.1:
+       0x1DFE0001)
      - none
    * - 1000
      - SCAN_MODE
@@ -470,11 +471,12 @@ BIST_STATUS reads the status whatever the level of test_mode.
      - 1-bit bypass
      - none
 
-The IDCODE is version 7, part number 0xDFE0 and manufacturer field 0x000,
-which chip integration replaces with the assigned identity. Release 1.6 has
-version 6, release 1.5 version 5, release 1.4 version 4, release 1.3
-version 3, release 1.2 version 2 and release 1.1 version 1. Both speed
-grades of release 1.7 are the same die and read the same IDCODE.
+The IDCODE is version 8, part number 0xDFE0 and manufacturer field 0x000,
+which chip integration replaces with the assigned identity. Release 1.7 has
+version 7, release 1.6 version 6, release 1.5 version 5, release 1.4
+version 4, release 1.3 version 3, release 1.2 version 2 and release 1.1
+version 1. Both speed grades of release 1.8 are the same die and read the
+same IDCODE.
 
 3.2 BIST status register
 ------------------------

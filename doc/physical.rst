@@ -742,6 +742,11 @@ The table below gives the settings of placement and routing.
      - after setup repair, cells sized down where a path keeps 0.42 ns
        of setup, then hold repaired again; taken back where the repair
        leaves less (section 8.1)
+   * - Tie cells
+     - one for each load from the stock repair, merged by the repairs
+       where loads stand close; up to eight neighbouring pins of one
+       macro share one tie cell, set after the scan swap
+       (``flow/tie_share.tcl``)
    * - Antenna repair
      - after global route (5 rounds) and detailed route (3 rounds)
    * - Fill cells
@@ -824,6 +829,14 @@ add about 123,000 um2 at the floorplan, global placement about
 tree and its repair add about 20,000 um2 where only failing paths are
 repaired behind it (layout runs 43 and 48), against 63,000 um2 where
 all cells were sized (run 45), and the ECO adds less than 1,000 um2.
+
+The stock repairs leave each macro pin that is tied to a constant with a
+tie cell of its own. Sharing them among up to eight neighbouring pins
+takes out 1,100 tie cells, about 8,000 um2 (layout run 57). The repairs
+themselves vary by about 10,000 um2 between netlists that differ by a
+few cells: on release 1.8's netlist without shared ties, and with
+changed repair settings, seven layout runs ended between 737,087 and
+754,643 um2 (runs 56 to 56f).
 
 9 Metal-only change
 ===================

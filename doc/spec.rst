@@ -42,8 +42,8 @@ The registers, ports and protocols seen from outside are specified in the
 interface description. This document specifies the function, the
 arithmetic, the schedule and the implementation.
 
-This document describes release 1.7. The releases are listed in the table
-below, and where release 1.7 differs from an earlier release the value of
+This document describes release 1.8. The releases are listed in the table
+below, and where release 1.8 differs from an earlier release the value of
 that release is given beside it.
 
 .. list-table:: Releases
@@ -89,16 +89,20 @@ that release is given beside it.
      - full mask set
      - FBE gain of the tracker limited to 1/8 (section 2.7), IDCODE
        version 7
+   * - 1.8
+     - full mask set
+     - tracker drift gain held to (L - K0) / 2 and FBE gain limited to
+       1/16 (section 2.7), IDCODE version 8
 
-Release 1.7 reads 0xDFE2 in register ID, as releases 1.2 to 1.6 do, and
-0x7DFE0001 in the TAP's IDCODE register, whose version field is 7.
-Release 1.6 reads 0x6DFE0001 in IDCODE, release 1.5 0x5DFE0001, release
-1.4 0x4DFE0001, release 1.3 0x3DFE0001 and release 1.2 0x2DFE0001, and
-release 1.1 reads 0xDFE1 in ID and 0x1DFE0001 in IDCODE. The part number
-and the manufacturer field are the same in all seven. Releases 1.3 to 1.7
-keep release 1.2's ID because their register maps are the same, and the
-tester tells the
-releases apart by IDCODE. Both speed grades of a release are the same die
+Release 1.8 reads 0xDFE2 in register ID, as releases 1.2 to 1.7 do, and
+0x8DFE0001 in the TAP's IDCODE register, whose version field is 8.
+Release 1.7 reads 0x7DFE0001 in IDCODE, release 1.6 0x6DFE0001, release
+1.5 0x5DFE0001, release 1.4 0x4DFE0001, release 1.3 0x3DFE0001 and
+release 1.2 0x2DFE0001, and release 1.1 reads 0xDFE1 in ID and
+0x1DFE0001 in IDCODE. The part number and the manufacturer field are the
+same in all eight. Releases 1.3 to 1.8 keep release 1.2's ID because
+their register maps are the same, and the tester tells the releases apart
+by IDCODE. Both speed grades of a release are the same die
 and read the same ID and IDCODE.
 
 Each output is timed into the board load below. tdo drives the TDI of the
@@ -391,9 +395,9 @@ and ref is 5 for an FBE tap.
               N    = 6 * MSE                                    FBE tap
               R    = min(N + min(RMEAS * 4^(STEP - ref), 131071), 131071)
    gain       Sd   = min(P00m + R, 131071)
-              L    = 32767 >> max(STEP - ref, m), with m = 0 (FFE) or 3 (FBE)
+              L    = 32767 >> max(STEP - ref, m), with m = 0 (FFE) or 4 (FBE)
               K0   = min(q(P00m, Sd), L)
-              K1   = sign(P01m) * min(q(|P01m|, Sd), L)
+              K1   = sign(P01m) * min(q(|P01m|, Sd), (L - K0) >> 1)
               with q(a, S) = 0 if S = 0; 32767 if a >= S; else floor(a * 32768 / S)
    update     c2   = sat16(c1 + ((K0 * nu + 16384) >>> 15))
               r2   = sat16(r1 + ((K1 * nu + 16384) >>> 15))
@@ -428,30 +432,43 @@ FBE, whose taps see 52 to 61 products a segment.
 
 STEP sets the step size of each filter. RMEAS is a noise of the user's
 choice in the units of the total shifted by STEP, so it enters R scaled by
-4^(STEP - ref). The gain limit L keeps K0 and K1 at or below
-2^(ref - STEP), so a tap moves in a pass by at most its total shifted
-right by STEP, plus its own prediction. L is zero from STEP_FF 27 and
-STEP_FB 20 on, which freezes that filter. At the reset STEP (0x050C) L is
-one for the FFE and 1/8 for the FBE, and RMEAS enters unscaled.
+4^(STEP - ref). The gain limit L is 2^(ref - STEP), at most one for the
+FFE and 1/16 for the FBE. L is zero from STEP_FF 27 and STEP_FB 20 on,
+which freezes that filter. At the reset STEP (0x050C) L is one for the
+FFE and 1/16 for the FBE, and RMEAS enters unscaled.
 
-The FBE's gain never exceeds 1/8, because the update noise of every tap
-returns through the error into the totals of all the others. A tap
-updated with gain K on a measurement of variance R takes on a noise of
-variance K / (2 - K) R, and R is in proportion to the error power E (N
-above). Summed over the taps, this noise adds Gamma K / (2 - K) E to E,
-with Gamma the sum of G^2 / n over a filter's taps, G the gain of a tap's
-shifted total and n its products. E therefore settles at
+One innovation nu moves the coefficient by K0 nu and the drift rate by
+K1 nu. The drift rate halves each segment and adds itself to the
+coefficient, so it moves the coefficient by 2 K1 nu in all, 1.5 K1 nu of
+it at once through c_out. K1 is held to (L - K0) / 2, so that a tap
+follows at most L of each innovation, with its state and drift together,
+whatever Q0 and Q1 are. A tap therefore moves in a pass by at most its
+total shifted right by STEP, plus its own prediction. Because P01 never
+falls below zero, P00m is at least 2 P01m and K1 at most K0 / 2, so K1
+is held only where K0 exceeds L / 2. With K1 so held, the noise that a
+tap takes on from its measurements stays within 0.3% of that of the
+coefficient state alone at gain L, for any L from 1/32 to 1 (the loop of
+the steps above, without rounding).
+
+That noise returns through the error into the totals of every other tap.
+A tap updated with gain K on a measurement of variance R takes on a noise
+of variance K / (2 - K) R, and R is in proportion to the error power E
+(N above). Summed over the taps, this noise adds Gamma K / (2 - K) E to
+E, with Gamma the sum of G^2 / n over a filter's taps, G the gain of a
+tap's shifted total and n its products. E therefore settles at
 E0 / (1 - Gamma_FF K_FF / (2 - K_FF) - Gamma_FB K_FB / (2 - K_FB)), with
 E0 the error power without the noise of the updates. Gamma is
 64 x 0.8^2 / 156 = 0.26 for the FFE and 9,984 x (21 / 1,024)^2 = 4.2 for
-the FBE at any K. Without the limit the FBE alone leaves E unbounded at
-gains of 0.38 and above, which a large Q1 reaches, so E then grows with
-Q1. At 1/8 the FBE's share is 0.28 and the FFE's at most 0.26, so E
-stays below 2.2 E0 for the coefficient state alone. The drift state adds
-noise of its own, which the measured figures below include. At the reset
-settings the FBE's gain is at the limit in most passes on a clean or
-echoed channel with little noise, and below it on the fading channel of
-section 9.3.
+the FBE at any K. The FBE alone leaves E unbounded at gains of 0.38 and
+above. At 1/16 its share is 0.135 and the FFE's at most 0.26, so E stays
+below 1.66 E0. The margin counts most in the first segments, where E0
+still holds the uncancelled echo and a large Q0 or Q1 puts both filters
+at their limits from the second pass (P11 enters P00m). With the FBE at
+1/8 (share 0.28) the static post-echo of section 9.5 then gave up to two
+wrong decisions in segment 5, where the reset coefficients make none. At
+the reset settings the FBE's gain is at the limit in most passes on a
+clean or echoed channel with little noise, and below it on the fading
+channel of section 9.3.
 
 The drift rate halves from one segment to the next, so the state model is
 c(s + 1) = c(s) + r(s) and r(s + 1) = r(s) / 2 plus the drift noise Q1, and
@@ -466,12 +483,15 @@ Q1 is the variance of the drift rate's change from one segment to the
 next, in coefficient LSB squared. The fastest path of the fading channel
 of section 9.3 changes its drift rate by up to about 1.7 LSB a segment,
 which a Q1 of 2 to 4 describes. A larger Q1 makes the tracker follow more
-of the measurement noise. At the reset STEP on a static post-echo of 0.1
-(noise 1.0) the MSE after 600 segments is about 75 with Q1 from 2 to
-0x0010, 125 to 160 with 0x0100 and 290 to 310 with 0x0400, and no
-decision is wrong. On the fading channel it is about 530 with Q1 2 and
-990 to 1,040 with Q1 0x0400, against 328 wrong decisions at the reset
-coefficients and none with the tracker.
+of the measurement noise, within the limits above. From about Q1 0x4000
+on, P11 fills P00m, so K0 stays at its limit and K1 is held, and a still
+larger Q1 changes little. At the reset STEP on a static post-echo of 0.1
+(noise 1.0) the MSE after 600 segments is 61 to 64 with Q1 from 2 to
+0x0010, 78 to 90 with 0x0100 and 0x0400 and 82 to 100 from 0x4000 to
+0xFFFF, and no decision is wrong. On the fading channel it is 509 to 528
+with Q1 from 2 to 0x0010 and 593 to 627 from 0x0400 to 0xFFFF, against 328
+wrong decisions at the reset coefficients and at most one with the
+tracker.
 
 The kstate word holds c in bits 15 to 0 and r in bits 31 to 16. The kcov word
 holds P00, P01 and P11 in bits 15 to 0, 31 to 16 and 47 to 32. Both are
@@ -550,7 +570,7 @@ generated in the chip.
 In the scan modes both core_clk and sym_clk are driven from their pads at
 20 MHz. In capture, only one of them pulses at a time (section 7.1).
 
-The two speed grades of release 1.7 are one die. It is timed with
+The two speed grades of release 1.8 are one die. It is timed with
 core_clk at 6.667 ns in every mode and at every corner, and setup must
 close there with no negative slack, the slow corner (1.08 V, 125 C) being
 the worst. Setup that closes at 6.667 ns also holds at 7.519 ns, and hold
@@ -995,11 +1015,12 @@ tap takes 36 cycles, tau = 0 to 35, and the next tap follows at once, so
    * - 4 to 18
      - 15 quotient bits of K0 and K1, side by side
    * - 19
-     - K0 and K1 registered, each held to the gain limit L of its filter;
-       g' registered, where g' is g >>> ref limited to 18 bits, which
-       leaves z unchanged
+     - K0 registered, held to the gain limit L of its filter; g'
+       registered, where g' is g >>> ref limited to 18 bits, which leaves
+       z unchanged
    * - 20
-     - z = sat16(c_app - g') from the registered g'; debug capture of g
+     - K1 registered, held to (L - K0) / 2 from the registered K0;
+       z = sat16(c_app - g') from the registered g'; debug capture of g
        and c_app
    * - 21
      - nu = z - c1; shadow read of c_app for the next tap requested
@@ -1636,13 +1657,15 @@ the decision error rate is about 0.1%.
      - four segments of the workload channel with a large drift variance
        (Q1 0x0400) and a small RMEAS (0x0020)
      - gain divider, K0 at the gain limits (8,191 FFE, 1,023 FBE), K1 of
-       the FFE from 0 to 2,847
+       the FFE 1,249 under its limit of 1,670, and zero with K0 at the
+       limit and a quotient of 2,216 and 2,918
    * - drift
      - four segments of the main path alone with white noise of 0.5
-       sample units rms, at the reset STEP with the tracker case's drift
-       variance and RMEAS
-     - gain divider at a small Sd, K1 of the FFE up to 12,893 under its
-       gain limit of one, and K1 of the FBE at its limit of 1/8 (4,095)
+       sample units rms, at the reset STEP with Q1 0x0400 and RMEAS
+       0x0400
+     - gain divider at a small Sd (2,773 to 3,490), K1 of the FFE 6,050
+       under its limit of 6,150 and held to its limit of 5,354 and 5,079,
+       and K0 of the FBE at its limit of 1/16 (2,047)
 
 The testbench runs with core_clk at 6.667 ns, apart from its gradients
 run, which streams the whole workload case at 7.519 ns. That run covers
@@ -1668,7 +1691,7 @@ not listed keep their reset values.
    * - tracker
      - STEP 0x0A0E, Q1 0x0400, RMEAS 0x0020, DBG_TAP 68
    * - drift
-     - Q1 0x0400, RMEAS 0x0020, DBG_TAP 68
+     - Q1 0x0400, RMEAS 0x0400, DBG_TAP 68
 
 The fading cases run the tracker at its reset settings. LOCK_THR of the
 workload lies between the MSE of segments 0 and 1 and that of segments 2 and
@@ -1692,7 +1715,10 @@ pass s - 2 after that. A(8) and A(9) come from the passes of the last two
 boundaries. The step is A(9) - A(3). The tap must lie within 10% of the step
 from A(9) for s = 7 to 9, and must not pass A(9) by more than 20% of the step
 for s = 4 to 9. make_cases.py stops with an error when the model misses either
-figure.
+figure, or when the tracker or drift case misses its gains (K0 at the
+gain limit, K1 under its limit in one pass and held to it in another).
+make check-vectors runs it into the build folder and fails when it stops
+or when any file differs from tests/cases.
 
 9.4 RTL freeze
 --------------
@@ -1860,6 +1886,34 @@ stands is the reference of release 1.7 alone.
      - A new mask set needs its own scan patterns, which the tester picks
        by IDCODE.
 
+Release 1.8 reopens the freeze for the changes in the table below.
+Release 1.7 is rebuilt from its own commit (86be527), so the RTL as it now
+stands is the reference of release 1.8 alone.
+
+.. list-table:: RTL changes of release 1.8
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - K1 is held to (L - K0) / 2 and registered in tau 20, one step
+       after K0, from the registered K0 (sections 2.7 and 5.5). Release
+       1.7 held K1 to L, registered with K0 in tau 19.
+     - A drift rate updated by K1 nu moves the coefficient by 2 K1 nu in
+       all, so a tap at both limits followed 3 L of each innovation. At
+       the reset STEP a Q1 of 0x2000 and above left thousands of
+       decisions wrong on channels that the reset coefficients decide
+       without error, and from 0x4000 on the channel was lost.
+   * - The FBE's gain limit is at most 1/16 at any STEP_FB. Release 1.7
+       held it to 1/8.
+     - A large Q1 fills P11, which enters P00m, and puts K0 at its limit
+       from the second pass, as a large Q0 does. At 1/8 the FBE's update
+       noise then left up to two wrong decisions in segment 5 of the
+       static post-echo, where the reset coefficients make none.
+   * - IDCODE 0x8DFE0001, version 8
+     - A new mask set needs its own scan patterns, which the tester picks
+       by IDCODE.
+
 9.5 Tracking streams
 --------------------
 
@@ -1921,30 +1975,63 @@ decisions is compared with that run's.
        segment every fourth segment, the settings of the name
      - 600; 1
      - the bound
+   * - track_q1
+     - as track_echo with Q1 0x4000
+     - 68; 1
+     - the bound
+   * - drift_clean_STEP_Q1_RMEAS
+     - as track_clean with the settings of the name
+     - 600; 1
+     - the bound
+   * - drift_echo_STEP_Q1_RMEAS
+     - static post-echo 0.1 three symbols late, noise 1.0, a field-sync
+       segment every fourth segment, the settings of the name
+     - 600; 1
+     - the bound
    * - drift_fading_STEP_Q1_RMEAS
      - as track_fading with the settings of the name
+     - 600; 1
+     - the bound
+   * - drift_CHANNEL_050C_Q1_Q0_FFFF
+     - the channel of the name at the reset STEP with Q0 0xFFFF
      - 600; 1
      - the bound
 
 The bound is at most 8 wrong decisions in a segment, and no more in all
 than the reset coefficients make on the same stream. Lock is judged only
-where the table asks for it. The drift streams
-take twelve settings, each on both channels, and their names give STEP,
-Q1 and RMEAS in hex (for example drift_echo_050C_0400_0100). They are STEP
-0x0A0E with Q1 0x0002, 0x0010 and 0x0400, each at RMEAS 0x0100 and
-0x0020, and the reset STEP with Q1 0x0002, 0x0004, 0x0010, 0x0040, 0x0100
-and 0x0400 at RMEAS 0x0100.
+where the table asks for it. The names of the drift streams give STEP,
+Q1 and RMEAS in hex (for example drift_echo_050C_0400_0100). The echo
+and fading channels take fourteen settings: STEP 0x0A0E with Q1 0x0002,
+0x0010 and 0x0400, each at RMEAS 0x0100 and 0x0020, and the reset STEP
+with Q1 0x0002, 0x0004, 0x0010, 0x0040, 0x0100, 0x0400, 0x4000 and 0xFFFF
+at RMEAS 0x0100. The clean channel takes the last two. Each channel also
+runs the reset STEP with Q0 0xFFFF at Q1 0x4000 and 0xFFFF.
 
-make check-tracking has 84 runs and takes about 2 minutes at 14 jobs.
+make check-tracking has 110 runs and took 206 s at 14 jobs in the
+recorded run of release 1.8.
 The present design passes every run.
 
-model/make_cases.py writes four of the streams for the RTL as
+make check-tracking-sweep runs 132 further streams of 600 segments at
+both lengths, 264 runs, named sweep_CHANNEL_STEP_Q1 on the clean, echo and
+fading channels above. They cross STEP 0x0000, 0x050C, 0x080C, 0x050E,
+0x0510 and 0x0A0E with Q1 0x0002, 0x0400, 0x1000, 0x2000, 0x4000, 0x8000
+and 0xFFFF, the other settings at reset, and each channel adds the reset
+STEP with Q0 0xFFFF at Q1 0x4000 and 0xFFFF. Every run must meet the
+bound, so that no setting of Q1 makes the equalizer worse than the reset
+coefficients. The sweep runs in a lane of make signoff at 6 jobs (1,572 s
+in the recorded run of release 1.8), not in continuous integration.
+
+model/make_cases.py writes five of the streams for the RTL as
 tests/cases/NAME/, each 68 segments long: track_clean, track_echo and
-track_fading from seeds 1, 1 and 11, and track_tracker from seed 12. Each
-holds stream.hex, config.hex, sent.hex (the code sent for each accepted
-symbol) and reference.hex (the count of wrong decisions that the reset
-coefficients make from segment 4 on, at K = 164). The extra testbench
-(tests/tb_extra.sv) streams each of them through the RTL at 6.667 ns, and
-track_tracker also at 7.519 ns. It judges every run as the table does,
-with the count of reference.hex in place of a run at the reset
-coefficients. Release 1.5 fails both runs of track_tracker.
+track_fading from seeds 1, 1 and 11, track_tracker from seed 12, and
+track_q1, which shares the stream of track_echo. Each holds config.hex
+and reference.hex (the count of wrong decisions that the reset
+coefficients make from segment 4 on, at K = 164), and each but track_q1
+stream.hex and sent.hex (the code sent for each accepted symbol). The
+extra testbench (tests/tb_extra.sv) streams each of them through the RTL
+at 6.667 ns, and track_tracker and track_q1 also at 7.519 ns. It judges
+every run as the table does, with the count of reference.hex in place of
+a run at the reset coefficients. make check-track-rtl streams track_q1
+through the RTL at K = 164 and 192, each at 6.667 and 7.519 ns.
+Release 1.5 fails both runs of track_tracker, and release 1.7 every run
+of track_q1.
