@@ -285,3 +285,11 @@ Not checked: the sweep runs one seed a stream, and on 13 short streams
 STEP 0x0510 with Q0 0xFFFF at K = 192 still gave one wrong decision on
 one of them (model, no test runs it). The RTL at K = 192 runs in the
 simulator alone (make check-track-rtl), not in the sign-off benches.
+
+The release run, make signoff SIGNOFF_FLAGS=--release on a clean
+checkout of f020c16 with an empty build folder, rebuilt run 57 from
+synthesis to the same final DEF (3d5990ef0a59) and gave SIGNOFF PASS, 31
+passed with the record check 19 of 19, and all 18 steps passed in
+3,184 s with doc/generated equal to the committed tables. make ci on
+f020c16 caught 29 of 30 mutants with the extra bench, mutant 19 among
+them.
