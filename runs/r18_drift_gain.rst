@@ -89,7 +89,7 @@ others.
 
 Two other holds of K1 were tried on the model with the FBE at 1/8 and
 dropped, on the four echo runs of the sweep that had failed: L / 16
-(the hold that the report on release 1.7 tried) left 1 to 3 wrong
+left 1 to 3 wrong
 decisions on three of them, and (L - K0) / 4 left 1 or 2 on two.
 
 3 Tests
