@@ -37,7 +37,7 @@ BOND_LIB       := signoff/views/bondpad_70x70.lib
 REFERENCE_LIBS := $(CORE_LIBS) $(PAD_LIB) $(BOND_LIB)
 
 .PHONY: synth floorplan place dplace groute timing check-floorplan early equivalence scan-report scan-sim \
-        cts timing-cts route eco timing-route final check-keepout check-layers antenna-strict handoff maps picture signoff signoff-run signoff-scan ir-modes handoff-docs signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
+        cts timing-cts route eco timing-route final check-keepout check-layers check-wide-space antenna-strict handoff maps picture signoff signoff-run signoff-scan ir-modes handoff-docs signoff-netsim ci-flow ci ci-signoff ci-place ci-scan ci-netsim clean-flow FORCE
 
 # ======================================================================
 # Content keys
@@ -296,7 +296,7 @@ antenna-strict: $(RESULT)/6_final.gds
 # release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LANES := "signoff-run" \
-                 "antenna-strict check-keepout check-layers check-read-registers check-spares check-vectors check-tracking check-scan-mode" \
+                 "antenna-strict check-keepout check-layers check-wide-space check-read-registers check-spares check-vectors check-tracking check-scan-mode" \
                  "signoff-scan signoff-netsim handoff ir-modes" \
                  "check-track-rtl check-tracking-sweep"
 SIGNOFF_AFTER := handoff-docs power-table check-recovery
@@ -371,6 +371,15 @@ check-layers: $(RESULT)/6_final.gds
 	python3 flow/check_layers.py $(RESULT)/6_final.def $(PLATFORM_DIR)/lef/sg13g2_tech.lef Metal5 \
 	    | tee $(REPORT)/check_layers.txt
 	@grep -q "^Layers: PASS" $(REPORT)/check_layers.txt
+
+# TopMetal2 beside a line wider than 5 um over more than 50 um keeps
+# 5 um of space (the kit's recommended rule TM2.bR, on the drawing layer
+# 134/0). The kit's deck gives no marker for it, even on two 12 um lines
+# 3 um apart, so this check stands in.
+check-wide-space: $(RESULT)/6_final.gds
+	klayout -b -r flow/check_wide_space.py -rd input=$(RESULT)/6_final.gds -rd layer=134/0 \
+	    -rd width=5.0 -rd space=5.0 -rd run=50.0 | tee $(REPORT)/check_wide_space.txt
+	@grep -q "^Wide space: PASS" $(REPORT)/check_wide_space.txt
 
 # The model keeps the decisions of the tracking streams within the bounds
 # of specification 9.5 at both feedback lengths. Its runs do not depend on
