@@ -38,7 +38,7 @@ the GDS and the hand-off LEF share one outline. Rows are laid on a grid of
 whole sites (0.48 um) and rows (3.78 um) from the origin, and the core
 corner is the first grid point at least 360 um inside the die, at
 (360.00, 362.88) um. The north margin is therefore 357.12 um, which
-leaves 6.12 um between the core ring (31 um wide with its offset) and the
+leaves 4.12 um between the core ring (33 um wide with its offset) and the
 pad row.
 
 .. list-table:: Core and die of release 1.3 (layout run 39)
@@ -403,11 +403,11 @@ The table below lists the layers of the grid.
      - Width
      - Pitch
    * - TopMetal1, TopMetal2
-     - core ring, VDD and VSS, 4 um off the core, 3 um apart
+     - core ring, VDD and VSS, 4 um off the core, 5 um apart
      - 12 um
      - -
    * - TopMetal2
-     - horizontal stripes, first 40 um into the core
+     - horizontal stripes, first 37 um into the core
      - 6 um
      - 150 um
    * - TopMetal1
@@ -426,7 +426,14 @@ The table below lists the layers of the grid.
      - 3.78 um
 
 The six VDD and six VSS core pads are joined to the ring. The ring
-takes 4 + 12 + 3 + 12 = 31 um of the 40 um between core and pad row.
+takes 4 + 12 + 5 + 12 = 33 um of the 40 um between core and pad row.
+TopMetal2 beside a line wider than 5 um needs 5 um of space where the
+two run side by side for more than 50 um (the kit's recommended rule
+TM2.bR), so the ring's halves stand 5 um apart, and the horizontal
+stripes start 3 um lower than the upright ones. The northmost stripe
+then ends 1690 um into the core and keeps 7.44 um from the ring, where
+a start at 40 um left 4.44 um. make check-wide-space holds the final
+GDS to the rule, because the kit's deck reports no marker for it.
 The rails are not run on to the ring, because each rail would then drop
 a via stack on Metal2 to Metal5 under both ring sides, every 7.56 um,
 and close the ring gap to the upright wires that pass the strips there

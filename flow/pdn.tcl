@@ -24,13 +24,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ======================================================================
 
 # Widths and pitches are derived in the physical description from the
-# pad count and the estimated power.
-set ring_width      12.0
-set ring_spacing     3.0
-set ring_offset      4.0
-set stripe_width     6.0
-set stripe_pitch   150.0
-set stripe_offset   40.0
+# pad count and the estimated power. TopMetal2 beside a line wider than
+# 5 um needs 5 um of space over a run of more than 50 um, so the ring
+# halves stand 5 um apart, and the horizontal stripes start 3 um lower
+# than the upright ones, which leaves 7.44 um between the northmost
+# stripe and the ring on a core of 1693.44 um.
+set ring_width            12.0
+set ring_spacing           5.0
+set ring_offset            4.0
+set stripe_width           6.0
+set stripe_pitch         150.0
+set stripe_offset         40.0
+set horizontal_offset     37.0
 
 define_pdn_grid -name core -voltage_domains CORE
 
@@ -46,7 +51,7 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch $stripe_pitch \
     -offset $stripe_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $stripe_width -pitch $stripe_pitch \
-    -offset $stripe_offset -extend_to_core_ring
+    -offset $horizontal_offset -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2 -ongrid {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
