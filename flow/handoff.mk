@@ -56,7 +56,7 @@ handoff: $(RESULT)/6_final.gds
 # The tables of doc/generated come from the final layout and from one
 # sign-off run. LAYOUT_RUN names the layout run in the tables, as a
 # number ("layout run 40" gives the same).
-LAYOUT_RUN  ?= 57
+LAYOUT_RUN  ?= 58
 RUN_NUMBER   = $(lastword $(LAYOUT_RUN))
 SIGNOFF_RUN ?= build/signoff/mirabelle_dfe
 GENERATED   ?= doc/generated
