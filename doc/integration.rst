@@ -912,6 +912,11 @@ integrator, software and the tester see are given in the table below.
    * - IDCODE
      - 0x7DFE0001, version 7
      - 0x8DFE0001, version 8, in both grades
+   * - Core ring and TopMetal2 stripes
+     - ring halves 3 um apart, stripes from 40 um into the core
+     - ring halves 5 um apart, stripes from 37 um, so that TopMetal2
+       keeps 5 um beside its lines wider than 5 um (the kit's
+       recommended rule TM2.bR)
    * - Scan chains
      - those of release 1.7
      - new, from the new placement
@@ -933,7 +938,7 @@ The tester tells release 1.8 from release 1.7 by IDCODE version 8 and
 takes the scan patterns of release 1.8 for both grades (test access
 description, section 2.1).
 
-Every view of section 8 is written anew from layout run 57, and the die
+Every view of section 8 is written anew from layout run 58, and the die
 outline, the pads and the pinout stay as in release 1.4. The timing,
 clock, chain, power and spare-cell tables of this document and of the
 test access description are regenerated from release 1.8's recorded
@@ -947,19 +952,19 @@ run, from which the figures below come.
      - Release 1.8
      - Release 1.7
    * - Power in the workload window
-     - 67.04 mW at 150 MHz
+     - 66.83 mW at 150 MHz
      - 67.12 mW at 150 MHz
    * - Worst setup slack, slow corner
-     - +0.340 ns at 6.667 ns
+     - +0.415 ns at 6.667 ns
      - +0.265 ns at 6.667 ns
    * - Worst hold slack, fast corner
-     - +0.058 ns
+     - +0.055 ns
      - +0.055 ns
    * - Static drop at the workload, VDD and VSS
-     - 0.935% and 0.665%
+     - 0.889% and 0.682%
      - 0.871% and 0.669%
    * - Core clock insertion to registers, slow corner
-     - 2.370 to 2.952 ns
+     - 2.204 to 2.771 ns
      - 2.211 to 3.224 ns
    * - Scan chains
      - 8 of 703 or 704 flip-flops

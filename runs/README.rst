@@ -737,6 +737,15 @@ FB_TAPS = 128.
      - 1
      - 0
      - 726,707
+   * - 58
+     - ring halves 5 um apart, TopMetal2 stripes 37 um in, release 1.8
+     - GDS
+     - +0.415
+     - 0
+     - +0.055
+     - 1
+     - 0
+     - 729,817
 
 Runs that closed more of the ring gap, or only its Metal2, gave 1,883
 and 1,396, mouth blockages of 150 um in place of 60 um gave 7,885, and
@@ -744,7 +753,7 @@ sym_clk in front of channel FF gave 938; none was kept. Runs 23 and 24
 were trials of the repair margins and corners that were not kept. Run
 33 is the state of the flow, and run 34 is release 1.2, an ECO on it. From run 26 on, WNS and hold are the ECO
 stage's own figures over all modes and both corners (run 27: the
-sign-off run's func slow setup), with the layout tool's extraction. Runs 34a to 34 give the sign-off command's func slow setup and fast hold of quick runs on the ECO's layout (run 34: its recorded run), and the DRC column the sign-off drc check. Runs 35 to 40 are release 1.3's, with the sign-off command's func slow setup, fast hold and cell area of quick runs on each final layout (run 40: its recorded run); their overflow was read on runs 39 and 40 alone, and their DRC column is the sign-off routing check. Runs 41 to 49 are release 1.4's, read in the same way (run 49: its recorded run; overflow read on run 49 alone); runs 44, 46 and 47 were trials that stopped before a sign-off run. Runs 50 and 51 are release 1.5's, read in the same way (run 50: quick run q50; run 51: its recorded run). Runs 52 and 53 are release 1.6's (run 52: quick run q52; run 53: its recorded run), and runs 54 and 55 release 1.7's (run 54: its first recorded run, which failed make check-recovery on 357 hold buffers; run 55: quick run q54c). Runs 56 to 57 are release 1.8's (run 56: quick run q56; runs 56a to 56f: the ECO's own extraction in brackets, no sign-off run; run 57: its recorded run).
+sign-off run's func slow setup), with the layout tool's extraction. Runs 34a to 34 give the sign-off command's func slow setup and fast hold of quick runs on the ECO's layout (run 34: its recorded run), and the DRC column the sign-off drc check. Runs 35 to 40 are release 1.3's, with the sign-off command's func slow setup, fast hold and cell area of quick runs on each final layout (run 40: its recorded run); their overflow was read on runs 39 and 40 alone, and their DRC column is the sign-off routing check. Runs 41 to 49 are release 1.4's, read in the same way (run 49: its recorded run; overflow read on run 49 alone); runs 44, 46 and 47 were trials that stopped before a sign-off run. Runs 50 and 51 are release 1.5's, read in the same way (run 50: quick run q50; run 51: its recorded run). Runs 52 and 53 are release 1.6's (run 52: quick run q52; run 53: its recorded run), and runs 54 and 55 release 1.7's (run 54: its first recorded run, which failed make check-recovery on 357 hold buffers; run 55: quick run q54c). Runs 56 to 58 are release 1.8's (run 56: quick run q56; runs 56a to 56f: the ECO's own extraction in brackets, no sign-off run; run 57: its first recorded run; run 58: its recorded run).
 
 The runs that decided something have a record of their own:
 ``r01_first_placement.rst`` (setup repair), ``r02_congestion.rst``
@@ -776,7 +785,8 @@ tracker's two mends) with ``r15_tap_paths.rst``, ``r16_tracker.rst``
 and ``r17_gain_limit.rst`` (runs 54 and 55, release 1.7: the FBE's gain
 limit and the hold cells after global route) and ``r18_drift_gain.rst``
 (runs 56 to 57, release 1.8: the drift gain, the FBE's limit of 1/16 and
-the shared tie cells).
+the shared tie cells) and ``r18_topmetal2.rst`` (run 58, release 1.8:
+TopMetal2 space beside the grid's wide lines).
 ``ir_modes.rst`` holds the power and drop per rail of each mode. ``r00_synthesis.rst`` holds the
 cell counts of the first synthesis and the choice of FB_TAPS.
 ``signoff.csv`` holds the sign-off command's recorded figures.
