@@ -438,9 +438,12 @@ The rails are not run on to the ring, because each rail would then drop
 a via stack on Metal2 to Metal5 under both ring sides, every 7.56 um,
 and close the ring gap to the upright wires that pass the strips there
 (section 3). The outermost rail ends take their current from the first
-TopMetal1 stripe, 40 um in. The three TopMetal1 and the three TopMetal2
-stripes that would cross the keep-out corner end at its edge (section
-1.2), so they are fed from the ring at their north or east end only.
+TopMetal1 stripe, 40 um in. The five TopMetal1 and the five TopMetal2
+stripes that would cross the keep-out corner (section 1.2), three of VDD
+and two of VSS on each layer, stop short of it: the upright ones near
+its north edge, the horizontal ones at the first upright stripe of
+their net east of it (772 and 847 um). They are fed from the ring at
+their north or east end only.
 
 4.2 Static drop
 ---------------
