@@ -130,6 +130,13 @@ The table below compares the recorded runs of the two layouts.
      - 1 (Metal4)
      - 1 (Metal4, the same GCell)
 
+The release run, make signoff SIGNOFF_FLAGS=--release on a clean
+checkout of ec8421a with an empty build folder, rebuilt run 58 from
+synthesis to the same final DEF (a89c8e564d20) and gave SIGNOFF PASS, 31
+passed with the record check 19 of 19, and all 19 steps passed in
+2,985 s with doc/generated equal to the committed tables. make ci on
+ec8421a passed 11 of 11 in 1,943 s beside it.
+
 Not checked: the wide-line space rules of Metal1 to Metal5 (M1.e, M1.f,
 Mn.e and Mn.f), which the kit's deck does not report either. By hand,
 flow/check_wide_space.py with their figures passed Metal4 and Metal5 of
