@@ -374,8 +374,8 @@ check-layers: $(RESULT)/6_final.gds
 
 # TopMetal2 beside a line wider than 5 um over more than 50 um keeps
 # 5 um of space (the kit's recommended rule TM2.bR, on the drawing layer
-# 134/0). The kit's deck gives no marker for it, even on two 12 um lines
-# 3 um apart, so this check stands in.
+# 134/0). The kit's deck misses a pair of two lines that are both wider
+# than 5 um, and a notch in one wide line, so this check stands in.
 check-wide-space: $(RESULT)/6_final.gds
 	klayout -b -r flow/check_wide_space.py -rd input=$(RESULT)/6_final.gds -rd layer=134/0 \
 	    -rd width=5.0 -rd space=5.0 -rd run=50.0 | tee $(REPORT)/check_wide_space.txt

@@ -433,7 +433,7 @@ TM2.bR), so the ring's halves stand 5 um apart, and the horizontal
 stripes start 3 um lower than the upright ones. The northmost stripe
 then ends 1690 um into the core and keeps 7.44 um from the ring. make
 check-wide-space holds the final GDS to the rule, because the kit's deck
-reports no marker for it.
+misses a pair of two wide lines, which is how the ring and stripes meet.
 The rails are not run on to the ring, because each rail would then drop
 a via stack on Metal2 to Metal5 under both ring sides, every 7.56 um,
 and close the ring gap to the upright wires that pass the strips there

@@ -12,9 +12,9 @@ rule TM2.bR). Layout run 57 (commit f020c16) broke it in three places,
 all on the core grid. The sign-off command's drc check passed that GDS
 with the main, extra and density rules, and the kit's deck, run by hand
 on the TopMetal2 table with its recommended rules in deep and in flat
-mode, reported no marker either. It reports none on a test layout of
-two 12 um lines 3 um apart over 200 um, so the deck cannot be used to
-find the rule on this layout.
+mode, reported no marker either. All three places are pairs of two
+wide lines, which the deck misses (README, known issues); it reports a
+wide line beside a narrower one.
 
 1 Cause
 =======
@@ -137,7 +137,8 @@ passed with the record check 19 of 19, and all 19 steps passed in
 2,985 s with doc/generated equal to the committed tables. make ci on
 ec8421a passed 11 of 11 in 1,943 s beside it.
 
-Not checked: the wide-line space rules of Metal1 to Metal5 (M1.e, M1.f,
-Mn.e and Mn.f), which the kit's deck does not report either. By hand,
-flow/check_wide_space.py with their figures passed Metal4 and Metal5 of
-run 58; on Metal1 to Metal3 it was stopped after 24 minutes.
+Not checked: pairs of two wide lines, and notches, on Metal1 to Metal3
+(M1.e, M1.f, Mn.e and Mn.f), which the kit's deck misses as it does for
+TM2.bR. By hand, flow/check_wide_space.py with the figures of Mn.e and
+Mn.f passed Metal4 and Metal5 of run 58; on Metal1 to Metal3 it was
+stopped after 24 minutes.
